@@ -47,13 +47,23 @@ set row_height [$site getHeight]
 set ratio $::env(ASPECT_RATIO)
 set margin_x [expr {int(ceil($::env(CORE_MARGIN) * $dbu / double($site_width))) * $site_width}]
 set margin_y [expr {int(ceil($::env(CORE_MARGIN) * $dbu / double($row_height))) * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) * $dbu * $dbu}]
-set b [expr {2.0 * ($ratio * $margin_y + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {round($ratio * $die_height)}]
+
+# The outline was sized at RTL freeze and is held since then (DIE_SIZE), so a later netlist changes the
+# utilization, not the die. Without DIE_SIZE it is sized from the netlist at CORE_UTILIZATION.
+if {[info exists ::env(DIE_SIZE)] && [llength $::env(DIE_SIZE)] == 2} {
+  lassign $::env(DIE_SIZE) width_um height_um
+  set die_height [expr {round($height_um * $dbu)}]
+  set core_height [expr {(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+  set die_width [expr {round($width_um * $dbu)}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) * $dbu * $dbu}]
+  set b [expr {2.0 * ($ratio * $margin_y + $margin_x)}]
+  set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
+  set die_height [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
+  set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  set die_width [expr {round($ratio * $die_height)}]
+}
 set core_width [expr {(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
 set core_x0 $margin_x
 set core_y0 $margin_y

@@ -24,6 +24,8 @@ export IO_PLACER_V = Metal2
 
 # FLOORPLAN
 export CORE_UTILIZATION = 54
+# Outline at RTL freeze, sized at CORE_UTILIZATION from that netlist (run placed-04)
+export DIE_SIZE = 2010.96 1005.48
 export ASPECT_RATIO = 2
 export CORE_MARGIN = 5
 export PLACE_SITE = CoreSite

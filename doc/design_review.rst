@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by readers who had no part in it. They worked concrete cases
 through it and reported only faults they could show. Rows D1 to D10 and the two minor points m1 and m2 come from
 that review. Rows S1 to S6 come from a second review of the fixed plan, which looked at the fixes themselves, and rows P1
-onwards from the project's own runs.
+onwards from the project's own runs. Rows C1 and C2 come from a review of the frozen design, which worked cases
+through the tracker rules, and they are the reason for the tracker's change after the RTL freeze.
 Every fix is in the specification, and each row names the check that covers it: a testbench run by its ``+test``
 name, a unit test by its make target, or the model check (``make model-check``).
 
@@ -135,6 +136,26 @@ name, a unit test by its make target, or the model check (``make model-check``).
      - ``+test=first_slot`` and ``+test=reset_core`` with the committed set differing from the defaults,
        model check
      - pass
+   * - C1. Two ridges of different slope cross inside a chirp. In the crossing frames both gates hold the
+       stronger peak and both tracks take it, so afterwards both follow the stronger ridge, the weaker one lies
+       outside every open gate while both slots stay open, and its interference stays for the rest of the chirp
+     - high
+     - a ridge feeds one track at most: when both gates report peaks at one bin or at neighbouring bins, the
+       track with the smaller residual keeps its peak and the other coasts and counts a miss
+     - ``+test=tracking`` (four crossings, near DC and away from it, equal and unequal strength, stronger
+       ridge in either slot), its mask-line property check in ``make vectors``, ``make -C tests/unit/tracker``
+     - pass, both ridges masked again from the frame after each crossing; before the fix the weaker ridge was
+       on no mask line from three frames after every crossing (run tracker-01)
+   * - C2. A chirp's strong ridge ends inside the frame that starts the next chirp. The gates were ignored in a
+       ``new_chirp`` frame, so the free search opened the new chirp's first track on the old ridge, which then
+       masked the new chirp's first frames at the old position until it missed out
+     - medium
+     - the closing tracks' gates fence the free search in the ``new_chirp`` frame, and their predictions for
+       the next frame (held gates) fence that frame's free search too
+     - ``+test=tracking`` (four chirp pairs meeting inside a frame, old ridge in either slot, one or two new
+       ridges), its property check in ``make vectors``, ``make -C tests/unit/tracker``
+     - pass, no line on the old ridge and no full frame of the new chirp unmasked; a new ridge inside the old
+       gates opens its track up to two frames late (listed limitation)
 
 The stream unit bench of S5 first compared the design with an instance whose ``scan_en`` was 1, which also
 opened the gates that serve as load enables, so it failed at some seeds for a reason in the test. Its

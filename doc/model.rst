@@ -283,8 +283,9 @@ clean part against the ridges alone. This figure includes the targets removed wh
 Known limits
 ------------
 
-* The frame with ``new_chirp`` holds up to 31 samples of the previous chirp in its first half. With chirps back
-  to back, the free search can start a track on the previous chirp's ridge there. That track coasts and
-  closes after ``miss_limit`` misses, and it masks the new chirp's first frames meanwhile.
-* The two gates may overlap, and then both tracks can follow one ridge. The ``saturation`` case shows this.
+* A ridge of a new chirp that lies inside the closing chirp's gates in the two frames after the boundary opens
+  its first track up to two frames later, because those gates fence the free search there.
+* Where two ridges cross, the track that loses a shared peak gets no second choice from its gate. A weak ridge
+  that crosses a strong one slowly can miss ``miss_limit`` frames in a row, so its track closes and the free
+  search opens it again once the ridges have parted.
 * Chirps shorter than 64 samples can close twice before the closing lines retire. The cases avoid them.

@@ -202,7 +202,10 @@ Detection and tracking:
 - Frame f is searched only if ``inside_end`` is set. A bin is a candidate if its magnitude
   max(\|I\|, \|Q\|) + (min(\|I\|, \|Q\|) >> 1) is at least the threshold.
 - Each open track's gate keeps its largest candidate, and the free search keeps the largest candidate outside all
-  gates. Ties go to the lower signed bin, whatever the arrival order.
+  open and held gates. Ties go to the lower signed bin, whatever the arrival order.
+- A peak feeds one track at most. When both gates hold a peak at the same bin, the track with the smaller
+  residual magnitude takes it (track 0 on equal magnitudes), and the other track is handled as if its gate had
+  held no peak.
 - A track coasts on a miss and closes after ``miss_limit`` consecutive misses. The free search may open one track
   a frame in a free slot that ``track_enable`` allows.
 - Positions and velocities are in Q6.6 bins. The residual is wrap64(z - predicted), the gains alpha and beta are
@@ -217,6 +220,10 @@ Chirp boundaries:
 
 - A chirp's tracks close at the update of frame f when a track is open and the frame has ``new_chirp`` or not
   ``inside_end``. With ``new_chirp``, tracking starts afresh from that frame.
+- Frames f and f + 1 can both hold samples of the closing chirp. In frame f the closing tracks' gates keep no
+  peak but still fence the free search, and each closing track leaves a held gate on its prediction for frame
+  f + 1 that fences the free search of that frame only. A ridge of the new chirp inside those gates therefore
+  opens its first track up to two frames later.
 - The final fits of the closed tracks become the closing lines. They mask frame f - 1 and frame f beside the new
   chirp's lines, each line with the width of its set, and then retire. A frame that spans two chirps is therefore
   masked along both ridges.

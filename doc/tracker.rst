@@ -6,7 +6,8 @@ to frame by two alpha-beta tracks, and fitted with a straight line over the last
 lines become the mask lines of the inverse pass. Two modules do this work:
 
 - ``ric_ridge_detect`` computes the bin magnitude, compares it with the threshold and keeps the largest
-  candidate inside each track gate and outside all gates (the free search), one compare-and-hold a bin.
+  candidate inside each track gate and outside all open and held gates (the free search), one
+  compare-and-hold a bin.
 - ``ric_ridge_tracker`` updates the tracks, opens new ones from the free search, makes the gates of the
   next frame, fits the lines, latches the mask lines and reports each closed chirp. It contains the
   multiplier ``ric_track_multiplier`` and the reciprocal table ``ric_reciprocal_rom``.
@@ -37,15 +38,21 @@ A forward frame is searched when ``inside_end`` is set at its ``out_start``. A f
 still has open tracks is walked through without candidates, so that the tracker receives its update
 strobe and can close them. Frames with neither are not processed, and the detector's clock stays off.
 
-A bin is a candidate if its magnitude is at least the threshold. Track gate i keeps the largest candidate
-whose folded distance from the gate centre is at most the gate width. The free search keeps the largest
-candidate outside all open gates. In a frame with ``new_chirp`` the gates are ignored, because their
-tracks close at that frame's update.
+A bin is a candidate if its magnitude is at least the threshold. A bin lies inside a gate if its folded
+distance from the gate centre is at most the gate width. Track gate i keeps the largest candidate inside
+it. The free search keeps the largest candidate that lies inside no open gate and no held gate (see Chirp
+boundaries).
+
+In a frame with ``new_chirp`` the open gates keep no peak, because their tracks close at that frame's
+update. They still fence the free search, so the old chirp's ridge can't start the new chirp's first
+track.
 
 The search key is the magnitude followed by the inverted offset bin ({mag, b[5], ~b[4:0]}), so one
 unsigned compare selects the larger magnitude and, on equal magnitudes, the lower signed bin, whatever
 order the bins arrive in. The compare-and-hold loop holds this 22-bit compare and a select only. The
-magnitude is formed one stage earlier, with both sums computed beside the comparison.
+magnitude is formed one stage earlier, with both sums computed beside the comparison. The distances to
+the two open and the two held gates are compared a stage before that, beside the absolute values, and
+only a bit for each track gate and one fence bit for the free search travel on.
 
 The detector takes ``threshold`` from the pending configuration at the forward start of a frame with
 ``new_chirp``.
@@ -59,9 +66,22 @@ an open track with a peak z in its gate computes
 - r = wrap64(z - x), with z in Q6.6
 - x = wrap64(x + round(alpha r)) and v = sat(v + round(beta r)), with round(p) = (p + 128) >> 8
 
-and a track without a peak keeps x and v (it coasts) and counts a miss. It closes when the consecutive
-misses reach ``miss_limit`` (a limit of 0 acts as 1). After the update every open track predicts
-x = wrap64(x + v), and its gate for frame f+1 is centred on round(x) with the active gate width.
+and a track without a peak keeps x and v (it coasts) and counts a miss. Its history entry is then x, the
+prediction. It closes when the consecutive misses reach ``miss_limit`` (a limit of 0 acts as 1). After
+the update every open track predicts x = wrap64(x + v), and its gate for frame f+1 is centred on
+round(x) with the active gate width.
+
+A ridge feeds one track at most. When both tracks are open and both gates report peaks at the same bin or
+at neighbouring bins (folded distance at most 1), the two peaks are taken as one ridge. Only the track with
+the smaller residual magnitude \|wrap64(z - x)\| keeps its peak, with z its own peak and x its prediction
+for frame f, both in Q6.6. On equal magnitudes track 0 keeps it. The other track is handled exactly as if
+its gate had held no peak: it coasts, enters its prediction in the history, counts a miss and closes when
+its misses reach ``miss_limit``. Neighbouring bins count because one ridge often tops two adjacent bins, and
+a gate that reaches only one of them takes the weaker one. With equal bins alone, a weak track then followed
+the strong ridge in 20 of 400 crossing chirps (the ``crossing`` case at gate widths 3 to 7, 20 noise seeds
+each), against none with neighbouring bins. Note that the losing track gets no second choice from its gate,
+so where a weaker ridge crosses a stronger one slowly, its track misses for as long as the stronger ridge
+stays in its gate and may close. The free search opens it again once the ridges have parted.
 
 A free-search peak opens a track in the lowest free slot that ``track_enable`` allows, one a frame, with
 x = z and v = 0. A slot freed by misses in the same update may take it. Note that a new track starts
@@ -114,8 +134,8 @@ step                                       cycle       after last  hop cycle
 =========================================  ==========  ==========  ==========
 magnitude, candidates, compare-and-hold    64 to 66    1 to 3      11 to 13
 search strobe ``peak_done``                67          4           14
-residuals and four Kalman products         68 to 75    5 to 12     15 to 22
-state update, chirp close                  76          13          23
+residuals, shared peak, Kalman products    68 to 75    5 to 12     15 to 22
+state update, chirp close, held gates      76          13          23
 ``status_request``, prediction             77          14          24
 gates for frame f+1 valid                  79          16          26
 =========================================  ==========  ==========  ==========
@@ -165,12 +185,27 @@ because the next frame's new chirp may change the active set while the fit pass 
 A chirp's tracks close at the update of frame f when a track is open and the frame has ``new_chirp`` or
 no ``inside_end``. Then:
 
-- all tracks close, and with ``new_chirp`` the free search of the same frame may open the new chirp's
-  first track
+- all tracks close, and with ``new_chirp`` the free search of the same frame, fenced by the closing
+  tracks' gates, may open the new chirp's first track
+- each closing track leaves a held gate for frame f+1 (below)
 - the chirp count is incremented, and ``track_status`` shows the count, the valid bits and the slope and
   start of the fits through frame f-1 from the cycle of ``status_request`` until the next close
 - at the next fit pass the fits through frame f-1 become the closing lines (lines 2 and 3), which mask
   frame f-1 with L and frame f with L + b, beside the new chirp's lines 0 and 1, and then retire
+
+A held gate is centred on round(x + v), with x the closing track's prediction for frame f and v its
+velocity, neither of them corrected by frame f. This is the prediction that the track would have made for
+frame f+1 without a measurement from frame f. The held gate has the width of the track's gate in frame f,
+which is the closing chirp's gate width even when frame f has ``new_chirp`` and the new chirp's gates are
+narrower or wider. A held gate keeps no peak, opens no track and makes no mask line. It only fences the
+free search of frame f+1, as an open gate does. The held gates are cleared at the update of frame f+1, or
+at its forward start if frame f+1 gets no update (no ``inside_end`` and no open gate), so they act on
+frame f+1 alone. A close at frame f+1 replaces them with its own. After a close both held gates carry the
+closing width, and at any other time width 0. A held gate that is not open has centre 0.
+
+Frames f and f+1 are the two that can hold samples of both chirps, and the old chirp's tracks fence the
+new chirp's free search in both. This has a cost. A ridge of the new chirp that lies inside the old
+chirp's gates in those two frames opens its first track up to two frames later, at frame f+2.
 
 When a close follows at the very next frame (a chirp of under 64 samples), its closing lines replace the
 earlier ones before their second latch, so the earlier chirp's closing frame is masked with the later
@@ -198,16 +233,38 @@ The frame-level model is ``model/tracker.py`` (class ``RidgeTracker``), bit-exac
 search results, gates, mask lines and status. The unit test in ``tests/unit/tracker`` generates spectra,
 runs the model, and simulates both modules with the track multiplier in Verilator, with engine output in
 bit-reversed order, interleaved inverse frames and random values on the summary outside ``out_start``.
-It compares every search strobe, the gates at every forward start, the mask lines after every latch and
-every status request. A second bench checks the multiplier against exact products on 20,000 random and
-extreme operands. ``make -C tests/unit/tracker`` runs both benches and directed checks of the model, and
-writes its vectors and binaries under ``build/tracker/unit``.
+It compares every search strobe, the open and held gates at every forward start, the mask lines after
+every latch and every status request. A second bench checks the multiplier against exact products on
+20,000 random and extreme operands. ``make -C tests/unit/tracker`` runs both benches and directed checks
+of the model, and writes its vectors and binaries under ``build/tracker/unit``.
 
-The generated run has 66 frames: a ridge rising 4 bins a frame across the band edge with two missed
-frames and an equal neighbour, a ridge crossing DC beside a second rising ridge, a chirp ending inside a
-frame, chirps of two and one frames in a row, and ties between full-scale bins arriving in either order.
+The generated run has 286 frames:
+
+- a ridge rising 4 bins a frame across the band edge with two missed frames and an equal neighbour, a
+  ridge crossing DC beside a second rising ridge, a chirp ending inside a frame, chirps of two and one
+  frames in a row, and ties between full-scale bins arriving in either order
+- two tracks at 10 and 14 that both see one peak, at equal and then at unequal residuals
+- two ridges crossing at one bin a frame each, at DC, across the band edge and at -20, with the stronger
+  ridge in slot 0, in slot 1 and at equal strength
+- chirp boundaries at which the old chirp's strong ridge is still seen in the two shared frames while
+  the new chirp's ridge lies elsewhere, with the old ridge in slot 0 and in slot 1, after a chirp that
+  ended inside a frame, with the new ridge inside the old gates, and with a frame outside the chirps
+  that drops the held gates
+
+The generator stops with an error if the run has no shared peak, no new chirp fenced by open gates or
+no search fenced by held gates.
+
 The directed checks cover a ridge detected at 20, 24, 28, -32, -28 (slope +4.0, frame 3 masked at -32),
-the closing lines at a chirp boundary and both tie orders.
+the closing lines at a chirp boundary whose new ridge lies inside the old gates (the new chirp's first
+line masks frame 13) and both tie orders. For the two rules they check that a peak between two tracks
+goes to the nearer one, and to track 0 at equal residuals, while the other track coasts and closes at its
+miss limit, and that after each of the crossings above the two gates lie on two different ridges. At a
+boundary they check that the new chirp's first track starts on the new ridge and no track on the old
+one, the held gates' centres and width, and the two-frame delay of a new ridge inside the old gates.
+
+Assertions check the rules in every simulation: no peak feeds two open tracks, the free peak lies
+outside every open and held gate, a bin is never a free and a gate candidate at once, and a frame
+without an update leaves no held gate.
 
 Trial synthesis of each module alone at 7.14 ns, slow corner (1.08 V, 125 C), with 0.2 ns uncertainty,
 5% late derate and 1 ns at its ports:

@@ -3,6 +3,7 @@ from fractions import Fraction
 import math
 
 TRACKS = 2
+SHARED_PEAK_BINS = 1     # peaks this close in two gates are taken as one ridge
 DEPTH = 16
 BINS = 64
 
@@ -18,10 +19,11 @@ CONFIG_DEFAULT = {
 }
 
 Gate = namedtuple("Gate", "open centre width")
+NO_GATE = Gate(False, 0, 0)
 Peak = namedtuple("Peak", "found bin")
 MaskLine = namedtuple("MaskLine", "enable centre width")
 Status = namedtuple("Status", "chirp_count track_valid slope0 start0 slope1 start1")
-FrameResult = namedtuple("FrameResult", "gates peaks status")
+FrameResult = namedtuple("FrameResult", "gates peaks status held")
 
 
 def _round_half_up(value):
@@ -120,7 +122,9 @@ class RidgeTracker:
       ``any_valid`` does not change the result. It returns a FrameResult: ``gates``, the two gates
       the detector used for this frame; ``peaks``, three Peak values (track 0, track 1, free search),
       or None where the detector gave no update strobe; ``status``, a Status when this frame closed a
-      chirp, else None.
+      chirp, else None; ``held``, the two held gates of the tracks that closed at the previous update,
+      which only fence this frame's free search. Both share the width of the closing frame's gates, and
+      when no chirp closed both are closed with centre 0 and width 0.
     - ``mask_lines(f)`` returns the four MaskLine values for the inverse pass of frame f (lines 0, 1
       from the current fits, lines 2, 3 the closing lines), known once ``frame`` has run for f + 1.
     - ``next_gates()`` returns the gates for the next frame.
@@ -133,6 +137,7 @@ class RidgeTracker:
         self.config = dict(CONFIG_DEFAULT)
         self.tracks = [_Track() for _ in range(TRACKS)]
         self.gates = [Gate(False, 0, CONFIG_DEFAULT["gate_width"]) for _ in range(TRACKS)]
+        self.held = [NO_GATE] * TRACKS
         self.fits = [_Fit() for _ in range(TRACKS)]
         self.closing = [_Fit() for _ in range(TRACKS)]
         self.closing_phase = 0
@@ -141,7 +146,9 @@ class RidgeTracker:
         self.masks = {}
 
     # DETECTION
+    # The open gates fence the free search even in a frame with a new chirp, where they keep no peak.
     def detect(self, bins, new_chirp, inside_end):
+        fences = [g for g in self.gates + self.held if g.open]
         best = [None, None, None]
         for index, (re, im) in enumerate(bins):
             mag = magnitude(re, im)
@@ -150,7 +157,8 @@ class RidgeTracker:
             position = signed_bin(index)
             hits = [self.gates[i].open and not new_chirp and in_gate(index, self.gates[i].centre, self.gates[i].width)
                     for i in range(TRACKS)]
-            searches = [hits[0], hits[1], not any(hits)]
+            fenced = any(in_gate(index, g.centre, g.width) for g in fences)
+            searches = [hits[0], hits[1], not fenced]
             for s, take in enumerate(searches):
                 if take and (best[s] is None or (mag, -position) > (best[s][0], -best[s][1])):
                     best[s] = (mag, position)
@@ -161,15 +169,27 @@ class RidgeTracker:
         config = self.config
         status = None
         chirp_close = any(t.open for t in self.tracks) and (new_chirp or not inside_end)
+        # Peaks at one bin or at neighbouring bins count as one ridge, which feeds one track only.
+        taken = [peaks[i].found for i in range(TRACKS)]
+        shared = (all(t.open for t in self.tracks) and all(taken)
+                  and abs(wrap(peaks[0].bin - peaks[1].bin, 6)) <= SHARED_PEAK_BINS)
+        if shared:
+            residuals = [abs(wrap(((peaks[i].bin * 64) & 0xFFF) - t.position, 12)) for i, t in enumerate(self.tracks)]
+            taken[1 if residuals[0] <= residuals[1] else 0] = False
+        self.held = [NO_GATE] * TRACKS
         if chirp_close:
+            self.held = [Gate(False, 0, self.gates[0].width)] * TRACKS
             self.chirp_count = (self.chirp_count + 1) & 0xFFFF
             status = Status(self.chirp_count, tuple(f.enable for f in self.fits),
                             self.fits[0].slope, self.fits[0].start, self.fits[1].slope, self.fits[1].start)
         for i, track in enumerate(self.tracks):
             if chirp_close:
+                if track.open:
+                    prediction = (track.position + track.velocity + 32) & 0xFFF
+                    self.held[i] = Gate(True, signed_bin(prediction >> 6), self.gates[0].width)
                 track.open = False
             elif track.open:
-                if peaks[i].found:
+                if taken[i]:
                     measured = (peaks[i].bin * 64) & 0xFFF
                     residual = wrap(measured - track.position, 12)
                     track.position = (track.position + ((config["alpha"] * residual + 128) >> 8)) & 0xFFF
@@ -238,15 +258,18 @@ class RidgeTracker:
             self.threshold = config["threshold"]
             self.config = {k: config[k] for k in CONFIG_DEFAULT}
         gates = tuple(self.gates)
+        held = tuple(self.held)
         peaks = None
         status = None
         if inside_end or any(g.open for g in gates):
             peaks = self.detect(bins, new_chirp, inside_end)
             status, chirp_closed = self.update(peaks, new_chirp, inside_end)
             self.fit_pass(chirp_closed, self.config["mask_width"])
+        else:
+            self.held = [NO_GATE] * TRACKS
         self.latch(self.frame_index - 1)
         self.frame_index += 1
-        return FrameResult(gates, peaks, status)
+        return FrameResult(gates, peaks, status, held)
 
     def next_gates(self):
         return tuple(self.gates)

@@ -3,7 +3,9 @@ module ric_ridge_detect
   import ric_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  // verilator lint_off SYNCASYNCNET
+  input  logic        rst_n,          // also disables the search checks
+  // verilator lint_on SYNCASYNCNET
   input  logic        scan_en,
   input  logic        out_start,
   input  logic        out_inverse,
@@ -18,6 +20,9 @@ module ric_ridge_detect
   input  logic [1:0]  gate_open,
   input  logic [11:0] gate_centre,
   input  logic [4:0]  gate_width,
+  input  logic [1:0]  held_gate_open, // closed tracks' predictions, which only fence the free search
+  input  logic [11:0] held_gate_centre,
+  input  logic [4:0]  held_gate_width,
   output logic        peak_done,
   output logic [2:0]  peak_found,     // track gate 0, track gate 1, free search
   output logic [17:0] peak_bin
@@ -89,22 +94,32 @@ module ric_ridge_detect
   end
 
   // STAGE A: ABSOLUTE VALUES AND GATES
-  // Gates are ignored in a frame with a new chirp, because the tracks that made them close there.
+  // In a frame with a new chirp the open gates keep no peak, because their tracks close there, but they
+  // still fence the free search, as the held gates do.
   logic [15:0] abs_re;
   logic [15:0] abs_im;
+  logic [3:0]  fence_open;        // open gates 0 and 1, held gates 0 and 1
+  logic [23:0] fence_centre;
+  logic [19:0] fence_width;
+  logic [3:0]  fence_hit;
   logic [1:0]  gate_hit;
 
   assign abs_re = out_re[15] ? 16'd0 - out_re : out_re;
   assign abs_im = out_im[15] ? 16'd0 - out_im : out_im;
+  assign fence_open = {held_gate_open, gate_open};
+  assign fence_centre = {held_gate_centre, gate_centre};
+  assign fence_width = {held_gate_width, held_gate_width, gate_width, gate_width};
 
-  for (genvar i = 0; i < 2; i++) begin : gate
+  for (genvar i = 0; i < 4; i++) begin : gate
     logic [5:0] distance;
     logic [5:0] magnitude;
 
-    assign distance = out_index - gate_centre[6*i +: 6];
+    assign distance = out_index - fence_centre[6*i +: 6];
     assign magnitude = distance[5] ? 6'd0 - distance : distance;
-    assign gate_hit[i] = gate_open[i] & ~point_new_chirp & (magnitude <= {1'b0, gate_width});
+    assign fence_hit[i] = fence_open[i] & (magnitude <= {1'b0, fence_width[5*i +: 5]});
   end
+
+  assign gate_hit = fence_hit[1:0] & {2{~point_new_chirp}};
 
   logic        a_search;
   logic        a_first;
@@ -113,6 +128,7 @@ module ric_ridge_detect
   logic [15:0] a_abs_re;
   logic [15:0] a_abs_im;
   logic [1:0]  a_gate;
+  logic        a_fenced;
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,6 +140,7 @@ module ric_ridge_detect
       a_abs_re <= '0;
       a_abs_im <= '0;
       a_gate <= '0;
+      a_fenced <= 1'b0;
     end else if (stage_enable) begin
       a_valid <= point_valid;
       a_search <= point_valid & point_search;
@@ -133,6 +150,7 @@ module ric_ridge_detect
       a_abs_re <= abs_re;
       a_abs_im <= abs_im;
       a_gate <= gate_hit;
+      a_fenced <= |fence_hit;
     end
   end
 
@@ -150,6 +168,7 @@ module ric_ridge_detect
   logic [5:0]  b_bin;
   logic [15:0] b_magnitude;
   logic [1:0]  b_gate;
+  logic        b_fenced;
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,6 +179,7 @@ module ric_ridge_detect
       b_bin <= '0;
       b_magnitude <= '0;
       b_gate <= '0;
+      b_fenced <= 1'b0;
     end else if (stage_enable) begin
       b_valid <= a_valid;
       b_search <= a_search;
@@ -168,6 +188,7 @@ module ric_ridge_detect
       b_bin <= a_bin;
       b_magnitude <= (a_abs_re >= a_abs_im) ? sum_re_major : sum_im_major;
       b_gate <= a_gate;
+      b_fenced <= a_fenced;
     end
   end
 
@@ -191,7 +212,7 @@ module ric_ridge_detect
       c_key <= '0;
     end else if (stage_enable) begin
       c_valid <= b_valid;
-      c_candidate <= {candidate & ~(|b_gate), candidate & b_gate[1], candidate & b_gate[0]};
+      c_candidate <= {candidate & ~b_fenced, candidate & b_gate[1], candidate & b_gate[0]};
       c_first <= b_first;
       c_last <= b_last;
       c_key <= {b_magnitude, b_bin[5], ~b_bin[4:0]};
@@ -233,5 +254,24 @@ module ric_ridge_detect
       peak_done <= c_valid & c_last;
     end
   end
+
+  // SEARCH CHECKS
+  // The gates hold still from the forward start to the search strobe, so the free peak can be checked
+  // against every open and held gate when it is reported.
+  function automatic logic fences(logic [5:0] bin, logic open, logic [5:0] centre, logic [4:0] width);
+    logic [5:0] distance;
+    distance = bin - centre;
+    return open && ((distance[5] ? 6'd0 - distance : distance) <= {1'b0, width});
+  endfunction
+
+  free_and_gate_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
+    c_candidate[2] |-> !c_candidate[1] && !c_candidate[0]);
+
+  free_peak_outside_gates: assert property (@(posedge clk) disable iff (!rst_n)
+    peak_done && peak_found[2] |->
+      !fences(peak_bin[17:12], gate_open[0], gate_centre[5:0], gate_width)
+      && !fences(peak_bin[17:12], gate_open[1], gate_centre[11:6], gate_width)
+      && !fences(peak_bin[17:12], held_gate_open[0], held_gate_centre[5:0], held_gate_width)
+      && !fences(peak_bin[17:12], held_gate_open[1], held_gate_centre[11:6], held_gate_width));
 
 endmodule

@@ -21,6 +21,9 @@ module ric_ridge_tracker
   output logic [1:0]  gate_open,
   output logic [11:0] gate_centre,
   output logic [4:0]  gate_width,
+  output logic [1:0]  held_gate_open, // gates of tracks closed at the last update, for its next frame only
+  output logic [11:0] held_gate_centre,
+  output logic [4:0]  held_gate_width,
   output logic [3:0]  mask_enable,    // lines 0 and 1 current chirp, 2 and 3 closing
   output logic [23:0] mask_centre,
   output logic [19:0] mask_width,
@@ -35,6 +38,7 @@ module ric_ridge_tracker
 
   // UPDATE STEPS
   localparam logic [3:0] STEP_RESIDUAL0 = 4'd1;
+  localparam logic [3:0] STEP_SHARED_PEAK = 4'd2;
   localparam logic [3:0] STEP_ALPHA0 = 4'd2;
   localparam logic [3:0] STEP_BETA0 = 4'd3;
   localparam logic [3:0] STEP_ALPHA1 = 4'd4;
@@ -123,8 +127,13 @@ module ric_ridge_tracker
   end
 
   // DETECTION RESULTS
+  // When both gates report one bin or neighbouring bins, they hold one ridge. The track with the smaller
+  // residual magnitude keeps its peak, track 0 on a tie, and the other one's peak is dropped, so it counts
+  // a miss.
   logic [2:0]  found;
   logic [5:0]  found_bin [3];
+  logic        shared_peak;
+  logic [11:0] residual_magnitude [TRACKS];
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,6 +145,12 @@ module ric_ridge_tracker
       found <= peak_found;
       for (int s = 0; s < 3; s++) begin
         found_bin[s] <= peak_bin[6*s +: 6];
+      end
+    end else if ((update_step == STEP_SHARED_PEAK) && shared_peak) begin
+      if (residual_magnitude[0] <= residual_magnitude[1]) begin
+        found[1] <= 1'b0;
+      end else begin
+        found[0] <= 1'b0;
       end
     end
   end
@@ -242,6 +257,25 @@ module ric_ridge_tracker
     end
   end
 
+  // SHARED PEAK
+  logic [5:0] peak_distance;
+
+  assign peak_distance = found_bin[0] - found_bin[1];
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      shared_peak <= 1'b0;
+      for (int i = 0; i < TRACKS; i++) begin
+        residual_magnitude[i] <= '0;
+      end
+    end else if (update_step == STEP_RESIDUAL0) begin
+      shared_peak <= (&track_open) & (&found[1:0]) & ((peak_distance == 6'd0) | (peak_distance == 6'd1) | (peak_distance == 6'd63));
+      for (int i = 0; i < TRACKS; i++) begin
+        residual_magnitude[i] <= residual[i][11] ? 12'd0 - residual[i] : residual[i];
+      end
+    end
+  end
+
   // A chirp closes at a new chirp or when the frame ends outside it. A new track takes the lowest free
   // enabled slot, one a frame, from the free search.
   assign chirp_close = (|track_open) & (frame_new_chirp | ~frame_inside_end);
@@ -315,10 +349,18 @@ module ric_ridge_tracker
   end
 
   // GATES
+  // A track closed by the chirp leaves its prediction without a measurement, round(x + v), as a held
+  // gate with the width of its last gate. It fences the next frame's free search and is dropped at that
+  // frame's update, or at its forward start if the frame gets no update.
   logic [11:0] rounded_position [TRACKS];
+  logic [11:0] held_position [TRACKS];
+  logic        skipped_frame;
+
+  assign skipped_frame = forward_start & ~inside_end & ~(|gate_open);
 
   for (genvar i = 0; i < TRACKS; i++) begin : gate_round
     assign rounded_position[i] = track_position[i] + 12'd32;
+    assign held_position[i] = track_position[i] + track_velocity[i] + 12'd32;
   end
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
@@ -331,6 +373,23 @@ module ric_ridge_tracker
       gate_centre[5:0] <= track_open[0] ? rounded_position[0][11:6] : 6'd0;
       gate_centre[11:6] <= track_open[1] ? rounded_position[1][11:6] : 6'd0;
       gate_width <= active_gate_width;
+    end
+  end
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      held_gate_open <= '0;
+      held_gate_centre <= '0;
+      held_gate_width <= '0;
+    end else if (update_step == STEP_STATE) begin
+      held_gate_open <= chirp_close ? track_open : 2'b00;
+      held_gate_centre[5:0] <= (chirp_close & track_open[0]) ? held_position[0][11:6] : 6'd0;
+      held_gate_centre[11:6] <= (chirp_close & track_open[1]) ? held_position[1][11:6] : 6'd0;
+      held_gate_width <= chirp_close ? gate_width : 5'd0;
+    end else if (skipped_frame) begin
+      held_gate_open <= '0;
+      held_gate_centre <= '0;
+      held_gate_width <= '0;
     end
   end
 
@@ -668,5 +727,13 @@ module ric_ridge_tracker
     !(fit_running && (update_step != 4'd0)));
   fit_before_update: assert property (@(posedge clk) disable iff (!rst_n)
     peak_done |-> !fit_request && !fit_running);
+
+  // TRACKING CHECKS
+  // No ridge feeds two tracks, and a frame without an update leaves no held gate behind.
+  one_track_a_peak: assert property (@(posedge clk) disable iff (!rst_n)
+    (update_step == STEP_STATE) && (&track_open) && !chirp_close |->
+      !((&track_hit) && ((peak_distance == 6'd0) || (peak_distance == 6'd1) || (peak_distance == 6'd63))));
+  held_gates_dropped: assert property (@(posedge clk) disable iff (!rst_n)
+    skipped_frame |=> held_gate_open == 2'b00);
 
 endmodule

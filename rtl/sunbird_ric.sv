@@ -255,6 +255,9 @@ module sunbird_ric #(
   logic [1:0]  gate_open;
   logic [11:0] gate_centre;
   logic [4:0]  gate_width;
+  logic [1:0]  held_gate_open;
+  logic [11:0] held_gate_centre;
+  logic [4:0]  held_gate_width;
   logic        peak_done;
   logic [2:0]  peak_found;
   logic [17:0] peak_bin;
@@ -263,46 +266,52 @@ module sunbird_ric #(
   logic [19:0] mask_width;
 
   ric_ridge_detect u_ridge_detect (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .out_start      (out_start),
-    .out_inverse    (out_inverse),
-    .out_index      (out_index),
-    .out_re         (out_re),
-    .out_im         (out_im),
-    .new_chirp      (frame_new_chirp),
-    .inside_end     (frame_inside_end),
-    .pending_config (pending_config),
-    .gate_open      (gate_open),
-    .gate_centre    (gate_centre),
-    .gate_width     (gate_width),
-    .peak_done      (peak_done),
-    .peak_found     (peak_found),
-    .peak_bin       (peak_bin)
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .out_start        (out_start),
+    .out_inverse      (out_inverse),
+    .out_index        (out_index),
+    .out_re           (out_re),
+    .out_im           (out_im),
+    .new_chirp        (frame_new_chirp),
+    .inside_end       (frame_inside_end),
+    .pending_config   (pending_config),
+    .gate_open        (gate_open),
+    .gate_centre      (gate_centre),
+    .gate_width       (gate_width),
+    .held_gate_open   (held_gate_open),
+    .held_gate_centre (held_gate_centre),
+    .held_gate_width  (held_gate_width),
+    .peak_done        (peak_done),
+    .peak_found       (peak_found),
+    .peak_bin         (peak_bin)
   );
 
   ric_ridge_tracker u_ridge_tracker (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .hop_cycle      (hop_cycle),
-    .out_start      (out_start),
-    .out_inverse    (out_inverse),
-    .new_chirp      (frame_new_chirp),
-    .inside_end     (frame_inside_end),
-    .pending_config (pending_config),
-    .peak_done      (peak_done),
-    .peak_found     (peak_found),
-    .peak_bin       (peak_bin),
-    .gate_open      (gate_open),
-    .gate_centre    (gate_centre),
-    .gate_width     (gate_width),
-    .mask_enable    (mask_enable),
-    .mask_centre    (mask_centre),
-    .mask_width     (mask_width),
-    .track_status   (track_status),
-    .status_request (status_request)
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .hop_cycle        (hop_cycle),
+    .out_start        (out_start),
+    .out_inverse      (out_inverse),
+    .new_chirp        (frame_new_chirp),
+    .inside_end       (frame_inside_end),
+    .pending_config   (pending_config),
+    .peak_done        (peak_done),
+    .peak_found       (peak_found),
+    .peak_bin         (peak_bin),
+    .gate_open        (gate_open),
+    .gate_centre      (gate_centre),
+    .gate_width       (gate_width),
+    .held_gate_open   (held_gate_open),
+    .held_gate_centre (held_gate_centre),
+    .held_gate_width  (held_gate_width),
+    .mask_enable      (mask_enable),
+    .mask_centre      (mask_centre),
+    .mask_width       (mask_width),
+    .track_status     (track_status),
+    .status_request   (status_request)
   );
 
   // SPECTROGRAM AND RECONSTRUCTION

@@ -77,6 +77,65 @@ def scenario(rng):
             bins[index] = (-32768, 5) if f % 2 == 0 else (7, 32767)
         frames.append((bins, int(f == 0), int(f < 5), config_e))
     gap(4)
+
+    # Two tracks at 10 and 14 share one peak at 12, at equal residuals, then track 1 gets one at 13.
+    config_f = dict(CONFIG_DEFAULT, miss_limit=3)
+    for f, ridges in enumerate([[(14, 8000), (10, 9000)]] * 3 + [[(12, 9000)], [(13, 9000)], [(13, 9000)]]):
+        frames.append((spectrum(rng, ridges), int(f == 0), 1, config_f))
+    gap(2)
+
+    # One ridge topping two neighbouring bins, each in another gate: first at equal residuals, so track 0
+    # keeps its peak, then nearer track 1.
+    for width, (low, high), tops in ((1, (11, 14), ((12, 9000), (13, 8000))), (2, (10, 14), ((12, 5000), (13, 9000)))):
+        config_h = dict(CONFIG_DEFAULT, gate_width=width, miss_limit=3)
+        for f in range(6):
+            bins = spectrum(rng, [(high, 8000), (low, 9000)])
+            if f == 3:
+                bins = spectrum(rng, [])
+                for index, level in tops:
+                    bins[index] = (level, -(level // 3))
+            frames.append((bins, int(f == 0), 1, config_h))
+        gap(2)
+
+    # Ridges crossing at one bin a frame each, at DC, across the band edge and at -20, with the stronger
+    # ridge in either slot and with equal strength. The stronger one is drawn last, so it keeps the
+    # crossing bin.
+    crossings = [(0, (9000, 6000), (0, 0)), (0, (9000, 6000), (1, 0)), (21, (9000, 6000), (0, 0)),
+                 (-20, (9000, 6000), (1, 0)), (0, (8000, 8000), (0, 0)), (21, (8000, 8000), (0, 0))]
+    for chirp, (centre, levels, begins) in enumerate(crossings):
+        config_g = dict(CONFIG_DEFAULT, miss_limit=4, gate_width=3 + chirp % 2, alpha=128 + 8 * chirp)
+        for f in range(20):
+            ridges = []
+            if f >= begins[1]:
+                ridges.append((centre + 12 - f, levels[1]))
+            if f >= begins[0]:
+                ridges.append((centre - 12 + f, levels[0]))
+            frames.append((spectrum(rng, ridges), int(f == 0), 1, config_g))
+        gap(2)
+
+    # Chirp boundaries: the old chirp's strong ridge is still seen in the two frames that hold samples of
+    # both chirps, and the new chirp's ridge lies elsewhere. The old ridge is tracked in slot 0, then slot 1.
+    # Then the old chirp ends inside a frame before the new one starts, the new ridge lies inside the old
+    # gates, and a frame outside the chirps drops the held gates.
+    config_old = dict(CONFIG_DEFAULT, gate_width=4, mask_width=3)
+    config_new = dict(CONFIG_DEFAULT, gate_width=2, mask_width=2, threshold=2000)
+    boundaries = [(0, -5, [(1, 1), (0, 1), (0, 1), (0, 1)]), (1, -5, [(1, 1), (0, 1), (0, 1), (0, 1)]),
+                  (0, -5, [(0, 0), (1, 1), (0, 1), (0, 1)]), (1, 23, [(1, 1), (0, 1), (0, 1), (0, 1)]),
+                  (0, 23, [(0, 0), (0, 0), (1, 1), (0, 1)])]
+    for old_slot, new_ridge, flags in boundaries:
+        for f in range(8):
+            ridges = [(-24 - f, 4000)]
+            if f >= old_slot:
+                ridges.append((14 + f, 12000))
+            frames.append((spectrum(rng, ridges), int(f == 0), 1, config_old))
+        started = False
+        for f, (new_chirp, inside_end) in enumerate(flags + [(0, 1)] * 2, start=8):
+            started = started or bool(new_chirp)
+            ridges = [(new_ridge, 5000)]
+            if f < 10:
+                ridges.append((14 + f, 12000))
+            frames.append((spectrum(rng, ridges), new_chirp, inside_end, config_new if started else config_old))
+        gap(2)
     return frames
 
 
@@ -107,10 +166,11 @@ def main():
             f.write(f"{word:06x}\n")
     with open(os.path.join(out, "gates.hex"), "w") as f:
         for r in results:
-            g = r.gates
-            word = (int(g[1].open) << 18) | (int(g[0].open) << 17) | ((g[1].centre & 63) << 11)
-            word |= ((g[0].centre & 63) << 5) | g[0].width
-            f.write(f"{word:05x}\n")
+            word = 0
+            for g in (r.held, r.gates):
+                word = (word << 19) | (int(g[1].open) << 18) | (int(g[0].open) << 17) | ((g[1].centre & 63) << 11)
+                word |= ((g[0].centre & 63) << 5) | g[0].width
+            f.write(f"{word:010x}\n")
     with open(os.path.join(out, "masks.hex"), "w") as f:
         for frame in range(len(frames) - 1):
             lines = model.mask_lines(frame)
@@ -134,6 +194,22 @@ def main():
     closes = sum(r.status is not None for r in results)
     lines = sum(sum(line.enable for line in model.mask_lines(fr)) for fr in range(len(frames) - 1))
     print(f"frames {len(frames)}, searched {searched}, chirps closed {closes}, mask lines {lines}")
+
+    # The run must reach both tracker rules: a peak in both gates, gates that fence the free search of
+    # a frame with a new chirp, and held gates in a searched frame.
+    def distance(r):
+        if r.peaks is None or not (r.peaks[0].found and r.peaks[1].found):
+            return None
+        return abs(wrap(r.peaks[0].bin - r.peaks[1].bin, 6))
+
+    shared = sum(distance(r) == 0 for r in results)
+    neighbours = sum(distance(r) == 1 for r in results)
+    fenced = sum(r.peaks is not None and frame[1] and any(g.open for g in r.gates) for r, frame in zip(results, frames))
+    held = sum(r.peaks is not None and any(g.open for g in r.held) for r in results)
+    print(f"shared peaks {shared}, neighbouring peaks {neighbours}, new chirps fenced by open gates {fenced}, "
+          f"searches fenced by held gates {held}")
+    if not (shared and neighbours and fenced and held):
+        sys.exit("make_vectors: the run misses a tracker rule")
 
 
 if __name__ == "__main__":

@@ -2,7 +2,7 @@
 module tracker_tb;
   import ric_pkg::*;
 
-  localparam int MAX_FRAMES = 256;
+  localparam int MAX_FRAMES = 512;
   localparam int FORWARD_CYCLE = ENGINE_LATENCY;
   localparam int INVERSE_CYCLE = (64 + ENGINE_LATENCY) % HOP_CYCLES;
   localparam int DONE_DELAY = 67;
@@ -11,7 +11,7 @@ module tracker_tb;
   logic [31:0] spectrum [MAX_FRAMES*64];
   logic [63:0] frames [MAX_FRAMES];
   logic [21:0] peaks [MAX_FRAMES];
-  logic [18:0] gates [MAX_FRAMES];
+  logic [37:0] gates [MAX_FRAMES];   // held gates above the open gates
   logic [47:0] masks [MAX_FRAMES];
   logic [82:0] status [MAX_FRAMES];
   logic [31:0] count [1];
@@ -43,6 +43,9 @@ module tracker_tb;
   logic [1:0]  gate_open;
   logic [11:0] gate_centre;
   logic [4:0]  gate_width;
+  logic [1:0]  held_gate_open;
+  logic [11:0] held_gate_centre;
+  logic [4:0]  held_gate_width;
   logic        peak_done;
   logic [2:0]  peak_found;
   logic [17:0] peak_bin;
@@ -55,46 +58,52 @@ module tracker_tb;
   always #5 clk = ~clk;
 
   ric_ridge_detect u_ridge_detect (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (1'b0),
-    .out_start      (out_start),
-    .out_inverse    (out_inverse),
-    .out_index      (out_index),
-    .out_re         (out_re),
-    .out_im         (out_im),
-    .new_chirp      (new_chirp),
-    .inside_end     (inside_end),
-    .pending_config (pending_config),
-    .gate_open      (gate_open),
-    .gate_centre    (gate_centre),
-    .gate_width     (gate_width),
-    .peak_done      (peak_done),
-    .peak_found     (peak_found),
-    .peak_bin       (peak_bin)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .out_start        (out_start),
+    .out_inverse      (out_inverse),
+    .out_index        (out_index),
+    .out_re           (out_re),
+    .out_im           (out_im),
+    .new_chirp        (new_chirp),
+    .inside_end       (inside_end),
+    .pending_config   (pending_config),
+    .gate_open        (gate_open),
+    .gate_centre      (gate_centre),
+    .gate_width       (gate_width),
+    .held_gate_open   (held_gate_open),
+    .held_gate_centre (held_gate_centre),
+    .held_gate_width  (held_gate_width),
+    .peak_done        (peak_done),
+    .peak_found       (peak_found),
+    .peak_bin         (peak_bin)
   );
 
   ric_ridge_tracker u_ridge_tracker (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (1'b0),
-    .hop_cycle      (hop_cycle),
-    .out_start      (out_start),
-    .out_inverse    (out_inverse),
-    .new_chirp      (new_chirp),
-    .inside_end     (inside_end),
-    .pending_config (pending_config),
-    .peak_done      (peak_done),
-    .peak_found     (peak_found),
-    .peak_bin       (peak_bin),
-    .gate_open      (gate_open),
-    .gate_centre    (gate_centre),
-    .gate_width     (gate_width),
-    .mask_enable    (mask_enable),
-    .mask_centre    (mask_centre),
-    .mask_width     (mask_width),
-    .track_status   (track_status),
-    .status_request (status_request)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .hop_cycle        (hop_cycle),
+    .out_start        (out_start),
+    .out_inverse      (out_inverse),
+    .new_chirp        (new_chirp),
+    .inside_end       (inside_end),
+    .pending_config   (pending_config),
+    .peak_done        (peak_done),
+    .peak_found       (peak_found),
+    .peak_bin         (peak_bin),
+    .gate_open        (gate_open),
+    .gate_centre      (gate_centre),
+    .gate_width       (gate_width),
+    .held_gate_open   (held_gate_open),
+    .held_gate_centre (held_gate_centre),
+    .held_gate_width  (held_gate_width),
+    .mask_enable      (mask_enable),
+    .mask_centre      (mask_centre),
+    .mask_width       (mask_width),
+    .track_status     (track_status),
+    .status_request   (status_request)
   );
 
   // STIMULUS AND CHECKS
@@ -126,6 +135,7 @@ module tracker_tb;
     logic forward;
     logic [21:0] peak_expect;
     logic [82:0] status_expect;
+    logic [37:0] gates_seen;
 
     for (int f = 0; f < frame_count; f++) begin
       expected_strobes += int'(peaks[f][21]);
@@ -189,9 +199,10 @@ module tracker_tb;
       end
 
       // GATES AT THE FORWARD START
+      gates_seen = {held_gate_open, held_gate_centre, held_gate_width, gate_open, gate_centre, gate_width};
       if (forward && out_start && frame >= 0 && frame < frame_count) begin
-        if ({gate_open, gate_centre, gate_width} != gates[frame]) begin
-          fail("gates", frame, 96'({gate_open, gate_centre, gate_width}), 96'(gates[frame]));
+        if (gates_seen != gates[frame]) begin
+          fail("gates", frame, 96'(gates_seen), 96'(gates[frame]));
         end
       end
 

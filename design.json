@@ -88,7 +88,8 @@
       "+test=bypass",
       "+test=first_slot",
       "+test=config_change",
-      "+test=idle_gap"
+      "+test=idle_gap",
+      "+test=tracking"
     ]
   },
   "spec": "doc/specification.rst",

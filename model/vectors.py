@@ -1,3 +1,4 @@
+import itertools
 import sys
 from dataclasses import asdict, dataclass, field, replace
 from pathlib import Path
@@ -36,6 +37,7 @@ class Chirp:
     q12: np.ndarray
     clean: np.ndarray        # targets and noise, before quantization
     interference: np.ndarray
+    ridges: tuple = ()
 
 
 def chirp_signal(count, rng, tones=(), ridges=(), noise=0.0):
@@ -56,7 +58,7 @@ def chirp_signal(count, rng, tones=(), ridges=(), noise=0.0):
     total = clean + interference
     i12 = np.clip(np.round(total.real), -2048, 2047).astype(int)
     q12 = np.clip(np.round(total.imag), -2048, 2047).astype(int)
-    return Chirp(i12, q12, clean, interference)
+    return Chirp(i12, q12, clean, interference, tuple(ridges))
 
 
 def chirp_beats(chirp, first_cycle, skip=(), extra=()):
@@ -88,6 +90,7 @@ class Case:
     apb_resets: list = field(default_factory=list)
     earlier_writes: list | None = None           # register writes that survive a core reset before cycle 0
     chirps: list = field(default_factory=list)   # (first sample, Chirp) for the checks
+    parts: dict = field(default_factory=dict)    # chirps of each part of a combined case, in order
 
 
 WORKLOAD_CONFIG = Config(bypass=0, threshold=1500, gate_width=6, mask_width=4, miss_limit=2,
@@ -138,7 +141,7 @@ def chirps(configs=CHIRPS_CONFIGS):
     plan = [
         # length, phase, gap after, ridges, skipped positions, second beats
         (400, 0, 40, [Ridge(-12.0, 1.0, 600), Ridge(14.0, -0.5, 500)], (100, 101, 257), ()),
-        (200, 2, 36, [*broken_ridge(3.0, -2.0, 650, 90, 150)], (), ((120, 1),)),
+        (200, 2, 36, [*broken_ridge(3.0, -2.0, 650, 85, 165)], (), ((120, 1),)),
         (400, 3, 24, [Ridge(-20.0, 2.0, 600), *broken_ridge(20.0, 0.5, 450, 220, 290)], (), ()),
         (400, 1, 48, [*broken_ridge(12.0, -3.0, 700, 250, 290)], tuple(range(150, 155)), ()),
         (400, 0, 40, [*broken_ridge(-4.0, 1.0, 620, 200, 300), Ridge(24.0, -1.0, 520)], (), ()),
@@ -413,6 +416,241 @@ def check_idle_gap(case, result):
             raise ValueError(f"{case.name}: a gap of {gap} slots is too short for every unit to go idle")
 
 
+# RIDGE PROPERTIES
+# These judge the mask lines against each ridge's frequency as chirp_signal defines it, never against the
+# tracker's own state.
+
+def fold(value):
+    return (value + 32) % 64 - 32
+
+
+def ridge_bin(ridge, first, frame):
+    """Frequency of a ridge at the centre of a frame, in bins, not folded."""
+    centre = frame * HOP_SLOTS + (FRAME_POINTS - 1) / 2 - first
+    return ridge.start_bin + ridge.slope * centre / HOP_SLOTS
+
+
+def ridge_span(ridge, first, length):
+    end = length if ridge.count is None else ridge.first + ridge.count
+    return first + ridge.first, first + end
+
+
+def ridge_fills(ridge, first, length, frame):
+    begin, end = ridge_span(ridge, first, length)
+    return begin <= frame * HOP_SLOTS and frame * HOP_SLOTS + FRAME_POINTS <= end
+
+
+def on_line(position, line):
+    return bool(line.enable) and abs(fold(position - line.centre)) <= line.width
+
+
+def masked_apart(positions, lines):
+    """True if every position lies on an enabled line, each on a line of its own."""
+    return any(all(on_line(position, lines[k]) for position, k in zip(positions, order))
+               for order in itertools.permutations(range(len(lines)), len(positions)))
+
+
+def unmasked_ridge(positions, lines):
+    """Words naming why masked_apart fails."""
+    for number, position in enumerate(positions, 1):
+        if not any(on_line(position, line) for line in lines):
+            return f"ridge {number} at bin {fold(position):.1f} lies on no mask line"
+    return "the ridges share one mask line (" + ", ".join(f"bin {fold(p):.1f}" for p in positions) + ")"
+
+
+TRACKING_CONFIG = Config(bypass=0, threshold=1500, gate_width=5, mask_width=3, miss_limit=3,
+                         track_enable=3, alpha=144, beta=56)
+CROSSING_HELD_FRAMES = 2    # both ridges masked apart up to this many frames before the crossing
+CROSSING_SETTLE_FRAMES = 3  # and from this many frames after it to the chirp's end
+
+
+def crossing(start=FIRST_BEAT_CYCLE):
+    """Two ridges of different slope crossing in the middle of each chirp, near DC and near +-20 bins."""
+    rng = np.random.default_rng(10010)
+    tones = [Tone(-27.6, 70), Tone(14.2, 50)]
+    plan = [
+        # phase, ridges; the stronger ridge opens slot 0 in chirp 1, and slot 1 in chirps 2 and 4 by starting late
+        (1, [Ridge(-8.0, 1.0, 450), Ridge(16.0, -2.0, 720)]),
+        (3, [Ridge(-8.0, 1.0, 450), Ridge(16.0, -2.0, 720, first=48)]),
+        (0, [Ridge(4.0, 2.0, 600), Ridge(28.0, -1.0, 600)]),
+        (2, [Ridge(-32.0, 1.0, 460), Ridge(-8.0, -2.0, 700, first=48)]),
+    ]
+    case = Case("crossing", [], model.config_writes(TRACKING_CONFIG, FIRST_WRITE_CYCLE))
+    cycle = start
+    for phase, ridges in plan:
+        cycle = cycle - cycle % SLOT_CYCLES + phase
+        chirp = chirp_signal(512, rng, tones, ridges, noise=2.0)
+        case.chirps.append((cycle // SLOT_CYCLES + 1, chirp))
+        new, cycle = chirp_beats(chirp, cycle)
+        case.beats += new
+        cycle += 112 * SLOT_CYCLES
+    return case, cycle
+
+
+def crossing_frame(first, chirp):
+    """Frame whose centre lies nearest the one crossing of the chirp's two ridges."""
+    one, two = chirp.ridges
+    spans = [ridge_span(ridge, 0, len(chirp.i12)) for ridge in chirp.ridges]
+    begin, end = max(span[0] for span in spans), min(span[1] for span in spans)
+    rate = (one.slope - two.slope) / HOP_SLOTS
+    samples = [(64 * k - one.start_bin + two.start_bin) / rate for k in range(-3, 4)]
+    samples = [n for n in samples if begin <= n < end]
+    if len(samples) != 1:
+        raise ValueError(f"the ridges of a chirp cross {len(samples)} times")
+    return round((first + samples[0] - (FRAME_POINTS - 1) / 2) / HOP_SLOTS)
+
+
+def check_crossing(case, result):
+    failures = []
+    for number, (first, chirp) in enumerate(case.chirps, 1):
+        crossed = crossing_frame(first, chirp)
+        frames = [frame for frame in range(len(result.frames))
+                  if all(ridge_fills(ridge, first, len(chirp.i12), frame) for ridge in chirp.ridges)]
+        positions = {frame: [ridge_bin(ridge, first, frame) for ridge in chirp.ridges] for frame in frames}
+        masked = {frame: masked_apart(positions[frame], result.frames[frame].lines) for frame in frames}
+        before = [frame for frame in frames if frame <= crossed - CROSSING_HELD_FRAMES]
+        after = [frame for frame in frames if frame > crossed]
+        if len(before) < 3 or len(after) < CROSSING_SETTLE_FRAMES + 2:
+            raise ValueError(f"{case.name}: chirp {number} crosses too near its start or end")
+
+        again = None
+        for frame in reversed(after):
+            if not masked[frame]:
+                break
+            again = frame
+        where = fold(ridge_bin(chirp.ridges[0], first, crossed))
+        masked_before = sum(masked[frame] for frame in before)
+        summary = (f"{case.name}: chirp {number} crosses in frame {crossed} near bin {where:.1f}; "
+                   f"masked apart in {masked_before} of {len(before)} frames before it; ")
+        if again is None:
+            print(summary + f"not masked apart at the chirp's last full frame {after[-1]}")
+        else:
+            print(summary + f"masked apart again from frame {again} (crossing + {again - crossed})")
+
+        late = [frame for frame in before + after
+                if not masked[frame] and (frame < crossed or frame >= crossed + CROSSING_SETTLE_FRAMES)]
+        if late:
+            frame = late[0]
+            offset = f"+ {frame - crossed}" if frame > crossed else f"- {crossed - frame}"
+            failures.append(f"chirp {number}, frame {frame} (crossing {offset}): "
+                            + unmasked_ridge(positions[frame], result.frames[frame].lines))
+    if failures:
+        raise ValueError(f"{case.name}: " + "; ".join(failures))
+
+
+BOUNDARY_MASKED_FROM = 2    # the new chirp's ridges masked from this many frames after its new-chirp frame on
+
+
+def chirp_boundary(start=FIRST_BEAT_CYCLE):
+    """Chirp A's strong ridge ends with A, and chirp B starts inside a frame with its ridges elsewhere.
+
+    A and B come in pairs, 112 slots from the next pair. The old ridge is tracked in slot 0 in the first
+    pair and in slot 1 in the second, after a weaker ridge that ends early has taken slot 0. In the third
+    and fourth pairs both slots are open at A's end and B has two ridges. A ends in the second half of
+    B's new-chirp frame in the first three pairs, so its tracks close there, and in the first half in the
+    fourth, so they close at the frame before for want of inside_end.
+    """
+    rng = np.random.default_rng(11011)
+    tones = [Tone(-3.4, 60), Tone(22.7, 40)]
+    plan = [
+        # (length, phase, ridges, gap after) of A, then of B
+        ((296, 1, [Ridge(6.0, 0.5, 700)], 8),
+         (320, 2, [Ridge(-20.0, 0.5, 520)], 112)),
+        ((316, 3, [Ridge(-24.0, -0.5, 420, 0, 160), Ridge(10.0, -0.5, 720, first=40)], 2),
+         (320, 0, [Ridge(-16.0, -0.5, 540)], 112)),
+        ((326, 0, [Ridge(-2.0, -1.0, 700), Ridge(20.0, 0.5, 480)], 5),
+         (320, 3, [Ridge(-2.0, 0.5, 560), Ridge(14.0, 0.0, 500)], 112)),
+        ((277, 2, [Ridge(-4.0, 1.0, 680), Ridge(24.0, -0.5, 400)], 25),
+         (320, 1, [Ridge(-14.0, 1.0, 560), Ridge(-28.0, 0.0, 500)], 112)),
+    ]
+    case = Case("chirp_boundary", [], model.config_writes(TRACKING_CONFIG, FIRST_WRITE_CYCLE))
+    cycle = start
+    for pair in plan:
+        for length, phase, ridges, gap in pair:
+            cycle = cycle - cycle % SLOT_CYCLES + phase
+            chirp = chirp_signal(length, rng, tones, ridges, noise=2.0)
+            case.chirps.append((cycle // SLOT_CYCLES + 1, chirp))
+            new, cycle = chirp_beats(chirp, cycle)
+            case.beats += new
+            cycle += gap * SLOT_CYCLES
+    return case, cycle
+
+
+def check_chirp_boundary(case, result):
+    failures = []
+    width = TRACKING_CONFIG.mask_width
+    for index in range(0, len(case.chirps), 2):
+        (first_a, chirp_a), (first_b, chirp_b) = case.chirps[index], case.chirps[index + 1]
+        pair = f"chirps {index + 1} and {index + 2}"
+        boundary = first_b // HOP_SLOTS - 1
+        end_a = first_a + len(chirp_a.i12) - 1
+        if first_b % HOP_SLOTS == 0 or end_a < boundary * HOP_SLOTS or not result.frames[boundary].summary.new_chirp:
+            raise ValueError(f"{case.name}: {pair} do not meet inside frame {boundary}")
+        closes = [record.frame for record in result.status if boundary - 1 <= record.frame <= boundary]
+        if not closes:
+            raise ValueError(f"{case.name}: chirp {index + 1} has no open track at its end")
+        old = [ridge for ridge in chirp_a.ridges if ridge_span(ridge, 0, len(chirp_a.i12))[1] == len(chirp_a.i12)]
+        if not old:
+            raise ValueError(f"{case.name}: no ridge of chirp {index + 1} lasts to its end")
+        last = (first_b + len(chirp_b.i12) - 1) // HOP_SLOTS
+
+        # lines on the old ridge's path, apart from A's closing lines
+        # B's ridges keep more than two widths from that path, so a line that holds one cannot reach it.
+        stray = []
+        for frame in range(boundary, last + 1):
+            lines = result.frames[frame].lines
+            lines = lines[:2] if frame <= closes[0] else lines
+            for ridge in old:
+                position = ridge_bin(ridge, first_a, frame)
+                for ridge_b in chirp_b.ridges:
+                    distance = abs(fold(ridge_bin(ridge_b, first_b, frame) - position))
+                    if distance <= 2 * width + 1:
+                        raise ValueError(f"{case.name}: {pair}, a ridge of chirp {index + 2} passes "
+                                         f"{distance:.1f} bins from the old ridge in frame {frame}")
+                for number, line in enumerate(lines):
+                    if on_line(position, line):
+                        stray.append((frame, number, line.centre, position))
+        if stray:
+            frame, number, centre, position = stray[0]
+            failures.append(f"{pair}, frame {frame} (boundary + {frame - boundary}): line {number} at bin {centre} "
+                            f"lies on the old ridge's path at bin {fold(position):.1f}")
+
+        # the new chirp's ridges
+        full = [frame for frame in range(boundary, last + 1)
+                if all(ridge_fills(ridge, first_b, len(chirp_b.i12), frame) for ridge in chirp_b.ridges)]
+        positions = {frame: [ridge_bin(ridge, first_b, frame) for ridge in chirp_b.ridges] for frame in full}
+        unmasked = [frame for frame in full if not masked_apart(positions[frame], result.frames[frame].lines)]
+        listed = f" ({', '.join(map(str, unmasked))})" if unmasked else ""
+        on_old = sorted({frame for frame, *_ in stray})
+        listed_old = f" ({', '.join(map(str, on_old))})" if on_old else ""
+        print(f"{case.name}: {pair} meet in frame {boundary}, tracks closed at frame {closes[0]}; "
+              f"{len(unmasked)} of the {len(full)} full frames of chirp {index + 2} left unmasked{listed}; "
+              f"lines on the old ridge in {len(on_old)} frames{listed_old}")
+        late = [frame for frame in unmasked if frame >= boundary + BOUNDARY_MASKED_FROM]
+        if late:
+            frame = late[0]
+            failures.append(f"{pair}, frame {frame} (boundary + {frame - boundary}): "
+                            + unmasked_ridge(positions[frame], result.frames[frame].lines))
+    if failures:
+        raise ValueError(f"{case.name}: " + "; ".join(failures))
+
+
+# The crossings come first and the chirp boundaries follow, in one bench run, because the bench may hold
+# twelve runs at most. Each part keeps its own property check on its own chirps.
+def tracking():
+    crossings, cycle = crossing()
+    boundaries, _ = chirp_boundary(cycle)
+    case = Case("tracking", crossings.beats + boundaries.beats, crossings.writes,
+                chirps=crossings.chirps + boundaries.chirps)
+    case.parts = {"crossing": len(crossings.chirps), "chirp_boundary": len(boundaries.chirps)}
+    return case
+
+
+def check_tracking(case, result):
+    split = case.parts["crossing"]
+    check_crossing(replace(case, name="crossing", chirps=case.chirps[:split]), result)
+    check_chirp_boundary(replace(case, name="chirp_boundary", chirps=case.chirps[split:]), result)
+
 
 def changed_fields(before, after):
     return [name for name in asdict(after) if getattr(after, name) != getattr(before, name)]
@@ -429,8 +667,9 @@ def check_fields_matter(make_case, configs, result):
                 raise ValueError(f"{make_case.__name__}: {name} of set {index + 1} changes nothing")
 
 
-CASES = [workload, chirps, saturation, bypass, apb_reset, core_reset, first_slot, config_change, idle_gap]
-CASE_CHECKS = {first_slot: check_first_slot, config_change: check_config_change, idle_gap: check_idle_gap}
+CASES = [workload, chirps, saturation, bypass, apb_reset, core_reset, first_slot, config_change, idle_gap, tracking]
+CASE_CHECKS = {first_slot: check_first_slot, config_change: check_config_change, idle_gap: check_idle_gap,
+               tracking: check_tracking}
 FIELD_CHECKS = {chirps: CHIRPS_CONFIGS, config_change: CONFIG_CHANGE_SETS, idle_gap: IDLE_GAP_SETS}
 
 

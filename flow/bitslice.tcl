@@ -64,6 +64,33 @@ proc is_register {inst} {
   return [expr {[$master isSequential] && ![$master isBlock] && [$inst findITerm D] ne "NULL"}]
 }
 
+# Rows beyond the halo of a memory pin, nearest first
+proc pin_rows {macro pin} {
+  global row_ys row_height
+  set box [$macro getBBox]
+  if {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2} {
+    return [lmap y $row_ys {expr {$y >= [$box yMax] ? $y : [continue]}}]
+  }
+  return [lreverse [lmap y $row_ys {expr {$y + $row_height <= [$box yMin] ? $y : [continue]}}]]
+}
+
+# The nearest row with room within two register widths of the pin, else the last row's first room east of it
+proc place_at_pin {flop macro rows pin_x} {
+  set width [[$flop getMaster] getWidth]
+  set wanted [expr {$pin_x - $width / 2}]
+  foreach y $rows {
+    set x [free_x $y $wanted $width]
+    if {$x ne "" && $x - $wanted <= 2 * $width} {
+      break
+    }
+  }
+  if {$x eq ""} {
+    error "bitslice: no room for [register_name $flop] at [$macro getName]"
+  }
+  take_slot $flop $x $y
+  return [list $x $y]
+}
+
 set slots {}
 
 # CAPTURE REGISTERS
@@ -74,35 +101,19 @@ foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
   }
-  set box [$macro getBBox]
   foreach iterm [$macro getITerms] {
     if {![string match "*DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    if {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2} {
-      set rows [lmap y $row_ys {expr {$y >= [$box yMax] ? $y : [continue]}}]
-    } else {
-      set rows [lreverse [lmap y $row_ys {expr {$y + $row_height <= [$box yMin] ? $y : [continue]}}]]
-    }
+    set rows [pin_rows $macro $pin]
     foreach load [[$iterm getNet] getITerms] {
       set flop [$load getInst]
       if {![is_register $flop] || [[$load getMTerm] getName] ne "D" || [dict exists $captured $flop]} {
         continue
       }
-      set width [[$flop getMaster] getWidth]
-      set wanted [expr {$pin_x - $width / 2}]
-      foreach y $rows {
-        set x [free_x $y $wanted $width]
-        if {$x ne "" && $x - $wanted <= 2 * $width} {
-          break
-        }
-      }
-      if {$x eq ""} {
-        error "bitslice: no room for [register_name $flop] at [$macro getName]"
-      }
-      take_slot $flop $x $y
+      lassign [place_at_pin $flop $macro $rows $pin_x] x y
       dict set captured $flop 1
       lappend slots [list [$flop getName] capture [$macro getName] - - $x $y]
     }
@@ -163,9 +174,11 @@ foreach register $sliced {
 }
 
 # STAGES
-# Arrays of registers are linked where logic leads from one to the other. Each array stands in the column of its
-# longest chain of arrays from the unit's inputs, so a delay line and its butterfly keep one column. The logic
-# that an array drives is counted too, as it is to be placed in the gap east of its column.
+# Arrays of registers are linked where logic leads from one to the D pin of the other. Each array stands in the
+# column of its longest chain of arrays from the unit's inputs, so a delay line and its butterfly keep one column.
+# The logic that an array drives is counted too, as it is to be placed in the gap east of its column.
+# The scan chain is stitched by now, and its links into the SCD pins must not count, or the chain order would set
+# the columns instead of the data flow.
 proc fanout_arrays {array insts} {
   global array_of unit_of logic_of
   set logic_of($array) 0.0
@@ -191,7 +204,8 @@ proc fanout_arrays {array insts} {
         continue
       }
       if {[info exists array_of($inst)]} {
-        if {$array_of($inst) ne $array && $unit_of($array_of($inst)) eq $unit_of($array)} {
+        if {[[$load getMTerm] getName] eq "D" && $array_of($inst) ne $array
+            && $unit_of($array_of($inst)) eq $unit_of($array)} {
           dict set found $array_of($inst) 1
         }
         continue
@@ -275,6 +289,255 @@ dict for {array entries} $copies {
     dict lappend members $array $inst
   }
 }
+dict for {array insts} $members {
+  foreach inst $insts {
+    set array_of($inst) $array
+  }
+}
+
+# OTHER REGISTERS
+# Every other register of the units, such as a ROM operand, a twiddle, a counter or a valid flag, gets its slot
+# from the first rule below that applies to its array. The rules are taken in passes, each against the slots
+# given so far, so that a chain of control registers follows the slot of the register at its end.
+# - memory: an array that drives memory input pins, or feeds only registers of its unit that stand at such pins,
+#   stands at those pins as the capture registers do.
+# - feeds: an array that feeds slotted registers of its unit stands one column west of the middle column of
+#   those, beside the registers that feed the same logic, and each of its registers in the middle band of the
+#   registers that it feeds.
+# - output: an array that feeds only other units or ports stands in its unit's last column, in the middle band.
+# - unit: any other array, such as the counter behind a clock gate, stands in its unit's first column, in the
+#   middle band.
+
+# Registers, memory input pins and ports that a register reaches through logic alone. Only the D pin of a
+# register counts, so the scan chain links no registers.
+proc reach_forward {inst} {
+  set registers [dict create]
+  set pins {}
+  set ports 0
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set net [lindex $nets $i]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[llength [$net getBTerms]] > 0} {
+      set ports 1
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock]} {
+        lappend pins $load
+      } elseif {[is_register $cell]} {
+        if {[[$load getMTerm] getName] eq "D"} {
+          dict set registers $cell 1
+        }
+      } elseif {![$master isSequential]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list [dict keys $registers] $pins $ports]
+}
+
+proc unit_of_inst {inst} {
+  return [lindex [split [register_name $inst] ./] 0]
+}
+
+proc middle {values} {
+  set values [lsort -integer -unique $values]
+  return [lindex $values [expr {([llength $values] - 1) / 2}]]
+}
+
+proc middle_band {values} {
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+}
+
+set others [dict create]
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || [dict exists $captured $inst] || [info exists band($inst)]} {
+    continue
+  }
+  set unit [unit_of_inst $inst]
+  if {[lsearch -exact $::env(BITSLICE_UNITS) $unit] < 0} {
+    continue
+  }
+  set array [regsub -all {\[\d+\]} [register_name $inst] {}]
+  set unit_of($array) $unit
+  dict lappend others $array $inst
+}
+
+# Memory
+set rule_count [dict create]
+dict for {array insts} $others {
+  foreach inst $insts {
+    lassign [reach_forward $inst] targets pins ports
+    set forward($inst) [list $targets $ports]
+    if {[llength $pins] > 0} {
+      set pins_of($inst) $pins
+    }
+  }
+}
+set placed_at_pins 1
+while {$placed_at_pins} {
+  set placed_at_pins 0
+  dict for {array insts} $others {
+    set reached [dict create]
+    set direct 0
+    set own 0
+    foreach inst $insts {
+      set pins {}
+      if {[info exists pins_of($inst)]} {
+        set pins $pins_of($inst)
+        set direct 1
+      }
+      foreach target [lindex $forward($inst) 0] {
+        if {[unit_of_inst $target] ne $unit_of($array) || [lsearch -exact $insts $target] >= 0} {
+          continue
+        }
+        if {[info exists pins_of($target)] && [dict exists $captured $target]} {
+          lappend pins {*}$pins_of($target)
+        } else {
+          set own 1
+        }
+      }
+      if {[llength $pins] > 0} {
+        dict set reached $inst $pins
+      }
+    }
+    if {[dict size $reached] == 0 || ($own && !$direct)} {
+      continue
+    }
+    foreach inst $insts {
+      set pins [expr {[dict exists $reached $inst] ? [dict get $reached $inst] : [concat {*}[dict values $reached]]}]
+      set pins_of($inst) $pins
+      set macro [[lindex $pins 0] getInst]
+      set pin_x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {[$pin getBBox] xCenter}]] / double([llength $pins]))}]
+      lassign [place_at_pin $inst $macro [pin_rows $macro [[lindex $pins 0] getBBox]] $pin_x] x y
+      dict set captured $inst 1
+      lappend slots [list [$inst getName] memory [$macro getName] - - $x $y]
+    }
+    dict incr rule_count memory [llength $insts]
+    dict unset others $array
+    set placed_at_pins 1
+  }
+}
+
+# Unit extents: first and last column, and the middle of the bands that its registers use
+foreach unit $::env(BITSLICE_UNITS) {
+  set unit_depths($unit) {}
+  set unit_bands($unit) {}
+}
+dict for {array insts} $members {
+  lappend unit_depths($unit_of($array)) $depth($array)
+  foreach inst $insts {
+    lappend unit_bands($unit_of($array)) $band($inst)
+  }
+}
+
+# Slotted registers of the same unit among some registers, as a list of depths and a band for each
+proc slotted_targets {array targets} {
+  global band depth array_of unit_of
+  set depths {}
+  set target_bands {}
+  foreach target $targets {
+    if {[info exists band($target)] && $unit_of($array_of($target)) eq $unit_of($array)} {
+      lappend depths $depth($array_of($target))
+      lappend target_bands $band($target)
+    }
+  }
+  return [list $depths $target_bands]
+}
+
+while {[dict size $others] > 0} {
+  set found [dict create]
+
+  # Feeds
+  dict for {array insts} $others {
+    set depths {}
+    set array_bands {}
+    foreach inst $insts {
+      lassign [slotted_targets $array [lindex $forward($inst) 0]] inst_depths inst_bands
+      lappend depths {*}$inst_depths
+      lappend array_bands {*}$inst_bands
+      set wanted_bands($inst) $inst_bands
+    }
+    if {[llength $depths] > 0} {
+      dict set found $array [list feeds [expr {max(0, [middle $depths] - 1)}] [middle_band $array_bands]]
+    }
+  }
+
+  # Output
+  if {[dict size $found] == 0} {
+    dict for {array insts} $others {
+      set own 0
+      set outside 0
+      foreach inst $insts {
+        lassign $forward($inst) targets ports
+        set outside [expr {$outside || $ports}]
+        foreach target $targets {
+          if {[unit_of_inst $target] ne $unit_of($array)} {
+            set outside 1
+          } elseif {[lsearch -exact $insts $target] < 0} {
+            set own 1
+          }
+        }
+      }
+      if {$outside && !$own} {
+        set unit $unit_of($array)
+        set last [tcl::mathfunc::max {*}$unit_depths($unit)]
+        dict set found $array [list output $last [middle_band $unit_bands($unit)]]
+      }
+    }
+  }
+
+  # Unit
+  if {[dict size $found] == 0} {
+    dict for {array insts} $others {
+      set unit $unit_of($array)
+      dict set found $array [list unit [tcl::mathfunc::min {*}$unit_depths($unit)] [middle_band $unit_bands($unit)]]
+    }
+  }
+
+  # An array whose registers would all share one band is spread one register a band around it, to keep its
+  # column narrow.
+  dict for {array rule} $found {
+    lassign $rule kind depth($array) array_band
+    set logic_of($array) 0.0
+    set named [lmap inst [dict get $others $array] {list [register_name $inst] $inst}]
+    set insts [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
+    set inst_bands [lmap inst $insts {
+      expr {$kind eq "feeds" && [llength $wanted_bands($inst)] > 0 ? [middle_band $wanted_bands($inst)] : $array_band}
+    }]
+    if {[llength [lsort -unique $inst_bands]] == 1} {
+      set first [expr {max(0, min(2 * $bits - [llength $insts], $array_band - [llength $insts] / 2))}]
+      set inst_bands [lmap inst $insts {expr {$first + [lsearch -exact $insts $inst]}}]
+    }
+    foreach inst $insts b $inst_bands {
+      set band($inst) $b
+      set slice($inst) [list [expr {$b % 2 ? "Q" : "I"}] [expr {$b / 2}]]
+      set rule_of($inst) $kind
+      set array_of($inst) $array
+      dict lappend members $array $inst
+    }
+    dict incr rule_count $kind [llength $insts]
+    dict unset others $array
+  }
+}
 
 # COLUMNS
 # Columns run west to east, unit by unit. In each band a column's registers take the band's rows in turn, each at
@@ -288,6 +551,28 @@ set band_rows [lrange $band_rows $::env(BITSLICE_CAPTURE_ROWS) end-$::env(BITSLI
 set bands [expr {2 * $bits}]
 for {set b 0} {$b < $bands} {incr b} {
   set rows_of($b) [lrange $band_rows [expr {$b * [llength $band_rows] / $bands}] [expr {($b + 1) * [llength $band_rows] / $bands - 1}]]
+}
+
+# Order of the registers in a column. Select copies come first, at the west edge. A delay line is folded, its
+# entries taken alternately from its two ends, so that the entry that the butterfly writes and the one that it
+# reads stand at the west edge too. The butterfly then sits between them and the column before, instead of
+# sending its sum back across the whole delay line.
+proc column_order {array insts} {
+  set names [lmap inst $insts {register_name $inst}]
+  if {[regexp $::env(BITSLICE_COPY_PATTERN) [lindex [split $array ./] end]]} {
+    return [lmap name $names {string cat "0 " $name}]
+  }
+  set length 0
+  foreach name $names {
+    if {![regexp {\[(\d+)\]\[\d+\]$} $name -> entry] || ![regexp $::env(BITSLICE_DELAY_PATTERN) $array]} {
+      return [lmap name $names {string cat "1 " $name}]
+    }
+    set length [expr {max($length, $entry + 1)}]
+  }
+  return [lmap name $names {
+    regexp {^(.*)\[(\d+)\](\[\d+\])$} $name -> prefix entry bit
+    format "1 %s\[%d\]%s" $prefix [expr {2 * $entry < $length ? 2 * $entry : 2 * ($length - 1 - $entry) + 1}] $bit
+  }]
 }
 
 set columns {}
@@ -304,8 +589,8 @@ foreach unit $::env(BITSLICE_UNITS) {
     foreach array [dict keys $members] {
       if {$unit_of($array) eq $unit && $depth($array) == $d} {
         set logic [expr {$logic + $logic_of($array)}]
-        foreach inst [dict get $members $array] {
-          lappend entries [list [register_name $inst] $inst]
+        foreach order [column_order $array [dict get $members $array]] inst [dict get $members $array] {
+          lappend entries [list $order $inst]
         }
       }
     }
@@ -393,7 +678,8 @@ foreach column $columns {
       }
       take_slot $inst $slot_x $row_of($inst)
       lassign $slice($inst) component bit
-      lappend slots [list [$inst getName] column $unit $component $bit $slot_x $row_of($inst)]
+      set kind [expr {[info exists rule_of($inst)] ? $rule_of($inst) : "column"}]
+      lappend slots [list [$inst getName] $kind $unit $component $bit $slot_x $row_of($inst)]
     }
   }
 }
@@ -408,3 +694,4 @@ foreach slot $slots {
 }
 close $table
 puts "bitslice: [llength $columns] columns, [llength $slots] registers in slots, [dict size $captured] of them at memory pins"
+puts "bitslice: slots by rule, [join [lmap {kind count} $rule_count {format "%s %d" $kind $count}] {, }]"

@@ -72,30 +72,55 @@ two rows next to each row of memories are kept for the capture registers, which 
 48 row bands, one for each bit of I and of Q up to 24 bits. That gives 3.58 rows a band (28 bands of four rows
 and 20 of three), about 13.5 um. The bands alternate I and Q from the south, bit 0 of I lowest.
 
-The bit-slice script finds the registers of ``u_window``, ``u_fft_engine``, ``u_synthesis``, ``u_overlap_add``
-and ``u_subtract`` by name. A register belongs to I or Q by the word ``re`` or ``im`` in its name, or by its bit
-where it holds a whole 32-bit {Q, I} word, and its last index is its bit. Registers wider than 24 bits, such as
-the multipliers' tree registers, spread their bits over all bands, since the partial products of every operand
-bit meet in them. Registers of one array (a delay line, say) stand in one column. An array's column is its
-longest chain of arrays from the unit's inputs, so a delay line and the butterfly that feeds it share a column
-and a multiplier's two pipeline registers take two.
+The bit-slice script gives a slot to every register of ``u_window``, ``u_fft_engine``, ``u_synthesis``,
+``u_overlap_add`` and ``u_subtract``. A datapath register belongs to I or Q by the word ``re`` or ``im`` in its
+name, or by its bit where it holds a whole 32-bit {Q, I} word, and its last index is its bit. Registers wider than
+24 bits, such as the multipliers' tree registers, spread their bits over all bands, since the partial products of
+every operand bit meet in them. Registers of one array (a delay line, say) stand in one column. An array's column
+is its longest chain of arrays from the unit's inputs, so a delay line and the butterfly that feeds it share a
+column and a multiplier's two pipeline registers take two. Only links into D pins count, because the scan chain
+is stitched before placement and its links into the SCD pins would order the columns by the chain instead of by
+the data flow.
 
 The engine's stage selects are copied for each group of eight bit slices, the first half of the copies for I and
 the second for Q. Each copy stands in the column of the registers that it drives, in the middle band of the bits
-it serves. The twiddle registers drive every row of their multiplier and are left to the placer, which puts them
-at the middle of their loads.
+it serves.
 
-In each band a column's registers take the band's rows in turn. A column starts where the last column that used
-one of its bands ends, so every band keeps its stages in order while columns with no band in common may overlap.
-Packed so, the columns need 1,065 um. The gap behind each column grows with the logic that the column drives, and
-the gaps are scaled until the columns span the 2,030.40 um of the core. The placer fills in the logic.
+Every other register of the units takes its slot from the first of these rules that applies to its array. The
+rules are applied in passes against the slots given so far, so a chain of control registers follows the slot of
+the register at its end.
+
+- A register that drives memory input pins (an address or an enable), or feeds only registers of its unit that
+  do, stands at those pins in the first row beyond the halo, as a capture register does.
+- A register that feeds slotted registers of its unit stands one column west of the middle column of those,
+  beside the registers that feed the same logic, in the middle band of the registers that it feeds.
+- A register that feeds only other units or ports, such as ``out_index`` or the window's frame summary, stands in
+  its unit's last column.
+- Any other register, such as the counter that holds a unit's clock gate open, stands in its unit's first column.
+
+Where the loads give no band, the register takes the middle band of the bands that its unit uses. An array whose
+registers would all fall in one band is spread over the bands around it, one register a band, so that its column
+stays narrow.
+
+By the second rule the twiddle registers (``twiddle1_*_q``, ``twiddle2_*_q``) stand at the west edge of their
+multiplier, in the column of the stage result that it multiplies, and each bit in the middle band of the tree
+registers that it reaches. The RTL has one copy of each twiddle register, so each has one slot. The ROM operands of
+the window and synthesis multipliers and the engine's position counter are placed by the same rule.
+
+In each band a column's registers take the band's rows in turn, select copies first. A delay line is folded, its
+entries taken alternately from its two ends, so that the entry that the butterfly writes and the one that it reads
+stand at the west edge of the column beside the selects, and the butterfly is placed between them and the column
+before. A column starts where the last column that used one of its bands ends, so every band keeps its stages in
+order while columns with no band in common may overlap. The gap behind each column grows with the logic that the
+column drives, and the gaps are scaled until the columns span the core. The placer fills in the logic.
 
 Registers whose D is a memory output bit are not slotted in the columns. Each of them stands at its DOUT pin,
 in the first row beyond the pin halo, because the read data arrives with about 1 ns to spare and no wire may
 come before the capture. The next register stage gathers the bits into their bands.
 
 The script fixes the slotted registers and writes the slot of every one to ``bitslice_slots.tsv`` in the flow's
-reports. At ``ENGINE_WIDTH`` 14 (run placed-04) that is 3,474 registers, 144 of them at memory pins.
+reports, with the rule that placed it: ``capture``, ``column`` (datapath registers and select copies),
+``memory``, ``feeds``, ``output`` or ``unit``.
 
 Two other arrangements were tried and measured at placement, each against the arrangement above on the
 synthesis of its time:
@@ -232,11 +257,15 @@ Checks on the routed layout
 Three scripts hold the routed layout to the targets of the floorplan and the clock plan that sign-off does not
 measure. ``make layout-checks`` runs all three, and each has a target of its own:
 
-- ``make slot-report`` measures every register of the slot table against its place in the routed DEF and
-  writes ``slot_report.txt`` beside the other reports, with the count, the worst and mean distance per unit and
-  the worst registers. It fails on a register more than 10 um from its slot, on a register of the table that
-  the DEF does not hold under the same name (these are listed), and on an empty or unreadable table. Distances
-  are taken between lower-left corners, which is what a slot fixes and what a resized register keeps.
+- ``make slot-report`` finds every register of the units in ``BITSLICE_UNITS`` in the routed DEF and measures
+  every register of the slot table against its place there. A register is a standard cell whose Liberty model
+  holds a flip-flop or a latch and which has a D pin, so scan flops count while clock gates and the buffers of
+  the clock tree and of repair do not. It writes ``slot_report.txt`` beside the other reports, with the
+  registers, slots and misses of each unit, the worst distances and the first ten names of each kind of miss.
+  It fails on a register of the units that has no slot, on a register more than 10 um from its slot, on a
+  register of the table that the DEF does not hold under the same name, on a unit without registers, on a cell
+  with a D pin that no Liberty describes, and on an empty or unreadable table. Distances are taken between
+  lower-left corners, which is what a slot fixes and what a resized register keeps.
 - ``make check-final`` runs the floorplan and scan check on the routed DEF. Every check of the placed layout
   still holds after routing. Only the wire layers differ: a placed layout has no signal wires, so the check
   states that it leaves them out, and on the routed layout it fails unless wires are found and none lies above
@@ -279,8 +308,9 @@ zero because the bit-slice script fixes the slotted registers, so neither clock 
 31 of them were resized to sg13g2_sdfrbpq_2 in place.
 
 Each check was seen to fail on a doctored input: the slot report on a DEF with one engine register moved 12 um
-east, on one with a window register renamed, and on a table of a header alone or with a line that has no
-position; the routed floorplan check on a DEF with one signal wire moved to TopMetal1 and on the placed DEF; the
-clock check on a slow report that puts ``u_delay_ram`` 0.052 ns behind the mean register, on a fast report
-without the ``pclk`` line, on a report of the global-route stage, on a missing report, on a DEF with a ninth
-register on a leaf net and on one with a memory clock pin moved onto a register leaf.
+east, on one with a window register renamed, on a table of a header alone or with a line that has no position, and
+on a table without one twiddle register, which it lists as having no slot; the routed floorplan check on a DEF with
+one signal wire moved to TopMetal1 and on the placed DEF; the clock check on a slow report that puts
+``u_delay_ram`` 0.052 ns behind the mean register, on a fast report without the ``pclk`` line, on a report of the
+global-route stage, on a missing report, on a DEF with a ninth register on a leaf net and on one with a memory
+clock pin moved onto a register leaf.

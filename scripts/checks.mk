@@ -10,7 +10,8 @@ layout-checks: slot-report check-final check-clock
 
 slot-report: $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/slot_report.py --slots $(FLOW_DIR)/reports/bitslice_slots.tsv --def $(FLOW_DIR)/final.def \
-	  --out $(FLOW_DIR)/reports/slot_report.txt --limit $(SLOT_DISTANCE_LIMIT)
+	  --out $(FLOW_DIR)/reports/slot_report.txt --limit $(SLOT_DISTANCE_LIMIT) --units $(BITSLICE_UNITS) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIB_FILES)
 
 check-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/2_scan.def
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --start-def $(FLOW_DIR)/2_scan.def \

@@ -2,10 +2,11 @@
 import argparse
 import csv
 import math
+import re
 import sys
 from collections import Counter, defaultdict
 
-from check_floorplan import read_def
+from check_floorplan import read_def, read_lef
 
 COLUMNS = ("instance", "kind", "unit", "component", "bit", "x_um", "y_um")
 
@@ -40,6 +41,57 @@ def read_slots(path):
     return slots, problems
 
 
+# REGISTER CELLS
+# A register is a standard cell whose Liberty model holds a flip-flop or latch and which has a D pin. Scan flops
+# keep their flip-flop inside the test cell group, and clock gates have no D pin.
+
+def liberty_cells(paths):
+    cells = {}
+    group = re.compile(r'(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{|\}')
+    for path in paths:
+        text = re.sub(r"/\*.*?\*/", " ", open(path).read(), flags=re.S)
+        stack, cell = [], None
+        for match in group.finditer(text):
+            if match.group(0) == "}":
+                if stack and stack.pop() == "cell":
+                    cell = None
+                continue
+            kind, name = match.group(1), match.group(2).strip()
+            stack.append(kind)
+            if kind == "cell":
+                cell = cells.setdefault(name, {"sequential": False, "pins": set()})
+            elif cell is not None and kind in ("ff", "latch"):
+                cell["sequential"] = True
+            elif cell is not None and kind == "pin":
+                cell["pins"].add(name)
+        if stack:
+            raise ValueError(f"{path}: {len(stack)} groups left open")
+    return cells
+
+
+def register_masters(layout, lef_macros, lib_cells):
+    masters = {component["master"] for component in layout["components"].values()}
+    registers, unknown = set(), []
+    for master in sorted(masters):
+        macro, cell = lef_macros.get(master), lib_cells.get(master)
+        if macro is None and cell is None:
+            unknown.append(master)
+        elif cell is None:
+            if "D" in macro["pins"]:
+                unknown.append(master)
+        elif cell["sequential"] and "D" in cell["pins"] and (macro is None or macro["class"].startswith("CORE")):
+            registers.add(master)
+    return registers, unknown
+
+
+def first_name(name):
+    return re.split(r"[./]", name.replace("\\", ""), maxsplit=1)[0]
+
+
+def unit_of(name, units):
+    return first_name(name) if first_name(name) in units else None
+
+
 # DISTANCES
 # A slot is the lower-left corner that the bit-slice script gave the register, which is also what the DEF places.
 # A resized register keeps that corner, so the distance is measured between corners.
@@ -70,78 +122,105 @@ def near_names(missing, layout):
 
 # REPORT
 
-def write_report(path, args, slots, layout, placed, missing, problems):
+def report_lines(args, slots, layout, placed, missing, registers, unslotted):
     limit = args.limit
     lines = [f"slot table  {args.slots}", f"layout      {args.definition}", f"limit       {limit:.3f} um", ""]
+    masters = Counter(layout["components"][name]["master"] for name in registers)
+    lines.append(f"register cells        {', '.join(f'{m} {n}' for m, n in sorted(masters.items()))}")
     kinds = Counter(slot["kind"] for slot in slots.values())
-    lines.append(f"registers in slots    {len(slots)} ({', '.join(f'{n} {k}' for k, n in sorted(kinds.items()))})")
-    lines.append(f"found in the layout   {len(placed)}")
-    lines.append(f"missing               {len(missing)}")
+    lines.append(f"slots by kind         {', '.join(f'{k} {n}' for k, n in sorted(kinds.items()))}")
     over = [item for item in placed if item[0] > limit]
-    if placed:
-        lines.append(f"worst distance        {placed[0][0]:.3f} um ({placed[0][1]})")
-        lines.append(f"mean distance         {sum(item[0] for item in placed) / len(placed):.3f} um")
     lines.append(f"over {limit:g} um            {len(over)}")
     statuses = Counter(item[4]["status"] for item in placed)
     lines.append(f"placement status      {', '.join(f'{s} {n}' for s, n in sorted(statuses.items()))}")
-    masters = Counter(item[4]["master"] for item in placed)
-    lines.append(f"cells                 {', '.join(f'{m} {n}' for m, n in sorted(masters.items()))}")
 
-    lines += ["", f"{'unit':<40} {'registers':>9} {'mean um':>9} {'worst um':>9}"]
-    units = defaultdict(list)
+    distances = defaultdict(list)
     for distance, name, slot, _, _ in placed:
-        units[slot["unit"]].append(distance)
-    for unit, distances in sorted(units.items()):
-        lines.append(f"{unit:<40} {len(distances):>9} {sum(distances) / len(distances):>9.3f} {max(distances):>9.3f}")
+        distances[first_name(name)].append(distance)
+    counts = Counter(unit_of(name, args.units) for name in registers)
+    missing_counts = Counter(unit_of(name, args.units) for name in unslotted)
+    lines += ["", f"{'unit':<16} {'registers':>9} {'in slots':>9} {'no slot':>8} {'worst um':>9} {'mean um':>8}"]
+    for unit in args.units + sorted(set(distances) - set(args.units)):
+        found = distances.get(unit, [])
+        worst = f"{max(found):.3f}" if found else "-"
+        mean = f"{sum(found) / len(found):.3f}" if found else "-"
+        total = str(counts[unit]) if unit in args.units else "-"
+        without = str(missing_counts[unit]) if unit in args.units else "-"
+        lines.append(f"{unit:<16} {total:>9} {len(found):>9} {without:>8} {worst:>9} {mean:>8}")
 
-    lines += ["", "worst registers",
-              f"{'distance um':>11}  {'slot (um)':>20}  {'placed (um)':>20}  {'cell':<18} instance"]
-    for distance, name, slot, at, component in placed[:args.worst]:
-        lines.append(f"{distance:>11.3f}  {slot['at'][0]:>9.3f} {slot['at'][1]:>10.3f}  {at[0]:>9.3f} {at[1]:>10.3f}"
-                     f"  {component['master']:<18} {name}")
+    lines += ["", f"worst distances ({min(args.worst, len(placed))} of {len(placed)})"]
+    for distance, name, slot, _, component in placed[:args.worst]:
+        lines.append(f"  {distance:8.3f} um  {slot['kind']:<8} {component['master']:<18} {name}")
 
+    if unslotted:
+        lines += ["", f"registers without a slot ({min(args.listed, len(unslotted))} of {len(unslotted)})"]
+        lines += [f"  {name}" for name in sorted(unslotted)[:args.listed]]
     if missing:
-        lines += ["", f"not found in the layout ({len(missing)})"]
+        lines += ["", f"slotted registers not in the layout ({min(args.listed, len(missing))} of {len(missing)})"]
         near = near_names(missing, layout)
-        for name in sorted(missing):
+        for name in sorted(missing)[:args.listed]:
             hint = f"  (the layout has {' '.join(near[name])})" if name in near else ""
             lines.append(f"  {name}{hint}")
-    if problems:
-        lines += ["", "slot table problems"] + [f"  {problem}" for problem in problems]
 
-    text = "\n".join(lines) + "\n"
-    with open(path, "w") as report:
+    return lines, over
+
+
+def stop(args, failure):
+    text = f"FAIL {failure}\nslot report: FAIL\n"
+    with open(args.out, "w") as report:
         report.write(text)
-    return text, over
+    print(text, end="")
+    return 1
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Distance of every slotted register from its slot in a layout.")
+    parser = argparse.ArgumentParser(
+        description="Every register of the bit-slice units must have a slot and lie within the limit of it.")
     parser.add_argument("--slots", required=True, help="slot table of the bit-slice script")
     parser.add_argument("--def", dest="definition", required=True, help="routed layout")
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=float, required=True, help="largest distance in um")
-    parser.add_argument("--worst", type=int, default=10, help="registers listed")
+    parser.add_argument("--units", nargs="+", required=True, help="instances whose registers all need a slot")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell and macro Liberty")
+    parser.add_argument("--worst", type=int, default=5, help="registers listed by distance")
+    parser.add_argument("--listed", type=int, default=10, help="names listed of each kind of miss")
     args = parser.parse_args()
 
     slots, problems = read_slots(args.slots)
     try:
         layout = read_def(args.definition)
-    except OSError as error:
-        print(f"FAIL layout unreadable: {error}")
-        return 1
+        lef_macros = read_lef(args.lef)
+        lib_cells = liberty_cells(args.liberty)
+    except (OSError, ValueError) as error:
+        return stop(args, f"input unreadable: {error}")
     if "dbu" not in layout or not layout["components"]:
-        print(f"FAIL {args.definition} has no units or components")
-        return 1
-    placed, missing = measure(slots, layout)
-    text, over = write_report(args.out, args, slots, layout, placed, missing, problems)
-    print(text, end="")
+        return stop(args, f"{args.definition} has no units or components")
 
+    masters, unknown = register_masters(layout, lef_macros, lib_cells)
+    problems += [f"cell {master} is in no Liberty, so it can't be told from a register" for master in unknown]
+    if not masters:
+        problems.append("no cell of the layout is a register by its Liberty")
+    registers = [name for name, component in layout["components"].items()
+                 if component["master"] in masters and unit_of(name, args.units)]
+    unslotted = [name for name in registers if name not in slots]
+    for unit in args.units:
+        if not any(unit_of(name, args.units) == unit for name in registers):
+            problems.append(f"unit {unit} has no register in the layout")
+
+    placed, missing = measure(slots, layout)
+    lines, over = report_lines(args, slots, layout, placed, missing, registers, unslotted)
+
+    # The verdict closes the written report too, so that a copy of it carries its result.
     failures = problems + [f"registers over {args.limit:g} um: {len(over)}"] * bool(over) + \
-        [f"slotted registers not found in the layout: {len(missing)}"] * bool(missing)
-    for failure in failures:
-        print(f"FAIL {failure}")
-    print(f"slot report: {'FAIL' if failures else 'PASS'}, written to {args.out}")
+        [f"slotted registers not found in the layout: {len(missing)}"] * bool(missing) + \
+        [f"registers of {', '.join(args.units)} without a slot: {len(unslotted)}"] * bool(unslotted)
+    lines += [""] + [f"FAIL {failure}" for failure in failures]
+    lines.append(f"slot report: {'FAIL' if failures else 'PASS'}")
+    with open(args.out, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"written to {args.out}")
     return 1 if failures else 0
 
 

@@ -11,7 +11,8 @@ include flow/flow.mk
 include tests/scan/scan.mk
 include scripts/checks.mk
 
-.PHONY: all ci unit-tests function-signoff early-signoff placed signoff clean doc-picture
+.PHONY: all ci unit-tests function-signoff early-signoff placed signoff clean doc-picture path-excerpts \
+        drc-extra power-idle
 
 all: placed
 
@@ -40,15 +41,34 @@ placed: flow-report check-floorplan
 signoff: flow-finish layout-checks scan-check xcheck-netlist bench_xcheck
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)
 
+# MEASUREMENTS BESIDE SIGN-OFF
+# The same routed layout, under a second configuration with the same locked limits: DRC with the kit's extra
+# rules, which the sign-off configuration leaves out at this size, and power in an idle stretch.
+EXTRA_CONFIG := signoff/$(TOP)_extra.toml
+
+drc-extra: flow-finish
+	signoff run $(EXTRA_CONFIG) -j $(SIGNOFF_CORES) --only drc --out build/signoff/drc_extra
+
+power-idle: flow-finish
+	signoff run $(EXTRA_CONFIG) -j $(SIGNOFF_CORES) --only power --out build/signoff/power_idle
+
 ci: unit-tests function-signoff placed early-signoff
 	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(FLOW_DIR)/4_place.v
 
 clean:
 	rm -rf build/*
 
-# PICTURE FOR THE README
-# doc/images/ holds generated pictures: the placed and the routed layout of the report stages, at a small size.
-doc-picture: $(FLOW_DIR)/reports/placed_timing.rpt $(FLOW_DIR)/reports/final.png
+# PICTURES FOR THE README
+# doc/images/ holds generated pictures: the placed and the routed layout of the report stages, at a small size,
+# and the congestion map of the global routes.
+doc-picture: $(FLOW_DIR)/reports/placed_timing.rpt $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/global_route.png
 	mkdir -p doc/images
 	cp $(FLOW_DIR)/reports/placed_small.png doc/images/placed.png
 	cp $(FLOW_DIR)/reports/final_small.png doc/images/routed.png
+	cp $(FLOW_DIR)/reports/global_route_congestion.png doc/images/congestion.png
+
+# WORST PATHS OF THE SIGN-OFF RUN
+# RUN names the run in runs/ that the excerpt belongs to.
+path-excerpts:
+	@test -n "$(RUN)" || { echo "path-excerpts: set RUN to the run's name"; exit 2; }
+	$(PYTHON) scripts/path_excerpts.py --timing build/signoff/$(TOP)/timing --run $(RUN) --out runs/$(RUN)-paths.txt

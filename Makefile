@@ -65,7 +65,7 @@ doc-picture: $(FLOW_DIR)/reports/placed_timing.rpt $(FLOW_DIR)/reports/final.png
 	mkdir -p doc/images
 	cp $(FLOW_DIR)/reports/placed_small.png doc/images/placed.png
 	cp $(FLOW_DIR)/reports/final_small.png doc/images/routed.png
-	cp $(FLOW_DIR)/reports/global_route_congestion.png doc/images/congestion.png
+	cp $(FLOW_DIR)/reports/global_route_congestion_small.png doc/images/congestion.png
 
 # WORST PATHS OF THE SIGN-OFF RUN
 # RUN names the run in runs/ that the excerpt belongs to.

@@ -27,7 +27,8 @@ if {$stage eq "6_global_route"} {
     {gui::set_display_controls "Nets/*" visible false} \
     "save_image -width $::env(IMAGE_WIDTH) $reports/$picture.png" \
     {gui::set_display_controls "Heat Maps/Routing Congestion" visible true} \
-    "save_image -width $::env(IMAGE_WIDTH) $reports/${picture}_congestion.png"
+    "save_image -width $::env(IMAGE_WIDTH) $reports/${picture}_congestion.png" \
+    "save_image -width $::env(DOC_IMAGE_WIDTH) $reports/${picture}_congestion_small.png"
 } else {
   lappend commands \
     "save_image -width $::env(IMAGE_WIDTH) $reports/$picture.png" \

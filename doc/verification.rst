@@ -171,9 +171,9 @@ including start-up, in Verilator (two states) and in the simulator (four states,
        one pair closing a frame early for want of ``inside_end``; bit-exact, every status, and the model's
        mask lines judged against the ridges' true positions when the case is written
      - 0.22
-     -
+     - 2.58
 
-All twelve runs pass in both simulators, in 1.2 s together in Verilator and 14.3 s in the simulator. They
+All twelve runs pass in both simulators, in 1.5 s together in Verilator and 26.4 s in the simulator (commit 731ec77). They
 also pass in Verilator, with the RTL assertions active, from three random start states (``--x-initial
 unique`` with ``+verilator+rand+reset+2``) and from a start of all ones, as the mutant check runs them.
 
@@ -362,9 +362,9 @@ The sign-off coverage and mutant checks were run on the current RTL, each with i
    signoff run signoff/sunbird_ric.toml -j 6 --only bench,mutants --out build/verif/mutants
    signoff run signoff/sunbird_ric.toml -j 6 --only coverage --out build/verif/coverage
 
-The bench's plusargs in ``design.json`` must list the twelve runs of ``tb/bench.mk`` for the last column. With
-the eight runs that it lists now, the same command gives the middle column, and before the runs and cases
-above were changed it gave the first.
+The last column is from the whole sign-off run routed-02 (commit c27fb87), with the twelve runs that
+``design.json`` lists. The first two columns are from earlier runs of the same commands with eight runs listed,
+before and after the runs and cases of that time were changed.
 
 .. list-table::
    :header-rows: 1
@@ -378,12 +378,12 @@ above were changed it gave the first.
      - 90%
      - pass
      - not run
-     - 99.84% (1243 of 1245)
+     - 99.84% (1280 of 1282)
    * - branches
      - 90%
      - pass
      - not run
-     - 99.37% (628 of 632)
+     - 99.39% (650 of 654)
    * - mutants over all modules
      - 26 of 30
      - 26 caught
@@ -393,7 +393,7 @@ above were changed it gave the first.
      - 14 of 20
      - 13 caught
      - 14 caught
-     - 15 caught
+     - 16 caught
 
 Two control mutants are proved equivalent and redrawn, and one mutant over all modules (a register of the
 synthesis multiplier without reset) is set aside by the check's rule and redrawn.
@@ -435,8 +435,11 @@ The eight survivors left change no output that we found a legal input for:
      - the flags are stable while the frame is searched
    * - tracker loading the detector results in every cycle
      - the held peaks are stable from the last bin of a frame until the next frame's search
-   * - tracker loading its gates in every cycle
-     - the gates change only at the update and with a new chirp's width, and a new-chirp frame ignores gates
+   * - tracker loading its gate width in every cycle
+     - not known to be untestable. Since rule C2 a new-chirp frame's gates fence the free search with the
+       closing chirp's width, and the mutant would fence with the new chirp's width from that frame's forward
+       start. No case changes the gate width at a chirp boundary with a new ridge between the two widths, so
+       this survivor is a listed weakness of the bench
    * - engine swap select without reset
      - after a core reset the engine carries zeros until the select is loaded at the next frame start
 

@@ -36,10 +36,12 @@ early-signoff: $(FLOW_DIR)/4_place.def
 placed: flow-report check-floorplan
 
 # WHOLE SIGN-OFF
-# Rebuilds every stage to GDS from the committed files, runs the project's own checks of what the command does not
-# measure, then the sign-off command itself. It runs outside CI.
-signoff: flow-finish layout-checks scan-check xcheck-netlist bench_xcheck
+# Rebuilds every stage to GDS and every hand-off view from the committed files, runs the project's own checks of
+# what the command does not measure, then the sign-off command itself, and last holds the block's timing models to
+# the port slacks of that run. It runs outside CI.
+signoff: flow-finish layout-checks scan-check xcheck-netlist bench_xcheck views check-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)
+	$(MAKE) check-top-timing SIGNOFF_RUN=build/signoff/$(TOP)
 
 # MEASUREMENTS BESIDE SIGN-OFF
 # The same routed layout, under a second configuration with the same locked limits: DRC with the kit's extra

@@ -118,7 +118,7 @@ flow-global-route: $(FLOW_DIR)/6_global_route.odb $(FLOW_DIR)/reports/6_global_r
 $(FLOW_DIR)/stamps/detail_route: $(FLOW_DIR)/6_global_route.odb $(SDC_INPUTS) flow/detail_route.tcl FORCE
 	$(call stamp,$(call section_settings,COMMON) FAST_LIB_FILES RCX_RULES $(call section_settings,ROUTE))
 
-$(FLOW_DIR)/7_detail_route.odb: TOOL_THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/7_detail_route.odb: private TOOL_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/7_detail_route.odb: $(FLOW_DIR)/stamps/detail_route
 	$(call run_stage,7_detail_route,$(PNR),flow/detail_route.tcl)
 
@@ -176,3 +176,109 @@ $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/stamps/picture_final
 	$(call run_stage,picture_final,PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD),flow/report_picture.tcl)
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-finish
+
+# VIEWS
+# Every view is built from the routed database. Each timing model is written in a session of its own, with only
+# its corner's libraries loaded, from copies of the SDC without set_driving_cell, because the model would
+# otherwise count the driver of the clock port into every arc.
+VIEWS_DIR = $(FLOW_DIR)/views
+MODEL_SDC_DIR = $(FLOW_DIR)/timing_model_sdc
+# The models take the standard cells' Liberty that the sign-off command times with, the platform's copy, so
+# that the SoC times the block as its sign-off did. The flow itself optimizes with the kit's later revision of
+# the same cells. The typical corner takes the files beside the slow ones: 1.2 V and 25 C, macros likewise.
+VIEW_CELL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell
+VIEW_LIBS_slow = $(VIEW_CELL_LIBS)_slow_1p08V_125C.lib $(filter-out %/sg13g2_stdcell_slow_1p08V_125C.lib,$(SLOW_LIB_FILES))
+VIEW_LIBS_fast = $(VIEW_CELL_LIBS)_fast_1p32V_m40C.lib $(filter-out %/sg13g2_stdcell_fast_1p32V_m40C.lib,$(FAST_LIB_FILES))
+VIEW_LIBS_typical = $(subst slow_1p08V_125C,typ_1p20V_25C,$(VIEW_LIBS_slow))
+VIEW_CORNERS = slow typical fast
+
+# The layout is extracted once. The slow and fast SPEF scale the capacitance unit of that extraction, the same
+# corners that sign-off times.
+SPEF_CAPACITANCE_slow = 1.12
+SPEF_CAPACITANCE_fast = 0.88
+
+# Small views that are committed in views/, each with a header that names make views.
+COMMITTED_VIEWS = $(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
+                  $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc
+
+define views_recipe
+	@rm -rf $(VIEWS_DIR) $(MODEL_SDC_DIR)
+	@mkdir -p $(VIEWS_DIR) $(MODEL_SDC_DIR)
+	@for file in $(SDC_INPUTS); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(MODEL_SDC_DIR)/$$(basename $$file); done
+	@if grep -n set_driving_cell $(MODEL_SDC_DIR)/*.sdc; then echo "views: set_driving_cell left in the model SDC"; exit 1; fi
+	$(call run_stage,views_abstract,VIEW=abstract $(PNR),flow/views.tcl)
+	$(call run_stage,views_netlist,VIEW=netlist $(PNR),flow/views.tcl)
+	$(call run_stage,views_parasitics,VIEW=parasitics $(OPENROAD),flow/views.tcl)
+	@grep -qx '\*C_UNIT 1 PF' $(VIEWS_DIR)/$(DESIGN_NAME)_typical.spef || { echo "views: extraction not in 1 PF"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_CAPACITANCE_slow) PF/' $(VIEWS_DIR)/$(DESIGN_NAME)_typical.spef \
+	  > $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_CAPACITANCE_fast) PF/' $(VIEWS_DIR)/$(DESIGN_NAME)_typical.spef \
+	  > $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+	$(call run_stage,views_slow,VIEW=timing VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" \
+	  VIEW_SDC=$(MODEL_SDC_DIR)/$(notdir $(SDC_FILE)) $(PNR),flow/views.tcl)
+	$(call run_stage,views_typical,VIEW=timing VIEW_CORNER=typical VIEW_LIBS="$(VIEW_LIBS_typical)" \
+	  VIEW_SDC=$(MODEL_SDC_DIR)/$(notdir $(SDC_FILE)) $(PNR),flow/views.tcl)
+	$(call run_stage,views_fast,VIEW=timing VIEW_CORNER=fast VIEW_LIBS="$(VIEW_LIBS_fast)" \
+	  VIEW_SDC=$(MODEL_SDC_DIR)/$(notdir $(SDC_FILE)) $(PNR),flow/views.tcl)
+	$(call run_stage,views_sdc_func,VIEW=sdc VIEW_MODE=func VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" \
+	  VIEW_SDC=flow/sunbird_ric_func.sdc $(PNR),flow/views.tcl)
+	$(call run_stage,views_sdc_shift,VIEW=sdc VIEW_MODE=shift VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" \
+	  VIEW_SDC=flow/sunbird_ric_shift.sdc $(PNR),flow/views.tcl)
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
+	cp $(FLOW_DIR)/final.def $(VIEWS_DIR)/$(DESIGN_NAME).def
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	cp flow/bitslice.tcl $(FLOW_DIR)/reports/bitslice_slots.tsv $(FLOW_DIR)/reports/slot_report.txt $(VIEWS_DIR)/
+	cd $(VIEWS_DIR) && for file in $$(ls | grep -v '^manifest\.'); do \
+	  printf '%s %12d %s\n' $$(sha256sum < $$file | cut -c1-64) $$(stat -c %s $$file) $$file; done > manifest.new
+	mv $(VIEWS_DIR)/manifest.new $(VIEWS_DIR)/manifest.txt
+endef
+
+# The recipe is kept as a file of its own, so that the stamp changes when the recipe does.
+$(FLOW_DIR)/stamps/views_recipe: FORCE
+	$(shell mkdir -p $(@D))$(file >$@.new,$(value views_recipe))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/reports/bitslice_slots.tsv: $(FLOW_DIR)/4_place.odb ;
+
+# The slot report is copied as it stands, with its verdict on its last line. A report that was not written stops
+# the views.
+$(FLOW_DIR)/reports/slot_report.txt: $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/bitslice_slots.tsv
+	@rm -f $@
+	$(MAKE) --no-print-directory -o $(FLOW_DIR)/final.def slot-report || test -s $@
+
+$(FLOW_DIR)/stamps/views: $(FLOW_DIR)/stamps/views_recipe $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v \
+                          $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/slot_report.txt \
+                          $(SDC_INPUTS) flow/views.tcl flow/bitslice.tcl FORCE
+	$(call stamp,$(call section_settings,COMMON) VIEW_LIBS_slow VIEW_LIBS_typical VIEW_LIBS_fast RCX_RULES FILL_CELLS \
+	  SPEF_CAPACITANCE_slow SPEF_CAPACITANCE_fast)
+
+$(VIEWS_DIR)/manifest.txt: $(FLOW_DIR)/stamps/views
+	$(views_recipe)
+
+views: $(VIEWS_DIR)/manifest.txt
+
+views-commit: $(VIEWS_DIR)/manifest.txt
+	mkdir -p views
+	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(FLOW_ROOT)/views/
+
+check-views: $(VIEWS_DIR)/manifest.txt
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --tech-lef $(TECH_LEF) \
+	  --layer-map $(KLAYOUT_LAYER_MAP) --slow-libs $(VIEW_LIBS_slow) --typical-libs $(VIEW_LIBS_typical) \
+	  --fast-libs $(VIEW_LIBS_fast)
+
+# The top-level check times the block's model in a one-instance top against flat timing at each corner, with
+# the committed SDC and with the copy behind the models. With SIGNOFF_RUN naming a sign-off run of the same
+# layout, the flat port slacks are held to its figures too.
+# A model is held to flat timing within 10 ps at every port: its tables are interpolated, and at the slow corner
+# it reads the input stream's hold up to 8 ps pessimistic. Flat timing is held to sign-off within 5 ps.
+TOP_TIMING_TOLERANCE = 0.010
+SIGNOFF_TIMING_TOLERANCE = 0.005
+
+check-top-timing: $(VIEWS_DIR)/manifest.txt
+	$(PYTHON) scripts/check_top_timing.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --sdc $(SDC_FILE) \
+	  --model-sdc $(MODEL_SDC_DIR)/$(notdir $(SDC_FILE)) --tech-lef $(TECH_LEF) --lefs $(SC_LEF) $(MACRO_LEFS) \
+	  --corner slow $(VIEW_LIBS_slow) --corner typical $(VIEW_LIBS_typical) --corner fast $(VIEW_LIBS_fast) \
+	  --tolerance $(TOP_TIMING_TOLERANCE) --signoff-tolerance $(SIGNOFF_TIMING_TOLERANCE) \
+	  $(if $(SIGNOFF_RUN),--signoff $(SIGNOFF_RUN)) --out $(FLOW_DIR)/reports/top_timing.tsv
+
+.PHONY: views views-commit check-views check-top-timing

@@ -109,3 +109,17 @@ reason = "bits 31:19 of a write lie in no writable field of the register map"
 # The block has over 10,000 cells, so DRC runs the kit's main rules alone, as a release does.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# make views-commit copies these from the views that make views builds.
+[[rebuilt]]
+committed = "views/sunbird_ric.lef"
+built = "build/flow/views/sunbird_ric.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/flow/views/*.sdc"

@@ -1,0 +1,363 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+
+from check_views import FAILURES, check, listed, run_session, sha256, step_clean
+
+STA = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "4"]
+OPENROAD = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "4"]
+SIGNOFF_CORNERS = {"slow": "slow_", "typical": "typ_", "fast": "fast_"}
+
+# Worst slack of each port, late and early, over every path that starts or ends there.
+PORT_STEP = """
+puts "STEP ports"
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {%s}} continue
+  set direction [get_property $port direction]
+  foreach delay {max min} {
+    if {$direction eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    }
+    foreach path $paths {
+      if {$path eq "NULL"} continue
+      puts "SLACK $name $direction $delay [get_property $path slack]"
+    }
+  }
+}
+"""
+
+# FLAT SESSION
+# The routed netlist with the SPEF of the corner and the given SDC. The constraints as read are written out, with
+# the clock arrival at each reference pin of the port budgets.
+FLAT_STEPS = """
+puts "STEP spef"
+read_spef {%(spef)s}
+puts "STEP sdc"
+set ::clock_tree_built 1
+read_sdc {%(sdc)s}
+puts "STEP written"
+write_sdc -digits 6 {%(written)s}
+set file [open {%(written)s}]
+set text [read $file]
+close $file
+set references [dict create]
+foreach {- name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]*)\}\]} $text] {
+  dict set references $name 1
+}
+foreach name [dict keys $references] {
+  set pin [get_pins $name]
+  puts "REFERENCE $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+}
+foreach clock {%(clocks)s} {
+  puts "MEAN $clock [mean_clock_arrival $clock]"
+}
+"""
+
+# TOP SESSION
+# A one-instance top whose ports are the block's LEF pins, bused as in the netlist, with the block linked to its
+# LEF abstract and its Liberty model.
+TOP_STEPS = """
+read_lef {%(tech_lef)s}
+foreach lef {%(lefs)s} {
+  read_lef $lef
+}
+puts "STEP lef"
+read_lef {%(lef)s}
+puts "STEP liberty"
+read_liberty {%(model)s}
+set master [[ord::get_db] findMaster %(design)s]
+if {$master eq "NULL"} { error "no macro %(design)s in the LEF" }
+set buses [dict create]
+set directions [dict create]
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set name [$mterm getName]
+  set base $name
+  set index {}
+  regexp {^(.*)\\[(\\d+)\\]$} $name -> base index
+  dict lappend buses $base {*}$index
+  dict set directions $base [string tolower [$mterm getIoType]]
+}
+set ports {}
+set connections {}
+dict for {base indices} $buses {
+  set range [expr {[llength $indices] ? "\\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\\] " : ""}]
+  lappend ports "  [dict get $directions $base] $range$base"
+  lappend connections "    .$base\\($base\\)"
+}
+set file [open {%(top_verilog)s} w]
+puts $file "module %(design)s_top (\\n[join $ports ,\\n]\\n);\\n  %(design)s u_block (\\n[join $connections ,\\n]\\n  );\\nendmodule"
+close $file
+read_verilog {%(top_verilog)s}
+puts "STEP link"
+link_design %(design)s_top
+puts "STEP sdc"
+read_sdc {%(top_sdc)s}
+"""
+
+
+# TOP CONSTRAINTS
+# The written SDC of the flat session is carried to the top: clocks, modes, drivers, loads and derates as they
+# stand, port delays without their reference pin and moved by that pin's clock arrival, which the model leaves
+# inside the block. Exceptions on inner pins are inside the model already. Any other command fails the check.
+
+KEEP = {"create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_case_analysis", "set_driving_cell",
+        "set_load", "set_timing_derate", "set_max_fanout", "set_max_transition"}
+INNER = {"set_max_delay", "set_false_path", "set_min_delay", "set_multicycle_path"}
+PORT_DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+(-?[0-9.eE+-]+)\s+(.*)$")
+REFERENCE = re.compile(r"\s*-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]")
+
+
+def commands(path):
+    with open(path) as file:
+        text = file.read().replace("\\\n", " ")
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+
+def reference_pins(path):
+    return sorted({match.group(1) for line in commands(path) for match in REFERENCE.finditer(line)})
+
+
+def top_constraints(path, arrivals):
+    constraints, dropped, unknown = [], 0, []
+    for line in commands(path):
+        word = line.split()[0]
+        inner = "get_pins" in line or "get_cells" in line
+        if word == "current_design":
+            continue
+        if word in KEEP or (word in INNER and not inner):
+            constraints.append(line)
+            continue
+        if word in INNER:
+            dropped += 1
+            continue
+        match = PORT_DELAY.match(line)
+        reference = REFERENCE.search(match.group(3)) if match else None
+        if not match or (reference and reference.group(1) not in arrivals):
+            unknown.append(line)
+            continue
+        command, value, rest = match.group(1), float(match.group(2)), match.group(3)
+        if reference:
+            late, early = arrivals[reference.group(1)]
+            arrival = late if " -max" in rest else early
+            value += arrival if command == "set_input_delay" else -arrival
+            rest = REFERENCE.sub("", rest)
+        constraints.append(f"{command} {value:.6f} {rest}")
+
+    return "\n".join(constraints) + "\n", len(constraints), dropped, unknown
+
+
+def unlatched_ports(path):
+    ports = set()
+    for line in commands(path):
+        if line.startswith("set_max_delay") and "-ignore_clock_latency" in line:
+            source = re.search(r"-from\s+(.*?)(\s-to\s|\s-through\s|$)", line)
+            for names in re.findall(r"get_ports\s+\{([^}]*)\}", source.group(1) if source else ""):
+                ports.update(names.split())
+    return ports
+
+
+def port_slacks(steps):
+    slacks = {}
+    for line in steps.get("ports", []):
+        words = line.split()
+        if words[:1] == ["SLACK"] and len(words) == 5:
+            key = (words[1], words[3])
+            slacks[key] = min(slacks.get(key, float("inf")), float(words[4]))
+    return slacks
+
+
+# SIGN-OFF FIGURES
+# The sign-off report names the worst path of each check. Where that path starts or ends at a port, the flat port
+# slack of the same corner must equal it.
+
+def signoff_items(report, corner, ports):
+    prefix = SIGNOFF_CORNERS[corner]
+    items = []
+    for check_name, entry in report.get("checks", {}).items():
+        for item in entry.get("items", []):
+            parts = item.get("name", "").split("/")
+            if len(parts) != 3 or parts[1] != "func" or not parts[2].startswith(prefix):
+                continue
+            role = parts[0]
+            if role not in ("setup", "hold", "output_setup", "output_hold"):
+                continue
+            match = re.match(r"^(-?[0-9.eE+-]+) ns \(.*\), (\S+) to (\S+)$", item.get("text", ""))
+            if not match:
+                items.append((item["name"], None, None, None))
+                continue
+            slack, start, end = float(match.group(1)), match.group(2), match.group(3)
+            delay = "min" if role.endswith("hold") else "max"
+            port = start if start in ports else end if end in ports else None
+            if port is not None:
+                items.append((item["name"], port, delay, slack))
+    return items
+
+
+def compare(args, corner, libs, label, sdc, work, report, rows, held):
+    name = f"{corner} corner, {label}"
+    base = os.path.join(args.views, args.design)
+
+    # FLAT
+    written = os.path.join(work, f"flat_{corner}_{len(rows)}.sdc")
+    body = "".join(f"read_liberty {{{lib}}}\n" for lib in libs)
+    body += f"read_verilog {{{base}.v}}\nlink_design {args.design}\n"
+    body += FLAT_STEPS % {"spef": f"{base}_{corner}.spef", "sdc": sdc, "written": written,
+                          "clocks": " ".join(args.clocks)}
+    body += PORT_STEP % " ".join(args.clocks)
+    steps = run_session(STA, body, f"{name}: flat session")
+    if steps is None:
+        return
+    step_clean(steps, "spef", f"{name}: flat SPEF read")
+    step_clean(steps, "sdc", f"{name}: flat SDC read")
+    flat = port_slacks(steps)
+    check(len(flat) > 0, f"{name}: flat port slacks read ({len(flat)})")
+    arrivals = {}
+    for line in steps.get("written", []):
+        words = line.split()
+        if words[:1] == ["MEAN"] and len(words) == 3:
+            print(f"INFO {name}: mean clock arrival at the {words[1]} registers {float(words[2]):.4f} ns")
+        elif words[:1] == ["REFERENCE"] and len(words) == 4:
+            arrivals[words[1]] = (float(words[2]), float(words[3]))
+            print(f"INFO {name}: reference pin {words[1]}, clock arrival late {float(words[2]):.4f} ns, "
+                  f"early {float(words[3]):.4f} ns")
+    references = reference_pins(written) if os.path.isfile(written) else []
+    if not check(references and set(arrivals) == set(references),
+                 f"{name}: clock arrival at every reference pin of the budgets ({len(references)} pins)"):
+        return
+
+    # TOP
+    constraints, kept, dropped, unknown = top_constraints(written, arrivals)
+    check(not unknown, f"{name}: every written constraint carried to the top ({kept} kept, {dropped} on inner "
+          f"pins left to the model)" + (f", unparsed: {unknown[0][:120]}" if unknown else ""))
+    top_sdc = os.path.join(work, f"top_{corner}_{len(rows)}.sdc")
+    with open(top_sdc, "w") as file:
+        file.write(constraints)
+    body = "".join(f"read_liberty {{{lib}}}\n" for lib in libs)
+    body += TOP_STEPS % {"tech_lef": args.tech_lef, "lefs": " ".join(args.lefs), "lef": base + ".lef",
+                         "model": f"{base}_{corner}.lib",
+                         "design": args.design, "top_verilog": os.path.join(work, "top.v"), "top_sdc": top_sdc}
+    body += PORT_STEP % " ".join(args.clocks)
+    steps = run_session(OPENROAD, body, f"{name}: top session")
+    if steps is None:
+        return
+    step_clean(steps, "lef", f"{name}: block LEF read")
+    step_clean(steps, "link", f"{name}: top linked to the block's LEF and Liberty")
+    step_clean(steps, "sdc", f"{name}: top SDC read")
+    top = port_slacks(steps)
+
+    # COMPARISON
+    # A bound set with -ignore_clock_latency leaves out the clock tree, which a model holds inside its arcs, so
+    # those ports' late checks are listed and not compared.
+    bounded = unlatched_ports(written)
+    if bounded:
+        print(f"INFO {name}: not compared, late check bounded with -ignore_clock_latency: {' '.join(sorted(bounded))}")
+    only_flat = sorted(f"{port}/{delay}" for port, delay in set(flat) - set(top))
+    only_top = sorted(f"{port}/{delay}" for port, delay in set(top) - set(flat))
+    check(not only_flat, f"{name}: every port check of the flat design is in the model"
+          + (f", missing {listed(only_flat)}" if only_flat else ""))
+    check(not only_top, f"{name}: no port check in the model that the flat design lacks"
+          + (f" ({listed(only_top)})" if only_top else ""))
+    compared, apart = [], []
+    for key in sorted(set(flat) & set(top)):
+        if key[1] == "max" and key[0] in bounded:
+            continue
+        difference = top[key] - flat[key]
+        compared.append((corner, label, key[0], key[1], flat[key], top[key], difference))
+        if abs(difference) > args.tolerance:
+            apart.append(f"{key[0]}/{key[1]} {difference * 1000:+.1f} ps")
+    rows += compared
+    largest = max(compared, key=lambda row: abs(row[6]), default=None)
+    summary = (f"top and flat port slacks within {args.tolerance * 1000:g} ps ({len(compared)} compared"
+               + (f", largest {largest[6] * 1000:+.1f} ps at {largest[2]}/{largest[3]})" if largest else ")")
+               + (f", apart {listed(apart, 6)}" if apart else ""))
+    if held:
+        check(compared and not apart, f"{name}: {summary}")
+    else:
+        check(bool(compared), f"{name}: port slacks compared ({len(compared)})")
+        print(f"INFO {name}, not held: {summary}")
+    for delay in ("max", "min"):
+        worst = min((row for row in compared if row[3] == delay), key=lambda row: row[4], default=None)
+        if worst:
+            print(f"INFO {name}: worst {'setup' if delay == 'max' else 'hold'} port {worst[2]}: flat "
+                  f"{worst[4]:.4f} ns, top {worst[5]:.4f} ns")
+
+    if report is not None:
+        items = signoff_items(report, corner, {port for port, _ in flat})
+        unread = [item[0] for item in items if item[1] is None]
+        check(not unread, f"{name}: sign-off items read" + (f" (unparsed {listed(unread)})" if unread else ""))
+        for item, port, delay, slack in (item for item in items if item[1] is not None):
+            ours = flat.get((port, delay))
+            check(ours is not None and abs(ours - slack) <= args.signoff_tolerance,
+                  f"{name}: sign-off {item} {slack:.4f} ns at {port}, flat "
+                  + (f"{ours:.4f} ns ({(ours - slack) * 1000:+.1f} ps)" if ours is not None else "none"))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Port slacks of the block's Liberty model in a one-instance top "
+                                     "against flat timing of the routed netlist.")
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--sdc", required=True, help="committed SDC of the functional mode")
+    parser.add_argument("--model-sdc", required=True, help="the copy without set_driving_cell behind the models")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True, help="cell and macro LEF, for the top's libraries")
+    parser.add_argument("--corner", nargs="+", action="append", required=True, metavar=("NAME", "LIBS"),
+                        help="a corner and its Liberty files; given once for each corner")
+    parser.add_argument("--clocks", nargs="+", default=["clk_core", "pclk"])
+    parser.add_argument("--tolerance", type=float, default=0.005, help="largest difference in ns")
+    parser.add_argument("--signoff-tolerance", type=float, default=0.005,
+                        help="largest difference in ns between flat timing and the sign-off run")
+    parser.add_argument("--signoff", help="folder of a sign-off run of the same layout, with report.json")
+    parser.add_argument("--out", required=True, help="table of the port slacks; the top's files go beside it")
+    args = parser.parse_args()
+
+    base = os.path.join(args.views, args.design)
+    work = os.path.splitext(args.out)[0]
+    os.makedirs(work, exist_ok=True)
+    report = None
+    if args.signoff:
+        path = os.path.join(args.signoff, "report.json")
+        if check(os.path.isfile(path), f"sign-off report {path} present"):
+            with open(path) as file:
+                report = json.load(file)
+            layouts = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
+            same = os.path.isfile(base + ".def") and sha256(base + ".def") in layouts.values()
+            check(same, f"sign-off run is of the layout of the views ({' '.join(layouts) or 'no DEF named'})")
+            if not same:
+                report = None
+
+    rows = []
+    for corner, *libs in args.corner:
+        files = [base + ".v", base + ".def", base + ".lef", f"{base}_{corner}.spef", f"{base}_{corner}.lib"]
+        missing = [path for path in files + [args.sdc, args.model_sdc] if not os.path.isfile(path)]
+        if not check(not missing and libs, f"{corner} corner: views, SDC and libraries present" +
+                     (f" (missing {' '.join(missing)})" if missing else "") + ("" if libs else " (no library)")):
+            continue
+        # The model is held to flat timing under the constraints it was written from. Under the committed SDC
+        # the port drivers, the clock ports' among them, load a model's lumped pin capacitance and not the
+        # routed tree, so that comparison is printed and not held; it holds flat timing to sign-off instead.
+        compare(args, corner, libs, "committed SDC", args.sdc, work, report, rows, held=False)
+        compare(args, corner, libs, "SDC without drivers", args.model_sdc, work, None, rows, held=True)
+
+    with open(args.out, "w") as file:
+        file.write("corner\tconstraints\tport\tdelay\tflat_ns\ttop_ns\tdifference_ps\n")
+        for corner, label, port, delay, flat_slack, top_slack, difference in rows:
+            file.write(f"{corner}\t{label}\t{port}\t{delay}\t{flat_slack:.5f}\t{top_slack:.5f}\t"
+                       f"{difference * 1000:.2f}\n")
+    print(f"INFO table of {len(rows)} port slacks written to {args.out}")
+
+    if FAILURES:
+        print(f"check_top_timing: {len(FAILURES)} failed")
+        sys.exit(1)
+    print("check_top_timing: all passed")
+
+
+if __name__ == "__main__":
+    main()

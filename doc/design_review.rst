@@ -163,4 +163,4 @@ reference now opens only the activity gates (Verification, Stream unit bench).
 
 One point is open. No control unit test runs a status-only handshake with a newly committed set, so S3 rests on
 the ``config_change`` and ``chirps`` cases. The static IR drop of the block, measured by the sign-off run from its
-TopMetal1 pins, is 0.10% a rail (run routed-01).
+TopMetal1 pins, is 0.09% a rail (run routed-02).

@@ -21,7 +21,10 @@ whole sites (5.28 um east and west) and whole rows (7.56 um north and south), si
 them. The die height :math:`h` then follows from :math:`(2h - 2m_x)(h - 2m_y) = (A_c + A_m) / u`, and the core
 is rounded to whole rows and sites.
 
-At the current synthesis (35,015 cells, 6,281 flops):
+The outline was sized so from the netlist of the RTL freeze (33,409 cells with 5,939 flops) and has been held
+since then (``DIE_SIZE`` in the flow's settings). A later netlist moves the starting utilization instead: 54.8%
+for the netlist of run routed-02, whose tracker change added 533 cells. The table gives the sizing at the
+freeze:
 
 =================================  ==========================
 quantity                           value
@@ -43,11 +46,11 @@ row stands as drawn (R0) with its pins facing south. Each memory keeps a 20 um h
 only, 5 um from its neighbour and 10 um from the core edge.
 
 The south row holds, from the west, ``u_frame_ram``, ``u_spectrum_ram0`` and ``u_delay_ram``. Its 1822.30 um of
-macros need a core of 1822.30 + 2 x 5 + 2 x 10 = 1852.30 um, and the core is 2030.40 um wide, so 178.10 um
+macros need a core of 1822.30 + 2 x 5 + 2 x 10 = 1852.30 um, and the core is 2000.16 um wide, so 147.86 um
 remain east of ``u_delay_ram`` for the output logic. Had the core come out narrower than the row, the floorplan
 script would have stood ``u_delay_ram`` in the band against the east edge, pins north, with the output pins
 beside it. The north row holds, from the east, ``u_overlap_ram`` and ``u_spectrum_ram1``, which take 1420.66 um
-with their margins and leave 604.74 um of the north edge free in the north-west for the control pins and the
+with their margins and leave 574.50 um of the north edge free in the north-west for the control pins and the
 APB logic. The floorplan script stops if that segment comes out under 430 um.
 
 ===================  ===========================  =============  ==========
@@ -122,8 +125,9 @@ The script fixes the slotted registers and writes the slot of every one to ``bit
 reports, with the rule that placed it: ``capture``, ``column`` (datapath registers and select copies),
 ``memory``, ``feeds``, ``output`` or ``unit``.
 
-Two other arrangements were tried and measured at placement, each against the arrangement above on the
-synthesis of its time:
+Two other arrangements were tried and measured at placement, each against the arrangement of its time on the
+same synthesis (run placed-01, before the column order was taken from the D pins alone, which
+gives the kept column its figures of that time, not of today's script):
 
 ============================================================  ===================  ===================
 arrangement                                                    tried (WNS, TNS)     kept (WNS, TNS)
@@ -185,11 +189,11 @@ synchronizer, from a tie cell).
 =======  ==========  ============  ===================
 chains   clock       flops each    ports
 =======  ==========  ============  ===================
-7        clk_core    865 or 866    scan_in/out[0..6]
+7        clk_core    823 or 824    scan_in/out[0..6]
 1        pclk        222           scan_in/out[7]
 =======  ==========  ============  ===================
 
-``scan_en`` reaches the 6,281 flops and 18 clock gates through a tree of buffers clustered by position, with at
+``scan_en`` reaches the 5,985 flops and 18 clock gates through a tree of buffers clustered by position, with at
 most eight loads a buffer. The scan step builds a first tree so that placement sees its cells, but placement
 then moves the loads, and repair leaves alone every net that case analysis holds constant. ``scan_en`` and
 ``test_mode`` are constant in both modes, and the first tree left slews of up to 1.86 ns at an SCE pin and
@@ -198,12 +202,12 @@ therefore builds both trees again from the final positions and legalizes once mo
 
 - sg13g2_buf_2 drives the leaves, sg13g2_buf_4 the level above and sg13g2_buf_8 every higher level;
 - one buffer stands at the port, and a load farther than 600 um from it gets repeaters at most 600 um apart;
-- at the current synthesis ``scan_en`` takes 906 buffers in four levels and ``test_mode`` four, since the core
-  reset's bypass mux stands some 2,200 um from its pin.
+- in run routed-02 ``scan_en`` takes 863 buffers in four levels to 6,003 pins, and ``test_mode`` two buffers to
+  its two loads.
 
-The worst slew on either tree is then 0.38 ns at the slow corner. Each reset reaches its flops through a tree
-built the same way before repair (the core reset 5,973 pins through 855 buffers, the APB reset 171 pins through
-25), because repair would otherwise string a chain of some 35 buffers across the core. The resets switch, so
+Each reset reaches its flops through a tree built the same way before repair (in run routed-02 the core reset
+5,677 pins through 813 buffers, the APB reset 171 pins through 25), because repair would otherwise string a chain
+of some 35 buffers across the core. The resets switch, so
 repair sizes and extends these trees itself.
 
 Checks
@@ -280,32 +284,35 @@ measure. ``make layout-checks`` runs all three, and each has a target of its own
   the DEF fails the check. Insertion delay and skew are reported, not judged, because sign-off holds the skew
   at the port registers.
 
-On the current routed layout all three pass:
+On the layout of run routed-02 all three pass:
 
 =====================================  ==============================================================
 figure                                 value
 =====================================  ==============================================================
-registers in slots                     3,474 (144 at memory pins), all found, all still fixed
+registers in slots                     3,776 (144 capture and 39 other registers at memory pins),
+                                       every register of the five paths among them (3,664), all
+                                       found, all still fixed
 worst distance from a slot             0.000 um
-``clk_core`` tree                      1,030 buffers and inverters, 11 clock gates, 5,717 registers
+``clk_core`` tree                      931 buffers and inverters, 11 clock gates, 5,763 registers at
+                                       7 to 10 stages
 ``clk_core`` widest clock net          8 loads
-memory clock branches                  2 to 4 stages from the port, registers 5 to 7
-``pclk`` tree                          55 buffers and inverters, 7 clock gates, 222 registers, widest
-                                       net 8 loads, within x 343 to 764 um and y 771 to 990 um
+memory clock branches                  2 to 4 stages from the port, registers 7 or more
+``pclk`` tree                          50 buffers and inverters, 7 clock gates, 222 registers, widest
+                                       net 8 loads, within x 252 to 810 um and y 801 to 994 um
 =====================================  ==============================================================
 
 =========  ======  =================  ========  ========  ==========================
 clock      corner  insertion (ns)     mean      skew      memory clock lead (ns)
 =========  ======  =================  ========  ========  ==========================
-clk_core   slow    1.374 to 1.483     1.448     0.109     0.546 to 0.906
-clk_core   fast    0.610 to 0.676     0.641     0.066     0.235 to 0.412
-pclk       slow    0.643 to 0.774     0.688     0.132
-pclk       fast    0.274 to 0.330     0.297     0.055
+clk_core   slow    1.505 to 1.650     1.585     0.145     0.860 to 1.220
+clk_core   fast    0.662 to 0.751     0.715     0.089     0.371 to 0.549
+pclk       slow    0.753 to 0.881     0.769     0.128
+pclk       fast    0.318 to 0.373     0.329     0.055
 =========  ======  =================  ========  ========  ==========================
 
 The smallest lead belongs to ``u_delay_ram``, whose branch is the longest at four stages. The slot distances are
 zero because the bit-slice script fixes the slotted registers, so neither clock tree repair nor routing moves them.
-31 of them were resized to sg13g2_sdfrbpq_2 in place.
+27 of them were resized to sg13g2_sdfrbpq_2 in place.
 
 Each check was seen to fail on a doctored input: the slot report on a DEF with one engine register moved 12 um
 east, on one with a window register renamed, on a table of a header alone or with a line that has no position, and

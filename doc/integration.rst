@@ -7,79 +7,89 @@ can be clocked from common clock nets and reset together or one at a time. Each 
 filter of its channel, which abuts its west edge, and a range-FFT accelerator east of it across a routing channel.
 
 The pins follow the data flow, with input on the west edge and output on the east edge, and the instances are
-placed without rotation. The stream pins are on Metal3 and span the height of the bit-slice band. Clocks, resets,
-APB and test enter on Metal2 along the north-west segment of the north edge. The die is 2041.20 x 1020.60 um at the
-current synthesis, and the floorplan note gives the pin spans (*Floorplan*, Pins).
+placed without rotation. The die is 2010.96 x 1005.48 um, fixed at the RTL freeze. Figures in these notes come
+from run routed-02, built from a clean checkout, unless another run is named.
 
-Clocks
-------
+Pins
+----
 
-=============  ===========  ===============  ========================================================
-clock          functional   scan shift       use
-=============  ===========  ===============  ========================================================
-``clk_core``   140 MHz      25 MHz           streams, processing pipeline, core half of the handshake
-``pclk``       50 MHz       25 MHz           APB register file, APB half of the handshake
-=============  ===========  ===============  ========================================================
+Every signal pin is a 0.72 x 0.2 um shape on the die edge, on Metal3 on the west and east edges and on Metal2 on
+the north edge. The south edge has no pins. Positions below are pin centres from the routed DEF of run routed-02
+(SHA-256 19aee721), with the origin at the south-west corner of the die. A range gives the first and last pin of
+the group.
 
-The two clocks have no phase relation, and the block assumes none. The only crossing is the configuration
-handshake, and the SoC must not add a path between the domains. Each clock pin is the root of a clock tree inside
-the block, one for ``clk_core`` across the block and a small one for ``pclk`` in the north-west corner.
+The floorplan fixes only the span of each side (*Floorplan*, Pins). Within it, the pins are placed again after
+the first global placement, next to the cells that use them. The bits of a bus are therefore not in index order,
+and another layout can move them. The LEF of the release is the reference for the position of each bit.
 
-The stream ports are timed against ``clk_core`` and the APB ports against ``pclk``, each as delivered at the clock
-pin of the block. Where the SoC derives ``pclk`` by division, it must deliver the divided clock (or a phase of it)
-at the ``pclk`` pin, never the undivided clock with an enable. The budgets count from the clock's mean arrival at
-the block's registers, so the Liberty views carry the insertion delay that the SoC must balance against the
-neighbours' clocks.
+West edge, Metal3, x = 0 to 0.72 um:
 
-``pclk`` must not run below 50 MHz in the functional mode. A configuration handshake crosses both domains, and the
-pending set must be loaded within 79 core cycles of a chirp start (*Sunbird-RIC specification*, Chirps, tracks
-and configuration). The handshake bounds of the register note hold at 140 MHz and 50 MHz only.
+====================================  =====  ===================  ====================================
+ports                                 dir    y (um)               function
+====================================  =====  ===================  ====================================
+``s_axis_tdata[31:29]``               in     175.14 to 176.82     unread
+``s_axis_tdata[27:16]``               in     188.58 to 209.58     input Q
+``s_axis_tdata[11:0]``                in     190.26 to 207.90     input I
+``s_axis_tvalid``                     in     193.62               beat valid
+``s_axis_tlast``                      in     198.66               last beat of a chirp
+``s_axis_tdata[28]``, ``[15:12]``     in     822.78 to 830.34     unread
+====================================  =====  ===================  ====================================
 
-Resets
-------
+East edge, Metal3, x = 2010.24 to 2010.96 um:
 
-``rst_core_n`` resets the ``clk_core`` domain and ``presetn`` the ``pclk`` domain. Both are active low and may be
-driven asynchronously. Assertion takes effect at once, and each release passes a two-flop synchronizer inside the
-block, so the SoC need not synchronize them. A release takes effect only while the clock of its domain runs.
-The testbench holds ``rst_core_n`` for 8 ``clk_core`` cycles and ``presetn`` for about four ``pclk``
-periods, and the control unit bench also applies core resets of 2 ns. We ask the SoC to hold each reset for at
-least 8 cycles of its clock.
+=============================  =====  ===================  ===========================================
+ports                          dir    y (um)               function
+=============================  =====  ===================  ===========================================
+``m_axis_tlast``               out    262.50               tlast of the input beat
+``m_axis_tdata[31:16]``        out    268.38 to 341.46     output Q
+``m_axis_tdata[15:0]``         out    301.98 to 376.74     output I
+``m_axis_tvalid``              out    322.14               beat valid
+=============================  =====  ===================  ===========================================
 
-Either reset may be asserted alone at any time, in mid-traffic included. The specification states what each does
-(*Sunbird-RIC specification*, Resets), and the interface note what is seen at the ports (*Sunbird-RIC interface*,
-Resets at the ports). In short, a core reset loses the samples in flight, and an APB reset loses the register
-contents and clears COMMIT, while the core keeps its set.
+North edge, Metal2, y = 1004.76 to 1005.48 um, from the west:
 
-The two resets need no order. At power-up we expect this sequence:
+=============================  =====  ===================  ===========================================
+ports                          dir    x (um)               function
+=============================  =====  ===================  ===========================================
+``scan_in[7:0]``               in     6.24 to 12.96        chain inputs, bit 7 westmost, 0.96 um apart
+``apb_pwdata[31:30]``          in     13.92, 14.88         unread
+``apb_prdata[31:0]``           out    261.60 to 496.80     APB read data
+``scan_out[7:0]``              out    275.04 to 293.28     chain outputs
+``apb_pready``                 out    427.68               APB ready
+``apb_penable``                in     429.60               APB access phase
+``apb_pwdata[18:0]``           in     431.52 to 505.44     APB write data
+``pclk``                       in     432.48               APB clock
+``apb_psel``                   in     433.44               APB select
+``apb_pwrite``                 in     465.12               APB write
+``apb_paddr[11:0]``            in     470.88 to 482.40     APB byte address
+``apb_pslverr``                out    492.96               APB error
+``presetn``                    in     529.44               APB reset
+``test_mode``                  in     541.92               test mode
+``rst_core_n``                 in     547.68               core reset
+``apb_pwdata[29:19]``          in     555.36 to 564.96     unread
+``clk_core``                   in     578.40               core clock
+``scan_en``                    in     579.36               scan shift enable
+=============================  =====  ===================  ===========================================
 
-#. Assert both resets with both clocks running.
-#. Release ``presetn`` and write a configuration set, with COMMIT set last.
-#. Release ``rst_core_n``. The reset-exit handshake loads the committed set.
+The unread inputs have no load inside the block, and the SoC may tie them or connect its full buses.
 
-If ``rst_core_n`` is released first, the set is loaded at the first chirp start instead, because the first chirp
-start after a core reset always requests a handshake. Software that resets the APB side alone must write and
-commit the set again, or the core keeps its present set for every later chirp.
+Supply pins:
 
-Test mode and scan
-------------------
+=======  ==========  ======  =======  ========  ==========================  ======================
+net      layer       straps  width    pitch     strap centres, x (um)       extent, y (um)
+=======  ==========  ======  =======  ========  ==========================  ======================
+``VSS``  TopMetal1   27      2.2 um   75.6 um   24.18 to 1989.78            0 to 1005.48
+``VDD``  TopMetal1   26      2.2 um   75.6 um   61.98 to 1951.98            0 to 1005.48
+=======  ==========  ======  =======  ========  ==========================  ======================
 
-=================  ===========  ==========  ===================================================================
-mode               ``scan_en``  test_mode   effect
-=================  ===========  ==========  ===================================================================
-functional         0            0           normal operation, resets released through the synchronizers
-scan shift         1            1           every clock gate forced open, reset ports drive the flops directly
-=================  ===========  ==========  ===================================================================
-
-- Every flip-flop is a scan flop. Eight chains are stitched in layout: chain i runs from ``scan_in[i]`` to
-  ``scan_out[i]``, chains 0 to 6 on ``clk_core`` and chain 7 on ``pclk``. At the current synthesis the seven
-  core chains hold 865 flops each and the ``pclk`` chain 222, so one load takes 865 shift cycles.
-- Both clocks shift at 25 MHz. The scan ports have a fifth of their chain's period as input and output delay
-  (8 ns in shift), and ``scan_out`` drives 20 fF.
-- ``scan_en`` and ``test_mode`` are static within a mode and must be held at 0 in the functional mode.
-- After scan the rings and registers hold shifted data. The SoC must assert both resets before functional use,
-  and after that no word written before the reset is ever used.
-- An RTL simulation of the SoC shows no chains, because ``scan_out`` is tied low in the RTL and ``scan_in`` is
-  unread.
+The straps run north-south over the whole height of the die, each ``VDD`` strap 37.8 um east of a ``VSS`` strap.
+In this kit TopMetal1 is routed vertically and TopMetal2 horizontally. The SoC runs its grid east-west on
+TopMetal2 across the block and joins it to the block with TopVia2 arrays at every crossing of a TopMetal2 strap
+with a TopMetal1 strap of the same net. TopMetal2 belongs to the SoC. The block has no shape on TopMetal2 or
+TopVia2 (none in the routed DEF or the GDS of routed-02), so the SoC may route TopMetal2 anywhere over the block.
+The LEF obstructs Metal1 to Metal5 over the whole outline and holds only the supply straps on TopMetal1
+(Building the views). Inside the block, Metal1 rails and Metal5 straps carry the supply down from TopMetal1
+(*Floorplan*, Power grid).
 
 Ports, budgets and neighbours
 -----------------------------
@@ -106,6 +116,165 @@ note (*Constraints*, Drivers and loads).
 Each instance decodes a 12-bit byte address. The SoC gives each instance a separate APB select and 4 KB window, and
 the register map is the same in all four.
 
+Clocks
+------
+
+=============  ===========  ===============  ========================================================
+clock          functional   scan shift       use
+=============  ===========  ===============  ========================================================
+``clk_core``   140 MHz      25 MHz           streams, processing pipeline, core half of the handshake
+``pclk``       50 MHz       25 MHz           APB register file, APB half of the handshake
+=============  ===========  ===============  ========================================================
+
+The two clocks have no phase relation, and the block assumes none. The only crossing is the configuration
+handshake, and the SoC must not add a path between the domains. Each clock pin is the root of a clock tree inside
+the block, one for ``clk_core`` across the block and a small one for ``pclk`` in the north-west corner.
+
+The stream ports are timed against ``clk_core`` and the APB ports against ``pclk``, each as delivered at the clock
+pin of the block. Where the SoC derives ``pclk`` by division, it must deliver the divided clock (or a phase of it)
+at the ``pclk`` pin, never the undivided clock with an enable. The budgets count from the clock's mean arrival at
+the block's registers, so the SoC balances its neighbours' clocks against that arrival.
+
+Insertion delay from the clock pin to the registers, run routed-02:
+
+==========  ===========================  ===============  =========  =========  ===============
+clock       corner                       insertion (ns)   mean (ns)  skew (ns)  sign-off mean
+                                                                                (ns)
+==========  ===========================  ===============  =========  =========  ===============
+clk_core    slow, 1.08 V, 125 C          1.505 to 1.650   1.585      0.145      1.610
+clk_core    typical, 1.20 V, 25 C                                               1.040
+clk_core    fast, 1.32 V, -40 C          0.662 to 0.751   0.715      0.089      0.712
+pclk        slow, 1.08 V, 125 C          0.753 to 0.881   0.769      0.128      0.743
+pclk        typical, 1.20 V, 25 C                                               0.468
+pclk        fast, 1.32 V, -40 C          0.318 to 0.373   0.329      0.055      0.308
+==========  ===========================  ===============  =========  =========  ===============
+
+The first three figures of each row are printed by ``make check-clock`` from the flow's final timing reports,
+which cover the slow and fast corners only, over all 5,763 ``clk_core`` and 222 ``pclk`` registers. The last
+column is the mean clock arrival that the sign-off command reports for each corner, the typical one included.
+The two means are computed separately and differ by up to 26 ps. The Liberty views carry each tree's insertion
+delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, but not the mean arrival that the port budgets
+count from (Building the views). In the committed views, built from the layout of routed-02, ``clk_core`` reads
+0.28 ns minimum and 1.59 ns maximum at the slow corner for the fastest input slew. The minimum is the earliest
+clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.86 to
+1.22 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
+tree on the maximum and on the register arrivals above.
+
+``pclk`` must not run below 50 MHz in the functional mode. A configuration handshake crosses both domains, and the
+pending set must be loaded within 79 core cycles of a chirp start (*Sunbird-RIC specification*, Chirps, tracks
+and configuration). The handshake bounds of the register note hold at 140 MHz and 50 MHz only.
+
+Streams and latency
+-------------------
+
+Every accepted input beat gives exactly one output beat, 1024 ``clk_core`` cycles later and in the same phase of
+its four-cycle slot. That is 256 sample periods from beat to beat, for every sample and whatever its phase, with
+bypass set or not. The range-FFT sequencer can rely on it. Nothing else produces an output beat. An empty slot,
+or a second beat in one slot, which is dropped and sets ``beat_overflow``, shows as a gap 1024 cycles later. The
+port-level rules are in the interface note (*Sunbird-RIC interface*, Stream protocol).
+
+The testbench measures every beat against this rule. On the workload of run routed-02 it gave 4.0 cycles a sample
+and a latency of 256 sample periods at minimum and maximum.
+
+After a core reset, ``m_axis_tvalid`` stays low until the first beat accepted after the release has passed the
+delay. No beat from before the reset reaches the output.
+
+Resets
+------
+
+``rst_core_n`` resets the ``clk_core`` domain and ``presetn`` the ``pclk`` domain. Both are active low and may be
+driven asynchronously. Assertion takes effect at once, and each release passes a two-flop synchronizer inside the
+block, so the SoC need not synchronize them. A release takes effect only while the clock of its domain runs.
+The testbench holds ``rst_core_n`` for 8 ``clk_core`` cycles and ``presetn`` for about four ``pclk``
+periods, and the control unit bench also applies core resets of 2 ns. We ask the SoC to hold each reset for at
+least 8 cycles of its clock.
+
+Either reset may be asserted alone at any time, in mid-traffic included. The specification states what each does
+(*Sunbird-RIC specification*, Resets), and the interface note what is seen at the ports (*Sunbird-RIC interface*,
+Resets at the ports). In short, a core reset loses the samples in flight, and an APB reset loses the register
+contents and clears COMMIT, while the core keeps its set.
+
+The two resets need no order. At power-up we expect this sequence:
+
+#. Assert both resets with both clocks running, ``scan_en`` and ``test_mode`` at 0.
+#. Release ``presetn``. ``apb_pready`` rises at the third ``pclk`` edge at which ``presetn`` is sampled high, and
+   a transfer started earlier waits for it.
+#. Write a configuration set, with COMMIT set last.
+#. Release ``rst_core_n``. The reset-exit handshake loads the committed set by the end of cycle 48 after the
+   release.
+#. Start the input stream. A beat in cycle 0, the first cycle after the synchronized release, is accepted.
+
+If ``rst_core_n`` is released first, the set is loaded at the first chirp start instead, because the first chirp
+start after a core reset always requests a handshake. Software that resets the APB side alone must write and
+commit the set again, or the core keeps its present set for every later chirp.
+
+Configuration from software
+---------------------------
+
+The register map, the handshake and its bounds are in the register note (*Registers and configuration handshake*),
+and the cases in which requests meet are in the interface note (*Sunbird-RIC interface*, Requests that meet). As
+software sees them:
+
+- To change the configuration, software clears COMMIT, writes a complete set and then sets COMMIT. A handshake
+  takes no set while COMMIT is 0, so the core never sees a half-written set.
+- The committed set is taken at the reset exit of the core, or at a chirp start that comes at least 256 slots after
+  the previous chirp start. Each unit switches to it when the first sample of that chirp reaches it, so every chirp
+  is processed with one set, and samples of the previous chirp finish with theirs.
+- A chirp that starts less than 256 slots after the previous one keeps the previous chirp's set. The hold counts
+  from every chirp start, so a train of close chirps takes no new set until a pause.
+- Each closed chirp sends its status with a chirp count. To read it, software reads STATUS, then TRACK0, TRACK1
+  and TRACKS, then STATUS again, and reads them again if ``chirp_count`` has moved.
+- Transfers have no wait states once the APB side is out of reset. An unmapped or misaligned address and a write
+  to a read-only register complete with ``apb_pslverr`` = 1 and no effect.
+
+Test mode and scan
+------------------
+
+=================  ===========  ==========  ===================================================================
+mode               ``scan_en``  test_mode   effect
+=================  ===========  ==========  ===================================================================
+functional         0            0           normal operation, resets released through the synchronizers
+scan shift         1            1           every clock gate forced open, reset ports drive the flops directly
+=================  ===========  ==========  ===================================================================
+
+Every flip-flop is a scan flop. Eight chains are stitched in layout, and chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. In run routed-02 they hold 5,985 flops, and all eight shift in the simulator (``make scan-check``):
+
+=======  ==========  ===================================
+chains   clock       flops each
+=======  ==========  ===================================
+0 to 6   clk_core    823 (chains 3 and 6: 824)
+7        pclk        222
+=======  ==========  ===================================
+
+- One load takes 824 shift cycles, 33.0 us at 25 MHz. Both clocks shift at 25 MHz, and shift mode met its timing
+  in run routed-02 with a setup slack of 3.895 ns and a hold slack of 0.091 ns.
+- The chain lengths follow the netlist and can change with a new synthesis. The chain report of the release
+  (``build/flow/reports/scan_chains.txt``) lists each chain's clock, length and end flops.
+- The scan ports have a fifth of their chain's period as input and output delay (8 ns in shift), and
+  ``scan_out`` drives 20 fF.
+- ``scan_en`` and ``test_mode`` are static within a mode and must be held at 0 in the functional mode.
+- After scan the rings and registers hold shifted data, and the memories may have been written. The SoC must
+  assert both resets before functional use, and after that no word written before the reset is ever used.
+- An RTL simulation of the SoC shows no chains, because ``scan_out`` is tied low in the RTL and ``scan_in`` is
+  unread.
+
+Scan does not reach these parts:
+
+- The five SRAM macros are on no chain and have no bypass. The registers that drive their inputs and those that
+  capture their outputs are scan flops, but the path through each macro, from its address, data and enable pins
+  to its outputs, is tested only by a memory test. In capture the output registers load whatever the array holds.
+- The latches inside the 18 clock gate cells (11 on ``clk_core``, 7 on ``pclk``) are on no chain. In shift
+  ``scan_en`` holds every gate open, and a gate's enable is seen only through the registers that it clocks.
+- The functional arm of each reset synchronizer's mux is not exercised, because ``test_mode`` sends the reset
+  ports past the synchronizers.
+
+No test patterns were generated, and capture with ``test_mode`` = 1 and ``scan_en`` = 0 was not simulated, so the
+fault coverage of scan is not known (*Verification*, Scan shift).
+
+The macros' BIST inputs are tied inactive inside the block, and no port reaches them or the arrays. Memory test
+is left to the SoC and is open.
+
 Power
 -----
 
@@ -113,38 +282,250 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. The SRAM macros' arr
 joined to ``VDD`` inside the block.
 
 - The block's supply pins are its TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um with VDD and VSS 37.8 um
-  apart, over the whole core. The SoC connects its grid to them from TopMetal2.
+  apart, over the whole height of the die (Pins). The SoC connects its grid to them from TopMetal2.
 - TopMetal2 belongs to the SoC and may cross the block anywhere. The block's signals use Metal1 to Metal5 only,
   and its internal grid uses Metal1 rails and Metal5 straps.
-- The specification's limit on static IR drop is 3% of the supply on each rail, for the whole path from the SoC's
-  supply to a cell. In a hierarchy the drops of the levels add, so the limit is split between them. The block's
-  share is 1.5% on each rail, measured from its TopMetal1 pins to any cell at the workload's activity. The SoC
-  keeps the other 1.5% for its pads, package and grid down to the block's TopMetal1 pins, with all four instances
-  running.
+- The specification's limit on static IR drop is 3% of the supply on each rail for this block, measured from
+  its TopMetal1 pins to any cell at the workload's activity. The drop of the SoC's grid, package and pads down to
+  those pins comes on top and is the SoC's to budget.
+- As its own margin, the design keeps the block's drop under 1.5% a rail, half the specification's limit, so
+  that the SoC can afford a drop of its own above the block without a change to the block's grid.
 
-The sign-off run measured 0.10% (1.2 mV) at the workload's activity, fed from the block's TopMetal1 pins (run
-routed-01), well inside the 1.5% share. The sign-off configuration holds it to the specification's 3%, since the
-locked limits set that bar and an included limit cannot be tightened again.
+The sign-off run measured a static drop of 0.092% (1.11 mV) on ``VDD`` and 0.090% (1.08 mV) on ``VSS`` at the
+workload's activity (run routed-02), well inside both figures. The analysis fed each rail from all of its
+TopMetal1 pin shapes as ideal sources (78 for ``VDD`` and 81 for ``VSS``).
+
+================================  ===============  ===============  ===============================================
+figure                            value            run              note
+================================  ===============  ===============  ===============================================
+power on the workload             63.1 mW          routed-02        clock tree 8.7 mW, macros 5.1 mW
+power while idle                  37.1 mW          power-idle-01    clock tree 7.2 mW, registers 21.5 mW, macros
+                                                                    3.9 mW
+static IR drop, worse rail        0.092%, 1.11 mV  routed-02        ``VDD``, at the workload's activity
+================================  ===============  ===============  ===============================================
+
+Both power figures are at the typical corner (1.20 V, 25 C) with activity from a zero-delay simulation, so glitch
+power is left out. The workload figure is the mean over the testbench's ``workload`` run, four chirps of 512 samples
+at one sample every four cycles with short gaps between them. The idle figure covers a stretch of the ``idle_gap``
+run with both clocks running, no sample in flight and every activity clock gate closed (``make power-idle``). The
+block has no power-down mode of its own. What remains while idle is mostly the clock tree, the registers that are
+still clocked and the macros, whose clocks and ring writes are never gated (*Sunbird-RIC specification*, Clocking).
+Four instances draw four times these figures.
+
+Known limitations and open items
+--------------------------------
+
+==============================================  =======================================================  ============
+item                                            figure                                                   run or state
+==============================================  =======================================================  ============
+memory test                                     BIST inputs tied inactive, no port reaches the macros,   open
+                                                left to the SoC
+scan fault coverage                             no patterns generated, capture not simulated             open
+all-pass round trip at ``ENGINE_WIDTH`` 14      up to 52 units of the 16-bit output against the model    width-01
+                                                check's bound of 16, an expected failure of that check
+tracker                                         crossing ridges masked again from the frame after each   tracker-01
+                                                crossing (4 of 4), no line on the old ridge at a chirp
+                                                boundary (0 of 4 pairs)
+DRC                                             clean on the kit's main and extra rules, density not     routed-02,
+                                                checked, no metal fill in the GDS                        drc-extra-02
+static IR drop                                  0.092% from ideal sources on every TopMetal1 pin         routed-02
+surviving mutants                               7, each judged to change no output for a legal input     routed-02
+==============================================  =======================================================  ============
+
+- At ``ENGINE_WIDTH`` 14 the window, transform, inverse, synthesis and overlap-add chain restores full-scale input
+  within 52 units of the 16-bit output (3.3 input steps), against 15 at width 16. The model check keeps the test
+  with its bound of 16 and runs it as an expected failure. Every bench run is bit-exact with the model, so the
+  figure is a property of the arithmetic, not a fault of the RTL.
+- The tracker follows at most two ridges in a chirp. A track that loses a peak shared with a stronger ridge gets no
+  second choice, so a weak ridge that crosses a strong one slowly can close its track, and the free search opens
+  it again once the ridges part. A ridge of a new chirp inside the old chirp's gates opens its track up to two
+  frames late. Neither case was seen in the ``tracking`` run. A new track starts without velocity, so a ridge that
+  moves more bins a frame than the gate width is held only with a wider gate. Chirps must be at least 64 samples
+  long, because a shorter one replaces the closing lines of the chirp before it (*Ridge detector and tracker*,
+  Tracks and Chirp boundaries).
+- Sign-off DRC ran the kit's 590 main rules, as it does for a block of over 10,000 cells. A second run on the same
+  layout with the extra rules enabled ran 862 rules (run drc-extra-02). Both found no violation. Both treat the
+  SRAM macros as black boxes, and neither checked density. The block carries no metal fill, so the SoC's fill and
+  density check must cover its area.
+- The IR analysis takes every TopMetal1 pin shape as an ideal source. Real bumps reach the block through the
+  SoC's TopMetal2 grid, so the figure is optimistic against the SoC's supply.
+- The sign-off mutant check caught 27 of 30 mutants and 16 of 20 in control logic on routed-02. Each of the seven
+  survivors is among those that the verification note judges untestable, because no legal input shows it at an
+  output (*Verification*, Coverage and mutants).
 
 Hand-off views
 --------------
-
-The top Makefile is to build each view from a clean checkout, from the routed database of the block.
 
 =======================  ======================================================================================
 view                     content
 =======================  ======================================================================================
 GDS                      the routed block with the SRAM macros merged in
-LEF                      abstract with the signal pins on the block edges, the TopMetal1 supply pins and the
-                         obstructions up to TopMetal1
-Liberty, slow corner     timing model at 1.08 V, 125 C (cells and SRAM macros at their slow corner)
-Liberty, fast corner     timing model at 1.32 V (cells at -40 C, SRAM macros at -55 C, the kit's fast corners)
-netlist                  gate-level Verilog of the routed block, with the scan chains stitched
-SPEF                     parasitics extracted from the routed block
-SDC                      the functional and scan shift constraints of the block, by mode
-placement script         the script that places the bit-slice registers in their columns and row bands
+LEF                      abstract with the signal pins on the block edges, Metal1 to Metal5 obstructed and the
+                         TopMetal1 supply straps as pins
+Liberty                  timing models of the functional mode at the slow (1.08 V, 125 C), typical (1.20 V,
+                         25 C) and fast (1.32 V) corners
+netlist                  gate-level Verilog of the routed block with the scan chains stitched, with and without
+                         supply pins
+SPEF                     parasitics of the routed block at the three corners
+SDC                      the functional and scan shift constraints of the block, as read on the routed block
+placement script         the script that places the bit-slice registers in their columns and row bands, with its
+                         slot table
 slot report              the distance of each bit-slice register from its slot after routing
 =======================  ======================================================================================
 
-At present the flow reaches placement only. None of these views except the synthesized netlist and the SDC
-exists yet.
+``make views`` writes every view into ``build/flow/views/`` from the routed database, and ``make views-commit``
+keeps the LEF, the Liberty models and the SDC in ``views/``. The SoC takes pin positions and timing from these
+files, and the tables above describe the layout of run routed-02.
+
+Building the views
+------------------
+
+``make views`` builds every view of the block into ``$(FLOW_DIR)/views/`` (``build/flow/views/`` by default)
+from the routed database and its DEF, netlist and GDS. Once the layout exists it takes about a minute, most of it
+in the extraction. Its stamp holds the content of the layout, the SDC files, the view script, the make recipe
+itself and the settings that they read, so the views are built again when one of these changes and at no other
+time. ``make views-commit`` copies the small views into ``views/``, and sign-off holds each committed copy equal
+to the one just built, so the copies must be made again after every change of the layout.
+
+=============================  ==========================================================================  =========
+file                           content                                                                     committed
+=============================  ==========================================================================  =========
+``sunbird_ric.gds``            the routed block with the cells and SRAM macros merged in (the flow's GDS)
+``sunbird_ric.def``            the routed block (the flow's DEF)
+``sunbird_ric.lef``            abstract of class BLOCK                                                     yes
+``sunbird_ric_slow.lib``       timing model at 1.08 V, 125 C                                               yes
+``sunbird_ric_typical.lib``    timing model at 1.20 V, 25 C                                                yes
+``sunbird_ric_fast.lib``       timing model at 1.32 V (cells at -40 C, SRAM macros at -55 C)               yes
+``sunbird_ric.v``              the routed netlist without fill cells and supply pins
+``sunbird_ric_power.v``        the same netlist with ``VDD`` and ``VSS`` as ports and on every instance
+``sunbird_ric_slow.spef``      parasitics of the slow corner
+``sunbird_ric_typical.spef``   parasitics of the typical corner
+``sunbird_ric_fast.spef``      parasitics of the fast corner
+``sunbird_ric_func.sdc``       constraints of the functional mode, as read on the routed block             yes
+``sunbird_ric_shift.sdc``      constraints of the scan shift mode, as read on the routed block             yes
+``bitslice.tcl``               the bit-slice placement script
+``bitslice_slots.tsv``         its slot table
+``slot_report.txt``            the slot report of this layout, as ``make slot-report`` wrote it
+``manifest.txt``               the size and SHA-256 of every other file
+=============================  ==========================================================================  =========
+
+Each committed view begins with a comment saying that ``make views`` generated it and ``make views-commit``
+copied it.
+
+Abstract:
+
+- The signal pins are the DEF's pin shapes, on Metal2 along the north edge and on Metal3 on the west and east
+  edges. Metal1 to Metal5 are obstructed over the whole outline.
+- The abstract writer also obstructs TopMetal1 over the whole outline, because the supply straps use it. The
+  view script removes that obstruction, so TopMetal1 holds the ``VDD`` and ``VSS`` straps as pins and nothing
+  else, and the SoC may route between them. TopMetal2 holds no shape and no obstruction.
+
+Timing models:
+
+- Each corner is written in a session of its own with only that corner's libraries loaded, the cells and both
+  SRAM macros. The typical corner takes the files beside the slow ones.
+- The SDC behind the models is a copy of the committed one without the ``set_driving_cell`` lines
+  (``$(FLOW_DIR)/timing_model_sdc/``). With the driver left in, the driver of the clock port would be counted
+  into every arc.
+- The models are of the functional mode. Ports that no path of that mode reaches have no arc: ``scan_en`` and
+  ``test_mode``, which are held at 0, and the unread inputs ``s_axis_tdata[15:12]``, ``s_axis_tdata[31:28]``
+  and ``apb_pwdata[31:19]``. Each arc keeps its early values in a second group with an ``sdf_cond``, and each
+  clock pin carries the insertion delay of its tree (``min_clock_tree_path`` and ``max_clock_tree_path``).
+- The delay arcs hold no derate, so a top must derate the block's cell delays as it derates its own. Without
+  that derate the output slacks of the top-level check came out about 90 ps better than flat timing at the slow
+  corner.
+- The port budgets count from the mean clock arrival at the block's registers (*Constraints*, Port budgets),
+  which a model cannot carry. A top that times the block by its model must add that arrival to each input delay
+  and take it from each output delay. The top-level check measured it on the layout of the table below:
+
+  ========  ========================  ========================
+  corner    ``clk_core`` (ns)         ``pclk`` (ns)
+  ========  ========================  ========================
+  slow      1.608                     0.744
+  typical   1.039                     0.468
+  fast      0.712                     0.309
+  ========  ========================  ========================
+
+- ``rst_core_n`` and ``presetn`` are bounded with ``set_max_delay -ignore_clock_latency`` in the block. A model
+  holds the clock tree inside its recovery arcs, so at the top that bound reads looser by about the insertion
+  delay, 1.1 ns for ``rst_core_n`` at the slow corner. The SoC must time its reset distribution to the block's
+  pins against the block's own bound of half the ``clk_core`` period.
+
+Parasitics: OpenROAD extracts the DEF once with the platform's OpenRCX rules, as sign-off does, after setting
+the cut resistances of the technology LEF again. The flow's RC settings leave the wire estimate's cut resistances
+in the layout, a tenth of the LEF's, and the router's own extraction of the same layout gave net capacitances a
+median 6.5% above OpenRCX's and up to twice as high. The typical SPEF is that extraction. The slow and fast files
+are the same extraction with the capacitance unit scaled to 1.12 and 0.88 pF, the corners that sign-off extracts,
+with the same resistance at every corner. A reader must honour the multiplier of ``*C_UNIT``, as OpenSTA does.
+
+SDC: the router reads the committed SDC of each mode on the extracted layout at the slow corner and writes it
+out. Wildcards are expanded, and the port delays name the reference pin that was chosen from the routed clock
+arrivals, so the file reads on the routed netlist with no other script.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads every view in the tool that the SoC would use and fails on a missing view, a read
+with a warning or an error, or any of these:
+
+- the manifest does not list exactly the files of the folder, or a size or SHA-256 differs;
+- a committed view does not begin with its generated-by comment, or the copied slot report does not say PASS;
+- the slow and fast SPEF differ from the typical one in anything but the capacitance unit, or the units do not
+  fall from slow to fast;
+- a driver with loads is not annotated by the SPEF of a corner;
+- a port of the netlist is missing as a pin of the LEF or of a Liberty file, a pin has no port, or a port that
+  the flat design times against ``clk_core`` or ``pclk`` has no arc to that clock;
+- the insertion delay of a clock does not fall by a fifth or more from slow to typical to fast, as it would in
+  a model written with several corners loaded;
+- a signal pin of the LEF lies off Metal1 to Metal5, a supply pin lies off TopMetal1, an obstruction lies on
+  any layer but Metal1 to Metal5, or anything lies on TopVia2 or TopMetal2;
+- the LEF and the DEF differ in pin names, layers, sides or shape positions, or in the outline;
+- the GDS has another top cell or outline, any shape on TopVia2 or TopMetal2, or TopMetal1 shapes that are not
+  exactly the LEF's supply pins;
+- the netlist with supplies has other ports or instances than the netlist, or an instance without ``VDD`` and
+  ``VSS``.
+
+``make check-top-timing`` instantiates the block in a one-instance top whose ports are the LEF's pins. The top is
+linked to the LEF abstract and the Liberty model of a corner, and it takes the committed SDC as the flat design
+reads it, with the clocks, case analysis, drivers, loads and derates unchanged. Each port delay loses its
+reference pin and is moved by that pin's clock arrival in the flat design, and exceptions on inner pins are left
+to the model. The worst setup and hold slack of every port is then compared with flat timing of the routed
+netlist with the SPEF of the same corner, once with the committed SDC and once with the copy behind the models.
+The check fails on a port check that one side has and the other lacks, or on a difference over 5 ps. With
+``SIGNOFF_RUN`` naming a sign-off run of the same layout, each worst path that its report gives at a port must
+equal the flat slack of that port within 5 ps. A model with the setup arc of ``s_axis_tdata[0]`` removed failed
+with that port's late check missing at the slow corner, as did a LEF with the TopMetal1 obstruction put back and
+one pin moved by a track in ``make check-views``.
+
+Results on the layout whose DEF has SHA-256 ``19aee721``, with the sign-off run ``--only slack`` of that DEF
+(top minus flat, in ps, over the 288 compared port checks of each corner):
+
+==========  =================  =================  ======================  ======================
+corner      committed SDC,     committed SDC,     SDC without drivers,    SDC without drivers,
+            setup              hold               setup                   hold
+==========  =================  =================  ======================  ======================
+slow        -13.2 to +11.9     -13.5 to +10.3     -2.6 to +0.9            -7.9 to +0.7
+typical     -11.2 to +10.4     -12.0 to +9.2      -2.3 to +0.2            -3.4 to +0.8
+fast        -11.0 to +9.8      -11.7 to +8.9      -2.2 to +0.1            -1.8 to +0.3
+==========  =================  =================  ======================  ======================
+
+The check does not pass yet, and both misses are open:
+
+- With the SDC's ``sg13g2_buf_4`` on every input, the clock pins included, the model's port slacks are up to
+  13.5 ps from flat timing, the APB ports the most. The driver sees the model's clock pin as one capacitance,
+  where in the routed block it drives the tree's first wire, and the model's arcs grow more with the clock
+  transition than the block's paths do. Without drivers the model is within 3.4 ps at the typical and fast
+  corners, and pessimistic by up to 7.9 ps at the slow corner on the hold checks of ``s_axis_tdata``.
+- The flat slacks differ from the sign-off run's by up to 66.8 ps (setup of ``s_axis_tvalid``, typical corner),
+  because the settings read the kit's standard-cell Liberty (``libs.ref``, revision 0.1.4) and sign-off reads
+  the platform's copy (revision 0.1.3). With the platform's copy in the same check, every such figure was
+  within 1.2 ps of the sign-off run on an earlier layout of the same netlist. The views follow the settings.
+
+Not checked:
+
+- The GDS beyond its top cell, outline and top two metals. DRC, LVS and antennas are sign-off's.
+- The port slacks of the scan shift mode, for which no model is written.
+- The reset ports' late checks, which the model cannot hold (above).
+- The model with drivers other than those of the SDC.
+- The placement script and the slot table, which are copied as they are.
+- The netlist with supplies beyond its ports, instances and supply connections.

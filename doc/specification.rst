@@ -345,9 +345,10 @@ one row band, and the slot report checks after routing that none lies more than 
 pins are on the west edge, output pins on the east edge and all others on the north edge. The grid uses Metal1
 rails, Metal5 straps and TopMetal1 straps as the supply pins, and signals stay on Metal1 to Metal5.
 
-At the current synthesis the die is 2041.20 x 1020.60 um and the core 2030.40 x 1005.48 um at 54.2%. The south
-row (``u_frame_ram``, ``u_spectrum_ram0``, ``u_delay_ram``) fits with 178 um to spare, and the fallback that
-would stand ``u_delay_ram`` in the band is not used. The derivation, the macro positions, the bands and the grid
+The outline was sized at the RTL freeze and is held since: the die is 2010.96 x 1005.48 um and the core
+2000.16 x 990.36 um, at 54.1% for the netlist of the freeze and 54.8% for that of run routed-02. The south row
+(``u_frame_ram``, ``u_spectrum_ram0``, ``u_delay_ram``) fits with 148 um to spare, and the fallback that would
+stand ``u_delay_ram`` in the band is not used. The derivation, the macro positions, the bands and the grid
 are in the floorplan note (*Floorplan*).
 
 Verification

@@ -267,7 +267,8 @@ outside every open and held gate, a bin is never a free and a gate candidate at 
 without an update leaves no held gate.
 
 Trial synthesis of each module alone at 7.14 ns, slow corner (1.08 V, 125 C), with 0.2 ns uncertainty,
-5% late derate and 1 ns at its ports:
+5% late derate and 1 ns at its ports, before rules C1 and C2 (the whole block's synthesis grew by 533
+cells and 46 registers with them, run tracker-01):
 
 =====================  ======  =========  ===========  ============================
 module                 cells   registers  area (um2)   worst slack, layout estimate

@@ -562,9 +562,6 @@ Not covered
   the activity gates do close.
 * The velocity saturation of the tracker is not reached.
 * Chirps shorter than 64 samples, which the architecture lists as a limit, are not played.
-* A chirp that starts in the first hop after a core reset runs detection and tracking with the package
-  defaults, because its new-chirp frame is frame -1. Model and RTL agree on this, and ``first_slot`` checks
-  it, but the interface specification does not say it.
 
 Scan shift
 ----------
@@ -636,8 +633,9 @@ clock branches belong to the shift-mode timing of sign-off.
 Results
 ~~~~~~~
 
-Seconds are wall-clock for the whole target, compile included, on the chains of the current report (816
-or 817 flops on each ``clk_core`` chain, 222 on the ``pclk`` chain, 5,939 in all).
+Seconds are wall-clock for the whole target, compile included, on the chains of the report of that time (816
+or 817 flops on each ``clk_core`` chain, 222 on the ``pclk`` chain, 5,939 in all, run routed-01). In run
+routed-02 the same check passed on 823 or 824 flops a ``clk_core`` chain and 5,985 in all.
 
 .. list-table::
    :header-rows: 1

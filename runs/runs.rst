@@ -13,10 +13,20 @@ placed-03      9554c0d   placement         +0.30       0         n/a     none (b
 width-01       f621718   placement, x3     +0.13       0         n/a     none (b)    n/a    697,054 (14)
 placed-04      8891f1f   placement         +0.195      0         n/a     none (b)    n/a    696,176
 routed-01      600a75a   sign-off          +0.751 (c)  0         +0.090  15-25 (d)   0      709,532
+drc-extra-01   e09618f   DRC, extra rules  n/a         n/a       n/a     n/a         0      709,532
+tracker-01     731ec77   bench, model      n/a         n/a       n/a     n/a         n/a    n/a
+routed-02      c27fb87   sign-off          +0.682 (c)  0         +0.091  15 (d)      0      718,394
+power-idle-01  c27fb87   power, idle       n/a         n/a       n/a     n/a         n/a    718,394
+drc-extra-02   c27fb87   DRC, extra rules  n/a         n/a       n/a     n/a         (e)    718,394
 =============  ========  ================  ==========  ========  ======  ==========  =====  ==============
+
+The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
+Run tracker-01 judged the tracker's bench cases before and after its change; power-idle-01 measured the routed-02
+layout idle.
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.
 (c) extracted parasitics, propagated clocks, worst of both modes and three corners, from the sign-off run.
 (d) gcell edges over the capacity that the layer adjustments leave, none short of real tracks; detailed routing
     ended with no violation.
+(e) see runs/drc-extra.rst.

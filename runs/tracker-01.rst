@@ -59,8 +59,8 @@ full frames of the new chirps unmasked   1 of 32                   0 of 32
 
 The twelve bench runs pass bit-exact in Verilator on the changed RTL, and the tracker unit bench passes with 302
 frames (29 shared and 2 neighbouring peaks, 7 new-chirp frames and 7 searches fenced). The tracker's directed
-model checks failed on the model at the freeze (26 failures) and pass now. Synthesis grew from 33,414 to
-33,979 cells with the same script, and the outline stays as frozen.
+model checks failed on the model at the freeze (26 failures) and pass now. Synthesis grew from 33,409
+cells (routed-01) to 33,942 (routed-02), and the outline stays as frozen.
 
 Still open: the track that loses a shared peak gets no second choice, so a weak ridge that crosses a strong one
 slowly can close its track and is opened again by the free search once the ridges part. A ridge of a new chirp

@@ -8,51 +8,77 @@ periods after its input arrived. It is hardened as one flat IHP SG13G2 block at 
 
 ![Routed layout](doc/images/routed.png)
 
-The specification and the notes behind it are in doc/ (start at doc/index.rst). The block is **signed off**:
-`make signoff` rebuilds it from this checkout to GDS, runs the project's own checks and gives SIGNOFF PASS at its
-only level (run routed-01). The RTL is frozen at commit 70fd6ae; a later RTL change needs a reason from a report,
-a review or a failing test.
+The specification and the notes behind it are in doc/ (start at doc/index.rst), and the SoC team's notes are
+doc/integration.rst. The block is **signed off and released as 1.0** (see Release 1.0 below): `make signoff`
+rebuilds it from a clean checkout to GDS and every hand-off view, runs the project's own checks and gives SIGNOFF
+PASS at its only level.
 
 ## Targets and results
 
-Timing and layout figures are from the whole sign-off run of commit 600a75a (routed-01), repeated by `make
-signoff`; placement figures from `make ci` at commit 8891f1f (placed-04). runs/runs.rst has the table of runs and
-runs/ the record of each.
+Every figure below is from the whole sign-off run routed-02 (a clean clone of commit c27fb87), unless the run
+column names another. The release commit builds the same layout, bit for bit (the same DEF), and its own
+`make signoff` and `signoff run --release` repeat these figures (runs/release-1.0.rst). runs/runs.rst has the
+table of runs and runs/ the record of each.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clk_core, slow corner 1.08 V 125 C | 140 MHz, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.751 ns, extracted, propagated clocks | routed-01 |
-| hold, every mode and corner | met | +0.090 ns (fast corner) | routed-01 |
-| pclk | 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes | routed-01 |
-| scan shift mode | 25 MHz on both clocks | setup +3.95 ns, hold +0.090 ns; all eight chains shift | routed-01, `make scan-check` |
-| throughput | one sample every four cycles, sustained | 4.0 cycles a sample | bench `+test=workload` |
-| latency | 256 sample periods, every sample | 256 min, 256 max | bench `+test=workload` |
-| port budgets | input 3.2 ns, output 3.6 ns, APB 8 ns | met, port skew 0.099 ns | routed-01 |
-| outline | 2:1, long side east-west, 54% starting utilization | 2010.96 x 1005.48 um die, 54.5% at the start, 57.8% routed | placed-04, routed-01 |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified, none above Metal5 | routed-01, `make check-final` |
-| placement slots | every slotted register within 10 um of its slot after routing | 3,474 registers, worst 0.0 um | `make slot-report` |
-| static IR drop | 3% a rail | 0.10% (1.2 mV) | routed-01 |
-| DRC, LVS, antennas | clean | clean (kit's main rules) | routed-01 |
-| size | about 31,000 cells and five macros as placed (estimate) | 33,409 synthesized, 41,107 placed at `ENGINE_WIDTH` 14, the width nearest the estimate | width-01, routed-01 |
-| scan and gating | full scan, clock gating throughout | 5,939 scan flops in eight chains, 18 clock gates | placed-04 |
-| power | (not specified) | 62.4 mW on the workload | routed-01 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 27 of 30 and 15 of 20; 99.8% lines, 99.4% branches | routed-01 |
+| clk_core, slow corner 1.08 V 125 C | 140 MHz, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.682 ns, extracted, propagated clocks | routed-02 |
+| hold, every mode and corner | met | +0.091 ns (fast corner) | routed-02 |
+| pclk | 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes | routed-02 |
+| scan shift mode | 25 MHz on both clocks | setup +3.90 ns, hold +0.091 ns; all eight chains shift | routed-02, `make scan-check` |
+| throughput | one sample every four cycles, sustained | 4.0 cycles a sample | routed-02, bench `+test=workload` |
+| latency | 256 sample periods, every sample | 256 min, 256 max | routed-02, bench `+test=workload` |
+| port budgets | input 3.2 ns, output 3.6 ns, APB 8 ns | met, port skew 0.103 ns | routed-02 |
+| outline | 2:1, long side east-west, 54% starting utilization | 2010.96 x 1005.48 um die (goal 2.000 to 2.045 mm2), 54.8% at the start, 58.2% routed | routed-02 |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified, none above Metal5, nothing on TopMetal2 | routed-02, `make check-final`, `make check-views` |
+| placement slots | every register of the five paths within 10 um of its slot after routing | all 3,664 slotted, worst 0.0 um | routed-02, `make slot-report` |
+| static IR drop | 3% a rail | 0.09% (1.1 mV) | routed-02 |
+| DRC, LVS, antennas | clean | clean (kit's main rules); extra rules clean too | routed-02, drc-extra-02 |
+| size | about 31,000 cells and five macros as placed (estimate) | 33,942 synthesized, 41,880 placed at `ENGINE_WIDTH` 14, the width nearest the estimate | width-01, routed-02 |
+| scan and gating | full scan, clock gating throughout | 5,985 scan flops in eight chains, 18 clock gates | routed-02 |
+| power | (not specified) | 63.1 mW on the workload, 37.1 mW idle | routed-02, power-idle-01 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 27 of 30 and 16 of 20; 99.8% lines, 99.4% branches | routed-02 |
+| hand-off views | GDS, LEF, slow- and fast-corner Liberty, netlist, placement script, slot report | all built by `make views`, typical Liberty and SPEF too; models within 8 ps of flat timing | `make check-views`, `make check-top-timing` |
 
-## What is closed and what is open
+## Release 1.0
+
+Release 1.0 is the commit named in runs/release-1.0.rst, which records its `signoff run --release` verdict.
+From a clean checkout of it:
+
+    make signoff      # flow to GDS, project checks, views, sign-off, model check against sign-off
+    make views        # the hand-off views alone, in build/flow/views/
+
+`make views` writes the GDS, DEF, LEF, Liberty at the slow, typical and fast corners, the netlist with and without
+supply pins, SPEF at each corner, the integration SDC of both modes, the bit-slice placement script with its slot
+table and slot report, and a manifest with each file's size and SHA-256. The LEF, the three Liberty files and the
+two SDC files are also committed in views/, and sign-off holds them to the ones just rebuilt.
 
 Closed:
-- Full-size RTL of every unit, bit-exact with the reference model in every bench run, frozen at 70fd6ae.
-- The layout through GDS, with SIGNOFF PASS and the project's own checks: scan shift through every chain, the
-  four-state check on the routed netlist, the slot report, the floorplan, pin, layer and clock structure checks.
-- `ENGINE_WIDTH` set to 14 from the placed cell count at widths 14, 16 and 18.
+- Full-size RTL of every unit, bit-exact with the reference model in all twelve bench runs. The RTL froze at
+  70fd6ae; the tracker changed after it for two findings of the review of the frozen design (rules C1 and C2,
+  doc/design_review.rst, run tracker-01).
+- The layout through GDS with SIGNOFF PASS and the project's own checks: scan shift through every chain, the
+  four-state check on the routed netlist, the slot report over every register of the five paths, the floorplan,
+  pin, layer and clock structure checks.
+- DRC with the kit's extra rules on the released layout (drc-extra-02), idle power (power-idle-01).
+- The hand-off views and their checks: LEF pins against the DEF, every view readable, the timing models in a
+  one-instance top within 8 ps of flat timing, and flat timing within 2 ps of sign-off at every corner.
 
 Open or limited:
 - A listed miss: at `ENGINE_WIDTH` 14 the window, transform, inverse and overlap-add round trip errs by up to 52
   units of the 16-bit output against the model check's bound of 16, which width 16 meets (runs/width-01.rst).
 - No width reaches the planned 31,000 cells; the count is an estimate, and the design was neither shrunk nor
   padded to meet it.
-- DRC ran the kit's main rules without the extra rules and without density, as the sign-off command does for a
-  release of over 10,000 cells. The IR drop is the block's own, from its TopMetal1 pins. Power leaves out glitches.
+- Tracker limits: a weak ridge crossing a strong one slowly can lose its track for a few frames, and a new
+  chirp's ridge inside the old chirp's gates opens its track up to two frames late (runs/tracker-01.rst).
+- One mutant survivor (the tracker's gate width loaded in every cycle) may be testable since rule C2; no case
+  yet changes the gate width at a chirp boundary (doc/verification.rst).
+- Density rules were not checked, since the block has no metal fill. The IR drop is the block's own, fed from all
+  its TopMetal1 pins; the SoC's drop comes on top. Power leaves out glitches.
+- Memory test is open. The macros' BIST ports are tied inactive in the block and no port reaches them, so the
+  SoC cannot test the memories without a change to the block; scan does not reach the memory arrays.
+- The flow optimizes with the kit's current standard-cell Liberty, while sign-off and the timing models use the
+  platform's earlier revision of it; both close with the margins above.
 - Flat timing across a hierarchy needs no script: the block is its only level.
 
 ## Building and testing
@@ -64,12 +90,13 @@ The README's test command, which CI runs through `.ci/run`:
 It runs the unit benches, the sign-off groups lock, design, bench, mutants and coverage, synthesis, the layout flow
 through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early
 sign-off run on the placed layout (about 6 minutes). `make signoff` builds the rest, from the clock trees to the
-GDS, runs the project's own checks and then the whole sign-off (about 15 minutes); it runs outside CI. build/
-holds every result.
+GDS and the views, runs the project's own checks and then the whole sign-off (about 20 minutes); it runs outside
+CI. `make drc-extra` and `make power-idle` run the measurements beside sign-off. build/ holds every result.
 
 Tools this project needs: the `signoff` command (the sign-off), the synthesis tool, the router, the simulator and
-the equivalence checker named in tools/README.rst, with Verilator, OpenROAD, Python 3 with NumPy and the IHP
-SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS from `signoff run signoff/sunbird_ric.toml` is signed off.
+the equivalence checker named in tools/README.rst, with Verilator, OpenROAD and OpenSTA, KLayout, Python 3 with
+NumPy and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's IHP platform in `$FLOW_HOME`. Only SIGNOFF
+PASS from `signoff run signoff/sunbird_ric.toml` is signed off.
 
 ## Layout of the repository
 
@@ -79,9 +106,10 @@ SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS from `signoff run signoff/sunbird_r
 | tb/ | the self-checking top-level bench |
 | model/ | the Python reference model and the vector generator |
 | tests/ | unit benches, the scan check and the generated bench cases |
-| flow/ | constraints by mode and the layout scripts |
+| flow/ | constraints by mode, the layout scripts and the views script |
+| views/ | the committed small hand-off views (LEF, Liberty, SDC), generated by `make views-commit` |
 | tools/ | everything specific to the tools |
-| scripts/ | the floorplan, slot and clock checks |
-| signoff/ | the sign-off configuration and its locked limits |
+| scripts/ | the floorplan, slot, clock and view checks, and the worst-path excerpts |
+| signoff/ | the sign-off configuration, its locked limits, and the configuration for the measurements beside it |
 | doc/ | the specification, interface and integration notes, review table |
 | runs/ | the table of runs and the records of runs that decided something |

@@ -18,11 +18,13 @@ tracker-01     731ec77   bench, model      n/a         n/a       n/a     n/a    
 routed-02      c27fb87   sign-off          +0.682 (c)  0         +0.091  15 (d)      0      718,394
 power-idle-01  c27fb87   power, idle       n/a         n/a       n/a     n/a         n/a    718,394
 drc-extra-02   c27fb87   DRC, extra rules  n/a         n/a       n/a     n/a         (e)    718,394
+release-1.0    06eb520   release           +0.682 (c)  0         +0.091  15 (d)      0      718,394
 =============  ========  ================  ==========  ========  ======  ==========  =====  ==============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
 Run tracker-01 judged the tracker's bench cases before and after its change; power-idle-01 measured the routed-02
-layout idle.
+layout idle. Run release-1.0 rebuilt routed-02's layout from a clean clone of the release commit and passed the
+release bars.
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.

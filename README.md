@@ -16,8 +16,8 @@ PASS at its only level.
 ## Targets and results
 
 Every figure below is from the whole sign-off run routed-02 (a clean clone of commit c27fb87), unless the run
-column names another. The release commit builds the same layout, bit for bit (the same DEF), and its own
-`make signoff` and `signoff run --release` repeat these figures (runs/release-1.0.rst). runs/runs.rst has the
+column names another. The release commit 06eb520 builds the same layout, bit for bit (the same DEF), and its own
+`make signoff` and `signoff run --release` repeat these figures exactly (runs/release-1.0.rst). runs/runs.rst has the
 table of runs and runs/ the record of each.
 
 | target | specification | result | run |
@@ -42,8 +42,9 @@ table of runs and runs/ the record of each.
 
 ## Release 1.0
 
-Release 1.0 is the commit named in runs/release-1.0.rst, which records its `signoff run --release` verdict.
-From a clean checkout of it:
+Release 1.0 is commit 06eb520. From a clean clone of it, `make signoff` and then `signoff run
+signoff/sunbird_ric.toml --release` both gave SIGNOFF PASS with nothing open, on the layout of routed-02 bit for
+bit (runs/release-1.0.rst). From a clean checkout:
 
     make signoff      # flow to GDS, project checks, views, sign-off, model check against sign-off
     make views        # the hand-off views alone, in build/flow/views/

@@ -3,7 +3,9 @@ module ric_complex_multiplier #(
   parameter int DATA_WIDTH = 18,
   parameter int OUT_WIDTH = 19
 ) (
-  input  logic                  clk,
+  input  logic                  clk,             // free clock, for the checks
+  input  logic                  clk_gated,       // clock of every register
+  input  logic                  gate_open,
   input  logic                  rst_n,
   input  logic [DATA_WIDTH-1:0] in_re,
   input  logic [DATA_WIDTH-1:0] in_im,
@@ -133,7 +135,7 @@ module ric_complex_multiplier #(
   logic [SUM_WIDTH-1:0] tree_sum_im_q;
   logic [SUM_WIDTH-1:1] tree_carry_im_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       tree_sum_re_q <= '0;
       tree_carry_re_q <= '0;
@@ -173,7 +175,7 @@ module ric_complex_multiplier #(
     .out_sum(total_im)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       product_re_q <= '0;
       product_im_q <= '0;
@@ -185,6 +187,19 @@ module ric_complex_multiplier #(
 
   assign out_re = product_re_q;
   assign out_im = product_im_q;
+
+  // CLOSED GATE
+  // While the gate is closed the input and the product must be zero, and the tree registers must
+  // give a zero product. They hold either their reset value or the fixed pattern of zero data, and
+  // both round to zero, so a free clock would load the same product.
+  logic holds_value;
+
+  assign holds_value = (in_re == '0) && (in_im == '0) && (product_re_q == '0) && (product_im_q == '0)
+                    && (total_re[SUM_WIDTH-1:15] == '0) && (total_im[SUM_WIDTH-1:15] == '0);
+
+  // verilator lint_off SYNCASYNCNET
+  closed_holds_value: assert property (@(posedge clk) disable iff (!rst_n) !gate_open |-> holds_value);
+  // verilator lint_on SYNCASYNCNET
 
   // NO WRAP
   // The rounded products must fit OUT_WIDTH bits, checked on the exact values.

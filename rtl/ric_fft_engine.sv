@@ -4,8 +4,10 @@ module ric_fft_engine #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_start,
   input  logic        in_inverse,
+  input  logic        in_active,          // with in_start: the frame can hold a nonzero point
   input  logic [15:0] in_re,
   input  logic [15:0] in_im,
   output logic        out_start,
@@ -92,7 +94,7 @@ module ric_fft_engine #(
     assign input_im = dropped_im[15:16-ENGINE_WIDTH];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_stage1 or negedge rst_n) begin
     if (!rst_n) begin
       input_re_q <= '0;
       input_im_q <= '0;
@@ -115,6 +117,7 @@ module ric_fft_engine #(
   logic [5:0] position_multiplier1;
   logic [3:0] position_multiplier2;
   logic [5:0] position_result;
+  logic [5:0] position_multiplier2_frame;
 
   assign position_stage1 = position_next;
   assign position_stage2 = position_q + 6'(1 - OFFSET_STAGE2);
@@ -125,6 +128,7 @@ module ric_fft_engine #(
   assign position_stage5 = position_q + 6'(1 - OFFSET_STAGE5);
   assign position_stage6 = position_q + 6'(1 - OFFSET_STAGE6);
   assign position_result = position_q + 6'(1 - OFFSET_RESULT);
+  assign position_multiplier2_frame = position_q + 6'(1 - OFFSET_MULTIPLIER2);
 
   // FRAME MARKS
   // A stage takes the start mark of a frame from the stage before it when the
@@ -155,10 +159,169 @@ module ric_fft_engine #(
     end
   end
 
+  // FRAME MODES
+  // The mode of each frame follows it from stage to stage on the free clock, since the engine output
+  // reports it for every frame, zero frames included.
+  logic [6:1] stage_inverse_q;
+  logic       result_inverse_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_inverse_q <= '0;
+    end else begin
+      if (stage_frame_start[1]) begin
+        stage_inverse_q[1] <= swap;
+      end
+      for (int s = 2; s <= 6; s++) begin
+        if (stage_frame_start[s]) begin
+          stage_inverse_q[s] <= stage_inverse_q[s-1];
+        end
+      end
+    end
+  end
+
+  // SEGMENT GATES
+  // Each stage, multiplier and the output register has a gate that is open while a frame that can
+  // hold a nonzero point passes, and until the frame after it has pushed that frame's last point
+  // out: the delay plus two cycles for a stage, three for a multiplier, two for the output.
+  logic clk_stage1;
+  logic clk_stage2;
+  logic clk_multiplier1;
+  logic clk_stage3;
+  logic clk_stage4;
+  logic clk_multiplier2;
+  logic clk_stage5;
+  logic clk_stage6;
+  logic clk_result;
+  logic open_stage1;
+  logic open_stage2;
+  logic open_multiplier1;
+  logic open_stage3;
+  logic open_stage4;
+  logic open_multiplier2;
+  logic open_stage5;
+  logic open_stage6;
+  logic open_result;
+  logic active_stage1;
+  logic active_stage2;
+  logic active_multiplier1;
+  logic active_stage3;
+  logic active_stage4;
+  logic active_multiplier2;
+  logic active_stage5;
+  logic active_stage6;
+  // verilator lint_off UNUSEDSIGNAL
+  logic active_result;                   // the last segment feeds no other
+  // verilator lint_on UNUSEDSIGNAL
+
+  ric_frame_gate #(.FLUSH_CYCLES(32 + 2)) u_gate_stage1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .frame_start(stage_frame_start[1]),
+    .incoming_active(in_active),
+    .active(active_stage1),
+    .gate_open(open_stage1),
+    .clk_gated(clk_stage1)
+  );
+
+  ric_frame_gate #(.FLUSH_CYCLES(16 + 2)) u_gate_stage2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .frame_start(stage_frame_start[2]),
+    .incoming_active(active_stage1),
+    .active(active_stage2),
+    .gate_open(open_stage2),
+    .clk_gated(clk_stage2)
+  );
+
+  ric_frame_gate #(.FLUSH_CYCLES(3)) u_gate_multiplier1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .frame_start(position_multiplier1 == 6'd0),
+    .incoming_active(active_stage2),
+    .active(active_multiplier1),
+    .gate_open(open_multiplier1),
+    .clk_gated(clk_multiplier1)
+  );
+
+  ric_frame_gate #(.FLUSH_CYCLES(8 + 2)) u_gate_stage3 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .frame_start(stage_frame_start[3]),
+    .incoming_active(active_multiplier1),
+    .active(active_stage3),
+    .gate_open(open_stage3),
+    .clk_gated(clk_stage3)
+  );
+
+  ric_frame_gate #(.FLUSH_CYCLES(4 + 2)) u_gate_stage4 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .frame_start(stage_frame_start[4]),
+    .incoming_active(active_stage3),
+    .active(active_stage4),
+    .gate_open(open_stage4),
+    .clk_gated(clk_stage4)
+  );
+
+  ric_frame_gate #(.FLUSH_CYCLES(3)) u_gate_multiplier2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .frame_start(position_multiplier2_frame == 6'd0),
+    .incoming_active(active_stage4),
+    .active(active_multiplier2),
+    .gate_open(open_multiplier2),
+    .clk_gated(clk_multiplier2)
+  );
+
+  ric_frame_gate #(.FLUSH_CYCLES(2 + 2)) u_gate_stage5 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .frame_start(stage_frame_start[5]),
+    .incoming_active(active_multiplier2),
+    .active(active_stage5),
+    .gate_open(open_stage5),
+    .clk_gated(clk_stage5)
+  );
+
+  ric_frame_gate #(.FLUSH_CYCLES(1 + 2)) u_gate_stage6 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .frame_start(stage_frame_start[6]),
+    .incoming_active(active_stage5),
+    .active(active_stage6),
+    .gate_open(open_stage6),
+    .clk_gated(clk_stage6)
+  );
+
+  ric_frame_gate #(.FLUSH_CYCLES(2)) u_gate_result (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .frame_start(position_result == 6'd0),
+    .incoming_active(active_stage6),
+    .active(active_result),
+    .gate_open(open_result),
+    .clk_gated(clk_result)
+  );
+
+  // The input register belongs to stage 1, and its closed gate must see zero at the input too.
+  // verilator lint_off SYNCASYNCNET
+  input_closed_holds_zero: assert property (@(posedge clk) disable iff (!rst_n)
+    !open_stage1 |-> (input_re == '0) && (input_im == '0) && (input_re_q == '0) && (input_im_q == '0));
+  // verilator lint_on SYNCASYNCNET
+
   // STAGE 1
   logic [WIDTH_STAGE1-1:0] stage1_re;
   logic [WIDTH_STAGE1-1:0] stage1_im;
-  logic stage1_inverse;
 
   ric_fft_stage #(
     .IN_WIDTH(WIDTH_INPUT),
@@ -167,6 +330,8 @@ module ric_fft_engine #(
     .ROTATE(1'b0)
   ) u_stage1 (
     .clk(clk),
+    .clk_gated(clk_stage1),
+    .gate_open(open_stage1),
     .rst_n(rst_n),
     .in_frame_start(stage_frame_start[1]),
     .in_inverse(swap),
@@ -174,7 +339,6 @@ module ric_fft_engine #(
     .in_rotate(1'b0),
     .in_re(input_re_q),
     .in_im(input_im_q),
-    .out_inverse(stage1_inverse),
     .out_re(stage1_re),
     .out_im(stage1_im)
   );
@@ -182,7 +346,6 @@ module ric_fft_engine #(
   // STAGE 2
   logic [WIDTH_STAGE2-1:0] stage2_re;
   logic [WIDTH_STAGE2-1:0] stage2_im;
-  logic stage2_inverse;
 
   ric_fft_stage #(
     .IN_WIDTH(WIDTH_STAGE1),
@@ -191,14 +354,15 @@ module ric_fft_engine #(
     .ROTATE(1'b1)
   ) u_stage2 (
     .clk(clk),
+    .clk_gated(clk_stage2),
+    .gate_open(open_stage2),
     .rst_n(rst_n),
     .in_frame_start(stage_frame_start[2]),
-    .in_inverse(stage1_inverse),
+    .in_inverse(stage_inverse_q[1]),
     .in_butterfly(position_stage2[4]),
     .in_rotate(position_stage2[5]),
     .in_re(stage1_re),
     .in_im(stage1_im),
-    .out_inverse(stage2_inverse),
     .out_re(stage2_re),
     .out_im(stage2_im)
   );
@@ -225,7 +389,7 @@ module ric_fft_engine #(
     .out_sin_triple(sin1_triple)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_multiplier1 or negedge rst_n) begin
     if (!rst_n) begin
       twiddle1_cos_q <= '0;
       twiddle1_cos_triple_q <= '0;
@@ -244,6 +408,8 @@ module ric_fft_engine #(
     .OUT_WIDTH(WIDTH_PRODUCT1)
   ) u_multiplier1 (
     .clk(clk),
+    .clk_gated(clk_multiplier1),
+    .gate_open(open_multiplier1),
     .rst_n(rst_n),
     .in_re(stage2_re),
     .in_im(stage2_im),
@@ -258,7 +424,6 @@ module ric_fft_engine #(
   // STAGE 3
   logic [WIDTH_STAGE3-1:0] stage3_re;
   logic [WIDTH_STAGE3-1:0] stage3_im;
-  logic stage3_inverse;
 
   ric_fft_stage #(
     .IN_WIDTH(WIDTH_PRODUCT1),
@@ -267,14 +432,15 @@ module ric_fft_engine #(
     .ROTATE(1'b0)
   ) u_stage3 (
     .clk(clk),
+    .clk_gated(clk_stage3),
+    .gate_open(open_stage3),
     .rst_n(rst_n),
     .in_frame_start(stage_frame_start[3]),
-    .in_inverse(stage2_inverse),
+    .in_inverse(stage_inverse_q[2]),
     .in_butterfly(position_stage3[3]),
     .in_rotate(1'b0),
     .in_re(product1_re),
     .in_im(product1_im),
-    .out_inverse(stage3_inverse),
     .out_re(stage3_re),
     .out_im(stage3_im)
   );
@@ -282,7 +448,6 @@ module ric_fft_engine #(
   // STAGE 4
   logic [WIDTH_STAGE4-1:0] stage4_re;
   logic [WIDTH_STAGE4-1:0] stage4_im;
-  logic stage4_inverse;
 
   ric_fft_stage #(
     .IN_WIDTH(WIDTH_STAGE3),
@@ -291,14 +456,15 @@ module ric_fft_engine #(
     .ROTATE(1'b1)
   ) u_stage4 (
     .clk(clk),
+    .clk_gated(clk_stage4),
+    .gate_open(open_stage4),
     .rst_n(rst_n),
     .in_frame_start(stage_frame_start[4]),
-    .in_inverse(stage3_inverse),
+    .in_inverse(stage_inverse_q[3]),
     .in_butterfly(position_stage4[2]),
     .in_rotate(position_stage4[3]),
     .in_re(stage3_re),
     .in_im(stage3_im),
-    .out_inverse(stage4_inverse),
     .out_re(stage4_re),
     .out_im(stage4_im)
   );
@@ -325,7 +491,7 @@ module ric_fft_engine #(
     .out_sin_triple(sin2_triple)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_multiplier2 or negedge rst_n) begin
     if (!rst_n) begin
       twiddle2_cos_q <= '0;
       twiddle2_cos_triple_q <= '0;
@@ -344,6 +510,8 @@ module ric_fft_engine #(
     .OUT_WIDTH(WIDTH_PRODUCT2)
   ) u_multiplier2 (
     .clk(clk),
+    .clk_gated(clk_multiplier2),
+    .gate_open(open_multiplier2),
     .rst_n(rst_n),
     .in_re(stage4_re),
     .in_im(stage4_im),
@@ -358,7 +526,6 @@ module ric_fft_engine #(
   // STAGE 5
   logic [WIDTH_STAGE5-1:0] stage5_re;
   logic [WIDTH_STAGE5-1:0] stage5_im;
-  logic stage5_inverse;
 
   ric_fft_stage #(
     .IN_WIDTH(WIDTH_PRODUCT2),
@@ -367,14 +534,15 @@ module ric_fft_engine #(
     .ROTATE(1'b0)
   ) u_stage5 (
     .clk(clk),
+    .clk_gated(clk_stage5),
+    .gate_open(open_stage5),
     .rst_n(rst_n),
     .in_frame_start(stage_frame_start[5]),
-    .in_inverse(stage4_inverse),
+    .in_inverse(stage_inverse_q[4]),
     .in_butterfly(position_stage5[1]),
     .in_rotate(1'b0),
     .in_re(product2_re),
     .in_im(product2_im),
-    .out_inverse(stage5_inverse),
     .out_re(stage5_re),
     .out_im(stage5_im)
   );
@@ -382,7 +550,6 @@ module ric_fft_engine #(
   // STAGE 6
   logic [WIDTH_STAGE6-1:0] stage6_re;
   logic [WIDTH_STAGE6-1:0] stage6_im;
-  logic stage6_inverse;
 
   ric_fft_stage #(
     .IN_WIDTH(WIDTH_STAGE5),
@@ -391,14 +558,15 @@ module ric_fft_engine #(
     .ROTATE(1'b1)
   ) u_stage6 (
     .clk(clk),
+    .clk_gated(clk_stage6),
+    .gate_open(open_stage6),
     .rst_n(rst_n),
     .in_frame_start(stage_frame_start[6]),
-    .in_inverse(stage5_inverse),
+    .in_inverse(stage_inverse_q[5]),
     .in_butterfly(position_stage6[0]),
     .in_rotate(position_stage6[1]),
     .in_re(stage5_re),
     .in_im(stage5_im),
-    .out_inverse(stage6_inverse),
     .out_re(stage6_re),
     .out_im(stage6_im)
   );
@@ -416,20 +584,22 @@ module ric_fft_engine #(
     if (!rst_n) begin
       result_position_q <= '0;
       result_started_q <= 1'b0;
+      result_inverse_q <= 1'b0;
     end else begin
       result_position_q <= position_result;
       if (position_result == 6'd0) begin
         result_started_q <= stage_started_q[6];
+        result_inverse_q <= stage_inverse_q[6];
       end
     end
   end
 
   for (genvar c = 0; c < OUTPUT_COPIES; c++) begin : result_swap_copy
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_result or negedge rst_n) begin
       if (!rst_n) begin
         result_swap_q[c] <= 1'b0;
       end else if (position_result == 6'd0) begin
-        result_swap_q[c] <= stage6_inverse;
+        result_swap_q[c] <= stage_inverse_q[6];
       end
     end
   end
@@ -469,16 +639,27 @@ module ric_fft_engine #(
       out_start <= 1'b0;
       out_inverse <= 1'b0;
       out_index <= '0;
+    end else begin
+      out_start <= result_started_q & (result_position_q == 6'd0);
+      out_inverse <= result_inverse_q;
+      out_index <= {result_position_q[0], result_position_q[1], result_position_q[2],
+                    result_position_q[3], result_position_q[4], result_position_q[5]};
+    end
+  end
+
+  always_ff @(posedge clk_result or negedge rst_n) begin
+    if (!rst_n) begin
       out_re <= '0;
       out_im <= '0;
     end else begin
-      out_start <= result_started_q & (result_position_q == 6'd0);
-      out_inverse <= result_swap_q[0];
-      out_index <= {result_position_q[0], result_position_q[1], result_position_q[2],
-                    result_position_q[3], result_position_q[4], result_position_q[5]};
       out_re <= saturated_re;
       out_im <= saturated_im;
     end
   end
+
+  // verilator lint_off SYNCASYNCNET
+  result_closed_holds_value: assert property (@(posedge clk) disable iff (!rst_n)
+    !open_result |-> (saturated_re == out_re) && (saturated_im == out_im));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

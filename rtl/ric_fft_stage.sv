@@ -5,7 +5,9 @@ module ric_fft_stage #(
   parameter int DELAY = 32,
   parameter bit ROTATE = 1'b0          // -j rotation of the second half of each group
 ) (
-  input  logic                 clk,
+  input  logic                 clk,              // free clock, for the checks
+  input  logic                 clk_gated,        // clock of every register
+  input  logic                 gate_open,
   input  logic                 rst_n,
   input  logic                 in_frame_start,   // next cycle brings point 0 of a frame
   input  logic                 in_inverse,       // mode of that frame
@@ -13,7 +15,6 @@ module ric_fft_stage #(
   input  logic                 in_rotate,        // next cycle rotates its input by -j
   input  logic [IN_WIDTH-1:0]  in_re,
   input  logic [IN_WIDTH-1:0]  in_im,
-  output logic                 out_inverse,      // mode of the frame now at the input
   output logic [OUT_WIDTH-1:0] out_re,
   output logic [OUT_WIDTH-1:0] out_im
 );
@@ -30,7 +31,7 @@ module ric_fft_stage #(
   (* keep *) logic [SELECT_BITS-1:0] select_q [COPIES];
 
   for (genvar c = 0; c < COPIES; c++) begin : select_copy
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_gated or negedge rst_n) begin
       if (!rst_n) begin
         select_q[c] <= '0;
       end else begin
@@ -42,8 +43,6 @@ module ric_fft_stage #(
       end
     end
   end
-
-  assign out_inverse = select_q[0][SELECT_INVERSE];
 
   // PER-BIT SELECTS
   logic [OUT_WIDTH-1:0] inverse_re;
@@ -139,7 +138,7 @@ module ric_fft_stage #(
     assign store_im[i] = butterfly_im[i] ? scaled_difference_im[i] : input_im[i];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       result_re_q <= '0;
       result_im_q <= '0;
@@ -161,6 +160,22 @@ module ric_fft_stage #(
 
   assign out_re = result_re_q;
   assign out_im = result_im_q;
+
+  // CLOSED GATE
+  // While the gate is closed the stage must hold only zeros and receive zeros, so that a free clock
+  // would load exactly what the registers hold. The selects may then be stale, which zero data hides.
+  logic holds_zero;
+
+  always_comb begin
+    holds_zero = (in_re == '0) && (in_im == '0) && (result_re_q == '0) && (result_im_q == '0);
+    for (int d = 0; d < DELAY; d++) begin
+      holds_zero = holds_zero && (delay_re_q[d] == '0) && (delay_im_q[d] == '0);
+    end
+  end
+
+  // verilator lint_off SYNCASYNCNET
+  closed_holds_zero: assert property (@(posedge clk) disable iff (!rst_n) !gate_open |-> holds_zero);
+  // verilator lint_on SYNCASYNCNET
 
   // NO WRAP
   // An inverse butterfly keeps the full sum, so its top two bits must agree.

@@ -21,7 +21,10 @@ module ric_frame_buffer (
   output logic [11:0] point_im,
   output logic        point_start,
   output logic        point_inside,
-  output logic        point_first         // the frame being read is frame 0
+  output logic        point_first,        // the frame being read is frame 0
+
+  // ENGINE ACTIVITY
+  output logic        forward_active      // through hop h: frame h - 2 holds a valid sample
 );
 
   // Point j of frame h - 2 is read in hop cycle j - READ_LEAD of hop h, so that after the gather
@@ -95,6 +98,26 @@ module ric_frame_buffer (
     .read_address  (read_address_q),
     .read_data     (read_word)
   );
+
+  // HOP ACTIVITY
+  // Each hop notes whether a valid sample was written in it. Frame h - 2 is written in hops h - 2 and
+  // h - 1, and only a frame with a valid point gives the engine a nonzero input.
+  logic       hop_valid_q;
+  logic [1:0] hop_valid_history_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_valid_q <= 1'b0;
+      hop_valid_history_q <= '0;
+    end else if (hop_cycle == 7'(ric_pkg::HOP_CYCLES - 1)) begin
+      hop_valid_q <= 1'b0;
+      hop_valid_history_q <= {hop_valid_history_q[0], hop_valid_q};
+    end else if (write_q && sample_valid) begin
+      hop_valid_q <= 1'b1;
+    end
+  end
+
+  assign forward_active = |hop_valid_history_q;
 
   // POINT OUT
   assign gather_cycle = gather_wide[6:0];

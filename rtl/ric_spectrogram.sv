@@ -21,7 +21,8 @@ module ric_spectrogram (
   // INVERSE INPUT OF THE ENGINE, FROM HOP CYCLE 64
   output logic [15:0] mask_re,
   output logic [15:0] mask_im,
-  output logic        synthesis_active    // of the inverse output leaving the engine in this hop
+  output logic        synthesis_active,   // of the inverse output leaving the engine in this hop
+  output logic        inverse_live        // hop cycles 57 to 127: the mask can pass a nonzero bin
 );
 
   // Bin k of frame h - 5 is read in hop cycle READ_FIRST + k of hop h and leaves the mask register
@@ -99,6 +100,10 @@ module ric_spectrogram (
 
   assign inverse_active = active_history_q[2] && (hops_since_reset >= 4'd5);
   assign synthesis_active = active_history_q[3];
+
+  // The mask lines are latched in hop cycle 56, so from then on an inverse pass with no line enabled
+  // is known to carry only zeros.
+  assign inverse_live = inverse_active && (mask_enable != '0);
 
   // READ SCHEDULE
   // Both banks are strobed so that the idle one gathers zero, and the two gathers are simply ORed.

@@ -120,6 +120,7 @@ module sunbird_ric #(
   logic        point_start;
   logic        point_inside;
   logic        point_first;
+  logic        forward_active;
   logic [15:0] window_re;
   logic [15:0] window_im;
   logic        frame_any_valid;
@@ -144,7 +145,8 @@ module sunbird_ric #(
     .point_im         (point_im),
     .point_start      (point_start),
     .point_inside     (point_inside),
-    .point_first      (point_first)
+    .point_first      (point_first),
+    .forward_active   (forward_active)
   );
 
   ric_window u_window (
@@ -173,6 +175,8 @@ module sunbird_ric #(
   logic [15:0] mask_im;
   logic [15:0] engine_in_re;
   logic [15:0] engine_in_im;
+  logic        engine_in_active;
+  logic        inverse_live;
   logic        out_start;
   logic        out_inverse;
   logic [5:0]  out_index;
@@ -181,14 +185,17 @@ module sunbird_ric #(
 
   assign engine_in_re = inverse_slot ? mask_re : window_re;
   assign engine_in_im = inverse_slot ? mask_im : window_im;
+  assign engine_in_active = inverse_slot ? inverse_live : forward_active;
 
   ric_fft_engine #(
     .ENGINE_WIDTH (ENGINE_WIDTH)
   ) u_fft_engine (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .in_start    (frame_start),
     .in_inverse  (inverse_slot),
+    .in_active   (engine_in_active),
     .in_re       (engine_in_re),
     .in_im       (engine_in_im),
     .out_start   (out_start),
@@ -337,7 +344,8 @@ module sunbird_ric #(
     .mask_width       (mask_width),
     .mask_re          (mask_re),
     .mask_im          (mask_im),
-    .synthesis_active (synthesis_active)
+    .synthesis_active (synthesis_active),
+    .inverse_live     (inverse_live)
   );
 
   ric_synthesis u_synthesis (

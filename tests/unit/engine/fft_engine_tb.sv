@@ -35,8 +35,10 @@ module fft_engine_tb #(
   ) u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .in_start(in_start),
     .in_inverse(in_inverse),
+    .in_active(1'b1),
     .in_re(in_re),
     .in_im(in_im),
     .out_start(out_start),
@@ -91,6 +93,10 @@ module fft_engine_tb #(
       @(negedge clk);
       check(cycle);
       {in_start, in_inverse, in_re, in_im} = inputs[cycle];
+      // Every frame is marked active, and points before the first frame start would meet a closed gate.
+      if (frames == 0 && !in_start) begin
+        {in_re, in_im} = '0;
+      end
       if (in_start) begin
         start_cycles[frames] = cycle;
         frames++;

@@ -152,8 +152,22 @@ APB (81), clocks and resets (4), scan and test (18)      north   north-west segm
 supplies VDD, VSS                                        top     TopMetal1 straps
 =======================================================  ======  ===================================
 
-Signal pins are on Metal3 on the west and east edges and on Metal2 on the north edge. They are placed again
-within their spans after the first global placement, next to the cells that use them.
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the north edge. In release 1.0 they were
+placed within their spans after the first global placement, next to the cells that use them. The SoC has taken
+that release's LEF, so every pin now stays where that LEF has it, and a later netlist drops into the SoC in its
+place.
+
+- The pin table ``flow/pins.csv`` gives each signal pin its direction, layer and rectangle. It is written by
+  ``scripts/pin_table.py`` (``make pin-table``) from ``views/release-1.0/sunbird_ric.lef``, a copy of the LEF
+  built at commit 06eb520, and is never edited by hand.
+- The floorplan script places every pin from the table with its layer, centre and size and fixes it, so no
+  later stage moves it. It stops on a port that the table lacks, on a row without a port and on a direction
+  that differs from the netlist.
+- The supply pins are the TopMetal1 straps of the power grid, and ``DIE_SIZE`` holds the outline, so both come
+  out as in release 1.0 while the grid and outline settings stay as they are.
+- ``make check-views`` compares the new LEF with the copy of release 1.0 and fails on any difference, naming
+  the pin: CLASS, FOREIGN, ORIGIN, SIZE, SITE and SYMMETRY of the macro, and for every pin, supplies included,
+  its direction, use, and the layer and rectangles of each port.
 
 Every port that switches meets one buffer, which placement inserts before repair (sg13g2_buf_4, which repair may
 resize). The clocks get theirs from the clock tree, and ``scan_en`` and ``test_mode`` from their own trees.
@@ -219,7 +233,7 @@ fails on any miss of:
 - the 2:1 outline and the starting utilization of 54% within one point;
 - each memory's position, orientation and pin side, by the rules above;
 - each keep-out, which a placement blockage must cover and no cell may enter;
-- each signal pin on its side and span, on a layer from Metal1 to Metal5;
+- each signal pin on its side and span, on a layer from Metal1 to Metal5, and fixed;
 - signal routing on Metal1 to Metal5, supply shapes only on Metal5, TopMetal1 and the Metal1 rails, and the
   supply pins on TopMetal1;
 - eight complete chains from ``scan_in[i]`` to ``scan_out[i]``, on one clock each, of equal length within a
@@ -230,7 +244,8 @@ fails on any miss of:
 
 It fails on a DEF with one input-stream pin moved to the north edge (the pin is reported off the west side), on
 one with ``u_spectrum_ram0`` shifted 40 um east (its position, the next memory's position and its keep-out,
-which then holds placed cells, are reported) and on one placed without port buffers (124 ports are reported).
+which then holds placed cells, are reported), on one placed without port buffers (124 ports are reported) and on
+one with ``m_axis_tvalid`` placed but not fixed.
 
 First placement
 ---------------

@@ -18,9 +18,10 @@ the north edge. The south edge has no pins. Positions below are pin centres from
 (SHA-256 19aee721), with the origin at the south-west corner of the die. A range gives the first and last pin of
 the group.
 
-The floorplan fixes only the span of each side (*Floorplan*, Pins). Within it, the pins are placed again after
-the first global placement, next to the cells that use them. The bits of a bus are therefore not in index order,
-and another layout can move them. The LEF of the release is the reference for the position of each bit.
+In release 1.0 the pins were placed within the span of each side next to the cells that use them, so the bits
+of a bus are not in index order. Since that release the floorplan fixes every pin where the LEF of release 1.0
+has it (*Floorplan*, Pins), so a later layout keeps the outline and every pin and drops in its place. That LEF
+is the reference for the position of each bit.
 
 West edge, Metal3, x = 0 to 0.72 um:
 
@@ -504,6 +505,8 @@ with a warning or an error, or any of these:
 - a signal pin of the LEF lies off Metal1 to Metal5, a supply pin lies off TopMetal1, an obstruction lies on
   any layer but Metal1 to Metal5, or anything lies on TopVia2 or TopMetal2;
 - the LEF and the DEF differ in pin names, layers, sides or shape positions, or in the outline;
+- the LEF differs from the LEF of release 1.0 in CLASS, FOREIGN, ORIGIN, SIZE, SITE or SYMMETRY, or in any pin's
+  name, direction, use, port layers or rectangles, supplies included;
 - the GDS has another top cell or outline, any shape on TopVia2 or TopMetal2, or TopMetal1 shapes that are not
   exactly the LEF's supply pins;
 - the netlist with supplies has other ports or instances than the netlist, or an instance without ``VDD`` and

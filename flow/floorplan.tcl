@@ -177,8 +177,6 @@ if {$north_west - $core_x0 < $::env(IO_NORTH_SEGMENT) * $dbu} {
 }
 
 # Raw delay in the band, against the east edge with its pins to the north
-set east_y0 $south_top
-set east_y1 $north_bottom
 if {$band_macro ne ""} {
   set master [$band_macro getMaster]
   set orient [expr {[pins_on_south_edge $master] ? "MX" : "R0"}]
@@ -186,7 +184,6 @@ if {$band_macro ne ""} {
   set y [expr {$south_top + $spacing}]
   place_fixed $band_macro $x $y $orient
   odb::dbBlockage_create $block [expr {$x - $spacing}] $south_top $core_x1 [expr {$y + [$master getHeight] + $halo}]
-  set east_y0 [expr {$y + [$master getHeight] + $halo}]
 }
 
 # Rows under the memories would carry rails into their Metal1 obstructions, and rows in their margins would hold
@@ -198,26 +195,36 @@ odb::dbStringProperty_create $block band_y0 [expr {double($south_top) / $dbu}]
 odb::dbStringProperty_create $block band_y1 [expr {double($north_bottom) / $dbu}]
 
 # PINS
-# Each side's pins and region stay in the database as properties, so that pins can be placed again once the cells
-# have positions.
-proc pin_side {block side patterns edge low high} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
-      lappend names [get_full_name $port]
-    }
+# Every signal pin stands where the LEF of release 1.0 has it, so that a later netlist drops into the SoC in its
+# place. The pins are fixed here and no later stage places them again.
+set table [open $::env(PIN_TABLE)]
+set rows [split [string trim [read $table]] \n]
+close $table
+
+set placed {}
+foreach row $rows {
+  if {[string match "#*" $row] || [string match "pin,*" $row]} {
+    continue
   }
-  set region [format "%s:%.3f-%.3f" $edge [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
-  odb::dbStringProperty_create $block "pins_$side" $names
-  odb::dbStringProperty_create $block "region_$side" $region
-  set_io_pin_constraint -pin_names $names -region $region
+  lassign [split $row ,] name direction use layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: $name of the pin table is no port of the netlist"
+  }
+  if {[$bterm getIoType] ne $direction} {
+    error "floorplan: $name is [$bterm getIoType] in the netlist and $direction in the pin table"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  lappend placed $name
 }
 
-pin_side $block west $::env(IO_WEST_PINS) left $south_top $north_bottom
-pin_side $block east $::env(IO_EAST_PINS) right $east_y0 $east_y1
-pin_side $block north $::env(IO_NORTH_PINS) top $core_x0 $north_west
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+    error "floorplan: port [$bterm getName] has no place in the pin table"
+  }
+}
+puts "floorplan: [llength $placed] pins fixed from the pin table"
 
 # CHECKPOINT
 write_db $::env(FLOW_DIR)/1_floorplan.odb

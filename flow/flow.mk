@@ -27,11 +27,20 @@ define run_stage
 	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/runtime.txt
 endef
 
-.PHONY: FORCE flow-floorplan flow-scan flow-grid flow-place flow-report check-floorplan
+.PHONY: FORCE pin-table flow-floorplan flow-scan flow-grid flow-place flow-report check-floorplan
 FORCE:
 
+# PIN TABLE
+# The pins stand where the abstract of release 1.0 has them. views/release-1.0/ holds a copy of that LEF, so that
+# the table can be made again without the history.
+RELEASE_LEF = views/release-1.0/$(DESIGN_NAME).lef
+RELEASE_VIEW = 06eb520:views/$(DESIGN_NAME).lef
+
+pin-table:
+	$(PYTHON) scripts/pin_table.py --lef $(RELEASE_LEF) --release $(RELEASE_VIEW) --design $(DESIGN_NAME) --out $(PIN_TABLE)
+
 # FLOORPLAN
-$(FLOW_DIR)/stamps/floorplan: $(NETLIST) $(SDC_INPUTS) flow/floorplan.tcl FORCE
+$(FLOW_DIR)/stamps/floorplan: $(NETLIST) $(SDC_INPUTS) $(PIN_TABLE) flow/floorplan.tcl FORCE
 	$(call stamp,$(call section_settings,COMMON) $(call section_settings,FLOORPLAN) SCAN_TWINS)
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/stamps/floorplan
@@ -263,7 +272,7 @@ views-commit: $(VIEWS_DIR)/manifest.txt
 
 check-views: $(VIEWS_DIR)/manifest.txt
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --tech-lef $(TECH_LEF) \
-	  --layer-map $(KLAYOUT_LAYER_MAP) --slow-libs $(VIEW_LIBS_slow) --typical-libs $(VIEW_LIBS_typical) \
+	  --release-lef $(RELEASE_LEF) --layer-map $(KLAYOUT_LAYER_MAP) --slow-libs $(VIEW_LIBS_slow) --typical-libs $(VIEW_LIBS_typical) \
 	  --fast-libs $(VIEW_LIBS_fast)
 
 # The top-level check times the block's model in a one-instance top against flat timing at each corner, with

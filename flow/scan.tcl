@@ -47,12 +47,6 @@ puts "scan: $swapped flops swapped, [llength $flops] scan flops"
 # FIRST PLACEMENT
 global_placement -skip_io -density $::env(SCAN_PLACE_DENSITY)
 
-foreach side {west east north} {
-  set_io_pin_constraint -pin_names [[odb::dbStringProperty_find $block "pins_$side"] getValue] \
-    -region [[odb::dbStringProperty_find $block "region_$side"] getValue]
-}
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
-
 # CLOCK DOMAINS
 # Clock port of each flop
 proc driver_of {net} {

@@ -19,8 +19,6 @@ export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export TIE_CELLS = sg13g2_tiehi sg13g2_tielo
-export IO_PLACER_H = Metal3
-export IO_PLACER_V = Metal2
 
 # FLOORPLAN
 export CORE_UTILIZATION = 54
@@ -38,6 +36,7 @@ export MACRO_BAND_FALLBACK = u_delay_ram
 export MACRO_PIN_HALO = 20
 export MACRO_SPACING = 5
 export MACRO_EDGE_MARGIN = 10
+export PIN_TABLE = flow/pins.csv
 export IO_WEST_PINS = s_axis_*
 export IO_EAST_PINS = m_axis_*
 export IO_NORTH_PINS = clk_core pclk rst_core_n presetn apb_* scan_en test_mode scan_in* scan_out*

@@ -122,6 +122,7 @@ def parse_section(layout, section, items):
                 "net": re.search(r"\+ NET (\S+)", item).group(1),
                 "layer": layer.group(1) if layer else None,
                 "at": (int(place.group(2)), int(place.group(3))) if place else None,
+                "status": place.group(1) if place else "UNPLACED",
                 "use": use.group(1) if use else "SIGNAL",
             }
         elif section == "BLOCKAGES" and words[1] == "PLACEMENT":
@@ -286,6 +287,9 @@ def check_floorplan(settings, layout, start, macros):
                          f" on {data['layer']}")
     for side, count in sorted(on_side.items()):
         check(count > 0, f"{count} pins on the {side} side")
+    loose = sorted(p.replace("\\", "") for p, data in layout["pins"].items()
+                   if data["use"] not in ("POWER", "GROUND") and data["status"] != "FIXED")
+    check(not loose, f"every signal pin fixed" + (f" ({len(loose)} not, such as {' '.join(loose[:6])})" if loose else ""))
 
 
 def layers_between(low, high):
@@ -298,8 +302,6 @@ def check_layers(settings, layout, macros, stage):
     check(set(layers_between(settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"])) <=
           {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"},
           f"signal routing layers {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}")
-    for key in ("IO_PLACER_H", "IO_PLACER_V"):
-        check(settings[key] in layers_between("Metal1", "Metal5"), f"{key} {settings[key]} within Metal1 to Metal5")
     shapes = defaultdict(int)
     for net, layer, shape in layout["special"]:
         shapes[(net, layer, "FOLLOWPIN" in shape)] += 1

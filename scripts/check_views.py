@@ -8,6 +8,8 @@ import subprocess
 import sys
 import tempfile
 
+from pin_table import compare_abstracts, read_abstract
+
 FAILURES = []
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYER = "TopMetal1"
@@ -306,6 +308,28 @@ def check_lef(path, tech_lef, design, ports):
     return size, pins
 
 
+# RELEASE 1.0
+# A later netlist must drop into the SoC in place of release 1.0, so the outline and every pin of the new LEF,
+# supplies included, must equal that release's LEF.
+
+def check_release(path, release_path, design):
+    try:
+        new = read_abstract(path, design)
+        release = read_abstract(release_path, design)
+    except (OSError, ValueError) as error:
+        check(False, f"release 1.0: both LEF read ({error})")
+        return
+    outline, pins = compare_abstracts(new, release)
+    check(not outline, "release 1.0: CLASS, FOREIGN, ORIGIN, SIZE, SITE and SYMMETRY equal"
+          + (f" ({'; '.join(outline)})" if outline else ""))
+    check(not pins, f"release 1.0: the same {len(release['pins'])} pins, each with its DIRECTION, USE, PORT layers "
+          f"and RECT" + (f" ({len(pins)} differ)" if pins else ""))
+    for line in pins[:20]:
+        print(f"  {line}")
+    if len(pins) > 20:
+        print(f"  and {len(pins) - 20} more")
+
+
 # DEF PINS
 # The block's own pins as placed in the routed layout, in microns. Each shape is turned by the pin's orientation
 # about its placement point.
@@ -557,6 +581,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--layer-map", required=True, help="the GDS layer map of the platform")
+    parser.add_argument("--release-lef", required=True, help="the LEF of release 1.0, which every pin must equal")
     parser.add_argument("--slow-libs", nargs="+", required=True)
     parser.add_argument("--typical-libs", nargs="+", required=True)
     parser.add_argument("--fast-libs", nargs="+", required=True)
@@ -586,6 +611,8 @@ def main():
         check(verdicts == ["slot report: PASS"], f"slot report: says PASS ({' '.join(verdicts) or 'no verdict'})")
     if all(present[f"SPEF {corner}"] for corner in CORNERS):
         check_spef_corners(files)
+    if present["LEF"]:
+        check_release(files["LEF"], args.release_lef, args.design)
 
     sta = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "4"]
     libraries = {"slow": args.slow_libs, "typical": args.typical_libs, "fast": args.fast_libs}

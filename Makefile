@@ -12,7 +12,7 @@ include tests/scan/scan.mk
 include scripts/checks.mk
 
 .PHONY: all ci unit-tests function-signoff early-signoff placed signoff clean doc-picture path-excerpts \
-        drc-extra power-idle
+        drc-extra power-idle signoff-platform-lib
 
 all: placed
 
@@ -53,6 +53,13 @@ drc-extra: flow-finish
 
 power-idle: flow-finish
 	signoff run $(EXTRA_CONFIG) -j $(SIGNOFF_CORES) --only power --out build/signoff/power_idle
+
+# TIMING ON THE PLATFORM'S LIBERTY
+# The same layout is timed on the platform's copy of the standard cells' Liberty (revision 0.1.3), one revision
+# behind the kit's files that sign-off reads, so that a run record can give the slack on both.
+signoff-platform-lib: flow-finish
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D cell_liberty=$(PLATFORM_DIR)/lib --only timing \
+	  --out build/signoff/platform_lib
 
 ci: unit-tests function-signoff placed early-signoff
 	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(FLOW_DIR)/4_place.v

@@ -165,7 +165,7 @@ REPORT_PARASITICS_final = extracted
 .PRECIOUS: $(FLOW_DIR)/stamps/report_% $(FLOW_DIR)/stamps/picture_%
 
 $(FLOW_DIR)/stamps/report_%: $(FLOW_DIR)/%.odb $(SDC_INPUTS) flow/report_stage.tcl FORCE
-	$(call stamp,$(call section_settings,COMMON) FAST_LIB_FILES MEMORY_CLOCK RCX_RULES TEST_TREES)
+	$(call stamp,$(call section_settings,COMMON) FAST_LIB_FILES MEMORY_CLOCK CTS_CLOCK_GATE RCX_RULES TEST_TREES)
 
 $(FLOW_DIR)/reports/%_slow.rpt $(FLOW_DIR)/reports/%_fast.rpt: $(FLOW_DIR)/stamps/report_%
 	$(call run_stage,report_$*_slow,REPORT_STAGE=$* REPORT_CORNER=slow REPORT_PARASITICS=$(REPORT_PARASITICS_$*) \
@@ -192,12 +192,11 @@ $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/stamps/picture_final
 # otherwise count the driver of the clock port into every arc.
 VIEWS_DIR = $(FLOW_DIR)/views
 MODEL_SDC_DIR = $(FLOW_DIR)/timing_model_sdc
-# The models take the standard cells' Liberty that the sign-off command times with, the platform's copy, so
-# that the SoC times the block as its sign-off did. The flow itself optimizes with the kit's later revision of
-# the same cells. The typical corner takes the files beside the slow ones: 1.2 V and 25 C, macros likewise.
-VIEW_CELL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell
-VIEW_LIBS_slow = $(VIEW_CELL_LIBS)_slow_1p08V_125C.lib $(filter-out %/sg13g2_stdcell_slow_1p08V_125C.lib,$(SLOW_LIB_FILES))
-VIEW_LIBS_fast = $(VIEW_CELL_LIBS)_fast_1p32V_m40C.lib $(filter-out %/sg13g2_stdcell_fast_1p32V_m40C.lib,$(FAST_LIB_FILES))
+# The models are characterized on the kit's Liberty that the flow optimizes with and sign-off times with, so
+# that the SoC times the block as its sign-off did. The typical corner takes the files beside the slow ones:
+# 1.2 V and 25 C, macros likewise.
+VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
 VIEW_LIBS_typical = $(subst slow_1p08V_125C,typ_1p20V_25C,$(VIEW_LIBS_slow))
 VIEW_CORNERS = slow typical fast
 

@@ -12,6 +12,28 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# CORNERS
+# The block is timed on the kit's standard-cell Liberty, the revision that synthesis and the layout flow optimize
+# with, rather than the platform's older copy that is read by default. make signoff-platform-lib times the same
+# layout on that copy by setting cell_liberty.
+[vars]
+cell_liberty = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = ["$cell_liberty/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = ["$cell_liberty/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = ["$cell_liberty/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -6,6 +6,7 @@ design = "design.json"
 
 [vars]
 layout = "build/flow"
+cell_liberty = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
 
 [files]
 synth = "build/synth/sunbird_ric.v"
@@ -17,6 +18,22 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The standard cells' Liberty that sign-off times with
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = ["$cell_liberty/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = ["$cell_liberty/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = ["$cell_liberty/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
 [[mode]]
 name = "func"

@@ -83,6 +83,24 @@ foreach item [lsort -index 0 $memories] {
     [expr {[dict get $means $::env(MEMORY_CLOCK)] - $arrival}]]
 }
 
+# CLOCK GATES
+# An enable with no timed path gets the word none in place of its slack.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CTS_CLOCK_GATE)} {
+    lappend gates [$inst getName]
+  }
+}
+foreach name [lsort $gates] {
+  set slack [get_property [get_pins $name/GATE] slack_max]
+  if {$slack eq "" || abs($slack) > 1e6} {
+    set slack none
+  } else {
+    set slack [format %.3f $slack]
+  }
+  puts $summary [format "clock gate %-52s enable setup slack %s ns" $name $slack]
+}
+
 # ELECTRICAL
 # The test pins are released from case analysis here, because the timer gives a constant net neither wires nor
 # slew, while sign-off holds those nets to the limits too.

@@ -44,6 +44,7 @@ class Tree:
         self.parent = {self.root: None}
         self.fanout = {}
         self.cells = {}
+        self.outputs = {}
         self.sinks = {"register": [], "memory": [], "other": []}
         nets = [self.root]
         while nets:
@@ -58,6 +59,7 @@ class Tree:
                     self.sinks["other"].append((inst, pin, net))
                 else:
                     self.cells[inst] = "gate" if output == "GCLK" else "buffer"
+                    self.outputs[inst] = next_net
                     self.stage[next_net] = self.stage[net] + 1
                     self.parent[next_net] = net
                     nets.append(next_net)
@@ -179,6 +181,7 @@ def check_structure(settings, layout, macros, clocks, fanout_limit):
 CLOCK_LINE = re.compile(r"^clock (\S+)\s+registers\s+(\d+)\s+insertion (-?[\d.]+) to (-?[\d.]+) ns, mean (-?[\d.]+) ns"
                         r"\s+skew (-?[\d.]+) ns$")
 MEMORY_LINE = re.compile(r"^memory clock (\S+)\s+arrival (-?[\d.]+) ns, (-?[\d.]+) ns ahead of the mean register$")
+GATE_LINE = re.compile(r"^clock gate (\S+)\s+enable setup slack (-?[\d.]+|none) ns$")
 
 
 def read_report(path, corner):
@@ -190,9 +193,14 @@ def read_report(path, corner):
     header = lines[0] if lines else ""
     check(re.match(rf"^stage final, corner {corner}, parasitics extracted\b", header) is not None,
           f"{path} is the final stage at the {corner} corner with extracted parasitics ({header!r})")
-    clocks, memories = {}, {}
+    clocks, memories, gates = {}, {}, {}
     for line in lines:
-        if line.startswith("clock "):
+        if line.startswith("clock gate "):
+            match = GATE_LINE.match(line)
+            check(match is not None, f"{corner} clock gate line read: {line!r}")
+            if match:
+                gates[match.group(1).replace("\\", "")] = None if match.group(2) == "none" else float(match.group(2))
+        elif line.startswith("clock "):
             match = CLOCK_LINE.match(line)
             check(match is not None, f"{corner} clock line read: {line!r}")
             if match:
@@ -204,17 +212,18 @@ def read_report(path, corner):
             check(match is not None, f"{corner} memory clock line read: {line!r}")
             if match:
                 memories[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-    return clocks, memories
+    return clocks, memories, gates
 
 
 def check_reports(settings, trees, reports):
     memory_clock = settings["MEMORY_CLOCK"]
     figures = []
+    gate_slacks = {}
     for corner, path in reports:
         read = read_report(path, corner)
         if read is None:
             continue
-        clocks, memories = read
+        clocks, memories, gate_slacks[corner] = read
         for clock, tree in trees.items():
             check(clock in clocks, f"{corner} report has the {clock} section")
             if clock not in clocks:
@@ -250,6 +259,59 @@ def check_reports(settings, trees, reports):
         print(f"{clock:<10} {corner:<6} {entry['registers']:>9} {entry['low']:>7.3f} to {entry['high']:<5.3f} "
               f"{entry['mean']:>8.3f} {entry['skew']:>8.3f}")
     print()
+    return gate_slacks
+
+
+# CLOCK GATES
+# A register is gated when a clock gate stands anywhere on its path from the clock port. Its unit is the top-level
+# instance that its name starts with.
+
+def unit_of(name):
+    return name.split(".")[0] if "." in name else "top"
+
+
+def check_gating(settings, layout, trees, slacks, share_min):
+    gate_cell = settings["CTS_CLOCK_GATE"]
+    gates = sorted(inst for inst, comp in layout["components"].items() if comp["master"] == gate_cell)
+    check(bool(gates), f"{len(gates)} {gate_cell} clock gates in the layout")
+
+    behind = {gate: 0 for gate in gates}
+    registers, gated = Counter(), Counter()
+    for tree in trees.values():
+        gate_of = {net: inst for inst, net in tree.outputs.items() if tree.cells[inst] == "gate"}
+        for inst, _, net in tree.sinks["register"]:
+            above = [gate_of[n] for n in tree.path(net) if n in gate_of]
+            unit = unit_of(inst)
+            registers[unit] += 1
+            gated[unit] += bool(above)
+            for gate in above:
+                behind[gate] += 1
+
+    # GATES
+    named = {gate.replace("\\", ""): gate for gate in gates}
+    print(f"\n{'clock gate':<48} {'unit':<18} {'registers':>9} {'enable slack ns':>16}")
+    for name, gate in sorted(named.items()):
+        slack = slacks.get(name)
+        shown = "missing" if name not in slacks else "none" if slack is None else f"{slack:.3f}"
+        print(f"{name:<48} {unit_of(name):<18} {behind[gate]:>9} {shown:>16}")
+    print()
+    for name, gate in sorted(named.items()):
+        check(behind[gate] > 0, f"clock gate {name} drives {behind[gate]} registers")
+        check(name in slacks, f"slow report has the enable slack of clock gate {name}")
+        if name in slacks:
+            check(slacks[name] is not None, f"enable of clock gate {name} is timed")
+    extra = sorted(set(slacks) - set(named))
+    check(not extra, f"slow report names no clock gate outside the layout ({' '.join(extra)})")
+
+    # GATED SHARE
+    print(f"{'unit':<18} {'registers':>9} {'gated':>7} {'share':>7}")
+    for unit in sorted(registers):
+        print(f"{unit:<18} {registers[unit]:>9} {gated[unit]:>7} {100 * gated[unit] / registers[unit]:>6.1f}%")
+    total, total_gated = sum(registers.values()), sum(gated.values())
+    share = 100 * total_gated / total if total else 0.0
+    print(f"{'all':<18} {total:>9} {total_gated:>7} {share:>6.1f}%\n")
+    check(share >= share_min, f"{total_gated} of {total} registers behind a clock gate, {share:.1f}% "
+                              f"(at least {share_min:g}%)")
 
 
 def main():
@@ -260,6 +322,8 @@ def main():
     parser.add_argument("--fanout", type=int, required=True, help="most loads on a clock net")
     parser.add_argument("--slow", required=True, help="final report at the slow corner")
     parser.add_argument("--fast", required=True, help="final report at the fast corner")
+    parser.add_argument("--gated-share-min", type=float, required=True,
+                        help="least share of registers behind a clock gate, in percent")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -272,7 +336,9 @@ def main():
     if layout is not None:
         trees = check_structure(settings, layout, macros, args.clocks, args.fanout)
         if settings["MEMORY_CLOCK"] in trees and len(trees) == len(args.clocks):
-            check_reports(settings, trees, [("slow", args.slow), ("fast", args.fast)])
+            slacks = check_reports(settings, trees, [("slow", args.slow), ("fast", args.fast)])
+            check("slow" in slacks and bool(slacks["slow"]), "slow report has the clock gate section")
+            check_gating(settings, layout, trees, slacks.get("slow", {}), args.gated_share_min)
     print(f"{len(FAILURES)} failed")
     return 1 if FAILURES else 0
 

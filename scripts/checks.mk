@@ -3,6 +3,8 @@
 SLOT_DISTANCE_LIMIT = 10
 CLOCK_FANOUT_LIMIT = 8
 CLOCK_PORTS = clk_core pclk
+# Least share of registers behind a clock gate, in percent (Sunbird-RIC specification, Clock gating)
+GATED_SHARE_MIN = 90
 
 .PHONY: layout-checks slot-report check-final check-clock
 
@@ -21,4 +23,5 @@ check-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/2_scan.def
 check-clock: $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/final_slow.rpt
 	$(PYTHON) scripts/check_clock.py --settings flow/settings.mk --def $(FLOW_DIR)/final.def \
 	  --clocks $(CLOCK_PORTS) --fanout $(CLOCK_FANOUT_LIMIT) \
-	  --slow $(FLOW_DIR)/reports/final_slow.rpt --fast $(FLOW_DIR)/reports/final_fast.rpt
+	  --slow $(FLOW_DIR)/reports/final_slow.rpt --fast $(FLOW_DIR)/reports/final_fast.rpt \
+	  --gated-share-min $(GATED_SHARE_MIN)

@@ -47,7 +47,8 @@ report_tns -min >> $reports/global_route_slack_before_repair.rpt
 
 # REPAIR ON GLOBAL ROUTES
 # Slew keeps a margin here, because extraction of the routed wires lengthened a few edges that the estimates put
-# right at the limit.
+# right at the limit, and sign-off's slow corner takes the rules' capacitance times 1.12. At a margin of 10% two
+# scan and data nets of the first gated layout still reached 0.74 ns there.
 global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing -skip_pin_swap -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)

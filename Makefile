@@ -20,6 +20,7 @@ all: placed
 unit-tests:
 	tests/unit/engine/run_rom_multiplier.sh
 	tests/unit/engine/run_engine.sh
+	tests/unit/engine/run_gating.sh
 	$(MAKE) -C tests/unit/tracker
 	$(MAKE) -C tests/unit/control all
 	$(MAKE) -C tests/unit/stream

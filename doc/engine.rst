@@ -257,6 +257,19 @@ Verification
 * ``python3 model/widths.py --narrow product2`` checks a product word one bit
   narrower and exits with 1. An engine built with that word (or a stage 6 word
   of 22 bits) fails the no-wrap assertion and the comparison with the model.
+* ``tests/unit/engine/run_gating.sh`` runs a gated engine beside one with
+  ``in_active`` tied high, at widths 14, 16 and 18 with seeds 1 and 2, and
+  compares all five outputs in every cycle. Forward and inverse frames
+  alternate, and idle frames carry zero data. The 330 frames contain active
+  frames before and after idle ones, only the forward or only the inverse
+  frames active, idle stretches of up to 32 frames, single active frames,
+  frames whose only nonzero point is the first or the last, and three core
+  resets (inside an active frame, in a flush and in an idle stretch). Mode and
+  mark are random between frame starts. Each segment gate must close and
+  reopen. Built with ``--no-assert``, an engine with any stage or multiplier
+  flush two cycles short fails the comparison. One cycle short passes both
+  the comparison and the closed-gate assertions, so each flush has one cycle
+  of margin.
 
 Synthesis trial
 ---------------

@@ -502,11 +502,12 @@ seed 26 and at the default seed). Such beats came from a second fault in the tes
 second beat in a slot was not aligned to the slot grid, so many of these full-scale beats were accepted as
 ordinary beats in ``quiet``.
 
-We fixed both. The reference now has ``scan_en`` = 0 and only its seven activity gates (window, detector,
-tracker, spectrogram, synthesis, overlap-add, subtractor) forced open, while its load-enable gates work as in
-the design. The traffic loop is aligned to the slot grid, so every second beat falls in a slot that already
-has a beat and is dropped. The test also counts, for each activity gate of the design, the cycles in which it
-is closed and how often it reopens, and fails if one never closes and reopens.
+We fixed both. The reference now has ``scan_en`` = 0 and only its activity gates forced open, while its
+load-enable gates work as in the design. These are the gates of seven units (window, detector, tracker,
+spectrogram, synthesis, overlap-add, subtractor) and of the engine's nine segments (stages 1 to 6, both
+multipliers and the output register). The traffic loop is aligned to the slot grid, so every second beat falls
+in a slot that already has a beat and is dropped. The test also counts, for each activity gate of the design,
+the cycles in which it is closed and how often it reopens, and fails if one never closes and reopens.
 
 The test now shows that the activity gating is invisible at the output in every cycle (tvalid, tlast and
 tdata), for full-scale and small traffic with gaps in which the gates close, for a core reset in traffic,
@@ -516,8 +517,14 @@ only in ``allpass``, the one test whose output depends on the spectrum: closing 
 in every 1000 fails ``allpass`` and passes the others, and closing the subtractor gate for 6 cycles fails
 ``bypass`` and ``quiet``. The detector and tracker gates reach the output only through the mask lines, which
 no test here uses (``bypass`` hides them, ``quiet`` forms no track and ``allpass`` forces them), so their
-gating rests on the bit-exact top-level runs. All four tests pass at seeds 1 to 30 and at the default seed,
-and ``make -C tests/unit/stream all`` passes.
+gating rests on the bit-exact top-level runs.
+
+The engine output of the two instances is also compared in every cycle, because ``bypass`` and ``reset`` send
+the raw sample out and hide the engine. In the four runs of ``make -C tests/unit/stream top`` each engine
+segment gate reopens 30 to 94 times. With the stage 2 flush cut from 18 to 12 cycles and the closed-gate
+assertions commented out, all four tests fail on the engine output, while the stream output differs only in
+``quiet`` and ``allpass``. All four tests pass at seeds 1 to 30 and at the default seed, and
+``make -C tests/unit/stream all`` passes.
 
 Running
 -------

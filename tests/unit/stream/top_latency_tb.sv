@@ -103,19 +103,40 @@ module top_latency_tb;
     force dut_open.u_synthesis.u_clock_gate.enable = 1'b1;
     force dut_open.u_overlap_add.u_clock_gate.enable = 1'b1;
     force dut_open.u_subtract.u_clock_gate.enable = 1'b1;
+    force dut_open.u_fft_engine.u_gate_stage1.u_clock_gate.enable = 1'b1;
+    force dut_open.u_fft_engine.u_gate_stage2.u_clock_gate.enable = 1'b1;
+    force dut_open.u_fft_engine.u_gate_multiplier1.u_clock_gate.enable = 1'b1;
+    force dut_open.u_fft_engine.u_gate_stage3.u_clock_gate.enable = 1'b1;
+    force dut_open.u_fft_engine.u_gate_stage4.u_clock_gate.enable = 1'b1;
+    force dut_open.u_fft_engine.u_gate_multiplier2.u_clock_gate.enable = 1'b1;
+    force dut_open.u_fft_engine.u_gate_stage5.u_clock_gate.enable = 1'b1;
+    force dut_open.u_fft_engine.u_gate_stage6.u_clock_gate.enable = 1'b1;
+    force dut_open.u_fft_engine.u_gate_result.u_clock_gate.enable = 1'b1;
   end
 
   // ACTIVITY GATES OF THE DESIGN
   // Each must close and open again during the run, or the comparison says nothing about it.
-  localparam int GATES = 7;
+  localparam int GATES = 16;
   localparam string GATE_NAME [GATES] = '{"window", "detector", "tracker", "spectrogram", "synthesis",
-                                          "overlap-add", "subtractor"};
+                                          "overlap-add", "subtractor", "engine stage 1", "engine stage 2",
+                                          "engine multiplier 1", "engine stage 3", "engine stage 4",
+                                          "engine multiplier 2", "engine stage 5", "engine stage 6",
+                                          "engine result"};
   logic [GATES-1:0] gate_open;
   logic [GATES-1:0] gate_open_before = '1;
   int gate_closed [GATES];
   int gate_reopened [GATES];
 
-  assign gate_open = {dut.u_subtract.u_clock_gate.enable, dut.u_overlap_add.u_clock_gate.enable,
+  assign gate_open = {dut.u_fft_engine.u_gate_result.u_clock_gate.enable,
+                      dut.u_fft_engine.u_gate_stage6.u_clock_gate.enable,
+                      dut.u_fft_engine.u_gate_stage5.u_clock_gate.enable,
+                      dut.u_fft_engine.u_gate_multiplier2.u_clock_gate.enable,
+                      dut.u_fft_engine.u_gate_stage4.u_clock_gate.enable,
+                      dut.u_fft_engine.u_gate_stage3.u_clock_gate.enable,
+                      dut.u_fft_engine.u_gate_multiplier1.u_clock_gate.enable,
+                      dut.u_fft_engine.u_gate_stage2.u_clock_gate.enable,
+                      dut.u_fft_engine.u_gate_stage1.u_clock_gate.enable,
+                      dut.u_subtract.u_clock_gate.enable, dut.u_overlap_add.u_clock_gate.enable,
                       dut.u_synthesis.u_clock_gate.enable, dut.u_spectrogram.u_clock_gate.enable,
                       dut.u_ridge_tracker.u_clock_gate.enable, dut.u_ridge_detect.u_clock_gate.enable,
                       dut.u_window.u_clock_gate.enable};
@@ -141,6 +162,20 @@ module top_latency_tb;
       if (gating_errors < 5) begin
         $display("GATING cycle %0d: gated %0d %08x, open %0d %08x", cycle, m_axis_tvalid, m_axis_tdata,
                  open_tvalid, open_tdata);
+      end
+    end
+  end
+
+  // The engine output is compared too, since bypass hides it from the stream output.
+  int engine_errors = 0;
+
+  always @(negedge clk_core) begin
+    if ({dut.out_start, dut.out_inverse, dut.out_index, dut.out_re, dut.out_im}
+        !== {dut_open.out_start, dut_open.out_inverse, dut_open.out_index, dut_open.out_re, dut_open.out_im}) begin
+      engine_errors++;
+      if (engine_errors < 5) begin
+        $display("ENGINE cycle %0d: gated index %0d %04x %04x, open index %0d %04x %04x", cycle, dut.out_index,
+                 dut.out_re, dut.out_im, dut_open.out_index, dut_open.out_re, dut_open.out_im);
       end
     end
   end
@@ -391,6 +426,10 @@ module top_latency_tb;
     if (gating_errors != 0) begin
       errors++;
       $display("%0d cycles differ from the instance with open activity gates", gating_errors);
+    end
+    if (engine_errors != 0) begin
+      errors++;
+      $display("%0d cycles of the engine output differ from the instance with open activity gates", engine_errors);
     end
     for (int g = 0; g < GATES; g++) begin
       if ((gate_closed[g] == 0) || (gate_reopened[g] == 0)) begin

@@ -123,7 +123,32 @@ module ric_apb_regs (
 
   // RESPONSE
   // Read data and error are registered in the setup phase to avoid a wait state in the access phase.
+  // The response registers change only while the slave is selected, in the cycle after it, when they
+  // clear, and in the first cycle after the reset, when pready rises.
+  logic selected_q;
+  logic response_load;
+  logic clk_response;
+
   always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      selected_q <= 1'b0;
+    end else begin
+      selected_q <= apb_psel;
+    end
+  end
+
+  assign response_load = apb_psel || selected_q || !apb_pready;
+
+  // verilator lint_off SYNCASYNCNET
+  ric_clock_gate u_response_gate (
+    .clk       (pclk),
+    .enable    (!presetn || response_load),
+    .scan_en   (scan_en),
+    .clk_gated (clk_response)
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge clk_response or negedge presetn) begin
     if (!presetn) begin
       apb_pready <= 1'b0;
       apb_prdata <= '0;
@@ -283,5 +308,14 @@ module ric_apb_regs (
       start1 <= status_value.start1;
     end
   end
+
+  // GATE CHECK
+  // While the response gate is closed the free clock would load what the registers hold.
+  // verilator lint_off SYNCASYNCNET
+  response_closed_holds : assert property (
+    @(posedge pclk) disable iff (!presetn)
+    !response_load |-> apb_pready && (apb_prdata == '0) && !apb_pslverr
+  );
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

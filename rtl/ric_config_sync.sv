@@ -61,15 +61,39 @@ module ric_config_sync (
   assign pending_load = finish && request_config && config_transfer_commit;
   assign status_taken = start;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // The core-side control changes only while the guard counts, in a handshake, or on a request.
+  // The gates of the control are also open in reset, so the reset values load in simulation even
+  // when the reset makes no edge.
+  logic control_load;
+  logic clk_control;
+  logic clk_guard;
+
+  assign control_load = start || transfer_loaded || request || acknowledge_synced
+                     || config_request || status_request;
+
+  ric_clock_gate u_guard_gate (
+    .clk       (clk_core),
+    .enable    (!rst_core_n || (guard_count != '0)),
+    .scan_en   (scan_en),
+    .clk_gated (clk_guard)
+  );
+
+  ric_clock_gate u_control_gate (
+    .clk       (clk_core),
+    .enable    (!rst_core_n || control_load),
+    .scan_en   (scan_en),
+    .clk_gated (clk_control)
+  );
+
+  always_ff @(posedge clk_guard or negedge rst_core_n) begin
     if (!rst_core_n) begin
       guard_count <= GUARD_CYCLES[GUARD_BITS-1:0];
-    end else if (guard_count != '0) begin
+    end else begin
       guard_count <= guard_count - 1'b1;
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_control or negedge rst_core_n) begin
     if (!rst_core_n) begin
       config_wanted <= 1'b1;
       status_wanted <= 1'b0;
@@ -83,7 +107,7 @@ module ric_config_sync (
   end
 
   // A request pulse in the start cycle is served by the handshake that starts.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_control or negedge rst_core_n) begin
     if (!rst_core_n) begin
       transfer_loaded <= 1'b0;
       request <= 1'b0;
@@ -155,7 +179,20 @@ module ric_config_sync (
   assign capture = request_synced && !captured && !acknowledge;
   assign status_load = capture;
 
-  always_ff @(posedge pclk or negedge presetn) begin
+  // The APB-side control changes only while a request is seen or being answered.
+  logic answer_load;
+  logic clk_answer;
+
+  assign answer_load = request_synced || captured || acknowledge;
+
+  ric_clock_gate u_answer_gate (
+    .clk       (pclk),
+    .enable    (!presetn || answer_load),
+    .scan_en   (scan_en),
+    .clk_gated (clk_answer)
+  );
+
+  always_ff @(posedge clk_answer or negedge presetn) begin
     if (!presetn) begin
       captured <= 1'b0;
       acknowledge <= 1'b0;
@@ -182,5 +219,21 @@ module ric_config_sync (
 
   assign status_value = status_transfer;
   assign status_is_new = status_transfer_new;
+
+  // GATE CHECKS
+  // While a control gate is closed the free clock would load what the registers hold.
+  // verilator lint_off SYNCASYNCNET
+  control_closed_holds : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    !control_load |-> !transfer_loaded && !request
+                      && ((config_wanted || config_request) == config_wanted)
+                      && ((status_wanted || status_request) == status_wanted)
+  );
+
+  answer_closed_holds : assert property (
+    @(posedge pclk) disable iff (!presetn)
+    !answer_load |-> !captured && !acknowledge && !capture
+  );
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

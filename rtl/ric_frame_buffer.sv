@@ -2,6 +2,7 @@
 module ric_frame_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [6:0]  hop_cycle,
   input  logic [2:0]  hop_low,            // hop_count[2:0]
   input  logic [3:0]  hops_since_reset,
@@ -23,8 +24,8 @@ module ric_frame_buffer (
   output logic        point_inside,
   output logic        point_first,        // the frame being read is frame 0
 
-  // ENGINE ACTIVITY
-  output logic        forward_active      // through hop h: frame h - 2 holds a valid sample
+  // FRAME ACTIVITY FOR THE ENGINE
+  output logic        forward_active      // frame h - 2 has a valid point, held for hop h
 );
 
   // Point j of frame h - 2 is read in hop cycle j - READ_LEAD of hop h, so that after the gather
@@ -33,13 +34,34 @@ module ric_frame_buffer (
   localparam int GATHER_DELAY = 3;
 
   logic [7:0]  slot_index;
+  logic        slot_decide;
+  logic        pass_end;
+  logic        word_nonzero;
+  logic        write_next;
   logic [7:0]  write_address_q;
   logic        write_q;
+  logic        clk_write;
+
+  logic [7:0]  hop_nonzero_q;             // ring hop may hold a nonzero word
+  logic        pass_nonzero_q;            // a nonzero word was written in this pass
+  logic        hop_valid_q;               // a valid sample was written in this hop
+  logic [1:0]  valid_history_q;           // hops h - 1 and h - 2 had a valid sample
+  logic [7:0]  hop_nonzero_next;
+  logic        pass_nonzero_next;
+  logic        hop_valid_next;
+  logic [1:0]  valid_history_next;
+  logic        hop_end;
+  logic        flags_load;
+  logic        clk_flags;
+
   logic [7:0]  read_cycle;
   logic        read_next;
   logic [2:0]  read_hop_low;
   logic [4:0]  read_hop_age;
+  logic [7:0]  read_address_next;
+  logic        read_access_next;
   logic [7:0]  read_address_q;
+  logic        clk_read;
   logic        read_strobe_q;
   logic        read_enable_q;
   logic [6:0]  gather_cycle;
@@ -50,39 +72,134 @@ module ric_frame_buffer (
   // verilator lint_on UNUSEDSIGNAL
 
   assign slot_index = {hop_low, hop_cycle[6:2]};
+  assign write_word = {5'd0, sample_inside, sample_start, sample_valid, sample_im, sample_re};
+  assign word_nonzero = (write_word != '0);
 
   // WRITE SCHEDULE
-  // Each slot is written in its phase 0, empty slots included, so no word outlives a lap. The write
-  // strobe is set during reset because cycle 0 is phase 0 of slot 0.
+  // The write of a slot is decided in its phase 0 and made in phase 1, from the sample register. A
+  // zero word into a ring hop that holds only zeros is skipped, since the word is already there.
+  // Note that an empty slot inside a chirp carries inside, so its word is not zero.
+  assign slot_decide = (hop_cycle[1:0] == 2'd0);
+  assign pass_end = slot_decide && (hop_cycle[6:2] == 5'd31);
+  assign write_next = slot_decide && (hop_nonzero_q[hop_low] || word_nonzero);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_q <= 1'b1;
-      write_address_q <= '0;
+      write_q <= 1'b0;
     end else begin
-      write_q <= (hop_cycle[1:0] == 2'd3);
-      write_address_q <= slot_index + 8'd1;
+      write_q <= write_next;
     end
   end
 
-  assign write_word = {5'd0, sample_inside, sample_start, sample_valid, sample_im, sample_re};
+  // The write address loads only for a write and is used only in that write's cycle.
+  // The gates are also open during the core reset. Simulators apply the asynchronous reset only at
+  // its edge, and a register behind a closed gate would otherwise keep its power-up value when the
+  // reset is already asserted at time 0.
+  // verilator lint_off SYNCASYNCNET
+  ric_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_next || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (clk_write)
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge clk_write or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address_q <= '0;
+    end else begin
+      write_address_q <= slot_index;
+    end
+  end
+
+  // RING HOP FLAGS
+  // A hop's flag is replaced at the end of each write pass over it by whether the pass wrote a
+  // nonzero word. Until then it describes the previous pass, which is what the hop still holds
+  // wherever this pass skipped. Flags are set by the reset because the content is unknown.
+  assign hop_end = (hop_cycle == 7'd127);
+
+  always_comb begin
+    hop_nonzero_next = hop_nonzero_q;
+    pass_nonzero_next = pass_nonzero_q;
+    hop_valid_next = hop_valid_q;
+    valid_history_next = valid_history_q;
+    if (slot_decide) begin
+      pass_nonzero_next = pass_nonzero_q || word_nonzero;
+      hop_valid_next = hop_valid_q || sample_valid;
+      if (pass_end) begin
+        hop_nonzero_next[hop_low] = pass_nonzero_q || word_nonzero;
+        pass_nonzero_next = 1'b0;
+      end
+    end
+    if (hop_end) begin
+      valid_history_next = {valid_history_q[0], hop_valid_q};
+      hop_valid_next = 1'b0;
+    end
+  end
+
+  assign flags_load = (slot_decide && (word_nonzero || pass_nonzero_q || pass_end)) || hop_end;
+
+  // verilator lint_off SYNCASYNCNET
+  ric_clock_gate u_flags_gate (
+    .clk       (clk),
+    .enable    (flags_load || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (clk_flags)
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge clk_flags or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_nonzero_q <= '1;
+      pass_nonzero_q <= 1'b0;
+      hop_valid_q <= 1'b0;
+      valid_history_q <= '0;
+    end else begin
+      hop_nonzero_q <= hop_nonzero_next;
+      pass_nonzero_q <= pass_nonzero_next;
+      hop_valid_q <= hop_valid_next;
+      valid_history_q <= valid_history_next;
+    end
+  end
+
+  // Frame h - 2 holds the samples of hops h - 2 and h - 1. Frame -1 is not read after the reset.
+  assign forward_active = (|valid_history_q) && (hops_since_reset >= 4'd2);
 
   // READ SCHEDULE
   // The read of the next cycle is set up one cycle ahead. Frames before frame 0 hold samples from
-  // before the reset and are not read, which turns their points into zeros with cleared flags.
+  // before the reset and are not read, which turns their points into zeros with cleared flags. A
+  // ring hop that holds only zeros is not read either, and its points gather as the same zeros.
   assign read_cycle = {1'b0, hop_cycle} + 8'(READ_LEAD + 1);
   assign read_next = (read_cycle[6] == 1'b0);
   assign read_hop_low = hop_low + {2'd0, read_cycle[7]} - 3'd2;
   assign read_hop_age = {1'b0, hops_since_reset} + {4'd0, read_cycle[7]};
+  assign read_address_next = {read_hop_low, 5'd0} + {2'd0, read_cycle[5:0]};
+  assign read_access_next = read_next && (read_hop_age >= 5'd2) && hop_nonzero_q[read_address_next[7:5]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_strobe_q <= 1'b0;
       read_enable_q <= 1'b0;
-      read_address_q <= '0;
     end else begin
       read_strobe_q <= read_next;
-      read_enable_q <= read_next && (read_hop_age >= 5'd2);
-      read_address_q <= {read_hop_low, 5'd0} + {2'd0, read_cycle[5:0]};
+      read_enable_q <= read_access_next;
+    end
+  end
+
+  // verilator lint_off SYNCASYNCNET
+  ric_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_access_next || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (clk_read)
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address_q <= '0;
+    end else begin
+      read_address_q <= read_address_next;
     end
   end
 
@@ -90,6 +207,7 @@ module ric_frame_buffer (
   ric_sram_2p u_frame_ram (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_q),
     .write_address (write_address_q),
     .write_data    (write_word),
@@ -98,26 +216,6 @@ module ric_frame_buffer (
     .read_address  (read_address_q),
     .read_data     (read_word)
   );
-
-  // HOP ACTIVITY
-  // Each hop notes whether a valid sample was written in it. Frame h - 2 is written in hops h - 2 and
-  // h - 1, and only a frame with a valid point gives the engine a nonzero input.
-  logic       hop_valid_q;
-  logic [1:0] hop_valid_history_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hop_valid_q <= 1'b0;
-      hop_valid_history_q <= '0;
-    end else if (hop_cycle == 7'(ric_pkg::HOP_CYCLES - 1)) begin
-      hop_valid_q <= 1'b0;
-      hop_valid_history_q <= {hop_valid_history_q[0], hop_valid_q};
-    end else if (write_q && sample_valid) begin
-      hop_valid_q <= 1'b1;
-    end
-  end
-
-  assign forward_active = |hop_valid_history_q;
 
   // POINT OUT
   assign gather_cycle = gather_wide[6:0];
@@ -132,5 +230,32 @@ module ric_frame_buffer (
 
   // Frame 0 is gathered in hop 2, the first points of it late in hop 1.
   assign point_first = (({1'b0, hops_since_reset} + {4'd0, gather_wide[7]}) == 5'd2);
+
+  // GATE AND SCHEDULE CHECKS
+  // Each access uses the address that the free clock would have loaded in the cycle before it, and
+  // the flags hold their next value while their gate is closed. No ring hop is read in the hop
+  // that writes it, so a read always sees a finished pass.
+  // verilator lint_off SYNCASYNCNET
+  write_address_current : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    write_q |-> write_address_q == slot_index
+  );
+
+  read_address_current : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    read_enable_q |-> read_address_q == $past(read_address_next)
+  );
+
+  flags_closed_hold : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !flags_load |-> {hop_nonzero_next, pass_nonzero_next, hop_valid_next, valid_history_next}
+                    == {hop_nonzero_q, pass_nonzero_q, hop_valid_q, valid_history_q}
+  );
+
+  read_outside_write_pass : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    read_next |-> read_address_next[7:5] != hop_low
+  );
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -22,7 +22,7 @@ module ric_spectrogram (
   output logic [15:0] mask_re,
   output logic [15:0] mask_im,
   output logic        synthesis_active,   // of the inverse output leaving the engine in this hop
-  output logic        inverse_live        // hop cycles 57 to 127: the mask can pass a nonzero bin
+  output logic        inverse_live        // from hop cycle 57: the mask register may carry a bin
 );
 
   // Bin k of frame h - 5 is read in hop cycle READ_FIRST + k of hop h and leaves the mask register
@@ -31,7 +31,14 @@ module ric_spectrogram (
   localparam int GATHER_FIRST = READ_FIRST + 3;
   localparam int LATENCY = ric_pkg::ENGINE_LATENCY;
 
+  // Cycles from the first write of a frame's spectrum to the read of its bin 0, three hops later.
+  localparam int WRITE_TO_READ = 3 * 128 + READ_FIRST - LATENCY - 1;
+
   logic        clk_gated;
+  logic        clk_write;
+  logic        clk_history;
+  logic        clk_read;
+  logic        history_load;
 
   // verilator lint_off UNUSEDSIGNAL
   logic [7:0]  output_cycle;            // only the slot and borrow bits are needed
@@ -42,6 +49,8 @@ module ric_spectrogram (
   logic        write_bank1_q;
   logic [7:0]  write_address_q;
   logic [31:0] spectrum_write_q;
+  logic [7:0]  write_address_next;
+  logic        write_next;
 
   logic [3:0]  active_history_q;        // frames h - 3 to h - 6 had a valid sample
   logic        inverse_active;
@@ -51,6 +60,7 @@ module ric_spectrogram (
   logic        read_strobe_q;
   logic        read_bank0_q;
   logic        read_bank1_q;
+  logic [7:0]  read_address_next;
   logic [7:0]  read_address_q;
   logic [31:0] read_word0;
   logic [31:0] read_word1;
@@ -74,26 +84,64 @@ module ric_spectrogram (
   assign forward_output = (output_cycle[6] == 1'b0);
   assign forward_frame = hop_low - {2'd0, ~output_cycle[7]} - 3'(LATENCY / 128) - 3'd2;
 
+  assign write_address_next = {forward_frame[2:1], out_index};
+
+  // A frame without a valid sample is not written. Its inverse pass reads nothing, because
+  // inverse_active three hops later is the same any_valid bit, taken into the history at hop cycle
+  // 127. frame_any_valid holds frame f from cycle 60 of hop f + 2 to cycle 59 of hop f + 3, which
+  // covers the whole forward output for every latency that the range check below allows. The
+  // stale words are next written by frame f + 8.
+  assign write_next = forward_output && frame_any_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bank0_q <= 1'b0;
       write_bank1_q <= 1'b0;
+    end else begin
+      write_bank0_q <= write_next && !forward_frame[0];
+      write_bank1_q <= write_next && forward_frame[0];
+    end
+  end
+
+  // The write address and word load only for a write. The gates here are also open during the
+  // core reset. Simulators apply the asynchronous reset only at its edge, and a register behind a
+  // closed gate would otherwise keep its power-up value when the reset is already asserted at time 0.
+  // verilator lint_off SYNCASYNCNET
+  ric_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_next || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (clk_write)
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge clk_write or negedge rst_n) begin
+    if (!rst_n) begin
       write_address_q <= '0;
       spectrum_write_q <= '0;
     end else begin
-      write_bank0_q <= forward_output && !forward_frame[0];
-      write_bank1_q <= forward_output && forward_frame[0];
-      write_address_q <= {forward_frame[2:1], out_index};
+      write_address_q <= write_address_next;
       spectrum_write_q <= {out_im, out_re};
     end
   end
 
   // FRAME ACTIVITY
   // A frame without a valid sample has an all-zero spectrum, so its inverse pass reads nothing.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign history_load = (hop_cycle == 7'd127);
+
+  // verilator lint_off SYNCASYNCNET
+  ric_clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (history_load || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (clk_history)
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge clk_history or negedge rst_n) begin
     if (!rst_n) begin
       active_history_q <= '0;
-    end else if (hop_cycle == 7'd127) begin
+    end else begin
       active_history_q <= {active_history_q[2:0], frame_any_valid};
     end
   end
@@ -101,27 +149,41 @@ module ric_spectrogram (
   assign inverse_active = active_history_q[2] && (hops_since_reset >= 4'd5);
   assign synthesis_active = active_history_q[3];
 
-  // The mask lines are latched in hop cycle 56, so from then on an inverse pass with no line enabled
-  // is known to carry only zeros.
-  assign inverse_live = inverse_active && (mask_enable != '0);
-
   // READ SCHEDULE
   // Both banks are strobed so that the idle one gathers zero, and the two gathers are simply ORed.
   assign read_cycle = hop_cycle + 7'd1 - 7'(READ_FIRST);
   assign read_next = (read_cycle[6] == 1'b0);
   assign inverse_frame = hop_low - 3'd5;
 
+  assign read_address_next = {inverse_frame[2:1], read_cycle[5:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_strobe_q <= 1'b0;
       read_bank0_q <= 1'b0;
       read_bank1_q <= 1'b0;
-      read_address_q <= '0;
     end else begin
       read_strobe_q <= read_next;
       read_bank0_q <= read_next && inverse_active && !inverse_frame[0];
       read_bank1_q <= read_next && inverse_active && inverse_frame[0];
-      read_address_q <= {inverse_frame[2:1], read_cycle[5:0]};
+    end
+  end
+
+  // The read address loads only in the read window of an active frame.
+  // verilator lint_off SYNCASYNCNET
+  ric_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    ((read_next && inverse_active) || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (clk_read)
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address_q <= '0;
+    end else begin
+      read_address_q <= read_address_next;
     end
   end
 
@@ -129,6 +191,7 @@ module ric_spectrogram (
   ric_sram_2p u_spectrum_ram0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_bank0_q),
     .write_address (write_address_q),
     .write_data    (spectrum_write_q),
@@ -141,6 +204,7 @@ module ric_spectrogram (
   ric_sram_2p u_spectrum_ram1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_bank1_q),
     .write_address (write_address_q),
     .write_data    (spectrum_write_q),
@@ -203,6 +267,40 @@ module ric_spectrogram (
 
   assign mask_re = spectrum_mask_re_q;
   assign mask_im = spectrum_mask_im_q;
+
+  // The mask lines are latched at hop cycle 56 and hold until the next latch.
+  assign inverse_live = inverse_active && (|mask_enable);
+
+  // GATED ADDRESSES AND WORD
+  // Each access uses the address and word that the free clock would have loaded in the cycle before it.
+  // verilator lint_off SYNCASYNCNET
+  write_current : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    write_bank0_q || write_bank1_q |->
+      {write_address_q, spectrum_write_q} == $past({write_address_next, out_im, out_re})
+  );
+
+  read_address_current : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    read_bank0_q || read_bank1_q |-> read_address_q == $past(read_address_next)
+  );
+
+  // SKIPPED WRITES AND IDLE MASK
+  // A frame that is read back had its first and last forward outputs written.
+  // verilator lint_off TICKCOUNT
+  spectrum_written_before_read : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (hop_cycle == 7'(READ_FIRST)) && (read_bank0_q || read_bank1_q) |->
+      ($past({write_bank1_q, write_bank0_q}, WRITE_TO_READ) == {read_bank1_q, read_bank0_q})
+      && ($past({write_bank1_q, write_bank0_q}, WRITE_TO_READ - 63) == {read_bank1_q, read_bank0_q})
+  );
+  // verilator lint_on TICKCOUNT
+
+  mask_idle_zero : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    hop_cycle[6] && !inverse_live |-> (mask_re == '0) && (mask_im == '0)
+  );
+  // verilator lint_on SYNCASYNCNET
 
   // LATENCY RANGE
   // The frame history and the overlap write schedule hold for these engine latencies only.

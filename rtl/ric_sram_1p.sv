@@ -2,6 +2,7 @@
 module ric_sram_1p (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  address,
 
   // WRITE
@@ -19,6 +20,11 @@ module ric_sram_1p (
   logic [1:0]  strobe_q;
   logic [1:0]  enable_q;
   logic [31:0] gather_q;
+  logic        gather_live_q;     // gather_q holds a word read from the macro
+  logic        clk_capture;
+  logic        clk_gather;
+  logic        capture_enable;
+  logic        gather_enable;
 
   // MACRO
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
@@ -41,10 +47,35 @@ module ric_sram_1p (
     .A_BIST_BM   (32'd0)
   );
 
+  // CLOCK GATES
+  // The capture register loads only in the cycle after a read, and the gather only when it takes a word
+  // or clears one. A gather that already holds zero is left closed in a read slot without a read.
+  assign capture_enable = enable_q[0];
+  assign gather_enable = strobe_q[1] && (enable_q[1] || gather_live_q);
+
+  // The gates are also open during the core reset. Simulators apply the asynchronous reset only at
+  // its edge, and a register behind a closed gate would otherwise keep its power-up value when the
+  // reset is already asserted at time 0.
+  // verilator lint_off SYNCASYNCNET
+  ric_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_enable || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (clk_capture)
+  );
+
+  ric_clock_gate u_gather_gate (
+    .clk       (clk),
+    .enable    (gather_enable || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (clk_gather)
+  );
+  // verilator lint_on SYNCASYNCNET
+
   // DOUT CAPTURE
   // Read data arrives late in the cycle after the read, so nothing may stand between the pin and
-  // this register.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // this register. The gate is on its clock only.
+  always_ff @(posedge clk_capture or negedge rst_n) begin
     if (!rst_n) begin
       dout_capture_q <= '0;
     end else begin
@@ -64,11 +95,13 @@ module ric_sram_1p (
   end
 
   // GATHER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gather or negedge rst_n) begin
     if (!rst_n) begin
       gather_q <= '0;
-    end else if (strobe_q[1]) begin
+      gather_live_q <= 1'b0;
+    end else begin
       gather_q <= enable_q[1] ? dout_capture_q : '0;
+      gather_live_q <= enable_q[1];
     end
   end
 
@@ -81,6 +114,22 @@ module ric_sram_1p (
   read_write_conflict : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(write_enable && read_enable)
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  // GATED READ PATH
+  // A captured word is gathered only in the cycle after its capture, so it always equals the read data
+  // of the cycle after the read. A closed gather gate in a read slot means the free clock would load
+  // the zero that the register already holds.
+  // verilator lint_off SYNCASYNCNET
+  capture_after_read : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    strobe_q[1] && enable_q[1] |-> dout_capture_q == $past(dout)
+  );
+
+  gather_closed_holds : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    strobe_q[1] && !gather_enable |-> !enable_q[1] && (gather_q == '0)
   );
   // verilator lint_on SYNCASYNCNET
 

@@ -2,6 +2,7 @@
 module ric_stream_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  slot_phase,
 
   // INPUT STREAM
@@ -47,11 +48,34 @@ module ric_stream_in (
   logic        next_qualifies;
   logic        overflow_set;
 
+  logic        clk_gated;
+  logic        unit_active;
+  logic        gate_enable;
+
   assign slot_end = (slot_phase == 2'd3);
+
+  // CLOCK GATE
+  // Every register here changes only at a slot end, on a beat, on a status transfer, or as the
+  // configuration request falls one cycle after its pulse.
+  assign unit_active = slot_end || s_axis_tvalid || status_taken || config_request;
+
+  // The gate is also open during the core reset. Simulators apply the asynchronous reset only at
+  // its edge, and a register behind a closed gate would otherwise keep its power-up value when the
+  // reset is already asserted at time 0.
+  // verilator lint_off SYNCASYNCNET
+  assign gate_enable = unit_active || !rst_n;
+  // verilator lint_on SYNCASYNCNET
+
+  ric_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .clk_gated (clk_gated)
+  );
 
   // BEAT HOLD
   // A beat in phase 3 goes straight into the sample register, so the hold only takes phases 0 to 2.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       hold_full <= 1'b0;
       hold_re <= '0;
@@ -95,7 +119,7 @@ module ric_stream_in (
   assign next_qualifies = (since_start >= SINCE_HOLD - SINCE_WIDTH'(1));
 
   // SAMPLE REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
       sample_re <= '0;
@@ -122,7 +146,7 @@ module ric_stream_in (
   // CONFIGURATION REQUEST
   // since_start counts slots from the last chirp start and starts saturated, so the first chirp after
   // the reset qualifies.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       since_start <= SINCE_HOLD;
       config_request <= 1'b0;
@@ -142,7 +166,7 @@ module ric_stream_in (
   // A second beat in one slot is dropped. An overflow in the cycle of status_taken wins over the clear.
   assign overflow_set = s_axis_tvalid && hold_full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       beat_overflow <= 1'b0;
     end else if (overflow_set) begin
@@ -151,5 +175,15 @@ module ric_stream_in (
       beat_overflow <= 1'b0;
     end
   end
+
+  // GATE CHECK
+  // The request is the only register here that loads on every edge. While the gate is closed the
+  // free clock would load the value that it already holds.
+  // verilator lint_off SYNCASYNCNET
+  request_closed_holds : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !unit_active |-> config_request == (slot_end && next_start && next_qualifies)
+  );
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

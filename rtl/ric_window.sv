@@ -28,6 +28,7 @@ module ric_window (
   localparam int FLUSH_CYCLES = 4;
 
   logic        clk_gated;
+  logic        clk_summary;
   logic        point_live;
   logic [2:0]  flush_count_q;
   logic        unit_active;
@@ -140,20 +141,30 @@ module ric_window (
   assign window_im = window_im_q;
 
   // FRAME SUMMARY
-  // Flags of empty slots matter here (inside), so the summary runs on the free clock.
+  // Flags of empty slots matter here (inside), so the summary has a gate of its own that follows the
+  // point strobe rather than valid points.
   // A chirp start counts in the samples that no earlier frame held: the second half of a frame, and
   // the whole of frame 0, since frame -1 does not exist.
   assign chirp_window = point_index[5] || point_first;
   assign chirp_restart = point_first ? (point_index == 6'd0) : (point_index == 6'd32);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // verilator lint_off SYNCASYNCNET
+  ric_clock_gate u_summary_gate (
+    .clk       (clk),
+    .enable    (point_strobe || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (clk_summary)
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge clk_summary or negedge rst_n) begin
     if (!rst_n) begin
       any_valid_acc_q <= 1'b0;
       new_chirp_acc_q <= 1'b0;
       any_valid_q <= 1'b0;
       new_chirp_q <= 1'b0;
       inside_end_q <= 1'b0;
-    end else if (point_strobe) begin
+    end else begin
       any_valid_acc_q <= point_valid || (any_valid_acc_q && (point_index != 6'd0));
       new_chirp_acc_q <= chirp_window && (point_start || (new_chirp_acc_q && !chirp_restart));
       if (point_index == 6'd63) begin

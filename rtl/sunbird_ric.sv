@@ -95,6 +95,7 @@ module sunbird_ric #(
   ric_stream_in u_stream_in (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .slot_phase     (slot_phase),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tdata   (s_axis_tdata),
@@ -130,6 +131,7 @@ module sunbird_ric #(
   ric_frame_buffer u_frame_buffer (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .hop_cycle        (hop_cycle),
     .hop_low          (hop_count[2:0]),
     .hops_since_reset (hops_since_reset),
@@ -167,6 +169,14 @@ module sunbird_ric #(
     .new_chirp    (frame_new_chirp),
     .inside_end   (frame_inside_end)
   );
+
+  // The frame buffer's activity of frame h - 2 agrees with the window's summary once that is known.
+  // verilator lint_off SYNCASYNCNET
+  forward_active_matches : assert property (
+    @(posedge clk_core) disable iff (!core_rst_n)
+    (hop_cycle >= 7'd60) |-> forward_active == frame_any_valid
+  );
+  // verilator lint_on SYNCASYNCNET
 
   // ENGINE
   // Forward points come from the window in hop cycles 0 to 63, masked bins from the spectrogram in
@@ -372,6 +382,7 @@ module sunbird_ric #(
   ric_raw_delay u_raw_delay (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .slot             (slot),
     .slot_phase       (slot_phase),
     .hop_low          (hop_count[2:0]),
@@ -397,6 +408,7 @@ module sunbird_ric #(
     .hop_cycle        (hop_cycle),
     .hop_low          (hop_count[1:0]),
     .hops_since_reset (hops_since_reset),
+    .frame_active     (synthesis_active),
     .out_index        (out_index),
     .synthesis_re     (synthesis_re),
     .synthesis_im     (synthesis_im),

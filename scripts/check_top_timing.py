@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import json
 import os
 import re
@@ -41,11 +42,14 @@ read_spef {%(spef)s}
 puts "STEP sdc"
 set ::clock_tree_built 1
 read_sdc {%(sdc)s}
+%(after_sdc)s
 puts "STEP written"
 write_sdc -digits 6 {%(written)s}
 set file [open {%(written)s}]
 set text [read $file]
 close $file
+# The timer runs once before any arrival is read, since reading one first has crashed a session.
+report_worst_slack -max
 set references [dict create]
 foreach {- name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]*)\}\]} $text] {
   dict set references $name 1
@@ -200,7 +204,7 @@ def signoff_items(report, corner, ports):
     return items
 
 
-def compare(args, corner, libs, label, sdc, work, report, rows, held):
+def compare(args, corner, libs, label, sdc, work, report, rows, held, after_sdc=""):
     name = f"{corner} corner, {label}"
     base = os.path.join(args.views, args.design)
 
@@ -208,7 +212,7 @@ def compare(args, corner, libs, label, sdc, work, report, rows, held):
     written = os.path.join(work, f"flat_{corner}_{len(rows)}.sdc")
     body = "".join(f"read_liberty {{{lib}}}\n" for lib in libs)
     body += f"read_verilog {{{base}.v}}\nlink_design {args.design}\n"
-    body += FLAT_STEPS % {"spef": f"{base}_{corner}.spef", "sdc": sdc, "written": written,
+    body += FLAT_STEPS % {"spef": f"{base}_{corner}.spef", "sdc": sdc, "written": written, "after_sdc": after_sdc,
                           "clocks": " ".join(args.clocks)}
     body += PORT_STEP % " ".join(args.clocks)
     steps = run_session(STA, body, f"{name}: flat session")
@@ -343,7 +347,29 @@ def main():
         # The model is held to flat timing under the constraints it was written from. Under the committed SDC
         # the port drivers, the clock ports' among them, load a model's lumped pin capacitance and not the
         # routed tree, so that comparison is printed and not held; it holds flat timing to sign-off instead.
-        compare(args, corner, libs, "committed SDC", args.sdc, work, report, rows, held=False)
+        # Against a sign-off run, the port delays are set again from that run's constraints as written, so
+        # that each budget counts from the same reference pin. Registers within a picosecond of the mean
+        # arrival can differ by tens of picoseconds in their late arrival, and a pin chosen afresh would
+        # compare two different budgets. Only the delays are taken, since other lines of a written SDC can
+        # come in other units.
+        after_sdc = ""
+        if report is not None:
+            folders = glob.glob(os.path.join(args.signoff, "timing", "func", SIGNOFF_CORNERS[corner] + "*"))
+            found = [os.path.join(folder, "effective.sdc") for folder in folders
+                     if os.path.isfile(os.path.join(folder, "effective.sdc"))]
+            delays = []
+            if len(found) == 1:
+                with open(found[0]) as file:
+                    delays = [line.replace(" -add_delay", "") for line in file
+                              if line.startswith(("set_input_delay ", "set_output_delay "))]
+            if not check(len(found) == 1 and any("-reference_pin" in line for line in delays),
+                         f"{corner} corner: port delays of the sign-off run read ({len(delays)} lines)"):
+                continue
+            path = os.path.join(work, f"signoff_delays_{corner}.sdc")
+            with open(path, "w") as file:
+                file.writelines(delays)
+            after_sdc = f"source {{{path}}}"
+        compare(args, corner, libs, "committed SDC", args.sdc, work, report, rows, held=False, after_sdc=after_sdc)
         compare(args, corner, libs, "SDC without drivers", args.model_sdc, work, None, rows, held=True)
 
     with open(args.out, "w") as file:

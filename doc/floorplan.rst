@@ -23,8 +23,9 @@ is rounded to whole rows and sites.
 
 The outline was sized so from the netlist of the RTL freeze (33,409 cells with 5,939 flops) and has been held
 since then (``DIE_SIZE`` in the flow's settings). A later netlist moves the starting utilization instead: 54.8%
-for the netlist of run routed-02, whose tracker change added 533 cells. The table gives the sizing at the
-freeze:
+for the netlist of run routed-02, whose tracker change added 533 cells, and 55.2% for the netlist of run
+routed-03, whose clock gating added 77 registers, 35 gates and their enables (7,239 um2). Since release 1.0 the
+outline is also the one the SoC has integrated, so it stays. The table gives the sizing at the freeze:
 
 =================================  ==========================
 quantity                           value
@@ -230,7 +231,8 @@ Checks
 ``scripts/check_floorplan.py`` reads the placed DEF, the DEF before placement and the flow's settings, and
 fails on any miss of:
 
-- the 2:1 outline and the starting utilization of 54% within one point;
+- the 2:1 outline, and either the frozen ``DIE_SIZE`` or, where none is set, the starting utilization of 54%
+  within one point (with ``DIE_SIZE`` the starting utilization is printed);
 - each memory's position, orientation and pin side, by the rules above;
 - each keep-out, which a placement blockage must cover and no cell may enter;
 - each signal pin on its side and span, on a layer from Metal1 to Metal5, and fixed;

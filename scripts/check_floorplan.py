@@ -196,7 +196,15 @@ def check_floorplan(settings, layout, start, macros):
                 width, height = macros[comp["master"]]["size"]
                 area += width * height * dbu * dbu
         utilization = 100.0 * area / core_area
-        if name == "start":
+        if name == "start" and settings.get("DIE_SIZE", "").strip():
+            # The specification sizes the core at the first synthesis, and the outline that this gave is frozen
+            # in DIE_SIZE. Later netlists are held to that outline, and their utilization is reported.
+            frozen = [float(value) for value in settings["DIE_SIZE"].split()]
+            check(len(frozen) == 2 and abs(um(die_width) - frozen[0]) < 0.001 and abs(um(die_height) - frozen[1]) < 0.001,
+                  f"outline {um(die_width):.2f} x {um(die_height):.2f} um equals the frozen DIE_SIZE {settings['DIE_SIZE']}")
+            print(f"INFO utilization at the start {utilization:.1f}% in the frozen outline, which was sized at "
+                  f"{settings['CORE_UTILIZATION']}%")
+        elif name == "start":
             target = float(settings["CORE_UTILIZATION"])
             check(abs(utilization - target) <= 1.0, f"utilization at the start {utilization:.1f}% (target {target}%)")
         else:

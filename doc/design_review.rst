@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by readers who had no part in it. They worked concrete cases
 through it and reported only faults they could show. Rows D1 to D10 and the two minor points m1 and m2 come from
 that review. Rows S1 to S6 come from a second review of the fixed plan, which looked at the fixes themselves, and rows P1
-onwards from the project's own runs. Rows C1 and C2 come from a review of the frozen design, which worked cases
+onwards from the project's own runs. Rows G1 to G4 come from the project's own runs and unit benches of the
+clock gating added after release 1.0. Rows C1 and C2 come from a review of the frozen design, which worked cases
 through the tracker rules, and they are the reason for the tracker's change after the RTL freeze.
 Every fix is in the specification, and each row names the check that covers it: a testbench run by its ``+test``
 name, a unit test by its make target, or the model check (``make model-check``).
@@ -116,7 +117,9 @@ name, a unit test by its make target, or the model check (``make model-check``).
      - pass
    * - S5. Clock gating leaves old samples in the rings, which a unit reads when it wakes
      - high
-     - ring writes and memory clocks are never gated, and every ring is overwritten every slot
+     - memory clocks are never gated and every ring is overwritten on its schedule; since release 1.1 a write
+       is skipped only where the word in place is the zero being written, and a read only where the ring hop
+       holds zeros alone (row G3)
      - ``+test=idle_gap`` (gaps of 735 and 900 slots in which the gates close, then chirps on other phases,
        bit-exact, no extra beat), every bench run on the gated RTL, ``make -C tests/unit/stream top`` (gated
        instance and one with its activity gates open compared in every cycle)
@@ -156,6 +159,34 @@ name, a unit test by its make target, or the model check (``make model-check``).
        ridges), its property check in ``make vectors``, ``make -C tests/unit/tracker``
      - pass, no line on the old ridge and no full frame of the new chirp unmasked; a new ridge inside the old
        gates opens its track up to two frames late (listed limitation)
+   * - G1. A closed engine stage keeps a stale mode in its select registers, and the engine's output mode came
+       from them, so the detector and spectrogram would misread an idle frame's mode
+     - high
+     - frame modes and start marks follow the frames on the free clock, the output mode, start and index come
+       from them, and the selects load at the start of every active frame
+     - ``tests/unit/engine/run_gating.sh`` (gated engine against an ungated one in every cycle, idle stretches,
+       one-sided activity, resets), ``make -C tests/unit/stream top``
+     - pass, seeds 1 to 20 at widths 14, 16 and 18
+   * - G2. After a reset the multiplier tree registers of a closed segment hold zero, not the pattern that zero
+       data loads, so a register-for-register hold check fails at the first closed cycle
+     - low
+     - both give a zero product; the closed-gate assertion holds the input, the product and the product of the
+       tree registers at zero instead
+     - closed-gate assertions in every bench run
+     - pass
+   * - G3. A ring access skipped in idle could leave a word that a later read takes
+     - high
+     - a flag for each ring hop, set by the reset and renewed at the end of each write pass: only a zero word
+       into an all-zero hop is not written, and only an all-zero hop is not read; spectrum and overlap writes
+       are skipped only for frames that no read uses
+     - assertions of each skip in every bench run, ``+test=idle_gap``, ``+test=reset_core``
+     - pass
+   * - G4. The frame buffer reported frame -1 active in the second hop after a reset, though the window sends
+       it as zeros
+     - low
+     - a frame counts as active only from frame 0 on
+     - assertion that the frame buffer's activity equals the window's summary of the same frame
+     - pass
 
 The stream unit bench of S5 first compared the design with an instance whose ``scan_en`` was 1, which also
 opened the gates that serve as load enables, so it failed at some seeds for a reason in the test. Its

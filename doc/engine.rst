@@ -18,8 +18,12 @@ port              width  meaning
 ================  =====  ==================================================
 ``clk``           1      ``clk_core``
 ``rst_n``         1      asynchronous core reset, active low
+``scan_en``       1      opens every segment gate
 ``in_start``      1      first point of a frame
 ``in_inverse``    1      mode of the frame, read with ``in_start`` only
+``in_active``     1      the frame can hold a nonzero point, read with
+                         ``in_start`` only; a frame without it must carry
+                         zeros
 ``in_re``         16     input I, natural order
 ``in_im``         16     input Q
 ``out_start``     1      first output point of a frame that had ``in_start``
@@ -95,18 +99,54 @@ by subtracting its offset, one cycle ahead of use:
 * the rotation select is the next bit up, in stages 2, 4 and 6;
 * the twiddle ROMs are addressed by the multiplier position.
 
-The mode of a frame travels stage by stage. When the first point of a frame
-reaches a stage, the stage takes the mode from the stage before it. Stages are
-less than 64 cycles apart, so the earlier stage still holds the same frame. The
-select register of each stage (butterfly, mode, rotation) is duplicated once
-for each group of eight bit slices of I and again of Q, and carries
-``(* keep *)``. Stage 1 takes its mode straight from ``in_inverse`` in the
-cycle of ``in_start``. A start mark travels the same way in single registers,
-so a 64-cycle slot without ``in_start`` leaves with ``out_start`` low.
+The mode of a frame travels stage by stage in single registers on the free
+clock. When the first point of a frame reaches a stage, the stage takes the mode
+from the stage before it. Stages are less than 64 cycles apart, so the earlier
+stage still holds the same frame. Each stage loads the mode into its select
+register (butterfly, mode, rotation), which is duplicated once for each group of
+eight bit slices of I and again of Q, and carries ``(* keep *)``. Stage 1 takes
+its mode straight from ``in_inverse`` in the cycle of ``in_start``. A start mark
+travels the same way, so a 64-cycle slot without ``in_start`` leaves with
+``out_start`` low. The output mode, start and index come from these free
+registers, so the engine reports every frame whether its gates are open or not.
 
 Only the first ``in_start`` after reset may come at any phase of the counter.
 Points that are in later stages at that moment belong to no frame, and their
 outputs are not marked.
+
+Clock gates
+-----------
+
+The engine has nine segments, each behind a ``ric_frame_gate``: stages 1 to 6
+(stage 1 with the input register), the two multipliers with their twiddle
+registers, and the output data register. A segment takes the activity mark of
+a frame from the segment before it when the frame's first point reaches it,
+as the mode does, and stage 1 takes it from ``in_active``. The gate opens in
+the cycle before the first point of an active frame, so the selects load with
+the frame, and stays open while that frame passes and for a flush after the
+next frame start:
+
+==================  =============  ============================================
+segment             flush cycles   why
+==================  =============  ============================================
+stage with delay D  D + 2          the next frame's first D points push the
+                                   last D differences out, and one more cycle
+                                   loads the zero sum
+multiplier          3              tree and product register
+output register     2              one conversion
+==================  =============  ============================================
+
+Inside a chirp every forward frame is active and the inverse frames are active
+whenever a mask line is set, so the engine stays fully occupied. Its gates close
+between chirps, after a core reset, and in a stage's half of a frame once the
+frame before it has left. An inactive frame carries only zeros, so a closed
+segment holds zeros, and a free clock would load zeros too. The multiplier tree
+registers hold either their reset value or the fixed pattern of zero data, and
+both give a zero product. Assertions check in every simulation that a closed
+segment holds zeros (stages, input register) or the value it would load
+(multipliers, output register). The frame buffer marks a forward frame active
+when a valid sample was written in its two hops, and the spectrogram marks an
+inverse frame active when its frame had a valid sample and a mask line is set.
 
 Arithmetic
 ----------
@@ -257,6 +297,8 @@ Verification
 * ``python3 model/widths.py --narrow product2`` checks a product word one bit
   narrower and exits with 1. An engine built with that word (or a stage 6 word
   of 22 bits) fails the no-wrap assertion and the comparison with the model.
+* With the stage 1 flush cut from 34 to 30 cycles, the closed-gate assertion
+  of stage 1 fails in the top-level runs ``workload`` and ``idle_gap``.
 * ``tests/unit/engine/run_gating.sh`` runs a gated engine beside one with
   ``in_active`` tied high, at widths 14, 16 and 18 with seeds 1 and 2, and
   compares all five outputs in every cycle. Forward and inverse frames

@@ -228,7 +228,7 @@ The SRAM schedule keeps reads and writes apart as follows. Hop h is the hop in w
      - frame h - 6 (address {(h - 6) mod 4, n})
      - frames h - 7, h - 8 and h - 9
    * - ``u_delay_ram``
-     - one word a slot, in phase 0
-     - one word a slot, in phase 1 (single port)
+     - one word a slot, in phase 2, unless the word and its ring hop are zero
+     - one word a slot, in phase 1 (single port), unless its ring hop is zero
 
 An assertion in each SRAM wrapper checks in every simulation that no address is read and written in one cycle.

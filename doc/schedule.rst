@@ -83,7 +83,7 @@ slots of the grid and phases within them:
 ==========================================  =========================================
 stage                                       slot, phase
 ==========================================  =========================================
-raw delay write                             n, phase 0
+raw delay write                             n, phase 2
 raw delay read                              n + 252, phase 1
 macro read data, capture                    n + 252, phases 2 and 3
 gather, held for the slot                   n + 253, phases 0 to 3
@@ -128,11 +128,11 @@ Memories
 ===================  ========================================  ==========================================
 instance             port A                                    port B
 ===================  ========================================  ==========================================
-``u_frame_ram``      sample n at n mod 256, phase 0 of slot n  64 points a hop, frame h − 2 in hop h
+``u_frame_ram``      sample n at n mod 256, phase 1 of slot n  64 points a hop, frame h − 2 in hop h
 ``u_spectrum_ram0``  forward output of even frames             inverse read of even frames
 ``u_spectrum_ram1``  forward output of odd frames              inverse read of odd frames
 ``u_overlap_ram``    64 words a hop, frame h − 6 in hop h      two words a slot, frames h − 9 to h − 7
-``u_delay_ram``      write in phase 0 (single port)            read in phase 1
+``u_delay_ram``      write in phase 2 (single port)            read in phase 1
 ===================  ========================================  ==========================================
 
 No port reads a word that the other port writes in the same cycle:
@@ -159,17 +159,29 @@ overlap buffer    frame g ≥ 0 for the head, g − 1 ≥ 0 for the tail, and th
 raw delay         slot t ≥ 252 since the reset (sample t − 252 ≥ 0)
 ================  ============================================================
 
-The rings are written on their fixed schedule, empty slots and idle frames included, so no word is
-older than one lap. The frame buffer and raw delay write strobes are set during reset, because cycle 0
-is phase 0 of slot 0 and that word must be written.
+Every access has a fixed place in the schedule, but an access whose result is known is not made:
+
+- The frame buffer and the raw delay keep a flag for each hop of their ring, set when the last write pass
+  over that hop wrote a nonzero word. A zero word is not written into a hop whose flag is clear, since the
+  word there is zero already, and such a hop is not read, since the gather of a skipped read gives the same
+  zero word. The flags are set by the reset, because the content is unknown, so the first lap is written in
+  full. A frame buffer word holds the inside flag, so an empty slot inside a chirp is not a zero word.
+- The spectrogram does not write the forward output of a frame without a valid sample, which no inverse pass
+  reads, and the overlap-add does not write the inverse output of a frame that was not active, which no read
+  of a valid sample uses.
+
+Assertions in every simulation check that each skipped word is one that no later read takes. An idle block
+thus makes no memory access at all, once each ring has been written for one lap after the reset.
 
 Clock gates
 -----------
 
-Each datapath unit has one gate, open while a valid sample or an active frame is in its pipeline and for
-the cycles it takes every register to load the zero that follows. Invalid samples carry zero data and
-idle frames have all-zero spectra, so a closed unit holds what it would hold ungated. The gates are also
-open during the core reset. Memory clocks and the ring write paths are not gated.
+Each datapath unit has an activity gate, open while a valid sample or an active frame is in its pipeline
+and for the cycles it takes every register to load the zero that follows. Invalid samples carry zero data
+and idle frames have all-zero spectra, so a closed unit holds what it would hold ungated. The engine has
+one such gate for each of its nine segments (*FFT engine*, Clock gates). The gates are also open during the
+core reset. Every other register loads behind a gate on its own load enable (*Sunbird-RIC specification*,
+Clock gating). The memory clock pins are not gated.
 
 ============  ===========================================  ============================
 unit          open while                                   after the last live input
@@ -180,4 +192,6 @@ synthesis     an active frame's inverse output leaves      3 cycles
 overlap-add   a valid sample's head read is made           8 cycles
 subtractor    a valid sample is at the delay output or     up to 8 cycles
               in any of its stages
+engine        an active frame passes a segment (nine       D + 2 cycles a stage, 3 a
+              segments)                                    multiplier, 2 the output
 ============  ===========================================  ============================

@@ -294,11 +294,7 @@ Clocking
   between the domains is the handshake of ``ric_config_sync``, whose request and acknowledge pass a two-flop
   ``ric_sync``, plus its transfer registers.
 - Clock gates are ``sg13g2_slgcp_1`` cells behind ``ric_clock_gate``, with ``scan_en`` on their scan-enable pin.
-  Each datapath unit's gate is open while a valid sample is in its pipeline and long enough afterwards to
-  flush every register to the value an ungated unit would hold. The register file, the pending set, the status
-  registers, the tracker's histories and the transfer registers are clocked only when they load.
-- The memory macro clocks and the ring write paths are not gated. Each ring is written on its fixed schedule
-  whatever the data, so no ring keeps a word from before a unit's gate closed.
+  Clock gating covers the whole block (see Clock gating below).
 - Two modes are timed. In the functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both clocks run
   at 25 MHz with ``scan_en`` = 1, which opens every clock gate, and ``test_mode`` = 1.
 - Every flip-flop is a scan flop, the transfer registers included. Eight chains are stitched in layout, seven on
@@ -306,6 +302,49 @@ Clocking
   tied low and ``scan_in`` is unread.
 
 Constraints by mode and interface are in the constraints note (*Constraints*).
+
+Clock gating
+------------
+
+At least 90% of the block's registers must sit behind a clock gate, counted on the routed netlist by
+``make check-clock``. A closed gate must be invisible at every port in every cycle, so each gate is one of two
+kinds:
+
+- A load-enable gate clocks its registers only in the cycles in which they load: the register file, the pending
+  set, the status and transfer registers, the tracker's histories, the stream input at each slot end or beat,
+  the ring addresses and write data at their access, each SRAM wrapper's DOUT capture in the cycle after a
+  read and its gather when it takes or clears a word.
+- An activity gate is open while a nonzero value can pass its registers, and long enough afterwards that every
+  register has loaded the zero that follows, so that a closed unit holds what a free clock would load. Invalid
+  samples carry zero data and frames without a valid sample have all-zero spectra. The window, detector, tracker,
+  spectrogram mask, synthesis, overlap-add and subtractor each have one. The engine has nine, one for each of
+  its six stages, its two multipliers and its output register (*FFT engine*, Clock gates).
+
+Every gate is also open during the core reset, and ``scan_en`` opens every gate. Assertions in the RTL check, in
+every simulation, that a closed activity gate holds only zeros or the value it would load.
+
+These registers stay on the free clocks, 142 of the 6,057 in synthesis:
+
+==========================================  =====  ===========================================================
+registers                                   count  reason
+==========================================  =====  ===========================================================
+reset synchronizers                         4      release the resets, and must see every edge
+``ric_sync`` stages of the handshake        4      synchronizer stages
+sequencer counters                          14     the slot grid runs freely from the core reset
+engine frame control (position counter,     35     the engine output reports the mode, start mark and index of
+frame modes and start marks, output                every frame, idle frames included, and the detector, tracker
+mode, start and index)                             and spectrogram follow them in every hop
+engine segment marks and flush counters     38     the enable state of the engine's gates
+flush counters of window, synthesis and     9      the enable state of those gates
+overlap-add
+SRAM wrapper strobe pipelines               20     the enable state of the capture and gather gates
+memory access strobes                       17     the macros' own enables (MEN, WEN, REN), one-cycle pulses
+APB select register                         1      the enable state of the APB response gate
+==========================================  =====  ===========================================================
+
+The macro clock pins are not gated. Their Liberty gives no clock-pin power in a cycle with MEN, WEN and REN low,
+and MEN is low in every cycle without an access, so a gate would save nothing and would delay the early clock
+branch of the memories. The rings skip accesses whose result is known instead (*Hop schedule*, Memories).
 
 Memories
 --------

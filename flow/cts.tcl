@@ -107,6 +107,23 @@ foreach inst [lsort [dict keys $memory_pins]] {
 }
 puts "cts: [dict size $memory_pins] memories clocked through [dict size $taps] buffers below the root"
 
+# TREE ROOT AT THE PORT
+# The port is driven from outside by a small buffer, so its own net must stay short. The tree builder put its
+# root buffer 600 um from the port on the first gated netlist, and that wire made the memory branch 0.1 ns later
+# at the slow corner. The root buffers of the register tree stand beside the memory root instead, and their own
+# strong outputs drive the long wires.
+set offset 0
+foreach iterm [$memory_clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $memory_root || [$iterm isOutputSignal]} {
+    continue
+  }
+  incr offset [expr {round(10 * $dbu)}]
+  $inst setLocation [expr {[$port_box xMin] - $offset}] [expr {[$port_box yMin] - round(20 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  puts "cts: [$inst getName] moved beside the clock port"
+}
+
 # SMALL GATED CLOCKS
 # The tree builder leaves a gated clock of a few registers unbuffered, and sign-off wants a tree on every clock.
 # Each such gate output gets one buffer, which also keeps the gate's own load small.

@@ -48,7 +48,8 @@ report_tns -min >> $reports/global_route_slack_before_repair.rpt
 # REPAIR ON GLOBAL ROUTES
 # Slew keeps a margin here, because extraction of the routed wires lengthened a few edges that the estimates put
 # right at the limit, and sign-off's slow corner takes the rules' capacitance times 1.12. At a margin of 10% two
-# scan and data nets of the first gated layout still reached 0.74 ns there.
+# scan and data nets of the first gated layout still reached 0.74 ns there, and at 20% one multiplier tree net
+# of the next layout reached 0.703 ns.
 global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing -skip_pin_swap -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -102,7 +102,7 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # ROUTE
 export GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 export GRT_SETUP_SLACK_MARGIN = 0.1
-export GRT_SLEW_MARGIN = 20
+export GRT_SLEW_MARGIN = 30
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 10
 export ROUTE_THREADS = 8

@@ -24,7 +24,7 @@ is rounded to whole rows and sites.
 The outline was sized so from the netlist of the RTL freeze (33,409 cells with 5,939 flops) and has been held
 since then (``DIE_SIZE`` in the flow's settings). A later netlist moves the starting utilization instead: 54.8%
 for the netlist of run routed-02, whose tracker change added 533 cells, and 55.2% for the netlist of run
-routed-03, whose clock gating added 77 registers, 35 gates and their enables (7,239 um2). Since release 1.0 the
+routed-05, whose clock gating added 72 registers, 35 gates and their enables (7,239 um2). Since release 1.0 the
 outline is also the one the SoC has integrated, so it stays. The table gives the sizing at the freeze:
 
 =================================  ==========================

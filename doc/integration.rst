@@ -8,14 +8,28 @@ filter of its channel, which abuts its west edge, and a range-FFT accelerator ea
 
 The pins follow the data flow, with input on the west edge and output on the east edge, and the instances are
 placed without rotation. The die is 2010.96 x 1005.48 um, fixed at the RTL freeze. Figures in these notes come
-from run routed-02, built from a clean checkout, unless another run is named.
+from run routed-05 of release 1.1, built from a clean checkout, unless another run is named.
+
+Release 1.1 replaces release 1.0 in place. Its outline and every signal and supply pin (name, layer, shape and
+position) equal those of release 1.0's LEF, and ``make check-views`` fails on any difference. It differs from
+release 1.0 in power and timing only:
+
+- Clock gating throughout: 5,915 of the 6,057 registers (97.7%) sit behind one of 53 clock gates, 44 on
+  ``clk_core`` and 9 on ``pclk`` (``make check-clock``). The gates close while no sample is in flight, and an
+  idle block makes no memory access. The output is the same, bit for bit.
+- Power: 59.3 mW on the workload (63.1 mW at release 1.0) and 5.25 mW idle (37.1 mW), Power below.
+- Liberty: the block is implemented, signed off and modelled on the kit's standard-cell Liberty, revision 0.1.4.
+  Release 1.0 was signed off on the platform's copy, revision 0.1.3, on which release 1.1 gives +0.743 ns of
+  setup and +0.105 ns of hold slack (run platform-lib-01).
+- The clock insertion delays below moved by up to 88 ps, because the register tree's root now stands beside
+  the clock port.
 
 Pins
 ----
 
 Every signal pin is a 0.72 x 0.2 um shape on the die edge, on Metal3 on the west and east edges and on Metal2 on
 the north edge. The south edge has no pins. Positions below are pin centres from the routed DEF of run routed-02
-(SHA-256 19aee721), with the origin at the south-west corner of the die. A range gives the first and last pin of
+(SHA-256 19aee721), which release 1.1 keeps for every pin, with the origin at the south-west corner of the die. A range gives the first and last pin of
 the group.
 
 In release 1.0 the pins were placed within the span of each side next to the cells that use them, so the bits
@@ -87,7 +101,7 @@ The straps run north-south over the whole height of the die, each ``VDD`` strap 
 In this kit TopMetal1 is routed vertically and TopMetal2 horizontally. The SoC runs its grid east-west on
 TopMetal2 across the block and joins it to the block with TopVia2 arrays at every crossing of a TopMetal2 strap
 with a TopMetal1 strap of the same net. TopMetal2 belongs to the SoC. The block has no shape on TopMetal2 or
-TopVia2 (none in the routed DEF or the GDS of routed-02), so the SoC may route TopMetal2 anywhere over the block.
+TopVia2 (none in the routed DEF or the GDS of routed-05), so the SoC may route TopMetal2 anywhere over the block.
 The LEF obstructs Metal1 to Metal5 over the whole outline and holds only the supply straps on TopMetal1
 (Building the views). Inside the block, Metal1 rails and Metal5 straps carry the supply down from TopMetal1
 (*Floorplan*, Power grid).
@@ -136,29 +150,29 @@ pin of the block. Where the SoC derives ``pclk`` by division, it must deliver th
 at the ``pclk`` pin, never the undivided clock with an enable. The budgets count from the clock's mean arrival at
 the block's registers, so the SoC balances its neighbours' clocks against that arrival.
 
-Insertion delay from the clock pin to the registers, run routed-02:
+Insertion delay from the clock pin to the registers, run routed-05:
 
 ==========  ===========================  ===============  =========  =========  ===============
 clock       corner                       insertion (ns)   mean (ns)  skew (ns)  sign-off mean
                                                                                 (ns)
 ==========  ===========================  ===============  =========  =========  ===============
-clk_core    slow, 1.08 V, 125 C          1.505 to 1.650   1.585      0.145      1.610
-clk_core    typical, 1.20 V, 25 C                                               1.040
-clk_core    fast, 1.32 V, -40 C          0.662 to 0.751   0.715      0.089      0.712
-pclk        slow, 1.08 V, 125 C          0.753 to 0.881   0.769      0.128      0.743
-pclk        typical, 1.20 V, 25 C                                               0.468
-pclk        fast, 1.32 V, -40 C          0.318 to 0.373   0.329      0.055      0.308
+clk_core    slow, 1.08 V, 125 C          1.457 to 1.633   1.532      0.176      1.522
+clk_core    typical, 1.20 V, 25 C                                               0.967
+clk_core    fast, 1.32 V, -40 C          0.631 to 0.733   0.672      0.102      0.652
+pclk        slow, 1.08 V, 125 C          0.763 to 0.895   0.775      0.132      0.748
+pclk        typical, 1.20 V, 25 C                                               0.470
+pclk        fast, 1.32 V, -40 C          0.324 to 0.381   0.331      0.057      0.309
 ==========  ===========================  ===============  =========  =========  ===============
 
 The first three figures of each row are printed by ``make check-clock`` from the flow's final timing reports,
-which cover the slow and fast corners only, over all 5,763 ``clk_core`` and 222 ``pclk`` registers. The last
+which cover the slow and fast corners only, over all 5,834 ``clk_core`` and 223 ``pclk`` registers. The last
 column is the mean clock arrival that the sign-off command reports for each corner, the typical one included.
 The two means are computed separately and differ by up to 26 ps. The Liberty views carry each tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, but not the mean arrival that the port budgets
-count from (Building the views). In the committed views, built from the layout of routed-02, ``clk_core`` reads
-0.28 ns minimum and 1.59 ns maximum at the slow corner for the fastest input slew. The minimum is the earliest
-clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.86 to
-1.22 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
+count from (Building the views). In the committed views, built from the layout of routed-05, ``clk_core`` reads
+0.27 ns minimum and 1.58 ns maximum at the slow corner for the fastest input slew. The minimum is the earliest
+clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.81 to
+1.18 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
 tree on the maximum and on the register arrivals above.
 
 ``pclk`` must not run below 50 MHz in the functional mode. A configuration handshake crosses both domains, and the
@@ -174,7 +188,7 @@ bypass set or not. The range-FFT sequencer can rely on it. Nothing else produces
 or a second beat in one slot, which is dropped and sets ``beat_overflow``, shows as a gap 1024 cycles later. The
 port-level rules are in the interface note (*Sunbird-RIC interface*, Stream protocol).
 
-The testbench measures every beat against this rule. On the workload of run routed-02 it gave 4.0 cycles a sample
+The testbench measures every beat against this rule. On the workload of run routed-05 it gave 4.0 cycles a sample
 and a latency of 256 sample periods at minimum and maximum.
 
 After a core reset, ``m_axis_tvalid`` stays low until the first beat accepted after the release has passed the
@@ -239,17 +253,17 @@ scan shift         1            1           every clock gate forced open, reset 
 =================  ===========  ==========  ===================================================================
 
 Every flip-flop is a scan flop. Eight chains are stitched in layout, and chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. In run routed-02 they hold 5,985 flops, and all eight shift in the simulator (``make scan-check``):
+``scan_out[i]``. In run routed-05 they hold 6,057 flops, and all eight shift in the simulator (``make scan-check``):
 
 =======  ==========  ===================================
 chains   clock       flops each
 =======  ==========  ===================================
-0 to 6   clk_core    823 (chains 3 and 6: 824)
-7        pclk        222
+0 to 6   clk_core    833 or 834
+7        pclk        223
 =======  ==========  ===================================
 
-- One load takes 824 shift cycles, 33.0 us at 25 MHz. Both clocks shift at 25 MHz, and shift mode met its timing
-  in run routed-02 with a setup slack of 3.895 ns and a hold slack of 0.091 ns.
+- One load takes 834 shift cycles, 33.4 us at 25 MHz. Both clocks shift at 25 MHz, and shift mode met its timing
+  in run routed-05 with a setup slack of 3.833 ns and a hold slack of 0.077 ns.
 - The chain lengths follow the netlist and can change with a new synthesis. The chain report of the release
   (``build/flow/reports/scan_chains.txt``) lists each chain's clock, length and end flops.
 - The scan ports have a fifth of their chain's period as input and output delay (8 ns in shift), and
@@ -265,7 +279,7 @@ Scan does not reach these parts:
 - The five SRAM macros are on no chain and have no bypass. The registers that drive their inputs and those that
   capture their outputs are scan flops, but the path through each macro, from its address, data and enable pins
   to its outputs, is tested only by a memory test. In capture the output registers load whatever the array holds.
-- The latches inside the 18 clock gate cells (11 on ``clk_core``, 7 on ``pclk``) are on no chain. In shift
+- The latches inside the 53 clock gate cells (44 on ``clk_core``, 9 on ``pclk``) are on no chain. In shift
   ``scan_en`` holds every gate open, and a gate's enable is seen only through the registers that it clocks.
 - The functional arm of each reset synchronizer's mux is not exercised, because ``test_mode`` sends the reset
   ports past the synchronizers.
@@ -292,25 +306,28 @@ joined to ``VDD`` inside the block.
 - As its own margin, the design keeps the block's drop under 1.5% a rail, half the specification's limit, so
   that the SoC can afford a drop of its own above the block without a change to the block's grid.
 
-The sign-off run measured a static drop of 0.092% (1.11 mV) on ``VDD`` and 0.090% (1.08 mV) on ``VSS`` at the
-workload's activity (run routed-02), well inside both figures. The analysis fed each rail from all of its
+The sign-off run measured a static drop of 0.13% (1.51 mV) on the worse rail at the workload's activity (run
+routed-05), well inside both figures. The analysis fed each rail from all of its
 TopMetal1 pin shapes as ideal sources (78 for ``VDD`` and 81 for ``VSS``).
 
 ================================  ===============  ===============  ===============================================
 figure                            value            run              note
 ================================  ===============  ===============  ===============================================
-power on the workload             63.1 mW          routed-02        clock tree 8.7 mW, macros 5.1 mW
-power while idle                  37.1 mW          power-idle-01    clock tree 7.2 mW, registers 21.5 mW, macros
-                                                                    3.9 mW
-static IR drop, worse rail        0.092%, 1.11 mV  routed-02        ``VDD``, at the workload's activity
+power on the workload             59.3 mW          routed-05        clock tree 9.7 mW, macros 4.0 mW (63.1 mW at
+                                                                    release 1.0, run routed-02)
+power while idle                  5.25 mW          power-idle-02    clock tree 1.9 mW, registers 1.6 mW, macros
+                                                                    none (37.1 mW at release 1.0, power-idle-01)
+static IR drop, worse rail        0.13%, 1.51 mV   routed-05        at the workload's activity
 ================================  ===============  ===============  ===============================================
 
 Both power figures are at the typical corner (1.20 V, 25 C) with activity from a zero-delay simulation, so glitch
 power is left out. The workload figure is the mean over the testbench's ``workload`` run, four chirps of 512 samples
 at one sample every four cycles with short gaps between them. The idle figure covers a stretch of the ``idle_gap``
 run with both clocks running, no sample in flight and every activity clock gate closed (``make power-idle``). The
-block has no power-down mode of its own. What remains while idle is mostly the clock tree, the registers that are
-still clocked and the macros, whose clocks and ring writes are never gated (*Sunbird-RIC specification*, Clocking).
+block has no power-down mode of its own. While idle the engine's gates are closed and no ring is read or
+written, so what remains is mostly the clock tree down to the gates and the 142 registers that the
+specification leaves on the free clocks (*Sunbird-RIC specification*, Clock gating). runs/power-idle-02.rst
+gives both figures by class of cell and by unit, against release 1.0.
 Four instances draw four times these figures.
 
 Known limitations and open items
@@ -327,10 +344,13 @@ all-pass round trip at ``ENGINE_WIDTH`` 14      up to 52 units of the 16-bit out
 tracker                                         crossing ridges masked again from the frame after each   tracker-01
                                                 crossing (4 of 4), no line on the old ridge at a chirp
                                                 boundary (0 of 4 pairs)
-DRC                                             clean on the kit's main and extra rules, density not     routed-02,
-                                                checked, no metal fill in the GDS                        drc-extra-02
-static IR drop                                  0.092% from ideal sources on every TopMetal1 pin         routed-02
-surviving mutants                               7, each judged to change no output for a legal input     routed-02
+DRC                                             clean on the kit's main rules; the extra rules ran on    routed-05,
+                                                release 1.0's layout only; density not checked, no       drc-extra-02
+                                                metal fill in the GDS
+static IR drop                                  0.13% from ideal sources on every TopMetal1 pin          routed-05
+mutants over all modules                        25 of 30 caught, 26 asked: open, so release 1.1 is not   routed-05
+                                                signed off at the release bars
+starting utilization                            55.2% in the outline frozen at 54%                       routed-05
 ==============================================  =======================================================  ============
 
 - At ``ENGINE_WIDTH`` 14 the window, transform, inverse, synthesis and overlap-add chain restores full-scale input
@@ -344,15 +364,20 @@ surviving mutants                               7, each judged to change no outp
   moves more bins a frame than the gate width is held only with a wider gate. Chirps must be at least 64 samples
   long, because a shorter one replaces the closing lines of the chirp before it (*Ridge detector and tracker*,
   Tracks and Chirp boundaries).
-- Sign-off DRC ran the kit's 590 main rules, as it does for a block of over 10,000 cells. A second run on the same
-  layout with the extra rules enabled ran 862 rules (run drc-extra-02). Both found no violation. Both treat the
+- Sign-off DRC ran the kit's 590 main rules, as it does for a block of over 10,000 cells. A second run on release
+  1.0's layout with the extra rules enabled ran 862 rules (run drc-extra-02); it was not repeated on release
+  1.1's. Both found no violation. Both treat the
   SRAM macros as black boxes, and neither checked density. The block carries no metal fill, so the SoC's fill and
   density check must cover its area.
 - The IR analysis takes every TopMetal1 pin shape as an ideal source. Real bumps reach the block through the
   SoC's TopMetal2 grid, so the figure is optimistic against the SoC's supply.
-- The sign-off mutant check caught 27 of 30 mutants and 16 of 20 in control logic on routed-02. Each of the seven
-  survivors is among those that the verification note judges untestable, because no legal input shows it at an
-  output (*Verification*, Coverage and mutants).
+- The sign-off mutant check caught 25 of 30 mutants over all modules, one short of its bar, and 17 of 20 in
+  control logic (run routed-05). Two survivors come from the clock gating, a lost reset of the spectrogram's
+  frame history and an engine gate held open. Neither changes an output, but the command's proof of each is cut
+  at 20 s of CPU and ends undecided, and the testbench, held equal to release 1.0's with its twelve runs, takes
+  no new run. The item stays open in signoff/pending.
+- The gating added 72 registers, 35 gates and their enables, so the block starts at 55.2% utilization in its
+  outline, which was sized at 54% at the RTL freeze and is held for the SoC.
 
 Hand-off views
 --------------
@@ -376,7 +401,7 @@ slot report              the distance of each bit-slice register from its slot a
 
 ``make views`` writes every view into ``build/flow/views/`` from the routed database, and ``make views-commit``
 keeps the LEF, the Liberty models and the SDC in ``views/``. The SoC takes pin positions and timing from these
-files, and the tables above describe the layout of run routed-02.
+files, and the tables above describe the layout of run routed-05.
 
 Building the views
 ------------------
@@ -413,29 +438,30 @@ file                           content                                          
 Each committed view begins with a comment saying that ``make views`` generated it and ``make views-commit``
 copied it.
 
-At the release commit 06eb520 (release 1.0), ``make views`` from a clean checkout wrote these files, as its
-manifest gives them. The SHA-256 is cut to its first 16 digits here, and ``manifest.txt`` has it whole.
+For release 1.1, ``make views`` on a clean checkout of commit 4912962 (run routed-05) wrote these files, as its
+manifest gives them; the release commit builds them bit for bit (runs/release-1.1.rst). The SHA-256 is cut to
+its first 16 digits here, and ``manifest.txt`` has it whole.
 
-============================  ============  ================
-file                                 bytes  SHA-256 (first 16)
-============================  ============  ================
-``bitslice.tcl``                    24,619  3616f6ad0984d4e9
-``bitslice_slots.tsv``             354,477  5e604e48c5326edd
-``slot_report.txt``                  1,364  ea7d1b414a264e28
-``sunbird_ric.def``             50,347,737  19aee721e1169409
-``sunbird_ric.gds``             53,167,120  b520758dde02b217
-``sunbird_ric.lef``                 80,142  dee7b01fc208c971
-``sunbird_ric.v``                5,764,529  734e4154a1ba36ae
-``sunbird_ric_fast.lib``           430,587  0b0a8b29116603d3
-``sunbird_ric_fast.spef``       46,718,152  25a67f096644ac03
-``sunbird_ric_func.sdc``           101,908  ffc12f4e23f1bb60
-``sunbird_ric_power.v``          7,021,266  6f1acb93526c269c
-``sunbird_ric_shift.sdc``          101,896  2290bd5d18c78ebb
-``sunbird_ric_slow.lib``           422,625  aeee319c56c65baf
-``sunbird_ric_slow.spef``       46,718,152  1433d75a06e5beb8
-``sunbird_ric_typical.lib``        430,121  6e72915cb6405c63
-``sunbird_ric_typical.spef``    46,718,149  85b13578665da673
-============================  ============  ================
+============================  ==========  ================
+file                               bytes  SHA-256 (first 16)
+============================  ==========  ================
+``bitslice.tcl``                  24,619  3616f6ad0984d4e9
+``bitslice_slots.tsv``           358,761  26ffef2223a07abc
+``slot_report.txt``                1,365  46dab4a9395d7bc3
+``sunbird_ric.def``           50,813,262  622dba04d9e594e4
+``sunbird_ric.gds``           53,627,424  b611b2365bfa624a
+``sunbird_ric.lef``               79,506  697d431316264dbb
+``sunbird_ric.v``              5,824,384  8433565d6b78dfbf
+``sunbird_ric_fast.lib``         431,753  9c555f9fa9bbdd45
+``sunbird_ric_fast.spef``     47,458,864  98b33b8e5fefdc6f
+``sunbird_ric_func.sdc``         101,884  7153ca29be5dd6e8
+``sunbird_ric_power.v``        7,099,931  127f59aec3053ded
+``sunbird_ric_shift.sdc``        101,872  748b126dbb52c22f
+``sunbird_ric_slow.lib``         424,215  3282187059ad5dc4
+``sunbird_ric_slow.spef``     47,458,864  584ac16d08fdb3b0
+``sunbird_ric_typical.lib``      429,903  d50bfe11ddd748bc
+``sunbird_ric_typical.spef``  47,458,861  f2f242270a25eaad
+============================  ==========  ================
 
 Abstract:
 
@@ -521,29 +547,30 @@ netlist with the SPEF of the same corner, once with the copy of the SDC behind t
 committed SDC. The first comparison is held: the check fails on a port check that one side has and the other
 lacks, or on a difference over 10 ps. The second is printed and not held, because the SDC's drivers, the clock
 ports' among them, load the model's lumped pin capacitance where in the block they drive the tree's first wire.
-With ``SIGNOFF_RUN`` naming a sign-off run of the same layout, as ``make signoff`` does, each worst path that its
-report gives at a port must equal the flat slack of that port within 5 ps. The models and the flat timing both
-read the standard cells' Liberty that the sign-off command reads, the platform's copy (revision 0.1.3), while the
-flow optimizes with the kit's later revision (0.1.4). A model with the setup arc of ``s_axis_tdata[0]`` removed
+With ``SIGNOFF_RUN`` naming a sign-off run of the same layout, as ``make signoff`` does, the flat session of the
+committed SDC takes that run's port delays, so that each budget counts from the same reference pin, and each
+worst path that the run's report gives at a port must equal the flat slack of that port within 5 ps. The models,
+the flat timing, the sign-off run and the flow all read the kit's standard-cell Liberty, revision 0.1.4. A model with the setup arc of ``s_axis_tdata[0]`` removed
 failed with that port's late check missing at the slow corner, as did a LEF with the TopMetal1 obstruction put
 back and one pin moved by a track in ``make check-views``.
 
-Results on the layout of run routed-02 (DEF SHA-256 ``19aee721``), against that run's sign-off report (top minus
+Results on the layout of run routed-05 (DEF SHA-256 ``622dba04``), against that run's sign-off report (top minus
 flat, in ps, over the 288 port checks of each corner):
 
 ==========  ======================  ======================  =================  =================
 corner      SDC without drivers,    SDC without drivers,    committed SDC,     committed SDC,
             setup (held)            hold (held)             setup              hold
 ==========  ======================  ======================  =================  =================
-slow        -2.5 to +0.7            -7.8 to +0.5            -13.1 to +12.1     -13.2 to +10.6
-typical     -2.3 to +0.2            -3.6 to +0.8            -11.0 to +10.7     -11.8 to +9.5
-fast        -2.1 to +0.1            -1.7 to +0.3            -10.6 to +10.2     -11.3 to +9.4
+slow        -4.8 to +0.3            -6.9 to +0.7            -12.4 to +10.6     -13.0 to +9.7
+typical     -1.7 to +0.4            -3.3 to +0.4            -10.4 to +9.2      -10.9 to +8.3
+fast        -1.8 to +0.1            -1.6 to +0.5            -10.1 to +8.7      -10.5 to +7.9
 ==========  ======================  ======================  =================  =================
 
-Flat timing equals the sign-off run's port figures within 1.7 ps at every corner (the worst input setup, output
-setup and output hold that its report gives). ``make check-views`` passes with 104 checks and ``make
-check-top-timing`` with all of its checks. The model is pessimistic by up to 7.8 ps on the hold of the input
-stream's pins at the slow corner, which the SoC may take as margin.
+Flat timing equals the sign-off run's port figures exactly at every corner (the worst input setup, output setup
+and output hold that its report gives), since it takes that run's port delays and so the same reference pins.
+``make check-views`` passes with 106 checks and ``make check-top-timing`` with all of its checks. The model is
+pessimistic by up to 6.9 ps on the hold of the input stream's pins at the slow corner, which the SoC may take as
+margin.
 
 Not checked:
 

@@ -4,27 +4,35 @@ Runs
 One row a run that decided something; each has a record beside this table. Timing is at the slow corner with
 5% derate and 200 ps setup uncertainty. Before the clock tree, clocks are ideal and hold is not judged.
 
-=============  ========  ================  ==========  ========  ======  ==========  =====  ==============
-run            commit    stage reached     WNS ns      TNS ns    hold    overflow    DRC    cell area um2
-=============  ========  ================  ==========  ========  ======  ==========  =====  ==============
-synth-01       8223512   synthesis         -1.20 (a)   -83.2     n/a     n/a         n/a    579,699
-placed-01      a7f4dc5   placement         -1.06       -44.6     n/a     none (b)    n/a    not kept
-placed-03      9554c0d   placement         +0.30       0         n/a     none (b)    n/a    731,947
-width-01       f621718   placement, x3     +0.13       0         n/a     none (b)    n/a    697,054 (14)
-placed-04      8891f1f   placement         +0.195      0         n/a     none (b)    n/a    696,176
-routed-01      600a75a   sign-off          +0.751 (c)  0         +0.090  15-25 (d)   0      709,532
-drc-extra-01   e09618f   DRC, extra rules  n/a         n/a       n/a     n/a         0      709,532
-tracker-01     731ec77   bench, model      n/a         n/a       n/a     n/a         n/a    n/a
-routed-02      c27fb87   sign-off          +0.682 (c)  0         +0.091  15 (d)      0      718,394
-power-idle-01  c27fb87   power, idle       n/a         n/a       n/a     n/a         n/a    718,394
-drc-extra-02   c27fb87   DRC, extra rules  n/a         n/a       n/a     n/a         (e)    718,394
-release-1.0    06eb520   release           +0.682 (c)  0         +0.091  15 (d)      0      718,394
-=============  ========  ================  ==========  ========  ======  ==========  =====  ==============
+===============  =======  =================  ==========  ======  ======  =========  ===  =============
+run              commit   stage reached      WNS ns      TNS ns  hold    overflow   DRC  cell area um2
+===============  =======  =================  ==========  ======  ======  =========  ===  =============
+synth-01         8223512  synthesis          -1.20 (a)   -83.2   n/a     n/a        n/a  579,699
+placed-01        a7f4dc5  placement          -1.06       -44.6   n/a     none (b)   n/a  not kept
+placed-03        9554c0d  placement          +0.30       0       n/a     none (b)   n/a  731,947
+width-01         f621718  placement, x3      +0.13       0       n/a     none (b)   n/a  697,054 (14)
+placed-04        8891f1f  placement          +0.195      0       n/a     none (b)   n/a  696,176
+routed-01        600a75a  sign-off           +0.751 (c)  0       +0.090  15-25 (d)  0    709,532
+drc-extra-01     e09618f  DRC, extra rules   n/a         n/a     n/a     n/a        0    709,532
+tracker-01       731ec77  bench, model       n/a         n/a     n/a     n/a        n/a  n/a
+routed-02        c27fb87  sign-off           +0.682 (c)  0       +0.091  15 (d)     0    718,394
+power-idle-01    c27fb87  power, idle        n/a         n/a     n/a     n/a        n/a  718,394
+drc-extra-02     c27fb87  DRC, extra rules   n/a         n/a     n/a     n/a        (e)  718,394
+release-1.0      06eb520  release            +0.682 (c)  0       +0.091  15 (d)     0    718,394
+gated-01         ca480cb  release (early)    +0.577 (c)  0       +0.102  (f)        0    n/a
+routed-03        573998c  sign-off           +0.687 (c)  0       +0.089  (f)        0    733,439
+routed-04        ba153f7  sign-off, stopped  n/a         n/a     n/a     (f)        n/a  n/a
+routed-05        4912962  sign-off           +0.566 (c)  0       +0.077  (f)        0    733,014
+power-idle-02    4912962  power, idle        n/a         n/a     n/a     n/a        n/a  733,014
+platform-lib-01  4912962  timing, 0.1.3      +0.743 (c)  0       +0.105  n/a        n/a  733,014
+===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
 Run tracker-01 judged the tracker's bench cases before and after its change; power-idle-01 measured the routed-02
 layout idle. Run release-1.0 rebuilt routed-02's layout from a clean clone of the release commit and passed the
-release bars.
+release bars. Runs gated-01 to routed-05 are the closure of release 1.1, with clock gating throughout and the
+pins held at release 1.0's (runs/routed-05.rst); from routed-03 on, timing is on the kit's Liberty, revision
+0.1.4, and platform-lib-01 times routed-05's layout on the platform's copy, revision 0.1.3.
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.
@@ -32,3 +40,4 @@ release bars.
 (d) gcell edges over the capacity that the layer adjustments leave, none short of real tracks; detailed routing
     ended with no violation.
 (e) see runs/drc-extra.rst.
+(f) the router's violations were 0; the overflow of the global routes was not recorded for these runs.

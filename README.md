@@ -9,36 +9,75 @@ periods after its input arrived. It is hardened as one flat IHP SG13G2 block at 
 ![Routed layout](doc/images/routed.png)
 
 The specification and the notes behind it are in doc/ (start at doc/index.rst), and the SoC team's notes are
-doc/integration.rst. The block is **signed off and released as 1.0** (see Release 1.0 below): `make signoff`
-rebuilds it from a clean checkout to GDS and every hand-off view, runs the project's own checks and gives SIGNOFF
-PASS at its only level.
+doc/integration.rst. Release 1.1 (below) gates the clocks of the whole block and replaces release 1.0 in place,
+with the same outline and pins. Its `make signoff` gives SIGNOFF OPEN: every check passes but one, the mutant
+bar over all modules, which stays open with its reason in signoff/pending, so release 1.1 is **not signed off**
+at the release bars. Release 1.0 was signed off.
 
 ## Targets and results
 
-Every figure below is from the whole sign-off run routed-02 (a clean clone of commit c27fb87), unless the run
-column names another. The release commit 06eb520 builds the same layout, bit for bit (the same DEF), and its own
-`make signoff` and `signoff run --release` repeat these figures exactly (runs/release-1.0.rst). runs/runs.rst has the
-table of runs and runs/ the record of each.
+Every figure below is from the whole sign-off run routed-05, a clean clone of commit 4912962, unless the run
+column names another. runs/runs.rst has the table of runs and runs/ the record of each. Sign-off, the flow and
+the timing views all read the kit's standard-cell Liberty, revision 0.1.4.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clk_core, slow corner 1.08 V 125 C | 140 MHz, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.682 ns, extracted, propagated clocks | routed-02 |
-| hold, every mode and corner | met | +0.091 ns (fast corner) | routed-02 |
-| pclk | 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes | routed-02 |
-| scan shift mode | 25 MHz on both clocks | setup +3.90 ns, hold +0.091 ns; all eight chains shift | routed-02, `make scan-check` |
-| throughput | one sample every four cycles, sustained | 4.0 cycles a sample | routed-02, bench `+test=workload` |
-| latency | 256 sample periods, every sample | 256 min, 256 max | routed-02, bench `+test=workload` |
-| port budgets | input 3.2 ns, output 3.6 ns, APB 8 ns | met, port skew 0.103 ns | routed-02 |
-| outline | 2:1, long side east-west, 54% starting utilization | 2010.96 x 1005.48 um die (goal 2.000 to 2.045 mm2), 54.8% at the start, 58.2% routed | routed-02 |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified, none above Metal5, nothing on TopMetal2 | routed-02, `make check-final`, `make check-views` |
-| placement slots | every register of the five paths within 10 um of its slot after routing | all 3,664 slotted, worst 0.0 um | routed-02, `make slot-report` |
-| static IR drop | 3% a rail | 0.09% (1.1 mV) | routed-02 |
-| DRC, LVS, antennas | clean | clean (kit's main rules); extra rules clean too | routed-02, drc-extra-02 |
-| size | about 31,000 cells and five macros as placed (estimate) | 33,942 synthesized, 41,880 placed at `ENGINE_WIDTH` 14, the width nearest the estimate | width-01, routed-02 |
-| scan and gating | full scan, clock gating throughout | 5,985 scan flops in eight chains, 18 clock gates | routed-02 |
-| power | (not specified) | 63.1 mW on the workload, 37.1 mW idle | routed-02, power-idle-01 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 27 of 30 and 16 of 20; 99.8% lines, 99.4% branches | routed-02 |
-| hand-off views | GDS, LEF, slow- and fast-corner Liberty, netlist, placement script, slot report | all built by `make views`, typical Liberty and SPEF too; models within 8 ps of flat timing | `make check-views`, `make check-top-timing` |
+| clk_core, slow corner 1.08 V 125 C | 140 MHz, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.566 ns, extracted, propagated clocks (+0.743 ns on the platform's Liberty, revision 0.1.3; release 1.0: +0.524 and +0.682) | routed-05, platform-lib-01 |
+| hold, every mode and corner | met | +0.077 ns, fast corner (+0.105 ns on revision 0.1.3; release 1.0: +0.071 and +0.091) | routed-05, platform-lib-01 |
+| pclk | 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes | routed-05 |
+| scan shift mode | 25 MHz on both clocks | setup +3.83 ns; all eight chains shift | routed-05, `make scan-check` |
+| throughput | one sample every four cycles, sustained | 4.0 cycles a sample | routed-05, bench `+test=workload` |
+| latency | 256 sample periods, every sample | 256 min, 256 max | routed-05, bench `+test=workload` |
+| port budgets | input 3.2 ns, output 3.6 ns, APB 8 ns | met, port skew 0.109 ns | routed-05 |
+| outline | 2:1, long side east-west, 54% starting utilization | 2010.96 x 1005.48 um, release 1.0's (goal 2.000 to 2.045 mm2), sized at 54%; 55.2% at the start, 58.9% routed | routed-05 |
+| pins | input west, output east, the rest north | every pin and the outline equal to release 1.0's LEF | routed-05, `make check-views` |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified, none above Metal5, nothing on TopMetal2 | routed-05, `make check-final`, `make check-views` |
+| placement slots | every register of the five paths within 10 um of its slot after routing | all 3,664 slotted, worst 0.0 um | routed-05, `make slot-report` |
+| static IR drop | 3% a rail | 0.13% (1.5 mV) | routed-05 |
+| DRC, LVS, antennas | clean | clean (kit's main rules) | routed-05 |
+| size | about 31,000 cells and five macros as placed (estimate) | 34,193 synthesized, 42,507 placed at `ENGINE_WIDTH` 14, the width nearest the estimate | width-01, routed-05 |
+| scan and clock gating | full scan, clock gating throughout (at least 90% of registers behind a gate) | 6,057 scan flops in eight chains; 5,915 registers (97.7%) behind 53 clock gates | routed-05, `make check-clock` |
+| power, workload | release 1.1 target: 60.0 mW or less (release 1.0: 63.1 mW) | 59.3 mW | routed-05 |
+| power, idle | release 1.1 target: 10 mW or less (release 1.0: 37.1 mW) | 5.25 mW | power-idle-02 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | **25 of 30** (open) and 17 of 20; 99.9% lines, 99.4% branches | routed-05 |
+| hand-off views | GDS, LEF, slow- and fast-corner Liberty, netlist, placement script, slot report | all built by `make views`, typical Liberty and SPEF too | `make check-views`, `make check-top-timing` |
+
+## Release 1.1
+
+Release 1.1 is the commit named in runs/release-1.1.rst, which records its `make signoff` and `signoff run
+--release` verdicts. It is a drop-in replacement for release 1.0: the outline and every signal and supply pin
+(name, layer, shape and position) equal release 1.0's LEF, and the views check fails on any difference. The
+function is unchanged, bit for bit in all twelve bench runs.
+
+Closed:
+- Clock gating throughout. 5,915 of 6,057 registers (97.7%) sit behind one of 53 clock gates, counted on the
+  routed netlist by `make check-clock`, which also gives each gate's unit, register count and enable slack and
+  fails below the specification's 90%. The engine has a gate for each of its six stages, two multipliers and
+  output register, which close once no frame with a nonzero point passes. Every load enable has its gate, and
+  the 142 free registers are listed with their reasons in the specification (Clock gating).
+- Memory accesses whose result is known are skipped, so an idle block makes none. The macro clock pins are not
+  gated, since their Liberty gives no clock-pin power without an access.
+- Power: 59.3 mW on the workload (63.1 at release 1.0) and 5.25 mW idle (37.1), by class and unit in
+  runs/power-idle-02.rst.
+- Pins from a committed table generated from release 1.0's LEF, fixed at the floorplan and never placed again.
+- One Liberty revision, the kit's 0.1.4, from synthesis to sign-off and in the views; the platform's 0.1.3 gives
+  +0.743 ns setup and +0.105 ns hold on the same layout (`make signoff-platform-lib`).
+- `make signoff` from a clean clone: every check passes but the mutant bar, and the project's checks pass on the
+  same layout (scan shift, four-state, slot report, floorplan, pin, layer and clock checks, views).
+
+Open or limited:
+- Mutants over all modules: 25 of 30 caught, 26 asked (signoff/pending). Two survivors of the gating change,
+  a lost reset of the spectrogram's frame history and an engine gate held open, change no output, but the sign-off
+  command's proof of each is cut at 20 s of CPU and ends undecided, and the bench, held equal to release 1.0's
+  with all twelve runs used, takes no new run. So `signoff run --release` does not pass, and release 1.1 is not
+  signed off at the release bars.
+- The starting utilization is 55.2% in the frozen outline, which was sized at 54% (54.8% at release 1.0). The
+  gating added 72 registers, 35 gates and their enables.
+- The memory clocks arrive as at release 1.0 (0.350 to 0.726 ns at the slow corner against 0.365 to 0.725), but
+  the register tree now arrives 53 ps earlier, so their lead over the mean register is 0.81 to 1.18 ns against
+  0.86 to 1.22 ns.
+- Memory test is open, as in release 1.0: no port reaches the macros' BIST pins.
+- The other limits of release 1.0 below still hold.
 
 ## Release 1.0
 
@@ -92,7 +131,7 @@ It runs the unit benches, the sign-off groups lock, design, bench, mutants and c
 through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early
 sign-off run on the placed layout (about 6 minutes). `make signoff` builds the rest, from the clock trees to the
 GDS and the views, runs the project's own checks and then the whole sign-off (about 20 minutes); it runs outside
-CI. `make drc-extra` and `make power-idle` run the measurements beside sign-off. build/ holds every result.
+CI. `make drc-extra`, `make power-idle` and `make signoff-platform-lib` run the measurements beside sign-off. build/ holds every result.
 
 Tools this project needs: the `signoff` command (the sign-off), the synthesis tool, the router, the simulator and
 the equivalence checker named in tools/README.rst, with Verilator, OpenROAD and OpenSTA, KLayout, Python 3 with

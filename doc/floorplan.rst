@@ -301,35 +301,38 @@ measure. ``make layout-checks`` runs all three, and each has a target of its own
   the DEF fails the check. Insertion delay and skew are reported, not judged, because sign-off holds the skew
   at the port registers.
 
-On the layout of run routed-02 all three pass:
+On the layout of run routed-05 (release 1.1) all three pass:
 
 =====================================  ==============================================================
 figure                                 value
 =====================================  ==============================================================
-registers in slots                     3,776 (144 capture and 39 other registers at memory pins),
-                                       every register of the five paths among them (3,664), all
+registers in slots                     3,822 (144 capture and 39 other registers at memory pins),
+                                       every register of the five paths among them (3,710), all
                                        found, all still fixed
 worst distance from a slot             0.000 um
-``clk_core`` tree                      931 buffers and inverters, 11 clock gates, 5,763 registers at
-                                       7 to 10 stages
+``clk_core`` tree                      1,010 buffers and inverters, 44 clock gates, 5,834 registers
+                                       at 7 to 8 stages
 ``clk_core`` widest clock net          8 loads
 memory clock branches                  2 to 4 stages from the port, registers 7 or more
-``pclk`` tree                          50 buffers and inverters, 7 clock gates, 222 registers, widest
-                                       net 8 loads, within x 252 to 810 um and y 801 to 994 um
+``pclk`` tree                          50 buffers and inverters, 9 clock gates, 223 registers, widest
+                                       net 8 loads, within x 304 to 752 um and y 782 to 994 um
+registers behind a clock gate          5,915 of 6,057 (97.7%), at least 90% asked
 =====================================  ==============================================================
 
 =========  ======  =================  ========  ========  ==========================
 clock      corner  insertion (ns)     mean      skew      memory clock lead (ns)
 =========  ======  =================  ========  ========  ==========================
-clk_core   slow    1.505 to 1.650     1.585     0.145     0.860 to 1.220
-clk_core   fast    0.662 to 0.751     0.715     0.089     0.371 to 0.549
-pclk       slow    0.753 to 0.881     0.769     0.128
-pclk       fast    0.318 to 0.373     0.329     0.055
+clk_core   slow    1.457 to 1.633     1.532     0.176     0.807 to 1.182
+clk_core   fast    0.631 to 0.733     0.672     0.102     0.327 to 0.513
+pclk       slow    0.763 to 0.895     0.775     0.132
+pclk       fast    0.324 to 0.381     0.331     0.057
 =========  ======  =================  ========  ========  ==========================
 
 The smallest lead belongs to ``u_delay_ram``, whose branch is the longest at four stages. The slot distances are
 zero because the bit-slice script fixes the slotted registers, so neither clock tree repair nor routing moves them.
-27 of them were resized to sg13g2_sdfrbpq_2 in place.
+21 of them were resized to sg13g2_sdfrbpq_2 in place. At release 1.0 (run routed-02) the memory clock lead was
+0.860 to 1.220 ns at the slow corner. The memory clocks arrive as early now, but the register tree arrives 53 ps
+earlier since its root stands beside the clock port.
 
 Each check was seen to fail on a doctored input: the slot report on a DEF with one engine register moved 12 um
 east, on one with a window register renamed, on a table of a header alone or with a line that has no position, and

@@ -443,6 +443,28 @@ The eight survivors left change no output that we found a legal input for:
    * - engine swap select without reset
      - after a core reset the engine carries zeros until the select is loaded at the next frame start
 
+Release 1.1 changed the RTL for clock gating, and the draw changed with it. Its whole sign-off run (routed-05)
+caught 25 of 30 mutants over all modules, one short of the bar, and 17 of 20 in control logic, with coverage at
+99.85% of lines and 99.43% of branches. Two survivors over all modules are new, and both change no output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run sees it
+   * - spectrogram frame history without its reset
+     - after a core reset the history is shifted out before ``inverse_active`` can be 1 (hop 5), and the
+       stale synthesis flag of hops 0 to 3 only opens the synthesis and overlap writes for the engine's
+       zeros, in frames that no read takes
+   * - an engine segment gate held open (its enable's reset term stuck)
+     - a closed segment holds only zeros, which the closed-gate assertions check in every run, so a free clock
+       loads the same zeros; ``make -C tests/unit/stream top`` compares the design with an instance whose
+       engine gates are held open in every cycle
+
+The check's proof of each is cut at 20 s of CPU and ends undecided, so they count as survivors. The bench is
+held equal to release 1.0's and its twelve runs are all used, so no run can be added for them, and the bar stays
+open in signoff/pending. The other three survivors are older ones from the table above.
+
 Design review findings
 ----------------------
 

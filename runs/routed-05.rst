@@ -78,7 +78,7 @@ Project checks on the same layout:
   the worst gate enable slack +1.13 ns at the slow corner; the memory clocks 0.81 to 1.18 ns ahead of the mean
   register at the slow corner (0.86 to 1.22 ns at release 1.0, because the register tree now arrives 53 ps
   earlier) and 0.33 to 0.51 ns at the fast one;
-- slot report: every one of 3,822 slotted registers at 0.000 um from its slot, the 3,664 of the five paths
+- slot report: every one of 3,822 slotted registers at 0.000 um from its slot, the 3,710 of the five paths
   among them;
 - floorplan and pin check: the outline equals the frozen ``DIE_SIZE``, 55.2% utilization at the start, every
   signal pin fixed;

@@ -25,6 +25,7 @@ routed-04        ba153f7  sign-off, stopped  n/a         n/a     n/a     (f)    
 routed-05        4912962  sign-off           +0.566 (c)  0       +0.077  (f)        0    733,014
 power-idle-02    4912962  power, idle        n/a         n/a     n/a     n/a        n/a  733,014
 platform-lib-01  4912962  timing, 0.1.3      +0.743 (c)  0       +0.105  n/a        n/a  733,014
+release-1.1      af2ce16  release (fails)    +0.566 (c)  0       +0.077  (f)        0    733,014
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -32,7 +33,9 @@ Run tracker-01 judged the tracker's bench cases before and after its change; pow
 layout idle. Run release-1.0 rebuilt routed-02's layout from a clean clone of the release commit and passed the
 release bars. Runs gated-01 to routed-05 are the closure of release 1.1, with clock gating throughout and the
 pins held at release 1.0's (runs/routed-05.rst); from routed-03 on, timing is on the kit's Liberty, revision
-0.1.4, and platform-lib-01 times routed-05's layout on the platform's copy, revision 0.1.3.
+0.1.4, and platform-lib-01 times routed-05's layout on the platform's copy, revision 0.1.3. Run release-1.1 rebuilt
+routed-05's layout from a clean clone of its release commit; it failed the release bars on the open mutant bar
+alone.
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.

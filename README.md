@@ -32,7 +32,7 @@ the timing views all read the kit's standard-cell Liberty, revision 0.1.4.
 | outline | 2:1, long side east-west, 54% starting utilization | 2010.96 x 1005.48 um, release 1.0's (goal 2.000 to 2.045 mm2), sized at 54%; 55.2% at the start, 58.9% routed | routed-05 |
 | pins | input west, output east, the rest north | every pin and the outline equal to release 1.0's LEF | routed-05, `make check-views` |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified, none above Metal5, nothing on TopMetal2 | routed-05, `make check-final`, `make check-views` |
-| placement slots | every register of the five paths within 10 um of its slot after routing | all 3,664 slotted, worst 0.0 um | routed-05, `make slot-report` |
+| placement slots | every register of the five paths within 10 um of its slot after routing | all 3,710 slotted, worst 0.0 um | routed-05, `make slot-report` |
 | static IR drop | 3% a rail | 0.13% (1.5 mV) | routed-05 |
 | DRC, LVS, antennas | clean | clean (kit's main rules) | routed-05 |
 | size | about 31,000 cells and five macros as placed (estimate) | 34,193 synthesized, 42,507 placed at `ENGINE_WIDTH` 14, the width nearest the estimate | width-01, routed-05 |
@@ -44,8 +44,9 @@ the timing views all read the kit's standard-cell Liberty, revision 0.1.4.
 
 ## Release 1.1
 
-Release 1.1 is the commit named in runs/release-1.1.rst, which records its `make signoff` and `signoff run
---release` verdicts. It is a drop-in replacement for release 1.0: the outline and every signal and supply pin
+Release 1.1 is commit af2ce16. From a clean clone of it, `make signoff` gave SIGNOFF OPEN, with 30 checks
+passed and the mutant bar open, and all of the project's own checks passed; `signoff run --release` gave
+SIGNOFF FAIL on that one item (runs/release-1.1.rst). It is a drop-in replacement for release 1.0: the outline and every signal and supply pin
 (name, layer, shape and position) equal release 1.0's LEF, and the views check fails on any difference. The
 function is unchanged, bit for bit in all twelve bench runs.
 
@@ -129,9 +130,10 @@ The README's test command, which CI runs through `.ci/run`:
 
 It runs the unit benches, the sign-off groups lock, design, bench, mutants and coverage, synthesis, the layout flow
 through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early
-sign-off run on the placed layout (about 6 minutes). `make signoff` builds the rest, from the clock trees to the
-GDS and the views, runs the project's own checks and then the whole sign-off (about 20 minutes); it runs outside
-CI. `make drc-extra`, `make power-idle` and `make signoff-platform-lib` run the measurements beside sign-off. build/ holds every result.
+sign-off run on the placed layout (12 minutes on a clean clone of af2ce16 with an empty HOME). `make signoff`
+builds the rest, from the clock trees to the GDS and the views, runs the project's own checks and then the whole
+sign-off (about 25 minutes); it runs outside CI. `make drc-extra`, `make power-idle` and `make
+signoff-platform-lib` run the measurements beside sign-off. build/ holds every result.
 
 Tools this project needs: the `signoff` command (the sign-off), the synthesis tool, the router, the simulator and
 the equivalence checker named in tools/README.rst, with Verilator, OpenROAD and OpenSTA, KLayout, Python 3 with

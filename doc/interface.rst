@@ -101,9 +101,10 @@ The APB side is an APB3 slave with a 12-bit byte address and 32-bit data.
 - ``apb_prdata`` and ``apb_pslverr`` are registered at the edge that ends the setup phase, so a read returns the
   register as it was at that edge. Both are 0 outside a transfer.
 - A write takes effect at the edge that ends its access phase.
-- An unmapped address, an address with ``apb_paddr[1:0]`` other than 0, and a write to ID, TRACK0, TRACK1 or
-  TRACKS complete with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. A write to STATUS completes without
-  error, and only its bits 0 and 1 act (write 1 to clear).
+- An unmapped address, an address with ``apb_paddr[1:0]`` other than 0, and a write to ID, TRACK0, TRACK1,
+  TRACKS, MTEST_STATUS or MTEST_RESULT complete with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. A
+  write to STATUS completes without error, and only its bits 0 and 1 act (write 1 to clear).
+- A write to MTEST_CTRL while MTEST_STATUS.busy is 1 completes without error and has no effect.
 - Bits outside the listed fields read as 0 and ignore writes.
 
 The register map below is that of the register note (*Registers and configuration handshake*, Register map).
@@ -120,6 +121,12 @@ COMMIT is 0.
 To read a chirp status, software reads STATUS and, if chirp_count has changed, TRACK0, TRACK1 and TRACKS, and then
 STATUS again. If chirp_count has moved meanwhile, it reads them again. Every new chirp status sets status_new. A
 status sent by a configuration handshake alone is marked not new and changes only beat_overflow.
+
+To test the memories, software stops the input stream, writes MTEST_CTRL with select and start = 1, polls
+MTEST_STATUS until busy is 0, and reads done, aborted, pass and fail there and the first failure in
+MTEST_RESULT. While the test runs the output carries no beat and input beats are dropped. Afterwards the block
+is in the state that follows a core reset, with its APB registers kept (*Sunbird-RIC specification*, Memory
+test).
 
 Resets at the ports
 -------------------

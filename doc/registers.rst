@@ -61,6 +61,18 @@ ignore writes.
      - TRACKS
      - read only
      - 0x00000000
+   * - 0x030
+     - MTEST_CTRL
+     - read/write
+     - 0x00001F00
+   * - 0x034
+     - MTEST_STATUS
+     - read only
+     - 0x00000000
+   * - 0x038
+     - MTEST_RESULT
+     - read only
+     - 0x00000000
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +157,76 @@ ignore writes.
      - track_valid
      - 0
      - one bit a track slot
+   * - MTEST_CTRL
+     - 0
+     - start
+     - 0
+     - write 1 to start a memory test of the selected macros (reads 0)
+   * - MTEST_CTRL
+     - 1
+     - inject
+     - 0
+     - the test inverts bit inject_bit of the expected word at inject_address
+   * - MTEST_CTRL
+     - 12:8
+     - select
+     - 0x1F
+     - macros to test, one bit a macro (*Sunbird-RIC specification*, Memory test)
+   * - MTEST_CTRL
+     - 20:16
+     - inject_bit
+     - 0
+     - bit whose expected value is inverted
+   * - MTEST_CTRL
+     - 31:24
+     - inject_address
+     - 0
+     - address whose expected value is inverted
+   * - MTEST_STATUS
+     - 0
+     - busy
+     - 0
+     - a test was started and its result has not yet been taken back
+   * - MTEST_STATUS
+     - 1
+     - done
+     - 0
+     - the fields below hold the result of the last test (cleared by a start)
+   * - MTEST_STATUS
+     - 2
+     - aborted
+     - 0
+     - the last test was stopped by a core reset, ``scan_en`` or ``test_mode``
+   * - MTEST_STATUS
+     - 12:8
+     - pass
+     - 0
+     - one bit a macro: tested to the end without a failing read
+   * - MTEST_STATUS
+     - 20:16
+     - fail
+     - 0
+     - one bit a macro: at least one failing read
+   * - MTEST_RESULT
+     - 2:0
+     - fail_macro
+     - 0
+     - macro of the first failing read
+   * - MTEST_RESULT
+     - 15:8
+     - fail_address
+     - 0
+     - address of that read
+   * - MTEST_RESULT
+     - 20:16
+     - fail_bit
+     - 0
+     - lowest failing bit of that read
+   * - MTEST_RESULT
+     - 31
+     - fail_valid
+     - 0
+     - a failing read was found (the three fields above are 0 otherwise)
 
 APB access
 ----------
@@ -153,8 +235,11 @@ APB access
 - ``apb_prdata`` and ``apb_pslverr`` are registered at the edge that ends the setup phase. A read therefore
   returns the register as it was at that edge. Both outputs return to 0 at the first edge without ``apb_psel``.
 - A write takes effect at the edge that ends the access phase.
-- An unmapped address, an address with ``apb_paddr[1:0]`` not 0, and a write to ID, TRACK0, TRACK1 or TRACKS
-  complete with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. A write to STATUS is accepted, and only
+- An unmapped address, an address with ``apb_paddr[1:0]`` not 0, and a write to ID, TRACK0, TRACK1, TRACKS,
+  MTEST_STATUS or MTEST_RESULT complete with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect.
+- A write to MTEST_CTRL while busy is 1 completes without error and has no effect. Otherwise it loads select,
+  inject, inject_bit and inject_address, and starts a test if its bit 0 is 1. A start clears done, aborted,
+  pass, fail and MTEST_RESULT. A write to STATUS is accepted, and only
   its bits 0 and 1 act.
 - ``apb_pready`` is 0 while ``presetn`` is asserted. It rises at the third rising edge of ``pclk`` at which
   ``presetn`` is sampled high, one edge after the register file leaves reset. A transfer started earlier stays
@@ -164,6 +249,17 @@ APB access
 
 Software clears COMMIT, writes a complete set, and then sets COMMIT. A handshake takes no set while COMMIT is 0, so
 the core never sees a half-written set.
+
+Memory test handshake
+---------------------
+
+The memory test has a four-phase handshake of its own between ``ric_apb_regs`` and ``ric_memory_test_control``
+(*Sunbird-RIC specification*, Memory test). The APB side's request and the core's done each pass a two-flop
+``ric_sync``. MTEST_CTRL's fields are written only while busy is 0, so they are stable whenever the request is
+high and the core takes them. The controller's result registers change only while done is low, so they are
+stable whenever the APB side loads them. A core reset alone returns done to low, and the core then answers a
+request that is still high with an aborted result. An APB reset alone returns the request to low, and the core
+stops a running test when it sees that.
 
 Configuration handshake
 -----------------------

@@ -15,32 +15,34 @@ tracker gains, the gate and mask widths and a bypass, and report the fitted trac
 Units
 -----
 
-=================  ======================  ==============================================================
-unit               module                  function
-=================  ======================  ==============================================================
-input              ``ric_stream_in``       beat capture onto the slot grid, chirp flags, overflow status
-frame buffer       ``ric_frame_buffer``    ring of the last 256 samples, 64 points a hop to the window
-window             ``ric_window``          periodic sqrt-Hann analysis window, frame summary
-FFT engine         ``ric_fft_engine``      64-point radix-2\ :sup:`2` delay-feedback pipeline, forward
-                                           and inverse frames back to back
-ridge detection    ``ric_ridge_detect``    magnitude, threshold, compare-and-hold for each gate and a free
-                                           search
-ridge tracker      ``ric_ridge_tracker``   two alpha-beta tracks, least-squares line fit, mask lines,
-                                           chirp status
-spectrogram        ``ric_spectrogram``     eight frames in two banks, bin mask for the inverse pass
-synthesis          ``ric_synthesis``       sqrt-Hann synthesis window on the inverse output
-overlap-add        ``ric_overlap_add``     four synthesized frames, sum of two frames a sample
-raw delay          ``ric_raw_delay``       256-slot delay of the raw sample with its flags and phase
-subtractor         ``ric_subtract``        raw minus estimate, saturation, bypass, output register
-sequencer          ``ric_sequencer``       slot, hop and frame counters, engine slot select
-registers          ``ric_apb_regs``        APB3 register file
-crossing           ``ric_config_sync``     four-phase handshake for configuration and status
-wrappers           ``ric_sram_2p``,        SRAM macros, clock gate cell, synchronizers
+=================  ===========================  ==============================================================
+unit               module                       function
+=================  ===========================  ==============================================================
+input              ``ric_stream_in``            beat capture onto the slot grid, chirp flags, overflow status
+frame buffer       ``ric_frame_buffer``         ring of the last 256 samples, 64 points a hop to the window
+window             ``ric_window``               periodic sqrt-Hann analysis window, frame summary
+FFT engine         ``ric_fft_engine``           64-point radix-2\ :sup:`2` delay-feedback pipeline, forward
+                                                and inverse frames back to back
+ridge detection    ``ric_ridge_detect``         magnitude, threshold, compare-and-hold for each gate and a free
+                                                search
+ridge tracker      ``ric_ridge_tracker``        two alpha-beta tracks, least-squares line fit, mask lines,
+                                                chirp status
+spectrogram        ``ric_spectrogram``          eight frames in two banks, bin mask for the inverse pass
+synthesis          ``ric_synthesis``            sqrt-Hann synthesis window on the inverse output
+overlap-add        ``ric_overlap_add``          four synthesized frames, sum of two frames a sample
+raw delay          ``ric_raw_delay``            256-slot delay of the raw sample with its flags and phase
+subtractor         ``ric_subtract``             raw minus estimate, saturation, bypass, output register
+sequencer          ``ric_sequencer``            slot, hop and frame counters, engine slot select
+registers          ``ric_apb_regs``             APB3 register file
+crossing           ``ric_config_sync``          four-phase handshake for configuration and status
+memory test        ``ric_memory_test``,         March engine in each SRAM wrapper, and the controller that starts
+                   ``ric_memory_test_control``  them over APB and holds the pipeline during a test
+wrappers           ``ric_sram_2p``,             SRAM macros, clock gate cell, synchronizers
                    ``ric_sram_1p``,
                    ``ric_clock_gate``,
                    ``ric_sync``,
                    ``ric_reset_sync``
-=================  ======================  ==============================================================
+=================  ===========================  ==============================================================
 
 The engine is the only transform in the block and is busy in every cycle. Forward frames come from the window
 in the first half of each hop, and masked frames come from the spectrogram in the second half.
@@ -290,9 +292,9 @@ each phase of a handshake (*Registers and configuration handshake*, Resets).
 Clocking
 --------
 
-- ``clk_core`` runs at 140 MHz and ``pclk`` at 50 MHz, with no phase relation between them. The only path
-  between the domains is the handshake of ``ric_config_sync``, whose request and acknowledge pass a two-flop
-  ``ric_sync``, plus its transfer registers.
+- ``clk_core`` runs at 140 MHz and ``pclk`` at 50 MHz, with no phase relation between them. The only paths
+  between the domains are the handshake of ``ric_config_sync`` and that of the memory test. Each request,
+  acknowledge and done passes a two-flop ``ric_sync``, and the data beside them is held while it is read.
 - Clock gates are ``sg13g2_slgcp_1`` cells behind ``ric_clock_gate``, with ``scan_en`` on their scan-enable pin.
   Clock gating covers the whole block (see Clock gating below).
 - Two modes are timed. In the functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both clocks run
@@ -349,8 +351,8 @@ branch of the memories. The rings skip accesses whose result is known instead (*
 Memories
 --------
 
-All five memories are IHP SG13G2 macros behind a wrapper, with ``A_DLY`` and ``B_DLY`` tied high and the BIST
-inputs tied off.
+All five memories are IHP SG13G2 macros behind a wrapper, with ``A_DLY`` and ``B_DLY`` tied high. Their BIST
+inputs belong to the memory test (see Memory test).
 
 ======================  ===================================  =============================================  =========================================
 instance                macro                                content                                        access
@@ -373,6 +375,214 @@ instance                macro                                content            
 - The read data arrives 5.2 to 5.6 ns after the clock at the slow corner, so each DOUT bit is captured by a
   register at its pin with no logic in front. A second register gathers the bits, and read data is ready three
   cycles after the read is issued.
+
+Memory test
+-----------
+
+Each of the five macros is tested at speed by a March test that the SoC starts over APB. The test reaches the
+arrays through the macros' own BIST ports, so the functional address, data and enable paths are unchanged and
+keep their timing. A test overwrites every word of the macros it runs on, so the core pipeline is held in reset
+while it runs and starts afresh afterwards.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- followed by three elements for the write bit mask, 14 operations a word. Every element
+runs over all 256 words, in increasing address order (up) or decreasing order (down). In an element with two
+operations, each word is read in one cycle and written in the next, before the next word is read.
+
+=======  =====  ===============================  ====================  ====================
+element  order  operations                       write data            write mask (``A_BM``)
+=======  =====  ===============================  ====================  ====================
+M0       up     write 0                          0x00000000            0xFFFFFFFF
+M1       up     read 0, write 1                  0xFFFFFFFF            0xFFFFFFFF
+M2       up     read 1, write 0                  0x00000000            0xFFFFFFFF
+M3       down   read 0, write 1                  0xFFFFFFFF            0xFFFFFFFF
+M4       down   read 1, write 0                  0x00000000            0xFFFFFFFF
+M5       up     read 0                           --                    --
+M6       up     masked write                     0xFFFFFFFF            0x55555555
+M7       up     read 0x55555555, masked write    0xAAAAAAAA            0xAAAAAAAA
+M8       up     read 0xFFFFFFFF                  --                    --
+=======  =====  ===============================  ====================  ====================
+
+M0 to M5 are March C- with solid data. In M6 the even bits are written and the odd bits must keep their 0
+against written data of 1. In M7 the odd bits are written and the even bits must keep their 1 against written
+data of 0. So every mask bit is seen both enabled and disabled with data that differs from the stored bit.
+
+On a two-port macro the test writes through port A and reads through port B, the ports that the block uses. On
+the single-port macro it writes and reads through its one port. Port A's read path, port B's write path and
+``B_BM`` of the two-port macros are never used by the block and are not tested.
+
+A read is compared with the expected word at the DOUT capture register of the wrapper, the register that the
+block's own reads use, two cycles after the read. The test reports the first failing read of each macro with
+its address and the lowest failing bit.
+
+The test detects these faults of every word and bit:
+
+===========================  ===================================================================================
+fault class                  detected by
+===========================  ===================================================================================
+stuck-at 0 and 1             M1 and M2 read both values in every cell
+transition, up and down      M1 writes 1 over 0 and M2 reads it, M2 writes 0 over 1 and M3 reads it
+address decoder              the up and down read-write elements of March C- (no access, several cells at one
+                             address, one cell at several addresses)
+coupling between words       March C- detects inversion, idempotent and state coupling between any two words,
+                             in either address order, so also between neighbouring rows and columns of a bit
+write bit mask               M6 to M8, each bit of ``A_BM`` stuck enabled or stuck disabled
+read path                    every read goes through DOUT and the capture register at 140 MHz
+===========================  ===================================================================================
+
+Coupling between two bits of one word is not claimed, because every element but M6 and M7 writes whole words
+with solid data.
+
+Hardware
+~~~~~~~~
+
+Each wrapper (``ric_sram_2p``, ``ric_sram_1p``) holds one March engine (``ric_memory_test``) that drives the
+macro's ``A_BIST_*`` and ``B_BIST_*`` ports. ``A_BIST_CLK`` and ``B_BIST_CLK`` are joined to the macro's
+functional clock pins, on the early memory branch of the ``clk_core`` tree, so the test's address, data and
+enables are timed against that clock at 140 MHz and the functional pins see no extra load or logic. ``BIST_EN``
+switches the macro between its two sets of pins. It has no timing arc, and it changes only while the macro is
+idle, one cycle before the first test access and after the last.
+
+A mux in the wrapper in front of the functional pins was not chosen. The write address and data paths into the
+macros are among the block's tighter paths, and a mux would add a cell delay to every one of them, while the
+BIST pins cost nothing on those paths.
+
+The macros stand at both long edges of the core, about 2 mm apart. One engine for each macro, beside its
+macro, keeps the 80 or so BIST pins and the 32-bit read compare of each macro local. A shared engine would
+have to send the pattern across the die and the read data back, which at 140 MHz needs pipeline registers on
+every bus. The five engines run in lockstep from one small controller (``ric_memory_test_control``) in the
+``clk_core`` domain, which starts them, holds the pipeline, collects their results and talks to the APB side.
+Only a start, an abort and a few result bits cross the die, and they have many cycles.
+
+=====  ====================================  ========================================
+macro  instance                              content
+=====  ====================================  ========================================
+0      ``u_frame_buffer.u_frame_ram``        frame buffer
+1      ``u_spectrogram.u_spectrum_ram0``     spectrogram, even frames
+2      ``u_spectrogram.u_spectrum_ram1``     spectrogram, odd frames
+3      ``u_overlap_add.u_overlap_ram``       overlap buffer
+4      ``u_raw_delay.u_delay_ram``           raw delay (single port)
+=====  ====================================  ========================================
+
+Run time
+~~~~~~~~
+
+The selected engines start in the same cycle and run in lockstep, so one macro and all five take the same time.
+An engine spends one cycle on ``BIST_EN`` alone, 3,584 cycles on the 14 operations of each of the 256 words, and
+two cycles until the last read is compared. The controller holds the pipeline in reset for 3,589 ``clk_core``
+cycles (25.6 us at 140 MHz) from the start of the engines to the end of the test. The request and the result
+each cross a two-flop synchronizer, so BUSY reads 1 for about 25.8 us after the write that starts the test.
+
+Cycle by cycle, with edge 1 the first rising edge of ``clk_core`` after the ``pclk`` edge that ends the access
+phase of the starting write, at which the first stage of the request synchronizer samples the request:
+
+==========  ========================================================================================
+edge        event
+==========  ========================================================================================
+3           the controller enters its run state and holds the pipeline, which is in reset from then on
+4           the selected engines take the start and set ``BIST_EN``
+6 to 3589   the macros take the 3,584 test operations, one at each edge
+3591        the last read is compared, and the engines end
+3592        the controller ends the test and drops the hold
+3594        the pipeline leaves reset: this edge begins its cycle 0 in the sense of the interface
+            specification (Stream protocol)
+==========  ========================================================================================
+
+Registers
+~~~~~~~~~
+
+Three APB registers start the test and return its result (*Registers and configuration handshake*, Register
+map). MTEST_CTRL selects the macros, one bit each, and its START bit starts a test. MTEST_STATUS gives BUSY,
+DONE and ABORTED and a PASS and a FAIL bit for each macro. MTEST_RESULT gives the first failing macro, address
+and bit. The first failing macro is the one whose failing read came first. Since the engines run in lockstep,
+macros that fail in the same cycle are reported by the lowest number.
+
+MTEST_CTRL also has an INJECT bit with an address and a bit number. With INJECT set, each engine inverts that
+bit of the expected word in every read of that address, so every selected macro fails there. Software can
+check the compare and result path with it, and the testbench uses it to reach the failure path.
+
+Start and result cross between the clocks by a four-phase handshake of their own:
+
+- The APB side raises a request when MTEST_CTRL is written with START = 1 while BUSY is 0. The selection and the
+  inject fields are held while the request is high, and the core takes them when the request has passed its
+  ``ric_sync``.
+- The core raises done when the test ends. The result registers of the controller are held while done is high,
+  and the APB side loads them into MTEST_STATUS and MTEST_RESULT when done has passed its ``ric_sync``, and
+  lowers the request.
+- The core lowers done when it sees the request low, and only then accepts the next request.
+
+BUSY is 1 from the write that starts a test until done is low again on the APB side, so a start is never lost
+between two tests.
+
+Core pipeline during and after a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the controller runs a test it holds the first stage of the core reset synchronizer clear, so the core
+pipeline is reset exactly as by ``rst_core_n``. The controller, the engines and the DOUT capture registers are
+reset by a second synchronizer of ``rst_core_n`` that the test does not touch. During the test:
+
+- input beats are ignored and ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` are 0,
+- samples and frames in flight are lost, and a chirp in progress is cut off,
+- the configuration handshake's core half returns to idle, as after a core reset.
+
+When the test ends, the pipeline leaves reset at the second rising edge after the hold falls, and behaves as
+after a core reset. The test has overwritten every word of the macros it ran on, but each ring's
+written-since-reset count restarts, so no test pattern is used. ``m_axis_tvalid`` stays low until valid samples
+have passed the 256-slot delay again, the reset-exit handshake loads the set committed on the APB side, and
+the chirp count restarts at 0. The APB registers keep their values.
+
+The SoC therefore stops the input stream before a test (beats sent during it are dropped), reads the status of
+the last chirp first if it needs it, starts the test, polls MTEST_STATUS until BUSY is 0, and reads the result.
+No reset is needed afterwards. The next chirp starts whenever the SoC sends it and is processed like the first
+chirp after a core reset.
+
+Mode changes
+~~~~~~~~~~~~
+
+======================================  ===========================================================================
+event                                   outcome
+======================================  ===========================================================================
+start while the stream runs             accepted, with the pipeline reset as above from the start of the engines
+start while BUSY is 1                   the whole MTEST_CTRL write is ignored without an error, and the running
+                                        test goes on with its own selection
+APB read during a test                  MTEST_STATUS reads BUSY = 1 and every other bit 0, MTEST_RESULT reads 0,
+                                        and the other registers read as usual. Reads do not disturb the test
+APB write of another register during    takes effect as usual. A new set with COMMIT = 1 is loaded by the
+a test                                  handshake when the pipeline leaves reset
+core reset during a test                the engines stop and the macros return to their functional pins at
+                                        once. After the reset the core answers the request that is still high
+                                        with DONE = 1, ABORTED = 1, no PASS and no FAIL bit
+APB reset during a test                 the APB registers take their reset values. The core sees the request
+                                        fall and stops the test and the hold within four ``clk_core`` cycles of
+                                        the fall reaching it. No result is kept
+``scan_en`` = 1 during a test           ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN`` of every macro are held low
+                                        while ``scan_en`` is 1, so a shift can't write an array, and the test
+                                        ends at the next edge with DONE = 1 and ABORTED = 1. The controller's
+                                        registers are on the chains, so after a real shift the SoC asserts
+                                        both resets, as after any scan operation, before it reads a result or
+                                        starts a test
+``test_mode`` = 1 during a test         the test ends at the next edge with DONE = 1 and ABORTED = 1.
+                                        ``test_mode`` bypasses the reset synchronizers, and with them the hold
+start while ``scan_en`` or              answered at once with DONE = 1 and ABORTED = 1
+``test_mode`` is 1
+======================================  ===========================================================================
+
+After an aborted test the macros hold a partial pattern, and the pipeline starts afresh as after a complete one.
+
+Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Each engine sits behind its own clock gate, which opens with the start and closes after the engine's last
+compare, so it holds its result while the block runs. The controller's selection and result registers sit
+behind a gate that is open only while a test runs or a request is taken. The controller's state, its hold
+register and the two synchronizers stay on the free clock (see Clock gating). The DOUT capture gate of each
+wrapper also opens in the cycle after a test read.
+
+Every new flip-flop is a scan flop on the chains of its clock. While ``scan_en`` is 1, ``BIST_EN`` of every
+macro is 1 and its ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN`` are 0, so each macro ignores its functional pins
+and does nothing, whatever the chains shift through the registers that drive those pins.
 
 Floorplan
 ---------

@@ -10,7 +10,7 @@ module ric_apb_regs (
   input  logic                 apb_pwrite,
   input  logic [11:0]          apb_paddr,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0]          apb_pwdata,  // bits 31:19 are in no writable field
+  input  logic [31:0]          apb_pwdata,  // bits 23:21 are in no writable field
   // verilator lint_on UNUSEDSIGNAL
   output logic [31:0]          apb_prdata,
   output logic                 apb_pready,
@@ -21,7 +21,21 @@ module ric_apb_regs (
   output logic                 config_commit,
   input  ric_pkg::ric_status_t status_value,
   input  logic                 status_is_new,
-  input  logic                 status_load
+  input  logic                 status_load,
+
+  // MEMORY TEST
+  output logic                 test_request,
+  output logic [4:0]           test_select,
+  output logic                 test_inject,
+  output logic [7:0]           test_inject_address,
+  output logic [4:0]           test_inject_bit,
+  input  logic                 test_done,           // clk_core domain
+  input  logic                 test_aborted,        // held while test_done is high
+  input  logic [4:0]           test_pass,
+  input  logic [4:0]           test_fail,
+  input  logic [2:0]           test_macro,
+  input  logic [7:0]           test_address,
+  input  logic [4:0]           test_bit
 );
 
   // ADDRESS MAP
@@ -34,6 +48,9 @@ module ric_apb_regs (
   localparam logic [11:0] ADDRESS_TRACK0    = 12'h024;
   localparam logic [11:0] ADDRESS_TRACK1    = 12'h028;
   localparam logic [11:0] ADDRESS_TRACKS    = 12'h02C;
+  localparam logic [11:0] ADDRESS_MTEST_CTRL   = 12'h030;
+  localparam logic [11:0] ADDRESS_MTEST_STATUS = 12'h034;
+  localparam logic [11:0] ADDRESS_MTEST_RESULT = 12'h038;
 
   localparam logic [31:0] ID_VALUE = 32'h5249_4301;
 
@@ -55,6 +72,14 @@ module ric_apb_regs (
   logic [15:0] start0;
   logic [15:0] slope1;
   logic [15:0] start1;
+  logic        test_busy;
+  logic        test_done_q;
+  logic        test_aborted_q;
+  logic [4:0]  test_pass_q;
+  logic [4:0]  test_fail_q;
+  logic [2:0]  test_macro_q;
+  logic [7:0]  test_address_q;
+  logic [4:0]  test_bit_q;
 
   // DECODE
   logic        completing;    // access phase that ends at this edge
@@ -111,6 +136,26 @@ module ric_apb_regs (
       end
       ADDRESS_TRACKS: begin
         read_value[1:0] = track_valid;
+      end
+      ADDRESS_MTEST_CTRL: begin
+        address_writable = 1'b1;
+        read_value[1] = test_inject;
+        read_value[12:8] = test_select;
+        read_value[20:16] = test_inject_bit;
+        read_value[31:24] = test_inject_address;
+      end
+      ADDRESS_MTEST_STATUS: begin
+        read_value[0] = test_busy;
+        read_value[1] = test_done_q;
+        read_value[2] = test_aborted_q;
+        read_value[12:8] = test_pass_q;
+        read_value[20:16] = test_fail_q;
+      end
+      ADDRESS_MTEST_RESULT: begin
+        read_value[2:0] = test_macro_q;
+        read_value[15:8] = test_address_q;
+        read_value[20:16] = test_bit_q;
+        read_value[31] = (test_fail_q != '0);
       end
       default: begin
         address_known = 1'b0;
@@ -306,6 +351,93 @@ module ric_apb_regs (
       start0 <= status_value.start0;
       slope1 <= status_value.slope1;
       start1 <= status_value.start1;
+    end
+  end
+
+  // MEMORY TEST
+  // The request rises with an accepted start and falls when the result is taken. The selection and inject
+  // fields are written only while no test is in flight, so the core reads them stable, and the result is
+  // loaded only when the core's done has passed its synchronizer.
+  logic test_done_seen;
+  logic write_test_ctrl;
+  logic test_start;
+  logic take_result;
+  logic clk_test_ctrl;
+  logic clk_test_result;
+
+  ric_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_test_done_sync (
+    .clk      (pclk),
+    .rst_n    (presetn),
+    .data_in  (test_done),
+    .data_out (test_done_seen)
+  );
+
+  assign test_busy = test_request || test_done_seen;
+  assign write_test_ctrl = write_access && (apb_paddr == ADDRESS_MTEST_CTRL) && !test_busy;
+  assign test_start = write_test_ctrl && apb_pwdata[0];
+  assign take_result = test_request && test_done_seen;
+
+  // verilator lint_off SYNCASYNCNET
+  ric_clock_gate u_test_ctrl_gate (
+    .clk       (pclk),
+    .enable    (!presetn || write_test_ctrl),
+    .scan_en   (scan_en),
+    .clk_gated (clk_test_ctrl)
+  );
+
+  ric_clock_gate u_test_result_gate (
+    .clk       (pclk),
+    .enable    (!presetn || test_start || take_result),
+    .scan_en   (scan_en),
+    .clk_gated (clk_test_result)
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge clk_test_ctrl or negedge presetn) begin
+    if (!presetn) begin
+      test_select <= 5'h1F;
+      test_inject <= 1'b0;
+      test_inject_address <= '0;
+      test_inject_bit <= '0;
+    end else begin
+      test_select <= apb_pwdata[12:8];
+      test_inject <= apb_pwdata[1];
+      test_inject_address <= apb_pwdata[31:24];
+      test_inject_bit <= apb_pwdata[20:16];
+    end
+  end
+
+  always_ff @(posedge clk_test_result or negedge presetn) begin
+    if (!presetn) begin
+      test_request <= 1'b0;
+      test_done_q <= 1'b0;
+      test_aborted_q <= 1'b0;
+      test_pass_q <= '0;
+      test_fail_q <= '0;
+      test_macro_q <= '0;
+      test_address_q <= '0;
+      test_bit_q <= '0;
+    end else if (test_start) begin
+      test_request <= 1'b1;
+      test_done_q <= 1'b0;
+      test_aborted_q <= 1'b0;
+      test_pass_q <= '0;
+      test_fail_q <= '0;
+      test_macro_q <= '0;
+      test_address_q <= '0;
+      test_bit_q <= '0;
+    end else begin
+      test_request <= 1'b0;
+      test_done_q <= 1'b1;
+      test_aborted_q <= test_aborted;
+      test_pass_q <= test_pass;
+      test_fail_q <= test_fail;
+      test_macro_q <= test_macro;
+      test_address_q <= test_address;
+      test_bit_q <= test_bit;
     end
   end
 

@@ -25,7 +25,12 @@ module ric_frame_buffer (
   output logic        point_first,        // the frame being read is frame 0
 
   // FRAME ACTIVITY FOR THE ENGINE
-  output logic        forward_active      // frame h - 2 has a valid point, held for hop h
+  output logic        forward_active,      // frame h - 2 has a valid point, held for hop h
+
+  // MEMORY TEST
+  input  logic                       test_rst_n,
+  input  ric_pkg::ric_test_command_t test_command,
+  output ric_pkg::ric_test_result_t  test_result
 );
 
   // Point j of frame h - 2 is read in hop cycle j - READ_LEAD of hop h, so that after the gather
@@ -207,6 +212,7 @@ module ric_frame_buffer (
   ric_sram_2p u_frame_ram (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_rst_n    (test_rst_n),
     .scan_en       (scan_en),
     .write_enable  (write_q),
     .write_address (write_address_q),
@@ -214,7 +220,9 @@ module ric_frame_buffer (
     .read_strobe   (read_strobe_q),
     .read_enable   (read_enable_q),
     .read_address  (read_address_q),
-    .read_data     (read_word)
+    .read_data     (read_word),
+    .test_command  (test_command),
+    .test_result   (test_result)
   );
 
   // POINT OUT

@@ -18,7 +18,12 @@ module ric_overlap_add (
 
   // ESTIMATE OF THAT SAMPLE, FROM PHASE 2 OF THE NEXT SLOT
   output logic [16:0] estimate_re,
-  output logic [16:0] estimate_im
+  output logic [16:0] estimate_im,
+
+  // MEMORY TEST
+  input  logic                       test_rst_n,
+  input  ric_pkg::ric_test_command_t test_command,
+  output ric_pkg::ric_test_result_t  test_result
 );
 
   localparam int LATENCY = ric_pkg::ENGINE_LATENCY;
@@ -176,6 +181,7 @@ module ric_overlap_add (
   ric_sram_2p u_overlap_ram (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_rst_n    (test_rst_n),
     .scan_en       (scan_en),
     .write_enable  (write_q),
     .write_address (write_address_q),
@@ -183,7 +189,9 @@ module ric_overlap_add (
     .read_strobe   (read_strobe_q),
     .read_enable   (read_enable_q),
     .read_address  (read_address_q),
-    .read_data     (read_word)
+    .read_data     (read_word),
+    .test_command  (test_command),
+    .test_result   (test_result)
   );
 
   // CLOCK GATE

@@ -51,4 +51,22 @@ package ric_pkg;
     logic [15:0] start1;
   } ric_status_t;
 
+  // MEMORY TEST
+  localparam int MEMORY_COUNT = 5;        // frame, spectrum 0 and 1, overlap, delay
+
+  typedef struct packed {
+    logic       start;           // one-cycle pulse
+    logic       abort;           // one-cycle pulse, stops the engine at once
+    logic       inject;          // invert one expected bit at one address
+    logic [7:0] inject_address;
+    logic [4:0] inject_bit;
+  } ric_test_command_t;
+
+  typedef struct packed {
+    logic       busy;
+    logic       failed;          // sticky since the start
+    logic [7:0] fail_address;    // first failing read
+    logic [4:0] fail_bit;        // lowest failing bit of that read
+  } ric_test_result_t;
+
 endpackage

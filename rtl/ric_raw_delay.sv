@@ -22,7 +22,12 @@ module ric_raw_delay (
   output logic [11:0] delayed_im,
   output logic        delayed_last,
   output logic        delayed_start,
-  output logic [1:0]  delayed_phase
+  output logic [1:0]  delayed_phase,
+
+  // MEMORY TEST
+  input  logic                       test_rst_n,
+  input  ric_pkg::ric_test_command_t test_command,
+  output ric_pkg::ric_test_result_t  test_result
 );
 
   // Sample n is read in phase 1 of slot n + READ_AGE, shows at the gather from slot n + READ_AGE + 1,
@@ -148,13 +153,16 @@ module ric_raw_delay (
   ric_sram_1p u_delay_ram (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_rst_n   (test_rst_n),
     .scan_en      (scan_en),
     .address      (address_q),
     .write_enable (write_q),
     .write_data   (write_word),
     .read_strobe  (read_strobe_q),
     .read_enable  (read_enable_q),
-    .read_data    (read_word)
+    .read_data    (read_word),
+    .test_command (test_command),
+    .test_result  (test_result)
   );
 
   // DELAYED SAMPLE

@@ -22,7 +22,12 @@ module ric_spectrogram (
   output logic [15:0] mask_re,
   output logic [15:0] mask_im,
   output logic        synthesis_active,   // of the inverse output leaving the engine in this hop
-  output logic        inverse_live        // from hop cycle 57: the mask register may carry a bin
+  output logic        inverse_live,        // from hop cycle 57: the mask register may carry a bin
+
+  // MEMORY TEST
+  input  logic                            test_rst_n,
+  input  ric_pkg::ric_test_command_t [1:0] test_command,   // bank 0, bank 1
+  output ric_pkg::ric_test_result_t  [1:0] test_result
 );
 
   // Bin k of frame h - 5 is read in hop cycle READ_FIRST + k of hop h and leaves the mask register
@@ -191,6 +196,7 @@ module ric_spectrogram (
   ric_sram_2p u_spectrum_ram0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_rst_n    (test_rst_n),
     .scan_en       (scan_en),
     .write_enable  (write_bank0_q),
     .write_address (write_address_q),
@@ -198,12 +204,15 @@ module ric_spectrogram (
     .read_strobe   (read_strobe_q),
     .read_enable   (read_bank0_q),
     .read_address  (read_address_q),
-    .read_data     (read_word0)
+    .read_data     (read_word0),
+    .test_command  (test_command[0]),
+    .test_result   (test_result[0])
   );
 
   ric_sram_2p u_spectrum_ram1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_rst_n    (test_rst_n),
     .scan_en       (scan_en),
     .write_enable  (write_bank1_q),
     .write_address (write_address_q),
@@ -211,7 +220,9 @@ module ric_spectrogram (
     .read_strobe   (read_strobe_q),
     .read_enable   (read_bank1_q),
     .read_address  (read_address_q),
-    .read_data     (read_word1)
+    .read_data     (read_word1),
+    .test_command  (test_command[1]),
+    .test_result   (test_result[1])
   );
 
   assign bin_word = read_word0 | read_word1;

@@ -2,6 +2,7 @@
 module ric_sram_2p (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_rst_n,      // not held by the memory test
   input  logic        scan_en,
 
   // PORT A WRITE
@@ -13,7 +14,11 @@ module ric_sram_2p (
   input  logic        read_strobe,     // a read slot: read_data is replaced three cycles later
   input  logic        read_enable,     // with read_strobe: access the macro, else read_data becomes zero
   input  logic [7:0]  read_address,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+
+  // MEMORY TEST
+  input  ric_pkg::ric_test_command_t test_command,
+  output ric_pkg::ric_test_result_t  test_result
 );
 
   logic [31:0] dout_b;
@@ -26,6 +31,39 @@ module ric_sram_2p (
   logic        clk_gather;
   logic        capture_enable;
   logic        gather_enable;
+  logic        test_select;
+  logic        test_write;
+  logic        test_read;
+  logic        test_capture;
+  logic [7:0]  test_address;
+  logic [31:0] test_data;
+  logic [31:0] test_mask;
+  logic        bist_enable;
+  logic        bist_write;
+  logic        bist_read;
+
+  // MEMORY TEST
+  ric_memory_test u_test (
+    .clk          (clk),
+    .rst_n        (test_rst_n),
+    .scan_en      (scan_en),
+    .command      (test_command),
+    .result       (test_result),
+    .test_select  (test_select),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_capture (test_capture),
+    .test_address (test_address),
+    .test_data    (test_data),
+    .test_mask    (test_mask),
+    .read_data    (dout_b_capture_q)
+  );
+
+  // The BIST pins take the macro over during a test and during scan shift. In shift the macro is held idle,
+  // so the chains can't write an array whatever they shift through the registers in front of it.
+  assign bist_enable = test_select || scan_en;
+  assign bist_write = test_write && !scan_en;
+  assign bist_read = test_read && !scan_en;
 
   // MACRO
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -40,14 +78,14 @@ module ric_sram_2p (
     .A_DOUT      (),
     // verilator lint_on PINCONNECTEMPTY
     .A_BM        ({32{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_write),
+    .A_BIST_WEN  (bist_write),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  (32'd0),
-    .A_BIST_BM   (32'd0),
+    .A_BIST_ADDR (test_address),
+    .A_BIST_DIN  (test_data),
+    .A_BIST_BM   (test_mask),
     .B_CLK       (clk),
     .B_MEN       (read_enable),
     .B_WEN       (1'b0),
@@ -57,12 +95,12 @@ module ric_sram_2p (
     .B_DLY       (1'b1),
     .B_DOUT      (dout_b),
     .B_BM        ({32{1'b1}}),
-    .B_BIST_CLK  (1'b0),
-    .B_BIST_EN   (1'b0),
-    .B_BIST_MEN  (1'b0),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_enable),
+    .B_BIST_MEN  (bist_read),
     .B_BIST_WEN  (1'b0),
-    .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (8'd0),
+    .B_BIST_REN  (bist_read),
+    .B_BIST_ADDR (test_address),
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
@@ -70,7 +108,7 @@ module ric_sram_2p (
   // CLOCK GATES
   // The capture register loads only in the cycle after a read, and the gather only when it takes a word
   // or clears one. A gather that already holds zero is left closed in a read slot without a read.
-  assign capture_enable = enable_q[0];
+  assign capture_enable = enable_q[0] || test_capture;
   assign gather_enable = strobe_q[1] && (enable_q[1] || gather_live_q);
 
   // The gates are also open during the core reset. Simulators apply the asynchronous reset only at
@@ -79,7 +117,7 @@ module ric_sram_2p (
   // verilator lint_off SYNCASYNCNET
   ric_clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (capture_enable || !rst_n),
+    .enable    (capture_enable || !test_rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_capture)
   );
@@ -94,9 +132,10 @@ module ric_sram_2p (
 
   // DOUT CAPTURE
   // Read data arrives late in the cycle after the read, so nothing may stand between the pin and
-  // this register. The gate is on its clock only.
-  always_ff @(posedge clk_capture or negedge rst_n) begin
-    if (!rst_n) begin
+  // this register. The gate is on its clock only. The memory test compares at this register too, so it
+  // is reset by the test reset, which a test does not hold.
+  always_ff @(posedge clk_capture or negedge test_rst_n) begin
+    if (!test_rst_n) begin
       dout_b_capture_q <= '0;
     end else begin
       dout_b_capture_q <= dout_b;
@@ -134,6 +173,15 @@ module ric_sram_2p (
   read_write_conflict : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(write_enable && read_enable && (write_address == read_address))
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  // MEMORY TEST
+  // A test runs only while the pipeline is held in reset, so no functional access meets it.
+  // verilator lint_off SYNCASYNCNET
+  functional_idle_in_test : assert property (
+    @(posedge clk) disable iff (!test_rst_n)
+    test_select |-> !write_enable && !read_enable
   );
   // verilator lint_on SYNCASYNCNET
 

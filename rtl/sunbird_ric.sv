@@ -40,21 +40,74 @@ module sunbird_ric #(
   import ric_pkg::*;
 
   // RESETS
+  // The memory test holds the core pipeline in reset through its synchronizer. The test logic itself and the
+  // DOUT capture registers take a second synchronizer of the same port, which the test does not hold.
   logic core_rst_n;
+  logic test_rst_n;
   logic apb_rst_n;
+  logic test_hold;
 
   ric_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
+    .hold      (test_hold),
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
+  );
+
+  ric_reset_sync u_test_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .hold      (1'b0),
+    .test_mode (test_mode),
+    .rst_out_n (test_rst_n)
   );
 
   ric_reset_sync u_apb_reset_sync (
     .clk       (pclk),
     .rst_in_n  (presetn),
+    .hold      (1'b0),
     .test_mode (test_mode),
     .rst_out_n (apb_rst_n)
+  );
+
+  // MEMORY TEST
+  // Macros 0 to 4: frame buffer, spectrum banks 0 and 1, overlap buffer, raw delay.
+  ric_test_command_t [4:0] test_command;
+  ric_test_result_t  [4:0] test_result;
+  logic                    test_request;
+  logic [4:0]              test_select;
+  logic                    test_inject;
+  logic [7:0]              test_inject_address;
+  logic [4:0]              test_inject_bit;
+  logic                    test_done;
+  logic                    test_aborted;
+  logic [4:0]              test_pass;
+  logic [4:0]              test_fail;
+  logic [2:0]              test_macro;
+  logic [7:0]              test_address;
+  logic [4:0]              test_bit;
+
+  ric_memory_test_control u_memory_test_control (
+    .clk                    (clk_core),
+    .rst_n                  (test_rst_n),
+    .scan_en                (scan_en),
+    .test_mode              (test_mode),
+    .request                (test_request),
+    .request_select         (test_select),
+    .request_inject         (test_inject),
+    .request_inject_address (test_inject_address),
+    .request_inject_bit     (test_inject_bit),
+    .done                   (test_done),
+    .result_aborted         (test_aborted),
+    .result_pass            (test_pass),
+    .result_fail            (test_fail),
+    .result_macro           (test_macro),
+    .result_address         (test_address),
+    .result_bit             (test_bit),
+    .hold                   (test_hold),
+    .command                (test_command),
+    .engine                 (test_result)
   );
 
   // TIME BASE
@@ -148,7 +201,10 @@ module sunbird_ric #(
     .point_start      (point_start),
     .point_inside     (point_inside),
     .point_first      (point_first),
-    .forward_active   (forward_active)
+    .forward_active   (forward_active),
+    .test_rst_n       (test_rst_n),
+    .test_command     (test_command[0]),
+    .test_result      (test_result[0])
   );
 
   ric_window u_window (
@@ -265,7 +321,19 @@ module sunbird_ric #(
     .config_commit (config_commit),
     .status_value  (status_value),
     .status_is_new (status_is_new),
-    .status_load   (status_load)
+    .status_load   (status_load),
+    .test_request        (test_request),
+    .test_select         (test_select),
+    .test_inject         (test_inject),
+    .test_inject_address (test_inject_address),
+    .test_inject_bit     (test_inject_bit),
+    .test_done           (test_done),
+    .test_aborted        (test_aborted),
+    .test_pass           (test_pass),
+    .test_fail           (test_fail),
+    .test_macro          (test_macro),
+    .test_address        (test_address),
+    .test_bit            (test_bit)
   );
 
   // RIDGE DETECTION AND TRACKING
@@ -355,7 +423,10 @@ module sunbird_ric #(
     .mask_re          (mask_re),
     .mask_im          (mask_im),
     .synthesis_active (synthesis_active),
-    .inverse_live     (inverse_live)
+    .inverse_live     (inverse_live),
+    .test_rst_n       (test_rst_n),
+    .test_command     (test_command[2:1]),
+    .test_result      (test_result[2:1])
   );
 
   ric_synthesis u_synthesis (
@@ -398,7 +469,10 @@ module sunbird_ric #(
     .delayed_im       (delayed_im),
     .delayed_last     (delayed_last),
     .delayed_start    (delayed_start),
-    .delayed_phase    (delayed_phase)
+    .delayed_phase    (delayed_phase),
+    .test_rst_n       (test_rst_n),
+    .test_command     (test_command[4]),
+    .test_result      (test_result[4])
   );
 
   ric_overlap_add u_overlap_add (
@@ -414,7 +488,10 @@ module sunbird_ric #(
     .synthesis_im     (synthesis_im),
     .delayed_valid    (delayed_valid),
     .estimate_re      (estimate_re),
-    .estimate_im      (estimate_im)
+    .estimate_im      (estimate_im),
+    .test_rst_n       (test_rst_n),
+    .test_command     (test_command[3]),
+    .test_result      (test_result[3])
   );
 
   ric_subtract u_subtract (

@@ -52,6 +52,7 @@ module control_tb;
   ric_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
+    .hold      (1'b0),
     .test_mode (test_mode),
     .rst_out_n (core_reset_n)
   );
@@ -59,6 +60,7 @@ module control_tb;
   ric_reset_sync u_apb_reset_sync (
     .clk       (pclk),
     .rst_in_n  (presetn),
+    .hold      (1'b0),
     .test_mode (test_mode),
     .rst_out_n (apb_reset_n)
   );
@@ -79,7 +81,21 @@ module control_tb;
     .config_commit (config_commit),
     .status_value  (status_value),
     .status_is_new (status_is_new),
-    .status_load   (status_load)
+    .status_load   (status_load),
+    // verilator lint_off PINCONNECTEMPTY
+    .test_request        (),
+    .test_select         (),
+    .test_inject         (),
+    .test_inject_address (),
+    .test_inject_bit     (),
+    // verilator lint_on PINCONNECTEMPTY
+    .test_done           (1'b0),
+    .test_aborted        (1'b0),
+    .test_pass           (5'd0),
+    .test_fail           (5'd0),
+    .test_macro          (3'd0),
+    .test_address        (8'd0),
+    .test_bit            (5'd0)
   );
 
   ric_config_sync u_sync (
@@ -464,9 +480,9 @@ module control_tb;
   task automatic test_registers();
     logic [31:0] data;
     ric_config_t value;
-    bit [11:0] unmapped [10] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h034, 12'h100, 12'h400, 12'h800, 12'hFFC, 12'h040};
+    bit [11:0] unmapped [10] = '{12'h014, 12'h018, 12'h01C, 12'h03C, 12'h044, 12'h100, 12'h400, 12'h800, 12'hFFC, 12'h040};
     bit [11:0] misaligned [6] = '{12'h001, 12'h002, 12'h005, 12'h006, 12'h00B, 12'h023};
-    bit [11:0] read_only [4] = '{12'h000, 12'h024, 12'h028, 12'h02C};
+    bit [11:0] read_only [6] = '{12'h000, 12'h024, 12'h028, 12'h02C, 12'h034, 12'h038};
 
     $display("test registers");
     expect_read(12'h000, 32'h5249_4301, "ID");

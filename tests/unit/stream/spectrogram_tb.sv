@@ -62,7 +62,12 @@ module spectrogram_tb;
     .mask_width       (mask_width),
     .mask_re          (mask_re),
     .mask_im          (mask_im),
-    .synthesis_active (synthesis_active)
+    .synthesis_active (synthesis_active),
+    .test_rst_n       (rst_n),
+    .test_command     ('0),
+    // verilator lint_off PINCONNECTEMPTY
+    .test_result      ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   function automatic logic [31:0] bin_word(int frame, int k);

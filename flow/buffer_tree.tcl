@@ -1,5 +1,6 @@
-# Drives every pin named pin_name that hangs on net, directly or behind buffers, by a new tree of buffers
-# clustered by position, with at most fanout loads on each buffer. The old buffers go; other loads stay on net.
+# Drives every pin whose name matches pin_name (a glob) that hangs on net, directly or behind buffers, by a new
+# tree of buffers clustered by position, with at most fanout loads on each buffer. The old buffers go; other
+# loads stay on net.
 # Masters are given by level from the leaves up, and the last one serves every higher level. With a reach (um), the
 # tree ends in one buffer at the driver or port, and a load of it that lies farther away gets a chain of repeaters.
 proc buffer_tree {net pin_name masters fanout prefix {reach 0}} {
@@ -13,11 +14,12 @@ proc buffer_tree {net pin_name masters fanout prefix {reach 0}} {
     set nets [lassign $nets current]
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq $pin_name} {
-        lappend sinks $iterm
-      } elseif {[is_buffer $inst] && [[$iterm getMTerm] getName] eq "A" && [[$inst findITerm X] getNet] ne "NULL"} {
+      set pin [[$iterm getMTerm] getName]
+      if {[is_buffer $inst] && $pin eq "A" && [[$inst findITerm X] getNet] ne "NULL"} {
         lappend old_buffers $inst
         lappend nets [[$inst findITerm X] getNet]
+      } elseif {[$iterm isInputSignal] && [string match $pin_name $pin]} {
+        lappend sinks $iterm
       }
     }
   }

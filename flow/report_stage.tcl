@@ -77,6 +77,20 @@ dict for {clock arrivals} $registers {
   puts $summary [format "clock %-8s registers %5d  insertion %.3f to %.3f ns, mean %.3f ns  skew %.3f ns" \
     $clock [llength $arrivals] $low $high $mean [expr {$high - $low}]]
 }
+# The BIST clock pins only sample the test's inputs and launch nothing, so the timer does not count them as
+# register clocks. They are taken from the macros by name.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {![string match *BIST_CLK $name] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend memories [list $name [get_property [get_pins $name] arrival_max_rise]]
+  }
+}
 foreach item [lsort -index 0 $memories] {
   lassign $item name arrival
   puts $summary [format "memory clock %-48s arrival %.3f ns, %.3f ns ahead of the mean register" $name $arrival \

@@ -74,7 +74,9 @@ export BITSLICE_CAPTURE_ROWS = 2
 export RESET_TREE_BUFFER = sg13g2_buf_4
 export RESET_TREE_FANOUT = 8
 export PORT_BUFFER = sg13g2_buf_4
-export TEST_TREES = scan_en:SCE test_mode:S
+# Every load of the two test ports gets a tree of its own: the clock gates' SCE pins and the reset bypass muxes,
+# and the memory test's logic that holds the macros idle in shift and ends a test.
+export TEST_TREES = scan_en:* test_mode:*
 export TEST_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export TEST_TREE_FANOUT = 8
 export TEST_TREE_REACH = 600

@@ -97,3 +97,13 @@ set_false_path -hold -from $config_transfer -to [get_clocks clk_core]
 set status_transfer [get_cells {*.status_transfer*}]
 set_max_delay 5.0 -ignore_clock_latency -from $status_transfer -to [get_clocks pclk]
 set_false_path -hold -from $status_transfer -to [get_clocks pclk]
+
+# Memory test handshake: the selection is written at the edge that raises the request, and the result at the
+# edge that raises done. The other side reads them two synchronizer stages and one more edge later, so the bound
+# keeps the data well ahead of its qualifier.
+set test_request_data [get_cells {u_apb_regs.test_select* u_apb_regs.test_inject*}]
+set_max_delay 5.0 -ignore_clock_latency -from $test_request_data -to [get_clocks clk_core]
+set_false_path -hold -from $test_request_data -to [get_clocks clk_core]
+set test_result_data [get_cells {u_memory_test_control.result_*}]
+set_max_delay 5.0 -ignore_clock_latency -from $test_result_data -to [get_clocks pclk]
+set_false_path -hold -from $test_result_data -to [get_clocks pclk]

@@ -124,7 +124,7 @@ def check_structure(settings, layout, macros, clocks, fanout_limit):
 
     # MEMORY BRANCHES
     # Every memory clock pin hangs on a branch that leaves the register tree at the clock port and passes fewer
-    # stages than any register's path. The BIST clock pins are tied off and left out.
+    # stages than any register's path, the BIST clock pins among them.
     ties = settings["TIE_CELLS"].split()
     memory_pins, tied = [], 0
     for inst, comp in sorted(components.items()):

@@ -425,18 +425,20 @@ def check_scan(settings, layout, macros):
     fanout = int(settings["TEST_TREE_FANOUT"])
     for spec in settings["TEST_TREES"].split():
         port, pin_name = spec.split(":")
-        sinks, widest, nets = 0, 0, [layout["pins"][port]["net"]]
+        sinks, enables, widest, nets = 0, 0, 0, [layout["pins"][port]["net"]]
         while nets:
             net = nets.pop()
             widest = max(widest, len(loads[net]))
             for inst, pin in loads[net]:
                 if inst != "PIN" and is_buffer(inst):
                     nets.append(connections[inst].get("X") or connections[inst].get("Y"))
-                elif pin == pin_name:
+                elif fnmatch.fnmatchcase(pin, pin_name):
                     sinks += 1
+                    enables += pin == "SCE"
         if port == settings["SCAN_ENABLE"]:
             scan_enable_pins = sum(1 for c in components.values() if "SCE" in pins_of[c["master"]])
-            check(sinks == scan_enable_pins, f"{port} reaches {sinks} of {scan_enable_pins} SCE pins through buffers")
+            check(enables == scan_enable_pins,
+                  f"{port} reaches {enables} of {scan_enable_pins} SCE pins through buffers ({sinks} loads)")
         else:
             check(sinks > 0, f"{port} reaches {sinks} {pin_name} pins through buffers")
         check(widest <= fanout, f"{port} tree fanout at most {fanout} ({widest})")

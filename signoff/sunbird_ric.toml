@@ -109,6 +109,16 @@ scheme = "qualified"
 from = ["u_config_sync.config_transfer*", "u_config_sync.status_transfer*"]
 reason = "transfer registers, loaded only by the handshake and read only after the request or acknowledge has passed its ric_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.test_request", "u_memory_test_control.done_q"]
+reason = "four-phase handshake of the memory test between pclk and clk_core; request and done each pass a two-flop ric_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.test_select*", "u_apb_regs.test_inject*", "u_memory_test_control.result_*"]
+reason = "memory test selection and result, written only while the handshake is idle on their side and read only after the request or done has passed its ric_sync"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -124,8 +134,8 @@ reason = "input I is in tdata[11:0] and Q in tdata[27:16]; the other bits carry 
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "bits 31:19 of a write lie in no writable field of the register map"
+names = ["apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]"]
+reason = "bits 23:21 of a write lie in no writable field of the register map"
 
 # DECKS
 # The block has over 10,000 cells, so DRC runs the kit's main rules alone, as a release does.

@@ -270,11 +270,16 @@ Core reset alone (``rst_core_n``):
   side. The chirp count restarts, and the core half of the handshake returns to idle.
 - The APB registers are not touched, and a status in flight reaches them whole once the APB side has sampled the
   request.
+- A running memory test stops, and the core answers its request with an aborted result (see Memory test).
 
 Every ring word is used only if the sample or frame it holds was written after the reset. Each ring judges this
 from the age of the word against ``hops_since_reset``, which counts hops since the reset and saturates at 15. A
 word older than the reset reads as zero with its flags cleared, and the first chirp after a reset is processed
 like any other. The same rule covers leaving scan shift, provided the core reset is asserted after it.
+
+A memory test resets the core pipeline in the same way, through the same synchronizer, from the cycle after it
+starts until it ends. The memory test's own controller and engines take a second synchronizer of
+``rst_core_n``, which only the port resets.
 
 APB reset alone (``presetn``):
 
@@ -284,6 +289,7 @@ APB reset alone (``presetn``):
   then.
 - The APB half of the handshake returns to idle. The core keeps its pending set and keeps running. A handshake
   requested meanwhile completes after the release and finds COMMIT = 0, so it loads nothing.
+- The memory test registers return to their reset values, and a running test stops (see Memory test).
 
 The transfer registers of the handshake are loaded only by the handshake and cleared by neither reset, so a reset
 of one side during a capture can't mix old and new bits. The register note lists the outcome of each reset in
@@ -325,13 +331,15 @@ kinds:
 Every gate is also open during the core reset, and ``scan_en`` opens every gate. Assertions in the RTL check, in
 every simulation, that a closed activity gate holds only zeros or the value it would load.
 
-These registers stay on the free clocks, 142 of the 6,057 in synthesis:
+These registers stay on the free clocks, 152 of the 6,441 in synthesis:
 
 ==========================================  =====  ===========================================================
 registers                                   count  reason
 ==========================================  =====  ===========================================================
-reset synchronizers                         4      release the resets, and must see every edge
-``ric_sync`` stages of the handshake        4      synchronizer stages
+reset synchronizers                         6      release the resets, and must see every edge
+``ric_sync`` stages of the two handshakes   8      synchronizer stages
+memory test controller state (run, done,    4      the enable state of the controller's and the engines' gates,
+armed, start)                                      and the pipeline hold, which must drive a reset
 sequencer counters                          14     the slot grid runs freely from the core reset
 engine frame control (position counter,     35     the engine output reports the mode, start mark and index of
 frame modes and start marks, output                every frame, idle frames included, and the detector, tracker

@@ -11,7 +11,7 @@ include flow/flow.mk
 include tests/scan/scan.mk
 include scripts/checks.mk
 
-.PHONY: all ci unit-tests function-signoff early-signoff placed signoff clean doc-picture path-excerpts \
+.PHONY: all ci unit-tests function-signoff early-signoff placed signoff clean doc-picture spare-table path-excerpts \
         drc-extra power-idle signoff-platform-lib
 
 all: placed
@@ -70,12 +70,19 @@ clean:
 
 # PICTURES FOR THE README
 # doc/images/ holds generated pictures: the placed and the routed layout of the report stages, at a small size,
-# and the congestion map of the global routes.
-doc-picture: $(FLOW_DIR)/reports/placed_timing.rpt $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/global_route.png
+# the congestion map of the global routes, and the routed layout with its cells shaded by unit.
+doc-picture: $(FLOW_DIR)/reports/placed_timing.rpt $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/global_route.png \
+             $(FLOW_DIR)/reports/routed_units.png
 	mkdir -p doc/images
 	cp $(FLOW_DIR)/reports/placed_small.png doc/images/placed.png
 	cp $(FLOW_DIR)/reports/final_small.png doc/images/routed.png
 	cp $(FLOW_DIR)/reports/global_route_congestion_small.png doc/images/congestion.png
+	cp $(FLOW_DIR)/reports/routed_units.png doc/images/routed_units.png
+
+# SPARE CLUSTERS
+# doc/spare_clusters.rst is generated from the routed layout and committed for the integration notes.
+spare-table: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/spare_table.py --settings flow/settings.mk --def $(FLOW_DIR)/final.def --out doc/spare_clusters.rst
 
 # WORST PATHS OF THE SIGN-OFF RUN
 # RUN names the run in runs/ that the excerpt belongs to.

@@ -225,6 +225,48 @@ Each reset reaches its flops through a tree built the same way before repair (in
 of some 35 buffers across the core. The resets switch, so
 repair sizes and extends these trees itself.
 
+Spare cells
+-----------
+
+The block carries spare cells for a metal-only fix, about 1% of its 42,500 placed cells: 14 clusters of 30 cells,
+420 in all. Each cluster holds the spares that such a fix most often needs, at drives an ECO would use, and the tie
+cells that hold their inputs:
+
+=======================================  =====  ================================================
+cells                                    count  inputs
+=======================================  =====  ================================================
+sg13g2_inv_1, sg13g2_inv_2               4, 2   low
+sg13g2_nand2_1, sg13g2_nor2_1            4, 4   low
+sg13g2_mux2_1                            2      low
+sg13g2_buf_1, sg13g2_buf_2               2, 2   low
+sg13g2_dfrbp_1                           2      CLK and D low, RESET_B high
+sg13g2_tielo, sg13g2_tiehi (spare)       1, 1   none, output free
+sg13g2_tielo, sg13g2_tiehi (holding)     5, 1   none, at most 8 pins each
+=======================================  =====  ================================================
+
+The placement step adds them after the last global placement (``flow/spares.tcl``), and detailed placement then
+legalizes them with the rest. Their sites come from the cell density of that placement:
+
+- The core is cut into bins of 50 um. Every bin whose rows cover at least half of it gets the area of its placed
+  cells over the area of its rows, and the bins are taken densest first.
+- A cluster starts as a block of four rows, about 22 x 15 um, at the clear place nearest the middle of its bin,
+  searched as far as the middle of the next bin. The block must lie on whole rows and keep 15 um from the memory
+  keep-outs and from every fixed bit-slice register, because legalization spreads a cluster about 10 um beyond
+  its first block.
+- A site less than 250 um from an earlier one is passed over. Fourteen clusters spread evenly over the 1.55 mm2 of
+  rows would stand 330 um apart, and three quarters of that still lets all 14 fall in dense bins.
+
+On the first routed layout with spares the 14 bins had densities of 0.37 to 1.05, and every standard cell lay
+within 343 um of a cluster. After routing, every spare lay within 50 um of its cluster centre, the centres stood at
+least 257 um apart, and no spare came closer than 5.8 um to a fixed register.
+
+Each spare is named ``spare_<cluster>_<kind>_<n>`` (``spare_7_nand2_3``), with the clusters numbered from the
+west, so an ECO script finds the nearest spare of a kind by name and position. Outputs are left unconnected. A
+spare flop has its clock and data held low and its reset held high, so it is on no scan chain and on no clock
+tree, and no reset tree reaches it. Every spare but the flops, and every tie cell and tie net of the clusters, is
+marked dont-touch, so repair neither sizes nor removes them. The flops stay unmarked, because the clock tree
+builder stops on a marked register even when its clock is tied off.
+
 Checks
 ------
 
@@ -239,7 +281,11 @@ fails on any miss of:
 - signal routing on Metal1 to Metal5, supply shapes only on Metal5, TopMetal1 and the Metal1 rails, and the
   supply pins on TopMetal1;
 - eight complete chains from ``scan_in[i]`` to ``scan_out[i]``, on one clock each, of equal length within a
-  flop, holding every flop once and ending on no first synchronizer stage;
+  flop, holding every flop but the spares once and ending on no first synchronizer stage;
+- the spare clusters: as many as ``SPARE_CLUSTERS``, each with the cells of ``SPARE_CELLS`` and the tie cells its
+  inputs need, every input of a spare held by a tie cell of its own cluster at the right level, every output
+  open, at most eight pins a tie cell, every spare within one bin (50 um, Manhattan distance) of its cluster
+  centre, and every centre at least 15 um from the fixed bit-slice registers;
 - ``scan_en`` reaching every SCE pin, and ``test_mode`` its mux selects, with at most eight loads on any net
   of either tree;
 - every port other than a clock meeting one buffer and nothing else.
@@ -247,7 +293,10 @@ fails on any miss of:
 It fails on a DEF with one input-stream pin moved to the north edge (the pin is reported off the west side), on
 one with ``u_spectrum_ram0`` shifted 40 um east (its position, the next memory's position and its keep-out,
 which then holds placed cells, are reported), on one placed without port buffers (124 ports are reported) and on
-one with ``m_axis_tvalid`` placed but not fixed.
+one with ``m_axis_tvalid`` placed but not fixed. For the spares it fails on a placed DEF with one NAND2 of
+cluster 3 removed (that cluster's content differs), on one with an inverter of cluster 5 moved 100 um east
+(88.5 um from its centre) and on one with the clock of ``spare_0_flop_0`` taken off its tie cell and put on
+``clk_core`` (the spare flop and the tie rule both report it).
 
 First placement
 ---------------
@@ -286,14 +335,21 @@ measure. ``make layout-checks`` runs all three, and each has a target of its own
   It fails on a register of the units that has no slot, on a register more than 10 um from its slot, on a
   register of the table that the DEF does not hold under the same name, on a unit without registers, on a cell
   with a D pin that no Liberty describes, and on an empty or unreadable table. Distances are taken between
-  lower-left corners, which is what a slot fixes and what a resized register keeps.
+  lower-left corners, which is what a slot fixes and what a resized register keeps. The spare flops lie outside
+  the units and are counted on a line of their own, and the report fails if the slot table names one (seen
+  with a copy of the table that gives ``spare_2_flop_1`` a column slot).
 - ``make check-final`` runs the floorplan and scan check on the routed DEF. Every check of the placed layout
   still holds after routing. Only the wire layers differ: a placed layout has no signal wires, so the check
   states that it leaves them out, and on the routed layout it fails unless wires are found and none lies above
   Metal5. Fill cells are left out of the utilization, and a clock port is known by the clock pins behind its
   tree.
-- ``make check-clock`` traces each clock from its port through buffers, inverters and clock gates. Every net of
-  the ``clk_core`` tree may drive at most eight loads. Every memory clock pin must hang on a branch that leaves
+- ``make check-clock`` traces each clock from its port through buffers, inverters and clock gates. Every register
+  must be reached by a tree except the spare flops, which must all be off every tree with their clock held low
+  by a tie cell of their cluster. They are counted on a line of their own and left out of the gated share. The
+  check fails on a routed DEF with the clock of ``spare_0_flop_0`` moved onto ``clk_core`` (one spare on a tree,
+  and the reports then time one register fewer than the layout has) and on one with the clock of an APB
+  register left open (one register off every tree). Every net of the ``clk_core`` tree may drive at most eight
+  loads. Every memory clock pin must hang on a branch that leaves
   the register tree at the clock port and passes fewer stages than any register path, and the final reports
   must show it ahead of the mean register arrival at both corners. The ``pclk`` tree must share no cell with
   the ``clk_core`` tree and stay, with its registers, in the north-west quarter of the die. A missing report, a

@@ -252,8 +252,9 @@ functional         0            0           normal operation, resets released th
 scan shift         1            1           every clock gate forced open, reset ports drive the flops directly
 =================  ===========  ==========  ===================================================================
 
-Every flip-flop is a scan flop. Eight chains are stitched in layout, and chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. In run routed-05 they hold 6,057 flops, and all eight shift in the simulator (``make scan-check``):
+Every flip-flop of the function is a scan flop. Eight chains are stitched in layout, and chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. In run routed-05 they hold 6,057 flops, and all eight shift in the simulator
+(``make scan-check``):
 
 =======  ==========  ===================================
 chains   clock       flops each
@@ -283,6 +284,7 @@ Scan does not reach these parts:
   ``scan_en`` holds every gate open, and a gate's enable is seen only through the registers that it clocks.
 - The functional arm of each reset synchronizer's mux is not exercised, because ``test_mode`` sends the reset
   ports past the synchronizers.
+- The 28 spare flops (Spare cells) are on no chain and on no clock tree, with their clock tied low.
 
 No test patterns were generated, and capture with ``test_mode`` = 1 and ``scan_en`` = 0 was not simulated, so the
 fault coverage of scan is not known (*Verification*, Scan shift).
@@ -329,6 +331,35 @@ written, so what remains is mostly the clock tree down to the gates and the 142 
 specification leaves on the free clocks (*Sunbird-RIC specification*, Clock gating). runs/power-idle-02.rst
 gives both figures by class of cell and by unit, against release 1.0.
 Four instances draw four times these figures.
+
+Spare cells
+-----------
+
+The block carries 420 spare cells for a metal-only fix, in 14 clusters spread over the standard-cell area where
+the logic is densest (*Floorplan*, Spare cells). Every cluster holds four sg13g2_inv_1, two sg13g2_inv_2, four
+sg13g2_nand2_1, four sg13g2_nor2_1, two sg13g2_mux2_1, two sg13g2_buf_1, two sg13g2_buf_2 and two
+sg13g2_dfrbp_1, with one free sg13g2_tielo and one free sg13g2_tiehi, and the tie cells that hold the spares'
+inputs.
+
+- A spare is named ``spare_<cluster>_<kind>_<n>``, and the clusters are numbered from the west. Tie cells take
+  the kinds ``tielo`` and ``tiehi``, the free one first (``spare_4_tielo_0``).
+- Every input is held by a tie cell of the spare's own cluster, RESET_B high and every other pin low, with at
+  most eight pins on a tie cell. Every output is open.
+- A spare flop has its clock and data held low and its reset held high. It is on no scan chain and on no clock
+  tree, so an ECO that uses one connects its clock and reset as well as its data.
+- To use a spare, its input pins are taken off the tie net and connected to the new signals, in metal only. The
+  cells do not move, and the free tie cells give an ECO its constant levels.
+
+The table is generated from the routed DEF by ``make spare-table``, with each cluster's centre, the mean of its
+cells' centres:
+
+.. include:: spare_clusters.rst
+
+.. image:: images/routed_units.png
+
+The picture shows the routed layout with its registers shaded by their unit and the other standard cells by the
+unit of the registers or memory pins that they feed, the spare cells in black, and the power grid and wires left
+out. ``make doc-picture`` draws it.
 
 Known limitations and open items
 --------------------------------

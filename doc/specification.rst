@@ -305,9 +305,9 @@ Clocking
   Clock gating covers the whole block (see Clock gating below).
 - Two modes are timed. In the functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both clocks run
   at 25 MHz with ``scan_en`` = 1, which opens every clock gate, and ``test_mode`` = 1.
-- Every flip-flop is a scan flop, the transfer registers included. Eight chains are stitched in layout, seven on
-  ``clk_core`` and one on ``pclk``, and none ends on a synchronizer's first stage. In the RTL ``scan_out`` is
-  tied low and ``scan_in`` is unread.
+- Every flip-flop of the RTL is a scan flop, the transfer registers included. Eight chains are stitched in layout,
+  seven on ``clk_core`` and one on ``pclk``, and none ends on a synchronizer's first stage. In the RTL ``scan_out``
+  is tied low and ``scan_in`` is unread.
 
 Constraints by mode and interface are in the constraints note (*Constraints*).
 

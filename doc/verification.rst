@@ -622,12 +622,15 @@ shifted every one of its flops. Because the streams differ, a link that leads in
 mismatch too. For a failing chain the bench reports which ``scan_in`` stream reaches its output, and after
 how many cycles.
 
-Before the simulation the script checks the report and the netlist. Each line of the report must parse,
-chains 0 to 7 must each appear once on ``clk_core`` or ``pclk``, the lengths must add up to the scan flops of
-the netlist, no other flip-flop or latch may be left (clock gate cells aside), and the end flops of each
-chain must be scan flops of the netlist. A missing netlist or report, an unparsed line, a crash, a time-out or
-a run without a verdict fails the check. The script ends with a line ``scan-check PASS`` or ``scan-check
-FAIL`` and exits with 1 on a failure.
+Before the simulation the script checks the report and the netlist. Each line of the report must parse, chains 0 to
+7 must each appear once on ``clk_core`` or ``pclk``, the lengths must add up to the scan flops of the netlist, no
+other flip-flop or latch may be left (clock gate cells aside), and the end flops of each chain must be scan flops
+of the netlist. The spare flops of the placement step (``spare_*``) are the one exception: each must have its clock
+and data held low and its reset held high by tie cells, and its outputs open, and the script prints their count. A
+netlist with the clock of a spare flop moved to a tie-high net fails, and so does one with a spare flop renamed out
+of the spare names (a flip-flop outside scan). A missing netlist or report, an unparsed line, a crash, a time-out
+or a run without a verdict fails the check. The script ends with a line ``scan-check PASS`` or ``scan-check FAIL``
+and exits with 1 on a failure.
 
 Four-state reset check on the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,7 +11,8 @@ SDC_INPUTS = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 # STAMPS
 # A stage runs again only when the content of its inputs or the values of its settings change. Each stamp holds
 # their hash and is rewritten only when that hash changes, so file dates alone never start a stage.
-section_settings = $(shell awk '/^# /{section = $$2} section == "$(1)" && $$1 == "export" {print $$2}' $(FLOW_ROOT)/flow/settings.mk)
+section_settings = $(shell awk '/^# [A-Z][A-Z ]*$$/{section = $$2} section == "$(1)" && $$1 == "export" {print $$2}' \
+                     $(FLOW_ROOT)/flow/settings.mk)
 
 define stamp
 	@mkdir -p $(@D)
@@ -73,7 +74,8 @@ $(FLOW_DIR)/3_power_grid.def: $(FLOW_DIR)/3_power_grid.odb ;
 flow-grid: $(FLOW_DIR)/3_power_grid.odb
 
 # PLACE
-$(FLOW_DIR)/stamps/place: $(FLOW_DIR)/3_power_grid.odb $(SDC_INPUTS) flow/place.tcl flow/bitslice.tcl flow/buffer_tree.tcl FORCE
+$(FLOW_DIR)/stamps/place: $(FLOW_DIR)/3_power_grid.odb $(SDC_INPUTS) flow/place.tcl flow/bitslice.tcl flow/spares.tcl \
+                          flow/buffer_tree.tcl FORCE
 	$(call stamp,$(call section_settings,COMMON) $(call section_settings,PLACE))
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/stamps/place
@@ -183,6 +185,17 @@ $(FLOW_DIR)/reports/global_route.png: $(FLOW_DIR)/stamps/picture_6_global_route
 
 $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/stamps/picture_final
 	$(call run_stage,picture_final,PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD),flow/report_picture.tcl)
+
+# The picture by unit is drawn from the routed DEF with KLayout's Python module, since OpenROAD's viewer has only
+# eight highlight colours.
+UNIT_PICTURE_PINS = "west:input stream" "east:output stream" "north:APB, clocks, resets and test"
+
+$(FLOW_DIR)/stamps/picture_units: $(FLOW_DIR)/final.def scripts/unit_picture.py scripts/check_floorplan.py FORCE
+	$(call stamp,$(call section_settings,COMMON) $(call section_settings,REPORT) FILL_CELLS UNIT_PICTURE_PINS)
+
+$(FLOW_DIR)/reports/routed_units.png: $(FLOW_DIR)/stamps/picture_units
+	$(call run_stage,picture_units,$(KLAYOUT_PYTHON),scripts/unit_picture.py --settings flow/settings.mk \
+	  --def $(FLOW_DIR)/final.def --out $@ --width $(UNIT_IMAGE_WIDTH) --pins $(UNIT_PICTURE_PINS))
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-finish
 

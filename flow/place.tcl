@@ -17,6 +17,9 @@ global_placement -routability_driven -density $::env(PLACE_DENSITY)
 source [file join [file dirname [info script]] bitslice.tcl]
 global_placement -incremental -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+
 # RESET TREES
 source [file join [file dirname [info script]] buffer_tree.tcl]
 set block [ord::get_db_block]

@@ -80,11 +80,28 @@ export TEST_TREES = scan_en:* test_mode:*
 export TEST_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export TEST_TREE_FANOUT = 8
 export TEST_TREE_REACH = 600
+# Spare cells for a metal-only fix, about 1% of the 42,500 placed cells: 14 clusters of 24 spares and 6 tie cells
+# that hold their inputs. Fourteen clusters spread evenly over the 1.55 mm2 of rows would stand 330 um apart, so
+# the least spacing is three quarters of that. Legalization spreads a cluster about 10 um beyond its first block
+# of rows, so the block keeps 15 um from the fixed bit-slice registers.
+export SPARE_CELLS = inv1:sg13g2_inv_1:4 inv2:sg13g2_inv_2:2 nand2:sg13g2_nand2_1:4 nor2:sg13g2_nor2_1:4 \
+                     mux2:sg13g2_mux2_1:2 buf1:sg13g2_buf_1:2 buf2:sg13g2_buf_2:2 flop:sg13g2_dfrbp_1:2 \
+                     tielo:sg13g2_tielo:1 tiehi:sg13g2_tiehi:1
+export SPARE_CLUSTERS = 14
+export SPARE_SPACING = 250
+export SPARE_BIN = 50
+export SPARE_ROWS = 4
+export SPARE_FIXED_MARGIN = 15
+export SPARE_TIE_LOW = tielo:sg13g2_tielo
+export SPARE_TIE_HIGH = tiehi:sg13g2_tiehi
+export SPARE_TIE_HIGH_PINS = RESET_B
+export SPARE_TIE_FANOUT = 8
 
 # REPORT
 export REPORT_DERATE = 0.05
 export IMAGE_WIDTH = 1600
 export DOC_IMAGE_WIDTH = 720
+export UNIT_IMAGE_WIDTH = 1200
 
 # CTS
 export FAST_LIB_FILES = $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \

@@ -4,7 +4,7 @@ import re
 import sys
 from collections import Counter
 
-from check_floorplan import connectivity, read_def, read_lef, read_settings
+from check_floorplan import connectivity, read_def, read_lef, read_settings, spare_cluster, spare_faults
 
 FAILURES = []
 
@@ -270,7 +270,7 @@ def unit_of(name):
     return name.split(".")[0] if "." in name else "top"
 
 
-def check_gating(settings, layout, trees, slacks, share_min):
+def check_gating(settings, layout, macros, trees, slacks, share_min):
     gate_cell = settings["CTS_CLOCK_GATE"]
     gates = sorted(inst for inst, comp in layout["components"].items() if comp["master"] == gate_cell)
     check(bool(gates), f"{len(gates)} {gate_cell} clock gates in the layout")
@@ -303,13 +303,34 @@ def check_gating(settings, layout, trees, slacks, share_min):
     extra = sorted(set(slacks) - set(named))
     check(not extra, f"slow report names no clock gate outside the layout ({' '.join(extra)})")
 
+    # REGISTERS OFF THE TREES
+    # Only the spare flops may stand off every tree, with their clock held low by a tie cell. They are counted on
+    # a line of their own and left out of the share.
+    pins_of = {m: data["pins"] for m, data in macros.items()}
+    connections, driver, loads = connectivity(layout, pins_of)
+    on_trees = {inst for tree in trees.values() for inst, _, _ in tree.sinks["register"]}
+    off_trees = sorted(inst for inst, comp in layout["components"].items()
+                       if macros[comp["master"]]["class"] != "BLOCK" and {"CLK", "D"} <= set(pins_of[comp["master"]])
+                       and inst not in on_trees)
+    spares = [inst for inst in off_trees if spare_cluster(inst)]
+    others = [inst for inst in off_trees if not spare_cluster(inst)]
+    clocked_spares = sorted(inst for inst in on_trees if spare_cluster(inst))
+    faults = spare_faults(settings, layout, pins_of, connections, driver, loads, spares)
+    check(not others, f"every register but the spares is on a clock tree ({len(others)} not"
+                      + (f", such as {others[0]})" if others else ")"))
+    check(not clocked_spares and not faults,
+          f"{len(spares)} spare flops off every tree, with their clock held low"
+          + (f" ({len(clocked_spares)} on a tree, such as {clocked_spares[0]})" if clocked_spares else "")
+          + (f" ({len(faults)} faults, such as {faults[0]})" if faults else ""))
+
     # GATED SHARE
     print(f"{'unit':<18} {'registers':>9} {'gated':>7} {'share':>7}")
     for unit in sorted(registers):
         print(f"{unit:<18} {registers[unit]:>9} {gated[unit]:>7} {100 * gated[unit] / registers[unit]:>6.1f}%")
     total, total_gated = sum(registers.values()), sum(gated.values())
     share = 100 * total_gated / total if total else 0.0
-    print(f"{'all':<18} {total:>9} {total_gated:>7} {share:>6.1f}%\n")
+    print(f"{'all':<18} {total:>9} {total_gated:>7} {share:>6.1f}%")
+    print(f"{'spare flops':<18} {len(spares):>9} {'-':>7} {'-':>7}  clock held low, not counted\n")
     check(share >= share_min, f"{total_gated} of {total} registers behind a clock gate, {share:.1f}% "
                               f"(at least {share_min:g}%)")
 
@@ -338,7 +359,7 @@ def main():
         if settings["MEMORY_CLOCK"] in trees and len(trees) == len(args.clocks):
             slacks = check_reports(settings, trees, [("slow", args.slow), ("fast", args.fast)])
             check("slow" in slacks and bool(slacks["slow"]), "slow report has the clock gate section")
-            check_gating(settings, layout, trees, slacks.get("slow", {}), args.gated_share_min)
+            check_gating(settings, layout, macros, trees, slacks.get("slow", {}), args.gated_share_min)
     print(f"{len(FAILURES)} failed")
     return 1 if FAILURES else 0
 

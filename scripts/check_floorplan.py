@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -350,6 +351,141 @@ def connectivity(layout, pins_of):
     return connections, driver, loads
 
 
+# SPARES
+# The placement step names each spare spare_<cluster>_<kind>_<n>. Every input of a spare is held by a tie cell of
+# its own cluster, the pins named in SPARE_TIE_HIGH_PINS high and all others low, and no output drives anything.
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
+
+
+def spare_cluster(name):
+    match = SPARE_NAME.match(name.replace("\\", ""))
+    return (int(match.group(1)), match.group(2)) if match else None
+
+
+def input_pins(pins):
+    return [p for p, d in pins.items() if d["direction"] == "INPUT" and d["use"] not in ("POWER", "GROUND")]
+
+
+def spare_faults(settings, layout, pins_of, connections, driver, loads, names):
+    components = layout["components"]
+    low = settings["SPARE_TIE_LOW"].split(":")[1]
+    high = settings["SPARE_TIE_HIGH"].split(":")[1]
+    high_pins = settings["SPARE_TIE_HIGH_PINS"].split()
+    faults = []
+    for name in names:
+        pins = pins_of[components[name]["master"]]
+        for pin in input_pins(pins):
+            source = driver.get(connections[name].get(pin))
+            wanted = high if pin in high_pins else low
+            if source is None or source[0] == "PIN" or components[source[0]]["master"] != wanted or \
+                    spare_cluster(source[0]) is None or spare_cluster(source[0])[0] != spare_cluster(name)[0]:
+                faults.append(f"{name}/{pin} not held by a {wanted} of its cluster")
+        for pin, data in pins.items():
+            net = connections[name].get(pin)
+            if data["direction"] == "OUTPUT" and loads.get(net):
+                faults.append(f"{name}/{pin} drives {len(loads[net])} pins")
+    return faults
+
+
+def check_spares(settings, layout, macros):
+    components = layout["components"]
+    dbu = layout["dbu"]
+    pins_of = {m: data["pins"] for m, data in macros.items()}
+    connections, driver, loads = connectivity(layout, pins_of)
+    high_pins = settings["SPARE_TIE_HIGH_PINS"].split()
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+
+    # CONTENT
+    # Each cluster holds the spares of SPARE_CELLS and, beyond the spare tie cells among them, as many tie cells
+    # of each kind as its inputs need at the fanout limit.
+    wanted, low_count, high_count = {}, 0, 0
+    for entry in settings["SPARE_CELLS"].split():
+        kind, master, count = entry.split(":")
+        wanted[kind] = (master, int(count))
+        high_count += int(count) * sum(p in high_pins for p in input_pins(pins_of[master]))
+        low_count += int(count) * sum(p not in high_pins for p in input_pins(pins_of[master]))
+    ties = {}
+    for setting, count in (("SPARE_TIE_LOW", low_count), ("SPARE_TIE_HIGH", high_count)):
+        kind, master = settings[setting].split(":")
+        wanted[kind] = (master, wanted.get(kind, (master, 0))[1] + -(-count // fanout))
+        ties[master] = kind
+
+    clusters = defaultdict(list)
+    for name in components:
+        found = spare_cluster(name)
+        if found:
+            clusters[found[0]].append((name, found[1]))
+    count = int(settings["SPARE_CLUSTERS"])
+    check(sorted(clusters) == list(range(count)),
+          f"{len(clusters)} spare clusters, numbered 0 to {count - 1} ({' '.join(map(str, sorted(clusters)))})")
+    differ = []
+    for cluster, cells in sorted(clusters.items()):
+        found = defaultdict(lambda: [set(), 0])
+        for name, kind in cells:
+            found[kind][0].add(components[name]["master"])
+            found[kind][1] += 1
+        if {kind: (masters, number) for kind, (masters, number) in found.items()} != \
+                {kind: ({master}, number) for kind, (master, number) in wanted.items()}:
+            differ.append(str(cluster))
+    total = sum(number for _, number in wanted.values())
+    check(not differ, f"every cluster holds {', '.join(f'{n} {k}' for k, (_, n) in wanted.items())}, {total} cells"
+                      + (f" (clusters {' '.join(differ)} differ)" if differ else ""))
+
+    # TIES
+    spares = [name for cells in clusters.values() for name, _ in cells if components[name]["master"] not in ties]
+    faults = spare_faults(settings, layout, pins_of, connections, driver, loads, spares)
+    check(not faults, f"every input of the {len(spares)} spares held by a tie cell of its cluster "
+                      f"({' '.join(high_pins)} high, others low), every output open"
+                      + (f" ({len(faults)} faults, such as {faults[0]})" if faults else ""))
+    over = []
+    for cells in clusters.values():
+        for name, _ in cells:
+            master = components[name]["master"]
+            if master in ties:
+                nets = [connections[name].get(p) for p, d in pins_of[master].items() if d["direction"] == "OUTPUT"]
+                if sum(len(loads.get(net) or []) for net in nets) > fanout:
+                    over.append(name)
+    check(not over, f"every tie cell of the clusters drives at most {fanout} pins ({len(over)} more)")
+
+    # PLACES
+    # A cluster stays within one density bin of its centre, and its centre keeps the margin from every fixed
+    # bit-slice register.
+    unplaced = [name for cells in clusters.values() for name, _ in cells if components[name]["at"] is None]
+    check(not unplaced, f"every spare placed ({len(unplaced)} not)")
+    if unplaced or not clusters:
+        return
+    fixed = [placed_box(c, macros, dbu) for c in components.values()
+             if c["status"] == "FIXED" and macros[c["master"]]["class"] != "BLOCK"]
+    reach = float(settings["SPARE_BIN"]) * dbu
+    margin = float(settings["SPARE_FIXED_MARGIN"]) * dbu
+    centres, spread, crowded, nearest_cell = {}, [], [], float("inf")
+    for cluster, cells in sorted(clusters.items()):
+        boxes = [placed_box(components[name], macros, dbu) for name, _ in cells]
+        x = sum(b[0] + b[2] for b in boxes) / 2 / len(boxes)
+        y = sum(b[1] + b[3] for b in boxes) / 2 / len(boxes)
+        centres[cluster] = (x, y)
+        farthest = max(max(abs(b[0] - x), abs(b[2] - x)) + max(abs(b[1] - y), abs(b[3] - y)) for b in boxes)
+        if farthest > reach:
+            spread.append(f"{cluster} ({farthest / dbu:.1f} um)")
+        gap = min((box_distance((x, y, x, y), b) for b in fixed), default=float("inf"))
+        if gap < margin:
+            crowded.append(f"{cluster} ({gap / dbu:.1f} um)")
+        nearest_cell = min([nearest_cell] + [box_distance(a, b) for a in boxes for b in fixed
+                                             if box_distance((x, y, x, y), b) < 2 * reach])
+    check(not spread, f"every spare within {reach / dbu:g} um of its cluster centre (Manhattan distance)"
+                      + (f" (clusters {', '.join(spread)})" if spread else ""))
+    check(not crowded, f"every cluster centre at least {margin / dbu:g} um from the fixed bit-slice registers"
+                       + (f" (clusters {', '.join(crowded)})" if crowded else ""))
+    spacing = min((math.hypot(a[0] - b[0], a[1] - b[1]) for i, a in centres.items() for j, b in centres.items() if i < j),
+                  default=0.0)
+    print(f"INFO spare clusters at least {spacing / dbu:.0f} um apart, spare cells at least {nearest_cell / dbu:.1f} um "
+          f"from a fixed register")
+
+
+def box_distance(a, b):
+    return math.hypot(max(b[0] - a[2], a[0] - b[2], 0), max(b[1] - a[3], a[1] - b[3], 0))
+
+
 def check_scan(settings, layout, macros):
     components = layout["components"]
     pins_of = {m: data["pins"] for m, data in macros.items()}
@@ -382,8 +518,12 @@ def check_scan(settings, layout, macros):
         return None
 
     flops = [c for c, comp in components.items() if "CLK" in pins_of[comp["master"]] and "D" in pins_of[comp["master"]]]
-    plain = [c for c in flops if "SCD" not in pins_of[components[c]["master"]]]
-    check(not plain, f"every flop is a scan flop ({len(plain)} plain)")
+    spares = [c for c in flops if spare_cluster(c)]
+    faults = spare_faults(settings, layout, pins_of, connections, driver, loads, spares)
+    check(not faults, f"{len(spares)} spare flops off the chains, with clock and data held low, reset held high and "
+                      f"outputs open" + (f" ({len(faults)} faults, such as {faults[0]})" if faults else ""))
+    plain = [c for c in flops if "SCD" not in pins_of[components[c]["master"]] and c not in spares]
+    check(not plain, f"every flop but the spares is a scan flop ({len(plain)} plain)")
 
     expected = []
     for spec in settings["SCAN_CHAINS"].split():
@@ -417,7 +557,9 @@ def check_scan(settings, layout, macros):
             components[source[0]]["master"] in ties or
             (source[0] in components and "CLK" in connections[source[0]] and clock_of(source[0]) != clock))
         check(not first_stage, f"chain {index} ends on {last}, no first synchronizer stage")
-    check(len(chained) == len(flops), f"every flop is in a chain ({len(chained)} of {len(flops)})")
+    check(len(chained) == len(flops) - len(spares) and not chained & set(spares),
+          f"every flop but the spares is in a chain ({len(chained)} of {len(flops) - len(spares)}, "
+          f"{len(chained & set(spares))} spares)")
     for clock, counts in lengths.items():
         check(max(counts) - min(counts) <= 1, f"{clock} chains balanced ({min(counts)} to {max(counts)} flops)")
 
@@ -505,6 +647,7 @@ def main():
     check_floorplan(settings, layout, read_def(args.start_def), macros)
     check_layers(settings, layout, macros, args.stage)
     check_scan(settings, layout, macros)
+    check_spares(settings, layout, macros)
     check_ports(layout, macros)
     print(f"{len(FAILURES)} failed")
     sys.exit(1 if FAILURES else 0)

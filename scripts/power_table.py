@@ -27,7 +27,13 @@ def classify(instance, cell):
     return "logic"
 
 
+# The memory test is a unit of its own, although its engines sit inside the SRAM wrappers of other units.
+MEMORY_TEST = re.compile(r"^u_memory_test_control\.|\.u_test\.")
+
+
 def unit_of(instance):
+    if MEMORY_TEST.search(instance):
+        return "memory test"
     head = instance.split(".", 1)[0]
     return head if head.startswith("u_") and "." in instance else "other"
 

@@ -6,7 +6,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from check_floorplan import read_def, read_lef
+from check_floorplan import read_def, read_lef, spare_cluster
 
 COLUMNS = ("instance", "kind", "unit", "component", "bit", "x_um", "y_um")
 
@@ -122,11 +122,12 @@ def near_names(missing, layout):
 
 # REPORT
 
-def report_lines(args, slots, layout, placed, missing, registers, unslotted):
+def report_lines(args, slots, layout, placed, missing, registers, unslotted, spares):
     limit = args.limit
     lines = [f"slot table  {args.slots}", f"layout      {args.definition}", f"limit       {limit:.3f} um", ""]
     masters = Counter(layout["components"][name]["master"] for name in registers)
     lines.append(f"register cells        {', '.join(f'{m} {n}' for m, n in sorted(masters.items()))}")
+    lines.append(f"spare flops           {len(spares)}, outside the units and never slotted")
     kinds = Counter(slot["kind"] for slot in slots.values())
     lines.append(f"slots by kind         {', '.join(f'{k} {n}' for k, n in sorted(kinds.items()))}")
     over = [item for item in placed if item[0] > limit]
@@ -204,12 +205,16 @@ def main():
     registers = [name for name, component in layout["components"].items()
                  if component["master"] in masters and unit_of(name, args.units)]
     unslotted = [name for name in registers if name not in slots]
+    spares = [name for name, component in layout["components"].items()
+              if component["master"] in masters and spare_cluster(name)]
+    slotted_spares = sorted(name for name in slots if spare_cluster(name))
+    problems += [f"spare flop {name} has a slot" for name in slotted_spares]
     for unit in args.units:
         if not any(unit_of(name, args.units) == unit for name in registers):
             problems.append(f"unit {unit} has no register in the layout")
 
     placed, missing = measure(slots, layout)
-    lines, over = report_lines(args, slots, layout, placed, missing, registers, unslotted)
+    lines, over = report_lines(args, slots, layout, placed, missing, registers, unslotted, spares)
 
     # The verdict closes the written report too, so that a copy of it carries its result.
     failures = problems + [f"registers over {args.limit:g} um: {len(over)}"] * bool(over) + \

@@ -9,7 +9,14 @@ import time
 CHAINS = 8
 CLOCKS = ("clk_core", "pclk")
 CHAIN_LINE = re.compile(r"chain (\d+) clock (\S+) length (\d+) first (\S+) last (\S+)$")
-CELL_LINE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\(", re.MULTILINE)
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
+TIE_OUTPUTS = {"sg13g2_tielo": ("L_LO", 0), "sg13g2_tiehi": ("L_HI", 1)}
+
+# A spare flop of the placement step stays off the chains with its clock and data held low by tie cells, its reset
+# held high and its outputs open.
+SPARE_NAME = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
+SPARE_PINS = {"CLK": 0, "D": 0, "RESET_B": 1}
 
 
 def fail(reason):
@@ -42,15 +49,28 @@ def read_chains(path):
 # are not counted.
 def check_netlist(path, chains):
     text = path.read_text()
-    cells = {}
-    for cell, name in CELL_LINE.findall(text):
-        cells[name.lstrip("\\")] = cell
+    cells, pins_of, constants = {}, {}, {}
+    for cell, name, body in INSTANCE.findall(text):
+        name = name.lstrip("\\")
+        cells[name] = cell
+        pins_of[name] = dict(PIN.findall(body))
+        if cell in TIE_OUTPUTS:
+            pin, value = TIE_OUTPUTS[cell]
+            if pins_of[name].get(pin):
+                constants[pins_of[name][pin]] = value
     scan_flops = sum(1 for cell in cells.values() if cell.startswith("sg13g2_sdf"))
-    plain = sorted({cell for cell in cells.values()
-                    if re.match(r"sg13g2_(df|dl(?!ygate))", cell)})
+    unscanned = [name for name, cell in cells.items() if re.match(r"sg13g2_(df|dl(?!ygate))", cell)]
+    spares = [name for name in unscanned if SPARE_NAME.match(name)]
+    plain = sorted({cells[name] for name in unscanned if name not in spares})
     total = sum(length for _, length, _, _ in chains.values())
     if plain:
         fail(f"{path}: flip-flops or latches outside scan: {' '.join(plain)}")
+    for name in spares:
+        held = {pin: constants.get(pins_of[name].get(pin)) for pin in SPARE_PINS}
+        driven = sorted(pin for pin, net in pins_of[name].items() if pin not in SPARE_PINS and net)
+        if held != SPARE_PINS or driven:
+            fail(f"{path}: spare flop {name} is not held off ({held}, outputs {' '.join(driven) or 'open'})")
+    print(f"netlist {path}: {len(spares)} spare flops off the chains, clock and data held low, reset held high")
     if scan_flops != total:
         fail(f"{path}: {scan_flops} scan flops, but the chains hold {total}")
     for index, (_, _, first, last) in chains.items():

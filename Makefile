@@ -24,6 +24,7 @@ unit-tests:
 	$(MAKE) -C tests/unit/tracker
 	$(MAKE) -C tests/unit/control all
 	$(MAKE) -C tests/unit/stream
+	$(MAKE) -C tests/unit/memtest
 	$(MAKE) model-check
 
 # SIGN-OFF GROUPS RUN AT EVERY LANDING

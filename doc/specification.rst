@@ -331,15 +331,15 @@ kinds:
 Every gate is also open during the core reset, and ``scan_en`` opens every gate. Assertions in the RTL check, in
 every simulation, that a closed activity gate holds only zeros or the value it would load.
 
-These registers stay on the free clocks, 152 of the 6,441 in synthesis:
+These registers stay on the free clocks, 154 of the 6,443 in synthesis:
 
 ==========================================  =====  ===========================================================
 registers                                   count  reason
 ==========================================  =====  ===========================================================
 reset synchronizers                         6      release the resets, and must see every edge
 ``ric_sync`` stages of the two handshakes   8      synchronizer stages
-memory test controller state (run, done,    4      the enable state of the controller's and the engines' gates,
-armed, start)                                      and the pipeline hold, which must drive a reset
+memory test controller state (run, done,    6      the enable state of the controller's and the engines' gates,
+armed, start, two settling stages)                 and the pipeline hold, which must drive a reset
 sequencer counters                          14     the slot grid runs freely from the core reset
 engine frame control (position counter,     35     the engine output reports the mode, start mark and index of
 frame modes and start marks, output                every frame, idle frames included, and the detector, tracker
@@ -451,7 +451,8 @@ macro's ``A_BIST_*`` and ``B_BIST_*`` ports. ``A_BIST_CLK`` and ``B_BIST_CLK`` a
 functional clock pins, on the early memory branch of the ``clk_core`` tree, so the test's address, data and
 enables are timed against that clock at 140 MHz and the functional pins see no extra load or logic. ``BIST_EN``
 switches the macro between its two sets of pins. It has no timing arc, and it changes only while the macro is
-idle, one cycle before the first test access and after the last.
+idle, one cycle before the first test access and after the last, except at the two events that Mode changes
+names.
 
 A mux in the wrapper in front of the functional pins was not chosen. The write address and data paths into the
 macros are among the block's tighter paths, and a mux would add a cell delay to every one of them, while the
@@ -522,7 +523,8 @@ Start and result cross between the clocks by a four-phase handshake of their own
 - The core lowers done when it sees the request low, and only then accepts the next request.
 
 BUSY is 1 from the write that starts a test until done is low again on the APB side, so a start is never lost
-between two tests.
+between two tests. The result is loaded a few ``pclk`` cycles before BUSY falls, so a read in that time shows
+BUSY, DONE and the result together. Software waits for BUSY = 0 and then reads the result.
 
 Core pipeline during and after a test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,19 +567,23 @@ core reset during a test                the engines stop and the macros return t
 APB reset during a test                 the APB registers take their reset values. The core sees the request
                                         fall and stops the test and the hold within four ``clk_core`` cycles of
                                         the fall reaching it. No result is kept
-``scan_en`` = 1 during a test           ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN`` of every macro are held low
-                                        while ``scan_en`` is 1, so a shift can't write an array, and the test
-                                        ends at the next edge with DONE = 1 and ABORTED = 1. The controller's
-                                        registers are on the chains, so after a real shift the SoC asserts
-                                        both resets, as after any scan operation, before it reads a result or
-                                        starts a test
-``test_mode`` = 1 during a test         the test ends at the next edge with DONE = 1 and ABORTED = 1.
-                                        ``test_mode`` bypasses the reset synchronizers, and with them the hold
-start while ``scan_en`` or              answered at once with DONE = 1 and ABORTED = 1
-``test_mode`` is 1
+``scan_en`` = 1 at any time             ``BIST_EN`` of every macro is 1 and its ``BIST_MEN``, ``BIST_WEN`` and
+                                        ``BIST_REN`` are 0 while ``scan_en`` is 1, so no array is written or read.
+                                        ``scan_en`` also opens every clock gate and the chains shift through the
+                                        test's registers, so a test that it meets and the memory test registers
+                                        are left undefined. The SoC asserts both resets, as after any scan
+                                        operation, before it reads a result or starts a test
+``test_mode`` = 1 during a test         the test ends at the next edge with DONE = 1, ABORTED = 1, no PASS and
+                                        no FAIL bit. ``test_mode`` bypasses the reset synchronizers, and with
+                                        them the hold
+start while ``test_mode`` is 1          answered at once with DONE = 1 and ABORTED = 1
 ======================================  ===========================================================================
 
-After an aborted test the macros hold a partial pattern, and the pipeline starts afresh as after a complete one.
+An aborted test has no PASS and no FAIL bit, and MTEST_RESULT reads 0. When a test ends early, each engine
+keeps ``BIST_EN`` for one idle cycle after its last access. A core reset returns the macros to their functional
+pins at once, and ``test_mode`` releases the pipeline at once, so in these two cases a functional access can
+meet the change of ``BIST_EN``. The macros then hold a partial pattern, and the pipeline starts afresh as after a
+complete test.
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~

@@ -548,6 +548,200 @@ assertions commented out, all four tests fail on the engine output, while the st
 ``quiet`` and ``allpass``. All four tests pass at seeds 1 to 30 and at the default seed, and
 ``make -C tests/unit/stream all`` passes.
 
+Memory test unit bench
+----------------------
+
+``tests/unit/memtest/`` checks the memory test of the whole block (*Sunbird-RIC specification*, Memory test)
+against macro models of our own. The bench instantiates ``sunbird_ric`` with the clocks and resets of the
+top-level bench, starts each test through MTEST_CTRL and reads MTEST_STATUS and MTEST_RESULT over APB.
+
+The two models, ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``, have the kit's
+module and port names and replace the kit's models in this bench only. ``*_BIST_EN`` selects the BIST pins,
+the BIST clock included, a write takes the bit mask, read data appears on DOUT after the edge and holds until
+the next read, and a write with the read enable set is a write-through. Each model finds its macro number from
+its instance path and keeps its cells in an object of ``sram_fault_pkg``, where the bench can plant one fault
+per macro:
+
+* stuck-at 0 and stuck-at 1 of one cell,
+* a transition fault, up (a cell can't go from 0 to 1) or down,
+* an address decoder fault, either a write to one address that also writes a second one, or an address that
+  selects the word of another,
+* a coupling fault between two words, where a rise or fall of one bit inverts a bit of the neighbouring word
+  or forces it to a value,
+* a bit of the port A write mask that is never enabled, or always enabled.
+
+The models also check the datasheet's pin rules. ``*_DLY`` must be 1 at every access, no access may be made
+in the cycle before or after ``*_BIST_EN`` changes, and while ``scan_en`` is 1 every port must have
+``BIST_EN`` = 1 with ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN`` at 0. Cells start from a fixed pseudo-random
+pattern, so a fault whose detection depends on the old content fails at the same read in both simulators.
+
+Prediction
+~~~~~~~~~~
+
+When ``BIST_EN`` rises, each model keeps a copy of its cells. After the test the bench applies the 3,584
+operations of the March table (M0 to M8, in order, with their data, masks and address order) to that copy,
+through the same fault, and compares each read with its expected word, with the inject bit inverted at
+inject_address. The first read that differs gives the macro's failing address and lowest failing bit, and
+its place in the sequence gives the order between macros, ties going to the lower macro. From this the bench
+forms the whole of MTEST_STATUS and MTEST_RESULT. The expected values are therefore never copied from a run,
+and a fault case also fails if the reference does not fail exactly the macros in which it plants faults.
+
+Every test that runs to its end is also held to these rules:
+
+* MTEST_STATUS reads busy alone from the starting write, and MTEST_RESULT reads 0. Once the test has ended a
+  read may show busy with the result, which must then equal the final one.
+* Each selected macro takes exactly the operations of the March table, one at each of edges 6 to 3589, writes
+  on port A and reads on port B of a two-port macro. ``BIST_EN`` is first seen at edge 5 and is low again by
+  edge 3592. A macro that is not selected takes no test operation.
+* The controller's hold (``test_hold``, probed) lasts from edge 3 to edge 3592, 3,589 cycles, and the
+  pipeline reset from edge 3 to edge 3594.
+* Busy reads 1 until edge 3592 and 0 no later than 240 ns after it. MTEST_CTRL reads back as written, with
+  start 0.
+
+Edges count the rising edges of ``clk_core`` after the ``pclk`` edge that ends the starting write, as the
+specification's Run time table does.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it checks
+     - predicted first failing read (element, address, bit)
+   * - ``pass``
+     - all five macros, no fault: MTEST_STATUS 0x00001F02, MTEST_RESULT 0
+     -
+   * - ``single``
+     - each macro alone, five tests in a row, each start clearing the last result
+     -
+   * - ``stuck_at_0``
+     - macro 0, cell 0x5A bit 7
+     - M2, 0x5A, 7
+   * - ``stuck_at_1``
+     - macro 4 (single port), cell 0xC3 bit 30
+     - M1, 0xC3, 30
+   * - ``transition_up``
+     - macro 1, cell 0x11 bit 0
+     - M2, 0x11, 0
+   * - ``transition_down``
+     - macro 2, cell 0xFE bit 16, which starts at 1
+     - M1, 0xFE, 16
+   * - ``alias_write``
+     - macro 3, a write to 0x80 also writes 0x27
+     - M3, 0x27, 0
+   * - ``alias_decode``
+     - macro 4, address 0x9C selects the word of 0x1C
+     - M1, 0x9C, 0
+   * - ``coupling_invert``
+     - macro 2, a rise of 0x33 bit 5 inverts 0x34 bit 5 (next word)
+     - M1, 0x34, 5
+   * - ``coupling_force``
+     - macro 1, a fall of 0x85 bit 12 sets 0x81 bit 12 (neighbouring row)
+     - M3, 0x81, 12
+   * - ``mask_dead``
+     - macro 3, mask bit 9 never enabled
+     - M1, 0x00, 9
+   * - ``mask_stuck``
+     - macro 0, mask bit 13 always enabled
+     - M7, 0x00, 13
+   * - ``two_faults``
+     - macro 1 fails in M3 and macro 3 in M1, so macro 3 is reported first
+     - M3, 0x02, 25 and M1, 0xF0, 3
+   * - ``inject``
+     - INJECT at 0x6B bit 21 on macros 1, 3 and 4, reported on macro 1
+     - M1, 0x6B, 21 on each
+   * - ``run_time``
+     - a bypassed stream before and during the test, a second MTEST_CTRL write while busy, then beats in cycles
+       -2, -1, 0, 6 and 13: no output beat after edge 3 and exactly the beats of cycles 0, 6 and 13, 1024
+       cycles later, as the input times 16
+     -
+   * - ``shift``
+     - ``scan_en`` = 1 for 40 cycles in traffic (the functional enables are active, the macros take nothing),
+       and from edge 1000 of a test: the last operation at edge 1000, done and aborted. A whole test after
+       both resets
+     -
+   * - ``shift_start``
+     - a start while ``scan_en`` is 1, at eight offsets: done and aborted, no operation
+     -
+   * - ``test_mode``
+     - ``test_mode`` = 1 from edge 1000 of a test: the last operation at edge 1001, done and aborted, the hold
+       down by edge 1001. A start while ``test_mode`` is 1: done and aborted, no operation
+     -
+   * - ``abort``
+     - a core reset at edge 1000: no operation after it, then done and aborted. An APB reset at edge 2000:
+       MTEST registers at their reset values, no operation and no hold later than six edges after it
+     -
+
+Results
+~~~~~~~
+
+At commit 53a81ac, sixteen of the nineteen cases pass in Verilator and in the four-state simulator, with the
+same messages in both. Three fail where the RTL and the specification disagree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what the RTL does
+     - against
+   * - ``abort``
+     - after a core reset at edge 1000 the request still high starts a second, complete test, whose first
+       operation is at edge 1016, eight edges after the release (4,579 operations in all, the last at edge
+       4599). It reads back as passed
+       (MTEST_STATUS 0x00001F02) instead of done and aborted. The request synchronizer resets to 0, so the
+       controller sees the request low right after the reset and arms itself
+     - Mode changes, core reset during a test
+   * - ``test_mode``, ``abort``
+     - when ``test_mode`` or an APB reset stops a test, ``BIST_EN`` falls right after the edge of the last
+       access (edges 1001 and 2003), with no idle cycle between
+     - Hardware (``BIST_EN`` changes only while the macro is idle) and the macro datasheet
+   * - ``shift_start``
+     - with ``scan_en`` = 1 every clock gate is open, so the APB side's request lasts one ``pclk`` cycle and
+       its result registers load in every cycle. At two of eight offsets (7 and 10 cycles) MTEST_STATUS
+       reads 0x00000002 (done, not aborted) 40 ns after the start, before the core's answer is loaded
+     - Mode changes, start while ``scan_en`` is 1, against Clock gating (``scan_en`` opens every gate)
+
+The last row is a conflict inside the specification rather than an RTL fault. We also note that busy stays 1
+for 70 to 130 ns after the result has been loaded, while done and the pass and fail bits already read as
+final. The Mode changes table says that a read during a test shows busy alone, and we take that to mean
+before the end of the test.
+
+Seen to fail
+~~~~~~~~~~~~
+
+``make -C tests/unit/memtest leave-out`` runs each fault case and ``inject`` with nothing planted and INJECT
+clear, against the same prediction, and ``shift`` with the bench's scan window opened one edge before
+``scan_en`` rises. Each of these thirteen runs must end on TEST FAIL, and each does: the fault cases on
+MTEST_STATUS and MTEST_RESULT, ``shift`` on the models' pin rule at the early edge.
+
+Running
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``make -C tests/unit/memtest``
+     - builds the bench in Verilator, runs every case and then the runs with the fault left out
+   * - ``make -C tests/unit/memtest four-state SIM_RUN=...``
+     - runs every case in the simulator, with ``SIM_RUN`` from the tools make include
+
+The Verilator build takes about 75 s, because its C++ is compiled without optimization (nine minutes at the
+default level). The nineteen cases and the thirteen runs with the fault left out then take 14 s together, four
+at a time. The simulator takes about 30 s for the nineteen cases, compile included. Logs go to
+``build/memtest/unit/``.
+
+Not covered:
+
+* The models are behavioural and zero-delay, so the DOUT timing of the macros and the hold at their pins are
+  left to sign-off.
+* Port A's read path, port B's write path and ``B_BM`` are not tested by the design, and no fault is planted
+  there.
+* Coupling between two bits of one word is not planted, because the test does not claim it.
+
 Running
 -------
 

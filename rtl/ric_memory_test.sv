@@ -147,7 +147,9 @@ module ric_memory_test (
       write_step_q <= 1'b0;
       drain_q <= 1'b0;
     end else if (command.abort) begin
-      state_q <= IDLE;
+      // BIST_EN falls one idle cycle after the last access, as the macro requires
+      state_q <= (state_q == IDLE) ? IDLE : DRAIN;
+      drain_q <= 1'b1;
     end else if (command.start) begin
       state_q <= SETTLE;
       element_q <= '0;

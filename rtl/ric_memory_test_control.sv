@@ -49,11 +49,14 @@ module ric_memory_test_control (
 
   // STATE
   // armed_q is set once the request has been seen low since the reset, so a request left high across a core
-  // reset is answered as aborted instead of starting a second test.
+  // reset is answered as aborted instead of starting a second test. The synchronizer leaves its reset value for
+  // two cycles after the reset, so the request is judged only once settled_q shows that it has passed.
   logic run_q;
   logic done_q;
   logic armed_q;
   logic start_q;
+  logic [1:0] settled_q;
+  logic settled;
   logic stop;
   logic begin_test;
   logic refuse;
@@ -71,9 +74,10 @@ module ric_memory_test_control (
     end
   end
 
+  assign settled = settled_q[1];
   assign stop = scan_en || test_mode;
-  assign begin_test = !run_q && !done_q && request_seen && armed_q && !stop;
-  assign refuse = !run_q && !done_q && request_seen && (!armed_q || stop);
+  assign begin_test = settled && !run_q && !done_q && request_seen && armed_q && !stop;
+  assign refuse = settled && !run_q && !done_q && request_seen && (!armed_q || stop);
   assign cancel = run_q && !request_seen;
   assign abort_test = run_q && request_seen && stop;
   assign finish = run_q && request_seen && !stop && !start_q && (busy == '0);
@@ -85,9 +89,11 @@ module ric_memory_test_control (
       done_q <= 1'b0;
       armed_q <= 1'b0;
       start_q <= 1'b0;
+      settled_q <= '0;
     end else begin
+      settled_q <= {settled_q[0], 1'b1};
       start_q <= begin_test;
-      if (!request_seen) begin
+      if (settled && !request_seen) begin
         armed_q <= 1'b1;
       end
       if (begin_test) begin
@@ -187,12 +193,12 @@ module ric_memory_test_control (
   end
 
   // CHECKS
-  // The pipeline is held only while the engines may use the macros, and a result is never changed while the
-  // APB side may be loading it.
+  // The pipeline is held while the engines use the macros, which an abort leaves one cycle later, and a result is
+  // never changed while the APB side may be loading it.
   // verilator lint_off SYNCASYNCNET
   engines_only_in_run : assert property (
     @(posedge clk) disable iff (!rst_n)
-    (busy != '0) |-> run_q
+    (busy != '0) |-> run_q || $past(run_q)
   );
 
   result_held_while_done : assert property (

@@ -177,11 +177,12 @@ module ric_sram_2p (
   // verilator lint_on SYNCASYNCNET
 
   // MEMORY TEST
-  // A test runs only while the pipeline is held in reset, so no functional access meets it.
+  // A test runs only while the pipeline is held in reset, so no functional access meets a test access. With
+  // test_mode the pipeline leaves its reset at once, while an engine keeps BIST_EN for its idle cycle.
   // verilator lint_off SYNCASYNCNET
   functional_idle_in_test : assert property (
     @(posedge clk) disable iff (!test_rst_n)
-    test_select |-> !write_enable && !read_enable
+    test_write || test_read |-> !write_enable && !read_enable
   );
   // verilator lint_on SYNCASYNCNET
 

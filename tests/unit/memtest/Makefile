@@ -1,0 +1,28 @@
+ROOT := $(abspath ../../..)
+BINARY := $(ROOT)/build/memtest/unit/verilator/Vmemtest_tb
+SOURCES := $(wildcard $(ROOT)/rtl/*.sv) $(ROOT)/tb/ric_bench_pkg.sv $(ROOT)/tb/ric_apb_master.sv \
+           sram_fault_pkg.sv RM_IHPSG13_2P_256x32_c2_bm_bist.sv RM_IHPSG13_1P_256x32_c2_bm_bist.sv memtest_tb.sv
+
+CASES := pass single stuck_at_0 stuck_at_1 transition_up transition_down alias_write alias_decode \
+         coupling_invert coupling_force mask_dead mask_stuck two_faults inject run_time shift shift_start \
+         test_mode abort
+FAULT_CASES := stuck_at_0 stuck_at_1 transition_up transition_down alias_write alias_decode coupling_invert \
+               coupling_force mask_dead mask_stuck two_faults inject shift
+
+.PHONY: all verilator leave-out four-state
+all: verilator leave-out
+
+$(BINARY): $(SOURCES) kit_cells.vlt run.sh
+	./run.sh build
+
+verilator: $(BINARY)
+	./run.sh verilator $(CASES)
+
+# Every fault case again with its fault left out, and the shift case with its scan window opened one edge
+# early: each must then end on TEST FAIL.
+leave-out: $(BINARY)
+	./run.sh leave-out $(FAULT_CASES)
+
+# SIM_RUN is the four-state simulator's compile-and-run command, from the tools make include
+four-state:
+	SIM_RUN="$(SIM_RUN)" ./run.sh four-state $(CASES)

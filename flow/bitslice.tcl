@@ -91,6 +91,52 @@ proc place_at_pin {flop macro rows pin_x} {
   return [list $x $y]
 }
 
+# Registers, memory input pins and ports that a register reaches through logic alone. Only the D pin of a
+# register counts, so the scan chain links no registers.
+proc reach_forward {inst} {
+  set registers [dict create]
+  set pins {}
+  set ports 0
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set net [lindex $nets $i]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[llength [$net getBTerms]] > 0} {
+      set ports 1
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock]} {
+        lappend pins $load
+      } elseif {[is_register $cell]} {
+        if {[[$load getMTerm] getName] eq "D"} {
+          dict set registers $cell 1
+        }
+      } elseif {![$master isSequential]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list [dict keys $registers] $pins $ports]
+}
+
 set slots {}
 
 # CAPTURE REGISTERS
@@ -118,6 +164,51 @@ foreach macro [$block getInsts] {
       lappend slots [list [$flop getName] capture [$macro getName] - - $x $y]
     }
   }
+}
+
+# MEMORY TEST ENGINES
+# The March engine of each SRAM wrapper stands beside its macro, whatever unit holds the wrapper. A register of the
+# engine stands at the middle of the BIST pins that it reaches through logic, and one that reaches none, such as
+# a result register, at the middle of the engine's own. The engine's broadcast inputs would otherwise pull it
+# towards the controller and into the middle of the band.
+set engines [dict create]
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && ![dict exists $captured $inst] && [regexp $::env(BITSLICE_TEST_PATTERN) [register_name $inst]]} {
+    regexp "^(.*)$::env(BITSLICE_TEST_PATTERN)" [register_name $inst] -> wrapper
+    dict lappend engines $wrapper $inst
+  }
+}
+dict for {wrapper insts} $engines {
+  set macro [$block findInst "${wrapper}.u_macro"]
+  if {$macro eq "NULL"} {
+    error "bitslice: no macro ${wrapper}.u_macro for its memory test engine"
+  }
+  set reached [dict create]
+  set all_x {}
+  foreach inst $insts {
+    set xs [lmap pin [lindex [reach_forward $inst] 1] {expr {[$pin getInst] eq $macro ? [[$pin getBBox] xCenter] : [continue]}}]
+    if {[llength $xs] > 0} {
+      dict set reached $inst [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      lappend all_x {*}$xs
+    }
+  }
+  if {[llength $all_x] == 0} {
+    error "bitslice: the memory test engine of $wrapper reaches no pin of its macro"
+  }
+  set middle_x [expr {round([tcl::mathop::+ {*}$all_x] / double([llength $all_x]))}]
+  set rows [pin_rows $macro [[lindex [$macro getITerms] 0] getBBox]]
+  foreach iterm [$macro getITerms] {
+    if {[string match "*BIST_CLK" [[$iterm getMTerm] getName]]} {
+      set rows [pin_rows $macro [$iterm getBBox]]
+    }
+  }
+  foreach inst $insts {
+    set pin_x [expr {[dict exists $reached $inst] ? [dict get $reached $inst] : $middle_x}]
+    lassign [place_at_pin $inst $macro $rows $pin_x] x y
+    dict set captured $inst 1
+    lappend slots [list [$inst getName] test [$macro getName] - - $x $y]
+  }
+  puts "bitslice: memory test engine of $wrapper, [llength $insts] registers beside [$macro getName]"
 }
 
 # BIT-SLICE REGISTERS
@@ -307,52 +398,6 @@ dict for {array insts} $members {
 # - output: an array that feeds only other units or ports stands in its unit's last column, in the middle band.
 # - unit: any other array, such as the counter behind a clock gate, stands in its unit's first column, in the
 #   middle band.
-
-# Registers, memory input pins and ports that a register reaches through logic alone. Only the D pin of a
-# register counts, so the scan chain links no registers.
-proc reach_forward {inst} {
-  set registers [dict create]
-  set pins {}
-  set ports 0
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  set seen [dict create]
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    set net [lindex $nets $i]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    if {[llength [$net getBTerms]] > 0} {
-      set ports 1
-    }
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set cell [$load getInst]
-      set master [$cell getMaster]
-      if {[$master isBlock]} {
-        lappend pins $load
-      } elseif {[is_register $cell]} {
-        if {[[$load getMTerm] getName] eq "D"} {
-          dict set registers $cell 1
-        }
-      } elseif {![$master isSequential]} {
-        foreach output [$cell getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return [list [dict keys $registers] $pins $ports]
-}
 
 proc unit_of_inst {inst} {
   return [lindex [split [register_name $inst] ./] 0]

@@ -128,3 +128,25 @@ proc clusters {items size} {
   set half [expr {int(ceil([llength $items] / double($size) / 2)) * $size}]
   return [concat [clusters [lrange $items 0 [expr {$half - 1}]] $size] [clusters [lrange $items $half end] $size]]
 }
+
+# Inverters that hang on net or behind its buffers. Their outputs are held by case analysis as the net is, so
+# repair leaves them alone too.
+proc inverted_copies {net} {
+  set copies {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match "sg13g2_inv_*" [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend copies [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $copies
+}

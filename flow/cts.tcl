@@ -156,9 +156,17 @@ set test_buffers [lmap name $::env(TEST_TREE_BUFFERS) {$db findMaster $name}]
 foreach spec $::env(TEST_TREES) {
   lassign [split $spec :] port pin
   set net [[$block findBTerm $port] getNet]
+  set copies [inverted_copies $net]
   lassign [buffer_tree $net $pin $test_buffers $::env(TEST_TREE_FANOUT) "${port}_rebuilt_tree" $::env(TEST_TREE_REACH)] \
     sinks buffers levels
   puts "cts: $port to $sinks pins through $buffers buffers in $levels levels"
+  set index 0
+  foreach copy $copies {
+    lassign [buffer_tree $copy * $test_buffers $::env(TEST_TREE_FANOUT) "${port}_inverted_rebuilt_tree_$index" \
+      $::env(TEST_TREE_REACH)] sinks buffers levels
+    puts "cts: inverted $port to $sinks pins through $buffers buffers in $levels levels"
+    incr index
+  }
 }
 detailed_placement
 

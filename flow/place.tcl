@@ -59,15 +59,24 @@ detailed_placement
 # TEST PIN TREES
 # Repair leaves alone the nets that case analysis holds constant, which are scan_en and test_mode in both modes,
 # and placement has moved their loads since the scan step. Their trees are therefore built again from the legal
-# positions, with repeaters where a load lies far from its port.
+# positions, with repeaters where a load lies far from its port. An inverted copy of a test port, such as the one
+# that holds the memories idle in shift, is constant as well and gets a tree of its own.
 set db [ord::get_db]
 set test_buffers [lmap name $::env(TEST_TREE_BUFFERS) {$db findMaster $name}]
 foreach spec $::env(TEST_TREES) {
   lassign [split $spec :] port pin
   set net [[$block findBTerm $port] getNet]
+  set copies [inverted_copies $net]
   lassign [buffer_tree $net $pin $test_buffers $::env(TEST_TREE_FANOUT) "${port}_tree" $::env(TEST_TREE_REACH)] \
     sinks buffers levels
   puts "place: $port to $sinks pins through $buffers buffers in $levels levels"
+  set index 0
+  foreach copy $copies {
+    lassign [buffer_tree $copy * $test_buffers $::env(TEST_TREE_FANOUT) "${port}_inverted_tree_$index" \
+      $::env(TEST_TREE_REACH)] sinks buffers levels
+    puts "place: inverted $port to $sinks pins through $buffers buffers in $levels levels"
+    incr index
+  }
 }
 detailed_placement
 optimize_mirroring

@@ -71,6 +71,7 @@ export BITSLICE_BITS = 24
 export BITSLICE_COPY_PATTERN = ^(select|result_swap)_q$$
 export BITSLICE_DELAY_PATTERN = [._]delay_(re|im)_q$$
 export BITSLICE_CAPTURE_ROWS = 2
+export BITSLICE_TEST_PATTERN = [.]u_test[.]
 export RESET_TREE_BUFFER = sg13g2_buf_4
 export RESET_TREE_FANOUT = 8
 export PORT_BUFFER = sg13g2_buf_4

@@ -25,6 +25,17 @@ module ric_memory_test_control (
   input  ric_pkg::ric_test_result_t  [4:0] engine
 );
 
+  function automatic ric_pkg::ric_test_result_t result_of(input ric_pkg::ric_test_result_t [4:0] engines,
+                                                           input logic [2:0] macro);
+    case (macro)
+      3'd0:    result_of = engines[0];
+      3'd1:    result_of = engines[1];
+      3'd2:    result_of = engines[2];
+      3'd3:    result_of = engines[3];
+      default: result_of = engines[4];
+    endcase
+  endfunction
+
   function automatic logic [2:0] lowest(input logic [4:0] flags);
     lowest = '0;
     for (int m = 4; m >= 0; m--) begin
@@ -123,6 +134,7 @@ module ric_memory_test_control (
   logic [2:0] first_macro_q;
   logic [4:0] selected_failed;
   logic [2:0] first_macro;
+  ric_pkg::ric_test_result_t first_result;
 
   // verilator lint_off SYNCASYNCNET
   ric_clock_gate u_result_gate (
@@ -135,6 +147,7 @@ module ric_memory_test_control (
 
   assign selected_failed = failed & select_q;
   assign first_macro = first_valid_q ? first_macro_q : lowest(selected_failed);
+  assign first_result = result_of(engine, first_macro);
 
   always_ff @(posedge clk_result or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,8 +183,8 @@ module ric_memory_test_control (
       result_fail <= selected_failed;
       if (selected_failed != '0) begin
         result_macro <= first_macro;
-        result_address <= engine[first_macro].fail_address;
-        result_bit <= engine[first_macro].fail_bit;
+        result_address <= first_result.fail_address;
+        result_bit <= first_result.fail_bit;
       end
     end else if (!first_valid_q && (selected_failed != '0)) begin
       first_valid_q <= 1'b1;

@@ -150,7 +150,9 @@ foreach inst [$block getInsts] {
 # TEST PIN TREES
 # The tree builder moves each clock gate to the middle of its registers, which left the SCE pin of one gate
 # 1,200 um from its scan_en leaf buffer. Repair leaves alone the nets that case analysis holds constant, so the
-# trees of the test pins are built again from the new positions, as placement builds them.
+# trees of the test pins are built again from the new positions, as placement builds them. They are then kept
+# from repair, which does not take an inverted copy of a port for a constant and, once the global-route repair
+# also buffered by length, resized the roots of the port trees down to buf_1.
 source [file join [file dirname [info script]] buffer_tree.tcl]
 set test_buffers [lmap name $::env(TEST_TREE_BUFFERS) {$db findMaster $name}]
 foreach spec $::env(TEST_TREES) {
@@ -160,11 +162,16 @@ foreach spec $::env(TEST_TREES) {
   lassign [buffer_tree $net $pin $test_buffers $::env(TEST_TREE_FANOUT) "${port}_rebuilt_tree" $::env(TEST_TREE_REACH)] \
     sinks buffers levels
   puts "cts: $port to $sinks pins through $buffers buffers in $levels levels"
+  set_dont_touch [concat [get_nets -quiet "${port}_rebuilt_tree_*"] [get_nets [$net getName]]]
+  set_dont_touch [get_cells -quiet "${port}_rebuilt_tree_buffer_*"]
   set index 0
   foreach copy $copies {
     lassign [buffer_tree $copy * $test_buffers $::env(TEST_TREE_FANOUT) "${port}_inverted_rebuilt_tree_$index" \
       $::env(TEST_TREE_REACH)] sinks buffers levels
     puts "cts: inverted $port to $sinks pins through $buffers buffers in $levels levels"
+    set held [get_nets -quiet "${port}_inverted_rebuilt_tree_${index}_*"]
+    set_dont_touch [concat $held [get_nets [$copy getName]]]
+    set_dont_touch [get_cells -quiet "${port}_inverted_rebuilt_tree_${index}_buffer_*"]
     incr index
   }
 }

@@ -49,11 +49,13 @@ report_tns -min >> $reports/global_route_slack_before_repair.rpt
 # Slew keeps a margin here, because extraction of the routed wires lengthened a few edges that the estimates put
 # right at the limit, and sign-off's slow corner takes the rules' capacitance times 1.12. At a margin of 10% two
 # scan and data nets of the first gated layout still reached 0.74 ns there, and at 20% one multiplier tree net
-# of the next layout reached 0.703 ns.
+# of the next layout reached 0.703 ns. At 30% the enable of the engine's output gate, one buffer driving 1.4 mm
+# from the gate's flush counter in the engine's first column, reached 0.705 ns, so nets longer than any that met
+# the limit get repeaters by length as well. At 800 um the repeaters cost the engine's gate enables 0.3 ns.
 global_route -start_incremental
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
 repair_timing -skip_pin_swap -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repaired.rpt
 

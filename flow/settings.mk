@@ -62,7 +62,10 @@ export PDN_TOP_STRAP_WIDTH = 2.2
 export PDN_TOP_STRAP_PITCH = 75.6
 
 # PLACE
-export PLACE_DENSITY = 0.60
+# The memory test and the spare cells took the starting utilization from 55.2% to 57.7%. At a target of 0.60 the
+# placer then spread the engine's multiplier logic up to 475 um east of its register columns, which cost 0.3 ns
+# of setup and 1.9 mW in repair buffers. At 0.66 that logic stays beside its columns again.
+export PLACE_DENSITY = 0.66
 export BITSLICE_UNITS = u_window u_fft_engine u_synthesis u_overlap_add u_subtract
 export BITSLICE_RE_PATTERN = (^|[_./])(re|real)([_./\[]|$$)
 export BITSLICE_IM_PATTERN = (^|[_./])(im|imag)([_./\[]|$$)
@@ -123,6 +126,7 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 export GRT_SETUP_SLACK_MARGIN = 0.1
 export GRT_SLEW_MARGIN = 30
+export GRT_MAX_WIRE_LENGTH = 1200
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 10
 export ROUTE_THREADS = 8

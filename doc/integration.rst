@@ -289,8 +289,49 @@ Scan does not reach these parts:
 No test patterns were generated, and capture with ``test_mode`` = 1 and ``scan_en`` = 0 was not simulated, so the
 fault coverage of scan is not known (*Verification*, Scan shift).
 
-The macros' BIST inputs are tied inactive inside the block, and no port reaches them or the arrays. Memory test
-is left to the SoC and is open.
+The memory test below reaches every array at speed through the macros' BIST pins, so the arrays that scan
+does not reach are tested on request over APB.
+
+Memory test
+-----------
+
+Each instance tests its five SRAM macros at speed on request over APB. The test is March C- with three elements
+for the write bit mask, 14 operations a word on every word and bit, through the macros' own BIST pins, and it
+reports a pass or a fail for each macro with the first failing address and bit (*Sunbird-RIC specification*,
+Memory test). It needs no port beyond the APB and the clocks, and the SoC's four instances can be tested together.
+
+Procedure for each instance:
+
+1. Stop the input stream. Beats that arrive during the test are dropped, and the output carries no beat.
+2. If the status of the last chirp is wanted, read it first. The test resets the core pipeline, and the chirp
+   count starts again at 0.
+3. Write MTEST_CTRL = 0x00001F01 (all five macros, start). Other select values test fewer macros in the same time.
+4. Poll MTEST_STATUS until busy (bit 0) is 0. The test takes 3,589 ``clk_core`` cycles, 25.6 us at 140 MHz,
+   whatever the selection, and busy falls a few ``pclk`` cycles later.
+5. Read MTEST_STATUS: done (bit 1) must be 1 and aborted (bit 2) 0. Bits 12:8 give a pass and bits 20:16 a fail
+   for each selected macro. If a fail is set, MTEST_RESULT gives the first failing macro (bits 2:0), address
+   (bits 15:8) and lowest failing bit (bits 20:16), with bit 31 set.
+6. Restart the input stream. No reset is needed. The first chirp is processed like the first chirp after a core
+   reset, with the configuration committed on the APB side.
+
+=====  ====================================  =========================
+macro  instance                              content
+=====  ====================================  =========================
+0      ``u_frame_buffer.u_frame_ram``        frame buffer
+1      ``u_spectrogram.u_spectrum_ram0``     spectrogram, even frames
+2      ``u_spectrogram.u_spectrum_ram1``     spectrogram, odd frames
+3      ``u_overlap_add.u_overlap_ram``       overlap buffer
+4      ``u_raw_delay.u_delay_ram``           raw delay
+=====  ====================================  =========================
+
+- Writing MTEST_CTRL with inject (bit 1) set makes every selected macro fail at inject_address (bits 31:24) and
+  inject_bit (bits 20:16), which checks the compare and result path on a good part.
+- A start while busy is 1 is ignored. A core reset during a test ends it with done and aborted set. An APB reset
+  ends it without a result. ``test_mode`` ends it with done and aborted set.
+- ``scan_en`` holds every macro idle, so a scan shift can't write an array, but it leaves the test and its
+  registers undefined. Both resets must follow any scan operation before the memory test is used.
+- The test is not a retention test and does not test the macros' second ports beyond what the block uses (port
+  A's read path and port B's write path of the two-port macros).
 
 Power
 -----
@@ -367,8 +408,8 @@ Known limitations and open items
 ==============================================  =======================================================  ============
 item                                            figure                                                   run or state
 ==============================================  =======================================================  ============
-memory test                                     BIST inputs tied inactive, no port reaches the macros,   open
-                                                left to the SoC
+memory test                                     March C- with mask elements on all five macros over      closed
+                                                APB; intra-word coupling not claimed, no retention test
 scan fault coverage                             no patterns generated, capture not simulated             open
 all-pass round trip at ``ENGINE_WIDTH`` 14      up to 52 units of the 16-bit output against the model    width-01
                                                 check's bound of 16, an expected failure of that check

@@ -126,6 +126,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow; in the RTL scan_in is unread and scan_out is tied low"
 
+# RTL COMPARISON
+[[retimed]]
+registers = ["u_fft_engine.result_swap_q", "u_fft_engine.out_re", "u_fft_engine.out_im"]
+reason = "the four copies of the output swap select are kept in the netlist, one for each group of output bits, while the check's reading of the RTL merges them into one, so the output register's next state is compared with copies that the RTL no longer has; the layout netlist is proved equal to the RTL by the project's own equivalence run (make equivalence-layout, scan_en held at 0)"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

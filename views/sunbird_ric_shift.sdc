@@ -14,379 +14,405 @@ create_clock -name pclk -period 40.0000 [get_ports {pclk}]
 set_clock_uncertainty -setup 0.6000 pclk
 set_clock_uncertainty -hold 0.0500 pclk
 set_propagated_clock [get_clocks {pclk}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_penable}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_penable}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_psel}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_psel}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_penable}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_penable}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_psel}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_psel}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pwrite}]
 set_input_delay 0.0000 -clock [get_clocks {pclk}] -add_delay [get_ports {presetn}]
 set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay [get_ports {rst_core_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[7]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pready}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pready}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_multiplier1.tree_sum_im_q[28]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 3.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pready}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pready}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 3.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_fft_engine.u_stage1.delay_im_q[5][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 8.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.beta[3]$_DFF_PP0_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_core}]\
-    -to [list [get_pins {u_apb_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]\
+    -to [list [get_pins {u_apb_regs.u_test_done_sync.first_stage$_DFF_PP0_/D}]\
+           [get_pins {u_apb_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]\
            [get_pins {u_config_sync.u_acknowledge_sync.first_stage$_DFF_PP0_/D}]\
            [get_pins {u_config_sync.u_request_sync.first_stage$_DFF_PP0_/D}]\
-           [get_pins {u_core_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]] 5.0000
+           [get_pins {u_core_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]\
+           [get_pins {u_memory_test_control.u_request_sync.first_stage$_DFF_PP0_/D}]\
+           [get_pins {u_test_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]] 5.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {pclk}]\
-    -to [list [get_pins {u_apb_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]\
+    -to [list [get_pins {u_apb_regs.u_test_done_sync.first_stage$_DFF_PP0_/D}]\
+           [get_pins {u_apb_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]\
            [get_pins {u_config_sync.u_acknowledge_sync.first_stage$_DFF_PP0_/D}]\
            [get_pins {u_config_sync.u_request_sync.first_stage$_DFF_PP0_/D}]\
-           [get_pins {u_core_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]] 5.0000
+           [get_pins {u_core_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]\
+           [get_pins {u_memory_test_control.u_request_sync.first_stage$_DFF_PP0_/D}]\
+           [get_pins {u_test_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]] 5.0000
+set_max_delay -ignore_clock_latency\
+    -from [list [get_cells {u_apb_regs.test_inject$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[0]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[1]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[2]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[3]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[4]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[5]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[6]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[7]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_bit[0]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_bit[1]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_bit[2]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_bit[3]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_bit[4]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_select[0]$_DFF_PP1_}]\
+           [get_cells {u_apb_regs.test_select[1]$_DFF_PP1_}]\
+           [get_cells {u_apb_regs.test_select[2]$_DFF_PP1_}]\
+           [get_cells {u_apb_regs.test_select[3]$_DFF_PP1_}]\
+           [get_cells {u_apb_regs.test_select[4]$_DFF_PP1_}]]\
+    -to [get_clocks {clk_core}] 5.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_config_sync.config_transfer[0]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[10]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[11]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[12]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[12]$_DFF_P__55759}]\
+           [get_cells {u_config_sync.config_transfer[12]$_DFF_P__60205}]\
            [get_cells {u_config_sync.config_transfer[13]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[14]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[15]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[16]$_DFF_P_}]\
+           [get_cells {u_config_sync.config_transfer[16]$_DFF_P__60200}]\
            [get_cells {u_config_sync.config_transfer[17]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[18]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[19]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[1]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[20]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[21]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[21]$_DFF_P__55755}]\
            [get_cells {u_config_sync.config_transfer[22]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[22]$_DFF_P__55766}]\
+           [get_cells {u_config_sync.config_transfer[22]$_DFF_P__60203}]\
            [get_cells {u_config_sync.config_transfer[23]$_DFF_P_}]\
+           [get_cells {u_config_sync.config_transfer[23]$_DFF_P__60198}]\
            [get_cells {u_config_sync.config_transfer[24]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[25]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[26]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[27]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[27]$_DFF_P__55758}]\
            [get_cells {u_config_sync.config_transfer[28]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[29]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[2]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[2]$_DFF_P__55764}]\
            [get_cells {u_config_sync.config_transfer[30]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[31]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[32]$_DFF_P_}]\
@@ -396,6 +422,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config_sync.config_transfer[36]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[37]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[38]$_DFF_P_}]\
+           [get_cells {u_config_sync.config_transfer[38]$_DFF_P__60195}]\
            [get_cells {u_config_sync.config_transfer[39]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[3]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[40]$_DFF_P_}]\
@@ -404,33 +431,30 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config_sync.config_transfer[43]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[44]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[45]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[45]$_DFF_P__55769}]\
            [get_cells {u_config_sync.config_transfer[46]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[47]$_DFF_P_}]\
+           [get_cells {u_config_sync.config_transfer[47]$_DFF_P__60199}]\
            [get_cells {u_config_sync.config_transfer[4]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[5]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[6]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[6]$_DFF_P__55762}]\
            [get_cells {u_config_sync.config_transfer[7]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[8]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[9]$_DFF_P_}]\
+           [get_cells {u_config_sync.config_transfer[9]$_DFF_P__60204}]\
            [get_cells {u_config_sync.config_transfer_commit$_DFF_P_}]]\
     -to [get_clocks {clk_core}] 5.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_config_sync.status_transfer[0]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[10]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[10]$_DFF_P__55779}]\
            [get_cells {u_config_sync.status_transfer[11]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[11]$_DFF_P__55782}]\
            [get_cells {u_config_sync.status_transfer[12]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[13]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[14]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[15]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[15]$_DFF_P__55789}]\
            [get_cells {u_config_sync.status_transfer[16]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[16]$_DFF_P__60210}]\
            [get_cells {u_config_sync.status_transfer[17]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[18]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[18]$_DFF_P__55767}]\
            [get_cells {u_config_sync.status_transfer[19]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[1]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[20]$_DFF_P_}]\
@@ -438,16 +462,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config_sync.status_transfer[22]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[23]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[24]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[24]$_DFF_P__55768}]\
            [get_cells {u_config_sync.status_transfer[25]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[26]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[27]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[28]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[29]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[2]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[2]$_DFF_P__60208}]\
            [get_cells {u_config_sync.status_transfer[30]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[30]$_DFF_P__60214}]\
            [get_cells {u_config_sync.status_transfer[31]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[31]$_DFF_P__55771}]\
            [get_cells {u_config_sync.status_transfer[32]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[33]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[34]$_DFF_P_}]\
@@ -455,7 +479,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config_sync.status_transfer[36]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[37]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[38]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[38]$_DFF_P__55777}]\
            [get_cells {u_config_sync.status_transfer[39]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[3]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[40]$_DFF_P_}]\
@@ -473,10 +496,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config_sync.status_transfer[51]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[52]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[53]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[53]$_DFF_P__55773}]\
            [get_cells {u_config_sync.status_transfer[54]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[55]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[55]$_DFF_P__60215}]\
            [get_cells {u_config_sync.status_transfer[56]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[56]$_DFF_P__60206}]\
            [get_cells {u_config_sync.status_transfer[57]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[58]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[59]$_DFF_P_}]\
@@ -486,31 +510,63 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config_sync.status_transfer[62]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[63]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[64]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[64]$_DFF_P__60209}]\
            [get_cells {u_config_sync.status_transfer[65]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[66]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[67]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[68]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[69]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[6]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[6]$_DFF_P__55780}]\
+           [get_cells {u_config_sync.status_transfer[6]$_DFF_P__60217}]\
            [get_cells {u_config_sync.status_transfer[70]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[71]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[72]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[72]$_DFF_P__55785}]\
            [get_cells {u_config_sync.status_transfer[73]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[74]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[75]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[76]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[77]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[77]$_DFF_P__60219}]\
            [get_cells {u_config_sync.status_transfer[78]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[79]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[7]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[7]$_DFF_P__60218}]\
            [get_cells {u_config_sync.status_transfer[80]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[81]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[81]$_DFF_P__60211}]\
            [get_cells {u_config_sync.status_transfer[82]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[8]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[9]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer_new$_DFF_P_}]]\
+    -to [get_clocks {pclk}] 5.0000
+set_max_delay -ignore_clock_latency\
+    -from [list [get_cells {u_memory_test_control.result_aborted$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[0]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[1]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[2]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[3]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[4]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[5]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[6]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[7]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_bit[0]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_bit[1]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_bit[2]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_bit[3]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_bit[4]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_fail[0]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_fail[1]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_fail[2]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_fail[3]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_fail[4]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_macro[0]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_macro[1]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_macro[2]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_pass[0]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_pass[1]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_pass[2]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_pass[3]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_pass[4]$_DFFE_PP0P_}]]\
     -to [get_clocks {pclk}] 5.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {presetn}]\
@@ -518,39 +574,60 @@ set_max_delay -ignore_clock_latency\
 set_false_path -hold\
     -from [list [get_clocks {clk_core}]\
            [get_clocks {pclk}]]\
-    -to [list [get_pins {u_apb_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]\
+    -to [list [get_pins {u_apb_regs.u_test_done_sync.first_stage$_DFF_PP0_/D}]\
+           [get_pins {u_apb_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]\
            [get_pins {u_config_sync.u_acknowledge_sync.first_stage$_DFF_PP0_/D}]\
            [get_pins {u_config_sync.u_request_sync.first_stage$_DFF_PP0_/D}]\
-           [get_pins {u_core_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]]
+           [get_pins {u_core_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]\
+           [get_pins {u_memory_test_control.u_request_sync.first_stage$_DFF_PP0_/D}]\
+           [get_pins {u_test_reset_sync.u_release_sync.first_stage$_DFF_PN0_/D}]]
 set_false_path -hold\
-    -from [list [get_cells {u_config_sync.config_transfer[0]$_DFF_P_}]\
+    -from [list [get_cells {u_apb_regs.test_inject$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[0]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[1]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[2]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[3]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[4]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[5]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[6]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_address[7]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_bit[0]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_bit[1]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_bit[2]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_bit[3]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_inject_bit[4]$_DFF_PP0_}]\
+           [get_cells {u_apb_regs.test_select[0]$_DFF_PP1_}]\
+           [get_cells {u_apb_regs.test_select[1]$_DFF_PP1_}]\
+           [get_cells {u_apb_regs.test_select[2]$_DFF_PP1_}]\
+           [get_cells {u_apb_regs.test_select[3]$_DFF_PP1_}]\
+           [get_cells {u_apb_regs.test_select[4]$_DFF_PP1_}]\
+           [get_cells {u_config_sync.config_transfer[0]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[10]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[11]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[12]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[12]$_DFF_P__55759}]\
+           [get_cells {u_config_sync.config_transfer[12]$_DFF_P__60205}]\
            [get_cells {u_config_sync.config_transfer[13]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[14]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[15]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[16]$_DFF_P_}]\
+           [get_cells {u_config_sync.config_transfer[16]$_DFF_P__60200}]\
            [get_cells {u_config_sync.config_transfer[17]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[18]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[19]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[1]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[20]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[21]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[21]$_DFF_P__55755}]\
            [get_cells {u_config_sync.config_transfer[22]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[22]$_DFF_P__55766}]\
+           [get_cells {u_config_sync.config_transfer[22]$_DFF_P__60203}]\
            [get_cells {u_config_sync.config_transfer[23]$_DFF_P_}]\
+           [get_cells {u_config_sync.config_transfer[23]$_DFF_P__60198}]\
            [get_cells {u_config_sync.config_transfer[24]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[25]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[26]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[27]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[27]$_DFF_P__55758}]\
            [get_cells {u_config_sync.config_transfer[28]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[29]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[2]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[2]$_DFF_P__55764}]\
            [get_cells {u_config_sync.config_transfer[30]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[31]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[32]$_DFF_P_}]\
@@ -560,6 +637,7 @@ set_false_path -hold\
            [get_cells {u_config_sync.config_transfer[36]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[37]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[38]$_DFF_P_}]\
+           [get_cells {u_config_sync.config_transfer[38]$_DFF_P__60195}]\
            [get_cells {u_config_sync.config_transfer[39]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[3]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[40]$_DFF_P_}]\
@@ -568,33 +646,30 @@ set_false_path -hold\
            [get_cells {u_config_sync.config_transfer[43]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[44]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[45]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[45]$_DFF_P__55769}]\
            [get_cells {u_config_sync.config_transfer[46]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[47]$_DFF_P_}]\
+           [get_cells {u_config_sync.config_transfer[47]$_DFF_P__60199}]\
            [get_cells {u_config_sync.config_transfer[4]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[5]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[6]$_DFF_P_}]\
-           [get_cells {u_config_sync.config_transfer[6]$_DFF_P__55762}]\
            [get_cells {u_config_sync.config_transfer[7]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[8]$_DFF_P_}]\
            [get_cells {u_config_sync.config_transfer[9]$_DFF_P_}]\
+           [get_cells {u_config_sync.config_transfer[9]$_DFF_P__60204}]\
            [get_cells {u_config_sync.config_transfer_commit$_DFF_P_}]]\
     -to [get_clocks {clk_core}]
 set_false_path -hold\
     -from [list [get_cells {u_config_sync.status_transfer[0]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[10]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[10]$_DFF_P__55779}]\
            [get_cells {u_config_sync.status_transfer[11]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[11]$_DFF_P__55782}]\
            [get_cells {u_config_sync.status_transfer[12]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[13]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[14]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[15]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[15]$_DFF_P__55789}]\
            [get_cells {u_config_sync.status_transfer[16]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[16]$_DFF_P__60210}]\
            [get_cells {u_config_sync.status_transfer[17]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[18]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[18]$_DFF_P__55767}]\
            [get_cells {u_config_sync.status_transfer[19]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[1]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[20]$_DFF_P_}]\
@@ -602,16 +677,16 @@ set_false_path -hold\
            [get_cells {u_config_sync.status_transfer[22]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[23]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[24]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[24]$_DFF_P__55768}]\
            [get_cells {u_config_sync.status_transfer[25]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[26]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[27]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[28]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[29]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[2]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[2]$_DFF_P__60208}]\
            [get_cells {u_config_sync.status_transfer[30]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[30]$_DFF_P__60214}]\
            [get_cells {u_config_sync.status_transfer[31]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[31]$_DFF_P__55771}]\
            [get_cells {u_config_sync.status_transfer[32]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[33]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[34]$_DFF_P_}]\
@@ -619,7 +694,6 @@ set_false_path -hold\
            [get_cells {u_config_sync.status_transfer[36]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[37]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[38]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[38]$_DFF_P__55777}]\
            [get_cells {u_config_sync.status_transfer[39]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[3]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[40]$_DFF_P_}]\
@@ -637,10 +711,11 @@ set_false_path -hold\
            [get_cells {u_config_sync.status_transfer[51]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[52]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[53]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[53]$_DFF_P__55773}]\
            [get_cells {u_config_sync.status_transfer[54]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[55]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[55]$_DFF_P__60215}]\
            [get_cells {u_config_sync.status_transfer[56]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[56]$_DFF_P__60206}]\
            [get_cells {u_config_sync.status_transfer[57]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[58]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[59]$_DFF_P_}]\
@@ -650,31 +725,61 @@ set_false_path -hold\
            [get_cells {u_config_sync.status_transfer[62]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[63]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[64]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[64]$_DFF_P__60209}]\
            [get_cells {u_config_sync.status_transfer[65]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[66]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[67]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[68]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[69]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[6]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[6]$_DFF_P__55780}]\
+           [get_cells {u_config_sync.status_transfer[6]$_DFF_P__60217}]\
            [get_cells {u_config_sync.status_transfer[70]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[71]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[72]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer[72]$_DFF_P__55785}]\
            [get_cells {u_config_sync.status_transfer[73]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[74]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[75]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[76]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[77]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[77]$_DFF_P__60219}]\
            [get_cells {u_config_sync.status_transfer[78]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[79]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[7]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[7]$_DFF_P__60218}]\
            [get_cells {u_config_sync.status_transfer[80]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[81]$_DFF_P_}]\
+           [get_cells {u_config_sync.status_transfer[81]$_DFF_P__60211}]\
            [get_cells {u_config_sync.status_transfer[82]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[8]$_DFF_P_}]\
            [get_cells {u_config_sync.status_transfer[9]$_DFF_P_}]\
-           [get_cells {u_config_sync.status_transfer_new$_DFF_P_}]]\
+           [get_cells {u_config_sync.status_transfer_new$_DFF_P_}]\
+           [get_cells {u_memory_test_control.result_aborted$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[0]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[1]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[2]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[3]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[4]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[5]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[6]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_address[7]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_bit[0]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_bit[1]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_bit[2]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_bit[3]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_bit[4]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_fail[0]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_fail[1]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_fail[2]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_fail[3]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_fail[4]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_macro[0]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_macro[1]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_macro[2]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_pass[0]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_pass[1]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_pass[2]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_pass[3]$_DFFE_PP0P_}]\
+           [get_cells {u_memory_test_control.result_pass[4]$_DFFE_PP0P_}]]\
     -to [get_clocks {pclk}]
 set_false_path -hold\
     -from [list [get_ports {presetn}]\

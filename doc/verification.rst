@@ -18,10 +18,10 @@ The bench top ``sunbird_ric_tb`` instantiates the design as ``dut`` with two age
   run draws the same stream in every simulator and from every seed.
 
 ``clk_core`` runs at the period given by ``+period_ns`` (7.1428 ns by default) and ``pclk`` at 20 ns,
-starting 3.3 ns late so that the two clocks never keep a fixed phase. ``scan_en``, ``test_mode`` and
-``scan_in`` are held at 0. Both resets are asserted 1 ns after the start and released in the middle of a
-cycle of their own clock, ``presetn`` after three ``pclk`` edges and ``rst_core_n`` after twelve
-``clk_core`` edges.
+starting 3.3 ns late so that the two clocks never keep a fixed phase. ``scan_in`` is held at 0, and so are
+``scan_en`` and ``test_mode`` except in the memory tests of ``bypass``. Both resets are asserted 1 ns after
+the start and released in the middle of a cycle of their own clock, ``presetn`` after three ``pclk`` edges
+and ``rst_core_n`` after twelve ``clk_core`` edges.
 
 Time base
 ~~~~~~~~~
@@ -31,6 +31,13 @@ The stream agent counts the rising edges at which ``rst_core_n`` is high. The se
 begins it, and outputs sampled at the edge that ends it belong to cycle ``c``. Each release of
 ``rst_core_n`` starts a new epoch with its own cycle 0, in which the agent plays its beat list from the
 start again.
+
+A memory test resets the pipeline without a port reset, so the agent also counts every rising edge and keeps
+the times of the last 16. The APB master records the ``pclk`` edge that ends each access phase, and edge 1 of
+a test is the first ``clk_core`` edge after the one that ends the starting write, as in the specification's
+run-time table. The agent ends its epoch at edge 3, from which the pipeline is in reset, and begins a new
+epoch at edge 3594, which begins cycle 0. At the default period every rising edge of ``clk_core`` falls on
+an odd number of picoseconds and every ``pclk`` edge on an even one, so edge 1 is never ambiguous.
 
 Checks in every cycle
 ~~~~~~~~~~~~~~~~~~~~~
@@ -42,7 +49,8 @@ Checks in every cycle
   input beat with the same ``tlast``, and an output beat with no input beat left is an error. In the runs
   with bypass, ``tdata`` must also be the input sample times 16.
 * ``m_axis_tvalid`` must be 0 while ``rst_core_n`` is asserted and until cycle 0, and ``m_axis_tdata`` and
-  ``m_axis_tlast`` must be 0 while it is asserted.
+  ``m_axis_tlast`` must be 0 while it is asserted. While a memory test holds the pipeline, from edge 4 of
+  the test to cycle -1 of the next epoch, all three must be 0.
 * From the second edge after a reset is first asserted, ``m_axis_tvalid``, ``m_axis_tlast``, ``apb_pready``
   and ``apb_pslverr`` must never be unknown, nor ``m_axis_tdata`` in a beat. This matters in the four-state
   simulator only.
@@ -87,7 +95,8 @@ Runs
 ----
 
 The runs are chosen by ``+test``. Times are wall-clock seconds on the current RTL, for the whole run
-including start-up, in Verilator (two states) and in the simulator (four states, compile included).
+including start-up, in Verilator (two states, the least of seven runs) and in the simulator (four states,
+compile included, the least of four or five runs).
 
 .. list-table::
    :header-rows: 1
@@ -100,68 +109,74 @@ including start-up, in Verilator (two states) and in the simulator (four states,
    * - ``workload``
      - ``workload``
      - four chirps of 512 samples, bit-exact output, every status, throughput and latency figures
-     - 0.11
-     - 1.52
+     - 0.20
+     - 2.06
    * - ``chirps``
      - ``chirps``
      - six closely spaced chirps on all four phases with gaps, skipped slots and a dropped second beat, every
        field of the set changed between chirps, one chirp that keeps the previous set, every status, then
        ``beat_overflow`` and ``status_new`` and their clearing
-     - 0.12
-     - 1.45
+     - 0.22
+     - 1.91
    * - ``saturation``
      - ``saturation``
      - full-scale ridges with mask width 31 (engine output saturates) and inverted samples with mask width 4
        (subtractor saturates), bit-exact
-     - 0.11
-     - 1.48
+     - 0.20
+     - 1.89
    * - ``bypass``
      - ``bypass``
-     - a bypassed chirp, bit-exact, each beat also held to the input times 16, its status still reported
-     - 0.04
-     - 1.05
+     - a bypassed chirp, bit-exact, each beat also held to the input times 16, its status still reported;
+       then memory tests stopped by ``test_mode`` and started while it is 1, one interrupted by ``scan_en``
+       and both resets, and a test of three macros after them
+     - 0.16
+     - 1.47
    * - ``stream``
      - own
      - a bypassed stream of the bench's own, needing no model: random phases, skipped slots, a dropped
-       second beat, three chirps of which only the first requests a handshake
-     - 0.04
-     - 1.00
+       second beat, three chirps of which only the first requests a handshake; then a memory test started in
+       a fourth chirp with its output flowing, beats in every cycle of the test, and a chirp from cycle 0
+       after it
+     - 0.15
+     - 1.40
    * - ``reset_core``
      - ``workload``, ``core_reset``
      - ``rst_core_n`` alone at seven offsets after a handshake request and in mid-traffic, beats driven in
-       every cycle of each reset, the restarted stream bit-exact
-     - 0.23
-     - 1.57
+       every cycle of each reset, the restarted stream bit-exact; then ``rst_core_n`` during a memory test
+     - 0.43
+     - 2.57
    * - ``reset_apb``
      - ``apb_reset``
      - ``presetn`` alone inside chirps 1 and 2 and at seven offsets after handshake requests, register
        defaults, COMMIT cleared, the core keeping its set for every later chirp
-     - 0.17
-     - 1.57
+     - 0.31
+     - 2.58
    * - ``apb``
      - own
      - reset values, every RW bit, read-only, unmapped and misaligned addresses, the W1C bit
-       ``beat_overflow``
-     - 0.06
-     - 0.81
+       ``beat_overflow``; then memory tests of all five macros with register accesses during it, of two
+       macros with an injected failure and a start while busy, and one stopped by ``presetn``
+     - 0.27
+     - 1.88
    * - ``first_slot``
      - ``workload``, ``first_slot``
      - a core reset in mid-traffic, then a chirp whose first beat is in cycle 0 with a ridge from its first
-       sample, bit-exact from the first output beat
-     - 0.08
-     - 1.21
+       sample, bit-exact from the first output beat; then a memory test of all five macros with an injected
+       failure, and ``first_slot`` once more from the cycle 0 that the test's end begins
+     - 0.28
+     - 2.35
    * - ``config_change``
      - ``config_change``
      - sets written in mid-chirp, a chirp shorter than 256 slots, a chirp that keeps the previous set while
        a newer one is committed, a mask width change across a chirp boundary inside one frame, bit-exact
-     - 0.08
-     - 1.14
+     - 0.13
+     - 1.38
    * - ``idle_gap``
      - ``idle_gap``
      - gaps of more than 700 slots in which every clock gate closes, then chirps on other phases, one
        starting in the last slot of a hop with a new set, bit-exact
-     - 0.12
-     - 1.54
+     - 0.21
+     - 1.76
    * - ``tracking``
      - ``tracking``
      - four chirps of 512 samples, each with two ridges of different slope that cross in mid-chirp (twice
@@ -170,12 +185,16 @@ including start-up, in Verilator (two states) and in the simulator (four states,
        tracked in slot 0, in slot 1 or beside a second track, the new chirp's one or two ridges elsewhere,
        one pair closing a frame early for want of ``inside_end``; bit-exact, every status, and the model's
        mask lines judged against the ridges' true positions when the case is written
-     - 0.22
-     - 2.58
+     - 0.44
+     - 3.38
 
-All twelve runs pass in both simulators, in 1.5 s together in Verilator and 26.4 s in the simulator (commit 731ec77). They
-also pass in Verilator, with the RTL assertions active, from three random start states (``--x-initial
-unique`` with ``+verilator+rand+reset+2``) and from a start of all ones, as the mutant check runs them.
+On the RTL of commit 7fb1ea2 all twelve runs pass in both simulators, in 3.0 s together in Verilator and
+24.6 s in the simulator, against 1.9 s and 21.2 s for the bench and RTL before the memory test (commit
+ac2147f) on the same machine. They pass in both again on the controller of commit a359c66. About 0.5 s of the increase in Verilator is the memory tests, and the rest is
+the RTL's new logic, which slows the unchanged runs by about a quarter. The runs also pass in Verilator, with
+the RTL assertions active, from three random start states (``--x-initial unique`` with
+``+verilator+rand+reset+2``) and from a start of all ones, as the mutant check runs them, and in the
+simulator on the synthesized netlist with the kit's cell models.
 
 Figures
 ~~~~~~~
@@ -284,13 +303,158 @@ Register run
 ~~~~~~~~~~~~
 
 The ``apb`` run reads every register after reset, then writes walking ones, all ones, all zeros and two
-random words to each RW register and reads each back masked by its fields. Writes to ``ID`` and the track
-registers, and reads and writes at eight unmapped and six misaligned addresses (such as 0x104, which must not
-alias ``CTRL``, and 0x00A), must complete with ``pslverr`` = 1, read data 0 and no effect on any register.
-The default set is then committed and a short stream of zero samples starts at cycle 4000 with a second beat
-in its first slot. The handshake of the next chirp start carries ``beat_overflow``, which must read 1 with
-``status_new`` 0, survive a write of 1 to ``status_new`` and a write with every read-only bit set, and
-clear when 1 is written to it.
+random words to each RW register and reads each back masked by its fields. Writes to ``ID``, the track
+registers, ``MTEST_STATUS`` and ``MTEST_RESULT``, and reads and writes at eight unmapped and six misaligned
+addresses (such as 0x104, which must not alias ``CTRL``, 0x03C and 0x00A), must complete with ``pslverr`` =
+1, read data 0 and no effect on any register. The default set is then committed and a short stream of zero
+samples starts at cycle 4000 with a second beat in its first slot. The handshake of the next chirp start
+carries ``beat_overflow``, which must read 1 with ``status_new`` 0, survive a write of 1 to ``status_new``
+and a write with every read-only bit set, and clear when 1 is written to it. After the stream, ``MTEST_CTRL``
+gets the same walking patterns with its start bit cleared, and no test may start. The memory tests that
+follow are described below.
+
+Memory test runs
+~~~~~~~~~~~~~~~~
+
+Five runs start memory tests over APB, each in its own stimulus or after its case has been checked in full,
+so every case stays bit-exact in the functional mode. Every test is watched the same way:
+
+* Right after the starting write, ``MTEST_STATUS`` must read busy alone.
+* Until edge 3592, at which the controller ends the test, it is read about every microsecond and must read
+  busy alone, and ``MTEST_RESULT`` must read 0. From 140 edges before that it is read back to back.
+* From edge 3592 on, busy may still read 1, alone or with the result while the done handshake closes. It
+  must fall within 70 edges (500 ns). A read of busy 0 before edge 3592 fails, so a test that ends early is
+  seen.
+* Once busy is 0, ``MTEST_STATUS`` and ``MTEST_RESULT`` must hold the expected result, and a second read of
+  ``MTEST_STATUS`` must agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - select
+     - inject address, bit
+     - event during the test
+     - expected result
+   * - ``apb``
+     - 0x1F
+     - none
+     - every configuration register, ``STATUS`` and ``MTEST_CTRL`` read, ``THRESHOLD`` written and read back
+     - pass 0x1F
+   * - ``apb``
+     - 0x18
+     - 0x5A, 21
+     - ``MTEST_CTRL`` written with start and other fields, then without start
+     - fail 0x18, macro 3, address 0x5A, bit 21
+   * - ``apb``
+     - 0x1F
+     - none
+     - ``presetn`` from edge 300 for four ``pclk`` periods, with a start attempted while it is asserted
+     - every register at its reset value, no result afterwards
+   * - ``stream``
+     - 0x10
+     - 0xA5, 10
+     - started in a chirp with its output flowing, beats in every cycle of the test
+     - fail 0x10, macro 4, address 0xA5, bit 10
+   * - ``first_slot``
+     - 0x1F
+     - 0xFF, 31
+     - none, the case is played again afterwards
+     - fail 0x1F, macro 0, address 0xFF, bit 31
+   * - ``reset_core``
+     - 0x1F
+     - none
+     - ``rst_core_n`` from edge 300 for 8 cycles
+     - done and aborted, no pass or fail bit, busy 0 within 140 edges of the release
+   * - ``bypass``
+     - 0x04
+     - none
+     - ``test_mode`` from edge 200 for 3 cycles
+     - done and aborted, no pass or fail bit, busy 0 within 70 edges
+   * - ``bypass``
+     - 0x1F
+     - none
+     - started while ``test_mode`` is 1
+     - done and aborted, busy 0 within 70 edges
+   * - ``bypass``
+     - 0x1F
+     - none
+     - ``scan_en`` from edge 200 for 4 cycles, then both resets
+     - not read; every register at its reset value after the resets
+   * - ``bypass``
+     - 0x0B
+     - none
+     - none, started after the test above
+     - pass 0x0B
+
+With an injected failure every selected macro fails at the first read of the inject address, in element M1,
+so the lowest selected macro is reported with that address and bit. The three injected tests report macros
+3, 4 and 0, addresses 0x5A, 0xA5 and 0xFF and bits 21, 10 and 31, so every bit of ``fail_macro``,
+``fail_address`` and ``fail_bit`` is seen at 0 and at 1.
+
+Each mode change of the specification's table is checked as follows:
+
+* Start while the stream runs (``stream``). A fourth chirp is played after the three of the stream rules,
+  with its beats in adjacent pairs (phase 3, then phase 0 of the next slot). From 280 slots into it, with
+  its output flowing, the bench waits for the ``pclk`` cycle in which the starting write puts output beats
+  in the cycles that end at edges 3 and 4. The first must come, bit-exact, and the second must not, so the
+  edge at which the pipeline enters reset is exact. The stream agent then drives a beat with random data
+  and ``tlast`` in every cycle up to cycle -1 of the new epoch, and a chirp of 64 beats on random phases
+  from cycle 0. Every output must be 0 from edge 4 to cycle -1, none of the beats in between may appear,
+  and the chirp must come out 1024 cycles after its input, bypassed by the set that the reset-exit
+  handshake loads. A cycle 0 one edge early drops the chirp's first beat, and one edge late takes the beat
+  of cycle -1.
+* Start while a test runs (``apb``). Both writes complete without an error, ``MTEST_CTRL`` reads its
+  starting value after each and after the test, and the result is that of the running test's own
+  selection and inject fields.
+* APB reads during a test (every test, as above). In ``apb`` the other registers read as usual and a write
+  to ``THRESHOLD`` takes effect, and the test still passes.
+* Core reset during a test (``reset_core``, after ``core_reset`` is complete). The first read of
+  ``MTEST_STATUS`` comes in the first ``pclk`` cycle after the release. Beats are driven in every cycle of
+  the hold and the reset, and none may appear.
+* APB reset during a test (``apb``). The first read, in the first ``pclk`` cycle after the release, must
+  return ``MTEST_STATUS`` 0, and then every register its reset value. By the specification the request's
+  fall has passed the core's synchronizer at edge 2 after ``presetn`` falls, the hold falls within four
+  cycles of that, and the pipeline begins cycle 0 two edges later, so by edge 8. The stream agent begins its
+  epoch at edge 8, and eight zero beats from its cycle 0 must all come out 1024 cycles later. A zero sample
+  leaves as 0 under any set, so no model is needed. ``MTEST_STATUS`` must still read 0 after them.
+* ``scan_en`` during a test (``bypass``). On a netlist ``scan_en`` = 1 shifts the chains, so nothing that
+  the RTL defines for the interrupted test holds there. The bench raises ``scan_en`` for four cycles,
+  asserts both resets as it falls, and judges no output until the resets have acted (two edges of each
+  clock). It then checks only what holds on both: every register at its reset value, the first read in the
+  first ``pclk`` cycle after the release, and a new test of macros 0, 1 and 3 that passes. The aborted
+  result after ``scan_en`` is not checked.
+* ``test_mode`` during a test (``bypass``). With ``scan_en`` at 0 this acts alike on the RTL and on a
+  netlist, so the result is checked in full. ``test_mode`` also bypasses the hold, and the pipeline runs
+  again with no defined cycle 0, so from then on only ``m_axis_tvalid`` is held to 0, with no input.
+* Start while ``test_mode`` is 1 (``bypass``), answered at once with done and aborted.
+* First chirp after a test (``first_slot``). After the case has been checked once, a test of all five
+  macros runs and ``first_slot`` is played again on the epoch that begins at edge 3594, after beats in every
+  cycle of the hold. The run's committed set is the same as at the core reset before the first pass, so the
+  model's expectation holds unchanged: every output beat bit-exact from cycle 1024, and both statuses, with
+  ``chirp_count`` restarting at 1. The last test pattern leaves every word of every macro at all ones, with
+  all flag bits set, so a ring that used a word written by the test would fail at once.
+
+Memory test results
+~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit 7fb1ea2 every memory test check passes. The hold begins exactly at edge 3 and cycle 0 at
+edge 3594. The first read of busy 0 is sampled at edges 3606 to 3615 after a complete test, 14 edges after the
+first edge with ``test_mode`` = 1, at edge 23 after a start while ``test_mode`` is 1, and 19 edges after the
+release of a core reset during a test. After ``presetn`` the pipeline begins cycle 0 at edge 5 after the
+fall, within the bound of edge 8.
+
+The first memory test RTL (commit 53a81ac) failed ``reset_core``. After ``rst_core_n`` at edge 300 of a test of
+all five macros, ``MTEST_STATUS`` read busy alone past the 140-edge limit::
+
+   ERROR MTEST_STATUS 00000001 at edge 454 of the test: still busy after edge 448
+
+and with the limit lifted it read 0x00001F03 (busy, done, pass 0x1F) at edge 3915. The controller had started
+a second, complete test after the reset instead of answering with done and aborted, and held the pipeline for
+another 3,594 cycles. Its flag that marks the request as seen low since the reset was set in the first cycle
+after the reset, because the request synchronizer itself resets to 0. The same run failed from random starts
+and on the synthesized netlist. Commit 7fb1ea2 makes the controller judge the request only once its
+synchronizer has settled, and the run passes since.
 
 Four-state reset check
 ----------------------
@@ -351,6 +515,92 @@ reset fails the reset check. The three mutants listed under Coverage and mutants
 case generator (every changed field matters, a first beat in cycle 0 with mask lines in frames 0 to 5, the
 two chirps of ``config_change`` meeting in one frame, gaps of at least 700 slots in ``idle_gap``) failed on
 an altered case, the first of them on the miss limit of ``chirps`` before the ridges got their gaps.
+
+Each memory test check was seen to fail on the RTL of commit 7fb1ea2 with one expected value or edge of the
+bench changed, in the simulator, and passed again once it was put back (the same errors came on commit
+53a81ac):
+
+.. list-table::
+   :header-rows: 1
+
+   * - changed in the bench
+     - run
+     - first error
+   * - ``MTEST_CTRL`` reset value 0x0F00
+     - ``apb``, ``bypass``
+     - ``APB read 0x030: expected 00000f00 got 00001f00``
+   * - ``MTEST_CTRL`` field mask without inject
+     - ``apb``
+     - ``APB read 0x030: expected 00000000 got 00000002``
+   * - ``MTEST_CTRL`` in the list of read-only registers
+     - ``apb``
+     - ``APB write 0x030: pslverr 0, expected 1``
+   * - ``MTEST_STATUS`` 0 expected right after a start
+     - ``apb``
+     - ``APB read 0x034: expected 00000000 got 00000001``
+   * - end of the test at edge 3610
+     - ``apb``
+     - ``MTEST_STATUS 00001f03 at edge 3601 of the test, expected 00000001 up to edge 3610``
+   * - 8 edges allowed for the done handshake
+     - ``apb``
+     - ``MTEST_STATUS 00001f03 at edge 3601 of the test: still busy after edge 3600``
+   * - pass 0x1E expected
+     - ``apb``
+     - ``MTEST_STATUS 00001f03 at edge 3601 of the test, expected 00000001 up to edge 3592``
+   * - ``MTEST_RESULT`` 1 expected during a test
+     - ``apb``
+     - ``MTEST_RESULT at edge 205 of the test: 00000000``
+   * - failing macro 4 expected for select 0x18
+     - ``apb``
+     - ``APB read 0x038: expected 80155a04 got 80155a03``
+   * - failing bit 11 expected
+     - ``stream``
+     - ``APB read 0x038: expected 800ba504 got 800aa504``
+   * - failing address 0xFE expected
+     - ``first_slot``
+     - ``APB read 0x038: expected 801ffe00 got 801fff00``
+   * - ``MTEST_CTRL`` expected to take a write while busy
+     - ``apb``
+     - ``APB read 0x030: expected 00001f00 got 5a151802``
+   * - ``THRESHOLD`` expected unchanged by a write during a test
+     - ``apb``
+     - ``APB read 0x008: expected 00000800 got 00000abc``
+   * - pipeline in reset from edge 4
+     - ``stream``
+     - ``cycle 3304: expected tdata 5de02810 tlast 0, got no beat``
+   * - pipeline in reset from edge 2
+     - ``stream``
+     - ``m_axis_tvalid is 1 while the core is in reset or held, or before cycle 0``
+   * - cycle 0 at edge 3593
+     - ``stream``, ``first_slot``
+     - ``cycle 1024: expected tdata ... got no beat`` (the beat of cycle 0 was dropped)
+   * - cycle 0 at edge 3595
+     - ``stream``, ``first_slot``
+     - ``cycle 1023: expected no beat, got tdata ...`` (the beat of cycle -1 was taken)
+   * - epoch after ``presetn`` at edge 4
+     - ``apb``
+     - ``cycle 1024: expected tdata 00000000 tlast 0, got no beat``
+   * - no aborted bit after ``test_mode``
+     - ``bypass``
+     - ``memory test: MTEST_STATUS 00000006, expected 00000002``
+   * - 2 edges allowed after ``test_mode``
+     - ``bypass``
+     - ``MTEST_STATUS 00000001 at edge 207 of the test: still busy after edge 203``
+   * - pass expected for a start while ``test_mode`` is 1
+     - ``bypass``
+     - ``MTEST_STATUS 00000007 at edge 14 of the test, expected 00000001 or the result``
+   * - pass 0x1F expected after the ``scan_en`` test
+     - ``bypass``
+     - ``MTEST_STATUS 00000b03 at edge 3607 of the test, expected 00000001 up to edge 3592``
+   * - pass 0x1F expected after a core reset during a test
+     - ``reset_core``
+     - ``memory test: MTEST_STATUS 00000006, expected 00001f02``
+   * - 4 edges allowed after the core reset's release
+     - ``reset_core``
+     - ``MTEST_STATUS 00000001 at edge 319 of the test: still busy after edge 312``
+
+The run passes with the epoch after ``presetn`` at edges 5 to 8. On commit 53a81ac the core reset check
+failed without any change (see Memory test results).
 
 Coverage and mutants
 --------------------
@@ -780,9 +1030,19 @@ Not covered
   reads it. The cases keep statuses away from the resets, and the bench would then report it as unread.
 * Whether a write to ``STATUS`` with read-only bits set answers with ``pslverr`` is left open by the
   register map, so only its lack of effect is checked.
-* Scan: ``scan_en``, ``test_mode`` and ``scan_in`` stay 0, and ``scan_out`` is not checked. The scan shift
-  simulation is a separate check. The ``test_mode`` arm of the reset synchronizers is the one branch of
-  the control logic that coverage does not reach.
+* Scan: ``scan_in`` stays 0 and ``scan_out`` is not checked. ``scan_en`` and ``test_mode`` are raised only
+  in the memory tests of ``bypass``. The scan shift simulation is a separate check.
+* The memory test is seen through its results on fault-free macros and injected failures only. Which faults
+  the March elements detect, their address order, and which macro is reported when two fail at different
+  reads can't be seen at the ports with fault-free macros. The memory test unit bench covers them with
+  faulty macro models of its own.
+* The aborted result after ``scan_en`` and a start while ``scan_en`` is 1 are not checked, because a
+  netlist shifts its chains then.
+* After ``test_mode`` ends a test, no stream follows, since the specification gives no cycle 0 for it.
+* After ``presetn`` stops a test, the pipeline's restart is held to the specification's bound (cycle 0 by
+  edge 8 after the fall), not to an exact edge.
+* A set committed during a test is not told apart by its load at the reset-exit handshake, since the next
+  chirp start would load it too.
 * Clock gating is seen only through the output: a gate that closes too early fails the bit-exact compare,
   but one that never closes is invisible here. The stream unit bench and the probe of ``idle_gap`` show that
   the activity gates do close.

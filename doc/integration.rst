@@ -8,9 +8,16 @@ filter of its channel, which abuts its west edge, and a range-FFT accelerator ea
 
 The pins follow the data flow, with input on the west edge and output on the east edge, and the instances are
 placed without rotation. The die is 2010.96 x 1005.48 um, fixed at the RTL freeze. Figures in these notes come
-from run routed-05 of release 1.1, built from a clean checkout, unless another run is named.
+from run routed-06 of release 1.2 unless another run is named.
 
-Release 1.1 replaces release 1.0 in place. Its outline and every signal and supply pin (name, layer, shape and
+Release 1.2 replaces release 1.1 in place, with the same outline and pins, and adds two things:
+
+- A memory test of all five SRAM macros at speed, started and read over APB (Memory test below). While it runs
+  the core pipeline is held in reset, and afterwards the block behaves as after a core reset.
+- 420 spare cells in 14 clusters for metal-only fixes (Spare cells below).
+
+Power on the workload is 58.5 mW and idle 5.45 mW (release 1.1: 59.3 and 5.25 mW). Timing closes with +0.572 ns
+of setup and +0.074 ns of hold. Release 1.1 replaced release 1.0 in place. Its outline and every signal and supply pin (name, layer, shape and
 position) equal those of release 1.0's LEF, and ``make check-views`` fails on any difference. It differs from
 release 1.0 in power and timing only:
 
@@ -150,29 +157,28 @@ pin of the block. Where the SoC derives ``pclk`` by division, it must deliver th
 at the ``pclk`` pin, never the undivided clock with an enable. The budgets count from the clock's mean arrival at
 the block's registers, so the SoC balances its neighbours' clocks against that arrival.
 
-Insertion delay from the clock pin to the registers, run routed-05:
+Insertion delay from the clock pin to the registers, run routed-06:
 
 ==========  ===========================  ===============  =========  =========  ===============
 clock       corner                       insertion (ns)   mean (ns)  skew (ns)  sign-off mean
                                                                                 (ns)
 ==========  ===========================  ===============  =========  =========  ===============
-clk_core    slow, 1.08 V, 125 C          1.457 to 1.633   1.532      0.176      1.522
-clk_core    typical, 1.20 V, 25 C                                               0.967
-clk_core    fast, 1.32 V, -40 C          0.631 to 0.733   0.672      0.102      0.652
-pclk        slow, 1.08 V, 125 C          0.763 to 0.895   0.775      0.132      0.748
-pclk        typical, 1.20 V, 25 C                                               0.470
-pclk        fast, 1.32 V, -40 C          0.324 to 0.381   0.331      0.057      0.309
+clk_core    slow, 1.08 V, 125 C          1.421 to 1.640   1.498      0.218      1.509
+clk_core    typical, 1.20 V, 25 C                                               0.980
+clk_core    fast, 1.32 V, -40 C          0.631 to 0.774   0.681      0.143      0.675
+pclk        slow, 1.08 V, 125 C          0.953 to 1.112   0.969      0.159      0.948
+pclk        typical, 1.20 V, 25 C                                               0.590
+pclk        fast, 1.32 V, -40 C          0.404 to 0.471   0.414      0.067      0.387
 ==========  ===========================  ===============  =========  =========  ===============
 
 The first three figures of each row are printed by ``make check-clock`` from the flow's final timing reports,
-which cover the slow and fast corners only, over all 5,834 ``clk_core`` and 223 ``pclk`` registers. The last
+which cover the slow and fast corners only, over all 6,170 ``clk_core`` and 273 ``pclk`` registers. The last
 column is the mean clock arrival that the sign-off command reports for each corner, the typical one included.
 The two means are computed separately and differ by up to 26 ps. The Liberty views carry each tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, but not the mean arrival that the port budgets
-count from (Building the views). In the committed views, built from the layout of routed-05, ``clk_core`` reads
-0.27 ns minimum and 1.58 ns maximum at the slow corner for the fastest input slew. The minimum is the earliest
-clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.81 to
-1.18 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
+count from (Building the views). The committed views are built from the layout of routed-06. The minimum is the earliest
+clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.75 to
+1.12 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
 tree on the maximum and on the register arrivals above.
 
 ``pclk`` must not run below 50 MHz in the functional mode. A configuration handshake crosses both domains, and the
@@ -253,18 +259,18 @@ scan shift         1            1           every clock gate forced open, reset 
 =================  ===========  ==========  ===================================================================
 
 Every flip-flop of the function is a scan flop. Eight chains are stitched in layout, and chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. In run routed-05 they hold 6,057 flops, and all eight shift in the simulator
+``scan_in[i]`` to ``scan_out[i]``. In run routed-06 they hold 6,443 flops, and all eight shift in the simulator
 (``make scan-check``):
 
 =======  ==========  ===================================
 chains   clock       flops each
 =======  ==========  ===================================
-0 to 6   clk_core    833 or 834
-7        pclk        223
+0 to 6   clk_core    881 or 882
+7        pclk        273
 =======  ==========  ===================================
 
-- One load takes 834 shift cycles, 33.4 us at 25 MHz. Both clocks shift at 25 MHz, and shift mode met its timing
-  in run routed-05 with a setup slack of 3.833 ns and a hold slack of 0.077 ns.
+- One load takes 882 shift cycles, 35.3 us at 25 MHz. Both clocks shift at 25 MHz, and shift mode met its timing
+  in run routed-06 with a setup slack of 3.784 ns and a hold slack of 0.074 ns.
 - The chain lengths follow the netlist and can change with a new synthesis. The chain report of the release
   (``build/flow/reports/scan_chains.txt``) lists each chain's clock, length and end flops.
 - The scan ports have a fifth of their chain's period as input and output delay (8 ns in shift), and
@@ -280,7 +286,7 @@ Scan does not reach these parts:
 - The five SRAM macros are on no chain and have no bypass. The registers that drive their inputs and those that
   capture their outputs are scan flops, but the path through each macro, from its address, data and enable pins
   to its outputs, is tested only by a memory test. In capture the output registers load whatever the array holds.
-- The latches inside the 53 clock gate cells (44 on ``clk_core``, 9 on ``pclk``) are on no chain. In shift
+- The latches inside the 61 clock gate cells (50 on ``clk_core``, 11 on ``pclk``) are on no chain. In shift
   ``scan_en`` holds every gate open, and a gate's enable is seen only through the registers that it clocks.
 - The functional arm of each reset synchronizer's mux is not exercised, because ``test_mode`` sends the reset
   ports past the synchronizers.
@@ -349,18 +355,18 @@ joined to ``VDD`` inside the block.
 - As its own margin, the design keeps the block's drop under 1.5% a rail, half the specification's limit, so
   that the SoC can afford a drop of its own above the block without a change to the block's grid.
 
-The sign-off run measured a static drop of 0.13% (1.51 mV) on the worse rail at the workload's activity (run
-routed-05), well inside both figures. The analysis fed each rail from all of its
+The sign-off run measured a static drop of 0.24% (2.84 mV) on the worse rail at the workload's activity (run
+routed-06), well inside both figures (0.13% at release 1.1). The analysis fed each rail from all of its
 TopMetal1 pin shapes as ideal sources (78 for ``VDD`` and 81 for ``VSS``).
 
 ================================  ===============  ===============  ===============================================
 figure                            value            run              note
 ================================  ===============  ===============  ===============================================
-power on the workload             59.3 mW          routed-05        clock tree 9.7 mW, macros 4.0 mW (63.1 mW at
-                                                                    release 1.0, run routed-02)
-power while idle                  5.25 mW          power-idle-02    clock tree 1.9 mW, registers 1.6 mW, macros
-                                                                    none (37.1 mW at release 1.0, power-idle-01)
-static IR drop, worse rail        0.13%, 1.51 mV   routed-05        at the workload's activity
+power on the workload             58.5 mW          routed-06        clock tree 8.9 mW, macros 4.0 mW (59.3 mW at
+                                                                    release 1.1, 63.1 mW at release 1.0)
+power while idle                  5.45 mW          power-idle-03    clock tree 2.1 mW, registers 1.6 mW, macros
+                                                                    none (5.25 mW at release 1.1)
+static IR drop, worse rail        0.24%, 2.84 mV   routed-06        at the workload's activity
 ================================  ===============  ===============  ===============================================
 
 Both power figures are at the typical corner (1.20 V, 25 C) with activity from a zero-delay simulation, so glitch
@@ -368,9 +374,10 @@ power is left out. The workload figure is the mean over the testbench's ``worklo
 at one sample every four cycles with short gaps between them. The idle figure covers a stretch of the ``idle_gap``
 run with both clocks running, no sample in flight and every activity clock gate closed (``make power-idle``). The
 block has no power-down mode of its own. While idle the engine's gates are closed and no ring is read or
-written, so what remains is mostly the clock tree down to the gates and the 142 registers that the
-specification leaves on the free clocks (*Sunbird-RIC specification*, Clock gating). runs/power-idle-02.rst
-gives both figures by class of cell and by unit, against release 1.0.
+written, so what remains is mostly the clock tree down to the gates and the 154 registers that the
+specification leaves on the free clocks (*Sunbird-RIC specification*, Clock gating). runs/routed-06.rst gives
+both figures by class of cell and by unit against release 1.1, with a line for the memory test, and
+runs/power-idle-02.rst those of release 1.1 against release 1.0.
 Four instances draw four times these figures.
 
 Spare cells
@@ -416,13 +423,13 @@ all-pass round trip at ``ENGINE_WIDTH`` 14      up to 52 units of the 16-bit out
 tracker                                         crossing ridges masked again from the frame after each   tracker-01
                                                 crossing (4 of 4), no line on the old ridge at a chirp
                                                 boundary (0 of 4 pairs)
-DRC                                             clean on the kit's main rules; the extra rules ran on    routed-05,
-                                                release 1.0's layout only; density not checked, no       drc-extra-02
-                                                metal fill in the GDS
-static IR drop                                  0.13% from ideal sources on every TopMetal1 pin          routed-05
-mutants over all modules                        25 of 30 caught, 26 asked: open, so release 1.1 is not   routed-05
-                                                signed off at the release bars
-starting utilization                            55.2% in the outline frozen at 54%                       routed-05
+DRC                                             clean on the kit's main and extra rules; density not     routed-06,
+                                                checked, no metal fill in the GDS                        drc-extra-03
+static IR drop                                  0.24% from ideal sources on every TopMetal1 pin          routed-06
+mutants over all modules                        25 of 30 caught, 26 asked: open on five survivors that   routed-06
+                                                change no output, so release 1.2 is not signed off at
+                                                the release bars
+starting utilization                            57.7% in the outline frozen at 54%                       routed-06
 ==============================================  =======================================================  ============
 
 - At ``ENGINE_WIDTH`` 14 the window, transform, inverse, synthesis and overlap-add chain restores full-scale input
@@ -437,19 +444,21 @@ starting utilization                            55.2% in the outline frozen at 5
   long, because a shorter one replaces the closing lines of the chirp before it (*Ridge detector and tracker*,
   Tracks and Chirp boundaries).
 - Sign-off DRC ran the kit's 590 main rules, as it does for a block of over 10,000 cells. A second run on release
-  1.0's layout with the extra rules enabled ran 862 rules (run drc-extra-02); it was not repeated on release
-  1.1's. Both found no violation. Both treat the
+  1.2's layout with the extra rules enabled ran 862 rules (run drc-extra-03), as drc-extra-02 did on release
+  1.0's; release 1.1's layout had no such run. Both found no violation. Both treat the
   SRAM macros as black boxes, and neither checked density. The block carries no metal fill, so the SoC's fill and
   density check must cover its area.
 - The IR analysis takes every TopMetal1 pin shape as an ideal source. Real bumps reach the block through the
   SoC's TopMetal2 grid, so the figure is optimistic against the SoC's supply.
-- The sign-off mutant check caught 25 of 30 mutants over all modules, one short of its bar, and 17 of 20 in
-  control logic (run routed-05). Two survivors come from the clock gating, a lost reset of the spectrogram's
-  frame history and an engine gate held open. Neither changes an output, but the command's proof of each is cut
-  at 20 s of CPU and ends undecided, and the testbench, held equal to release 1.0's with its twelve runs, takes
-  no new run. The item stays open in signoff/pending.
-- The gating added 72 registers, 35 gates and their enables, so the block starts at 55.2% utilization in its
-  outline, which was sized at 54% at the RTL freeze and is held for the SoC.
+- The sign-off mutant check caught 25 of 30 mutants over all modules, one short of its bar, and 15 of 20 in
+  control logic (run routed-06). The five survivors over all modules are those of release 1.1 and change no
+  output (*Verification*, Coverage and mutants), but the command's proof of each ends undecided, so the item
+  stays open in signoff/pending.
+- The gating of release 1.1 took the start utilization to 55.2%, and the memory test and the spare cells of
+  release 1.2 to 57.7%, in the outline that was sized at 54% at the RTL freeze and is held for the SoC.
+- The memory clocks arrive 24 to 28 ps later than at release 1.1 (0.378 to 0.750 ns at the slow corner), and
+  their lead over the mean register is 0.75 to 1.12 ns (0.81 to 1.18 at release 1.1). Every path into and out of
+  the macros meets timing in run routed-06.
 
 Hand-off views
 --------------
@@ -510,29 +519,28 @@ file                           content                                          
 Each committed view begins with a comment saying that ``make views`` generated it and ``make views-commit``
 copied it.
 
-For release 1.1, ``make views`` on a clean checkout of commit 4912962 (run routed-05) wrote these files, as its
-manifest gives them; the release commit builds them bit for bit (runs/release-1.1.rst). The SHA-256 is cut to
-its first 16 digits here, and ``manifest.txt`` has it whole.
+For release 1.2, ``make views`` on commit 7bfe585 (run routed-06) wrote these files, as its manifest gives them.
+The SHA-256 is cut to its first 16 digits here, and ``manifest.txt`` has it whole.
 
 ============================  ==========  ================
 file                               bytes  SHA-256 (first 16)
 ============================  ==========  ================
-``bitslice.tcl``                  24,619  3616f6ad0984d4e9
-``bitslice_slots.tsv``           358,761  26ffef2223a07abc
-``slot_report.txt``                1,365  46dab4a9395d7bc3
-``sunbird_ric.def``           50,813,262  622dba04d9e594e4
-``sunbird_ric.gds``           53,627,424  b611b2365bfa624a
-``sunbird_ric.lef``               79,506  697d431316264dbb
-``sunbird_ric.v``              5,824,384  8433565d6b78dfbf
-``sunbird_ric_fast.lib``         431,753  9c555f9fa9bbdd45
-``sunbird_ric_fast.spef``     47,458,864  98b33b8e5fefdc6f
-``sunbird_ric_func.sdc``         101,884  7153ca29be5dd6e8
-``sunbird_ric_power.v``        7,099,931  127f59aec3053ded
-``sunbird_ric_shift.sdc``        101,872  748b126dbb52c22f
-``sunbird_ric_slow.lib``         424,215  3282187059ad5dc4
-``sunbird_ric_slow.spef``     47,458,864  584ac16d08fdb3b0
-``sunbird_ric_typical.lib``      429,903  d50bfe11ddd748bc
-``sunbird_ric_typical.spef``  47,458,861  f2f242270a25eaad
+``bitslice.tcl``                  26,722  863e5d69da206415
+``bitslice_slots.tsv``           392,908  969ae0ce40735fd8
+``slot_report.txt``                1,437  843c8015b9c8533e
+``sunbird_ric.def``           54,654,819  865948895dedbeda
+``sunbird_ric.gds``           58,116,670  cedcffbbfcb6229f
+``sunbird_ric.lef``               82,234  d8378facf9307057
+``sunbird_ric.v``              6,315,879  2f8f3544e9336b0f
+``sunbird_ric_fast.lib``         444,337  90670dd237bc654c
+``sunbird_ric_fast.spef``     51,838,856  3e0178ab1556c787
+``sunbird_ric_func.sdc``         108,405  5ac94e181e2e0463
+``sunbird_ric_power.v``        7,702,288  41009666235bb886
+``sunbird_ric_shift.sdc``        108,393  927785802b7c507d
+``sunbird_ric_slow.lib``         444,022  77a918bd6e19fdc5
+``sunbird_ric_slow.spef``     51,838,856  c2a0b778baf4fcb8
+``sunbird_ric_typical.lib``      441,695  222c61dd41cf4266
+``sunbird_ric_typical.spef``  51,838,853  25d8d8747a741f07
 ============================  ==========  ================
 
 Abstract:

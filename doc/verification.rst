@@ -711,9 +711,36 @@ caught 25 of 30 mutants over all modules, one short of the bar, and 17 of 20 in 
        loads the same zeros; ``make -C tests/unit/stream top`` compares the design with an instance whose
        engine gates are held open in every cycle
 
-The check's proof of each is cut at 20 s of CPU and ends undecided, so they count as survivors. The bench is
-held equal to release 1.0's and its twelve runs are all used, so no run can be added for them, and the bar stays
-open in signoff/pending. The other three survivors are older ones from the table above.
+The check's proof of each is cut at 20 s of CPU and ends undecided, so they count as survivors, and the bar
+stays open in signoff/pending. The other three survivors are older ones from the table above.
+
+Release 1.2 added the memory test, its registers and its runs. The whole sign-off run routed-06 caught 25 of 30
+mutants over all modules and 15 of 20 in control logic (two more proved equivalent and one set aside by the
+check's rule), with coverage passing. The five survivors over all modules are the five of release 1.1 above (the
+fit request, the spectrogram history, the overlap-add flush count, the detector stage enable and an engine gate's
+reset term), so the memory test added none, and the bar stays open on them. The control survivors are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run sees it
+   * - a memory test engine recording every failing read instead of the first (``!failed_q`` stuck)
+     - on a good macro the only failures are those of INJECT, which all fall on one address and bit, so the
+       last failing read equals the first. The memory test unit bench, whose faulty models fail at several
+       addresses, catches it (run mut-90 below)
+   * - the APB side's done synchronizer's first stage without reset
+     - after an APB reset it holds its sample for one ``pclk`` edge, while ``apb_pready`` stays low for two,
+       and the result is taken only with the request, which the reset clears
+   * - the raw delay's pass flag without reset
+     - it only opens the address gate for one more pass, which loads the addresses that the free clock would
+   * - the detector's threshold taken in a new-chirp frame other than at the forward start (two mutants)
+     - as in the table above, the pending set can change there only with a ``pclk`` below 50 MHz
+
+Run mut-90 planted the first of these by hand in a copy of the RTL (the condition ``!failed_q`` replaced by
+``!1'b0``) and ran ``make -C tests/unit/memtest verilator``. Three cases failed on the address or bit
+reported, ``alias_decode``, ``mask_dead`` and ``mask_stuck`` (``ERROR MTEST_RESULT 8009ff03, expected
+80090003`` for the first), so the unit bench catches it.
 
 Design review findings
 ----------------------

@@ -26,6 +26,11 @@ routed-05        4912962  sign-off           +0.566 (c)  0       +0.077  (f)    
 power-idle-02    4912962  power, idle        n/a         n/a     n/a     n/a        n/a  733,014
 platform-lib-01  4912962  timing, 0.1.3      +0.743 (c)  0       +0.105  n/a        n/a  733,014
 release-1.1      af2ce16  release (fails)    +0.566 (c)  0       +0.077  (f)        0    733,014
+memtest-early    53a81ac  release (early)    +0.265 (c)  0       +0.084  (f)        0    787,260
+routed-06        7bfe585  sign-off           +0.572 (c)  0       +0.074  (f)        0    789,970
+power-idle-03    7bfe585  power, idle        n/a         n/a     n/a     n/a        n/a  789,970
+drc-extra-03     7bfe585  DRC, extra rules   n/a         n/a     n/a     n/a        0    789,970
+mut-90           7bfe585  unit bench         n/a         n/a     n/a     n/a        n/a  n/a
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -35,7 +40,9 @@ release bars. Runs gated-01 to routed-05 are the closure of release 1.1, with cl
 pins held at release 1.0's (runs/routed-05.rst); from routed-03 on, timing is on the kit's Liberty, revision
 0.1.4, and platform-lib-01 times routed-05's layout on the platform's copy, revision 0.1.3. Run release-1.1 rebuilt
 routed-05's layout from a clean clone of its release commit; it failed the release bars on the open mutant bar
-alone.
+alone. Runs memtest-early to routed-06 are the closure of release 1.2, with the memory test and the spare
+cells (runs/routed-06.rst, which also holds power-idle-03's tables); mut-90 planted one control mutant in the
+memory test unit bench (*Verification*, Coverage and mutants).
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.

@@ -3,16 +3,16 @@ sunbird_ric,bench_cycles,10718
 sunbird_ric,bench_cycles_per_sample,4
 sunbird_ric,bench_latency_max_samples,256
 sunbird_ric,bench_latency_min_samples,256
-sunbird_ric,cell_area_um2,733014
+sunbird_ric,cell_area_um2,789970
 sunbird_ric,core_area_um2,1.98088e+06
 sunbird_ric,die_area_um2,2.02198e+06
-sunbird_ric,excepted_endpoints,12506
-sunbird_ric,exceptions,12
-sunbird_ric,hold_slack_ns,0.077037
+sunbird_ric,excepted_endpoints,13482
+sunbird_ric,exceptions,16
+sunbird_ric,hold_slack_ns,0.073829
 sunbird_ric,max_delays_ns,28.5714
 sunbird_ric,period_ns,7.1428
-sunbird_ric,power_mw,59.2866
-sunbird_ric,setup_slack_ns,0.565634
-sunbird_ric,synth_cells,34193
-sunbird_ric,timed_endpoints,36650
-sunbird_ric,wire_length_um,2.95744e+06
+sunbird_ric,power_mw,58.535
+sunbird_ric,setup_slack_ns,0.571867
+sunbird_ric,synth_cells,37000
+sunbird_ric,timed_endpoints,39389
+sunbird_ric,wire_length_um,3.26711e+06

@@ -6,41 +6,77 @@ stream of 12-bit I/Q beat samples into 64-sample frames at a hop of 32, transfor
 fitted line back to time and subtracts that estimate from the raw sample. Each output sample leaves 256 sample
 periods after its input arrived. It is hardened as one flat IHP SG13G2 block at 140 MHz with five SRAM macros.
 
-![Routed layout](doc/images/routed.png)
+![Routed layout, cells shaded by unit](doc/images/routed_units.png)
+
+The full routed picture is doc/images/routed.png.
 
 The specification and the notes behind it are in doc/ (start at doc/index.rst), and the SoC team's notes are
-doc/integration.rst. Release 1.1 (below) gates the clocks of the whole block and replaces release 1.0 in place,
-with the same outline and pins. Its `make signoff` gives SIGNOFF OPEN: every check passes but one, the mutant
-bar over all modules, which stays open with its reason in signoff/pending, so release 1.1 is **not signed off**
-at the release bars. Release 1.0 was signed off.
+doc/integration.rst. Release 1.2 (below) adds a memory test of all five SRAM macros over APB and 420 spare
+cells, and replaces release 1.1 in place, with the same outline and pins. Its `make signoff` gives SIGNOFF OPEN:
+every check passes but one, the mutant bar over all modules, which stays open on the same five survivors as
+release 1.1 with its reason in signoff/pending, so release 1.2 is **not signed off** at the release bars. Release
+1.0 was signed off.
 
 ## Targets and results
 
-Every figure below is from the whole sign-off run routed-05, a clean clone of commit 4912962, unless the run
-column names another. runs/runs.rst has the table of runs and runs/ the record of each. Sign-off, the flow and
-the timing views all read the kit's standard-cell Liberty, revision 0.1.4.
+Every figure below is from the whole sign-off run routed-06, on the layout of commit 7bfe585 (DEF SHA-256
+86594889), unless the run column names another. runs/runs.rst has the table of runs and runs/ the record of each.
+Sign-off, the flow and the timing views all read the kit's standard-cell Liberty, revision 0.1.4.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clk_core, slow corner 1.08 V 125 C | 140 MHz, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.566 ns, extracted, propagated clocks (+0.743 ns on the platform's Liberty, revision 0.1.3; release 1.0: +0.524 and +0.682) | routed-05, platform-lib-01 |
-| hold, every mode and corner | met | +0.077 ns, fast corner (+0.105 ns on revision 0.1.3; release 1.0: +0.071 and +0.091) | routed-05, platform-lib-01 |
-| pclk | 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes | routed-05 |
-| scan shift mode | 25 MHz on both clocks | setup +3.83 ns; all eight chains shift | routed-05, `make scan-check` |
-| throughput | one sample every four cycles, sustained | 4.0 cycles a sample | routed-05, bench `+test=workload` |
-| latency | 256 sample periods, every sample | 256 min, 256 max | routed-05, bench `+test=workload` |
-| port budgets | input 3.2 ns, output 3.6 ns, APB 8 ns | met, port skew 0.109 ns | routed-05 |
-| outline | 2:1, long side east-west, 54% starting utilization | 2010.96 x 1005.48 um, release 1.0's (goal 2.000 to 2.045 mm2), sized at 54%; 55.2% at the start, 58.9% routed | routed-05 |
-| pins | input west, output east, the rest north | every pin and the outline equal to release 1.0's LEF | routed-05, `make check-views` |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified, none above Metal5, nothing on TopMetal2 | routed-05, `make check-final`, `make check-views` |
-| placement slots | every register of the five paths within 10 um of its slot after routing | all 3,710 slotted, worst 0.0 um | routed-05, `make slot-report` |
-| static IR drop | 3% a rail | 0.13% (1.5 mV) | routed-05 |
-| DRC, LVS, antennas | clean | clean (kit's main rules) | routed-05 |
-| size | about 31,000 cells and five macros as placed (estimate) | 34,193 synthesized, 42,507 placed at `ENGINE_WIDTH` 14, the width nearest the estimate | width-01, routed-05 |
-| scan and clock gating | full scan, clock gating throughout (at least 90% of registers behind a gate) | 6,057 scan flops in eight chains; 5,915 registers (97.7%) behind 53 clock gates | routed-05, `make check-clock` |
-| power, workload | release 1.1 target: 60.0 mW or less (release 1.0: 63.1 mW) | 59.3 mW | routed-05 |
-| power, idle | release 1.1 target: 10 mW or less (release 1.0: 37.1 mW) | 5.25 mW | power-idle-02 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | **25 of 30** (open) and 17 of 20; 99.9% lines, 99.4% branches | routed-05 |
+| clk_core, slow corner 1.08 V 125 C | 140 MHz, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.572 ns, extracted, propagated clocks, the memory test paths included (release 1.1: +0.566) | routed-06 |
+| hold, every mode and corner | met | +0.074 ns, fast corner, shift mode (release 1.1: +0.077) | routed-06 |
+| pclk | 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes | routed-06 |
+| scan shift mode | 25 MHz on both clocks | setup +3.78 ns; all eight chains shift; the macros stay idle in shift | routed-06, `make scan-check` |
+| throughput | one sample every four cycles, sustained | 4.0 cycles a sample | routed-06, bench `+test=workload` |
+| latency | 256 sample periods, every sample | 256 min, 256 max | routed-06, bench `+test=workload` |
+| port budgets | input 3.2 ns, output 3.6 ns, APB 8 ns | met, port skew 0.136 ns | routed-06 |
+| outline | 2:1, long side east-west, 54% starting utilization | 2010.96 x 1005.48 um, release 1.0's, sized at 54%; 57.7% at the start (release 1.1: 55.2%) | routed-06 |
+| pins | input west, output east, the rest north | every pin and the outline equal to release 1.0's LEF | routed-06, `make check-views` |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified, none above Metal5, nothing on TopMetal2 | routed-06, `make check-final`, `make check-views` |
+| placement slots | every register of the five paths within 10 um of its slot after routing | all slotted registers at 0.0 um | routed-06, `make slot-report` |
+| static IR drop | 3% a rail | 0.24% (2.8 mV) (release 1.1: 0.13%) | routed-06 |
+| DRC, LVS, antennas | clean | clean, on the kit's main rules and on its extra rules | routed-06, drc-extra-03 |
+| size | about 31,000 cells and five macros as placed (estimate) | 37,000 synthesized, 46,208 placed at `ENGINE_WIDTH` 14, 420 spares among them | width-01, routed-06 |
+| scan and clock gating | full scan, clock gating throughout (at least 90% of registers behind a gate) | 6,443 scan flops in eight chains; 6,289 registers (97.6%) behind 61 clock gates | routed-06, `make check-clock` |
+| memory test | all five macros at speed over APB, March C- or stronger | March C- with three mask elements, 3,589 cycles (25.6 us) for any selection; each fault class reported at its macro and address | routed-06, `make -C tests/unit/memtest` |
+| power, workload | 60.0 mW or less | 58.5 mW (release 1.1: 59.3) | routed-06 |
+| power, idle | 10 mW or less | 5.45 mW (release 1.1: 5.25) | power-idle-03 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | **25 of 30** (open) and 15 of 20; 99.8% lines, 99.2% branches | routed-06 |
 | hand-off views | GDS, LEF, slow- and fast-corner Liberty, netlist, placement script, slot report | all built by `make views`, typical Liberty and SPEF too | `make check-views`, `make check-top-timing` |
+
+## Release 1.2
+
+Release 1.2 is a change of release 1.1 within its outline and pins. The function in mission mode is unchanged,
+bit for bit in all twelve bench runs.
+
+Closed:
+- Memory test (doc/specification.rst, Memory test): a March engine in each SRAM wrapper on the macro's own BIST
+  pins, whose clocks share the early memory branch of the clock tree, and one controller. MTEST_CTRL,
+  MTEST_STATUS and MTEST_RESULT start it and give done, aborted, pass and fail for each macro and the first
+  failing macro, address and bit. Every mode change (a start while the stream runs or while a test runs, reads
+  during a test, either reset, `scan_en`, `test_mode`, and the first chirp after a test) is specified and
+  checked by the testbench inside its twelve runs.
+- A unit bench with faulty SRAM models of our own (tests/unit/memtest) shows stuck-at 0 and 1, transitions up
+  and down, two kinds of address decoder fault, two kinds of coupling between neighbouring words and a write
+  mask bit stuck either way each reported at the right macro, address and bit, and each check fails with its
+  fault left out.
+- 420 spare cells in 14 clusters at the densest places of the logic, listed in the integration notes.
+- The test logic sits behind its own clock gates (97.6% of registers gated); its flops are on the chains, and
+  in shift the macros are held idle. No new port, and the pins and outline equal release 1.0's LEF.
+- Timing, power, slots and DRC with the extra rules (above); views regenerated.
+
+Open or limited:
+- Mutants over all modules: 25 of 30 caught, 26 asked (signoff/pending). The five survivors are release 1.1's,
+  each argued in doc/verification.rst to change no output; the command's proof of each ends undecided. So
+  `signoff run --release` does not pass, and release 1.2 is not signed off at the release bars.
+- The memory clocks arrive 24 to 28 ps later than at release 1.1 (0.378 to 0.750 ns at the slow corner), with
+  every macro path met; the IR drop rose from 0.13% to 0.24%; hold is 3 ps less; the starting utilization is
+  57.7% in the frozen outline.
+- The memory test claims no coupling between bits of one word and no retention faults, and does not test the
+  ports that the block never uses. After `scan_en` its state is undefined until both resets.
+- The other limits of releases 1.1 and 1.0 below still hold.
 
 ## Release 1.1
 
@@ -77,7 +113,7 @@ Open or limited:
 - The memory clocks arrive as at release 1.0 (0.350 to 0.726 ns at the slow corner against 0.365 to 0.725), but
   the register tree now arrives 53 ps earlier, so their lead over the mean register is 0.81 to 1.18 ns against
   0.86 to 1.22 ns.
-- Memory test is open, as in release 1.0: no port reaches the macros' BIST pins.
+- Memory test was open in this release: no port reached the macros' BIST pins (closed in release 1.2).
 - The other limits of release 1.0 below still hold.
 
 ## Release 1.0

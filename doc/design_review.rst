@@ -5,7 +5,8 @@ The plan was reviewed before any design work by readers who had no part in it. T
 through it and reported only faults they could show. Rows D1 to D10 and the two minor points m1 and m2 come from
 that review. Rows S1 to S6 come from a second review of the fixed plan, which looked at the fixes themselves, and rows P1
 onwards from the project's own runs. Rows G1 to G4 come from the project's own runs and unit benches of the
-clock gating added after release 1.0. Rows C1 and C2 come from a review of the frozen design, which worked cases
+clock gating added after release 1.0, and rows M1 to M4 from those of the memory test added after release 1.1;
+no separate review of the memory test plan was held. Rows C1 and C2 come from a review of the frozen design, which worked cases
 through the tracker rules, and they are the reason for the tracker's change after the RTL freeze.
 Every fix is in the specification, and each row names the check that covers it: a testbench run by its ``+test``
 name, a unit test by its make target, or the model check (``make model-check``).
@@ -187,6 +188,30 @@ name, a unit test by its make target, or the model check (``make model-check``).
      - a frame counts as active only from frame 0 on
      - assertion that the frame buffer's activity equals the window's summary of the same frame
      - pass
+   * - M1. A core reset during a memory test left the request high, and the controller started a second full
+       test instead of answering with an aborted result, because its request synchronizer resets to 0
+     - medium
+     - the controller judges the request only once its synchronizer has settled after a reset
+     - ``make -C tests/unit/memtest`` case ``abort``, ``+test=reset_core``
+     - pass
+   * - M2. An aborted engine dropped ``BIST_EN`` right after its last access, against the macro's idle cycle
+     - low
+     - one idle cycle before ``BIST_EN`` falls; at a core reset and with ``test_mode`` the change may meet an
+       access, as the specification states
+     - unit bench cases ``test_mode`` and ``abort``
+     - pass
+   * - M3. A start while ``scan_en`` is 1 was specified as answered with aborted, but ``scan_en`` opens every gate
+       and reloads the registers of the handshake
+     - low
+     - the test and its registers are undefined under ``scan_en``, the macros are held idle, both resets follow
+     - unit bench cases ``shift`` and ``shift_start``, ``+test=bypass``
+     - pass
+   * - M4. Left to the placer, the March engines followed the controller's broadcast into the band and pushed the
+       FFT engine's multiplier logic up to 475 um from its columns (60.5 mW, setup +0.27 ns)
+     - medium
+     - engine registers slotted beside their macros, placement density 0.66
+     - the slot report, run routed-06
+     - pass, 58.5 mW, setup +0.572 ns
 
 The stream unit bench of S5 first compared the design with an instance whose ``scan_en`` was 1, which also
 opened the gates that serve as load enables, so it failed at some seeds for a reason in the test. Its

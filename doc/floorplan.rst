@@ -24,7 +24,8 @@ is rounded to whole rows and sites.
 The outline was sized so from the netlist of the RTL freeze (33,409 cells with 5,939 flops) and has been held
 since then (``DIE_SIZE`` in the flow's settings). A later netlist moves the starting utilization instead: 54.8%
 for the netlist of run routed-02, whose tracker change added 533 cells, and 55.2% for the netlist of run
-routed-05, whose clock gating added 72 registers, 35 gates and their enables (7,239 um2). Since release 1.0 the
+routed-05, whose clock gating added 72 registers, 35 gates and their enables (7,239 um2), and 57.7% for the
+netlist of run routed-06, with the memory test and the spare cells. Since release 1.0 the
 outline is also the one the SoC has integrated, so it stays. The table gives the sizing at the freeze:
 
 =================================  ==========================
@@ -89,6 +90,12 @@ the data flow.
 The engine's stage selects are copied for each group of eight bit slices, the first half of the copies for I and
 the second for Q. Each copy stands in the column of the registers that it drives, in the middle band of the bits
 it serves.
+
+The registers of each memory test engine (``*.u_test.*``, 52 a macro) stand beside their own macro, whatever unit
+holds its wrapper, each at the middle of the BIST pins that it reaches through logic and the others at the middle
+of the engine's pins, in the rows beyond the capture registers. Left to the placer, the engines followed the
+controller's broadcast into the middle of the band, where they pushed the FFT engine's multiplier logic up to
+475 um east of its columns (runs/routed-06.rst).
 
 Every other register of the units takes its slot from the first of these rules that applies to its array. The
 rules are applied in passes against the slots given so far, so a chain of control registers follows the slot of
@@ -357,38 +364,41 @@ measure. ``make layout-checks`` runs all three, and each has a target of its own
   the DEF fails the check. Insertion delay and skew are reported, not judged, because sign-off holds the skew
   at the port registers.
 
-On the layout of run routed-05 (release 1.1) all three pass:
+On the layout of run routed-06 (release 1.2) all three pass:
 
 =====================================  ==============================================================
 figure                                 value
 =====================================  ==============================================================
-registers in slots                     3,822 (144 capture and 39 other registers at memory pins),
-                                       every register of the five paths among them (3,710), all
-                                       found, all still fixed
+registers in slots                     4,098 (160 capture, 39 other registers at memory pins and 260
+                                       memory test registers beside their macros), every register of
+                                       the five paths among them, all found, all still fixed
 worst distance from a slot             0.000 um
-``clk_core`` tree                      1,010 buffers and inverters, 44 clock gates, 5,834 registers
-                                       at 7 to 8 stages
+``clk_core`` tree                      1,126 buffers and inverters, 50 clock gates, 6,170 registers
+                                       at 7 to 9 stages
 ``clk_core`` widest clock net          8 loads
-memory clock branches                  2 to 4 stages from the port, registers 7 or more
-``pclk`` tree                          50 buffers and inverters, 9 clock gates, 223 registers, widest
-                                       net 8 loads, within x 304 to 752 um and y 782 to 994 um
-registers behind a clock gate          5,915 of 6,057 (97.7%), at least 90% asked
+memory clock branches                  3 to 4 stages from the port, registers 7 or more, the BIST
+                                       clock pins among them
+``pclk`` tree                          90 buffers and inverters, 11 clock gates, 273 registers, widest
+                                       net 8 loads, within x 413 to 832 um and y 571 to 892 um
+registers behind a clock gate          6,289 of 6,443 (97.6%), at least 90% asked; the 28 spare flops
+                                       are reported apart
 =====================================  ==============================================================
 
 =========  ======  =================  ========  ========  ==========================
 clock      corner  insertion (ns)     mean      skew      memory clock lead (ns)
 =========  ======  =================  ========  ========  ==========================
-clk_core   slow    1.457 to 1.633     1.532     0.176     0.807 to 1.182
-clk_core   fast    0.631 to 0.733     0.672     0.102     0.327 to 0.513
-pclk       slow    0.763 to 0.895     0.775     0.132
-pclk       fast    0.324 to 0.381     0.331     0.057
+clk_core   slow    1.421 to 1.640     1.498     0.218     0.748 to 1.119
+clk_core   fast    0.631 to 0.774     0.681     0.143     0.324 to 0.508
+pclk       slow    0.953 to 1.112     0.969     0.159
+pclk       fast    0.404 to 0.471     0.414     0.067
 =========  ======  =================  ========  ========  ==========================
 
 The smallest lead belongs to ``u_delay_ram``, whose branch is the longest at four stages. The slot distances are
 zero because the bit-slice script fixes the slotted registers, so neither clock tree repair nor routing moves them.
-21 of them were resized to sg13g2_sdfrbpq_2 in place. At release 1.0 (run routed-02) the memory clock lead was
-0.860 to 1.220 ns at the slow corner. The memory clocks arrive as early now, but the register tree arrives 53 ps
-earlier since its root stands beside the clock port.
+37 of them were resized to sg13g2_sdfrbpq_2 in place. The memory clock lead was 0.860 to 1.220 ns at the slow
+corner at release 1.0 (run routed-02) and 0.807 to 1.182 ns at release 1.1 (run routed-05). At release 1.2 the
+memory clocks arrive 24 to 28 ps later than at release 1.1, in a denser placement with the BIST clock pins on
+the same branches.
 
 Each check was seen to fail on a doctored input: the slot report on a DEF with one engine register moved 12 um
 east, on one with a window register renamed, on a table of a header alone or with a line that has no position, and

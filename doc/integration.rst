@@ -108,7 +108,7 @@ The straps run north-south over the whole height of the die, each ``VDD`` strap 
 In this kit TopMetal1 is routed vertically and TopMetal2 horizontally. The SoC runs its grid east-west on
 TopMetal2 across the block and joins it to the block with TopVia2 arrays at every crossing of a TopMetal2 strap
 with a TopMetal1 strap of the same net. TopMetal2 belongs to the SoC. The block has no shape on TopMetal2 or
-TopVia2 (none in the routed DEF or the GDS of routed-05), so the SoC may route TopMetal2 anywhere over the block.
+TopVia2 (none in the routed DEF or the GDS of routed-06), so the SoC may route TopMetal2 anywhere over the block.
 The LEF obstructs Metal1 to Metal5 over the whole outline and holds only the supply straps on TopMetal1
 (Building the views). Inside the block, Metal1 rails and Metal5 straps carry the supply down from TopMetal1
 (*Floorplan*, Power grid).
@@ -194,7 +194,7 @@ bypass set or not. The range-FFT sequencer can rely on it. Nothing else produces
 or a second beat in one slot, which is dropped and sets ``beat_overflow``, shows as a gap 1024 cycles later. The
 port-level rules are in the interface note (*Sunbird-RIC interface*, Stream protocol).
 
-The testbench measures every beat against this rule. On the workload of run routed-05 it gave 4.0 cycles a sample
+The testbench measures every beat against this rule. On the workload of run routed-06 it gave 4.0 cycles a sample
 and a latency of 256 sample periods at minimum and maximum.
 
 After a core reset, ``m_axis_tvalid`` stays low until the first beat accepted after the release has passed the
@@ -482,7 +482,7 @@ slot report              the distance of each bit-slice register from its slot a
 
 ``make views`` writes every view into ``build/flow/views/`` from the routed database, and ``make views-commit``
 keeps the LEF, the Liberty models and the SDC in ``views/``. The SoC takes pin positions and timing from these
-files, and the tables above describe the layout of run routed-05.
+files, and the tables above describe the layout of run routed-06.
 
 Building the views
 ------------------
@@ -634,23 +634,25 @@ the flat timing, the sign-off run and the flow all read the kit's standard-cell 
 failed with that port's late check missing at the slow corner, as did a LEF with the TopMetal1 obstruction put
 back and one pin moved by a track in ``make check-views``.
 
-Results on the layout of run routed-05 (DEF SHA-256 ``622dba04``), against that run's sign-off report (top minus
-flat, in ps, over the 288 port checks of each corner):
+Results on the layout of run routed-06 (DEF SHA-256 ``86594889``), against that run's sign-off report, over the
+308 port checks of each corner (top minus flat, largest difference):
 
-==========  ======================  ======================  =================  =================
-corner      SDC without drivers,    SDC without drivers,    committed SDC,     committed SDC,
-            setup (held)            hold (held)             setup              hold
-==========  ======================  ======================  =================  =================
-slow        -4.8 to +0.3            -6.9 to +0.7            -12.4 to +10.6     -13.0 to +9.7
-typical     -1.7 to +0.4            -3.3 to +0.4            -10.4 to +9.2      -10.9 to +8.3
-fast        -1.8 to +0.1            -1.6 to +0.5            -10.1 to +8.7      -10.5 to +7.9
-==========  ======================  ======================  =================  =================
+==========  ===================================  ====================================
+corner      SDC without drivers (held to 10 ps)  committed SDC (printed, not held)
+==========  ===================================  ====================================
+slow        -6.9 ps, ``s_axis_tdata[0]`` hold     -23.7 ps, ``scan_out[7]`` setup
+typical     -3.9 ps, ``apb_paddr[0]`` setup       -20.6 ps, ``apb_paddr[2]`` hold
+fast        -1.8 ps, ``s_axis_tdata[2]`` hold     -19.4 ps, ``apb_prdata[0]`` setup
+==========  ===================================  ====================================
+
+At release 1.1 the committed SDC's differences reached 13 ps. They come from the set_driving_cell lines, which
+the model counts into every arc, so the SoC times the block with the views and an SDC without them.
 
 Flat timing equals the sign-off run's port figures exactly at every corner (the worst input setup, output setup
 and output hold that its report gives), since it takes that run's port delays and so the same reference pins.
-``make check-views`` passes with 106 checks and ``make check-top-timing`` with all of its checks. The model is
-pessimistic by up to 6.9 ps on the hold of the input stream's pins at the slow corner, which the SoC may take as
-margin.
+``make check-views`` and ``make check-top-timing`` pass with all of their checks (run routed-06). The model
+is pessimistic by up to 6.9 ps on the hold of the input stream's pins at the slow corner, which the SoC may take
+as margin.
 
 Not checked:
 

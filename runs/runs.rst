@@ -31,6 +31,7 @@ routed-06        7bfe585  sign-off           +0.572 (c)  0       +0.074  (f)    
 power-idle-03    7bfe585  power, idle        n/a         n/a     n/a     n/a        n/a  789,970
 drc-extra-03     7bfe585  DRC, extra rules   n/a         n/a     n/a     n/a        0    789,970
 mut-90           7bfe585  unit bench         n/a         n/a     n/a     n/a        n/a  n/a
+release-1.2      c417fcc  release (fails)    +0.572 (c)  0       +0.074  (f)        0    789,970
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -42,7 +43,8 @@ pins held at release 1.0's (runs/routed-05.rst); from routed-03 on, timing is on
 routed-05's layout from a clean clone of its release commit; it failed the release bars on the open mutant bar
 alone. Runs memtest-early to routed-06 are the closure of release 1.2, with the memory test and the spare
 cells (runs/routed-06.rst, which also holds power-idle-03's tables); mut-90 planted one control mutant in the
-memory test unit bench (*Verification*, Coverage and mutants).
+memory test unit bench (*Verification*, Coverage and mutants). Run release-1.2 rebuilt routed-06's layout from a
+clean clone of its release commit; it failed the release bars on the open mutant bar alone.
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.

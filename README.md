@@ -48,7 +48,10 @@ Sign-off, the flow and the timing views all read the kit's standard-cell Liberty
 
 ## Release 1.2
 
-Release 1.2 is a change of release 1.1 within its outline and pins. The function in mission mode is unchanged,
+Release 1.2 is commit c417fcc. From a clean clone of it, `make signoff` gave SIGNOFF OPEN, with 30 checks passed
+and the mutant bar open, and all of the project's own checks passed; `signoff run --release` gave SIGNOFF FAIL on
+that one item (runs/release-1.2.rst). The commits after it add records and documents only. Release 1.2 is a
+change of release 1.1 within its outline and pins. The function in mission mode is unchanged,
 bit for bit in all twelve bench runs.
 
 Closed:

@@ -247,6 +247,11 @@ software sees them:
   and TRACKS, then STATUS again, and reads them again if ``chirp_count`` has moved.
 - Transfers have no wait states once the APB side is out of reset. An unmapped or misaligned address and a write
   to a read-only register complete with ``apb_pslverr`` = 1 and no effect.
+- From release 1.3, STATUS bit 2 (``out_saturated``) is set when the subtractor clips an output beat, and is
+  cleared by writing 1 to it. It is set at most 324 ns after the clipped beat leaves the block (9 ``clk_core``
+  plus 13 ``pclk`` periods), also for the last beats before the stream stops, so software that needs it for a
+  burst reads it that long after the burst's last beat. A bypassed chirp never sets it. The rules are in the
+  register note (*Registers and configuration handshake*, Saturation flag).
 
 Test mode and scan
 ------------------

@@ -103,7 +103,8 @@ The APB side is an APB3 slave with a 12-bit byte address and 32-bit data.
 - A write takes effect at the edge that ends its access phase.
 - An unmapped address, an address with ``apb_paddr[1:0]`` other than 0, and a write to ID, TRACK0, TRACK1,
   TRACKS, MTEST_STATUS or MTEST_RESULT complete with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. A
-  write to STATUS completes without error, and only its bits 0 and 1 act (write 1 to clear).
+  write to STATUS completes without error, and only its bits 0, 1 and 2 act (write 1 to clear). Bit 2 was
+  added by the release 1.3 ECO.
 - A write to MTEST_CTRL while MTEST_STATUS.busy is 1 completes without error and has no effect.
 - Bits outside the listed fields read as 0 and ignore writes.
 
@@ -121,6 +122,12 @@ COMMIT is 0.
 To read a chirp status, software reads STATUS and, if chirp_count has changed, TRACK0, TRACK1 and TRACKS, and then
 STATUS again. If chirp_count has moved meanwhile, it reads them again. Every new chirp status sets status_new. A
 status sent by a configuration handshake alone is marked not new and changes only beat_overflow.
+
+STATUS.out_saturated (bit 2, added by the release 1.3 ECO) is set when the subtractor clips either component of
+an output beat, and is cleared by writing 1 to it. A clipped beat sends its own handshake, so the bit is set at
+most 9 ``clk_core`` periods plus 13 ``pclk`` periods (324 ns at the nominal clocks) after the beat leaves the
+output register, also for the last beats before the stream stops. A bypassed chirp never sets it. The register
+note gives the rules (*Registers and configuration handshake*, Saturation flag).
 
 To test the memories, software stops the input stream, writes MTEST_CTRL with select and start = 1, polls
 MTEST_STATUS until busy is 0, and reads done, aborted, pass and fail there and the first failure in
@@ -144,6 +151,8 @@ port                                    ``rst_core_n`` asserted                 
 configuration registers, COMMIT         kept                                          reset values, COMMIT = 0
 STATUS, TRACK0, TRACK1, TRACKS          kept until the next status arrives, after     0 until the next status arrives
                                         which chirp_count restarts from 1
+STATUS.out_saturated (release 1.3)      kept, and a request that had not reached the  0 until the next clipped beat
+                                        APB side is lost
 pending set in the core                 defaults until the reset-exit handshake       kept
                                         loads the committed set
 ======================================  ============================================  ============================================
@@ -183,8 +192,12 @@ outcome of each reset at each phase of a handshake (*Registers and configuration
      - all status registers load at one ``pclk`` edge, so one register never mixes two statuses. A read whose setup
        phase ends at that edge returns the old value. Several registers can straddle the update, hence the second
        read of STATUS
-   * - write of 1 to status_new or beat_overflow at the edge that loads a status setting it
+   * - write of 1 to status_new, beat_overflow or out_saturated at the edge that loads a status setting it
      - the bit stays set
+   * - write of 1 to out_saturated while a clipped beat's handshake is in flight (release 1.3)
+     - the bit is cleared and set again by that handshake, within the latency bound
+   * - clipped beat while a handshake runs (release 1.3)
+     - the next handshake carries it, so the bit is set within the latency bound
    * - a new chirp status before software has read the last
      - the registers show the newer chirp, and chirp_count shows how many closed in between
    * - configuration request and status request in one cycle

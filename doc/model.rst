@@ -86,6 +86,16 @@ slope in bits 15 to 0, both signed Q7.8). A chirp that has no open track when it
 does not advance the count. The tracker raises its status request at about cycle ``128(f + 3) + 32``. A
 dropped beat is counted into the record when it occurs before cycle ``128(f + 3)``.
 
+Saturation flag
+---------------
+
+From release 1.3 the model also marks every output beat whose subtraction clipped, in either component, and
+gives the cycle of each such beat. The flag itself is not a cycle-exact part of the model: STATUS.out_saturated
+must read 1 once the latency bound of the register note (*Registers and configuration handshake*, Saturation
+flag) has passed after a marked beat, and must read 0 while no marked beat has occurred since it was last
+cleared. A clipped beat also requests a handshake, which the model lists beside the configuration and status
+handshakes. The release 1.3 model, bench and cases are applied as the ECO's patch (see the integration notes).
+
 Test cases
 ----------
 

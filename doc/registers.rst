@@ -138,6 +138,12 @@ ignore writes.
      - 0
      - a new chirp status arrived since the last clear (write 1 to clear)
    * - STATUS
+     - 2
+     - out_saturated
+     - 0
+     - the subtractor clipped an output beat since the last clear (write 1 to clear). Added by the release 1.3
+       ECO, see Saturation flag below
+   * - STATUS
      - 31:16
      - chirp_count
      - 0
@@ -240,7 +246,7 @@ APB access
 - A write to MTEST_CTRL while busy is 1 completes without error and has no effect. Otherwise it loads select,
   inject, inject_bit and inject_address, and starts a test if its bit 0 is 1. A start clears done, aborted,
   pass, fail and MTEST_RESULT. A write to STATUS is accepted, and only
-  its bits 0 and 1 act.
+  its bits 0, 1 and 2 act (bit 2 from release 1.3).
 - ``apb_pready`` is 0 while ``presetn`` is asserted. It rises at the third rising edge of ``pclk`` at which
   ``presetn`` is sampled high, one edge after the register file leaves reset. A transfer started earlier stays
   in its access phase until then and then completes normally.
@@ -336,6 +342,9 @@ The core side keeps one waiting flag for each kind of request:
 - A configuration request is waiting after the core reset, and again after each qualifying chirp start (the
   chirp-start flag entering the grid at least 256 slots after the previous chirp start).
 - A status request is waiting after the tracker closes a chirp's tracks.
+- A saturation request is waiting after the subtractor clips an output beat (from release 1.3). It asks for
+  neither a configuration nor a new status. The handshake that serves it marks its status not new and carries
+  a saturation mark.
 
 A handshake serves every request that is waiting in its start cycle, including one that arrives in that cycle.
 When both kinds wait, one handshake loads the pending set and carries the status as new. A request that arrives
@@ -353,6 +362,7 @@ it belongs to a newly closed chirp:
   chirp stays readable until the next one closes.
 - Either kind sets beat_overflow if its beat_overflow bit is 1. The core clears its sticky bit with
   ``status_taken`` in the cycle in which it is sampled, so each overflow reaches STATUS once.
+- Any handshake sets out_saturated if its saturation mark is 1 (from release 1.3).
 - All status registers load at one ``pclk`` edge.
 
 Where requests meet
@@ -375,8 +385,12 @@ Where requests meet
    * - several status registers read while a status arrives
      - the reads may straddle the update, so software reads STATUS, then the track registers, then STATUS
        again, and repeats if chirp_count changed
-   * - write of 1 to status_new or beat_overflow at the edge that loads a status setting it
+   * - write of 1 to status_new, beat_overflow or out_saturated at the edge that loads a status setting it
      - the bit stays set
+   * - clipped beat in the core cycle in which a handshake starts
+     - that handshake carries the saturation mark
+   * - clipped beat while a handshake runs
+     - the saturation request waits, and the next handshake carries the mark
    * - configuration and status request in one cycle
      - one handshake serves both
    * - APB access while the core is in reset
@@ -439,6 +453,69 @@ carries.
 
 When both resets are asserted together, the core loads the defaults and keeps them, because the reset-exit
 capture finds COMMIT = 0.
+
+Saturation flag
+---------------
+
+STATUS.out_saturated was added by the release 1.3 ECO. It is set when the subtractor clips either component of
+an output beat, that is when raw x 16 - estimate lies outside [-32768, 32767]. It is sticky, and software clears
+it by writing 1 to STATUS bit 2.
+
+In bypass the output is raw x 16, which lies in [-32768, 32752], so no beat of a bypassed chirp sets the bit.
+This follows from the arithmetic, and no logic or test is built for it.
+
+A clipped beat raises a saturation request of its own (see Requests), so the flag does not wait for the next
+chirp close. The clipped beat of the tail of a burst's last chirp therefore reaches STATUS while the stream is
+stopped. Times count from the ``clk_core`` edge at which the output register loads the clipped beat, and end at
+the ``pclk`` edge at which out_saturated loads. A read whose setup phase ends after that edge returns 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - latency
+   * - no handshake running
+     - at most 2 ``clk_core`` periods plus 4 ``pclk`` periods (94 ns at 140 MHz and 50 MHz)
+   * - behind a running handshake, every case
+     - at most 9 ``clk_core`` periods plus 13 ``pclk`` periods (324 ns)
+
+The bound is the sum of the handshake's steps. Each two-flop synchronizer takes at most three edges of its
+clock. Behind a running handshake the request waits for that handshake's request to be seen (3 ``pclk``), the
+capture and acknowledge (2 ``pclk``), the acknowledge seen (3 ``clk_core``), the request dropped (1), the drop seen
+(3 ``pclk``), the acknowledge dropped (1 ``pclk``) and seen (3 ``clk_core``). Its own handshake then starts and
+raises its request (2 ``clk_core``), which is seen (3 ``pclk``) and captured at the next edge (1 ``pclk``). One
+handshake serves every request that waits at its start, so no more than one handshake runs ahead.
+
+A clear meets a set as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write of 1 to bit 2 at the ``pclk`` edge at which a handshake with the mark captures
+     - the bit stays set
+   * - write of 1 to bit 2 while a handshake with the mark is in flight
+     - the bit is cleared and is set again by that handshake's capture, within the bound above
+   * - clipped beat at the ``clk_core`` edge at which a handshake starts
+     - carried by that handshake
+   * - clipped beat after a handshake has started
+     - carried by the next handshake, which starts as soon as the running one ends
+
+Resets and test modes:
+
+- ``presetn`` clears out_saturated. A mark in flight is then delivered or lost as a status is (Resets below,
+  APB reset in a status handshake).
+- ``rst_core_n`` clears the saturation request in the core and leaves out_saturated as it is. A mark whose
+  request has not yet reached the first APB synchronizer flop is lost, and a later one is delivered whole (Core
+  reset in a handshake, below).
+- A memory test resets the core like ``rst_core_n`` from the cycle after its start, so it discards a saturation
+  request that has not started its handshake. The SoC stops the stream before a test, and waits the bound above
+  after the last output beat if it needs the flag.
+- ``scan_en`` = 1 opens every clock gate and shifts the chains through every register, so the flag and the
+  request are undefined afterwards, as every register is, until both resets have been asserted.
+- ``test_mode`` = 1 changes nothing for the flag itself. It makes the reset ports act directly and ends a running
+  memory test, with the outcomes above.
 
 Unit tests
 ----------

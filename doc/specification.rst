@@ -81,6 +81,10 @@ Rounding and saturation:
 - Synthesis: round half up of e16 win[n] / 2\ :sup:`15`, with e16 the saturated inverse output.
 - Estimate of sample 32g + m (m = 0 to 31): syn(g, m) + syn(g - 1, m + 32), 17 bits, no rounding.
 - Output: sat16(raw x 16 - estimate). With bypass the output is raw x 16.
+- From release 1.3 (an ECO), a clipped output beat, one whose raw x 16 - estimate lies outside [-32768, 32767]
+  in either component, sets the sticky flag STATUS.out_saturated through a handshake of its own. Its latency,
+  clear and reset rules are in the register note (*Registers and configuration handshake*, Saturation flag).
+  With bypass nothing can set it, since raw x 16 always fits.
 
 Inside the engine the base word is ``ENGINE_WIDTH`` (legal 14 to 18). We set it to 14, the width whose placed
 cell count comes nearest the planned 31,000 (39,623 placed cells at 14, 41,649 at 16 and 43,993 at 18, run

@@ -10,6 +10,7 @@ include tb/bench.mk
 include flow/flow.mk
 include tests/scan/scan.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all ci unit-tests function-signoff early-signoff placed signoff clean doc-picture spare-table path-excerpts \
         drc-extra power-idle signoff-platform-lib

@@ -4,7 +4,8 @@
 ECO_ROOT := build/eco
 ECO_SRC := $(ECO_ROOT)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model tests/cases flow design.json
+# The copy holds the whole project, so that the make targets of the frozen design run in it on the ECO's layout.
+ECO_COPIED := Makefile design.json rtl tb model flow tests scripts tools eco views
 ECO_DESIGN := $(ECO_ROOT)/design.json
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 
@@ -17,9 +18,8 @@ $(ECO_ROOT)/stamps/sources: $(ECO_PATCHES) scripts/eco_design.py FORCE
 
 $(ECO_DESIGN): $(ECO_ROOT)/stamps/sources
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model flow design.json $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; done
 	$(PYTHON) -B $(ECO_SRC)/model/vectors.py $(ECO_SRC)/tests/cases > $(ECO_ROOT)/vectors.log
 	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC) --out $@
@@ -31,10 +31,10 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
 # PATCHED BENCH
 # The release 1.2 bench runs, from the copy, against the patched RTL and cases.
 eco-bench: $(ECO_DESIGN)
-	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench BENCH_BUILD=../bench
+	$(MAKE) -C $(ECO_SRC) bench BENCH_BUILD=../bench
 
 eco-bench-sim: $(ECO_DESIGN)
-	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk -f ../../../tools/tools.mk bench_sim BENCH_BUILD=../bench
+	$(MAKE) -C $(ECO_SRC) bench_sim BENCH_BUILD=../bench
 
 # PATCHED SYNTHESIS
 ECO_SYNTH_DIR := $(ECO_ROOT)/synth
@@ -75,3 +75,69 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/stamps/gds
 eco-layout: $(ECO_FLOW)/final.gds
 
 .PHONY: eco-layout
+
+# CHECKS AND VIEWS OF THE PATCHED LAYOUT
+# The frozen design's own targets run in the copy, on the ECO's folder. The layout files there are the ECO's,
+# so make is told not to rebuild them, and the placement-stage files that the checks read are those of release
+# 1.2, which the ECO does not change.
+ECO_FLOW_PATH = $(abspath $(ECO_FLOW))
+ECO_KEPT = final.odb final.def final.v final.gds 2_scan.def reports/bitslice_slots.tsv reports/scan_chains.txt
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) FLOW_DIR=$(ECO_FLOW_PATH) \
+           $(foreach file,$(ECO_KEPT),-o $(ECO_FLOW_PATH)/$(file))
+
+$(ECO_FLOW)/2_scan.def: $(FLOW_DIR)/2_scan.def
+	cp $< $@
+
+$(ECO_FLOW)/reports/%: $(FLOW_DIR)/reports/%
+	cp $< $@
+
+ECO_BASE_FILES = $(ECO_FLOW)/2_scan.def $(ECO_FLOW)/reports/bitslice_slots.tsv $(ECO_FLOW)/reports/scan_chains.txt
+
+# The floorplan and scan checks take the patch table, so that the spares it wires count as used, and the three
+# flops made from spares, which are not scan flops, as listed scan losses.
+eco-checks: $(ECO_DESIGN) $(ECO_FLOW)/final.gds $(ECO_BASE_FILES)
+	$(ECO_MAKE) slot-report check-clock
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --start-def $(ECO_FLOW)/2_scan.def \
+	  --def $(ECO_FLOW)/final.def --stage routed --patch eco/patch.tsv
+	$(ECO_MAKE) xcheck-netlist SCAN_CHECK_NETLIST=$(ECO_FLOW_PATH)/final.v
+	$(MAKE) --no-print-directory scan-check SCAN_CHECK_NETLIST=$(ECO_FLOW)/final.v \
+	  SCAN_CHECK_REPORT=$(ECO_FLOW)/reports/scan_chains.txt SCAN_CHECK_BUILD=$(ECO_ROOT)/scan SCAN_CHECK_PATCH=eco/patch.tsv
+
+eco-views: $(ECO_DESIGN) $(ECO_FLOW)/final.gds $(ECO_BASE_FILES)
+	$(ECO_MAKE) views
+
+eco-check-views: eco-views
+	$(ECO_MAKE) check-views
+
+eco-views-commit: eco-views
+	mkdir -p views/release-1.3
+	cd $(ECO_FLOW)/views && cp $(COMMITTED_VIEWS) $(CURDIR)/views/release-1.3/
+
+.PHONY: eco-checks eco-views eco-check-views eco-views-commit
+
+# SPARE TABLE AND PICTURE OF THE PATCHED LAYOUT
+# doc/spare_clusters.rst and doc/images/routed_units_eco.png are generated here and committed.
+eco-spare-table: $(ECO_FLOW)/final.def eco/patch.tsv scripts/spare_table.py scripts/check_floorplan.py
+	$(PYTHON) scripts/spare_table.py --settings flow/settings.mk --def $(ECO_FLOW)/final.def --patch eco/patch.tsv \
+	  --out doc/spare_clusters.rst
+
+$(ECO_FLOW)/reports/routed_units.png: $(ECO_FLOW)/final.def eco/patch.tsv scripts/unit_picture.py scripts/spare_table.py \
+                                      scripts/check_floorplan.py
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py --settings flow/settings.mk --def $(ECO_FLOW)/final.def \
+	  --patch eco/patch.tsv --out $@ --width $(UNIT_IMAGE_WIDTH) --pins $(UNIT_PICTURE_PINS)
+
+eco-picture: $(ECO_FLOW)/reports/routed_units.png
+	cp $< doc/images/routed_units_eco.png
+
+.PHONY: eco-spare-table eco-picture
+
+# SIGN-OFF OF THE PATCHED LAYOUT
+ECO_EXTRA_CONFIG := signoff/$(TOP)_eco_extra.toml
+
+eco-drc-extra: $(ECO_DESIGN) $(ECO_FLOW)/final.gds
+	signoff run $(ECO_EXTRA_CONFIG) -j $(SIGNOFF_CORES) --only drc --out build/signoff/eco_drc_extra
+
+eco-power-idle: $(ECO_DESIGN) $(ECO_FLOW)/final.gds
+	signoff run $(ECO_EXTRA_CONFIG) -j $(SIGNOFF_CORES) --only power --out build/signoff/eco_power_idle
+
+.PHONY: eco-drc-extra eco-power-idle

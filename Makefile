@@ -45,6 +45,7 @@ placed: flow-report check-floorplan
 signoff: flow-finish layout-checks scan-check xcheck-netlist bench_xcheck views check-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)
 	$(MAKE) check-top-timing SIGNOFF_RUN=build/signoff/$(TOP)
+	$(MAKE) eco-signoff
 
 # MEASUREMENTS BESIDE SIGN-OFF
 # The same routed layout, under a second configuration with the same locked limits: DRC with the kit's extra
@@ -66,6 +67,7 @@ signoff-platform-lib: flow-finish
 
 ci: unit-tests function-signoff placed early-signoff
 	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(FLOW_DIR)/4_place.v
+	$(MAKE) eco-function-signoff
 
 clean:
 	rm -rf build/*

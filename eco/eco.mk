@@ -141,3 +141,34 @@ eco-power-idle: $(ECO_DESIGN) $(ECO_FLOW)/final.gds
 	signoff run $(ECO_EXTRA_CONFIG) -j $(SIGNOFF_CORES) --only power --out build/signoff/eco_power_idle
 
 .PHONY: eco-drc-extra eco-power-idle
+
+# The release 1.3 part of make signoff: the patched synthesis, the ECO on the rebuilt database of release 1.2,
+# the project's own checks and the equivalence proof of the patched layout, its views, the sign-off run of the
+# ECO's configuration, and the timing models against that run.
+eco-signoff: eco-synth eco-layout eco-checks eco-check-views
+	$(MAKE) -C $(ECO_SRC) bench_xcheck BENCH_BUILD=../bench
+	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(ECO_FLOW)/final.v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_eco
+	$(ECO_MAKE) check-top-timing SIGNOFF_RUN=$(abspath build/signoff/$(TOP)_eco)
+
+.PHONY: eco-signoff
+
+# PATHS THROUGH THE PATCH
+# The worst setup and hold path through every net of the patch, at each corner of both modes, timed on the
+# parasitics that the sign-off run named by ECO_RUN extracted from the patched layout.
+ECO_RUN ?= build/signoff/$(TOP)_eco
+PATCH_LIBS_slow_1p08V_125C = $(SLOW_LIB_FILES)
+PATCH_LIBS_typ_1p20V_25C = $(VIEW_LIBS_typical)
+PATCH_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+
+eco-patch-paths: $(ECO_FLOW)/final.odb eco/patch.tsv eco/patch_paths.tcl
+	@test -d $(ECO_RUN)/parasitics || { echo "eco-patch-paths: $(ECO_RUN)/parasitics is missing"; exit 1; }
+	@$(foreach mode,func shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+	  echo "patch paths: $(mode) $(corner)" && \
+	  ECO_DB=$(ECO_FLOW)/final.odb ECO_TABLE=eco/patch.tsv PATCH_SPEF=$(ECO_RUN)/parasitics/$(corner).spef \
+	  PATCH_SDC=$(ECO_SRC)/flow/sunbird_ric_$(mode).sdc PATCH_LIBS="$(PATCH_LIBS_$(corner))" \
+	  PATCH_OUT=$(ECO_FLOW)/reports/patch_paths_$(mode)_$(corner).tsv \
+	  $(PNR) eco/patch_paths.tcl > $(ECO_FLOW)/logs/patch_paths_$(mode)_$(corner).log 2>&1 && \
+	  grep "^patch paths:" $(ECO_FLOW)/logs/patch_paths_$(mode)_$(corner).log && )) true
+
+.PHONY: eco-patch-paths

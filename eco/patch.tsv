@@ -42,7 +42,7 @@ connect	spare_5_inv1_1	Y	eco_no_control_request
 connect	_32941_	D	eco_no_control_request	control gate enable, now also open for a clipped beat
 connect	spare_5_buf2_1	A	eco_saturation_waiting	repeater to cluster 4
 connect	spare_5_buf2_1	X	eco_saturation_waiting_4	
-connect	u_config_sync.saturation_transfer$_DFF_P_	CLK	clknet_leaf_1__00366_	leaf of the status transfer gate, open at every start
+connect	u_config_sync.saturation_transfer$_DFF_P_	CLK	clknet_2_0__f__00366_	branch of the status transfer gate, open at every start
 connect	u_config_sync.saturation_transfer$_DFF_P_	D	eco_saturation_waiting_4	
 connect	u_config_sync.saturation_transfer$_DFF_P_	Q	u_config_sync.saturation_transfer	
 connect	spare_4_buf2_0	A	u_config_sync.saturation_transfer	repeater to cluster 5

@@ -8,7 +8,8 @@ filter of its channel, which abuts its west edge, and a range-FFT accelerator ea
 
 The pins follow the data flow, with input on the west edge and output on the east edge, and the instances are
 placed without rotation. The die is 2010.96 x 1005.48 um, fixed at the RTL freeze. Figures in these notes come
-from run routed-06 of release 1.2 unless another run is named.
+from run routed-06 of release 1.2 unless another run is named. Release 1.3 is a metal-only ECO of that layout,
+which adds one status bit (Release 1.3 below).
 
 Release 1.2 replaces release 1.1 in place, with the same outline and pins, and adds two things:
 
@@ -403,16 +404,60 @@ inputs.
 - To use a spare, its input pins are taken off the tie net and connected to the new signals, in metal only. The
   cells do not move, and the free tie cells give an ECO its constant levels.
 
-The table is generated from the routed DEF by ``make spare-table``, with each cluster's centre, the mean of its
-cells' centres:
+The table is generated from the routed DEF of release 1.3 and its patch table by ``make eco-spare-table``,
+with each cluster's centre, the mean of its cells' centres, and the cells that the release 1.3 ECO uses and
+leaves:
 
 .. include:: spare_clusters.rst
 
-.. image:: images/routed_units.png
+.. image:: images/routed_units_eco.png
 
-The picture shows the routed layout with its registers shaded by their unit and the other standard cells by the
-unit of the registers or memory pins that they feed, the spare cells in black, and the power grid and wires left
-out. ``make doc-picture`` draws it.
+The picture shows the routed layout of release 1.3 with its registers shaded by their unit and the other standard
+cells by the unit of the registers or memory pins that they feed, the spare cells left in black, the spares that
+the ECO uses ringed by cluster, and the power grid and wires left out. ``make eco-picture`` draws it, and
+``make doc-picture`` draws the same picture of release 1.2 (doc/images/routed_units.png).
+
+Release 1.3: saturation flag by ECO
+-----------------------------------
+
+Release 1.3 adds STATUS bit 2, ``out_saturated``, as a metal-only ECO on the routed database of release 1.2.
+The bit is set when the subtractor clips either component of an output beat, reaches STATUS through a
+handshake of its own within 9 ``clk_core`` plus 13 ``pclk`` periods, and is cleared by writing 1 to it (register
+note, Saturation flag). Nothing else changes at the ports or in the register map.
+
+Every cell of release 1.2 stays where it is, fill and tie cells included, and no cell is added, removed or
+resized. The outline, every pin (name, layer, shape, position and order) and the supply pins are those of
+release 1.2, and the LEF of release 1.3 still equals release 1.0's (``make eco-check-views``), so an instance of
+release 1.2 can be swapped for release 1.3 in place. Its views are in views/release-1.3/.
+
+The patch uses 24 of the 420 spare cells, in clusters 4, 5, 8, 10 and 13, and leaves 396:
+
+=========  ========================================================================================
+cluster    use
+=========  ========================================================================================
+13         two NAND2 that detect a clipped beat at the output register's load, one repeater
+10, 8      one repeater each, which carry the clipped beat 1.4 mm west to the handshake
+5          the saturation request flop and its logic, the control gate enable, the start term, the
+           STATUS flag flop with its set and clear, and the read path of bit 2; a repeater that gives
+           a load of a full core reset leaf its own buffer
+4          the saturation mark flop beside the status transfer register, and its repeater
+=========  ========================================================================================
+
+The three flops are spare sg13g2_dfrbp_1 cells renamed to the registers of the patched RTL
+(``u_config_sync.saturation_wanted``, ``u_config_sync.saturation_transfer`` and ``u_apb_regs.out_saturated``).
+They are not scan flops and are on no chain, so scan reaches 6,443 of the block's 6,446 registers. The faults that
+only these three flops observe or control are not covered by scan (*Verification*, Release 1.3).
+
+The masks that changed are those of Metal1 to Metal5 and Via1 to Via4. Metal1 and Via1 change because every
+standard-cell pin is on Metal1, so each new connection lands on a spare's pin through a Via1. Metal2 to Metal5
+and Via2 to Via4 carry the 56 rerouted nets, among them the 1.4 mm clipped-beat net, and five nets that the
+router moved beside them. TopVia1, TopMetal1 and every layer below Metal1 (the base layers) are unchanged, as
+the sign-off command's frozen check holds. The grid's special wiring is unchanged too: ``scripts/compare_grid.py``
+(in ``make eco-checks``) finds every special wire of VDD and VSS equal to release 1.2's, and the sign-off grid
+check passes.
+
+Timing, power and the gated share against release 1.2 are in the README's release 1.3 table and in
+runs/eco-03.rst.
 
 Known limitations and open items
 --------------------------------

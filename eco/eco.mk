@@ -99,6 +99,7 @@ eco-checks: $(ECO_DESIGN) $(ECO_FLOW)/final.gds $(ECO_BASE_FILES)
 	$(ECO_MAKE) slot-report check-clock
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --start-def $(ECO_FLOW)/2_scan.def \
 	  --def $(ECO_FLOW)/final.def --stage routed --patch eco/patch.tsv
+	$(PYTHON) scripts/compare_grid.py --start $(FLOW_DIR)/final.def --final $(ECO_FLOW)/final.def
 	$(ECO_MAKE) xcheck-netlist SCAN_CHECK_NETLIST=$(ECO_FLOW_PATH)/final.v
 	$(MAKE) --no-print-directory scan-check SCAN_CHECK_NETLIST=$(ECO_FLOW)/final.v \
 	  SCAN_CHECK_REPORT=$(ECO_FLOW)/reports/scan_chains.txt SCAN_CHECK_BUILD=$(ECO_ROOT)/scan SCAN_CHECK_PATCH=eco/patch.tsv

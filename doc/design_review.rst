@@ -6,7 +6,8 @@ through it and reported only faults they could show. Rows D1 to D10 and the two 
 that review. Rows S1 to S6 come from a second review of the fixed plan, which looked at the fixes themselves, and rows P1
 onwards from the project's own runs. Rows G1 to G4 come from the project's own runs and unit benches of the
 clock gating added after release 1.0, and rows M1 to M4 from those of the memory test added after release 1.1;
-no separate review of the memory test plan was held. Rows C1 and C2 come from a review of the frozen design, which worked cases
+no separate review of the memory test plan was held. Rows E1 to E7 come from the project's own runs and benches
+of the saturation flag that release 1.3 adds as a metal-only ECO; its plan had no separate review either. Rows C1 and C2 come from a review of the frozen design, which worked cases
 through the tracker rules, and they are the reason for the tracker's change after the RTL freeze.
 Every fix is in the specification, and each row names the check that covers it: a testbench run by its ``+test``
 name, a unit test by its make target, or the model check (``make model-check``).
@@ -212,6 +213,63 @@ name, a unit test by its make target, or the model check (``make model-check``).
      - engine registers slotted beside their macros, placement density 0.66
      - the slot report, run routed-06
      - pass, 58.5 mW, setup +0.572 ns
+   * - E1. A clipped beat in the tail of a burst's last chirp, after that chirp's status handshake (about 200
+       beats before its last beat), would wait for the next burst if the flag rode on the status handshake as
+       beat_overflow does
+     - medium
+     - a clipped beat raises a saturation request of its own, and the bit is set within 9 ``clk_core`` plus 13
+       ``pclk`` periods of the beat, behind a running handshake included
+     - the patched bench's reads after the stream stops (*Verification*, Release 1.3), the register note's
+       bound
+     - pass
+   * - E2. A tapped reset leaf at eight loads: the new request flop's reset on the core reset leaf
+       ``reset_1044_449`` would give it nine loads, over the limit of 8 of the Liberty and the SDC, to which the
+       flow packs the reset trees (RESET_TREE_FANOUT)
+     - medium
+     - a spare buffer of the same cluster takes one of the leaf's loads and also drives the new reset pin; the
+       flag's APB reset taps a net of four loads
+     - sign-off electrical (fanout), ``make eco-checks``, run eco-03
+     - pass
+   * - E3. New flops on a gated branch see only the edges at which their gate is open, so a set or clear at a
+       closed edge would be lost
+     - high
+     - each flop takes its clock from the gate that is open at every edge that sets or clears it: the request
+       from the control gate, whose enable now includes the clipped beat, the mark from the status transfer gate
+       (every start), the flag from the status flags gate (every capture and STATUS write)
+     - assertions ``control_closed_holds`` and ``flags_closed_holds`` of the patched RTL in every bench run,
+       the equivalence proof of the patched layout, sign-off equiv and rtl
+     - pass
+   * - E4. ``[frozen]`` layers against the Metal1 pins and rails: every standard-cell pin and the grid's rails
+       are on Metal1, so a held Metal1 or Via1 would fail on the first new connection
+     - low
+     - the layers hold only TopVia1 and TopMetal1, which the patch avoids; ``base_layers`` holds every layer
+       below Metal1 and the cells' places, and the grid's special wiring is compared with release 1.2's
+     - sign-off frozen, ``scripts/compare_grid.py`` in ``make eco-checks``
+     - pass
+   * - E5. An ECO made by editing rtl/, flow/ or the release 1.2 configuration would leave release 1.2 neither
+       rebuildable nor judged by its own configuration
+     - medium
+     - every change is a patch in eco/ that make applies to a copy, the ECO script works on a copy of the
+       routed database, and signoff/sunbird_ric_eco.toml includes the locked limits with its own ``[frozen]``
+       table and goals
+     - ``make signoff`` on a clean clone rebuilds release 1.2 bit for bit and runs both configurations (run
+       release-1.3)
+     - pass
+   * - E6. The first patch took the new flops' clocks at the clock gate outputs and put the flag flop 450 um
+       from its gate: the status flags gate's output then drove 66.6 fF with 0.42 ns of slew, STATUS's own
+       flops were clocked 0.38 ns late (hold -0.064 ns), and a NOR2 drove the STATUS write decode 440 um
+       (slew 1.14 ns)
+     - medium
+     - the flops take clocks from tree nets of spare fanout beside them, the APB logic sits in the cluster by the
+       status flags gate, and long nets get spare repeaters
+     - runs eco-01 to eco-03
+     - pass
+   * - E7. A leaf of the status transfer tree that also clocked the new mark flop 208 um away cost its sinks 18
+       ps of hold (+0.0655 ns at the fast corner against +0.0738 ns)
+     - low
+     - the mark flop takes a branch net of the tree, driven by a buffer of eight times the drive
+     - run eco-03: hold +0.0714 ns
+     - pass
 
 The stream unit bench of S5 first compared the design with an instance whose ``scan_en`` was 1, which also
 opened the gates that serve as load enables, so it failed at some seeds for a reason in the test. Its

@@ -173,3 +173,10 @@ eco-patch-paths: $(ECO_FLOW)/final.odb eco/patch.tsv eco/patch_paths.tcl
 	  grep "^patch paths:" $(ECO_FLOW)/logs/patch_paths_$(mode)_$(corner).log && )) true
 
 .PHONY: eco-patch-paths
+
+# RUN names the record in runs/ that the table belongs to.
+eco-patch-path-table: eco-patch-paths
+	@test -n "$(RUN)" || { echo "eco-patch-path-table: set RUN to the run's name"; exit 2; }
+	$(PYTHON) scripts/patch_path_table.py --reports $(ECO_FLOW)/reports --run $(RUN) --out runs/$(RUN)-patch-paths.txt
+
+.PHONY: eco-patch-path-table

@@ -985,7 +985,9 @@ specification, and each was fixed before the release (commit 7fb1ea2):
        resets, and the case checks what stays defined
 
 After these changes all nineteen cases pass in Verilator, and each of the thirteen left-out runs below ends on
-TEST FAIL as it must. Busy stays 1 for 70 to 130 ns after the result has been loaded, which the specification
+TEST FAIL as it must. The four-state run was repeated on release 1.2's RTL, which holds these fixes and those made after them
+(run memtest-four-state-02, commit 3eeb7b2, whose rtl/ and bench equal c417fcc's): all nineteen cases end on TEST
+PASS in the simulator, in 26 s with compilation on four threads. Busy stays 1 for 70 to 130 ns after the result has been loaded, which the specification
 now states (Registers).
 
 Seen to fail

@@ -674,35 +674,81 @@ reads it, with the clocks, case analysis, drivers, loads and derates unchanged. 
 reference pin and is moved by that pin's clock arrival in the flat design, and exceptions on inner pins are left
 to the model. The worst setup and hold slack of every port is then compared with flat timing of the routed
 netlist with the SPEF of the same corner, once with the copy of the SDC behind the models and once with the
-committed SDC. The first comparison is held: the check fails on a port check that one side has and the other
-lacks, or on a difference over 10 ps. The second is printed and not held, because the SDC's drivers, the clock
-ports' among them, load the model's lumped pin capacitance where in the block they drive the tree's first wire.
-With ``SIGNOFF_RUN`` naming a sign-off run of the same layout, as ``make signoff`` does, the flat session of the
+committed SDC. Both comparisons are held. The check fails on a port check that one side has and the other lacks,
+or on a difference over 10 ps, which under the committed SDC is counted from the clock-port term below. With
+``SIGNOFF_RUN`` naming a sign-off run of the same layout, as ``make signoff`` does, the flat session of the
 committed SDC takes that run's port delays, so that each budget counts from the same reference pin, and each
 worst path that the run's report gives at a port must equal the flat slack of that port within 5 ps. The models,
-the flat timing, the sign-off run and the flow all read the kit's standard-cell Liberty, revision 0.1.4. A model with the setup arc of ``s_axis_tdata[0]`` removed
-failed with that port's late check missing at the slow corner, as did a LEF with the TopMetal1 obstruction put
-back and one pin moved by a track in ``make check-views``.
+the flat timing, the sign-off run and the flow all read the kit's standard-cell Liberty, revision 0.1.4.
+
+Under the committed SDC the clock ports are driven by ``sg13g2_buf_4`` like every other input. In the top that
+cell drives the model's clock pin, one lumped capacitance as large as the whole port net, and the model takes the
+cell's slew as an ideal edge at its pin, to which its arcs add the port wire's own delay and slew. In the flat
+design the far end of the port net sits behind the wire's resistance, so the cell sees less load and the tree's
+first buffers get a faster edge. The registers of the clock therefore get their clock later in the top, and every
+port of that clock moves with them: input setup and output hold gain the early term, input hold and output setup
+lose the late term. The check measures this clock-port term at every register as its arrival with the port given
+the slew of the top's clock pin as an ideal edge and no drivers, plus the arrival at the top's clock pin, minus
+its arrival in the flat design with the driving cell. Each port must lie within 10 ps of the range that the term
+takes over the registers of its clock. The term follows the model's load, so the top's load on each clock port
+must also equal the flat port net's within 1%, since a wrong pin capacitance would otherwise pass as a term. A
+load 1% off moves the term by about 2 ps.
+
+``pclk`` has no buffer beside its port. At the slow corner the port drives 0.090 pF of wire to the four first
+buffers of its tree, 475 to 674 um from the pin, and the model's pin carries 0.1127 pF. The driving cell gives the
+top's pin 0.147 ns and a 0.195 ns slew. In the flat design its edge reaches the four buffers at 0.159 to 0.165 ns
+with a 0.200 to 0.202 ns slew, while the model, adding the wire's own 21 to 26 ps and 40 to 49 ps of slew, has it
+there at 0.168 to 0.172 ns with a 0.235 to 0.243 ns slew. That is 8 to 9 ps at the buffers' inputs, and the slower
+edge adds about 14 ps through them, which gives the late term of 22.8 to 23.5 ps. ``clk_core`` has its root buffers
+beside the port on 2.5 fF of wire, so its term stays under 4 ps. Every committed difference over 10 ps is at an APB
+or chain 7 port, which are timed against ``pclk``, and is this term, apart from the slow hold of
+``s_axis_tdata[0]`` (-10.1 ps), which is the model's own -6.3 ps and the late term of ``clk_core``. Less the term,
+no port differs from its figure without drivers by more than 1.3 ps, so the data ports' own driving cells, whose
+input buffers stand at their pins, add next to nothing.
+
+At release 1.1 (run routed-05) the same four buffers stood 109 to 387 um from the pin and the ``pclk`` pin carried
+0.0761 pF. The late term was 10.6 to 13.5 ps at the slow corner, hence the 13 ps of that release. At release 1.2
+the 273 ``pclk`` registers, 50 more than before, stand on average about 190 um further south and 130 um further
+east, and the tree's first buffers followed them.
 
 Results on the layout of run routed-06 (DEF SHA-256 ``86594889``), against that run's sign-off report, over the
 308 port checks of each corner (top minus flat, largest difference):
 
-==========  ===================================  ====================================
-corner      SDC without drivers (held to 10 ps)  committed SDC (printed, not held)
-==========  ===================================  ====================================
-slow        -6.9 ps, ``s_axis_tdata[0]`` hold     -23.7 ps, ``scan_out[7]`` setup
-typical     -3.9 ps, ``apb_paddr[0]`` setup       -20.6 ps, ``apb_paddr[2]`` hold
-fast        -1.8 ps, ``s_axis_tdata[2]`` hold     -19.4 ps, ``apb_prdata[0]`` setup
-==========  ===================================  ====================================
+==========  ====================================  ====================================  ====================================
+corner      SDC without drivers                   committed SDC                         committed SDC, less the term
+==========  ====================================  ====================================  ====================================
+slow        -6.9 ps, ``s_axis_tdata[0]`` hold     -23.7 ps, ``scan_out[7]`` setup       -6.3 ps, ``s_axis_tdata[0]`` hold
+typical     -3.9 ps, ``apb_paddr[0]`` setup       -20.6 ps, ``apb_paddr[2]`` hold       -4.8 ps, ``apb_paddr[0]`` setup
+fast        -1.8 ps, ``s_axis_tdata[2]`` hold     -19.4 ps, ``apb_prdata[0]`` setup     -2.2 ps, ``apb_paddr[8]`` setup
+==========  ====================================  ====================================  ====================================
 
-At release 1.1 the committed SDC's differences reached 13 ps. They come from the set_driving_cell lines, which
-the model counts into every arc, so the SoC times the block with the views and an SDC without them.
+The clock-port terms over the registers of each clock, in ps:
+
+==========  ================  ================  ==================  ==================
+corner      ``pclk`` early    ``pclk`` late     ``clk_core`` early  ``clk_core`` late
+==========  ================  ================  ==================  ==================
+slow        +19.5 to +20.0    +22.8 to +23.5    +3.1                +3.8
+typical     +18.2 to +18.7    +21.0 to +21.5    +2.2 to +2.3        +2.9
+fast        +15.6 to +16.6    +19.0 to +20.0    +1.8                +2.3
+==========  ================  ================  ==================  ==================
+
+An SoC that drives ``pclk`` through a cell as weak as the SDC's sees the same lumped pin. Its input setup and
+output hold at the APB and chain 7 ports then read up to 20 ps better than the layout's, and its input hold and
+output setup up to 24 ps worse, so the SoC times the block with the views and an SDC without drivers on the clock
+ports, or drives ``pclk`` from a strong buffer at the pin.
 
 Flat timing equals the sign-off run's port figures exactly at every corner (the worst input setup, output setup
 and output hold that its report gives), since it takes that run's port delays and so the same reference pins.
 ``make check-views`` and ``make check-top-timing`` pass with all of their checks (run routed-06). The model
 is pessimistic by up to 6.9 ps on the hold of the input stream's pins at the slow corner, which the SoC may take
 as margin.
+
+A model with the setup arc of ``s_axis_tdata[0]`` removed failed with that port's late check missing at the slow
+corner, as did a LEF with the TopMetal1 obstruction put back and one pin moved by a track in ``make
+check-views``. A slow model whose ``pclk`` arcs follow the clock pin's slew at 70% of their rate, unchanged at an
+ideal edge, passed without drivers and failed under the committed SDC at 160 APB and chain 7 port checks, up to
+29 ps outside the term. Before the committed comparison was held, that model passed, and its largest printed
+difference fell to 10.1 ps. A slow model with the ``pclk`` pin capacitance of release 1.1 failed the load check.
 
 Not checked:
 

@@ -61,6 +61,50 @@ foreach name [dict keys $references] {
 foreach clock {%(clocks)s} {
   puts "MEAN $clock [mean_clock_arrival $clock]"
 }
+%(clock_step)s"""
+
+# CLOCK ARRIVAL
+# The clock arrival at every register, and the load on each clock port. The top reads the arrival and slew that
+# the driving cell gives the block's clock pin.
+REGISTER_STEP = """
+foreach clock {%(clocks)s} {
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    puts "REGISTER $clock [get_full_name $pin] $early [get_property $pin arrival_max_rise]"
+  }
+}
+"""
+
+LOAD_STEP = """
+foreach clock {%(clocks)s} {
+  report_net -digits 6 $clock > {%(work)s/load.txt}
+  set file [open {%(work)s/load.txt}]
+  puts "LOAD $clock [regexp -inline {Total capacitance: [^\\n]*} [read $file]]"
+  close $file
+}
+"""
+
+PIN_STEP = """
+puts "STEP clocks"
+foreach clock {%(clocks)s} {
+  set pin [get_pins u_block/$clock]
+  puts "PIN $clock [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \\
+    [get_property $pin slew_min_rise] [get_property $pin slew_max_rise]"
+}
+"""
+
+# RAMP SESSION
+# The routed netlist under the SDC without drivers, with each clock port given the slew of the top's clock pin as
+# an ideal edge. That is the edge with which the top looks up the model's arcs.
+RAMP_STEPS = """
+puts "STEP spef"
+read_spef {%(spef)s}
+puts "STEP sdc"
+set ::clock_tree_built 1
+read_sdc {%(sdc)s}
+%(transitions)s
+puts "STEP registers"
+report_worst_slack -max
 """
 
 # TOP SESSION
@@ -177,6 +221,116 @@ def port_slacks(steps):
     return slacks
 
 
+# CLOCK-PORT TERM
+# Under the committed SDC the clock ports are driven by the SDC's driving cell. In the top that cell drives the
+# model's clock pin, one lumped capacitance as large as the whole port net, and the model's arcs take its slew as
+# if it were an ideal edge at the pin, adding the port wire's own slew on top. In the flat design the far end of
+# the port net sits behind the wire's resistance, so the cell sees less load and the first clock buffers get a
+# faster edge. The registers of the clock therefore get their clock later in the top, each by
+#   term = arrival at the block's clock pin in the top
+#          + arrival at the register with an ideal edge of the pin's slew at the port, without drivers
+#          - arrival at the register in the flat design with the driving cell,
+# taken early and late over every register of the clock. A port moves by the term of its clock: input setup and
+# output hold by the early term, input hold and output setup by minus the late term. The tolerance held without
+# drivers covers the rest, the model's own error and the driving cell of the data port, whose input buffer stands
+# at its pin. The term needs the top's load on each clock port to be the flat port net's, which is held too.
+
+LOAD = re.compile(r"^LOAD (\S+) \{?Total capacitance: ([0-9.]+(?:e-?[0-9]+)?)(?:-([0-9.]+(?:e-?[0-9]+)?))?\}?$")
+CLOCK_OF_DELAY = re.compile(r"-clock\s+\[get_clocks\s+\{([^}]*)\}\]")
+PORTS_OF_DELAY = re.compile(r"\[get_ports\s+\{([^}]*)\}\]")
+
+
+def register_arrivals(lines):
+    arrivals = {}
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["REGISTER"] and len(words) == 5:
+            arrivals.setdefault(words[1], {})[words[2]] = (float(words[3]), float(words[4]))
+    return arrivals
+
+
+def clock_pins(lines):
+    pins = {}
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["PIN"] and len(words) == 6:
+            pins[words[1]] = tuple(float(value) for value in words[2:])
+    return pins
+
+
+def clock_loads(lines):
+    loads = {}
+    for line in lines:
+        match = LOAD.match(line.strip())
+        if match:
+            loads[match.group(1)] = (float(match.group(2)), float(match.group(3) or match.group(2)))
+    return loads
+
+
+def port_clocks(constraints):
+    clocks = {}
+    for line in constraints.splitlines():
+        clock = CLOCK_OF_DELAY.search(line)
+        if line.startswith(("set_input_delay", "set_output_delay")) and clock:
+            for names in PORTS_OF_DELAY.findall(line):
+                for name in names.split():
+                    clocks.setdefault(name, set()).add(clock.group(1))
+    return clocks
+
+
+def port_directions(steps):
+    directions = {}
+    for line in steps.get("ports", []):
+        words = line.split()
+        if words[:1] == ["SLACK"] and len(words) == 5:
+            directions[words[1]] = words[2]
+    return directions
+
+
+def clock_terms(args, corner, libs, name, registers, flat_loads, steps):
+    pins = clock_pins(steps.get("clocks", []))
+    top_loads = clock_loads(steps.get("clocks", []))
+    for clock in args.clocks:
+        ours, theirs = top_loads.get(clock), flat_loads.get(clock)
+        check(ours is not None and theirs is not None
+              and all(abs(top - flat) <= args.load_tolerance * flat for top, flat in zip(ours, theirs)),
+              f"{name}: load on {clock} in the top equals the flat port net within {args.load_tolerance:.0%} "
+              + (f"({ours[0]:.4f}-{ours[1]:.4f} pF against {theirs[0]:.4f}-{theirs[1]:.4f} pF)"
+                 if ours and theirs else "(not read)"))
+    if not check(set(pins) == set(args.clocks), f"{name}: arrival and slew at the block's clock pins read"):
+        return {}
+
+    base = os.path.join(args.views, args.design)
+    transitions = "".join(f"set_input_transition -min {early_slew:.6f} [get_ports {{{clock}}}]\n"
+                          f"set_input_transition -max {late_slew:.6f} [get_ports {{{clock}}}]\n"
+                          for clock, (_, _, early_slew, late_slew) in pins.items())
+    body = "".join(f"read_liberty {{{lib}}}\n" for lib in libs)
+    body += f"read_verilog {{{base}.v}}\nlink_design {args.design}\n"
+    body += RAMP_STEPS % {"spef": f"{base}_{corner}.spef", "sdc": args.model_sdc, "transitions": transitions}
+    body += REGISTER_STEP % {"clocks": " ".join(args.clocks)}
+    steps = run_session(STA, body, f"{name}: ramp session")
+    if steps is None:
+        return {}
+    step_clean(steps, "spef", f"{name}: ramp SPEF read")
+    step_clean(steps, "sdc", f"{name}: ramp SDC read")
+    ramp = register_arrivals(steps.get("registers", []))
+
+    terms = {}
+    for clock in args.clocks:
+        flat, edge = registers.get(clock, {}), ramp.get(clock, {})
+        if not check(flat and set(flat) == set(edge),
+                     f"{name}: clock arrival at every {clock} register read in both sessions ({len(flat)})"):
+            continue
+        early_pin, late_pin, early_slew, late_slew = pins[clock]
+        early = [early_pin + edge[pin][0] - flat[pin][0] for pin in flat]
+        late = [late_pin + edge[pin][1] - flat[pin][1] for pin in flat]
+        terms[clock] = (min(early), max(early), min(late), max(late))
+        print(f"INFO {name}: clock-port term of {clock} early {min(early) * 1000:+.1f} to "
+              f"{max(early) * 1000:+.1f} ps, late {min(late) * 1000:+.1f} to {max(late) * 1000:+.1f} ps "
+              f"(pin {early_pin:.4f}/{late_pin:.4f} ns, slew {early_slew:.4f}/{late_slew:.4f} ns)")
+    return terms
+
+
 # SIGN-OFF FIGURES
 # The sign-off report names the worst path of each check. Where that path starts or ends at a port, the flat port
 # slack of the same corner must equal it.
@@ -204,16 +358,17 @@ def signoff_items(report, corner, ports):
     return items
 
 
-def compare(args, corner, libs, label, sdc, work, report, rows, held, after_sdc=""):
+def compare(args, corner, libs, label, sdc, work, report, rows, drivers, after_sdc=""):
     name = f"{corner} corner, {label}"
     base = os.path.join(args.views, args.design)
 
     # FLAT
     written = os.path.join(work, f"flat_{corner}_{len(rows)}.sdc")
+    clock_step = (REGISTER_STEP + LOAD_STEP) % {"clocks": " ".join(args.clocks), "work": work} if drivers else ""
     body = "".join(f"read_liberty {{{lib}}}\n" for lib in libs)
     body += f"read_verilog {{{base}.v}}\nlink_design {args.design}\n"
     body += FLAT_STEPS % {"spef": f"{base}_{corner}.spef", "sdc": sdc, "written": written, "after_sdc": after_sdc,
-                          "clocks": " ".join(args.clocks)}
+                          "clocks": " ".join(args.clocks), "clock_step": clock_step}
     body += PORT_STEP % " ".join(args.clocks)
     steps = run_session(STA, body, f"{name}: flat session")
     if steps is None:
@@ -222,6 +377,8 @@ def compare(args, corner, libs, label, sdc, work, report, rows, held, after_sdc=
     step_clean(steps, "sdc", f"{name}: flat SDC read")
     flat = port_slacks(steps)
     check(len(flat) > 0, f"{name}: flat port slacks read ({len(flat)})")
+    registers = register_arrivals(steps.get("written", []))
+    flat_loads = clock_loads(steps.get("written", []))
     arrivals = {}
     for line in steps.get("written", []):
         words = line.split()
@@ -248,6 +405,8 @@ def compare(args, corner, libs, label, sdc, work, report, rows, held, after_sdc=
                          "model": f"{base}_{corner}.lib",
                          "design": args.design, "top_verilog": os.path.join(work, "top.v"), "top_sdc": top_sdc}
     body += PORT_STEP % " ".join(args.clocks)
+    if drivers:
+        body += (PIN_STEP + LOAD_STEP) % {"clocks": " ".join(args.clocks), "work": work}
     steps = run_session(OPENROAD, body, f"{name}: top session")
     if steps is None:
         return
@@ -255,6 +414,10 @@ def compare(args, corner, libs, label, sdc, work, report, rows, held, after_sdc=
     step_clean(steps, "link", f"{name}: top linked to the block's LEF and Liberty")
     step_clean(steps, "sdc", f"{name}: top SDC read")
     top = port_slacks(steps)
+    directions = port_directions(steps)
+
+    terms = clock_terms(args, corner, libs, name, registers, flat_loads, steps) if drivers else {}
+    owners = port_clocks(constraints)
 
     # COMPARISON
     # A bound set with -ignore_clock_latency leaves out the clock tree, which a model holds inside its arcs, so
@@ -273,19 +436,36 @@ def compare(args, corner, libs, label, sdc, work, report, rows, held, after_sdc=
         if key[1] == "max" and key[0] in bounded:
             continue
         difference = top[key] - flat[key]
-        compared.append((corner, label, key[0], key[1], flat[key], top[key], difference))
-        if abs(difference) > args.tolerance:
-            apart.append(f"{key[0]}/{key[1]} {difference * 1000:+.1f} ps")
+        low = high = 0.0
+        if drivers:
+            clocks = owners.get(key[0], set())
+            if len(clocks) != 1 or next(iter(clocks)) not in terms:
+                owner = " ".join(sorted(clocks)) or "no clock"
+                apart.append(f"{key[0]}/{key[1]} without a clock-port term ({owner})")
+                continue
+            early_low, early_high, late_low, late_high = terms[next(iter(clocks))]
+            if (directions.get(key[0]) == "input") == (key[1] == "max"):
+                low, high = early_low, early_high
+            else:
+                low, high = -late_high, -late_low
+        remainder = difference - min(max(difference, low), high)
+        compared.append((corner, label, key[0], key[1], flat[key], top[key], difference, low, high, remainder))
+        if abs(remainder) > args.tolerance:
+            apart.append(f"{key[0]}/{key[1]} {difference * 1000:+.1f} ps"
+                         + (f" against {low * 1000:+.1f} to {high * 1000:+.1f} ps" if drivers else ""))
     rows += compared
     largest = max(compared, key=lambda row: abs(row[6]), default=None)
-    summary = (f"top and flat port slacks within {args.tolerance * 1000:g} ps ({len(compared)} compared"
-               + (f", largest {largest[6] * 1000:+.1f} ps at {largest[2]}/{largest[3]})" if largest else ")")
-               + (f", apart {listed(apart, 6)}" if apart else ""))
-    if held:
-        check(compared and not apart, f"{name}: {summary}")
+    if drivers:
+        rest = max(compared, key=lambda row: abs(row[9]), default=None)
+        summary = (f"top and flat port slacks within {args.tolerance * 1000:g} ps of the clock-port term "
+                   f"({len(compared)} compared"
+                   + (f", largest {largest[6] * 1000:+.1f} ps at {largest[2]}/{largest[3]} against "
+                      f"{largest[7] * 1000:+.1f} to {largest[8] * 1000:+.1f} ps, largest remainder "
+                      f"{rest[9] * 1000:+.1f} ps at {rest[2]}/{rest[3]})" if largest else ")"))
     else:
-        check(bool(compared), f"{name}: port slacks compared ({len(compared)})")
-        print(f"INFO {name}, not held: {summary}")
+        summary = (f"top and flat port slacks within {args.tolerance * 1000:g} ps ({len(compared)} compared"
+                   + (f", largest {largest[6] * 1000:+.1f} ps at {largest[2]}/{largest[3]})" if largest else ")"))
+    check(compared and not apart, f"{name}: {summary}" + (f", apart {listed(apart, 6)}" if apart else ""))
     for delay in ("max", "min"):
         worst = min((row for row in compared if row[3] == delay), key=lambda row: row[4], default=None)
         if worst:
@@ -316,6 +496,10 @@ def main():
                         help="a corner and its Liberty files; given once for each corner")
     parser.add_argument("--clocks", nargs="+", default=["clk_core", "pclk"])
     parser.add_argument("--tolerance", type=float, default=0.005, help="largest difference in ns")
+    # At the slow corner the driving cell's delay grows by about 1.2 ns/pF and its slew by 1.5 ns/pF, so 1% of a
+    # clock pin near 0.1 pF moves the clock-port term by about 2 ps.
+    parser.add_argument("--load-tolerance", type=float, default=0.01,
+                        help="largest share by which the top's load on a clock port may differ from the flat net")
     parser.add_argument("--signoff-tolerance", type=float, default=0.005,
                         help="largest difference in ns between flat timing and the sign-off run")
     parser.add_argument("--signoff", help="folder of a sign-off run of the same layout, with report.json")
@@ -344,14 +528,13 @@ def main():
         if not check(not missing and libs, f"{corner} corner: views, SDC and libraries present" +
                      (f" (missing {' '.join(missing)})" if missing else "") + ("" if libs else " (no library)")):
             continue
-        # The model is held to flat timing under the constraints it was written from. Under the committed SDC
-        # the port drivers, the clock ports' among them, load a model's lumped pin capacitance and not the
-        # routed tree, so that comparison is printed and not held; it holds flat timing to sign-off instead.
-        # Against a sign-off run, the port delays are set again from that run's constraints as written, so
-        # that each budget counts from the same reference pin. Registers within a picosecond of the mean
-        # arrival can differ by tens of picoseconds in their late arrival, and a pin chosen afresh would
-        # compare two different budgets. Only the delays are taken, since other lines of a written SDC can
-        # come in other units.
+        # The model is held to flat timing under the constraints it was written from, and under the committed
+        # SDC to flat timing moved by the clock-port term of each port's clock. The committed comparison also
+        # holds flat timing to sign-off. Against a sign-off run, the port delays are set again from that run's
+        # constraints as written, so that each budget counts from the same reference pin. Registers within a
+        # picosecond of the mean arrival can differ by tens of picoseconds in their late arrival, and a pin
+        # chosen afresh would compare two different budgets. Only the delays are taken, since other lines of a
+        # written SDC can come in other units.
         after_sdc = ""
         if report is not None:
             folders = glob.glob(os.path.join(args.signoff, "timing", "func", SIGNOFF_CORNERS[corner] + "*"))
@@ -369,14 +552,16 @@ def main():
             with open(path, "w") as file:
                 file.writelines(delays)
             after_sdc = f"source {{{path}}}"
-        compare(args, corner, libs, "committed SDC", args.sdc, work, report, rows, held=False, after_sdc=after_sdc)
-        compare(args, corner, libs, "SDC without drivers", args.model_sdc, work, None, rows, held=True)
+        compare(args, corner, libs, "committed SDC", args.sdc, work, report, rows, drivers=True,
+                after_sdc=after_sdc)
+        compare(args, corner, libs, "SDC without drivers", args.model_sdc, work, None, rows, drivers=False)
 
     with open(args.out, "w") as file:
-        file.write("corner\tconstraints\tport\tdelay\tflat_ns\ttop_ns\tdifference_ps\n")
-        for corner, label, port, delay, flat_slack, top_slack, difference in rows:
+        file.write("corner\tconstraints\tport\tdelay\tflat_ns\ttop_ns\tdifference_ps\tterm_low_ps\t"
+                   "term_high_ps\n")
+        for corner, label, port, delay, flat_slack, top_slack, difference, low, high, _ in rows:
             file.write(f"{corner}\t{label}\t{port}\t{delay}\t{flat_slack:.5f}\t{top_slack:.5f}\t"
-                       f"{difference * 1000:.2f}\n")
+                       f"{difference * 1000:.2f}\t{low * 1000:.2f}\t{high * 1000:.2f}\n")
     print(f"INFO table of {len(rows)} port slacks written to {args.out}")
 
     if FAILURES:

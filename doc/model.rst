@@ -96,6 +96,21 @@ flag) has passed after a marked beat, and must read 0 while no marked beat has o
 cleared. A clipped beat also requests a handshake, which the model lists beside the configuration and status
 handshakes. The release 1.3 model, bench and cases are applied as the ECO's patch (see the integration notes).
 
+The patched generator writes ``saturated.hex`` into every case, one beat word (as in ``expect.hex``) for each
+clipped output beat, and ``count.hex`` gets a sixth count for it. Only the ``saturation`` case clips. It gains a
+third chirp of 384 samples, 85 slots after chirp 2, which clips 30 beats from cycle 11682 to its last output beat
+at cycle 12306, after its status request at about cycle 11552, so the flag of the burst's tail must arrive with
+the stream stopped. Chirps 1 and 2 give the same output and statuses as before, and the case now has 2432 beats
+and three statuses. One clipped beat of chirp 2 comes 6 cycles after chirp 3's configuration request, behind a
+running handshake. The generator checks that ``workload`` clips no beat, so the testbench also sees the bit stay
+0 for a whole run.
+
+The write margins of the cases count configuration handshakes only, as before: the core uses a captured set
+only from a handshake that a configuration request started, and a saturation handshake that runs when such a
+request arrives delays it by at most one handshake, which the margin of 192 cycles after the request covers. The
+clearances of ``apb_reset`` count saturation requests like status requests, because a reset near one can deliver
+or lose the mark; that case clips no beat, so this changes nothing today.
+
 Test cases
 ----------
 

@@ -1068,8 +1068,8 @@ Not covered
 * The aborted result after ``scan_en`` and a start while ``scan_en`` is 1 are not checked, because a
   netlist shifts its chains then.
 * After ``test_mode`` ends a test, no stream follows, since the specification gives no cycle 0 for it.
-* After ``presetn`` stops a test, the pipeline's restart is held to the specification's bound (cycle 0 by
-  edge 8 after the fall), not to an exact edge.
+* After ``presetn`` stops a test, release 1.2's bench holds the pipeline's restart to the specification's bound
+  alone (cycle 0 by edge 8 after the fall). The release 1.3 bench holds it from both sides (Release 1.3 below).
 * A set committed during a test is not told apart by its load at the reset-exit handshake, since the next
   chirp start would load it too.
 * Clock gating is seen only through the output: a gate that closes too early fails the bit-exact compare,
@@ -1077,6 +1077,99 @@ Not covered
   the activity gates do close.
 * The velocity saturation of the tracker is not reached.
 * Chirps shorter than 64 samples, which the architecture lists as a limit, are not played.
+
+Release 1.3
+-----------
+
+Release 1.3 adds STATUS.out_saturated as a metal-only ECO. Its model, bench and cases are patches in eco/ that
+``make eco-sources`` applies to a copy of the project (build/eco/src), with the cases generated again there by the
+patched model, and ``make eco-bench`` and ``make eco-bench-sim`` run the patched bench from that copy. Release
+1.2's bench, cases and model stay as they are and still pass on release 1.2's design (``make bench``, CI).
+Release 1.2's bench fails on the patched design in one run, as it must, since STATUS bit 2 is new::
+
+   test=saturation     FAIL        0.29  BENCH FAIL
+                         ERROR cycle 9681: unlisted fields read nonzero, STATUS 00020006 TRACKS 00000003
+
+The patched bench reads STATUS bit 2 at every STATUS read of every run and judges it from both sides, against
+the model's clipped beats and the bound L of 9 ``clk_core`` plus 13 ``pclk`` periods (324.3 ns at the bench's
+clocks):
+
+* A 1 needs a clipped beat loaded since the last clear took effect, or less than L before it, since a mark in
+  flight may set the bit again after a clear.
+* A 0 fails when a clipped beat loaded after the last clear is L or more before the read. A core reset or a
+  memory test start excuses beats within L before it, since the specification lets those requests be lost, and
+  ``presetn`` widens both windows.
+* Software's clear is played: the bench writes 1 to bit 2 once it reads 1.
+* In the ``saturation`` run the bench stops clearing 16 cycles before the last clipped beat of chirp 3, the
+  burst's tail, waits L after the stream stops and requires a 1.
+* Bits 15:3 of STATUS must read 0 at every read.
+
+Only ``saturation`` clips beats. In the other runs that poll STATUS the bit must read 0 throughout, as it does
+at every read (381 reads in ``workload``, 851 in ``tracking``). In ``saturation`` the bench checked 576 reads of 0
+and 91 of 1 against 94 clipped beats, 30 of them in the tail (run eco-function-01). The
+longest time seen from a clipped beat to the first read of 1 was 225.2 ns, for the beat behind chirp 3's
+configuration handshake (an upper estimate: the read before it gave 0 at 185.2 ns), within L.
+
+The ``apb`` run's restart after ``presetn`` stops a memory test is now held from both sides. The request falls
+with ``presetn`` and passes its two-flop synchronizer at edge 2. The controller's hold falls at edge 3 at the
+earliest and by edge 6 at the latest (four cycles), and the pipeline's reset synchronizer begins cycle 0 two edges
+later, so at edge 5 to 8. A probe beat in the cycle that begins at edge 4 must not come out, and the eight beats
+of the epoch from edge 8 now carry small distinct values, so a restart at edge 5, 6 or 7 would show as a beat of
+the probe's or a missing one. All twelve runs pass, bit-exact with the model, in Verilator (3.8 s) and in the
+four-state simulator (28.0 s).
+
+Each new check was seen to fail once on a bad input, with the breakage kept out of the project:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - first error
+   * - the saturation request made to wait for other handshakes
+     - ``reads 0 at 45913.300 ns, 350.9 ns after the clipped beat loaded at 45562.389 ns (bound 324.3 ns)``, and at
+       the end of the run ``STATUS.out_saturated reads 0 487.4 ns after the last clipped beat of the tail``
+   * - a write of 1 that does not clear the bit
+     - ``reads 1 at 46473.300 ns with no clipped beat since 46109.015 ns``
+   * - the saturation mark held at 1 (``workload``)
+     - ``reads 1 at 573.300 ns with no clipped beat since -647.570 ns``
+   * - bit 3 a copy of bit 2
+     - ``STATUS reads 0001000c at 45673.300 ns, with bits 15:3 not 0``
+   * - the tail's beats left out of the expectation
+     - ``reads 1 at 84253.300 ns with no clipped beat since 83549.015 ns``
+   * - a bound of 9 ``clk_core`` plus 2 ``pclk`` periods
+     - ``reads 0 at 69893.300 ns, 105.2 ns after the clipped beat ... (bound 104.3 ns)``
+   * - clearing kept on through the tail
+     - ``end of run: no clipped beat of the tail came after the last clear of STATUS.out_saturated``
+   * - earliest restart after ``presetn`` set to edge 6
+     - ``cycle 1021: expected no beat, got tdata 00000400``
+   * - a corrupted word of ``saturated.hex``
+     - ``clipped beat 3 is unreadable, out of order or not an expected beat``
+
+The patched RTL's assertions ``control_closed_holds`` (with the saturation request) and ``flags_closed_holds``
+hold in every run, so no new flop needs an edge at which its clock gate is closed. The patched layout's netlist
+is proved equal to the patched RTL by the project's equivalence run in 25 s (scan_en held at 0).
+
+Not covered by the patched bench:
+
+* The observed latency stays well under L: a wrong bound of 9 ``clk_core`` plus 11 ``pclk`` periods (284 ns) still
+  passes, so the bench shows only that no latency over 185 ns occurs in its cases.
+* The idle bound of 2 ``clk_core`` plus 4 ``pclk`` periods is not checked, since the bench cannot see whether a
+  handshake runs.
+* No case puts a clipped beat near a core reset, ``presetn`` or a memory test, so the reset windows of the rule
+  are not exercised.
+* The restart's lower edge rests on the simulator's zero-delay first synchronizer stage, and the late side was
+  not shown to fail again, which needs a change of the RTL.
+* Chirp 3's gap was set against this RTL's request timing to give one beat behind a running handshake; another
+  RTL may not meet that case.
+
+Scan loss. The three flops that the ECO makes from spares are plain sg13g2_dfrbp_1 cells on no chain, so the
+chains hold 6,443 of the 6,446 registers (``make eco-checks``, where the scan check and the floorplan check take
+the patch table and fail without it). Scan can neither load nor read these flops. The faults that only they
+observe or control are untested by scan: stuck-at faults on the pins of the three flops, on the clipped-beat
+detector of cluster 13 and its three repeaters, on the request flop's next-state gates and the repeaters of
+the mark, and on the flag's set and clear multiplexers. Faults on the read path of bit 2 and on the control gate's
+enable stay observable through the scan flops of ``apb_prdata`` and the control registers, but with the flag and
+the request uncontrollable some of them are not testable either. No pattern generation was run to count them.
 
 Scan shift
 ----------

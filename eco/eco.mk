@@ -180,3 +180,11 @@ eco-patch-path-table: eco-patch-paths
 	$(PYTHON) scripts/patch_path_table.py --reports $(ECO_FLOW)/reports --run $(RUN) --out runs/$(RUN)-patch-paths.txt
 
 .PHONY: eco-patch-path-table
+
+# WORST PATHS OF THE ECO'S SIGN-OFF RUN
+# ECO_RUN names the sign-off run's folder and RUN the record in runs/ that the excerpt belongs to.
+eco-path-excerpts:
+	@test -n "$(RUN)" || { echo "eco-path-excerpts: set RUN to the run's name"; exit 2; }
+	$(PYTHON) scripts/path_excerpts.py --timing $(ECO_RUN)/timing --run $(RUN) --out runs/$(RUN)-paths.txt
+
+.PHONY: eco-path-excerpts

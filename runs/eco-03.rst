@@ -12,13 +12,14 @@ Attempts
 --------
 
 =======  ==========================================  =========  =========  ========  ===============================
-run      patch table                                 setup ns   hold ns    power mW  other
+run      tree                                        setup ns   hold ns    power mW  other
 =======  ==========================================  =========  =========  ========  ===============================
-eco-01   first table, not kept (tree 3eeb7b2 with    +0.572     -0.064     n/a       slew 1.14 ns on 7 pins, frozen
-         uncommitted files, diff not recorded)                                       except names two unchanged cells
-eco-02   commit f3d65f1                              +0.5717    +0.0655    58.539    every check of the logic, layout,
-                                                                                     decks and timing groups passed
-eco-03   commit 676a84c                              +0.5717    +0.0714    (b)       slack, electrical and frozen
+eco-01   3eeb7b2 with the first patch table and      +0.572     -0.064     n/a       slew 1.14 ns on 7 pins, frozen
+         configuration uncommitted; the diff was                                     except names two unchanged cells
+         not recorded and the table not kept
+eco-02   layout from f3d65f1; sign-off on the trees  +0.5717    +0.0655    58.539    every check of the logic, layout,
+         of f3d65f1 and 042d27d                                                      decks and timing groups passed
+eco-03   676a84c                                     +0.5717    +0.0714    (b)       slack, electrical and frozen
                                                                                      passed
 =======  ==========================================  =========  =========  ========  ===============================
 

@@ -9,8 +9,10 @@ Runs on the way
 ---------------
 
 Each run below is the flow to GDS and then ``signoff run --only power,slack,electrical,clocks`` (the first one
-a whole ``--release`` run), on the commit named as base with the change of its row, which the next commit
-holds. Power is the sign-off command's workload power.
+a whole ``--release`` run). Apart from memtest-early, which ran on a clean clone of its commit, each ran on the
+working tree of the commit named as base with the change of its row uncommitted, and the SHA-256 of that diff was
+not recorded, so these trees can't be named exactly. The next commit holds each change, possibly with later
+edits. Power is the sign-off command's workload power.
 
 =============  =======  ===========================================  =========  =======  ========  ================
 run            base     change                                       setup ns   hold ns  power mW  other

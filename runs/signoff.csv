@@ -16,3 +16,20 @@ sunbird_ric,setup_slack_ns,0.571867
 sunbird_ric,synth_cells,37000
 sunbird_ric,timed_endpoints,39389
 sunbird_ric,wire_length_um,3.26711e+06
+sunbird_ric-eco,bench_cycles,10718
+sunbird_ric-eco,bench_cycles_per_sample,4
+sunbird_ric-eco,bench_latency_max_samples,256
+sunbird_ric-eco,bench_latency_min_samples,256
+sunbird_ric-eco,cell_area_um2,789970
+sunbird_ric-eco,core_area_um2,1.98088e+06
+sunbird_ric-eco,die_area_um2,2.02198e+06
+sunbird_ric-eco,excepted_endpoints,13490
+sunbird_ric-eco,exceptions,16
+sunbird_ric-eco,hold_slack_ns,0.071385
+sunbird_ric-eco,max_delays_ns,28.5714
+sunbird_ric-eco,period_ns,7.1428
+sunbird_ric-eco,power_mw,58.4555
+sunbird_ric-eco,setup_slack_ns,0.571703
+sunbird_ric-eco,synth_cells,36968
+sunbird_ric-eco,timed_endpoints,39399
+sunbird_ric-eco,wire_length_um,3.27204e+06

@@ -50,7 +50,7 @@ reason = "scan flops and chains are put in by the layout flow; in the RTL scan_i
 # chirp 3's first beat. A slot is four clk_core cycles of 7.1428 ns, and the bench's cycle 0 comes about 90 ns
 # after its start.
 [power]
-workload = "test=idle_gap"
+workload = "test=idle_gap,cases=cases"
 from_ns = 66200
 to_ns = 71400
 

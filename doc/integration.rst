@@ -456,8 +456,9 @@ the sign-off command's frozen check holds. The grid's special wiring is unchange
 (in ``make eco-checks``) finds every special wire of VDD and VSS equal to release 1.2's, and the sign-off grid
 check passes.
 
-Timing, power and the gated share against release 1.2 are in the README's release 1.3 table and in
-runs/eco-03.rst.
+Timing, power and the gated share against release 1.2 are in the README's release 1.3 table, in runs/eco-03.rst
+and in runs/release-1.3.rst. Setup is +0.572 ns as at release 1.2, hold +0.071 ns against +0.074 ns, workload power
+58.5 mW and idle power 5.45 mW as at release 1.2, and 97.6% of the registers sit behind a clock gate.
 
 Known limitations and open items
 --------------------------------

@@ -986,7 +986,7 @@ specification, and each was fixed before the release (commit 7fb1ea2):
 
 After these changes all nineteen cases pass in Verilator, and each of the thirteen left-out runs below ends on
 TEST FAIL as it must. The four-state run was repeated on release 1.2's RTL, which holds these fixes and those made after them
-(run memtest-four-state-02, commit 3eeb7b2, whose rtl/ and bench equal c417fcc's): all nineteen cases end on TEST
+(run mt-4state-02, commit 3eeb7b2, whose rtl/ and bench equal c417fcc's): all nineteen cases end on TEST
 PASS in the simulator, in 26 s with compilation on four threads. Busy stays 1 for 70 to 130 ns after the result has been loaded, which the specification
 now states (Registers).
 
@@ -1106,7 +1106,7 @@ clocks):
 
 Only ``saturation`` clips beats. In the other runs that poll STATUS the bit must read 0 throughout, as it does
 at every read (381 reads in ``workload``, 851 in ``tracking``). In ``saturation`` the bench checked 576 reads of 0
-and 91 of 1 against 94 clipped beats, 30 of them in the tail (run eco-function-01). The
+and 91 of 1 against 94 clipped beats, 30 of them in the tail (run eco-func-01). The
 longest time seen from a clipped beat to the first read of 1 was 225.2 ns, for the beat behind chirp 3's
 configuration handshake (an upper estimate: the read before it gave 0 at 185.2 ns), within L.
 
@@ -1161,6 +1161,15 @@ Not covered by the patched bench:
   not shown to fail again, which needs a change of the RTL.
 * Chirp 3's gap was set against this RTL's request timing to give one beat behind a running handshake; another
   RTL may not meet that case.
+* The control unit bench (``make -C tests/unit/control``) is release 1.2's and has no saturation request, so the
+  flag's handshake, its resets and the races of a clear with a set are checked by the top bench alone, and only
+  in the cases above.
+
+Coverage and mutants of release 1.3. The ECO configuration's whole run (eco-record-01, tree 0d28aae) reached
+99.76% of the patched RTL's lines and 99.23% of its branches. Its mutant draw equals release 1.2's mutant for
+mutant: the same 30 over all modules and 20 in control logic, with the same verdicts, and none falls in the
+patched lines. So the bar over all modules stays at 25 of 30 on the five survivors argued above, and 15 of 20 in
+control logic pass. The pending row covers both configurations.
 
 Scan loss. The three flops that the ECO makes from spares are plain sg13g2_dfrbp_1 cells on no chain, so the
 chains hold 6,443 of the 6,446 registers (``make eco-checks``, where the scan check and the floorplan check take

@@ -32,6 +32,16 @@ power-idle-03    7bfe585  power, idle        n/a         n/a     n/a     n/a    
 drc-extra-03     7bfe585  DRC, extra rules   n/a         n/a     n/a     n/a        0    789,970
 mut-90           7bfe585  unit bench         n/a         n/a     n/a     n/a        n/a  n/a
 release-1.2      c417fcc  release (fails)    +0.572 (c)  0       +0.074  (f)        0    789,970
+mt-4state-02     3eeb7b2  unit bench         n/a         n/a     n/a     n/a        n/a  n/a
+eco-01           (g)      ECO, sign-off      +0.572 (c)  0       -0.064  (f)        0    789,970
+eco-02           f3d65f1  ECO, sign-off      +0.572 (c)  0       +0.065  (f)        0    789,970
+eco-03           676a84c  ECO, sign-off      +0.572 (c)  0       +0.071  (f)        0    789,970
+eco-func-01      0d28aae  lock, design,      n/a         n/a     n/a     n/a        n/a  n/a
+                          bench
+eco-record-01    0d28aae  ECO, sign-off      +0.572 (c)  0       +0.071  (f)        0    789,970
+eco-drc-x-01     676a84c  DRC, extra rules   n/a         n/a     n/a     n/a        0    789,970
+eco-idle-01      676a84c  power, idle        n/a         n/a     n/a     n/a        n/a  789,970
+release-1.3      86151bd  release (fails)    +0.572 (c)  0       +0.071  (f)        0    789,970
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -44,7 +54,12 @@ routed-05's layout from a clean clone of its release commit; it failed the relea
 alone. Runs memtest-early to routed-06 are the closure of release 1.2, with the memory test and the spare
 cells (runs/routed-06.rst, which also holds power-idle-03's tables); mut-90 planted one control mutant in the
 memory test unit bench (*Verification*, Coverage and mutants). Run release-1.2 rebuilt routed-06's layout from a
-clean clone of its release commit; it failed the release bars on the open mutant bar alone.
+clean clone of its release commit; it failed the release bars on the open mutant bar alone. Run mt-4state-02
+repeated the memory test unit bench in the four-state simulator on release 1.2's RTL (runs/mt-4state-02.rst). Runs eco-01 to eco-03 are the release 1.3 ECO on routed-06's database (runs/eco-03.rst); eco-func-01
+is the ECO configuration's lock, design and bench on the patched copy, eco-record-01 its whole run with
+``--record``, and eco-drc-x-01 and eco-idle-01 the measurements beside it on the same layout, all recorded in
+runs/release-1.3.rst. Run release-1.3
+rebuilt both layouts from a clean clone of its release commit (runs/release-1.3.rst).
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.
@@ -53,3 +68,4 @@ clean clone of its release commit; it failed the release bars on the open mutant
     ended with no violation.
 (e) see runs/drc-extra.rst.
 (f) the router's violations were 0; the overflow of the global routes was not recorded for these runs.
+(g) 3eeb7b2 with the first patch table and configuration uncommitted; the diff was not recorded.

@@ -6,45 +6,104 @@ stream of 12-bit I/Q beat samples into 64-sample frames at a hop of 32, transfor
 fitted line back to time and subtracts that estimate from the raw sample. Each output sample leaves 256 sample
 periods after its input arrived. It is hardened as one flat IHP SG13G2 block at 140 MHz with five SRAM macros.
 
-![Routed layout, cells shaded by unit](doc/images/routed_units.png)
+![Routed layout of release 1.3, cells shaded by unit, the spares that the ECO uses ringed](doc/images/routed_units_eco.png)
 
-The full routed picture is doc/images/routed.png.
+The full routed picture of release 1.2's layout, which release 1.3 keeps cell for cell, is doc/images/routed.png.
 
 The specification and the notes behind it are in doc/ (start at doc/index.rst), and the SoC team's notes are
-doc/integration.rst. Release 1.2 (below) adds a memory test of all five SRAM macros over APB and 420 spare
-cells, and replaces release 1.1 in place, with the same outline and pins. Its `make signoff` gives SIGNOFF OPEN:
-every check passes but one, the mutant bar over all modules, which stays open on the same five survivors as
-release 1.1 with its reason in signoff/pending, so release 1.2 is **not signed off** at the release bars. Release
-1.0 was signed off.
+doc/integration.rst. Release 1.3 (below) adds one status bit, STATUS.out_saturated, as a metal-only ECO on
+release 1.2's routed database: 24 spare cells are wired in, no cell moves, and the outline and pins stay. Release
+1.2 added a memory test of all five SRAM macros over APB and the 420 spare cells. The `make signoff` of both
+gives SIGNOFF OPEN: every check passes but one, the mutant bar over all modules, which stays open on the same five
+survivors as release 1.1 with its reason in signoff/pending, so releases 1.3 and 1.2 are **not signed off** at the
+release bars. Release 1.0 was signed off.
 
 ## Targets and results
 
-Every figure below is from the whole sign-off run routed-06, on the layout of commit 7bfe585 (DEF SHA-256
-86594889), unless the run column names another. runs/runs.rst has the table of runs and runs/ the record of each.
+Every figure below is from the whole sign-off run of signoff/sunbird_ric_eco.toml in run release-1.3, made by
+`make signoff` on a clean clone of commit 86151bd, on the layout of release 1.3 (DEF SHA-256 72fb72cb), unless the
+run column names another. The layout is release 1.2's (routed-06,
+DEF SHA-256 86594889) with the ECO of run eco-03. runs/runs.rst has the table of runs and runs/ the record of each.
 Sign-off, the flow and the timing views all read the kit's standard-cell Liberty, revision 0.1.4.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clk_core, slow corner 1.08 V 125 C | 140 MHz, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.572 ns, extracted, propagated clocks, the memory test paths included (release 1.1: +0.566) | routed-06 |
-| hold, every mode and corner | met | +0.074 ns, fast corner, shift mode (release 1.1: +0.077) | routed-06 |
-| pclk | 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes | routed-06 |
-| scan shift mode | 25 MHz on both clocks | setup +3.78 ns; all eight chains shift; the macros stay idle in shift | routed-06, `make scan-check` |
-| throughput | one sample every four cycles, sustained | 4.0 cycles a sample | routed-06, bench `+test=workload` |
-| latency | 256 sample periods, every sample | 256 min, 256 max | routed-06, bench `+test=workload` |
-| port budgets | input 3.2 ns, output 3.6 ns, APB 8 ns | met, port skew 0.136 ns | routed-06 |
-| outline | 2:1, long side east-west, 54% starting utilization | 2010.96 x 1005.48 um, release 1.0's, sized at 54%; 57.7% at the start (release 1.1: 55.2%) | routed-06 |
-| pins | input west, output east, the rest north | every pin and the outline equal to release 1.0's LEF | routed-06, `make check-views` |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified, none above Metal5, nothing on TopMetal2 | routed-06, `make check-final`, `make check-views` |
-| placement slots | every register of the five paths within 10 um of its slot after routing | all slotted registers at 0.0 um | routed-06, `make slot-report` |
-| static IR drop | 3% a rail | 0.24% (2.8 mV) (release 1.1: 0.13%) | routed-06 |
-| DRC, LVS, antennas | clean | clean, on the kit's main rules and on its extra rules | routed-06, drc-extra-03 |
-| size | about 31,000 cells and five macros as placed (estimate) | 37,000 synthesized, 46,208 placed at `ENGINE_WIDTH` 14, 420 spares among them | width-01, routed-06 |
-| scan and clock gating | full scan, clock gating throughout (at least 90% of registers behind a gate) | 6,443 scan flops in eight chains; 6,289 registers (97.6%) behind 61 clock gates | routed-06, `make check-clock` |
-| memory test | all five macros at speed over APB, March C- or stronger | March C- with three mask elements, 3,589 cycles (25.6 us) for any selection; each fault class reported at its macro and address | routed-06, `make -C tests/unit/memtest` |
-| power, workload | 60.0 mW or less | 58.5 mW (release 1.1: 59.3) | routed-06 |
-| power, idle | 10 mW or less | 5.45 mW (release 1.1: 5.25) | power-idle-03 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | **25 of 30** (open) and 15 of 20; 99.8% lines, 99.2% branches | routed-06 |
-| hand-off views | GDS, LEF, slow- and fast-corner Liberty, netlist, placement script, slot report | all built by `make views`, typical Liberty and SPEF too | `make check-views`, `make check-top-timing` |
+| clk_core, slow corner 1.08 V 125 C | 140 MHz, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.572 ns, extracted, propagated clocks (release 1.2: +0.572); worst path through the patch +1.055 ns | release-1.3, runs/release-1.3-patch-paths.txt |
+| hold, every mode and corner | met | +0.071 ns, fast corner (release 1.2: +0.074); worst path through the patch +0.121 ns | release-1.3 |
+| pclk | 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes | release-1.3 |
+| scan shift mode | 25 MHz on both clocks | setup +3.64 ns; all eight chains shift; three flops of the ECO off the chains (listed scan loss) | release-1.3, `make eco-checks` |
+| throughput | one sample every four cycles, sustained | 4.0 cycles a sample | release-1.3, bench `+test=workload` |
+| latency | 256 sample periods, every sample | 256 min, 256 max | release-1.3, bench `+test=workload` |
+| STATUS.out_saturated | set within its stated bound of every clipped beat, the burst's tail included | 9 `clk_core` plus 13 `pclk` periods (324 ns) bound; longest seen 225 ns; the tail's flag read after the stream stops | eco-func-01, bench `+test=saturation` |
+| port budgets | input 3.2 ns, output 3.6 ns, APB 8 ns | met, port skew 0.159 ns (release 1.2: 0.136) | release-1.3 |
+| outline | 2:1, long side east-west, 54% starting utilization | 2010.96 x 1005.48 um, release 1.0's, sized at 54%; 57.7% at the start | release-1.3 |
+| pins | input west, output east, the rest north | every pin and the outline equal to release 1.0's LEF | release-1.3, `make eco-check-views` |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; the ECO changed Metal1 to Metal5 and Via1 to Via4, and held TopVia1, TopMetal1 and the base layers | release-1.3 (frozen), `make eco-checks` |
+| placement slots | every register of the five paths within 10 um of its slot after routing | all slotted registers at 0.0 um | release-1.3, `make eco-checks` |
+| static IR drop | 3% a rail | 0.24% (2.8 mV) | release-1.3 |
+| DRC, LVS, antennas | clean | clean, on the kit's main rules and on its extra rules | release-1.3, eco-drc-x-01 |
+| size | about 31,000 cells and five macros as placed (estimate) | 36,968 synthesized, 46,208 placed at `ENGINE_WIDTH` 14, 396 spares left | width-01, release-1.3 |
+| scan and clock gating | full scan, clock gating throughout (at least 90% of registers behind a gate) | 6,443 scan flops in eight chains; 6,292 of 6,446 registers (97.6%) behind 61 clock gates | release-1.3, `make eco-checks` |
+| memory test | all five macros at speed over APB, March C- or stronger | March C- with three mask elements, 3,589 cycles (25.6 us) for any selection | routed-06, `make -C tests/unit/memtest` |
+| power, workload | 60.0 mW or less | 58.5 mW (release 1.2: 58.5) | release-1.3 |
+| power, idle | 10 mW or less | 5.45 mW (release 1.2: 5.45) | eco-idle-01 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | **25 of 30** (open, the same draw as release 1.2) and 15 of 20; 99.8% lines, 99.2% branches | release-1.3 |
+| hand-off views | GDS, LEF, slow- and fast-corner Liberty, netlist, placement script, slot report | all built by `make eco-views`, committed in views/release-1.3/ | `make eco-check-views`, `make check-top-timing` |
+
+## Release 1.3
+
+Release 1.3 is commit 86151bd. It adds STATUS bit 2, `out_saturated`, as a metal-only ECO on the routed
+database of release 1.2, which make rebuilds from the frozen design bit for bit (DEF SHA-256 86594889). From a
+clean clone, `make signoff` built that database, the ECO and both sign-off configurations, and ran the project's
+own checks on both layouts, in 48 minutes. Release 1.2's configuration gave SIGNOFF OPEN on its rebuilt layout
+as before, and the ECO's configuration gave SIGNOFF OPEN with 31 checks passed, frozen, equiv and rtl among them,
+and only the mutant bar open; `signoff run signoff/sunbird_ric_eco.toml --release` gave SIGNOFF FAIL on that one
+item (runs/release-1.3.rst). The commits after it add records and documents only.
+
+Closed:
+- The flag (register note, Saturation flag): set when the subtractor clips either component of an output beat,
+  sticky, cleared by writing 1. A clipped beat raises a saturation request of its own in `ric_config_sync`, so
+  the bit is set within 9 `clk_core` plus 13 `pclk` periods (324 ns), the tail of a burst's last chirp included;
+  the outcome of a clear meeting a set, of each reset, `scan_en`, `test_mode` and a memory test is specified.
+  Bypass cannot set it, as a property of the arithmetic.
+- The ECO (eco/): RTL, constraint, model and bench patches that `make eco-sources` applies to a copy; the patch
+  table eco/patch.tsv, which wires 24 of the 420 spares (clusters 4, 5, 8, 10, 13) and taps existing nets; the
+  script eco/eco.tcl, which renames three spare flops to the patched RTL's registers and reroutes only the 56
+  touched nets; and signoff/sunbird_ric_eco.toml, with the locked limits, its own goals and a `[frozen]` table
+  that keeps base layers, placement, clock tree, pins, pin order, outline and ports, and the layers TopVia1 and
+  TopMetal1. No cell is added, removed, moved or resized.
+- Tapped nets keep their limits: a full core reset leaf gives one load to a spare buffer, which also drives the
+  new flop's reset; the new flops take their clocks from tree nets with spare fanout, each at the gate that is
+  open at every edge that sets or clears it (assertions in the patched RTL).
+- On the patched layout (table above): setup and hold in both modes at every corner against release 1.2, every
+  path through the patch (runs/release-1.3-patch-paths.txt), equiv and rtl, DRC on the main and the extra rules,
+  LVS, antennas, IR, workload and idle power, the gated share, and the LEF equal to release 1.0's.
+- The patched bench reads the bit in every run and judges it from both sides; the `saturation` run clips in
+  the tail of its last chirp, and `workload` never clips. The restart after `presetn` stops a memory test is now
+  held to edges 5 to 8. The memory test unit bench's four-state run was repeated on release 1.2's RTL (19 of 19).
+- The timing models' difference from flat timing under the committed SDC is now held: within 10 ps of a
+  clock-port term that the check measures, which comes from `pclk`'s driver on the model's lumped pin while its
+  tree's first buffers stand 475 to 674 um from the port (integration notes, Checking the views).
+- Worst-path excerpts of the release run (runs/release-1.3-paths.txt), the spare table with the cells used and
+  left, views of the patched layout, and the unit picture above.
+
+Open or limited:
+- Mutants over all modules: 25 of 30 caught, 26 asked, by both configurations (signoff/pending). The draw of
+  release 1.3 is release 1.2's, mutant for mutant, with none in the patch, and the five survivors are release
+  1.1's. So `signoff run --release` does not pass, and release 1.3 is not signed off at the release bars.
+- The three new flops are plain flops on no scan chain: their faults, and those of the logic that only they
+  observe or control, are a listed scan loss (doc/verification.rst, Release 1.3).
+- Margins given away: hold 2.4 ps less than release 1.2 (the status transfer registers' branch carries the new
+  mark flop), port skew 0.159 ns against 0.136 (the flag is a port register), and the request flop's clock pin has
+  the block's slowest clock edge, 100.8 ps at the typical corner against the limit of 150.
+- The masks of Metal1 to Metal5 and Via1 to Via4 changed. Holding Metal5 as well was tried (the router limited to
+  Metal4) and rerouted the whole design.
+- The patched bench sees latencies up to 225 ns against the bound of 324 ns, does not check the idle bound, and
+  has no clipped beat near a reset or a memory test.
+- `pclk` has no buffer beside its port, so an SoC that drives it through a weak cell reads its APB budgets up to
+  24 ps off; the integration notes say how to time it.
+- The exploratory runs of routed-06 ran on uncommitted trees whose diffs were not recorded.
+- The other limits of releases 1.2, 1.1 and 1.0 below still hold.
 
 ## Release 1.2
 
@@ -168,16 +227,20 @@ The README's test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the unit benches, the sign-off groups lock, design, bench, mutants and coverage, synthesis, the layout flow
-through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early
-sign-off run on the placed layout (12 minutes on a clean clone of af2ce16 with an empty HOME). `make signoff`
-builds the rest, from the clock trees to the GDS and the views, runs the project's own checks and then the whole
-sign-off (about 25 minutes); it runs outside CI. `make drc-extra`, `make power-idle` and `make
-signoff-platform-lib` run the measurements beside sign-off. build/ holds every result.
+through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, the early
+sign-off run on the placed layout, and the release 1.3 configuration's lock, design and bench on the patched copy
+(18 minutes on a clean clone of 86151bd with an empty HOME). `make signoff` builds the rest: release
+1.2's layout from the clock trees to the GDS and the views, the project's own checks and the whole sign-off of
+signoff/sunbird_ric.toml, then the release 1.3 ECO on that database, its checks, views, equivalence proof and the
+whole sign-off of signoff/sunbird_ric_eco.toml (48 minutes on a clean clone of 86151bd); it runs outside CI. `make drc-extra`,
+`make power-idle`, `make eco-drc-extra`, `make eco-power-idle` and `make signoff-platform-lib` run the
+measurements beside sign-off. build/ holds every result.
 
 Tools this project needs: the `signoff` command (the sign-off), the synthesis tool, the router, the simulator and
 the equivalence checker named in tools/README.rst, with Verilator, OpenROAD and OpenSTA, KLayout, Python 3 with
 NumPy and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's IHP platform in `$FLOW_HOME`. Only SIGNOFF
-PASS from `signoff run signoff/sunbird_ric.toml` is signed off.
+PASS from `signoff run signoff/sunbird_ric_eco.toml` (release 1.3) or `signoff run signoff/sunbird_ric.toml`
+(release 1.2 and before) is signed off.
 
 ## Layout of the repository
 
@@ -188,9 +251,10 @@ PASS from `signoff run signoff/sunbird_ric.toml` is signed off.
 | model/ | the Python reference model and the vector generator |
 | tests/ | unit benches, the scan check and the generated bench cases |
 | flow/ | constraints by mode, the layout scripts and the views script |
-| views/ | the committed small hand-off views (LEF, Liberty, SDC), generated by `make views-commit` |
+| views/ | the committed small hand-off views (LEF, Liberty, SDC) of release 1.2, generated by `make views-commit`, and those of release 1.3 in views/release-1.3/ (`make eco-views-commit`) |
+| eco/ | the release 1.3 ECO: patches applied to a copy, the patch table, the ECO script and its make include |
 | tools/ | everything specific to the tools |
 | scripts/ | the floorplan, slot, clock and view checks, and the worst-path excerpts |
-| signoff/ | the sign-off configuration, its locked limits, and the configuration for the measurements beside it |
+| signoff/ | the sign-off configurations of release 1.2 and of the release 1.3 ECO, their locked limits, and the configurations for the measurements beside them |
 | doc/ | the specification, interface and integration notes, review table |
 | runs/ | the table of runs and the records of runs that decided something |

@@ -41,6 +41,19 @@ synthesized cells         37,000           36,968           the patched RTL's ow
 timed endpoints           39,389           39,399           the three new flops
 ========================  ===============  ===============  ====================================================
 
+Setup and hold slack in ns at every corner of both modes, from the same two runs:
+
+======  ========  ================  ================  ===============  ===============
+mode    corner    setup, rel. 1.2   setup, rel. 1.3   hold, rel. 1.2   hold, rel. 1.3
+======  ========  ================  ================  ===============  ===============
+func    slow      +0.5719           +0.5717           +0.3173          +0.2843
+func    typical   +1.9759           +1.9750           +0.1692          +0.1556
+func    fast      +2.5932           +2.5936           +0.0738          +0.0714
+shift   slow      +3.7841           +3.6426           +0.3173          +0.2844
+shift   typical   +4.2547           +4.1796           +0.1691          +0.1555
+shift   fast      +4.5298           +4.4814           +0.0738          +0.0714
+======  ========  ================  ================  ===============  ===============
+
 The project's own checks on the patched layout (``make eco-checks``, ``make eco-check-views``, the equivalence
 proof and ``check-top-timing`` in the copy), a selection of their lines::
 

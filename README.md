@@ -22,9 +22,10 @@ release bars. Release 1.0 was signed off.
 
 Every figure below is from the whole sign-off run of signoff/sunbird_ric_eco.toml in run release-1.3, made by
 `make signoff` on a clean clone of commit 86151bd, on the layout of release 1.3 (DEF SHA-256 72fb72cb), unless the
-run column names another. The layout is release 1.2's (routed-06,
-DEF SHA-256 86594889) with the ECO of run eco-03. runs/runs.rst has the table of runs and runs/ the record of each.
-Sign-off, the flow and the timing views all read the kit's standard-cell Liberty, revision 0.1.4.
+run column names another. That layout is release 1.2's (routed-06, DEF SHA-256 86594889) with the ECO of run
+eco-03. runs/release-1.3.rst gives setup and hold at every corner of both modes against release 1.2, runs/runs.rst
+the table of runs and runs/ the record of each. Sign-off, the flow and the timing views all read the kit's
+standard-cell Liberty, revision 0.1.4.
 
 | target | specification | result | run |
 |---|---|---|---|

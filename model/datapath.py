@@ -70,6 +70,13 @@ def overlap_add(current, previous):
 
 # SUBTRACTOR
 
+def clips(raw12, estimate, bypass):
+    """Whether raw x 16 - estimate lies outside [-32768, 32767] in either component. Bypass never clips."""
+    if bypass:
+        return False
+    return any(not -32768 <= raw * 16 - value <= 32767 for raw, value in zip(raw12, estimate))
+
+
 def subtract(raw12, estimate, bypass):
     """Output (I16, Q16) of a raw (I12, Q12) sample; bypass sends raw x 16 unchanged."""
     raw16 = (raw12[0] * 16, raw12[1] * 16)

@@ -2,7 +2,7 @@ import re
 from dataclasses import asdict, dataclass, field
 from pathlib import Path
 
-from datapath import mask_frame, overlap_add, subtract, synthesize, window_frame
+from datapath import clips, mask_frame, overlap_add, subtract, synthesize, window_frame
 from fft import fft_frame
 from tracker import RidgeTracker
 
@@ -271,6 +271,7 @@ class Result:
     output: list         # per sample (I16, Q16) at the subtractor output
     bypass: list         # per sample, the subtractor's active bypass bit
     beats: list          # output beats (cycle, tdata, tlast)
+    saturated: list      # cycles of the output beats whose subtraction clipped
 
 
 def frame_summary(stream, frame):
@@ -292,6 +293,32 @@ def status_record(frame, status, dropped):
     overflow = int(any(cycle < (frame + 3) * HOP_CYCLES for cycle in dropped))
     valid = sum(int(bool(bit)) << index for index, bit in enumerate(status.track_valid))
     return StatusRecord(frame, status.chirp_count, valid, track(0), track(1), overflow)
+
+
+def status_request_cycle(frame):
+    """About when the tracker raises the status request of a chirp closed at frame f."""
+    return (frame + 3) * HOP_CYCLES + 32
+
+
+# HANDSHAKE REQUESTS
+
+@dataclass
+class Request:
+    cycle: int
+    kind: str               # "configuration", "status" or "saturation"
+
+
+def handshake_requests(result):
+    """Every request of the handshake in cycle order, before requests that meet are served together.
+
+    A clipped output beat raises a saturation request in the cycle in which the output register loads it.
+    That request loads no set and carries no new status, only the saturation mark. Status request cycles
+    are estimates, and a configuration request is taken at the cycle of its handshake.
+    """
+    requests = [Request(handshake.cycle, "configuration") for handshake in result.handshakes]
+    requests += [Request(status_request_cycle(record.frame), "status") for record in result.status]
+    requests += [Request(cycle, "saturation") for cycle in result.saturated]
+    return sorted(requests, key=lambda request: request.cycle)
 
 
 def forward_cycle(frame):
@@ -341,6 +368,7 @@ def simulate(beats, writes=(), apb_resets=(), registers=None, cycles=None):
     bypass = [0] * samples
     active = CONFIG_DEFAULT
     beats_out = []
+    saturated = []
     for n in range(frames * HOP_SLOTS):
         if stream.start[n]:
             active = pending_at(handshakes, (n + DELAY_SLOTS - 1) * SLOT_CYCLES)
@@ -351,5 +379,7 @@ def simulate(beats, writes=(), apb_resets=(), registers=None, cycles=None):
             if cycle < cycles:
                 tdata = (output[n][0] & 0xFFFF) | ((output[n][1] & 0xFFFF) << 16)
                 beats_out.append((cycle, tdata, stream.last[n]))
+                if clips((stream.i12[n], stream.q12[n]), estimate[n], active.bypass):
+                    saturated.append(cycle)
 
-    return Result(stream, handshakes, records, status, estimate, output, bypass, beats_out)
+    return Result(stream, handshakes, records, status, estimate, output, bypass, beats_out, saturated)

@@ -11,7 +11,11 @@ from ric_model import Config, FRAME_POINTS, HOP_CYCLES, HOP_SLOTS, SLOT_CYCLES
 CASES_FOLDER = model.REPOSITORY / "tests" / "cases"
 FIRST_WRITE_CYCLE = 256     # after the reset-exit handshake
 FIRST_BEAT_CYCLE = 1024     # the first chirp starts 256 slots after cycle 0
-WRITE_MARGIN = (64, 192)    # no APB write this close before or after a handshake
+# No APB write this close before or after a configuration handshake. Saturation requests are not held to it,
+# because the core takes the captured set only from a handshake that a configuration request started. A
+# saturation handshake that runs when a configuration request comes delays that handshake by one whole
+# handshake at most (28 cycles), which the margin after the request covers.
+WRITE_MARGIN = (64, 192)
 
 
 # SIGNALS
@@ -169,6 +173,7 @@ SATURATION_CONFIGS = [
     Config(bypass=0, threshold=4000, gate_width=6, mask_width=31, miss_limit=2, track_enable=3, alpha=128, beta=64),
     Config(bypass=0, threshold=4000, gate_width=6, mask_width=4, miss_limit=2, track_enable=3, alpha=128, beta=64),
 ]
+SATURATION_TAIL_SAMPLES = 160   # samples at the end of the last chirp that may clip
 
 
 def saturation():
@@ -198,7 +203,46 @@ def saturation():
     case.chirps.append((cycle // SLOT_CYCLES + 1, chirp))
     new, cycle = chirp_beats(chirp, cycle)
     case.beats += new
+    cycle += 85 * SLOT_CYCLES
+
+    # The last chirp clips only in its tail, after its own status handshake, so these beats reach
+    # STATUS.out_saturated through saturation requests alone. The inverted samples are counted back from
+    # the last one, so the last beat of the stream clips too. The gap keeps every frame of the second
+    # chirp clear of this one, so the first two chirps give the same output as without it, and puts a
+    # clipped beat of the second chirp 6 cycles after this chirp's configuration request, so that its
+    # saturation request waits behind a running handshake.
+    count = 384
+    chirp = chirp_signal(count, rng, [], [Ridge(-6.0, 0.5, 4000)])
+    from_end = count - 1 - np.arange(count)
+    inverted = (from_end < SATURATION_TAIL_SAMPLES) & (from_end % 4 == 0)
+    chirp.i12 = np.where(inverted, np.clip(-chirp.i12, -2048, 2047), chirp.i12)
+    chirp.q12 = np.where(inverted, np.clip(-chirp.q12, -2048, 2047), chirp.q12)
+    case.chirps.append((cycle // SLOT_CYCLES + 1, chirp))
+    new, cycle = chirp_beats(chirp, cycle)
+    case.beats += new
     return case
+
+
+TAIL_CLEARANCE = 64         # cycles from the last status request to the first clipped beat of the tail
+
+
+def check_saturation(case, result):
+    """The last chirp clips in its tail alone, after its status handshake, and up to the last output beat."""
+    first, _ = case.chirps[-1]
+    request = model.status_request_cycle(result.status[-1].frame)
+    last_chirp = [cycle for cycle in result.saturated if cycle >= (first - 1) * SLOT_CYCLES + model.LATENCY_CYCLES]
+    if not last_chirp or last_chirp[0] < request + TAIL_CLEARANCE:
+        raise ValueError(f"{case.name}: the last chirp clips at {last_chirp[:1]}, not only after its status "
+                         f"request at cycle {request}")
+    if last_chirp[-1] != result.beats[-1][0]:
+        raise ValueError(f"{case.name}: the last output beat at cycle {result.beats[-1][0]} does not clip")
+
+
+def check_unclipped(case, result):
+    """The testbench shows STATUS.out_saturated staying 0 on this case."""
+    if result.saturated:
+        raise ValueError(f"{case.name}: {len(result.saturated)} output beats clip, the first at cycle "
+                         f"{result.saturated[0]}")
 
 
 def bypass():
@@ -215,11 +259,6 @@ def bypass():
 EARLY_APB_RESET_CYCLE = 2400   # inside chirp 1, while the workload's set is still committed
 APB_RESET_CYCLE = 4000
 STATUS_CLEARANCE = 300      # no status request this close to a handshake request in apb_reset
-
-
-def status_request_cycle(frame):
-    """About when the tracker raises the status request of a chirp closed at frame f."""
-    return (frame + 3) * HOP_CYCLES + 32
 
 
 def apb_reset():
@@ -245,18 +284,23 @@ def apb_reset():
     return case
 
 
+# Saturation requests keep the clearances of status requests. A saturation handshake carries the status as a
+# status handshake does, so a reset near it may deliver or lose the mark, and one that runs at a chirp start
+# moves the phase of the configuration handshake at which the testbench places its resets.
 def check_apb_reset_timing(case, result):
     requests = [handshake.cycle for handshake in result.handshakes if handshake.reason == "chirp"]
-    statuses = [status_request_cycle(record.frame) for record in result.status]
+    statuses = [request.cycle for request in model.handshake_requests(result)
+                if request.kind in ("status", "saturation")]
     for request in requests:
         for status in statuses:
             if abs(status - request) < STATUS_CLEARANCE:
-                raise ValueError(f"{case.name}: status request at {status} near handshake request {request}")
+                raise ValueError(f"{case.name}: status or saturation request at {status} near handshake "
+                                 f"request {request}")
     for reset in case.apb_resets:
         if any(abs(reset - request) < 256 for request in requests):
             raise ValueError(f"{case.name}: APB reset at {reset} within 256 cycles of a handshake request")
         if any(status - 256 <= reset <= status + 512 for status in statuses):
-            raise ValueError(f"{case.name}: APB reset at {reset} too close to a status request")
+            raise ValueError(f"{case.name}: APB reset at {reset} too close to a status or saturation request")
 
 
 def core_reset():
@@ -668,8 +712,8 @@ def check_fields_matter(make_case, configs, result):
 
 
 CASES = [workload, chirps, saturation, bypass, apb_reset, core_reset, first_slot, config_change, idle_gap, tracking]
-CASE_CHECKS = {first_slot: check_first_slot, config_change: check_config_change, idle_gap: check_idle_gap,
-               tracking: check_tracking}
+CASE_CHECKS = {workload: check_unclipped, saturation: check_saturation, first_slot: check_first_slot,
+               config_change: check_config_change, idle_gap: check_idle_gap, tracking: check_tracking}
 FIELD_CHECKS = {chirps: CHIRPS_CONFIGS, config_change: CONFIG_CHANGE_SETS, idle_gap: IDLE_GAP_SETS}
 
 
@@ -720,12 +764,14 @@ def write_words(path, words):
 
 def write_case(case, result, folder):
     folder.mkdir(parents=True, exist_ok=True)
+    clipped = set(result.saturated)
     files = {
         "beats.hex": [beat_word(*beat) for beat in sorted(case.beats)],
         "apb.hex": [apb_word(*write) for write in sorted(case.writes)],
         "expect.hex": [beat_word(*beat) for beat in result.beats],
         "status.hex": [status_word(record, record.track0) for record in result.status],
         "status1.hex": [status_word(record, record.track1) for record in result.status],
+        "saturated.hex": [beat_word(*beat) for beat in result.beats if beat[0] in clipped],
     }
     for name, words in files.items():
         write_words(folder / name, words)
@@ -755,7 +801,7 @@ def main(arguments):
     target = Path(arguments[0]) if arguments else CASES_FOLDER
     for name, sizes, last_cycle in write_cases(target):
         print(f"{name:12s} beats {sizes['beats.hex']:5d}  expect {sizes['expect.hex']:5d}  "
-              f"status {sizes['status.hex']:2d}  last output cycle {last_cycle}")
+              f"status {sizes['status.hex']:2d}  clipped {sizes['saturated.hex']:3d}  last output cycle {last_cycle}")
 
 
 if __name__ == "__main__":

@@ -21,6 +21,7 @@ module ric_apb_regs (
   output logic                 config_commit,
   input  ric_pkg::ric_status_t status_value,
   input  logic                 status_is_new,
+  input  logic                 status_saturated,
   input  logic                 status_load,
 
   // MEMORY TEST
@@ -65,6 +66,7 @@ module ric_apb_regs (
   logic [7:0]  alpha;
   logic [7:0]  beta;
   logic        beat_overflow;
+  logic        out_saturated;
   logic        status_new;
   logic [15:0] chirp_count;
   logic [1:0]  track_valid;
@@ -124,6 +126,7 @@ module ric_apb_regs (
         address_writable = 1'b1;
         read_value[0] = beat_overflow;
         read_value[1] = status_new;
+        read_value[2] = out_saturated;
         read_value[31:16] = chirp_count;
       end
       ADDRESS_TRACK0: begin
@@ -318,11 +321,14 @@ module ric_apb_regs (
     if (!presetn) begin
       beat_overflow <= 1'b0;
       status_new <= 1'b0;
+      out_saturated <= 1'b0;
     end else begin
       beat_overflow <= (status_load && status_value.beat_overflow)
                     || (beat_overflow && !(write_status && apb_pwdata[0]));
       status_new <= (status_load && status_is_new)
                  || (status_new && !(write_status && apb_pwdata[1]));
+      out_saturated <= (status_load && status_saturated)
+                    || (out_saturated && !(write_status && apb_pwdata[2]));
     end
   end
 
@@ -441,12 +447,19 @@ module ric_apb_regs (
     end
   end
 
-  // GATE CHECK
+  // GATE CHECKS
   // While the response gate is closed the free clock would load what the registers hold.
   // verilator lint_off SYNCASYNCNET
   response_closed_holds : assert property (
     @(posedge pclk) disable iff (!presetn)
     !response_load |-> apb_pready && (apb_prdata == '0) && !apb_pslverr
+  );
+
+  // The saturation flag loads only at edges where the status flags gate is open.
+  flags_closed_holds : assert property (
+    @(posedge pclk) disable iff (!presetn)
+    !(status_load || write_status) |-> (((status_load && status_saturated)
+                                         || (out_saturated && !(write_status && apb_pwdata[2]))) == out_saturated)
   );
   // verilator lint_on SYNCASYNCNET
 

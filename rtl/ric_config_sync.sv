@@ -10,6 +10,7 @@ module ric_config_sync (
   input  logic                 config_request,
   input  logic                 status_request,
   input  ric_pkg::ric_status_t core_status,
+  input  logic                 saturation_event,
   output logic                 status_taken,
   output ric_pkg::ric_config_t pending_config,
 
@@ -18,6 +19,7 @@ module ric_config_sync (
   input  logic                 config_commit,
   output ric_pkg::ric_status_t status_value,
   output logic                 status_is_new,
+  output logic                 status_saturated,
   output logic                 status_load
 );
 
@@ -29,6 +31,7 @@ module ric_config_sync (
   // CORE SIDE STATE
   logic                  config_wanted;       // set at reset exit
   logic                  status_wanted;
+  logic                  saturation_wanted;   // a clipped output beat since the last start
   logic [GUARD_BITS-1:0] guard_count;
   logic                  transfer_loaded;     // status loaded, request rises next cycle
   logic                  request;             // to the APB side
@@ -48,6 +51,7 @@ module ric_config_sync (
   // Only the handshake loads them and neither reset clears them, so a reset of one side can't mix old and new bits.
   ric_pkg::ric_status_t  status_transfer;
   logic                  status_transfer_new;
+  logic                  saturation_transfer;
   ric_pkg::ric_config_t  config_transfer;
   logic                  config_transfer_commit;
 
@@ -56,7 +60,7 @@ module ric_config_sync (
                && !request
                && !acknowledge_synced
                && guard_count == '0
-               && (config_wanted || status_wanted);
+               && (config_wanted || status_wanted || saturation_wanted);
   assign finish = request && acknowledge_synced;
   assign pending_load = finish && request_config && config_transfer_commit;
   assign status_taken = start;
@@ -69,7 +73,7 @@ module ric_config_sync (
   logic clk_guard;
 
   assign control_load = start || transfer_loaded || request || acknowledge_synced
-                     || config_request || status_request;
+                     || config_request || status_request || saturation_event;
 
   ric_clock_gate u_guard_gate (
     .clk       (clk_core),
@@ -97,12 +101,15 @@ module ric_config_sync (
     if (!rst_core_n) begin
       config_wanted <= 1'b1;
       status_wanted <= 1'b0;
+      saturation_wanted <= 1'b0;
     end else if (start) begin
       config_wanted <= 1'b0;
       status_wanted <= 1'b0;
+      saturation_wanted <= 1'b0;
     end else begin
       config_wanted <= config_wanted || config_request;
       status_wanted <= status_wanted || status_request;
+      saturation_wanted <= saturation_wanted || saturation_event;
     end
   end
 
@@ -144,6 +151,7 @@ module ric_config_sync (
   always_ff @(posedge clk_status_transfer) begin
     status_transfer <= core_status;
     status_transfer_new <= status_wanted || status_request;
+    saturation_transfer <= saturation_wanted || saturation_event;
   end
 
   // PENDING CONFIGURATION
@@ -219,6 +227,7 @@ module ric_config_sync (
 
   assign status_value = status_transfer;
   assign status_is_new = status_transfer_new;
+  assign status_saturated = saturation_transfer;
 
   // GATE CHECKS
   // While a control gate is closed the free clock would load what the registers hold.
@@ -228,6 +237,7 @@ module ric_config_sync (
     !control_load |-> !transfer_loaded && !request
                       && ((config_wanted || config_request) == config_wanted)
                       && ((status_wanted || status_request) == status_wanted)
+                      && ((saturation_wanted || saturation_event) == saturation_wanted)
   );
 
   answer_closed_holds : assert property (

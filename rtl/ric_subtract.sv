@@ -21,7 +21,10 @@ module ric_subtract (
   // OUTPUT STREAM
   output logic        m_axis_tvalid,
   output logic [31:0] m_axis_tdata,
-  output logic        m_axis_tlast
+  output logic        m_axis_tlast,
+
+  // SATURATION FLAG
+  output logic        saturated_beat   // the output register loads a clipped beat at this edge
 );
 
   logic        clk_gated;
@@ -134,6 +137,10 @@ module ric_subtract (
     return value[17] ? 16'h8000 : 16'h7fff;
   endfunction
 
+  function automatic logic clipped(input logic [17:0] value);
+    return !((value[17:15] == 3'b000) || (value[17:15] == 3'b111));
+  endfunction
+
   // OUTPUT REGISTER
   // The difference is stable from phase 3 to phase 2 of the next slot, and the beat is loaded in
   // the cycle before its phase.
@@ -158,5 +165,8 @@ module ric_subtract (
   assign m_axis_tvalid = subtract_output_valid_q;
   assign m_axis_tdata = {subtract_output_im_q, subtract_output_re_q};
   assign m_axis_tlast = subtract_output_last_q;
+
+  // In bypass the difference is the raw sample times 16, which always fits, so only the subtraction clips.
+  assign saturated_beat = output_load && (clipped(subtract_re_q) || clipped(subtract_im_q));
 
 endmodule

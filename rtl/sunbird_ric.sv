@@ -281,6 +281,8 @@ module sunbird_ric #(
   ric_status_t status_value;
   logic        status_is_new;
   logic        status_load;
+  logic        saturated_beat;
+  logic        status_saturated;
 
   always_comb begin
     core_status = track_status;
@@ -296,12 +298,14 @@ module sunbird_ric #(
     .config_request (config_request),
     .status_request (status_request),
     .core_status    (core_status),
+    .saturation_event (saturated_beat),
     .status_taken   (status_taken),
     .pending_config (pending_config),
     .config_set     (config_set),
     .config_commit  (config_commit),
     .status_value   (status_value),
     .status_is_new  (status_is_new),
+    .status_saturated (status_saturated),
     .status_load    (status_load)
   );
 
@@ -321,6 +325,7 @@ module sunbird_ric #(
     .config_commit (config_commit),
     .status_value  (status_value),
     .status_is_new (status_is_new),
+    .status_saturated (status_saturated),
     .status_load   (status_load),
     .test_request        (test_request),
     .test_select         (test_select),
@@ -510,7 +515,8 @@ module sunbird_ric #(
     .estimate_im    (estimate_im),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tlast   (m_axis_tlast)
+    .m_axis_tlast   (m_axis_tlast),
+    .saturated_beat (saturated_beat)
   );
 
   // SCAN

@@ -9,7 +9,7 @@ import fft
 import ric_model as model
 import vectors
 
-FILES = ["beats.hex", "apb.hex", "expect.hex", "status.hex", "status1.hex"]
+FILES = ["beats.hex", "apb.hex", "expect.hex", "status.hex", "status1.hex", "saturated.hex"]
 WIDE = {name: 48 for name in fft.STAGE_GROWTH}
 
 
@@ -49,7 +49,7 @@ class CommittedCases(unittest.TestCase):
                 words = read_words(folder / file)
                 self.assertEqual(len(words), count, f"{folder.name}/{file}")
                 self.assertTrue(all(word < 1 << 64 for word in words))
-            for file, shift in (("beats.hex", 36), ("expect.hex", 36), ("apb.hex", 44)):
+            for file, shift in (("beats.hex", 36), ("expect.hex", 36), ("apb.hex", 44), ("saturated.hex", 36)):
                 cycles = [word >> shift for word in read_words(folder / file)]
                 self.assertEqual(cycles, sorted(cycles), f"{folder.name}/{file}")
 
@@ -105,6 +105,35 @@ class CaseContent(unittest.TestCase):
                 subtractor += sum(not -32768 <= r - e <= 32767 for r, e in zip(raw, (i, q)))
         self.assertGreater(engine, 0)
         self.assertGreater(subtractor, 0)
+
+    def test_clipped_beats_are_output_beats_at_a_rail(self):
+        for make_case in vectors.CASES:
+            folder = vectors.CASES_FOLDER / make_case().name
+            expected = set(read_words(folder / "expect.hex"))
+            for word in read_words(folder / "saturated.hex"):
+                self.assertIn(word, expected, folder.name)
+                rails = [(word >> shift) & 0xFFFF for shift in (0, 16)]
+                self.assertTrue(any(rail in (0x7FFF, 0x8000) for rail in rails), f"{folder.name} {word:016x}")
+
+    def test_saturation_case_clips_in_the_tail_of_its_last_chirp(self):
+        case, result = Results.of(vectors.saturation)
+        vectors.check_saturation(case, result)
+        last_request = model.status_request_cycle(result.status[-1].frame)
+        self.assertGreater(sum(cycle > last_request for cycle in result.saturated), 8)
+
+    def test_workload_never_clips(self):
+        _, result = Results.of(vectors.workload)
+        self.assertEqual(result.saturated, [])
+
+    def test_saturation_requests_are_listed_with_the_others(self):
+        _, result = Results.of(vectors.saturation)
+        requests = model.handshake_requests(result)
+        kinds = {kind: [request.cycle for request in requests if request.kind == kind]
+                 for kind in ("configuration", "status", "saturation")}
+        self.assertEqual(kinds["saturation"], result.saturated)
+        self.assertEqual(len(kinds["configuration"]), len(result.handshakes))
+        self.assertEqual(len(kinds["status"]), len(result.status))
+        self.assertEqual([request.cycle for request in requests], sorted(request.cycle for request in requests))
 
     def test_engine_never_wraps(self):
         for make_case in vectors.CASES:

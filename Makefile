@@ -10,10 +10,9 @@ include tb/bench.mk
 include flow/flow.mk
 include tests/scan/scan.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 .PHONY: all ci unit-tests function-signoff early-signoff placed signoff clean doc-picture spare-table path-excerpts \
-        drc-extra power-idle signoff-platform-lib
+        drc-extra power-idle signoff-platform-lib fold-check
 
 all: placed
 
@@ -45,7 +44,6 @@ placed: flow-report check-floorplan
 signoff: flow-finish layout-checks scan-check xcheck-netlist bench_xcheck views check-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)
 	$(MAKE) check-top-timing SIGNOFF_RUN=build/signoff/$(TOP)
-	$(MAKE) eco-signoff
 
 # MEASUREMENTS BESIDE SIGN-OFF
 # The same routed layout, under a second configuration with the same locked limits: DRC with the kit's extra
@@ -67,7 +65,6 @@ signoff-platform-lib: flow-finish
 
 ci: unit-tests function-signoff placed early-signoff
 	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(FLOW_DIR)/4_place.v
-	$(MAKE) eco-function-signoff
 
 clean:
 	rm -rf build/*
@@ -82,6 +79,15 @@ doc-picture: $(FLOW_DIR)/reports/placed_timing.rpt $(FLOW_DIR)/reports/final.png
 	cp $(FLOW_DIR)/reports/final_small.png doc/images/routed.png
 	cp $(FLOW_DIR)/reports/global_route_congestion_small.png doc/images/congestion.png
 	cp $(FLOW_DIR)/reports/routed_units.png doc/images/routed_units.png
+
+# FOLD OF RELEASE 1.3
+# Release 1.3 held its changes as patches to a copy. The commit that folded them into the source is compared file
+# for file, the cases included, with the patched copy that release 1.3's own make target builds.
+FOLD_RELEASE := 86151bd
+FOLD_COMMIT ?= d66ef08
+
+fold-check:
+	$(PYTHON) scripts/check_fold.py --release $(FOLD_RELEASE) --fold $(FOLD_COMMIT) --work build/fold_check
 
 # SPARE CLUSTERS
 # doc/spare_clusters.rst is generated from the routed layout and committed for the integration notes.

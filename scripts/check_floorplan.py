@@ -387,9 +387,8 @@ def spare_faults(settings, layout, pins_of, connections, driver, loads, names):
     return faults
 
 
-def check_spares(settings, layout, macros, patch=None):
+def check_spares(settings, layout, macros):
     components = layout["components"]
-    used, renamed = patch or (set(), {})
     dbu = layout["dbu"]
     pins_of = {m: data["pins"] for m, data in macros.items()}
     connections, driver, loads = connectivity(layout, pins_of)
@@ -413,7 +412,7 @@ def check_spares(settings, layout, macros, patch=None):
 
     clusters = defaultdict(list)
     for name in components:
-        found = spare_cluster(renamed.get(name.replace("\\", ""), name))
+        found = spare_cluster(name)
         if found:
             clusters[found[0]].append((name, found[1]))
     count = int(settings["SPARE_CLUSTERS"])
@@ -433,10 +432,7 @@ def check_spares(settings, layout, macros, patch=None):
                       + (f" (clusters {' '.join(differ)} differ)" if differ else ""))
 
     # TIES
-    spares = [name for cells in clusters.values() for name, _ in cells if components[name]["master"] not in ties
-              and renamed.get(name.replace("\\", ""), name) not in used]
-    if patch:
-        print(f"INFO {len(used)} spares wired by the patch table, {len(renamed)} of them renamed flops")
+    spares = [name for cells in clusters.values() for name, _ in cells if components[name]["master"] not in ties]
     faults = spare_faults(settings, layout, pins_of, connections, driver, loads, spares)
     check(not faults, f"every input of the {len(spares)} spares held by a tie cell of its cluster "
                       f"({' '.join(high_pins)} high, others low), every output open"
@@ -490,7 +486,7 @@ def box_distance(a, b):
     return math.hypot(max(b[0] - a[2], a[0] - b[2], 0), max(b[1] - a[3], a[1] - b[3], 0))
 
 
-def check_scan(settings, layout, macros, patch=None):
+def check_scan(settings, layout, macros):
     components = layout["components"]
     pins_of = {m: data["pins"] for m, data in macros.items()}
     connections, driver, loads = connectivity(layout, pins_of)
@@ -523,16 +519,10 @@ def check_scan(settings, layout, macros, patch=None):
 
     flops = [c for c, comp in components.items() if "CLK" in pins_of[comp["master"]] and "D" in pins_of[comp["master"]]]
     spares = [c for c in flops if spare_cluster(c)]
-    # Flops that an ECO made from spares are listed scan losses: they stay off the chains.
-    losses = [c for c in flops if patch and c.replace("\\", "") in patch[1]]
-    if patch:
-        print(f"INFO {len(losses)} flops made from spares by the patch table stay off the chains "
-              f"({' '.join(sorted(c.replace(chr(92), '') for c in losses))})")
     faults = spare_faults(settings, layout, pins_of, connections, driver, loads, spares)
     check(not faults, f"{len(spares)} spare flops off the chains, with clock and data held low, reset held high and "
                       f"outputs open" + (f" ({len(faults)} faults, such as {faults[0]})" if faults else ""))
-    plain = [c for c in flops if "SCD" not in pins_of[components[c]["master"]] and c not in spares
-             and c not in losses]
+    plain = [c for c in flops if "SCD" not in pins_of[components[c]["master"]] and c not in spares]
     check(not plain, f"every flop but the spares is a scan flop ({len(plain)} plain)")
 
     expected = []
@@ -567,10 +557,9 @@ def check_scan(settings, layout, macros, patch=None):
             components[source[0]]["master"] in ties or
             (source[0] in components and "CLK" in connections[source[0]] and clock_of(source[0]) != clock))
         check(not first_stage, f"chain {index} ends on {last}, no first synchronizer stage")
-    off = set(spares) | set(losses)
-    check(len(chained) == len(flops) - len(off) and not chained & off,
-          f"every flop but the spares is in a chain ({len(chained)} of {len(flops) - len(off)}, "
-          f"{len(chained & off)} spares)")
+    check(len(chained) == len(flops) - len(spares) and not chained & set(spares),
+          f"every flop but the spares is in a chain ({len(chained)} of {len(flops) - len(spares)}, "
+          f"{len(chained & set(spares))} spares)")
     for clock, counts in lengths.items():
         check(max(counts) - min(counts) <= 1, f"{clock} chains balanced ({min(counts)} to {max(counts)} flops)")
 
@@ -643,17 +632,6 @@ def check_ports(layout, macros):
     check(not bare, f"{buffered} ports meet a buffer alone, {clocks} clock ports aside{missing}")
 
 
-def spare_use(rows):
-    used, renamed = set(), {}
-    for row in rows:
-        if row["action"] == "rename":
-            renamed[row["net"]] = row["instance"]
-            used.add(row["instance"])
-        elif spare_cluster(row["instance"]):
-            used.add(row["instance"])
-    return used, renamed
-
-
 def main():
     parser = argparse.ArgumentParser(
         description="Holds a placed or routed layout and the flow's settings to the floorplan and scan targets.")
@@ -661,25 +639,15 @@ def main():
     parser.add_argument("--def", dest="definition", required=True, help="placed or routed layout")
     parser.add_argument("--start-def", required=True, help="layout before placement, for the starting utilization")
     parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
-    parser.add_argument("--patch", help="patch table of a metal-only ECO on this layout, whose spares are in use")
     args = parser.parse_args()
-
-    patch = None
-    if args.patch:
-        from spare_table import read_patch
-        try:
-            rows = read_patch(args.patch)
-        except ValueError as error:
-            sys.exit(f"check_floorplan.py: {error}")
-        patch = spare_use(rows)
 
     settings = read_settings(args.settings)
     macros = read_lef([settings["TECH_LEF"], settings["SC_LEF"]] + settings["MACRO_LEFS"].split())
     layout = read_def(args.definition)
     check_floorplan(settings, layout, read_def(args.start_def), macros)
     check_layers(settings, layout, macros, args.stage)
-    check_scan(settings, layout, macros, patch)
-    check_spares(settings, layout, macros, patch)
+    check_scan(settings, layout, macros)
+    check_spares(settings, layout, macros)
     check_ports(layout, macros)
     print(f"{len(FAILURES)} failed")
     sys.exit(1 if FAILURES else 0)

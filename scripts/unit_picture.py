@@ -7,7 +7,6 @@ import klayout.db as db
 import klayout.lay as lay
 
 from check_floorplan import connectivity, read_def, read_lef, read_settings, spare_cluster
-from spare_table import read_patch, used_spares
 
 # Twenty colours that stay apart on white, strongest first
 PALETTE = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b", "#e377c2", "#bcbd22", "#17becf",
@@ -16,8 +15,6 @@ PALETTE = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b", "#e
 TREES = "#b8b8b8"
 SPARES = "#000000"
 OTHER = "#e0e0e0"
-USED = "#ff00ff"
-USED_NAME = "used spares"
 
 # Pins that a clock, reset or scan tree ends on
 TREE_PINS = ("CLK", "RESET_B", "SCE", "SCD")
@@ -122,7 +119,6 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--pins", nargs="+", required=True, help="SIDE:LABEL for each side with pins")
-    parser.add_argument("--patch", help="patch table of a metal-only ECO, whose spares are ringed by cluster")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -133,23 +129,13 @@ def main():
     fill = set(settings["FILL_CELLS"].split())
     category = assign_units(layout, macros, fill)
 
-    # A renamed spare flop is shown as a used spare, not as a register of its new unit.
-    used = {}
-    if args.patch:
-        try:
-            used = used_spares(read_patch(args.patch), components, args.patch, args.definition)
-        except ValueError as error:
-            sys.exit(f"unit_picture.py: {error}")
-        for name in used.values():
-            category[name] = USED_NAME
-
     cells = Counter(c for inst, c in category.items() if macros[components[inst]["master"]]["class"] != "BLOCK")
-    units = [u for u, _ in cells.most_common() if u not in (TREE_NAME, "spare cells", "other", USED_NAME)]
+    units = [u for u, _ in cells.most_common() if u not in (TREE_NAME, "spare cells", "other")]
     if len(units) > len(PALETTE):
         sys.exit(f"unit_picture.py: {len(units)} units for {len(PALETTE)} colours")
     legend = [(u, PALETTE[i]) for i, u in enumerate(units)] + \
-             [(name, shade) for name, shade in ((TREE_NAME, TREES), ("other", OTHER), ("spare cells", SPARES),
-                                                (USED_NAME, USED)) if cells[name]]
+             [(name, shade) for name, shade in ((TREE_NAME, TREES), ("other", OTHER), ("spare cells", SPARES))
+              if cells[name]]
     print("unit_picture.py: " + ", ".join(f"{name} {cells[name]}" for name, _ in legend))
 
     out = db.Layout()
@@ -239,37 +225,6 @@ def main():
         text.valign = db.VAlign.VAlignCenter
         top.shapes(layer("labels")).insert(text)
     bottom = legend_top - rows * row_pitch
-    pad = round(60 * dbu)
-    right = max(die[2], lefts[-1])
-    area = db.DBox(die[0] - pad, bottom - pad, right + pad, die[3] + pad + text_size) * out.dbu
-    pixel = area.width() / args.width / out.dbu
-
-    # Used spares: a ring round each cluster's used cells, at least 30 pixels across, with the cluster number in a
-    # tag on its east side. Sizes are set in pixels, so the marks stay visible at any picture width.
-    clusters = {}
-    for spare, name in used.items():
-        width, height = macros[components[name]["master"]]["size"]
-        if components[name]["orient"] in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        x, y = components[name]["at"]
-        box = db.Box(x, y, x + round(width * dbu), y + round(height * dbu))
-        cluster = spare_cluster(spare)[0]
-        clusters[cluster] = clusters[cluster] + box if cluster in clusters else box
-    for cluster, box in sorted(clusters.items()):
-        ring = box.enlarged(round(8 * pixel), round(8 * pixel))
-        grow = max(0, round(30 * pixel) - min(ring.width(), ring.height()))
-        ring = ring.enlarged((grow + 1) // 2, (grow + 1) // 2)
-        top.shapes(layer(USED_NAME)).insert(ring)
-        tag_text = str(cluster)
-        tag = db.Box(ring.right + round(2 * pixel), ring.center().y - round(11 * pixel),
-                     ring.right + round((10 + 12 * len(tag_text)) * pixel), ring.center().y + round(11 * pixel))
-        top.shapes(layer("used spare tags")).insert(tag)
-        text = db.Text(tag_text, db.Trans(tag.center()))
-        text.size = round(16 * pixel)
-        text.halign, text.valign = db.HAlign.HAlignCenter, db.VAlign.VAlignCenter
-        top.shapes(layer("used spare numbers")).insert(text)
-    if used:
-        print(f"unit_picture.py: {len(used)} used spares ringed in clusters {' '.join(map(str, sorted(clusters)))}")
 
     # VIEW
     view = lay.LayoutView()
@@ -280,8 +235,7 @@ def main():
     view.max_hier()
     view.clear_layers()
     shades = dict(legend)
-    shades.update({"die": "#f4f4f4", "memories": "#cfd8dc", "pins": "#000000", "labels": "#000000",
-                   "used spare tags": "#ffffff", "used spare numbers": "#000000"})
+    shades.update({"die": "#f4f4f4", "memories": "#cfd8dc", "pins": "#000000", "labels": "#000000"})
     for name, index in layers.items():
         properties = lay.LayerProperties()
         properties.source = f"{out.get_info(index).layer}/0@1"
@@ -289,12 +243,10 @@ def main():
         properties.frame_color = colour("#607d8b" if name in ("memories", "die") else shades[name])
         properties.dither_pattern = 0
         properties.name = name
-        if name in (USED_NAME, "used spare tags"):
-            properties.frame_color = colour(USED)
-            properties.width = 3
-        if name == USED_NAME:
-            properties.dither_pattern = 1
         view.insert_layer(view.end_layers(), properties)
+    pad = round(60 * dbu)
+    right = max(die[2], lefts[-1])
+    area = db.DBox(die[0] - pad, bottom - pad, right + pad, die[3] + pad + text_size) * out.dbu
     height = round(args.width * area.height() / area.width())
     view.save_image_with_options(args.out, args.width, height, 0, 0, 0, area, False)
     print(f"unit_picture.py: {args.width} x {height} pixels written to {args.out}")

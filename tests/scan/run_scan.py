@@ -47,7 +47,7 @@ def read_chains(path):
 # Every flip-flop must be a scan flop on one of the chains, so the chain lengths must add up to the scan flops
 # of the netlist, and no plain flip-flop or latch may be left. Clock gate cells hold a latch of their own and
 # are not counted.
-def check_netlist(path, chains, losses=()):
+def check_netlist(path, chains):
     text = path.read_text()
     cells, pins_of, constants = {}, {}, {}
     for cell, name, body in INSTANCE.findall(text):
@@ -61,15 +61,10 @@ def check_netlist(path, chains, losses=()):
     scan_flops = sum(1 for cell in cells.values() if cell.startswith("sg13g2_sdf"))
     unscanned = [name for name, cell in cells.items() if re.match(r"sg13g2_(df|dl(?!ygate))", cell)]
     spares = [name for name in unscanned if SPARE_NAME.match(name)]
-    missing = sorted(name for name in losses if name not in unscanned)
-    if missing:
-        fail(f"{path}: listed scan losses that are not plain flops of the netlist: {' '.join(missing)}")
-    plain = sorted({cells[name] for name in unscanned if name not in spares and name not in losses})
+    plain = sorted({cells[name] for name in unscanned if name not in spares})
     total = sum(length for _, length, _, _ in chains.values())
     if plain:
         fail(f"{path}: flip-flops or latches outside scan: {' '.join(plain)}")
-    if losses:
-        print(f"netlist {path}: {len(losses)} listed flops off the chains: {' '.join(sorted(losses))}")
     for name in spares:
         held = {pin: constants.get(pins_of[name].get(pin)) for pin in SPARE_PINS}
         driven = sorted(pin for pin, net in pins_of[name].items() if pin not in SPARE_PINS and net)
@@ -92,7 +87,6 @@ def main():
     parser.add_argument("--command", required=True, help="simulation command without the netlist")
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=float, default=300.0)
-    parser.add_argument("--patch", help="patch table of a metal-only ECO, whose renamed spare flops stay off the chains")
     args = parser.parse_args()
 
     netlist = pathlib.Path(args.netlist)
@@ -101,15 +95,7 @@ def main():
         if not path.is_file():
             fail(f"{path} is missing")
     chains = read_chains(report)
-    losses = []
-    if args.patch:
-        lines = pathlib.Path(args.patch).read_text().splitlines()
-        if not lines or lines[0].split("\t")[:4] != ["action", "instance", "pin", "net"]:
-            fail(f"{args.patch} is not a patch table")
-        losses = [line.split("\t")[3] for line in lines[1:] if line.split("\t")[0] == "rename"]
-        if not losses:
-            fail(f"{args.patch} renames no spare flop")
-    cells, scan_flops = check_netlist(netlist, chains, losses)
+    cells, scan_flops = check_netlist(netlist, chains)
     print(f"netlist {netlist}: {cells} cells, {scan_flops} scan flops in {CHAINS} chains")
 
     # SHIFT SIMULATION

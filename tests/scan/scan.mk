@@ -23,7 +23,7 @@ SCAN_CHECK_OPTIONS := -DFUNCTIONAL $(SIM_NETLIST_OPTIONS)
 scan-check:
 	@test -n "$(SIM_RUN)" || { echo "scan-check FAIL: SIM_RUN is not set"; exit 1; }
 	python3 tests/scan/run_scan.py --netlist $(SCAN_CHECK_NETLIST) --chains $(SCAN_CHECK_REPORT) \
-	  --log $(SCAN_CHECK_BUILD)/scan_$(SCAN_CHECK_NAME).log $(if $(SCAN_CHECK_PATCH),--patch $(SCAN_CHECK_PATCH)) \
+	  --log $(SCAN_CHECK_BUILD)/scan_$(SCAN_CHECK_NAME).log \
 	  --command "$(SIM_RUN) $(SCAN_CHECK_OPTIONS) --top scan_shift_tb $(SCAN_CHECK_MODELS) \
 	             tests/scan/scan_shift_tb.sv"
 

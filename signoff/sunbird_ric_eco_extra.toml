@@ -1,58 +1,0 @@
-# Measurements beside the ECO's sign-off, on the layout of release 1.3: DRC with the kit's extra rules
-# (make eco-drc-extra), and power in an idle stretch of the idle_gap run (make eco-power-idle)
-include = "signoff/sunbird_ric.limits.toml"
-name = "sunbird_ric-eco-extra"
-design = "build/eco/design.json"
-
-[vars]
-layout = "build/eco/flow"
-cell_liberty = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
-
-[files]
-synth = "build/eco/synth/sunbird_ric.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# The standard cells' Liberty that sign-off times with
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-lib = ["$cell_liberty/sg13g2_stdcell_slow_1p08V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-lib = ["$cell_liberty/sg13g2_stdcell_typ_1p20V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-lib = ["$cell_liberty/sg13g2_stdcell_fast_1p32V_m40C.lib"]
-
-[[mode]]
-name = "func"
-sdc = ["build/eco/src/flow/sunbird_ric_func.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are put in by the layout flow; in the RTL scan_in is unread and scan_out is tied low"
-
-# Chirp 2 of the idle_gap case ends at slot 1611 and chirp 3 starts at slot 2511. From slot 2311 on, 700 slots
-# after chirp 2's last sample, every unit has flushed and closed its clock gate; the window ends 11 slots before
-# chirp 3's first beat. A slot is four clk_core cycles of 7.1428 ns, and the bench's cycle 0 comes about 90 ns
-# after its start.
-[power]
-workload = "test=idle_gap,cases=cases"
-from_ns = 66200
-to_ns = 71400
-
-[decks]
-extra_rules = true

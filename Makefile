@@ -22,7 +22,7 @@ unit-tests:
 	tests/unit/engine/run_engine.sh
 	tests/unit/engine/run_gating.sh
 	$(MAKE) -C tests/unit/tracker
-	$(MAKE) -C tests/unit/control all
+	$(MAKE) -C tests/unit/control both
 	$(MAKE) -C tests/unit/stream
 	$(MAKE) -C tests/unit/memtest
 	$(MAKE) model-check

@@ -182,9 +182,59 @@ clock pin of the block, near the root of the tree, where the memories' clocks ar
 1.12 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
 tree on the maximum and on the register arrivals above.
 
-``pclk`` must not run below 50 MHz in the functional mode. A configuration handshake crosses both domains, and the
-pending set must be loaded within 79 core cycles of a chirp start (*Sunbird-RIC specification*, Chirps, tracks
-and configuration). The handshake bounds of the register note hold at 140 MHz and 50 MHz only.
+``pclk`` must not run below 50 MHz in the functional mode, at either grade. A configuration handshake crosses both
+domains, and the pending set must be loaded within 79 core cycles of a chirp start (*Sunbird-RIC specification*,
+Chirps, tracks and configuration). The register note derives every mixed-clock bound for both grades, in
+simulation and in silicon (*Registers and configuration handshake*, Handshake times). The silicon figures, and the
+slowest ``pclk`` at which each still holds, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - 140/50 MHz
+     - 160/50 MHz
+     - holds down to ``pclk``, 140 / 160 MHz
+   * - pending set loaded, handshake idle
+     - 18 cycles
+     - 20 cycles
+     - 48.3 / 47.9 MHz
+   * - pending set loaded behind a running handshake, against the 79-cycle deadline
+     - 41 cycles
+     - 47 cycles
+     - 49.8 / 49.1 MHz (the deadline itself 20.9 / 24.0 MHz)
+   * - whole handshake, start to idle
+     - 26 cycles
+     - 30 cycles
+     - 49.6 / 48.5 MHz
+   * - pending set loaded at core reset exit, edges after the release
+     - 48
+     - 50
+     - 48.3 / 47.9 MHz
+   * - STATUS.out_saturated after a clipped beat, no handshake running
+     - 79.3 ns
+     - 77.5 ns
+     - 50 MHz (2 ``clk_core`` plus 3 ``pclk`` periods and 5 ns)
+   * - STATUS.out_saturated after a clipped beat, behind a running handshake
+     - 245.0 ns
+     - 245.0 ns
+     - 50 MHz (grows with the ``pclk`` period)
+   * - memory test, pipeline held
+     - 25.64 us
+     - 22.43 us
+     - any (3,589 core cycles)
+   * - memory test, busy after the starting write
+     - 25.78 us
+     - 22.56 us
+     - 50 MHz
+   * - reset guard, first start after a core reset
+     - 235.7 ns
+     - 206.3 ns
+     - 13.0 / 14.9 MHz
+
+Each cycle figure is exact at 50 MHz and holds only a little below it. The figures come from
+``make -C tests/unit/control bounds CORE_PERIOD_NS=7.1428`` and ``6.25``, and the control unit bench reaches the
+simulation figures at both grades (``make -C tests/unit/control both``).
 
 Streams and latency
 -------------------
@@ -222,8 +272,8 @@ The two resets need no order. At power-up we expect this sequence:
 #. Release ``presetn``. ``apb_pready`` rises at the third ``pclk`` edge at which ``presetn`` is sampled high, and
    a transfer started earlier waits for it.
 #. Write a configuration set, with COMMIT set last.
-#. Release ``rst_core_n``. The reset-exit handshake loads the committed set by the end of cycle 48 after the
-   release.
+#. Release ``rst_core_n``. The reset-exit handshake loads the committed set by edge 48 after the release at
+   140 MHz, and by edge 50 at 160 MHz, with ``pclk`` at 50 MHz.
 #. Start the input stream. A beat in cycle 0, the first cycle after the synchronized release, is accepted.
 
 If ``rst_core_n`` is released first, the set is loaded at the first chirp start instead, because the first chirp
@@ -249,8 +299,8 @@ software sees them:
 - Transfers have no wait states once the APB side is out of reset. An unmapped or misaligned address and a write
   to a read-only register complete with ``apb_pslverr`` = 1 and no effect.
 - From release 1.3, STATUS bit 2 (``out_saturated``) is set when the subtractor clips an output beat, and is
-  cleared by writing 1 to it. It is set at most 324 ns after the clipped beat leaves the block (9 ``clk_core``
-  plus 13 ``pclk`` periods), also for the last beats before the stream stops, so software that needs it for a
+  cleared by writing 1 to it. It is set at most 245 ns after the clipped beat leaves the block at either grade
+  with ``pclk`` at 50 MHz, also for the last beats before the stream stops, so software that needs it for a
   burst reads it that long after the burst's last beat. A bypassed chirp never sets it. The rules are in the
   register note (*Registers and configuration handshake*, Saturation flag).
 
@@ -318,8 +368,8 @@ Procedure for each instance:
 2. If the status of the last chirp is wanted, read it first. The test resets the core pipeline, and the chirp
    count starts again at 0.
 3. Write MTEST_CTRL = 0x00001F01 (all five macros, start). Other select values test fewer macros in the same time.
-4. Poll MTEST_STATUS until busy (bit 0) is 0. The test takes 3,589 ``clk_core`` cycles, 25.6 us at 140 MHz,
-   whatever the selection, and busy falls a few ``pclk`` cycles later.
+4. Poll MTEST_STATUS until busy (bit 0) is 0. The test takes 3,589 ``clk_core`` cycles, 25.6 us at 140 MHz and
+   22.4 us at 160 MHz, whatever the selection, and busy falls a few ``pclk`` cycles later.
 5. Read MTEST_STATUS: done (bit 1) must be 1 and aborted (bit 2) 0. Bits 12:8 give a pass and bits 20:16 a fail
    for each selected macro. If a fail is set, MTEST_RESULT gives the first failing macro (bits 2:0), address
    (bits 15:8) and lowest failing bit (bits 20:16), with bit 31 set.

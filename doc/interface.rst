@@ -125,9 +125,8 @@ status sent by a configuration handshake alone is marked not new and changes onl
 
 STATUS.out_saturated (bit 2, added by the release 1.3 ECO) is set when the subtractor clips either component of
 an output beat, and is cleared by writing 1 to it. A clipped beat sends its own handshake, so the bit is set at
-most 9 ``clk_core`` periods plus 13 ``pclk`` periods (324 ns at the nominal clocks) after the beat leaves the
-output register, also for the last beats before the stream stops. A bypassed chirp never sets it. The register
-note gives the rules (*Registers and configuration handshake*, Saturation flag).
+most 245 ns after the beat leaves the output register at either grade with ``pclk`` at 50 MHz, also for the last
+beats before the stream stops. A bypassed chirp never sets it. The register note gives the rules (*Registers and configuration handshake*, Saturation flag).
 
 To test the memories, software stops the input stream, writes MTEST_CTRL with select and start = 1, polls
 MTEST_STATUS until busy is 0, and reads done, aborted, pass and fail there and the first failure in

@@ -267,6 +267,33 @@ stable whenever the APB side loads them. A core reset alone returns done to low,
 request that is still high with an aborted result. An APB reset alone returns the request to low, and the core
 stops a running test when it sees that.
 
+The test holds the pipeline for 3,589 core cycles whatever the clocks, and busy reads 1 from the ``pclk`` edge
+at which the starting write completes until both synchronizers have passed done back. The time to busy = 0 is
+a whole number of ``pclk`` periods, because it starts and ends on ``pclk`` edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - 140/50 MHz
+     - 160/50 MHz
+   * - pipeline held
+     - 3,589 cycles, 25.64 us
+     - 3,589 cycles, 22.43 us
+   * - busy after the starting write, simulation
+     - 25.74 to 25.76 us
+     - 22.54 us
+   * - busy after the starting write, silicon at most
+     - 25.78 us
+     - 22.56 us
+
+The busy figures come from the phase-stepping script (``make -C tests/unit/control bounds``) with the
+controller's edges 3 to 3592 (*Sunbird-RIC specification*, Memory test). The control unit bench runs the
+controller with one March engine on a stand-in macro at 24 phases and reaches the hold and both ends of the
+busy range exactly (``make -C tests/unit/control run-memtest CORE_PERIOD_NS=7.1428``, and ``6.25``). The memory
+test bench sees the same hold at both periods (``tests/unit/memtest/run.sh build``, then ``Vmemtest_tb
++test=pass +period_ns=6.25``).
+
 Configuration handshake
 -----------------------
 
@@ -312,27 +339,85 @@ Request and acknowledge rise one cycle after the transfer register that they ann
 that races the loading edge then resets the request or acknowledge before it can rise, so a transfer register
 that holds a mix of old and new bits is never used.
 
-The figures below hold at 140 MHz and 50 MHz. The bounds follow from the synchronizer stages, and the values in
-parentheses were measured by the control unit bench (``make -C tests/unit/control all``). Times count from the
-start of the core cycle in which the request pulse is high.
+Handshake times
+~~~~~~~~~~~~~~~
+
+The times below follow from the steps above. In simulation each two-flop ``ric_sync`` passes a change at the
+second edge of its clock after the change. In silicon the change reaches the first stage up to 5 ns after the
+edge that launched it, the bound on every crossing (*Constraints*, Crossings), and a change inside the first
+stage's setup window is taken one edge later. Both are covered by adding 5 ns to each crossing, so we give two
+figures, one for simulation and one for silicon. A handshake makes four crossings, the request and the
+acknowledge each rising and falling.
+
+We find the worst phase with ``tests/unit/control/handshake_bounds.py``, which steps the phase of ``pclk`` over
+one period in 4,000 steps and follows the handshake edge by edge (``make -C tests/unit/control bounds
+CORE_PERIOD_NS=7.1428``, and ``6.25``). At both grades five ``pclk`` periods are a whole number of core cycles
+(14 at 140 MHz, 16 at 160 MHz), so the waits of one handshake's crossings are tied to each other, and the worst
+case is shorter than the sum of each crossing's longest wait. The figures are for ``pclk`` at 50 MHz. Times count from the start of the core cycle in which the request pulse is high, and the reset-exit
+rows count edges after the edge at which the synchronized core reset is released. Behind a running handshake the
+worst request comes in the cycle after that handshake's start. All times are taken at the clock pins of the
+registers. At the block's clock ports the two trees' insertion delays shift a time from a ``clk_core`` edge to a
+``pclk`` edge by about 0.5 ns (*Sunbird-RIC integration notes*, Clocks).
 
 .. list-table::
    :header-rows: 1
 
    * - event
-     - time
+     - 140/50 MHz, simulation
+     - 140/50 MHz, silicon
+     - 160/50 MHz, simulation
+     - 160/50 MHz, silicon
+     - least ``pclk``, 140 / 160 MHz
    * - capture, handshake idle
-     - 3 core cycles plus 40 ns to 60 ns
+     - 61.4 to 81.4 ns
+     - 86.4 ns
+     - 58.8 to 78.8 ns
+     - 83.8 ns
+     - none (3 core cycles plus 2 to 3 ``pclk`` periods)
    * - pending set loaded, handshake idle
-     - at most 18 core cycles after the request (16 seen)
-   * - whole handshake, start to idle
-     - at most 28 core cycles
+     - 17 cycles
+     - 18 cycles
+     - 18 cycles
+     - 20 cycles
+     - 48.3 / 47.9 MHz
+   * - whole handshake, from the start edge to the edge at which the core sees the acknowledge low
+     - 25 cycles
+     - 26 cycles
+     - 25 cycles
+     - 30 cycles
+     - 49.6 / 48.5 MHz
    * - pending set loaded, behind a running handshake
-     - at most 48 core cycles after the request (35 seen)
+     - 40 cycles
+     - 41 cycles
+     - 42 cycles
+     - 47 cycles
+     - 49.8 / 49.1 MHz
    * - request at core reset exit
-     - request rises at the start of cycle 33 after the core reset is released
+     - edge 33
+     - edge 33
+     - edge 33
+     - edge 33
+     - any
    * - pending set loaded at core reset exit
-     - by the end of cycle 48 (44 seen)
+     - edge 47
+     - edge 48
+     - edge 48
+     - edge 50
+     - 48.3 / 47.9 MHz
+
+The last column gives the slowest ``pclk`` at which the silicon figure of that row still holds. Each cycle
+figure is exact at 50 MHz, so it holds only a little below it, and ``pclk`` must not run below 50 MHz. The
+simulation figures are the bounds of the control unit bench. At each grade its ``bounds`` run reaches every one
+of them exactly, and the earliest and the latest capture within 0.6 ns (``make -C tests/unit/control
+run-bounds CORE_PERIOD_NS=7.1428``, and ``6.25``). Its ``shorter`` run takes one cycle or one core period off
+each bound and fails on every one.
+
+The pending set must be loaded within 79 core cycles of the chirp start's request (*Sunbird-RIC specification*,
+Chirps, tracks and configuration). Behind a running handshake it is loaded within 41 cycles at 140 MHz and 47
+cycles at 160 MHz in silicon, so the deadline holds with 38 and 32 cycles to spare. It would still hold with
+``pclk`` down to 20.9 MHz at 140 MHz and 24.0 MHz at 160 MHz. Counting three whole periods for each
+synchronizer gives 12 core and 14 ``pclk`` periods (51 cycles at 140 MHz, 57 at 160 MHz), a looser bound of the
+same chain.
 
 Requests
 --------
@@ -402,10 +487,41 @@ Resets
 ------
 
 A core reset alone puts the pending set to its defaults at once and keeps it there until the reset-exit
-handshake loads the set committed on the APB side. It returns the request to low. The core then waits 31 core
-cycles before its first request, because the APB side can still be answering the request that the reset cut
-off, for up to three ``pclk`` periods. The wait covers ``pclk`` down to 15 MHz. The APB registers are
+handshake loads the set committed on the APB side. It returns the request to low. The APB registers are
 unchanged by a core reset, and a status in flight reaches them whole once the APB side has sampled the request.
+
+The APB side can still be answering the request that the reset cut off. It may capture up to two ``pclk``
+periods after the request falls, and it is idle again one period later. An acknowledge that is still high
+needs no guard, because the core's synchronizer sees it and the core does not start. A capture without an
+acknowledge is the hazard, since it reads the status transfer register. The core therefore counts a guard of
+31 cycles after the release before its first start, which loads the status transfer register at edge 32 and
+raises the request at edge 33. The release comes at least one core cycle after the reset asserts, so the first
+start comes at least 33 core cycles after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - 140/50 MHz
+     - 160/50 MHz
+   * - first start after the reset asserts, at least
+     - 33 cycles, 235.7 ns
+     - 33 cycles, 206.3 ns
+   * - APB side idle after the reset asserts, in silicon at most (three ``pclk`` periods and one crossing)
+     - 65 ns
+     - 65 ns
+   * - slowest ``pclk`` that the guard covers in silicon
+     - 13.0 MHz
+     - 14.9 MHz
+   * - slowest ``pclk`` that the guard covers in simulation, with a core reset of 2 ns
+     - 12.6 MHz (79.24 ns)
+     - 14.4 MHz (69.42 ns)
+
+The control unit bench checks at every start that the APB side is idle. Its ``guard`` run asserts 2 ns core
+resets just after the APB side has taken the request into its first synchronizer stage, at 64 phases. With
+``pclk`` 0.5 ns faster than the simulation limit every start finds the APB side idle, with 1.7 ns to spare at
+both grades, and 0.5 ns slower than the limit the check fails (``make -C tests/unit/control guard-limit
+CORE_PERIOD_NS=7.1428``, and ``6.25``). The same run also fails with a guard of 30 cycles.
 
 An APB reset alone puts the registers to their reset values, with COMMIT = 0, and returns the acknowledge to
 low. The core keeps its pending set. If the core had not yet seen the acknowledge, its request is still high,
@@ -473,18 +589,38 @@ the ``pclk`` edge at which out_saturated loads. A read whose setup phase ends af
    :header-rows: 1
 
    * - case
-     - latency
+     - 140/50 MHz, simulation
+     - 140/50 MHz, silicon
+     - 160/50 MHz, simulation
+     - 160/50 MHz, silicon
    * - no handshake running
-     - at most 2 ``clk_core`` periods plus 4 ``pclk`` periods (94 ns at 140 MHz and 50 MHz)
+     - 74.3 ns
+     - 79.3 ns
+     - 72.5 ns
+     - 77.5 ns
    * - behind a running handshake, every case
-     - at most 9 ``clk_core`` periods plus 13 ``pclk`` periods (324 ns)
+     - 240.0 ns
+     - 245.0 ns
+     - 220.0 ns
+     - 245.0 ns
 
-The bound is the sum of the handshake's steps. Each two-flop synchronizer takes at most three edges of its
-clock. Behind a running handshake the request waits for that handshake's request to be seen (3 ``pclk``), the
-capture and acknowledge (2 ``pclk``), the acknowledge seen (3 ``clk_core``), the request dropped (1), the drop seen
-(3 ``pclk``), the acknowledge dropped (1 ``pclk``) and seen (3 ``clk_core``). Its own handshake then starts and
-raises its request (2 ``clk_core``), which is seen (3 ``pclk``) and captured at the next edge (1 ``pclk``). One
-handshake serves every request that waits at its start, so no more than one handshake runs ahead.
+With no handshake running, the clipped beat sets the core's waiting flag at its own edge. The handshake starts
+one cycle later and raises its request one cycle after that. The request reaches the second synchronizer stage
+within two ``pclk`` periods, and the capture follows at the next ``pclk`` edge. The latency is therefore at most
+2 ``clk_core`` plus 3 ``pclk`` periods, plus one crossing (5 ns) in silicon.
+
+Behind a running handshake the worst case is a clipped beat one cycle after that handshake started. Its request
+waits until the core sees the running handshake's acknowledge low, and then takes the path above, five
+crossings in all. The running handshake ties the phases of its crossings, so the figures come from the same
+phase-stepping script as the handshake times (``make -C tests/unit/control bounds``). One handshake serves
+every request that waits at its start, so no more than one handshake runs ahead. The ``pclk`` terms grow with
+its period, and the figures hold for ``pclk`` at 50 MHz.
+
+Release 1.3 stated 2 plus 4 and 9 plus 13 periods (94 ns and 324 ns at 140/50 MHz, 316 ns at 160/50 MHz),
+counting three whole periods for each synchronizer. These still bound the flag at both grades, but no phase
+reaches them, and release 1.3's top-level bench saw 225 ns at most. The control unit bench reaches each
+simulation figure above within 2.6 ns (``make -C tests/unit/control run-bounds CORE_PERIOD_NS=7.1428``, and
+``6.25``), and fails on each with one core period taken off (``make -C tests/unit/control shorter``).
 
 A clear meets a set as follows:
 
@@ -520,10 +656,39 @@ Resets and test modes:
 Unit tests
 ----------
 
-The unit bench drives the register file and the handshake with both clocks at their nominal periods, sliding
-past each other. It covers register access and errors, the first access after each reset, COMMIT, the cases
-above, each reset alone at each of the twelve phases of a configuration and a status handshake (a core reset of
-2 ns and of 30 ns), and 60 resets of random width at random times. It also checks that no transfer register is
-loaded while the other side may be reading it. Each run ends with TEST PASS or TEST FAIL, in Verilator and in
-the four-state simulator. Simulation can't show a setup or hold violation between the clocks, so the two
-one-cycle gaps and the guard time are checked as rules on the handshake signals, not by their effect.
+The unit bench (``tests/unit/control``) drives the register file, the handshake and the memory test controller
+with both clocks at their nominal periods. ``CORE_PERIOD_NS`` selects the grade (7.1428 or 6.25, with ``pclk`` at
+20 ns), and the Makefile passes the bounds that ``handshake_bounds.py`` derives for those periods. A run without
+them fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - registers, resets, clock_gate
+     - register access and errors, the first access after each reset, reset release and the clock gates
+   * - status, commit
+     - the chirp status, COMMIT and the cases where requests meet
+   * - core_reset, apb_reset, random
+     - each reset alone at each of the twelve phases of a configuration and a status handshake (a core reset of
+       2 ns and of 30 ns), and 60 resets of random width at random times
+   * - saturation
+     - the saturation request: set, sticky, write one to clear, a clear at and before the capture, a clipped
+       beat in and after the start cycle, requests that wait together, and both resets
+   * - bounds
+     - every time of the handshake table and the saturation flag at 400 phases, each reached and none exceeded
+   * - memtest
+     - the memory test hold and busy time at 24 phases
+   * - guard (by ``guard-limit``)
+     - the reset guard at the slowest ``pclk`` it covers and just beyond
+
+``make -C tests/unit/control all`` runs every run at one grade in about five seconds after a build of about 40
+seconds. ``make -C tests/unit/control both`` runs them at both grades, with ``shorter`` and ``guard-limit``,
+which must fail as described above. ``four-state`` and ``four-state-both`` run the same in the four-state
+simulator. Each run ends with TEST PASS or TEST FAIL.
+
+The bench also checks that no transfer register is loaded while the other side may be reading it, and that the
+APB side is idle at every start. Simulation can't show a setup or hold violation between the clocks, so the two
+one-cycle gaps and the guard time are checked as rules on the handshake signals, not by their effect. The
+silicon figures rest on the crossing bound and the script, and no simulation shows them.

@@ -254,8 +254,9 @@ Configuration:
 
 The pending set must be loaded before a unit can take it. The tightest case is a start sample in the last slot
 of hop f + 1, which enters the grid 79 cycles (``ENGINE_LATENCY`` + 4) before the forward output of frame f. The
-register note (*Registers and configuration handshake*, Configuration handshake) bounds a handshake at 48 core
-cycles from the request even behind a running one.
+register note (*Registers and configuration handshake*, Handshake times) bounds the load of the pending set at 41
+core cycles from the request at 140 MHz and 47 at 160 MHz, both with ``pclk`` at 50 MHz, even behind a running
+handshake.
 
 Resets
 ------
@@ -485,8 +486,9 @@ Run time
 The selected engines start in the same cycle and run in lockstep, so one macro and all five take the same time.
 An engine spends one cycle on ``BIST_EN`` alone, 3,584 cycles on the 14 operations of each of the 256 words, and
 two cycles until the last read is compared. The controller holds the pipeline in reset for 3,589 ``clk_core``
-cycles (25.6 us at 140 MHz) from the start of the engines to the end of the test. The request and the result
-each cross a two-flop synchronizer, so BUSY reads 1 for about 25.8 us after the write that starts the test.
+cycles (25.6 us at 140 MHz, 22.4 us at 160 MHz) from the start of the engines to the end of the test. The
+request and the result each cross a two-flop synchronizer, so BUSY reads 1 for about 25.8 us (22.6 us at
+160 MHz) after the write that starts the test.
 
 Cycle by cycle, with edge 1 the first rising edge of ``clk_core`` after the ``pclk`` edge that ends the access
 phase of the starting write, at which the first stage of the request synchronizer samples the request:

@@ -6,9 +6,13 @@ module control_tb;
   import ric_pkg::*;
 
   // CLOCKS AND RESETS
-  // The two periods have no common multiple in the run, so the clocks slide past each other.
-  localparam realtime CORE_HALF = 3.5713ns;
-  localparam realtime PCLK_HALF = 10.0ns;
+  // At both grades a few pclk periods make a whole number of core cycles, so the phases that one run meets
+  // repeat. The bounds test therefore steps the pclk phase itself while the handshake is idle. The first pclk
+  // edge is placed so that at 6.25 ns no pclk edge falls within 0.7 ns after a core edge, where the phase
+  // checks sample.
+  real core_period_ns = 7.1428;
+  real pclk_period_ns = 20.0;
+  real pclk_delay_ns = 0.0;    // added once to a low phase of pclk, then cleared
 
   logic clk_core = 1'b0;
   logic pclk = 1'b0;
@@ -19,11 +23,21 @@ module control_tb;
   logic core_reset_n;
   logic apb_reset_n;
 
-  always #(CORE_HALF) clk_core = ~clk_core;
+  initial begin
+    void'($value$plusargs("core_period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
 
   initial begin
-    #3.3ns;
-    forever #(PCLK_HALF) pclk = ~pclk;
+    void'($value$plusargs("pclk_period_ns=%f", pclk_period_ns));
+    #3.9ns;
+    forever begin
+      #(pclk_period_ns / 2.0) pclk = ~pclk;
+      if (!pclk && pclk_delay_ns > 0.0) begin
+        #(pclk_delay_ns);
+        pclk_delay_ns = 0.0;
+      end
+    end
   end
 
   // APB
@@ -41,20 +55,46 @@ module control_tb;
   logic        config_commit;
   ric_status_t status_value;
   logic        status_is_new;
+  logic        status_saturated;
   logic        status_load;
   ric_config_t pending_config;
   logic        status_taken;
   logic        config_request = 1'b0;
   logic        status_request;
+  logic        saturation_event = 1'b0;   // the subtractor's clipped beat
   ric_status_t core_status;
+
+  // MEMORY TEST NETS
+  logic        test_request;
+  logic [4:0]  test_select;
+  logic        test_inject;
+  logic [7:0]  test_inject_address;
+  logic [4:0]  test_inject_bit;
+  logic        test_done;
+  logic        test_aborted;
+  logic [4:0]  test_pass;
+  logic [4:0]  test_fail;
+  logic [2:0]  test_macro;
+  logic [7:0]  test_address;
+  logic [4:0]  test_bit;
+  logic        test_hold;
+  logic        test_reset_n;
 
   // DESIGN
   ric_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
-    .hold      (1'b0),
+    .hold      (test_hold),
     .test_mode (test_mode),
     .rst_out_n (core_reset_n)
+  );
+
+  ric_reset_sync u_test_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .hold      (1'b0),
+    .test_mode (test_mode),
+    .rst_out_n (test_reset_n)
   );
 
   ric_reset_sync u_apb_reset_sync (
@@ -81,22 +121,86 @@ module control_tb;
     .config_commit (config_commit),
     .status_value  (status_value),
     .status_is_new (status_is_new),
+    .status_saturated (status_saturated),
     .status_load   (status_load),
-    // verilator lint_off PINCONNECTEMPTY
-    .test_request        (),
-    .test_select         (),
-    .test_inject         (),
-    .test_inject_address (),
-    .test_inject_bit     (),
-    // verilator lint_on PINCONNECTEMPTY
-    .test_done           (1'b0),
-    .test_aborted        (1'b0),
-    .test_pass           (5'd0),
-    .test_fail           (5'd0),
-    .test_macro          (3'd0),
-    .test_address        (8'd0),
-    .test_bit            (5'd0)
+    .test_request        (test_request),
+    .test_select         (test_select),
+    .test_inject         (test_inject),
+    .test_inject_address (test_inject_address),
+    .test_inject_bit     (test_inject_bit),
+    .test_done           (test_done),
+    .test_aborted        (test_aborted),
+    .test_pass           (test_pass),
+    .test_fail           (test_fail),
+    .test_macro          (test_macro),
+    .test_address        (test_address),
+    .test_bit            (test_bit)
   );
+
+  // The five engines run in lockstep, so one engine on one stand-in macro answers for all five.
+  ric_test_command_t [4:0] test_command;
+  ric_test_result_t        engine_result;
+  logic                    ram_select;        // BIST_EN, which the stand-in does not need
+  logic                    ram_write;
+  logic                    ram_read;
+  logic                    ram_capture;
+  logic [7:0]              ram_address;
+  logic [31:0]             ram_data;
+  logic [31:0]             ram_mask;
+  logic [31:0]             ram_words [256];
+  logic [31:0]             ram_dout;
+  logic [31:0]             ram_dout_capture;
+
+  ric_memory_test_control u_test_control (
+    .clk                    (clk_core),
+    .rst_n                  (test_reset_n),
+    .scan_en                (scan_en),
+    .test_mode              (test_mode),
+    .request                (test_request),
+    .request_select         (test_select),
+    .request_inject         (test_inject),
+    .request_inject_address (test_inject_address),
+    .request_inject_bit     (test_inject_bit),
+    .done                   (test_done),
+    .result_aborted         (test_aborted),
+    .result_pass            (test_pass),
+    .result_fail            (test_fail),
+    .result_macro           (test_macro),
+    .result_address         (test_address),
+    .result_bit             (test_bit),
+    .hold                   (test_hold),
+    .command                (test_command),
+    .engine                 ({5{engine_result}})
+  );
+
+  ric_memory_test u_test_engine (
+    .clk          (clk_core),
+    .rst_n        (test_reset_n),
+    .scan_en      (scan_en),
+    .command      (test_command[0]),
+    .result       (engine_result),
+    .test_select  (ram_select),
+    .test_write   (ram_write),
+    .test_read    (ram_read),
+    .test_capture (ram_capture),
+    .test_address (ram_address),
+    .test_data    (ram_data),
+    .test_mask    (ram_mask),
+    .read_data    (ram_dout_capture)
+  );
+
+  // Stand-in macro behind its BIST pins, with the wrapper's capture register
+  always @(posedge clk_core) begin
+    if (ram_write) begin
+      ram_words[ram_address] <= (ram_words[ram_address] & ~ram_mask) | (ram_data & ram_mask);
+    end
+    if (ram_read) begin
+      ram_dout <= ram_words[ram_address];
+    end
+    if (ram_capture) begin
+      ram_dout_capture <= ram_dout;
+    end
+  end
 
   ric_config_sync u_sync (
     .clk_core       (clk_core),
@@ -107,12 +211,14 @@ module control_tb;
     .config_request (config_request),
     .status_request (status_request),
     .core_status    (core_status),
+    .saturation_event (saturation_event),
     .status_taken   (status_taken),
     .pending_config (pending_config),
     .config_set     (config_set),
     .config_commit  (config_commit),
     .status_value   (status_value),
     .status_is_new  (status_is_new),
+    .status_saturated (status_saturated),
     .status_load    (status_load)
   );
 
@@ -163,6 +269,122 @@ module control_tb;
       $display("MISS %0t: %s", $realtime, what);
     end
   endtask
+
+  function automatic int cycles_since(input realtime origin, input realtime event_time);
+    return int'((event_time - origin) / core_period_ns);
+  endfunction
+
+  // BOUNDS
+  // Derived for the two periods of the run by handshake_bounds.py, which the Makefile calls. A run without
+  // them fails, and +shorter takes one period off each to show that the worst case reaches it.
+  real bound_capture_min_ns = 0.0;
+  real bound_capture_max_ns = 0.0;
+  int  bound_load_idle = 0;
+  int  bound_whole = 0;
+  int  bound_load_behind = 0;
+  int  bound_reset_load = 0;
+  real bound_saturation_idle_ns = 0.0;
+  real bound_saturation_behind_ns = 0.0;
+  int  bound_memory_hold = 0;
+  real bound_memory_busy_min_ns = 0.0;
+  real bound_memory_busy_max_ns = 0.0;
+  bit  bounds_given;
+
+  initial begin
+    bounds_given = $value$plusargs("bound_capture_min_ns=%f", bound_capture_min_ns)
+                 & $value$plusargs("bound_capture_max_ns=%f", bound_capture_max_ns)
+                 & $value$plusargs("bound_load_idle=%d", bound_load_idle)
+                 & $value$plusargs("bound_whole=%d", bound_whole)
+                 & $value$plusargs("bound_load_behind=%d", bound_load_behind)
+                 & $value$plusargs("bound_reset_load=%d", bound_reset_load)
+                 & $value$plusargs("bound_saturation_idle_ns=%f", bound_saturation_idle_ns)
+                 & $value$plusargs("bound_saturation_behind_ns=%f", bound_saturation_behind_ns)
+                 & $value$plusargs("bound_memory_hold=%d", bound_memory_hold)
+                 & $value$plusargs("bound_memory_busy_min_ns=%f", bound_memory_busy_min_ns)
+                 & $value$plusargs("bound_memory_busy_max_ns=%f", bound_memory_busy_max_ns);
+    if ($test$plusargs("shorter")) begin
+      bound_capture_max_ns -= core_period_ns;
+      bound_load_idle -= 1;
+      bound_whole -= 1;
+      bound_load_behind -= 1;
+      bound_reset_load -= 1;
+      bound_saturation_idle_ns -= core_period_ns;
+      bound_saturation_behind_ns -= core_period_ns;
+      bound_memory_hold -= 1;
+      bound_memory_busy_max_ns -= core_period_ns;
+    end
+  end
+
+  // EVENT TIMES
+  // Each probe reads the handshake as it was before the edge, so the time is that of the edge that acts.
+  realtime start_time = 0;
+  realtime capture_time = 0;
+  realtime load_time = 0;
+  realtime idle_time = 0;
+  realtime saturation_time = 0;
+  realtime release_time = 0;
+  realtime apb_busy_time = 0;
+  int      starts = 0;
+
+  always @(posedge clk_core) begin
+    if (core_reset_n && u_sync.start) begin
+      start_time = $realtime;
+      starts++;
+    end
+    if (core_reset_n && u_sync.finish && u_sync.request_config) begin
+      load_time = $realtime;
+    end
+    if (core_reset_n && u_sync.acknowledge_synced && !u_sync.u_acknowledge_sync.first_stage) begin
+      idle_time = $realtime;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (apb_reset_n && u_sync.capture) begin
+      capture_time = $realtime;
+      if (status_saturated) begin
+        saturation_time = $realtime;
+      end
+    end
+  end
+
+  always @(posedge core_reset_n) begin
+    release_time = $realtime;
+  end
+
+  realtime memory_start_time = 0;
+  realtime memory_idle_time = 0;
+  realtime hold_rise_time = 0;
+  realtime hold_fall_time = 0;
+
+  always @(posedge pclk) begin
+    if (apb_reset_n && u_regs.test_start) begin
+      memory_start_time = $realtime;
+    end
+  end
+
+  always @(negedge u_regs.test_busy) memory_idle_time = $realtime;
+  always @(posedge test_hold) hold_rise_time = $realtime;
+  always @(negedge test_hold) hold_fall_time = $realtime;
+
+  // The APB side must be idle whenever the core starts a handshake, also after a core reset cut one off:
+  // that is what the guard time after the reset is for.
+  function automatic bit apb_side_idle();
+    return !u_sync.u_request_sync.first_stage && !u_sync.request_synced && !u_sync.captured && !u_sync.acknowledge;
+  endfunction
+
+  always @(posedge pclk) begin
+    #0.01ns;
+    if (apb_reset_n && !apb_side_idle()) begin
+      apb_busy_time = $realtime;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (core_reset_n && apb_reset_n && u_sync.start) begin
+      check(apb_side_idle(), "a handshake started while the APB side was still answering the last one");
+    end
+  end
 
   // TRANSFER STABILITY
   // A transfer register may only be loaded while the other side can't be sampling it
@@ -288,13 +510,14 @@ module control_tb;
   endtask
 
   // Reads STATUS, TRACKS, TRACK0 and TRACK1 and checks that they describe one chirp
-  task automatic expect_status(input logic [15:0] count, input bit status_new, input bit overflow, input string what);
+  task automatic expect_status(input logic [15:0] count, input bit status_new, input bit overflow, input string what,
+                               input bit saturated = 1'b0);
     ric_status_t value;
     value = status_of(count, overflow);
     if (count == 0) begin
       value = '0;
     end
-    expect_read(12'h020, {value.chirp_count, 14'd0, status_new, overflow}, what);
+    expect_read(12'h020, {value.chirp_count, 13'd0, saturated, status_new, overflow}, what);
     expect_read(12'h02C, {30'd0, value.track_valid}, what);
     expect_read(12'h024, {value.start0, value.slope0}, what);
     expect_read(12'h028, {value.start1, value.slope1}, what);
@@ -335,7 +558,8 @@ module control_tb;
   endtask
 
   function automatic bit handshake_idle();
-    return !u_sync.config_wanted && !u_sync.status_wanted && !u_sync.transfer_loaded && !u_sync.request
+    return !u_sync.config_wanted && !u_sync.status_wanted && !u_sync.saturation_wanted
+        && !u_sync.transfer_loaded && !u_sync.request
         && !u_sync.acknowledge_synced && !u_sync.acknowledge && !u_sync.request_synced && !u_sync.captured
         && u_sync.guard_count == 0;
   endfunction
@@ -465,6 +689,36 @@ module control_tb;
     end
   end
 
+  // A phase that begins at an edge of one clock can end at an edge of the other a few picoseconds later, and a
+  // reset aimed at it then lands in the next phase. Before such a case pclk is moved until none of its next
+  // edges falls within 0.3 ns of a core edge.
+  realtime core_edge_time = 0;
+  realtime pclk_edge_time = 0;
+
+  always @(posedge clk_core) core_edge_time = $realtime;
+  always @(posedge pclk) pclk_edge_time = $realtime;
+
+  task automatic keep_edges_apart();
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      bit close;
+      close = 1'b0;
+      @(posedge clk_core);
+      #0.01ns;
+      for (int k = 1; k <= 12; k++) begin
+        real offset;
+        offset = pclk_edge_time + k * pclk_period_ns - core_edge_time;
+        offset = offset - core_period_ns * $floor(offset / core_period_ns);
+        if (offset < 0.3 || offset > core_period_ns - 0.3) begin
+          close = 1'b1;
+        end
+      end
+      if (!close) begin
+        return;
+      end
+      shift_pclk(0.7);
+    end
+  endtask
+
   task automatic note_start();
     finishes_at_start = finishes;
     loads_at_start = loads;
@@ -580,21 +834,20 @@ module control_tb;
       #0.5ns;
     end
     @(posedge clk_core);
-    #0.5ns;
-    config_request = 1'b1;
-    @(posedge clk_core);
-    #0.5ns;
-    config_request = 1'b0;
     begin
+      realtime origin;
       int cycles;
-      cycles = 1;
-      while (!(u_sync.finish && u_sync.request_config)) begin
-        @(posedge clk_core);
-        #0.5ns;
-        cycles++;
-      end
+      origin = $realtime;
+      #0.5ns;
+      config_request = 1'b1;
+      @(posedge clk_core);
+      #0.5ns;
+      config_request = 1'b0;
+      wait_idle();
+      cycles = cycles_since(origin, load_time);
       $display("handshake latency behind a running handshake: %0d core cycles", cycles);
-      check(cycles <= 48, "configuration request waited more than 48 cycles");
+      check(cycles <= bound_load_behind, $sformatf("configuration request waited %0d cycles behind a running handshake, bound %0d",
+                                                   cycles, bound_load_behind));
     end
     wait_idle();
     expect_status(16'd3, 1'b1, 1'b0, "status then configuration");
@@ -603,6 +856,7 @@ module control_tb;
     // A close during a running handshake is served by a second one
     value = random_set();
     write_set(value, 1'b1);
+    keep_edges_apart();
     pulse_config_request();
     wait_phase(2);
     close_chirp();
@@ -723,6 +977,7 @@ module control_tb;
         apb_write(12'h020, 32'h0000_0003);
         new_set = random_set();
         write_set(new_set, 1'b1);
+        keep_edges_apart();
         note_start();
         if (kind % 2 == 0) begin
           pulse_config_request();
@@ -773,6 +1028,7 @@ module control_tb;
         read_status_count(count);
         new_set = random_set();
         write_set(new_set, 1'b1);
+        keep_edges_apart();
         note_start();
         if (kind == 0) begin
           pulse_config_request();
@@ -974,6 +1230,345 @@ module control_tb;
     apb_reset(50ns);
   endtask
 
+  // SATURATION REQUEST
+  task automatic pulse_saturation();
+    @(posedge clk_core);
+    #0.5ns;
+    saturation_event = 1'b1;
+    @(posedge clk_core);
+    #0.5ns;
+    saturation_event = 1'b0;
+  endtask
+
+  function automatic bit saturated_flag();
+    return u_regs.out_saturated;
+  endfunction
+
+  task automatic test_saturation();
+    logic [15:0] count;
+    logic [31:0] data;
+    logic error;
+    int loads_before;
+    $display("test saturation");
+    wait_idle();
+    close_chirp();
+    wait_idle();
+    read_status_count(count);
+    apb_write(12'h020, 32'h0000_0003);
+
+    // A clipped beat alone runs a handshake that sets the flag and leaves the chirp status alone
+    loads_before = loads;
+    pulse_saturation();
+    wait_idle();
+    check(loads == loads_before + 1, $sformatf("clipped beat alone: %0d handshakes", loads - loads_before));
+    expect_status(count, 1'b0, 1'b0, "clipped beat alone", 1'b1);
+
+    // Sticky through a handshake without the mark, and cleared only by a one in bit 2
+    request_and_wait();
+    expect_status(count, 1'b0, 1'b0, "sticky through a configuration handshake", 1'b1);
+    apb_write(12'h020, 32'h0000_0003);
+    expect_status(count, 1'b0, 1'b0, "write of bits 0 and 1", 1'b1);
+    apb_write(12'h020, 32'h0000_0004);
+    expect_status(count, 1'b0, 1'b0, "write of bit 2");
+
+    // A clear at the edge at which a marked handshake captures leaves the flag set
+    pulse_saturation();
+    wait_edge_before_capture();
+    apb_transfer(1'b1, 12'h020, 32'h0000_0004, data, error, 1'b1);
+    wait_idle();
+    expect_status(count, 1'b0, 1'b0, "clear at the capture edge", 1'b1);
+    apb_write(12'h020, 32'h0000_0004);
+
+    // A clear that completes while a marked handshake is in flight is undone by its capture. The clipped beat
+    // comes two core cycles after the write starts, so the write completes before the capture edge.
+    loads_before = loads;
+    fork
+      apb_write(12'h020, 32'h0000_0004);
+      begin
+        @(posedge clk_core);
+        pulse_saturation();
+      end
+    join
+    check(loads == loads_before && !saturated_flag(), "clear before the capture did not act");
+    wait_idle();
+    expect_status(count, 1'b0, 1'b0, "clear during the handshake", 1'b1);
+    apb_write(12'h020, 32'h0000_0004);
+
+    // A clipped beat in the start cycle of a status handshake is carried by it
+    loads_before = loads;
+    close_chirp();
+    while (!u_sync.start) begin
+      @(posedge clk_core);
+      #0.5ns;
+    end
+    saturation_event = 1'b1;
+    @(posedge clk_core);
+    #0.5ns;
+    saturation_event = 1'b0;
+    wait_idle();
+    check(loads == loads_before + 1, $sformatf("clipped beat in the start cycle: %0d handshakes", loads - loads_before));
+    expect_status(count + 1'b1, 1'b1, 1'b0, "clipped beat in the start cycle", 1'b1);
+    apb_write(12'h020, 32'h0000_0007);
+
+    // A clipped beat one cycle after the start waits for the next handshake
+    loads_before = loads;
+    close_chirp();
+    while (!u_sync.start) begin
+      @(posedge clk_core);
+      #0.5ns;
+    end
+    @(posedge clk_core);
+    #0.5ns;
+    saturation_event = 1'b1;
+    @(posedge clk_core);
+    #0.5ns;
+    saturation_event = 1'b0;
+    while (loads == loads_before) begin
+      @(posedge pclk);
+    end
+    #1ns;
+    check(!saturated_flag(), "clipped beat after the start was carried by the running handshake");
+    wait_idle();
+    check(loads == loads_before + 2, $sformatf("clipped beat after the start: %0d handshakes", loads - loads_before));
+    expect_status(count + 16'd2, 1'b1, 1'b0, "clipped beat after the start", 1'b1);
+    apb_write(12'h020, 32'h0000_0007);
+
+    // Clipped beats that wait together are served once
+    loads_before = loads;
+    keep_edges_apart();
+    pulse_config_request();
+    wait_phase(2);
+    pulse_saturation();
+    pulse_saturation();
+    close_chirp();
+    wait_idle();
+    check(loads == loads_before + 2, $sformatf("requests behind a running handshake: %0d handshakes", loads - loads_before));
+    expect_status(count + 16'd3, 1'b1, 1'b0, "requests behind a running handshake", 1'b1);
+    apb_write(12'h020, 32'h0000_0007);
+
+    // A core reset drops a saturation request that has not started
+    keep_edges_apart();
+    pulse_config_request();
+    wait_phase(2);
+    pulse_saturation();
+    core_reset(30ns);
+    wait_idle();
+    expect_status(count + 16'd3, 1'b0, 1'b0, "core reset with a waiting saturation request");
+    check(!u_sync.saturation_wanted, "saturation request survived the core reset");
+
+    // An APB reset clears the flag
+    pulse_saturation();
+    wait_idle();
+    check(saturated_flag(), "flag not set before the APB reset");
+    apb_reset(50ns);
+    wait_idle();
+    expect_status(16'd0, 1'b0, 1'b0, "after the APB reset");
+  endtask
+
+  // WORST CASES
+  // Each trial moves pclk by a fraction of its period while the handshake is idle. The end of the last
+  // handshake ties the next request to the pclk phase, so each request also waits a few more core cycles,
+  // which makes the requests of a run meet every phase. The worst time of each bound must reach it within
+  // one core period.
+  task automatic shift_pclk(input real delay_ns);
+    wait_idle();
+    pclk_delay_ns = delay_ns;
+    @(posedge pclk);
+    @(posedge pclk);
+    wait_idle();
+  endtask
+
+  task automatic idle_and_wait(input int cycles);
+    wait_idle();
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic report_time(input string name, input real seen, input real bound, input bit reached_above);
+    $display("bound %s: %.2f ns seen, %.2f ns stated", name, seen, bound);
+    // Bounds are given to 10 ps, so a time equal to one can differ from it by rounding alone
+    check(seen < bound + 0.005, $sformatf("%s: %.2f ns exceeds the bound of %.2f ns", name, seen, bound));
+    if (reached_above) begin
+      check(seen > bound - core_period_ns,
+            $sformatf("%s: %.2f ns is not within one core period of the bound of %.2f ns", name, seen, bound));
+    end
+  endtask
+
+  task automatic report_cycles(input string name, input int seen, input int bound);
+    $display("bound %s: %0d cycles seen, %0d cycles stated", name, seen, bound);
+    check(seen <= bound, $sformatf("%s: %0d cycles exceed the bound of %0d", name, seen, bound));
+    check(seen == bound, $sformatf("%s: %0d cycles do not reach the bound of %0d", name, seen, bound));
+  endtask
+
+  task automatic test_bounds();
+    localparam int TRIALS = 400;
+    realtime origin;
+    realtime start;
+    real capture_min;
+    real capture_max;
+    real saturation_idle;
+    real saturation_behind;
+    int load_idle;
+    int whole;
+    int load_behind;
+    int reset_load;
+    $display("test bounds");
+    capture_min = 1.0e9;
+    capture_max = 0.0;
+    saturation_idle = 0.0;
+    saturation_behind = 0.0;
+    load_idle = 0;
+    whole = 0;
+    load_behind = 0;
+    reset_load = 0;
+    write_set(random_set(), 1'b1);
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      shift_pclk(0.618034 * core_period_ns / 5.0);
+
+      // Configuration request with the handshake idle
+      apb_write(12'h020, 32'h0000_0007);
+      idle_and_wait(trial % 4);
+      @(posedge clk_core);
+      origin = $realtime;
+      #0.5ns;
+      config_request = 1'b1;
+      @(posedge clk_core);
+      #0.5ns;
+      config_request = 1'b0;
+      wait_idle();
+      capture_min = (capture_time - origin < capture_min) ? capture_time - origin : capture_min;
+      capture_max = (capture_time - origin > capture_max) ? capture_time - origin : capture_max;
+      load_idle = (cycles_since(origin, load_time) > load_idle) ? cycles_since(origin, load_time) : load_idle;
+      start = start_time;
+      whole = (cycles_since(start, idle_time) > whole) ? cycles_since(start, idle_time) : whole;
+
+      // Configuration request and clipped beat in the cycle after a status handshake starts
+      idle_and_wait((trial / 4) % 4);
+      close_chirp();
+      begin
+        int starts_before;
+        starts_before = starts;
+        while (starts == starts_before) begin
+          @(posedge clk_core);
+          #0.1ns;
+        end
+      end
+      origin = start_time;
+      #0.4ns;
+      config_request = 1'b1;
+      saturation_event = 1'b1;
+      @(posedge clk_core);
+      #0.5ns;
+      config_request = 1'b0;
+      saturation_event = 1'b0;
+      wait_idle();
+      load_behind = (cycles_since(origin, load_time) > load_behind) ? cycles_since(origin, load_time) : load_behind;
+      if (saturation_time - origin - core_period_ns > saturation_behind) begin
+        saturation_behind = saturation_time - origin - core_period_ns;
+      end
+      check(saturated_flag(), "clipped beat behind a running handshake did not set the flag");
+
+      // Clipped beat with the handshake idle
+      apb_write(12'h020, 32'h0000_0004);
+      idle_and_wait((trial / 2) % 4);
+      @(posedge clk_core);
+      #0.5ns;
+      saturation_event = 1'b1;
+      @(posedge clk_core);
+      origin = $realtime;
+      #0.5ns;
+      saturation_event = 1'b0;
+      wait_idle();
+      saturation_idle = (saturation_time - origin > saturation_idle) ? saturation_time - origin : saturation_idle;
+      check(saturated_flag(), "clipped beat alone did not set the flag");
+      apb_write(12'h020, 32'h0000_0004);
+
+      // Reset exit
+      idle_and_wait((trial / 3) % 4);
+      core_reset(30ns);
+      wait_idle();
+      reset_load = (cycles_since(release_time, load_time) > reset_load) ? cycles_since(release_time, load_time)
+                                                                         : reset_load;
+    end
+    report_time("capture, handshake idle, latest", capture_max, bound_capture_max_ns, 1'b1);
+    $display("bound capture, handshake idle, earliest: %.2f ns seen, later than %.2f ns stated", capture_min,
+             bound_capture_min_ns);
+    check(capture_min > bound_capture_min_ns && capture_min < bound_capture_min_ns + core_period_ns,
+          $sformatf("earliest capture %.2f ns, expected within one core period after %.2f ns", capture_min,
+                    bound_capture_min_ns));
+    report_cycles("pending set loaded, handshake idle", load_idle, bound_load_idle);
+    report_cycles("whole handshake", whole, bound_whole);
+    report_cycles("pending set loaded, behind a running handshake", load_behind, bound_load_behind);
+    report_cycles("pending set loaded at reset exit", reset_load, bound_reset_load);
+    report_time("saturation flag, handshake idle", saturation_idle, bound_saturation_idle_ns, 1'b1);
+    report_time("saturation flag, behind a running handshake", saturation_behind, bound_saturation_behind_ns, 1'b1);
+  endtask
+
+  // MEMORY TEST TIME
+  // From the pclk edge of the starting write to the pclk edge at which busy falls, and the cycles for which the
+  // pipeline is held, at phases spread over a core period.
+  task automatic test_memtest();
+    localparam int TRIALS = 24;
+    real busy_min;
+    real busy_max;
+    int hold_min;
+    int hold_max;
+    $display("test memtest");
+    busy_min = 1.0e9;
+    busy_max = 0.0;
+    hold_min = 1000000;
+    hold_max = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int hold;
+      shift_pclk(0.618034 * core_period_ns);
+      apb_write(12'h030, 32'h0000_1F01);
+      while (u_regs.test_busy) begin
+        @(posedge pclk);
+      end
+      #1ns;
+      expect_read(12'h034, 32'h0000_1F02, "memory test result");
+      busy_min = (memory_idle_time - memory_start_time < busy_min) ? memory_idle_time - memory_start_time : busy_min;
+      busy_max = (memory_idle_time - memory_start_time > busy_max) ? memory_idle_time - memory_start_time : busy_max;
+      hold = cycles_since(hold_rise_time, hold_fall_time);
+      hold_min = (hold < hold_min) ? hold : hold_min;
+      hold_max = (hold > hold_max) ? hold : hold_max;
+      wait_idle();
+    end
+    report_cycles("memory test hold", hold_max, bound_memory_hold);
+    check(hold_min == hold_max, $sformatf("memory test hold varies from %0d to %0d cycles", hold_min, hold_max));
+    report_time("memory test busy, latest", busy_max, bound_memory_busy_max_ns, 1'b1);
+    $display("bound memory test busy, earliest: %.2f ns seen, %.2f ns stated", busy_min, bound_memory_busy_min_ns);
+    check(busy_min > bound_memory_busy_min_ns - 0.005 && busy_min < bound_memory_busy_min_ns + core_period_ns,
+          $sformatf("earliest memory test busy %.2f ns, expected within one core period from %.2f ns", busy_min,
+                    bound_memory_busy_min_ns));
+  endtask
+
+  // RESET GUARD
+  // Core resets of 2 ns just after the APB side has taken the request into its first synchronizer stage,
+  // the case that keeps the APB side busy longest without an acknowledge that the core would see.
+  task automatic test_guard();
+    localparam int TRIALS = 64;
+    real margin;
+    margin = 1.0e9;
+    $display("test guard");
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int starts_before;
+      shift_pclk(core_period_ns / 32.0);
+      pulse_config_request();
+      wait_phase(3);
+      core_reset(2ns);
+      starts_before = starts;
+      while (starts == starts_before) begin
+        @(posedge clk_core);
+        #0.1ns;
+      end
+      if (start_time - (apb_busy_time - 0.01 + pclk_period_ns) < margin) begin
+        margin = start_time - (apb_busy_time - 0.01 + pclk_period_ns);
+      end
+      wait_idle();
+    end
+    $display("guard: the first start after a core reset came at least %.2f ns after the APB side was idle", margin);
+  endtask
+
   // RUN
   initial begin
     string test;
@@ -990,7 +1585,8 @@ module control_tb;
     presetn = 1'b1;
     wait_idle();
     repeat (2) @(posedge pclk);
-    check(!$isunknown({apb_prdata, apb_pready, apb_pslverr, pending_config, status_taken, status_load, config_set, config_commit}),
+    check(!$isunknown({apb_prdata, apb_pready, apb_pslverr, pending_config, status_taken, status_load, config_set, config_commit,
+                       status_saturated}),
           "unknown control output after reset");
     if (test == "all" || test == "registers") test_registers();
     if (test == "all" || test == "resets") test_resets();
@@ -1000,6 +1596,11 @@ module control_tb;
     if (test == "all" || test == "core_reset") test_core_reset();
     if (test == "all" || test == "apb_reset") test_apb_reset();
     if (test == "all" || test == "random") test_random();
+    if (test == "all" || test == "saturation") test_saturation();
+    if (test == "all" || test == "bounds" || test == "worst") test_bounds();
+    if (test == "all" || test == "memtest" || test == "worst") test_memtest();
+    if (test == "guard") test_guard();
+    check(bounds_given, "the bounds of the run were not given (+bound_* from handshake_bounds.py)");
     $display("handshake latency: pending set at most %0d core cycles after config_request", latency_max);
     if (errors == 0 && checks > 0) begin
       $display("TEST PASS %s (%0d checks)", test, checks);

@@ -124,6 +124,21 @@ foreach iterm [$memory_clock_net getITerms] {
   puts "cts: [$inst getName] moved beside the clock port"
 }
 
+# PCLK PORT BUFFER
+# The tree builder leaves the roots of the pclk tree where its registers are, 475 to 674 um from the port. The
+# SoC's driver then sees that wire behind the block's pin, which a timing model lumps into a pin load, so flat
+# timing and the models differed by 24 ps. A strong buffer beside the port drives the long wires instead.
+set apb_port [$block findBTerm $::env(APB_CLOCK)]
+set apb_box [$apb_port getBBox]
+set apb_location [list [expr {double([$apb_box xMin]) / $dbu}] [expr {double([$apb_box yMin]) / $dbu - 20.0}]]
+set apb_inserted [insert_buffer -net [[$apb_port getNet] getName] -buffer_cell $::env(APB_CLOCK_BUFFER) \
+  -buffer_name "$::env(APB_CLOCK)_port_buffer" -net_name "$::env(APB_CLOCK)_root" -location $apb_location]
+set apb_buffer [$block findInst [get_full_name $apb_inserted]]
+$apb_buffer setPlacementStatus PLACED
+set apb_root [[$apb_buffer findITerm X] getNet]
+$apb_root setSigType CLOCK
+puts "cts: [$apb_buffer getName] beside the $::env(APB_CLOCK) port drives [expr {[llength [$apb_root getITerms]] - 1}] pins"
+
 # SMALL GATED CLOCKS
 # The tree builder leaves a gated clock of a few registers unbuffered, and sign-off wants a tree on every clock.
 # Each such gate output gets one buffer, which also keeps the gate's own load small.

@@ -5,6 +5,8 @@ export DESIGN_NAME = sunbird_ric
 export FLOW_DIR ?= build/flow
 export NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/$(DESIGN_NAME).v)
 export SDC_FILE ?= flow/sunbird_ric_func.sdc
+# Functional clk_core period of the speed grade, which the constraints read
+export CORE_PERIOD ?= 7.1428
 
 IHP_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -117,6 +119,8 @@ export CTS_SMALL_CLOCK_BUFFER = sg13g2_buf_4
 export MEMORY_CLOCK = clk_core
 export MEMORY_CLOCK_BUFFER = sg13g2_buf_16
 export MEMORY_CLOCK_REACH = 550
+export APB_CLOCK = pclk
+export APB_CLOCK_BUFFER = sg13g2_buf_16
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 export MEMORY_HOLD_UNCERTAINTY = 0.15

@@ -23,11 +23,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # DESIGN RULES
-# Slews are held to a tenth of the clk_core period, well inside the kit's 2.5 ns, so that repair buffers long
-# wires before timing repair sees them. Outputs need the limit on the ports as well.
+# Slews are held to a tenth of the functional clk_core period in both modes, rounded down to 25 ps (0.7 ns at
+# 140 MHz, 0.625 ns at 160 MHz), well inside the kit's 2.5 ns, so that repair buffers long wires before timing
+# repair sees them. Outputs need the limit on the ports as well.
+set slew_limit [expr {floor(40.0 * $functional_period / 10.0) / 40.0}]
 set_max_fanout 8 [current_design]
-set_max_transition 0.7 [current_design]
-set_max_transition 0.7 [all_outputs]
+set_max_transition $slew_limit [current_design]
+set_max_transition $slew_limit [all_outputs]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -1,4 +1,5 @@
-set core_period 7.1428
+source [file join [file dirname [info script]] sunbird_ric_grade.sdc]
+set core_period $functional_period
 set apb_period 20.0
 
 # Functional mode: scan shift off and both reset synchronizers in use

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] sunbird_ric_grade.sdc]
 set core_period 40.0
 set apb_period 40.0
 

@@ -35,13 +35,16 @@ role = "fast"
 lib = ["$cell_liberty/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
 # MODES
+# CORE_PERIOD is the 140 MHz grade's functional clk_core period. Shift mode reads it for the slew limit.
 [[mode]]
 name = "func"
 sdc = ["flow/sunbird_ric_func.sdc"]
+vars = { CORE_PERIOD = "7.1428" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/sunbird_ric_shift.sdc"]
+vars = { CORE_PERIOD = "7.1428" }
 
 # PORTS
 # Shift mode keeps the functional budgets, and the scan ports get a fifth of their chain's period in both modes.

@@ -38,6 +38,7 @@ lib = ["$cell_liberty/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 [[mode]]
 name = "func"
 sdc = ["flow/sunbird_ric_func.sdc"]
+vars = { CORE_PERIOD = "7.1428" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -17,7 +17,7 @@ ENGINE_WIDTH_DEFAULT := $(shell sed -n 's/.*ENGINE_WIDTH_DEFAULT *= *\([0-9]*\).
 ENGINE_WIDTH ?= $(ENGINE_WIDTH_DEFAULT)
 SDC_FUNC := flow/sunbird_ric_func.sdc
 SDC_SHIFT := flow/sunbird_ric_shift.sdc
-SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) flow/sunbird_ric_common.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) flow/sunbird_ric_common.sdc flow/sunbird_ric_grade.sdc
 
 # SIMULATION
 SIM_RUN ?= $(SIMULATOR) sim --threads $(TOOL_THREADS)
@@ -36,7 +36,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_STAMP): $(RTL_FILES) $(SDC_FILES) tools/synthesis.tcl synth-inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out synth-inputs,$^); echo '$(TOP) $(RTL_FILES) $(PDK_ROOT) ENGINE_WIDTH=$(ENGINE_WIDTH)'; $(SYNTHESIS) --version; } \
+	@{ sha256sum $(filter-out synth-inputs,$^); echo '$(TOP) $(RTL_FILES) $(PDK_ROOT) ENGINE_WIDTH=$(ENGINE_WIDTH) CORE_PERIOD=$(CORE_PERIOD)'; $(SYNTHESIS) --version; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

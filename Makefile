@@ -12,7 +12,7 @@ include tests/scan/scan.mk
 include scripts/checks.mk
 
 .PHONY: all ci unit-tests function-signoff early-signoff placed signoff clean doc-picture spare-table path-excerpts \
-        drc-extra power-idle signoff-platform-lib fold-check
+        drc-extra power-idle signoff-platform-lib fold-check trial-160
 
 all: placed
 
@@ -79,6 +79,21 @@ doc-picture: $(FLOW_DIR)/reports/placed_timing.rpt $(FLOW_DIR)/reports/final.png
 	cp $(FLOW_DIR)/reports/final_small.png doc/images/routed.png
 	cp $(FLOW_DIR)/reports/global_route_congestion_small.png doc/images/congestion.png
 	cp $(FLOW_DIR)/reports/routed_units.png doc/images/routed_units.png
+
+# 160 MHZ TRIAL
+# The same floorplan and flow at the 160 MHz grade's period, from synthesis to global route only, in folders of its
+# own, with its setup paths by class. The paths are listed up to the flow's setup margin at the tree, so that the
+# classes show what the flow had to repair and what sign-off may still find. It measures the gap that the
+# 160 MHz grade must close.
+TRIAL_PERIOD := 6.25
+TRIAL_SLACK_LIMIT := 0.2
+TRIAL_SYNTH_DIR := build/synth_160
+TRIAL_FLOW_DIR := build/flow_160
+
+trial-160:
+	$(MAKE) synth CORE_PERIOD=$(TRIAL_PERIOD) SYNTH_DIR=$(TRIAL_SYNTH_DIR)
+	$(MAKE) flow-global-route flow-paths CORE_PERIOD=$(TRIAL_PERIOD) SYNTH_DIR=$(TRIAL_SYNTH_DIR) \
+	  FLOW_DIR=$(TRIAL_FLOW_DIR) PATHS_SLACK_LIMIT=$(TRIAL_SLACK_LIMIT)
 
 # FOLD OF RELEASE 1.3
 # Release 1.3 held its changes as patches to a copy. The commit that folded them into the source is compared file

@@ -164,7 +164,7 @@ REPORT_PARASITICS_6_global_route = global_routing
 REPORT_PARASITICS_final = extracted
 
 # Make would delete these stamps as intermediate files and so rerun every report.
-.PRECIOUS: $(FLOW_DIR)/stamps/report_% $(FLOW_DIR)/stamps/picture_%
+.PRECIOUS: $(FLOW_DIR)/stamps/report_% $(FLOW_DIR)/stamps/picture_% $(FLOW_DIR)/stamps/paths_%
 
 $(FLOW_DIR)/stamps/report_%: $(FLOW_DIR)/%.odb $(SDC_INPUTS) flow/report_stage.tcl FORCE
 	$(call stamp,$(call section_settings,COMMON) FAST_LIB_FILES MEMORY_CLOCK CTS_CLOCK_GATE RCX_RULES TEST_TREES)
@@ -174,6 +174,19 @@ $(FLOW_DIR)/reports/%_slow.rpt $(FLOW_DIR)/reports/%_fast.rpt: $(FLOW_DIR)/stamp
 	  $(PNR),flow/report_stage.tcl)
 	$(call run_stage,report_$*_fast,REPORT_STAGE=$* REPORT_CORNER=fast REPORT_PARASITICS=$(REPORT_PARASITICS_$*) \
 	  $(PNR),flow/report_stage.tcl)
+
+# Setup paths of the global-routed layout under a slack limit at the slow corner, by class, with the memories'
+# reads and writes.
+PATHS_SLACK_LIMIT ?= 0.0
+
+$(FLOW_DIR)/stamps/paths_%: $(FLOW_DIR)/%.odb $(SDC_INPUTS) flow/report_paths.tcl FORCE
+	$(call stamp,$(call section_settings,COMMON) RCX_RULES PATHS_SLACK_LIMIT)
+
+$(FLOW_DIR)/reports/%_slow_paths.rpt: $(FLOW_DIR)/stamps/paths_%
+	$(call run_stage,paths_$*_slow,REPORT_STAGE=$* REPORT_CORNER=slow PATHS_SLACK_LIMIT=$(PATHS_SLACK_LIMIT) \
+	  $(PNR),flow/report_paths.tcl)
+
+flow-paths: $(FLOW_DIR)/reports/6_global_route_slow_paths.rpt
 
 # Pictures come from OpenROAD, which reads the DEF.
 $(FLOW_DIR)/stamps/picture_%: $(FLOW_DIR)/%.def flow/report_picture.tcl FORCE
@@ -197,7 +210,7 @@ $(FLOW_DIR)/reports/routed_units.png: $(FLOW_DIR)/stamps/picture_units
 	$(call run_stage,picture_units,$(KLAYOUT_PYTHON),scripts/unit_picture.py --settings flow/settings.mk \
 	  --def $(FLOW_DIR)/final.def --out $@ --width $(UNIT_IMAGE_WIDTH) --pins $(UNIT_PICTURE_PINS))
 
-.PHONY: flow-cts flow-global-route flow-detail-route flow-finish
+.PHONY: flow-cts flow-global-route flow-detail-route flow-finish flow-paths
 
 # VIEWS
 # Every view is built from the routed database. Each timing model is written in a session of its own, with only

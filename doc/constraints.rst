@@ -14,6 +14,12 @@ Clocks and modes
 The periods and uncertainties are those of the specification's limits. In shift mode both clocks run at
 25 MHz.
 
+The functional ``clk_core`` period belongs to the speed grade, so the constraints read it as ``CORE_PERIOD``
+(``flow/sunbird_ric_grade.sdc``), which both modes source first. The flow settings export it (7.1428 ns for the
+140 MHz grade of release 1.x) and each sign-off mode sets it among its vars, so synthesis, the layout, the views
+and sign-off all take the period of one grade. A file that reads the constraints without it stops. The 160 MHz
+grade sets 6.25 ns. The port budgets stay in nanoseconds at both grades, because the neighbouring blocks set them.
+
 ========  ===============  ==========  =========================  ========================
 clock     functional (ns)  shift (ns)  setup uncertainty (ns)     hold uncertainty (ns)
 ========  ===============  ==========  =========================  ========================
@@ -38,9 +44,10 @@ every path from them is timed in one mode at least.
 
 Cell and net delays get a derate of 5% early and 5% late in both modes, the on-chip variation that the
 specification asks of sign-off. The fanout limit of 8 is the kit's Liberty limit, repeated in the SDC so
-that the router's repair sees it on every net. Slews are held to 0.7 ns (a tenth of the clk_core period) on
-every pin and output port, well inside the kit's 2.5 ns, so that repair buffers long wires behind small flops
-before timing repair sees them. The SRAM outputs stay under 0.25 ns at their largest tabled load, so no macro
+that the router's repair sees it on every net. Slews are held to a tenth of the functional clk_core period,
+rounded down to 25 ps, on every pin and output port in both modes (0.7 ns at 140 MHz and 0.625 ns at 160 MHz).
+That is well inside the kit's 2.5 ns, so that repair buffers long wires behind small flops before timing repair
+sees them. The SRAM outputs stay under 0.25 ns at their largest tabled load, so no macro
 pin can break it.
 
 Port budgets

@@ -122,7 +122,10 @@ export MEMORY_CLOCK_REACH = 550
 export APB_CLOCK = pclk
 export APB_CLOCK_BUFFER = sg13g2_buf_16
 export SETUP_SLACK_MARGIN = 0.2
-export HOLD_SLACK_MARGIN = 0.1
+# Sign-off's extraction gives the clock leaves up to 50 ps more delay than the flow's estimates, and the scan
+# hops (Q straight to SCD) between gated branches have no logic to absorb it. At a margin of 0.1 six of them
+# came out at 59 to 71 ps at the fast corner; at 0.13 the worst hold is 95 ps, for 1 ps of setup.
+export HOLD_SLACK_MARGIN = 0.13
 export MEMORY_HOLD_UNCERTAINTY = 0.15
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -231,7 +231,8 @@ VIEW_CORNERS = slow typical fast
 SPEF_CAPACITANCE_slow = 1.12
 SPEF_CAPACITANCE_fast = 0.88
 
-# Small views that are committed in views/, each with a header that names make views.
+# Small views that are committed in a folder of the release, each with a header that names make views.
+RELEASE_VIEWS = views/release-1.4
 COMMITTED_VIEWS = $(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
                   $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc
 
@@ -292,8 +293,8 @@ $(VIEWS_DIR)/manifest.txt: $(FLOW_DIR)/stamps/views
 views: $(VIEWS_DIR)/manifest.txt
 
 views-commit: $(VIEWS_DIR)/manifest.txt
-	mkdir -p views
-	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(FLOW_ROOT)/views/
+	mkdir -p $(RELEASE_VIEWS)
+	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(FLOW_ROOT)/$(RELEASE_VIEWS)/
 
 check-views: $(VIEWS_DIR)/manifest.txt
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --tech-lef $(TECH_LEF) \

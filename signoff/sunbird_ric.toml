@@ -153,13 +153,13 @@ extra_rules = false
 # HAND-OFF VIEWS
 # make views-commit copies these from the views that make views builds.
 [[rebuilt]]
-committed = "views/sunbird_ric.lef"
+committed = "views/release-1.4/sunbird_ric.lef"
 built = "build/flow/views/sunbird_ric.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release-1.4/*.lib"
 built = "build/flow/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/release-1.4/*.sdc"
 built = "build/flow/views/*.sdc"

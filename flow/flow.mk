@@ -307,13 +307,15 @@ check-views: $(VIEWS_DIR)/manifest.txt
 # A model is held to flat timing within 10 ps at every port: its tables are interpolated, and at the slow corner
 # it reads the input stream's hold up to 8 ps pessimistic. Flat timing is held to sign-off within 5 ps.
 TOP_TIMING_TOLERANCE = 0.010
+# Each clock port meets a buffer beside its pin, so the clock-port term of the committed SDC stays small.
+CLOCK_PORT_TERM_LIMIT = 0.005
 SIGNOFF_TIMING_TOLERANCE = 0.005
 
 check-top-timing: $(VIEWS_DIR)/manifest.txt
 	$(PYTHON) scripts/check_top_timing.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --sdc $(SDC_FILE) \
 	  --model-sdc $(MODEL_SDC_DIR)/$(notdir $(SDC_FILE)) --tech-lef $(TECH_LEF) --lefs $(SC_LEF) $(MACRO_LEFS) \
 	  --corner slow $(VIEW_LIBS_slow) --corner typical $(VIEW_LIBS_typical) --corner fast $(VIEW_LIBS_fast) \
-	  --tolerance $(TOP_TIMING_TOLERANCE) --signoff-tolerance $(SIGNOFF_TIMING_TOLERANCE) \
+	  --tolerance $(TOP_TIMING_TOLERANCE) --signoff-tolerance $(SIGNOFF_TIMING_TOLERANCE) --term-limit $(CLOCK_PORT_TERM_LIMIT) \
 	  $(if $(SIGNOFF_RUN),--signoff $(SIGNOFF_RUN)) --out $(FLOW_DIR)/reports/top_timing.tsv
 
 .PHONY: views views-commit check-views check-top-timing

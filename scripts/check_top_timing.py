@@ -328,6 +328,9 @@ def clock_terms(args, corner, libs, name, registers, flat_loads, steps):
         print(f"INFO {name}: clock-port term of {clock} early {min(early) * 1000:+.1f} to "
               f"{max(early) * 1000:+.1f} ps, late {min(late) * 1000:+.1f} to {max(late) * 1000:+.1f} ps "
               f"(pin {early_pin:.4f}/{late_pin:.4f} ns, slew {early_slew:.4f}/{late_slew:.4f} ns)")
+        largest = max(abs(value) for value in early + late)
+        check(largest <= args.term_limit, f"{name}: clock-port term of {clock} within "
+              f"{args.term_limit * 1000:g} ps ({largest * 1000:.1f} ps)")
     return terms
 
 
@@ -496,6 +499,10 @@ def main():
                         help="a corner and its Liberty files; given once for each corner")
     parser.add_argument("--clocks", nargs="+", default=["clk_core", "pclk"])
     parser.add_argument("--tolerance", type=float, default=0.005, help="largest difference in ns")
+    # Each clock port meets a buffer beside its pin, so the port net is about 20 um of wire, and the SDC's driving
+    # cell sees the same load in the top as in the flat design. The term then stays within a few picoseconds.
+    parser.add_argument("--term-limit", type=float, default=0.005,
+                        help="largest clock-port term in ns, early or late, at any register")
     # At the slow corner the driving cell's delay grows by about 1.2 ns/pF and its slew by 1.5 ns/pF, so 1% of a
     # clock pin near 0.1 pF moves the clock-port term by about 2 ps.
     parser.add_argument("--load-tolerance", type=float, default=0.01,

@@ -63,7 +63,7 @@ signoff-platform-lib: flow-finish
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D cell_liberty=$(PLATFORM_DIR)/lib --only timing \
 	  --out build/signoff/platform_lib
 
-ci: unit-tests function-signoff placed early-signoff
+ci: unit-tests bench_periods bench_sim_periods function-signoff placed early-signoff
 	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(FLOW_DIR)/4_place.v
 
 clean:

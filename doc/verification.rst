@@ -18,7 +18,7 @@ The bench top ``sunbird_ric_tb`` instantiates the design as ``dut`` with two age
   run draws the same stream in every simulator and from every seed.
 
 ``clk_core`` runs at the period given by ``+period_ns`` (7.1428 ns by default) and ``pclk`` at 20 ns,
-starting 3.3 ns late so that the two clocks never keep a fixed phase. ``scan_in`` is held at 0, and so are
+starting 3.3 ns late so that no rising edge of ``clk_core`` meets a ``pclk`` edge at 7.1428 ns or 6.25 ns. ``scan_in`` is held at 0, and so are
 ``scan_en`` and ``test_mode`` except in the memory tests of ``bypass``. Both resets are asserted 1 ns after
 the start and released in the middle of a cycle of their own clock, ``presetn`` after three ``pclk`` edges
 and ``rst_core_n`` after twelve ``clk_core`` edges.
@@ -36,8 +36,9 @@ A memory test resets the pipeline without a port reset, so the agent also counts
 the times of the last 16. The APB master records the ``pclk`` edge that ends each access phase, and edge 1 of
 a test is the first ``clk_core`` edge after the one that ends the starting write, as in the specification's
 run-time table. The agent ends its epoch at edge 3, from which the pipeline is in reset, and begins a new
-epoch at edge 3594, which begins cycle 0. At the default period every rising edge of ``clk_core`` falls on
-an odd number of picoseconds and every ``pclk`` edge on an even one, so edge 1 is never ambiguous.
+epoch at edge 3594, which begins cycle 0. At 7.1428 ns and 6.25 ns every rising edge of ``clk_core`` falls
+on an odd number of picoseconds and every ``pclk`` edge on an even one, so edge 1 is never ambiguous. At
+other periods the edges can meet, and the bench then starts a test one ``pclk`` cycle later (Release 1.4).
 
 Checks in every cycle
 ~~~~~~~~~~~~~~~~~~~~~
@@ -69,7 +70,9 @@ Vectors and status
 A run reads the files of its case from ``tests/cases/<case>/`` as the model documentation describes them.
 A missing or unreadable file, a count out of range or beats out of cycle order fail the run. The APB writes
 of a case are started at their cycles. Between them the bench polls ``STATUS`` about every 200 ns, and no
-poll starts within 48 cycles of a due write or a planned reset, so writes keep their timing.
+poll starts within the poll guard (Release 1.4) of a due write or a planned reset, so writes keep their
+timing. A case write that starts late by more than a ``pclk`` period and a cycle fails the run, and so does a
+planned reset that misses its cycle.
 
 When ``chirp_count`` moves, the bench reads ``TRACK0``, ``TRACK1`` and ``TRACKS`` and then ``STATUS`` again,
 and takes the status only if the count has not moved meanwhile. Closings are at least a hop apart, so no
@@ -307,7 +310,8 @@ random words to each RW register and reads each back masked by its fields. Write
 registers, ``MTEST_STATUS`` and ``MTEST_RESULT``, and reads and writes at eight unmapped and six misaligned
 addresses (such as 0x104, which must not alias ``CTRL``, 0x03C and 0x00A), must complete with ``pslverr`` =
 1, read data 0 and no effect on any register. The default set is then committed and a short stream of zero
-samples starts at cycle 4000 with a second beat in its first slot. The handshake of the next chirp start
+samples starts after the register checks, at the first slot after 1,400 ``pclk`` periods (cycle 3924 at
+7.1428 ns, 4480 at 6.25 ns), with a second beat in its first slot. The handshake of the next chirp start
 carries ``beat_overflow``, which must read 1 with ``status_new`` 0, survive a write of 1 to ``status_new``
 and a write with every read-only bit set, and clear when 1 is written to it. After the stream, ``MTEST_CTRL``
 gets the same walking patterns with its start bit cleared, and no test may start. The memory tests that
@@ -321,9 +325,9 @@ so every case stays bit-exact in the functional mode. Every test is watched the 
 
 * Right after the starting write, ``MTEST_STATUS`` must read busy alone.
 * Until edge 3592, at which the controller ends the test, it is read about every microsecond and must read
-  busy alone, and ``MTEST_RESULT`` must read 0. From 140 edges before that it is read back to back.
+  busy alone, and ``MTEST_RESULT`` must read 0. For at least 1,000 ns before that it is read back to back.
 * From edge 3592 on, busy may still read 1, alone or with the result while the done handshake closes. It
-  must fall within 70 edges (500 ns). A read of busy 0 before edge 3592 fails, so a test that ends early is
+  must fall within 500 ns (70 edges at 7.1428 ns, 80 at 6.25 ns). A read of busy 0 before edge 3592 fails, so a test that ends early is
   seen.
 * Once busy is 0, ``MTEST_STATUS`` and ``MTEST_RESULT`` must hold the expected result, and a second read of
   ``MTEST_STATUS`` must agree.
@@ -365,17 +369,17 @@ so every case stays bit-exact in the functional mode. Every test is watched the 
      - 0x1F
      - none
      - ``rst_core_n`` from edge 300 for 8 cycles
-     - done and aborted, no pass or fail bit, busy 0 within 140 edges of the release
+     - done and aborted, no pass or fail bit, busy 0 within 1,000 ns of the release
    * - ``bypass``
      - 0x04
      - none
      - ``test_mode`` from edge 200 for 3 cycles
-     - done and aborted, no pass or fail bit, busy 0 within 70 edges
+     - done and aborted, no pass or fail bit, busy 0 within 500 ns
    * - ``bypass``
      - 0x1F
      - none
      - started while ``test_mode`` is 1
-     - done and aborted, busy 0 within 70 edges
+     - done and aborted, busy 0 within 500 ns
    * - ``bypass``
      - 0x1F
      - none
@@ -397,7 +401,7 @@ Each mode change of the specification's table is checked as follows:
 * Start while the stream runs (``stream``). A fourth chirp is played after the three of the stream rules,
   with its beats in adjacent pairs (phase 3, then phase 0 of the next slot). From 280 slots into it, with
   its output flowing, the bench waits for the ``pclk`` cycle in which the starting write puts output beats
-  in the cycles that end at edges 3 and 4. The first must come, bit-exact, and the second must not, so the
+  in the cycles that end at edges 3 and 4. The pairs are laid out from a plan of that cycle (Release 1.4). The first must come, bit-exact, and the second must not, so the
   edge at which the pipeline enters reset is exact. The stream agent then drives a beat with random data
   and ``tlast`` in every cycle up to cycle -1 of the new epoch, and a chirp of 64 beats on random phases
   from cycle 0. Every output must be 0 from edge 4 to cycle -1, none of the beats in between may appear,
@@ -1043,6 +1047,11 @@ which the tools make include sets.
      - runs every run in the simulator in four states
    * - ``make bench_xcheck``
      - runs ``xcheck_tb`` in the simulator
+   * - ``make bench_periods``
+     - builds the bench in Verilator and runs every run at each period of ``BENCH_PERIODS`` (7.1428 ns and
+       6.25 ns), logs in ``build/bench/logs_<period>/``
+   * - ``make bench_sim_periods``
+     - the same in the simulator, logs in ``build/bench/sim_logs_<period>/``
 
 Logs go to ``build/bench/``. A run passes when its exit code is 0, no line says ``BENCH FAIL`` and its
 last line of its own is ``BENCH PASS``.
@@ -1154,7 +1163,7 @@ Not covered by the patched bench:
 * The observed latency stays well under L: a wrong bound of 9 ``clk_core`` plus 11 ``pclk`` periods (284 ns) still
   passes, so the bench shows only that no latency over 185 ns occurs in its cases.
 * The idle bound of 2 ``clk_core`` plus 4 ``pclk`` periods is not checked, since the bench cannot see whether a
-  handshake runs.
+  handshake runs. Release 1.4 checks it for clipped beats that no request can have a handshake running at.
 * No case puts a clipped beat near a core reset, ``presetn`` or a memory test, so the reset windows of the rule
   are not exercised.
 * The restart's lower edge rests on the simulator's zero-delay first synchronizer stage, and the late side was
@@ -1179,6 +1188,399 @@ detector of cluster 13 and its three repeaters, on the request flop's next-state
 the mark, and on the flag's set and clear multiplexers. Faults on the read path of bit 2 and on the control gate's
 enable stay observable through the scan flops of ``apb_prdata`` and the control registers, but with the flag and
 the request uncontrollable some of them are not testable either. No pattern generation was run to count them.
+
+Release 1.4: both clock ratios
+------------------------------
+
+Release 1.4 runs the same twelve runs at the core period of each grade, 7.1428 ns (140 MHz) and 6.25 ns
+(160 MHz), with ``pclk`` at 20 ns for both. The run takes its period from ``+period_ns``, and every bound that
+adds ``clk_core`` and ``pclk`` periods is computed from both periods at its start. No check was dropped or
+loosened, and neither the model nor the cases changed.
+
+Write phase of the mid-stream test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 6.25 ns the release 1.3 bench failed ``stream`` (``make bench_sim BENCH_PERIOD_NS=6.25`` on commit d66ef08)::
+
+   ERROR no start found with output beats at edges 3 and 4 by cycle 3663
+   ERROR memory test in mid-stream: no output beats due in cycles 3673 and 3674, at edges 3 and 4
+
+The test needs edge 1 to begin a cycle of phase 2, so that edges 3 and 4 end the phase 3 and phase 0 cycles of
+an adjacent pair of output beats. The fourth chirp had its pairs every eight cycles. At 6.25 ns five ``pclk``
+periods are sixteen core cycles, so the starting write can end at only five places modulo eight cycles, and
+the place of the pairs was not among them. At 7.5 ns three ``pclk`` periods are eight core cycles and only
+three of the four phases can be reached, and the same run failed with the same two errors. At 7.1428 ns and
+6.6 ns the places drift from one ``pclk`` cycle to the next and every phase is reached, and the run passed.
+
+We moved the search ahead of the case:
+
+* Before the fourth chirp is laid out, the bench makes the same search on the clock arithmetic. From the
+  times of the last two ``clk_core`` edges and of a ``pclk`` falling edge, in whole picoseconds, it finds the
+  first ``pclk`` cycle from slot 280 of the chirp on whose write gives edge 1 in phase 2.
+* The pairs of the chirp are laid out so that one pair lies exactly 1024 cycles before edges 3 and 4 of that
+  write, with the phase 3 beat on the even or the odd slots of the chirp.
+* Where no ``pclk`` cycle in the 400 cycles of the search gives phase 2, the run first resets the core for 8
+  to 11 cycles, before its first beat. This moves the slot grid by the cycles that the plan asks for, and
+  the plan is made again.
+* The search at run time is unchanged and still requires both beats. It must now also stop at the planned
+  ``pclk`` cycle.
+
+Every memory test start now waits for a ``pclk`` falling edge and begins its write at the next one, so that the
+write's edge is known beforehand and checked afterwards. A ``pclk`` cycle whose write would end on a
+``clk_core`` edge leaves edge 1 undefined, and it is passed over. At 6.6 ns the clocks meet every 50 core cycles
+(330 ns), but no test start of the twelve runs fell on such an edge.
+
+The plan put edge 1 at the start of cycle 3274 at 7.1428 ns and of cycle 3282 at 6.25 ns, with no move of the
+grid. The move was seen only with the bench's core reset released one edge later than usual, at 5 ns and 10 ns,
+where the plan asked for 3 cycles, got them with resets of 9 and 11 edges, and the run passed.
+
+Clock figures
+~~~~~~~~~~~~~
+
+Each run prints these figures as an INFO line. A figure of the form "a core and b ``pclk``" is a core
+cycles plus b times 20 ns over the core period, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+     - 7.1428 ns
+     - 6.25 ns
+   * - handshake
+     - 9 core and 13 ``pclk``, the saturation bound behind a running handshake, also taken as the longest
+       handshake
+     - 46
+     - 51
+   * - APB transfer
+     - 1 core and 3 ``pclk``
+     - 10
+     - 11
+   * - poll guard
+     - 2 core and 18 ``pclk``, the longest chain of one status poll (six transfers)
+     - 53
+     - 60
+   * - poll period
+     - 1 core and 26 ``pclk``, a poll chain and the gap after it
+     - 74
+     - 85
+   * - write lateness
+     - 1 core and 1 ``pclk``, the latest start of a case write after its cycle
+     - 4
+     - 5
+   * - done handshake
+     - 500 ns, rounded down
+     - 70
+     - 80
+   * - slow memory test poll
+     - 1 core and 56 ``pclk``, one poll of ``MTEST_STATUS`` and ``MTEST_RESULT`` and the wait after it
+     - 158
+     - 181
+   * - register run stream
+     - first slot after 1,400 ``pclk``
+     - 3924
+     - 4480
+   * - saturation bound, ns
+     - 9 core and 13 ``pclk`` periods
+     - 324.3
+     - 316.2
+   * - saturation bound with no handshake running, ns
+     - 2 core and 4 ``pclk`` periods
+     - 94.3
+     - 92.5
+
+Ratio dependences
+~~~~~~~~~~~~~~~~~
+
+Each dependence on the ratio of the clocks that we found in the bench and the cases is listed below with what
+was done. The margins that stay in core cycles are checked at the start of every run against what they must
+cover at its clocks, and a margin that falls short fails the run with its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - dependence
+     - before
+     - now
+   * - write phase of the ``stream`` test
+     - search over ``pclk`` cycles only, failed at 6.25 ns and 7.5 ns
+     - planned ahead, the pairs laid out from the plan, the grid moved when no phase fits (above)
+   * - end of the starting write in that search
+     - 50 ns after the falling edge
+     - 2.5 ``pclk`` periods, from the one prediction used by plan and search
+   * - ``clk_core`` edges on ``pclk`` edges
+     - edge 1 assumed never ambiguous
+     - such ``pclk`` cycles passed over, and the write held to its planned edge
+   * - status poll guard before a write, a reset or the idle window
+     - 48 cycles, against a poll chain of 360 ns (50.4 cycles at 140 MHz, 57.6 at 160 MHz), with the gap after a
+       poll not watched
+     - the poll guard figure, and the gap ends at the guard. New checks: a case write may start no more than the
+       write lateness after its cycle, and a planned reset must fall in its cycle
+   * - fast status reads after a request
+     - until 256 cycles after it
+     - until two hops and the handshake figure after it
+   * - saturation latency bound
+     - computed from both periods already
+     - unchanged
+   * - saturation bound with no handshake running
+     - not checked
+     - checked for every clipped beat that no request of any kind comes within two handshakes before (below)
+   * - ``pclk`` period and offset, reset offsets after a request
+     - literals of 20 ns and 3.3 ns beside the package's period
+     - one package constant each. The reset offsets were already converted with the run's period
+   * - done handshake of the memory test
+     - 70 edges, 500 ns at 140 MHz only, and twice that after a core reset
+     - 500 ns and 1,000 ns at the run's period
+   * - back-to-back reads before the end of a test
+     - from 140 edges before edge 3592, less than one slow poll (56 ``pclk``), so the first read after the
+       slow polls could fall after edge 3592
+     - slow polls stop one slow poll before the last 1,000 ns
+   * - stream of the ``apb`` run
+     - at cycle 4000, after register checks of about 1,100 ``pclk`` periods (3,090 cycles at 140 MHz, 3,520 at
+       160 MHz)
+     - at the register run stream figure. The check that the register checks end before it stays
+   * - statuses read before a planned reset
+     - two hops
+     - kept, covers handshake, poll period and guard (173 and 196 cycles)
+   * - quiet ``presetn`` window
+     - 256 cycles either side, 512 after a status request
+     - kept, covers two handshakes before (92 and 102) and the reads after the pulse, 41 ``pclk`` (115 and 132)
+   * - status wait after the stream
+     - 2000 cycles
+     - kept, covers a handshake and two poll periods (194 and 221)
+   * - overflow status read of the ``apb`` run
+     - 196 cycles after the chirp start
+     - kept, covers a handshake and a slot (50 and 55)
+   * - clears stopped before the saturation tail
+     - 16 cycles
+     - kept, covers one transfer (10 and 11)
+   * - case writes around a configuration request (model)
+     - 64 cycles before, 192 after
+     - kept, covers write lateness and a transfer before (14 and 16), two handshakes and the lateness after (96
+       and 107)
+   * - model's handshake deadline, request to pending load
+     - 79 cycles
+     - kept, covers 12 core and 14 ``pclk`` periods (52 and 57)
+   * - idle power window
+     - 66,200 to 71,400 ns, inside chirp 3 at 6.25 ns
+     - taken from the case in cycles and printed as figures (below)
+   * - release of ``presetn`` before cycle 0
+     - the register file leaves reset at 93.3 ns, before cycle 0 at 96.4 ns at 140 MHz, after it at 84.4 ns at
+       160 MHz
+     - no change. The first use is the reset-exit capture after cycle 33
+   * - edge history of the stream agent
+     - 16 edges
+     - no change, 100 ns at 6.25 ns against lookups of at most 40 ns back, and a lookup past it fails
+   * - memory test edges, latency, slots, hops, request cycles, reset lengths
+     - core cycles
+     - no change, they are in the core domain
+
+Idle window
+~~~~~~~~~~~
+
+The ``idle_gap`` run takes the idle power window from its case. It is the longest stretch with neither an input
+nor an output beat, less 64 cycles at each end, and it starts no earlier than 2,800 cycles (700 slots) after
+the last input beat before it, by which every unit has flushed and closed its clock gates (run power-idle-02).
+It must be at least 728 cycles long, the length of the former window at 7.1428 ns. The bench sees only the
+ports, so it can't check that the units have flushed by the window's start; the 700 slots rest on run
+power-idle-02, and the idle power of each layout is the only check of it. The run checks before it starts that no case write, configuration handshake or
+status handshake falls in it. The bench makes no APB transfer in the window. In every cycle of it
+``s_axis_tvalid``, ``m_axis_tvalid`` and ``apb_psel`` must be 0, ``apb_psel`` also at every ``pclk`` edge, and
+``apb_psel`` and ``apb_penable`` must not change. No input beat may be accepted and no output beat counted
+between its ends. The run then prints both ends, as the times of the ``clk_core`` edges that begin the first
+cycle and end the last, in ns from the start of the simulation::
+
+   FIGURE idle_start_ns 66081.355
+   FIGURE idle_end_ns 71359.293
+
+The window lies between the flush of chirp 2 and the first input beat of chirp 3 (``make bench_sim
+BENCH_RUNS=test=idle_gap`` at each period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - cycles
+     - ``idle_start_ns``
+     - ``idle_end_ns``
+     - length
+   * - 7.1428 ns
+     - 9239 to 9977
+     - 66,081.355
+     - 71,359.293
+     - 5,277.9 ns
+   * - 6.25 ns
+     - 9239 to 9977
+     - 57,828.125
+     - 62,446.875
+     - 4,618.8 ns
+
+The idle power run names these figures as its ``from_ns`` and ``to_ns`` (signoff/sunbird_ric_extra.toml), so
+its window follows the clock. At 7.1428 ns it is within 120 ns of the fixed window of release 1.3 (66,200 to
+71,400 ns), and at 6.25 ns the fixed window would have fallen inside chirp 3.
+
+Saturation flag with no handshake running
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clipped beat finds no handshake running when no request came within two handshake figures before it: no
+chirp start that requests a handshake, no other clipped beat, no reset exit, and no chirp close, whose request
+cycle is an estimate and is widened by 32 cycles either side. One handshake ahead ends within one figure, and
+one that a request during it waits for ends within the next. Such a beat is held to the bound of 2 ``clk_core``
+plus 4 ``pclk`` periods: a read of 0 at that time or later after it fails. In ``saturation`` two clipped beats
+qualify at 7.1428 ns and one at 6.25 ns. The longest time to the first read of 1 after a read of 0 was 110.9 ns
+and 101.4 ns, and the read of 0 before it came within the bound.
+
+Results
+~~~~~~~
+
+All twelve runs pass, bit-exact with the model, at both periods in Verilator (``make bench_periods``) and in the
+four-state simulator (``make bench_sim_periods``). Seconds are wall-clock for one run, start-up included, and
+for the simulator compilation included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - Verilator, 7.1428 ns
+     - Verilator, 6.25 ns
+     - simulator, 7.1428 ns
+     - simulator, 6.25 ns
+   * - ``workload``
+     - 0.33
+     - 0.30
+     - 3.42
+     - 2.59
+   * - ``chirps``
+     - 0.33
+     - 0.35
+     - 3.22
+     - 2.68
+   * - ``saturation``
+     - 0.33
+     - 0.29
+     - 3.25
+     - 2.68
+   * - ``bypass``
+     - 0.30
+     - 0.20
+     - 2.53
+     - 1.85
+   * - ``stream``
+     - 0.31
+     - 0.19
+     - 2.21
+     - 2.36
+   * - ``reset_core``
+     - 0.63
+     - 0.47
+     - 4.63
+     - 3.67
+   * - ``reset_apb``
+     - 0.47
+     - 0.34
+     - 4.24
+     - 5.02
+   * - ``apb``
+     - 0.50
+     - 0.30
+     - 2.48
+     - 3.60
+   * - ``first_slot``
+     - 0.35
+     - 0.31
+     - 3.13
+     - 3.19
+   * - ``config_change``
+     - 0.16
+     - 0.15
+     - 2.20
+     - 2.52
+   * - ``idle_gap``
+     - 0.24
+     - 0.23
+     - 3.61
+     - 3.65
+   * - ``tracking``
+     - 0.64
+     - 0.48
+     - 5.09
+     - 4.91
+   * - all twelve
+     - 4.59
+     - 3.61
+     - 40.01
+     - 38.72
+
+The release 1.3 bench and RTL took 4.26 s together in Verilator at 7.1428 ns, so the release 1.4 bench adds
+little. Runs at two more periods were made to see that the plan is not tuned to the two grades. At 6.6 ns and at
+7.5 ns all twelve runs pass in Verilator (5.31 s and 5.00 s) and in the simulator. In the simulator the
+release 1.3 bench passed at 6.6 ns and failed ``stream`` at 7.5 ns as at 6.25 ns. The ``stream`` run alone also
+passes at 5 ns, 6 ns, 8 ns and 10 ns.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new or changed check was seen to fail in the simulator on a copy of the bench with one line changed, at
+6.25 ns unless given. The bench in the project passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - first error
+   * - pairs of the fourth chirp on the other slots (``stream``)
+     - ``no start found with output beats at edges 3 and 4 by cycle 3663``, and the two checks after it
+   * - plan started 40 cycles late (``stream``)
+     - ``the search stops with edge 1 in cycle 3282, planned in cycle 3314``
+   * - one more ``pclk`` cycle before the starting write (``apb``)
+     - ``the starting write began at 46243.300 ns, not at its planned pclk edge 46223.300 ns``
+   * - poll guard of 2 cycles (``chirps``)
+     - ``APB write 2 of the case, due in cycle 288, starts in cycle 294, more than 5 cycles late``
+   * - poll guard of 2 cycles (``reset_core``)
+     - ``rst_core_n planned in cycle 1028 is asserted in cycle 1029``
+   * - idle window margin of -700 cycles (``idle_gap``)
+     - ``the handshake requested in cycle 10044 meets the idle window``, ``the status requested about cycle
+       6688 meets the idle window``, ``m_axis_tvalid is 1 in cycle 6767``
+   * - idle window 100 cycles into chirp 3 (``idle_gap``)
+     - ``s_axis_tvalid is 1 in cycle 10042``
+   * - the same and 100 cycles into chirp 2's output, with the per-cycle checks taken out (``idle_gap``)
+     - ``25 input beats accepted in it``, ``25 output beats in it``
+   * - status polls kept on in the window (``idle_gap``)
+     - ``idle window: apb_psel is 1 at 47137.500 ns``
+   * - window in the stretch before cycle 6000 (``idle_gap``)
+     - ``APB write 5 in cycle 4000 meets the idle window``, then ``apb_psel is 1 at 25103.300 ns``
+   * - shortest window of 3000 cycles, in the first stretch (``idle_gap``)
+     - ``the idle window has -125 cycles, fewer than 3000``
+   * - idle saturation bound of 2 ``clk_core`` plus 2 ``pclk`` periods (``saturation``)
+     - ``reads 0 at 39933.300 ns, 61.4 ns after the clipped beat loaded at 39871.875 ns with no handshake running
+       (bound 52.5 ns)``, and at 7.1428 ns after 70.9 ns against 54.3 ns
+   * - core period of 2.5 ns (``workload``)
+     - ``a status read before a planned reset keeps 256 core cycles and needs 468``, and four more margins
+   * - done handshake of 20 ns (``apb``)
+     - ``MTEST_STATUS 00000001 at edge 3600 of the test: still busy after edge 3595``
+   * - end of the test expected at edge 3610 (``apb``)
+     - ``MTEST_STATUS 00001f03 at edge 3606 of the test, expected 00000001 up to edge 3610``
+   * - register run stream after 900 ``pclk`` periods (``apb``)
+     - ``register checks ran until cycle 3494, past the start of the stream``
+
+Not covered
+~~~~~~~~~~~
+
+* The grid move of ``stream`` runs at neither grade. It was seen to work only with the core reset's release
+  changed.
+* With the poll guard of release 1.3 (48 cycles) six runs still passed at 6.25 ns. The new lateness checks show
+  that writes keep their timing, but no case was found that the old guard broke.
+* Only two clipped beats at 7.1428 ns and one at 6.25 ns meet the idle bound, and the reads of ``STATUS`` are
+  40 ns apart, so the bench shows that this latency stays under about 94 ns plus one read.
+* The handshake figure of 9 core and 13 ``pclk`` periods is the saturation bound, used here as the longest
+  handshake. The register note gives the pending-set bounds for 140 MHz and 50 MHz only, and the control unit
+  bench still holds its 48-cycle bound.
+* The margins kept in core cycles are checked against sums of the register note's steps, not against the
+  design's handshake as it runs.
+* At periods where the clocks meet, a read whose setup phase ends on the edge that loads a status or the
+  flag returns the old value, and the bench's bounds count such a read as the bound itself.
 
 Scan shift
 ----------

@@ -46,14 +46,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow; in the RTL scan_in is unread and scan_out is tied low"
 
-# Chirp 2 of the idle_gap case ends at slot 1611 and chirp 3 starts at slot 2511. From slot 2311 on, 700 slots
-# after chirp 2's last sample, every unit has flushed and closed its clock gate; the window ends 11 slots before
-# chirp 3's first beat. A slot is four clk_core cycles of 7.1428 ns, and the bench's cycle 0 comes about 90 ns
-# after its start.
+# The idle_gap run prints its idle stretch as figures at its own period: 2,450 cycles from cycle 7,528, after
+# every unit has flushed and closed its clock gate, with no beat and no APB transfer inside, which the run checks.
 [power]
 workload = "test=idle_gap"
-from_ns = 66200
-to_ns = 71400
+from_ns = "idle_start_ns"
+to_ns = "idle_end_ns"
 
 [decks]
 extra_rules = true

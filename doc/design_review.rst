@@ -7,7 +7,10 @@ that review. Rows S1 to S6 come from a second review of the fixed plan, which lo
 onwards from the project's own runs. Rows G1 to G4 come from the project's own runs and unit benches of the
 clock gating added after release 1.0, and rows M1 to M4 from those of the memory test added after release 1.1;
 no separate review of the memory test plan was held. Rows E1 to E7 come from the project's own runs and benches
-of the saturation flag that release 1.3 adds as a metal-only ECO; its plan had no separate review either. Rows C1 and C2 come from a review of the frozen design, which worked cases
+of the saturation flag that release 1.3 adds as a metal-only ECO; its plan had no separate review either. Rows
+R1, R3, R4, R-m1 and R-m2 come from the review of the release 2.0 plan, for the findings that release 1.4
+covers. Of its findings 2 and 5, release 1.4 makes the core period a variable of the constraints, set by each
+configuration; the second configuration and any added engine stage belong to release 2.0. Rows C1 and C2 come from a review of the frozen design, which worked cases
 through the tracker rules, and they are the reason for the tracker's change after the RTL freeze.
 Every fix is in the specification, and each row names the check that covers it: a testbench run by its ``+test``
 name, a unit test by its make target, or the model check (``make model-check``).
@@ -269,6 +272,43 @@ name, a unit test by its make target, or the model check (``make model-check``).
      - low
      - the mark flop takes a branch net of the tree, driven by a buffer of eight times the drive
      - run eco-03: hold +0.0714 ns
+     - pass
+   * - R1. The bench to be locked failed at 6.25 ns: ``stream`` found no write phase for its mid-stream memory
+       test, because five ``pclk`` periods are sixteen core cycles and the starting write reaches few phases
+     - high
+     - the run plans the write phase from both clocks' edge times and lays out the fourth chirp's beat pairs to
+       it; every bound that adds ``clk_core`` and ``pclk`` periods is computed from both periods
+     - ``make bench_periods`` and ``make bench_sim_periods`` (twelve runs at 7.1428 and 6.25 ns) in CI,
+       ``+test=stream``
+     - pass
+   * - R3. The idle power window was fixed at 66,200 to 71,400 ns, which falls inside chirp 3 at 6.25 ns
+     - high
+     - ``+test=idle_gap`` prints its idle window as ``idle_start_ns`` and ``idle_end_ns``, checks that no beat and
+       no APB transfer falls in it, and the idle power run names the figures
+     - ``make power-idle``, ``+test=idle_gap`` at both periods
+     - pass
+   * - R4. A fold of only rtl/, flow/, model/ and tb/ would miss the model's unit tests and the regenerated
+       cases, which release 1.3 built only in its patched copy
+     - medium
+     - every file that the patches name is folded, and tests/cases/ is regenerated and committed
+     - ``make fold-check`` (run fold-01), the equivalence proof of the folded design against release 1.3's
+       patched RTL, ``make model-check``
+     - pass
+   * - R-m1. The control unit bench's hard bound of 48 cycles lies below the review's 160 MHz estimate of 57
+       cycles for a set loaded behind a running handshake, and the bench had no saturation request
+     - low
+     - each bound is derived for both grades by a phase-stepping script (41 and 47 cycles in silicon against
+       the 79-cycle deadline), the bench runs at both ratios with the derived bounds, and it drives the
+       saturation request and reads the flag
+     - ``make -C tests/unit/control both`` (each bound reached at the worst phase, and a bound one period
+       shorter fails)
+     - pass
+   * - R-m2. A new layout moves the clock insertion and the register arrivals, so an SoC timed against release
+       1.3's views would be wrong
+     - low
+     - release 1.4 ships its own views (views/release-1.4/), and the integration notes ask the SoC to retime
+       the block with them
+     - ``make check-views``, ``make check-top-timing``, sign-off ``rebuilt``
      - pass
 
 The stream unit bench of S5 first compared the design with an instance whose ``scan_en`` was 1, which also

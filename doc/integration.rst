@@ -8,8 +8,9 @@ filter of its channel, which abuts its west edge, and a range-FFT accelerator ea
 
 The pins follow the data flow, with input on the west edge and output on the east edge, and the instances are
 placed without rotation. The die is 2010.96 x 1005.48 um, fixed at the RTL freeze. Figures in these notes come
-from run routed-06 of release 1.2 unless another run is named. Release 1.3 is a metal-only ECO of that layout,
-which adds one status bit (Release 1.3 below).
+from run release-1.4 unless another run is named. Release 1.4 is a new layout, from the source, of release 1.3's
+design, in the same outline and pins (Release 1.4 below). Release 1.3 was a metal-only ECO of release 1.2's
+layout, which added one status bit.
 
 Release 1.2 replaces release 1.1 in place, with the same outline and pins, and adds two things:
 
@@ -158,28 +159,28 @@ pin of the block. Where the SoC derives ``pclk`` by division, it must deliver th
 at the ``pclk`` pin, never the undivided clock with an enable. The budgets count from the clock's mean arrival at
 the block's registers, so the SoC balances its neighbours' clocks against that arrival.
 
-Insertion delay from the clock pin to the registers, run routed-06:
+Insertion delay from the clock pin to the registers, run release-1.4:
 
 ==========  ===========================  ===============  =========  =========  ===============
 clock       corner                       insertion (ns)   mean (ns)  skew (ns)  sign-off mean
                                                                                 (ns)
 ==========  ===========================  ===============  =========  =========  ===============
-clk_core    slow, 1.08 V, 125 C          1.421 to 1.640   1.498      0.218      1.509
-clk_core    typical, 1.20 V, 25 C                                               0.980
-clk_core    fast, 1.32 V, -40 C          0.631 to 0.774   0.681      0.143      0.675
-pclk        slow, 1.08 V, 125 C          0.953 to 1.112   0.969      0.159      0.948
-pclk        typical, 1.20 V, 25 C                                               0.590
-pclk        fast, 1.32 V, -40 C          0.404 to 0.471   0.414      0.067      0.387
+clk_core    slow, 1.08 V, 125 C          1.430 to 1.568   1.483      0.138      1.490
+clk_core    typical, 1.20 V, 25 C                                               0.963
+clk_core    fast, 1.32 V, -40 C          0.622 to 0.691   0.657      0.069      0.660
+pclk        slow, 1.08 V, 125 C          0.772 to 0.902   0.810      0.130      0.787
+pclk        typical, 1.20 V, 25 C                                               0.501
+pclk        fast, 1.32 V, -40 C          0.337 to 0.396   0.353      0.058      0.340
 ==========  ===========================  ===============  =========  =========  ===============
 
 The first three figures of each row are printed by ``make check-clock`` from the flow's final timing reports,
-which cover the slow and fast corners only, over all 6,170 ``clk_core`` and 273 ``pclk`` registers. The last
+which cover the slow and fast corners only, over all 6,172 ``clk_core`` and 274 ``pclk`` registers. The last
 column is the mean clock arrival that the sign-off command reports for each corner, the typical one included.
 The two means are computed separately and differ by up to 26 ps. The Liberty views carry each tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, but not the mean arrival that the port budgets
-count from (Building the views). The committed views are built from the layout of routed-06. The minimum is the earliest
-clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.75 to
-1.12 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
+count from (Building the views). The committed views are built from the layout of release 1.4. The minimum is the earliest
+clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.74 to
+1.11 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
 tree on the maximum and on the register arrivals above.
 
 ``pclk`` must not run below 50 MHz in the functional mode, at either grade. A configuration handshake crosses both
@@ -454,21 +455,46 @@ inputs.
 - To use a spare, its input pins are taken off the tie net and connected to the new signals, in metal only. The
   cells do not move, and the free tie cells give an ECO its constant levels.
 
-The table is generated from the routed DEF of release 1.3 and its patch table by ``make eco-spare-table``,
-with each cluster's centre, the mean of its cells' centres, and the cells that the release 1.3 ECO uses and
-leaves:
+The table is generated from the routed DEF of release 1.4 by ``make spare-table``, with each cluster's centre,
+the mean of its cells' centres. Release 1.4 uses none of the 420 spares:
 
 .. include:: spare_clusters.rst
 
-.. image:: images/routed_units_eco.png
+.. image:: images/routed_units.png
 
-The picture shows the routed layout of release 1.3 with its registers shaded by their unit and the other standard
-cells by the unit of the registers or memory pins that they feed, the spare cells left in black, the spares that
-the ECO uses ringed by cluster, and the power grid and wires left out. ``make eco-picture`` draws it, and
-``make doc-picture`` draws the same picture of release 1.2 (doc/images/routed_units.png).
+The picture shows the routed layout of release 1.4 with its registers shaded by their unit and the other standard
+cells by the unit of the registers or memory pins that they feed, the spare cells in black, and the power grid
+and wires left out. ``make doc-picture`` draws it. Release 1.3's picture, with the spares of its ECO ringed, is
+doc/images/routed_units_eco.png.
+
+Release 1.4: the flag folded and laid out anew
+----------------------------------------------
+
+Release 1.4 carries release 1.3's design, STATUS.out_saturated included, with its changes folded into the
+source, and lays it out anew with the whole flow in release 1.2's floorplan. The outline, every pin (from release
+1.0's LEF), the macros, the bit slices, the 420 spare cells, the grid, the clock gating, the memory test and the
+eight chains are as before, and the LEF still equals release 1.0's (``make check-views``), so an instance of
+release 1.3 can be swapped for release 1.4 in place.
+
+The new layout moves the clock insertion and the register arrivals (the insertion table above against release
+1.2's), so the SoC must time release 1.4 with its own views, in views/release-1.4/, and not with those of
+release 1.3. The port budgets and the register map are unchanged.
+
+Other changes that the SoC sees:
+
+- The flag's three registers are ordinary scan flops on the chains and behind their clock gates, so scan reaches
+  all 6,446 registers (release 1.3 listed them as a scan loss).
+- A buffer beside the ``pclk`` port drives the roots of the ``pclk`` tree, which stood 475 to 674 um from the
+  port. The port net is now about 20 um long, and the timing models and flat timing differ by at most 3.8 ps for
+  the driving cell of the committed SDC (``make check-top-timing``, which now holds that term within 5 ps).
+- Every mixed-clock bound is given for 140/50 MHz and for 160/50 MHz (the table above). The saturation flag is
+  set within 245 ns at either grade.
 
 Release 1.3: saturation flag by ECO
 -----------------------------------
+
+Release 1.3 is commit 86151bd, and this section describes its layout. Its make targets (``make eco-*``) exist
+only at that commit.
 
 Release 1.3 adds STATUS bit 2, ``out_saturated``, as a metal-only ECO on the routed database of release 1.2.
 The bit is set when the subtractor clips either component of an output beat, reaches STATUS through a

@@ -109,7 +109,7 @@ reason = "four-phase handshake between pclk and clk_core; request and acknowledg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_sync.config_transfer*", "u_config_sync.status_transfer*"]
+from = ["u_config_sync.config_transfer*", "u_config_sync.status_transfer*", "u_config_sync.saturation_transfer"]
 reason = "transfer registers, loaded only by the handshake and read only after the request or acknowledge has passed its ric_sync"
 
 [[crossing]]
@@ -149,6 +149,11 @@ reason = "bits 23:21 of a write lie in no writable field of the register map"
 # The block has over 10,000 cells, so DRC runs the kit's main rules alone, as a release does.
 [decks]
 extra_rules = false
+
+# GOALS
+[[goal]]
+figure = "power_mw"                 # workload power at 140 MHz
+max = 60.0
 
 # HAND-OFF VIEWS
 # make views-commit copies these from the views that make views builds.

@@ -12,7 +12,11 @@ from run release-1.4 unless another run is named. Release 1.4 is a new layout, f
 design, in the same outline and pins (Release 1.4 below). Release 1.3 was a metal-only ECO of release 1.2's
 layout, which added one status bit.
 
-Release 1.2 replaces release 1.1 in place, with the same outline and pins, and adds two things:
+Release 1.4 replaces release 1.3 in place. On the workload it takes 58.1 mW and idle 5.37 mW (release 1.3: 58.5
+and 5.45 mW), and timing closes with +0.570 ns of setup and +0.095 ns of hold (run release-1.4). The SoC times it
+with its own views (Release 1.4 below).
+
+Release 1.2 replaced release 1.1 in place, with the same outline and pins, and added two things:
 
 - A memory test of all five SRAM macros at speed, started and read over APB (Memory test below). While it runs
   the core pipeline is held in reset, and afterwards the block behaves as after a core reset.
@@ -165,18 +169,18 @@ Insertion delay from the clock pin to the registers, run release-1.4:
 clock       corner                       insertion (ns)   mean (ns)  skew (ns)  sign-off mean
                                                                                 (ns)
 ==========  ===========================  ===============  =========  =========  ===============
-clk_core    slow, 1.08 V, 125 C          1.430 to 1.568   1.483      0.138      1.490
-clk_core    typical, 1.20 V, 25 C                                               0.963
-clk_core    fast, 1.32 V, -40 C          0.622 to 0.691   0.657      0.069      0.660
-pclk        slow, 1.08 V, 125 C          0.772 to 0.902   0.810      0.130      0.787
-pclk        typical, 1.20 V, 25 C                                               0.501
-pclk        fast, 1.32 V, -40 C          0.337 to 0.396   0.353      0.058      0.340
+clk_core    slow, 1.08 V, 125 C          1.430 to 1.568   1.483      0.138      1.506
+clk_core    typical, 1.20 V, 25 C                                               0.978
+clk_core    fast, 1.32 V, -40 C          0.622 to 0.691   0.657      0.069      0.673
+pclk        slow, 1.08 V, 125 C          0.772 to 0.902   0.810      0.130      0.795
+pclk        typical, 1.20 V, 25 C                                               0.510
+pclk        fast, 1.32 V, -40 C          0.337 to 0.396   0.353      0.058      0.348
 ==========  ===========================  ===============  =========  =========  ===============
 
 The first three figures of each row are printed by ``make check-clock`` from the flow's final timing reports,
 which cover the slow and fast corners only, over all 6,172 ``clk_core`` and 274 ``pclk`` registers. The last
 column is the mean clock arrival that the sign-off command reports for each corner, the typical one included.
-The two means are computed separately and differ by up to 26 ps. The Liberty views carry each tree's insertion
+The two means are computed separately and differ by up to 23 ps. The Liberty views carry each tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, but not the mean arrival that the port budgets
 count from (Building the views). The committed views are built from the layout of release 1.4. The minimum is the earliest
 clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.74 to

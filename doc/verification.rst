@@ -1170,9 +1170,10 @@ Not covered by the patched bench:
   not shown to fail again, which needs a change of the RTL.
 * Chirp 3's gap was set against this RTL's request timing to give one beat behind a running handshake; another
   RTL may not meet that case.
-* The control unit bench (``make -C tests/unit/control``) is release 1.2's and has no saturation request, so the
-  flag's handshake, its resets and the races of a clear with a set are checked by the top bench alone, and only
-  in the cases above.
+* At release 1.3 the control unit bench (``make -C tests/unit/control``) was release 1.2's and had no saturation
+  request, so the flag's handshake, its resets and the races of a clear with a set were checked by the top bench
+  alone, and only in the cases above. Release 1.4 adds them to that bench (its run ``saturation``) and tests the
+  flag's bounds from both sides at both grades (run ``bounds``).
 
 Coverage and mutants of release 1.3. The ECO configuration's whole run (eco-record-01, tree 0d28aae) reached
 99.76% of the patched RTL's lines and 99.23% of its branches. Its mutant draw equals release 1.2's mutant for
@@ -1574,9 +1575,15 @@ Not covered
   that writes keep their timing, but no case was found that the old guard broke.
 * Only two clipped beats at 7.1428 ns and one at 6.25 ns meet the idle bound, and the reads of ``STATUS`` are
   40 ns apart, so the bench shows that this latency stays under about 94 ns plus one read.
-* The handshake figure of 9 core and 13 ``pclk`` periods is the saturation bound, used here as the longest
-  handshake. The register note gives the pending-set bounds for 140 MHz and 50 MHz only, and the control unit
-  bench still holds its 48-cycle bound.
+* The top bench's handshake figure of 9 core and 13 ``pclk`` periods is release 1.3's saturation bound, used
+  as the longest handshake. It is a true but loose bound: the register note now gives the exact figures for
+  both grades (245 ns for the flag in silicon), and the control unit bench tests those from both sides.
+* The control unit bench's silicon figures are derived by its script, from the 5 ns crossing bound, and not
+  simulated; the bench reaches the simulation figures. At 160/50 MHz its fixed-phase runs see about five phase
+  families, and only its ``bounds`` and ``memtest`` runs sweep the phase. Before a phase-targeted reset it moves
+  ``pclk`` when an edge would fall within 0.3 ns of a core edge, so those near-coincident phases are left out of
+  the reset cases. The flag's bound with no handshake running is reached within 2.5 ns at 160 MHz, the others
+  within 0.5 ns. Its memory test run uses one March engine on a stand-in memory for all five slots.
 * The margins kept in core cycles are checked against sums of the register note's steps, not against the
   design's handshake as it runs.
 * At periods where the clocks meet, a read whose setup phase ends on the edge that loads a status or the

@@ -42,6 +42,11 @@ eco-record-01    0d28aae  ECO, sign-off      +0.572 (c)  0       +0.071  (f)    
 eco-drc-x-01     676a84c  DRC, extra rules   n/a         n/a     n/a     n/a        0    789,970
 eco-idle-01      676a84c  power, idle        n/a         n/a     n/a     n/a        n/a  789,970
 release-1.3      86151bd  release (fails)    +0.572 (c)  0       +0.071  (f)        0    789,970
+fold-01          d66ef08  bench, unit, fold  n/a         n/a     n/a     n/a        n/a  n/a
+trial-160-01     236b172  global route       +0.117 (h)  0       +0.330  12 (d)     n/a  not kept
+drc-extra-04     236b172  DRC, extra rules   n/a         n/a     n/a     n/a        0    786,711
+power-idle-04    259323a  power, idle        n/a         n/a     n/a     n/a        n/a  786,711
+release-1.4      ee5eafd  release (fails)    +0.570 (c)  0       +0.095  (f)        0    786,711
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -59,7 +64,10 @@ repeated the memory test unit bench in the four-state simulator on release 1.2's
 is the ECO configuration's lock, design and bench on the patched copy, eco-record-01 its whole run with
 ``--record``, and eco-drc-x-01 and eco-idle-01 the measurements beside it on the same layout, all recorded in
 runs/release-1.3.rst. Run release-1.3
-rebuilt both layouts from a clean clone of its release commit (runs/release-1.3.rst).
+rebuilt both layouts from a clean clone of its release commit (runs/release-1.3.rst). Run fold-01 compared the
+fold of release 1.3's patches with its patched copy and ran the benches on it; trial-160-01 took the release 1.4
+flow to global route at 6.25 ns; drc-extra-04 and power-idle-04 measured the release 1.4 layout in the working
+build, and release-1.4 rebuilt it from a clean clone (runs/release-1.4.rst).
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.
@@ -69,3 +77,4 @@ rebuilt both layouts from a clean clone of its release commit (runs/release-1.3.
 (e) see runs/drc-extra.rst.
 (f) the router's violations were 0; the overflow of the global routes was not recorded for these runs.
 (g) 3eeb7b2 with the first patch table and configuration uncommitted; the diff was not recorded.
+(h) the flow's own timing at the slow corner with global-route parasitics, at a period of 6.25 ns.

@@ -1,5 +1,5 @@
 trial-160-01: the release 1.4 layout's flow at 6.25 ns, to global route
-======================================================================
+=======================================================================
 
 ``make trial-160`` at commit 236b172 ran synthesis and the layout flow of release 1.4 at a core period of
 6.25 ns (``CORE_PERIOD=6.25``), in build/synth_160 and build/flow_160, in the same floorplan and with the same

@@ -6,50 +6,93 @@ stream of 12-bit I/Q beat samples into 64-sample frames at a hop of 32, transfor
 fitted line back to time and subtracts that estimate from the raw sample. Each output sample leaves 256 sample
 periods after its input arrived. It is hardened as one flat IHP SG13G2 block at 140 MHz with five SRAM macros.
 
-![Routed layout of release 1.3, cells shaded by unit, the spares that the ECO uses ringed](doc/images/routed_units_eco.png)
+![Routed layout of release 1.4, cells shaded by unit, spare cells in black](doc/images/routed_units.png)
 
-The full routed picture of release 1.2's layout, which release 1.3 keeps cell for cell, is doc/images/routed.png.
+The full routed picture is doc/images/routed.png and the global-route congestion map doc/images/congestion.png.
 
 The specification and the notes behind it are in doc/ (start at doc/index.rst), and the SoC team's notes are
-doc/integration.rst. Release 1.3 (below) adds one status bit, STATUS.out_saturated, as a metal-only ECO on
-release 1.2's routed database: 24 spare cells are wired in, no cell moves, and the outline and pins stay. Release
-1.2 added a memory test of all five SRAM macros over APB and the 420 spare cells. The `make signoff` of both
-gives SIGNOFF OPEN: every check passes but one, the mutant bar over all modules, which stays open on the same five
-survivors as release 1.1 with its reason in signoff/pending, so releases 1.3 and 1.2 are **not signed off** at the
-release bars. Release 1.0 was signed off.
+doc/integration.rst. Release 1.4 (below) folds release 1.3's saturation flag into the source and lays the design
+out anew in the same outline and pins, with the bench and every mixed-clock bound made to hold at both core
+clocks of the product line, 140 MHz and 160 MHz. Its sign-off gives SIGNOFF OPEN: every check passes but the
+mutant bar over all modules, which stays open on the same five survivors as releases 1.1 to 1.3 with its reason
+in signoff/pending, so release 1.4 is **not signed off** at the release bars. Release 1.0 was signed off.
 
 ## Targets and results
 
-Every figure below is from the whole sign-off run of signoff/sunbird_ric_eco.toml in run release-1.3, made by
-`make signoff` on a clean clone of commit 86151bd, on the layout of release 1.3 (DEF SHA-256 72fb72cb), unless the
-run column names another. That layout is release 1.2's (routed-06, DEF SHA-256 86594889) with the ECO of run
-eco-03. runs/release-1.3.rst gives setup and hold at every corner of both modes against release 1.2, runs/runs.rst
-the table of runs and runs/ the record of each. Sign-off, the flow and the timing views all read the kit's
-standard-cell Liberty, revision 0.1.4.
+Every figure below is from the whole sign-off run of signoff/sunbird_ric.toml in run release-1.4, on a clean
+clone of commit ee5eafd, on the layout of release 1.4 (DEF SHA-256 14a2f91c), unless the run column names
+another. runs/release-1.4.rst gives setup and hold at every corner of both modes against release 1.3,
+runs/runs.rst the table of runs and runs/ the record of each. Sign-off, the flow and the timing views all read the
+kit's standard-cell Liberty, revision 0.1.4.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clk_core, slow corner 1.08 V 125 C | 140 MHz, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.572 ns, extracted, propagated clocks (release 1.2: +0.572); worst path through the patch +1.055 ns | release-1.3, runs/release-1.3-patch-paths.txt |
-| hold, every mode and corner | met | +0.071 ns, fast corner (release 1.2: +0.074); worst path through the patch +0.121 ns | release-1.3 |
-| pclk | 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes | release-1.3 |
-| scan shift mode | 25 MHz on both clocks | setup +3.64 ns; all eight chains shift; three flops of the ECO off the chains (listed scan loss) | release-1.3, `make eco-checks` |
-| throughput | one sample every four cycles, sustained | 4.0 cycles a sample | release-1.3, bench `+test=workload` |
-| latency | 256 sample periods, every sample | 256 min, 256 max | release-1.3, bench `+test=workload` |
-| STATUS.out_saturated | set within its stated bound of every clipped beat, the burst's tail included | 9 `clk_core` plus 13 `pclk` periods (324 ns) bound; longest seen 225 ns; the tail's flag read after the stream stops | eco-func-01, bench `+test=saturation` |
-| port budgets | input 3.2 ns, output 3.6 ns, APB 8 ns | met, port skew 0.159 ns (release 1.2: 0.136) | release-1.3 |
-| outline | 2:1, long side east-west, 54% starting utilization | 2010.96 x 1005.48 um, release 1.0's, sized at 54%; 57.7% at the start | release-1.3 |
-| pins | input west, output east, the rest north | every pin and the outline equal to release 1.0's LEF | release-1.3, `make eco-check-views` |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; the ECO changed Metal1 to Metal5 and Via1 to Via4, and held TopVia1, TopMetal1 and the base layers | release-1.3 (frozen), `make eco-checks` |
-| placement slots | every register of the five paths within 10 um of its slot after routing | all slotted registers at 0.0 um | release-1.3, `make eco-checks` |
-| static IR drop | 3% a rail | 0.24% (2.8 mV) | release-1.3 |
-| DRC, LVS, antennas | clean | clean, on the kit's main rules and on its extra rules | release-1.3, eco-drc-x-01 |
-| size | about 31,000 cells and five macros as placed (estimate) | 36,968 synthesized, 46,208 placed at `ENGINE_WIDTH` 14, 396 spares left | width-01, release-1.3 |
-| scan and clock gating | full scan, clock gating throughout (at least 90% of registers behind a gate) | 6,443 scan flops in eight chains; 6,292 of 6,446 registers (97.6%) behind 61 clock gates | release-1.3, `make eco-checks` |
-| memory test | all five macros at speed over APB, March C- or stronger | March C- with three mask elements, 3,589 cycles (25.6 us) for any selection | routed-06, `make -C tests/unit/memtest` |
-| power, workload | 60.0 mW or less | 58.5 mW (release 1.2: 58.5) | release-1.3 |
-| power, idle | 10 mW or less | 5.45 mW (release 1.2: 5.45) | eco-idle-01 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | **25 of 30** (open, the same draw as release 1.2) and 15 of 20; 99.8% lines, 99.2% branches | release-1.3 |
-| hand-off views | GDS, LEF, slow- and fast-corner Liberty, netlist, placement script, slot report | all built by `make eco-views`, committed in views/release-1.3/ | `make eco-check-views`, `make check-top-timing` |
+| clk_core, slow corner 1.08 V 125 C | 140 MHz, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.570 ns, extracted, propagated clocks (release 1.3: +0.572) | release-1.4 |
+| hold, every mode and corner | met | +0.095 ns, fast corner (release 1.3: +0.071, release 1.2: +0.074) | release-1.4 |
+| pclk | 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes | release-1.4 |
+| scan shift mode | 25 MHz on both clocks | met; all eight chains shift; every register on a chain (6,446) | release-1.4, `make scan-check` |
+| throughput | one sample every four cycles, sustained | 4.0 cycles a sample | release-1.4, bench `+test=workload` |
+| latency | 256 sample periods, every sample | 256 min, 256 max | release-1.4, bench `+test=workload` |
+| bench at both grades | every run at 7.1428 ns and 6.25 ns | 12 of 12 runs bit-exact at each period in both simulators | `make bench_periods`, `make bench_sim_periods` |
+| mixed-clock bounds | stated for 140/50 and 160/50 MHz, tested two-sided | each reached at the worst phase, one period shorter fails; pending set 41 and 47 cycles against 79; flag within 245 ns | `make -C tests/unit/control both` |
+| port budgets | input 3.2 ns, output 3.6 ns, APB 8 ns | met, port skew 0.066 ns (release 1.3: 0.159) | release-1.4 |
+| outline | 2:1, long side east-west, 54% starting utilization | 2010.96 x 1005.48 um, release 1.0's | release-1.4 |
+| pins | input west, output east, the rest north | every pin and the outline equal to release 1.0's LEF | release-1.4, `make check-views` |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified | release-1.4 |
+| placement slots | every register of the five paths within 10 um of its slot after routing | all slotted registers at 0.0 um | release-1.4, `make slot-report` |
+| static IR drop | 3% a rail | 0.17% (2.0 mV) | release-1.4 |
+| DRC, LVS, antennas | clean | clean, on the kit's main rules and on its extra rules | release-1.4, drc-extra-04 |
+| size | about 31,000 cells and five macros as placed (estimate) | 36,968 synthesized, 45,982 placed at `ENGINE_WIDTH` 14, 420 spares | release-1.4 |
+| scan and clock gating | full scan, clock gating throughout (at least 90% of registers behind a gate) | 6,446 scan flops in eight chains; 6,292 of 6,446 registers (97.6%) behind 61 clock gates | release-1.4, `make check-clock` |
+| memory test | all five macros at speed over APB, March C- or stronger | March C- with three mask elements, 3,589 cycles (25.6 us at 140 MHz, 22.4 us at 160 MHz) | routed-06, `make -C tests/unit/control both` |
+| power, workload | 60.0 mW or less | 58.05 mW (release 1.3: 58.46) | release-1.4 |
+| power, idle | 10 mW or less | 5.37 mW (release 1.3: 5.45), window from the bench's figures | power-idle-04 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | **25 of 30** (open, the same draw as release 1.3) and 15 of 20; 99.8% lines, 99.2% branches | release-1.4 |
+| hand-off views | GDS, LEF, slow- and fast-corner Liberty, netlist, placement script, slot report | all built by `make views`, committed in views/release-1.4/ | `make check-views`, `make check-top-timing` |
+| 160 MHz trial | measured only, to global route | no failing endpoint at 6.25 ns in the flow's timing; worst +0.117 ns, on the engine's multiplier trees | trial-160-01 |
+
+## Release 1.4
+
+Release 1.4 is commit ee5eafd; the commits after it add records and documents only. It folds release 1.3's
+patches into the source and lays the design out anew with the whole flow in release 1.2's floorplan, in the same
+outline and pins. The sign-off run on a clean clone gave SIGNOFF OPEN with 29 checks passed and the mutant bar
+open, and `signoff run --release` gave SIGNOFF FAIL on that one item (runs/release-1.4.rst).
+
+Closed:
+- The fold: every file that release 1.3's patches name (RTL, constraints, model, model unit tests, bench) is in the
+  source, tests/cases/ is regenerated, and `make fold-check` finds the fold commit d66ef08 equal to release 1.3's
+  patched copy, 92 files; the folded design is proved equal to release 1.3's patched RTL (run fold-01). All
+  twelve bench runs in both simulators and every unit bench passed before anything else changed. eco/ and the ECO
+  configurations left the main line; release 1.3 builds from 86151bd.
+- The bench at both clock ratios: all twelve runs pass bit-exact at 7.1428 ns and 6.25 ns in both simulators
+  (`make bench_periods`, `make bench_sim_periods`, both in CI). The mid-stream memory test plans its write phase
+  from the two clocks' edges, every bound that mixes the clocks is computed from both periods, and the ratio
+  dependences found are tabled in doc/verification.rst (Release 1.4: both clock ratios). `idle_gap` prints its
+  idle window as figures, and the idle power run takes its window from them.
+- Mixed-clock bounds for both grades: every bound of the register note, the 79-cycle deadline, the flag's bound,
+  the memory test time and the reset guard are derived for 140/50 and 160/50 MHz with the least `pclk` for each
+  (register note, Handshake times; integration notes). The control unit bench runs at both ratios with the
+  derived bounds, reaches each at the worst phase and fails with one period taken off, and drives the saturation
+  request. No bound fails at 160/50 MHz: a set loaded behind a running handshake takes at most 47 cycles in
+  silicon against 79, and the flag is set within 245 ns.
+- The layout at 140 MHz (table above): the core period is `CORE_PERIOD`, set by the flow settings and each
+  sign-off mode, and the slew limit is a tenth of it in both modes; a buffer beside the `pclk` port drives its
+  tree, and the timing models' clock-port term is held within 5 ps (3.8 ps at most); hold repair at 0.13 ns
+  gives back the hold margin (+0.095 ns against +0.071); clock skew 0.149 ns (release 1.3: 0.328) and port skew
+  0.066 ns (0.159). The flag's three flops are scan flops on the chains, behind their clock gates, which closes
+  release 1.3's scan loss.
+- The 160 MHz trial to global route (runs/trial-160-01.rst), and the review rows R1, R3, R4, R-m1 and R-m2.
+
+Open or limited:
+- Mutants over all modules: 25 of 30 caught, 26 asked (signoff/pending), the same five survivors as releases 1.1
+  to 1.3. So `signoff run --release` does not pass, and release 1.4 is not signed off at the release bars.
+- The fold missed one entry of release 1.3's ECO configuration at first (the saturation mark among the qualified
+  crossings); the first sign-off run failed on it and the configuration was mended before the record run.
+- Shift-mode setup fell from +3.64 to +2.84 ns on the memory test selection's 5 ns crossing bound (met).
+- The idle window starts 700 slots after the last input sample, a figure from power-idle-02; the bench can't see
+  the units' flush, so the idle power is its only check.
+- The 160 MHz grade is measured to global route only, with the flow's timing; its sign-off is release 2.0's.
+- CI took 3,037 s on a clean clone while sign-off runs shared the machine; alone it took ABOUT_CI.
 
 ## Release 1.3
 
@@ -227,21 +270,23 @@ The README's test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the unit benches, the sign-off groups lock, design, bench, mutants and coverage, synthesis, the layout flow
-through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, the early
-sign-off run on the placed layout, and the release 1.3 configuration's lock, design and bench on the patched copy
-(18 minutes on a clean clone of 86151bd with an empty HOME). `make signoff` builds the rest: release
-1.2's layout from the clock trees to the GDS and the views, the project's own checks and the whole sign-off of
-signoff/sunbird_ric.toml, then the release 1.3 ECO on that database, its checks, views, equivalence proof and the
-whole sign-off of signoff/sunbird_ric_eco.toml (48 minutes on a clean clone of 86151bd); it runs outside CI. `make drc-extra`,
-`make power-idle`, `make eco-drc-extra`, `make eco-power-idle` and `make signoff-platform-lib` run the
-measurements beside sign-off. build/ holds every result.
+It runs the unit benches (the control bench at both grades), the twelve bench runs at 7.1428 ns and 6.25 ns in
+both simulators, the sign-off groups lock, design, bench, mutants and coverage, synthesis, the layout flow
+through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early
+sign-off run on the placed layout. `make signoff` builds the rest: the layout from the clock trees to the GDS and
+the views, the project's own checks, the whole sign-off of signoff/sunbird_ric.toml and the check of the timing
+models against that run; it runs outside CI. `make drc-extra`, `make power-idle` and `make signoff-platform-lib`
+run the measurements beside sign-off, `make trial-160` the 160 MHz trial and `make fold-check` the comparison
+of the fold with release 1.3. build/ holds every result.
+
+Each release builds from its own commit with `make signoff`: release 1.4 from ee5eafd, release 1.3 from 86151bd
+(its ECO with `make signoff` there, which runs `make eco-signoff`), release 1.2 from c417fcc, release 1.1 from
+af2ce16 and release 1.0 from 06eb520. Their views are in views/release-1.x/.
 
 Tools this project needs: the `signoff` command (the sign-off), the synthesis tool, the router, the simulator and
 the equivalence checker named in tools/README.rst, with Verilator, OpenROAD and OpenSTA, KLayout, Python 3 with
 NumPy and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's IHP platform in `$FLOW_HOME`. Only SIGNOFF
-PASS from `signoff run signoff/sunbird_ric_eco.toml` (release 1.3) or `signoff run signoff/sunbird_ric.toml`
-(release 1.2 and before) is signed off.
+PASS from `signoff run signoff/sunbird_ric.toml` is signed off.
 
 ## Layout of the repository
 
@@ -252,10 +297,9 @@ PASS from `signoff run signoff/sunbird_ric_eco.toml` (release 1.3) or `signoff r
 | model/ | the Python reference model and the vector generator |
 | tests/ | unit benches, the scan check and the generated bench cases |
 | flow/ | constraints by mode, the layout scripts and the views script |
-| views/ | the committed small hand-off views (LEF, Liberty, SDC) of release 1.2, generated by `make views-commit`, and those of release 1.3 in views/release-1.3/ (`make eco-views-commit`) |
-| eco/ | the release 1.3 ECO: patches applied to a copy, the patch table, the ECO script and its make include |
+| views/ | the committed small hand-off views (LEF, Liberty, SDC) of each release in views/release-1.x/; release 1.4's are generated by `make views-commit` |
 | tools/ | everything specific to the tools |
 | scripts/ | the floorplan, slot, clock and view checks, and the worst-path excerpts |
-| signoff/ | the sign-off configurations of release 1.2 and of the release 1.3 ECO, their locked limits, and the configurations for the measurements beside them |
+| signoff/ | the sign-off configuration, its locked limits, the configuration for the measurements beside it, and the pending rows |
 | doc/ | the specification, interface and integration notes, review table |
 | runs/ | the table of runs and the records of runs that decided something |

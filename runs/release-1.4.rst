@@ -17,8 +17,12 @@ compared the limits:
 - ``signoff run signoff/sunbird_ric.toml --record`` at 8ed065d, on the same build: SIGNOFF OPEN, 29 passed, the
   mutant bar open under the pending row, 19 figures written to runs/signoff.csv (1,048 s). Commit ee5eafd holds
   them.
-- ``make check-top-timing SIGNOFF_RUN=build/signoff/sunbird_ric``: RESULT_TOP.
-- ``signoff run signoff/sunbird_ric.toml --release`` at ee5eafd: RESULT_RELEASE.
+- ``make check-top-timing SIGNOFF_RUN=build/signoff/sunbird_ric``: all passed. The clock-port term of the
+  committed SDC is 1.3 to 3.8 ps (limit 5 ps; 24 ps for ``pclk`` at release 1.3), the models stay within 10 ps of
+  flat timing after it, and flat timing equals the sign-off run's port slacks within 5 ps.
+- ``signoff run signoff/sunbird_ric.toml --release`` at ee5eafd: SIGNOFF FAIL on the mutant bar alone, 30
+  passed, record 21 of 21 against the recorded figures (1,113 s). Its verdict lines are below, and its worst
+  paths are cut in runs/release-1.4-paths.txt (``scripts/path_excerpts.py`` on the run's timing folder).
 
 Release 1.4 is therefore not signed off at the release bars, for the mutant bar alone. Its draw is the same five
 survivors as releases 1.1 to 1.3 (3, 5, 6, 11 and 15, none in the saturation flag's logic), so their arguments in
@@ -30,8 +34,8 @@ Figures against release 1.3
 ========================  ===============  ===============  ====================================================
 figure                    release 1.3      release 1.4      cause of the change
 ========================  ===============  ===============  ====================================================
-setup, slow, func         +0.5717 ns       +0.5699 ns       a new layout; the worst path is still the engine's
-                                                            multiplier tree
+setup, slow, func         +0.5717 ns       +0.5699 ns       a new layout; the worst path is now the frame
+                                                            memory's test engine address count (18 cells)
 hold, fast                +0.0714 ns       +0.0947 ns       hold repair at a 0.13 ns margin (six scan hops had
                                                             59 to 71 ps at 0.1)
 hold, slow, func          +0.284 ns        +0.379 ns        the same
@@ -73,43 +77,43 @@ Measurements beside sign-off, on the same layout in the working build (DEF ``14a
 - power-idle-04: ``signoff run signoff/sunbird_ric_extra.toml --only power``: 5.374 mW, activity counted from
   66,081.4 to 71,359.3 ns of ``idle_gap``, the window that the run printed.
 
-The record run's verdict lines, as printed::
+The release run's verdict lines, as printed::
 
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
     PASS  rebuilt      6 of 6 items passed, 1 s
     PASS  design       14 of 14 items passed, 7 s
-    PASS  size         2 of 2 items passed, 13 s
-    PASS  placement    3 of 3 items passed, 35 s
-    PASS  structure    7 of 7 items passed, 60 s
-    PASS  grid         7 of 7 items passed, 66 s
-    PASS  antenna      1 of 1 items passed, 90 s
-    PASS  crossings    8 of 8 items passed, 133 s
-    PASS  equiv        6 of 6 items passed, 142 s
-    PASS  parasitics   3 of 3 items passed, 156 s
-    PASS  electrical   19 of 19 items passed, 157 s
-    PASS  corners      12 of 12 items passed, 164 s
-    PASS  slack        39 of 39 items passed, 166 s
-    PASS  exceptions   3 of 3 items passed, 355 s
-    PASS  clocks       16 of 16 items passed, 356 s
-    PASS  constrained  19 of 19 items passed, 356 s
-    PASS  sdc          21 of 21 items passed, 357 s
-    PASS  bench        16 of 16 items passed, 445 s
-    PASS  power        4 of 4 items passed, 573 s
-    PASS  rtl          6 of 6 items passed, 604 s
-    PASS  macros       11 of 11 items passed, 610 s
-    PASS  coverage     3 of 3 items passed, 631 s
-    PASS  ir           2 of 2 items passed, 779 s
-    PASS  routing      6 of 6 items passed, 781 s
-    PASS  gatesim      24 of 24 items passed, 861 s
-    PASS  drc          3 of 3 items passed, 896 s
-    OPEN  mutants      1 of 2 items passed, 1033 s
-    PASS  lvs          11 of 11 items passed, 1036 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  placement    3 of 3 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 75 s
+    PASS  antenna      1 of 1 items passed, 88 s
+    PASS  crossings    8 of 8 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  bench        16 of 16 items passed, 337 s
+    PASS  electrical   19 of 19 items passed, 374 s
+    PASS  parasitics   3 of 3 items passed, 375 s
+    PASS  slack        39 of 39 items passed, 379 s
+    PASS  corners      12 of 12 items passed, 379 s
+    PASS  coverage     3 of 3 items passed, 388 s
+    PASS  macros       11 of 11 items passed, 494 s
+    PASS  exceptions   3 of 3 items passed, 645 s
+    PASS  clocks       16 of 16 items passed, 646 s
+    PASS  constrained  19 of 19 items passed, 646 s
+    PASS  sdc          21 of 21 items passed, 646 s
+    PASS  lvs          11 of 11 items passed, 844 s
+    PASS  drc          3 of 3 items passed, 853 s
+    PASS  routing      6 of 6 items passed, 897 s
+    PASS  power        4 of 4 items passed, 902 s
+    PASS  rtl          6 of 6 items passed, 905 s
+    PASS  gatesim      24 of 24 items passed, 926 s
+    PASS  ir           2 of 2 items passed, 1034 s
+    FAIL  mutants      1 of 2 items passed, 1104 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        6 of 6 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       19 figures were written to runs/signoff.csv, not compared
-    SIGNOFF OPEN sunbird_ric (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL sunbird_ric (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
 
 Not run or not checked: density rules (no metal fill), DRC and LVS inside the kit's SRAM macros (black boxes),
 glitch power, and the 160 MHz grade beyond trial-160-01.

@@ -81,7 +81,8 @@ Closed:
   gives back the hold margin (+0.095 ns against +0.071); clock skew 0.149 ns (release 1.3: 0.328) and port skew
   0.066 ns (0.159). The flag's three flops are scan flops on the chains, behind their clock gates, which closes
   release 1.3's scan loss.
-- The 160 MHz trial to global route (runs/trial-160-01.rst), and the review rows R1, R3, R4, R-m1 and R-m2.
+- The 160 MHz trial to global route (runs/trial-160-01.rst), the review rows R1, R3, R4, R-m1 and R-m2, worst-path
+  excerpts of the release run (runs/release-1.4-paths.txt), views in views/release-1.4/ and the unit picture above.
 
 Open or limited:
 - Mutants over all modules: 25 of 30 caught, 26 asked (signoff/pending), the same five survivors as releases 1.1

@@ -1,7 +1,7 @@
 release-1.3: make signoff and the release run at commit 86151bd
 ===============================================================
 
-Release 1.3 is commit 86151bd. From a clean clone of it, beside the project's shared folder so that the lock
+Release 1.3 is commit 86151bd. From a clean clone of it, placed so that the lock
 check compared the limits, ``make signoff`` rebuilt release 1.2's block to GDS and its views, ran the project's
 checks and release 1.2's whole sign-off, then made the patched synthesis and the ECO on the rebuilt database,
 ran the project's checks, views and equivalence proof on the patched layout, the whole sign-off of the ECO's

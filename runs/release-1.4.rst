@@ -6,7 +6,7 @@ design at 140 MHz in release 1.2's floorplan, with the core period a variable of
 the ``pclk`` port and hold repair at a 0.13 ns margin. The flow is deterministic: the working build, the trial
 folder build/flow_h13 and a clean clone gave the same DEF bit for bit.
 
-How the runs went, on a clean clone in /work/r14 beside the project's shared folder, so that the lock check
+How the runs went, on a clean clone where the lock check
 compared the limits:
 
 - ``make signoff`` at 259323a built every stage from the committed files and passed every project check

@@ -93,7 +93,8 @@ Open or limited:
 - The idle window starts 700 slots after the last input sample, a figure from power-idle-02; the bench can't see
   the units' flush, so the idle power is its only check.
 - The 160 MHz grade is measured to global route only, with the flow's timing; its sign-off is release 2.0's.
-- CI took 3,037 s on a clean clone while sign-off runs shared the machine; alone it took ABOUT_CI.
+- CI takes 1,594 s (27 minutes) on a clean clone of d3de2ed with an empty HOME, over the aim of 20 minutes: the
+  twelve runs at both periods in both simulators add about 6 minutes.
 
 ## Release 1.3
 

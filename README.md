@@ -53,7 +53,8 @@ kit's standard-cell Liberty, revision 0.1.4.
 
 ## Release 1.4
 
-Release 1.4 is commit ee5eafd; the commits after it add records and documents only. It folds release 1.3's
+Release 1.4 is commit ee5eafd; the commits after it add records and documents, and d3de2ed builds the
+project's own bench without C++ optimization (compiler flags only; sign-off builds its own). It folds release 1.3's
 patches into the source and lays the design out anew with the whole flow in release 1.2's floorplan, in the same
 outline and pins. The sign-off run on a clean clone gave SIGNOFF OPEN with 29 checks passed and the mutant bar
 open, and `signoff run --release` gave SIGNOFF FAIL on that one item (runs/release-1.4.rst).

@@ -30,20 +30,22 @@ SIM_NETLIST_OPTIONS ?= +nospecify
 SYNTH_DIR ?= build/synth$(if $(filter-out $(ENGINE_WIDTH_DEFAULT),$(ENGINE_WIDTH)),_w$(ENGINE_WIDTH))
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAMP := $(SYNTH_DIR)/stamp
+# The clk_core period that synthesis maps at: the flow settings' SYNTH_CORE_PERIOD where they give one
+SYNTH_PERIOD = $(or $(SYNTH_CORE_PERIOD),$(CORE_PERIOD))
 
 .PHONY: synth synth-inputs
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_STAMP): $(RTL_FILES) $(SDC_FILES) tools/synthesis.tcl synth-inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out synth-inputs,$^); echo '$(TOP) $(RTL_FILES) $(PDK_ROOT) ENGINE_WIDTH=$(ENGINE_WIDTH) CORE_PERIOD=$(CORE_PERIOD)'; $(SYNTHESIS) --version; } \
+	@{ sha256sum $(filter-out synth-inputs,$^); echo '$(TOP) $(RTL_FILES) $(PDK_ROOT) ENGINE_WIDTH=$(ENGINE_WIDTH) CORE_PERIOD=$(SYNTH_PERIOD)'; $(SYNTHESIS) --version; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	@start=$$(date +%s); \
-	$(SYNTHESIS) tools/synthesis.tcl top $(TOP) out $(SYNTH_DIR) sdc $(SDC_FUNC) threads $(TOOL_THREADS) \
+	CORE_PERIOD=$(SYNTH_PERIOD) $(SYNTHESIS) tools/synthesis.tcl top $(TOP) out $(SYNTH_DIR) sdc $(SDC_FUNC) threads $(TOOL_THREADS) \
 	  parameters "ENGINE_WIDTH=$(ENGINE_WIDTH)" files "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "synthesis: $$(( $$(date +%s) - start )) s" >> $(SYNTH_DIR)/synth.log
 	@grep -E "FLOW-040|PROOF-001|^synthesis:" $(SYNTH_DIR)/synth.log

@@ -1,8 +1,9 @@
 # Drives every pin whose name matches pin_name (a glob) that hangs on net, directly or behind buffers, by a new
 # tree of buffers clustered by position, with at most fanout loads on each buffer. The old buffers go; other
 # loads stay on net.
-# Masters are given by level from the leaves up, and the last one serves every higher level. With a reach (um), the
-# tree ends in one buffer at the driver or port, and a load of it that lies farther away gets a chain of repeaters.
+# Masters are given by level from the leaves up, and the last one serves every higher level. With a reach (um), no
+# leaf buffer's loads spread over more than the reach (half the perimeter of their box), and the tree ends in one
+# buffer at the driver or port, and a load of it that lies farther away gets a chain of repeaters.
 proc buffer_tree {net pin_name masters fanout prefix {reach 0}} {
   set block [ord::get_db_block]
 
@@ -39,12 +40,13 @@ proc buffer_tree {net pin_name masters fanout prefix {reach 0}} {
   }
 
   # TREE
+  set span [expr {round($reach * [$block getDbUnitsPerMicron])}]
   set count 0
   set level 0
-  while {[llength $items] > $fanout} {
+  while {[llength $items] > $fanout || ($level == 0 && $span > 0 && [llength $items] > 1 && [spread $items] > $span)} {
     set master [lindex $masters [expr {min($level, [llength $masters] - 1)}]]
     set next {}
-    foreach group [clusters $items $fanout] {
+    foreach group [clusters $items $fanout [expr {$level == 0 ? $span : 0}]] {
       set x 0
       set y 0
       foreach item $group {
@@ -115,9 +117,17 @@ proc is_buffer {inst} {
   return [expr {[llength $signals] == 2 && [$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL"}]
 }
 
-# Groups of at most size items, by halving the set across its longer side until each part is small enough.
-proc clusters {items size} {
-  if {[llength $items] <= $size} {
+# Half the perimeter of the box around the items
+proc spread {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Groups of at most size items, by halving the set across its longer side until each part is small enough and,
+# with a span (database units), until no part spreads over more than the span.
+proc clusters {items size {span 0}} {
+  if {[llength $items] <= 1 || ([llength $items] <= $size && ($span <= 0 || [spread $items] <= $span))} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 1}]
@@ -125,8 +135,13 @@ proc clusters {items size} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set items [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-  set half [expr {int(ceil([llength $items] / double($size) / 2)) * $size}]
-  return [concat [clusters [lrange $items 0 [expr {$half - 1}]] $size] [clusters [lrange $items $half end] $size]]
+  if {[llength $items] <= $size} {
+    set half [expr {([llength $items] + 1) / 2}]
+  } else {
+    set half [expr {int(ceil([llength $items] / double($size) / 2)) * $size}]
+  }
+  return [concat [clusters [lrange $items 0 [expr {$half - 1}]] $size $span] \
+                 [clusters [lrange $items $half end] $size $span]]
 }
 
 # Inverters that hang on net or behind its buffers. Their outputs are held by case analysis as the net is, so

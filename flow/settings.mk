@@ -5,8 +5,15 @@ export DESIGN_NAME = sunbird_ric
 export FLOW_DIR ?= build/flow
 export NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/$(DESIGN_NAME).v)
 export SDC_FILE ?= flow/sunbird_ric_func.sdc
-# Functional clk_core period of the speed grade, which the constraints read
-export CORE_PERIOD ?= 7.1428
+# Functional clk_core period of the speed grade, which the constraints read. The layout is closed at the 160 MHz
+# grade and signed off at both grades.
+export CORE_PERIOD ?= 6.25
+# Synthesis maps at the 140 MHz grade's period and the layout closes 6.25 ns. Synthesis times with ideal clocks,
+# so at 6.25 ns it takes the memories' reads (5.4 to 5.6 ns from clock to output) and the output ports for misses
+# that the memories' early clock and the tree's latency remove in the layout. Mapped at 6.25 ns the same flow met
+# 6.25 ns at sign-off with 0.110 ns of setup, and drew 68.33 mW at 160 MHz and 59.86 mW at 140 MHz; mapped at
+# 7.1428 ns it met with 0.120 ns, and drew 65.69 and 57.55 mW (runs closure-01 and closure-02).
+export SYNTH_CORE_PERIOD ?= 7.1428
 
 IHP_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -1,3 +1,4 @@
+# The 140 MHz grade. signoff/sunbird_ric_160.toml signs off the 160 MHz grade on the same routed layout.
 include = "signoff/sunbird_ric.limits.toml"
 design = "design.json"
 
@@ -158,13 +159,13 @@ max = 60.0
 # HAND-OFF VIEWS
 # make views-commit copies these from the views that make views builds.
 [[rebuilt]]
-committed = "views/release-1.4/sunbird_ric.lef"
-built = "build/flow/views/sunbird_ric.lef"
+committed = "views/release-2.0/sunbird_ric.lef"
+built = "build/flow/views_140/sunbird_ric.lef"
 
 [[rebuilt]]
-committed = "views/release-1.4/*.lib"
-built = "build/flow/views/*.lib"
+committed = "views/release-2.0/140/*.lib"
+built = "build/flow/views_140/*.lib"
 
 [[rebuilt]]
-committed = "views/release-1.4/*.sdc"
-built = "build/flow/views/*.sdc"
+committed = "views/release-2.0/140/*.sdc"
+built = "build/flow/views_140/*.sdc"

@@ -55,3 +55,8 @@ to_ns = "idle_end_ns"
 
 [decks]
 extra_rules = true
+
+# GOALS
+[[goal]]
+figure = "power_mw"                 # idle power at 140 MHz, in the idle run of make power-idle-140
+max = 10.0

@@ -1,7 +1,7 @@
 Constraints
 ===========
 
-Sunbird-RIC has two clocks, ``clk_core`` (140 MHz) for the whole processing pipeline and ``pclk`` (50 MHz) for
+Sunbird-RIC has two clocks, ``clk_core`` (160 MHz or 140 MHz, by speed grade) for the whole processing pipeline and ``pclk`` (50 MHz) for
 the APB register file, with no phase relation between them. Signals cross only through the configuration
 handshake of ``ric_config_sync``. We time two modes, functional and scan shift, each with a separate SDC file
 (``flow/sunbird_ric_func.sdc`` and ``flow/sunbird_ric_shift.sdc``). Both set the periods and the test pins of
@@ -15,15 +15,26 @@ The periods and uncertainties are those of the specification's limits. In shift 
 25 MHz.
 
 The functional ``clk_core`` period belongs to the speed grade, so the constraints read it as ``CORE_PERIOD``
-(``flow/sunbird_ric_grade.sdc``), which both modes source first. The flow settings export it (7.1428 ns for the
-140 MHz grade of release 1.x) and each sign-off mode sets it among its vars, so synthesis, the layout, the views
-and sign-off all take the period of one grade. A file that reads the constraints without it stops. The 160 MHz
-grade sets 6.25 ns. The port budgets stay in nanoseconds at both grades, because the neighbouring blocks set them.
+(``flow/sunbird_ric_grade.sdc``), which both modes source first. A file that reads the constraints without it
+stops. The port budgets stay in nanoseconds at both grades, because the neighbouring blocks set them, so the
+input and output paths keep 3.05 ns and 2.65 ns inside the block at 160 MHz.
+
+From release 2.0 one layout serves both grades. The flow settings export 6.25 ns, so the layout is built and
+repaired at the 160 MHz grade, and each sign-off configuration sets its grade's period among its modes' vars:
+6.25 ns in ``signoff/sunbird_ric_160.toml`` and 7.1428 ns in ``signoff/sunbird_ric.toml``. The timing views are
+written for each grade at its own period (``views/release-2.0/160/`` and ``views/release-2.0/140/``).
+
+Synthesis maps at 7.1428 ns (``SYNTH_CORE_PERIOD``). It times with ideal clocks, so at 6.25 ns it counts the
+memories' reads (5.4 to 5.6 ns from clock to output at the slow corner) and the output ports as misses that the
+memories' early clock branch and the tree's latency remove in the layout, and it spends cells on them. Mapped at
+6.25 ns, the layout met 6.25 ns at sign-off with 0.110 ns of setup and drew 68.33 mW at 160 MHz (run
+closure-01); mapped at 7.1428 ns it met with 0.120 ns and drew 65.69 mW (run closure-02). The layout's repair
+closes the difference against the 6.25 ns constraints.
 
 ========  ===============  ==========  =========================  ========================
 clock     functional (ns)  shift (ns)  setup uncertainty (ns)     hold uncertainty (ns)
 ========  ===============  ==========  =========================  ========================
-clk_core  7.1428           40.0        0.2                        0.05
+clk_core  6.25 or 7.1428    40.0        0.2                        0.05
 pclk      20.0             40.0        0.6                        0.05
 ========  ===============  ==========  =========================  ========================
 

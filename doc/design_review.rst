@@ -8,9 +8,9 @@ onwards from the project's own runs. Rows G1 to G4 come from the project's own r
 clock gating added after release 1.0, and rows M1 to M4 from those of the memory test added after release 1.1;
 no separate review of the memory test plan was held. Rows E1 to E7 come from the project's own runs and benches
 of the saturation flag that release 1.3 adds as a metal-only ECO; its plan had no separate review either. Rows
-R1, R3, R4, R-m1 and R-m2 come from the review of the release 2.0 plan, for the findings that release 1.4
-covers. Of its findings 2 and 5, release 1.4 makes the core period a variable of the constraints, set by each
-configuration; the second configuration and any added engine stage belong to release 2.0. Rows C1 and C2 come from a review of the frozen design, which worked cases
+R1 to R5 and R-m1 to R-m5 come from the review of the release 2.0 plan: R1, R3, R4, R-m1 and R-m2 for the
+findings that release 1.4 covers, and R2, R5 and R-m3 to R-m5 for those of release 2.0, the second configuration,
+the stage budget, the closure gap, the power margin and the equivalence entries. Rows C1 and C2 come from a review of the frozen design, which worked cases
 through the tracker rules, and they are the reason for the tracker's change after the RTL freeze.
 Every fix is in the specification, and each row names the check that covers it: a testbench run by its ``+test``
 name, a unit test by its make target, or the model check (``make model-check``).
@@ -278,14 +278,55 @@ name, a unit test by its make target, or the model check (``make model-check``).
      - high
      - the run plans the write phase from both clocks' edge times and lays out the fourth chirp's beat pairs to
        it; every bound that adds ``clk_core`` and ``pclk`` periods is computed from both periods
-     - ``make bench_periods`` and ``make bench_sim_periods`` (twelve runs at 7.1428 and 6.25 ns) in CI,
-       ``+test=stream``
+     - the twelve runs at 7.1428 and 6.25 ns: ``make bench_sim_periods`` and sign-off's bench under both
+       configurations in CI, ``make bench_periods`` in ``make signoff``; ``+test=stream``
      - pass
    * - R3. The idle power window was fixed at 66,200 to 71,400 ns, which falls inside chirp 3 at 6.25 ns
      - high
      - ``+test=idle_gap`` prints its idle window as ``idle_start_ns`` and ``idle_end_ns``, checks that no beat and
        no APB transfer falls in it, and the idle power run names the figures
-     - ``make power-idle``, ``+test=idle_gap`` at both periods
+     - ``make power-idle-160`` and ``make power-idle-140``, ``+test=idle_gap`` at both periods
+     - pass
+   * - R2. Both grades would read one functional SDC with a fixed period and compare the same views, so the
+       140 MHz workload would be measured at 160 MHz (about 66.9 mW against 60.0 mW) and one grade's views
+       would fail
+     - high
+     - the core period is ``CORE_PERIOD``, set among each mode's vars; signoff/sunbird_ric_160.toml signs off the
+       160 MHz grade on the same layout with its own design file (``clk_core`` at 6.25 ns), goals and views,
+       and signoff/sunbird_ric.toml the 140 MHz grade; each grade's power, idle power and timing views are its
+       own (views/release-2.0/160/ and views/release-2.0/140/)
+     - both configurations' sign-off runs on one layout (run release-2.0), each with ``rebuilt`` on its own
+       views and its power at its own period; lock, design and bench of both in CI
+     - pass
+   * - R5. "No stage is added" was stricter than the specification's schedule, which holds for an engine
+       latency of 75 to 106 cycles with the block's latency unchanged
+     - medium
+     - a stage may be added within that budget, with the schedule derived again; none was needed, since the
+       multiplier paths met 6.25 ns at sign-off with the engine as it was (run closure-02), so the engine
+       latency and the schedule are unchanged
+     - the locked bench's latency figures, 256 sample periods for every sample, in sign-off's bench at both
+       grades; setup at 160 MHz in run release-2.0
+     - pass
+   * - R-m3. The closure gap could exceed routed-06's 0.32 ns, since earlier layouts ranged from +0.11 to
+       +0.75 ns at 140 MHz
+     - low
+     - the layout is built at 6.25 ns and judged by sign-off at 160 MHz before the release; trial-160-01's
+       estimate came from the 140 MHz netlist (its record's correction)
+     - runs closure-01 (+0.110 ns) and closure-02 (+0.120 ns), setup at 160 MHz in run release-2.0
+     - pass
+   * - R-m4. The power margin is about 1.6 mW at each grade, and sizing for 160 MHz costs power at both
+     - low
+     - each grade's workload and idle power are measured on the one layout at its own period, tabled by class
+       and unit against release 1.4; synthesis maps at 7.1428 ns, which gave back 2.6 mW at 160 MHz and 2.3 mW
+       at 140 MHz against a synthesis at 6.25 ns
+     - runs closure-01 (68.33 and 59.86 mW, margins of 0.17 and 0.14 mW) and closure-02 (65.69 and 57.55 mW);
+       both configurations' ``goals`` in run release-2.0
+     - pass
+   * - R-m5. Registers duplicated in the RTL for fan-out need their equivalence entries
+     - low
+     - no register was duplicated: the RTL is release 1.4's, and the one ``[[retimed]]`` entry (the output swap
+       select's copies) stands in both configurations
+     - ``rtl`` and ``equiv`` in both configurations' sign-off runs (run release-2.0)
      - pass
    * - R4. A fold of only rtl/, flow/, model/ and tb/ would miss the model's unit tests and the regenerated
        cases, which release 1.3 built only in its patched copy
@@ -307,7 +348,7 @@ name, a unit test by its make target, or the model check (``make model-check``).
        1.3's views would be wrong
      - low
      - release 1.4 ships its own views (views/release-1.4/), and the integration notes ask the SoC to retime
-       the block with them
+       the block with them; release 2.0 ships both grades' views (views/release-2.0/) and asks the same
      - ``make check-views``, ``make check-top-timing``, sign-off ``rebuilt``
      - pass
 

@@ -8,11 +8,15 @@ filter of its channel, which abuts its west edge, and a range-FFT accelerator ea
 
 The pins follow the data flow, with input on the west edge and output on the east edge, and the instances are
 placed without rotation. The die is 2010.96 x 1005.48 um, fixed at the RTL freeze. Figures in these notes come
-from run release-1.4 unless another run is named. Release 1.4 is a new layout, from the source, of release 1.3's
-design, in the same outline and pins (Release 1.4 below). Release 1.3 was a metal-only ECO of release 1.2's
-layout, which added one status bit.
+from run release-2.0 unless another run is named. Release 2.0 is one new layout of release 1.4's design, in the
+same outline and pins, signed off at two speed grades: 160 MHz and 140 MHz (Release 2.0 below). Release 1.4 was
+a new layout, from the source, of release 1.3's design (Release 1.4 below). Release 1.3 was a metal-only ECO of
+release 1.2's layout, which added one status bit.
 
-Release 1.4 replaces release 1.3 in place. On the workload it takes 58.1 mW and idle 5.37 mW (release 1.3: 58.5
+Release 2.0 replaces release 1.4 in place at 140 MHz, and serves SoCs whose ADC delivers 40 MSPS at 160 MHz. The
+SoC times it with the views of its grade (Release 2.0 below).
+
+Release 1.4 replaced release 1.3 in place. On the workload it takes 58.1 mW and idle 5.37 mW (release 1.3: 58.5
 and 5.45 mW), and timing closes with +0.570 ns of setup and +0.095 ns of hold (run release-1.4). The SoC times it
 with its own views (Release 1.4 below).
 
@@ -150,7 +154,8 @@ Clocks
 =============  ===========  ===============  ========================================================
 clock          functional   scan shift       use
 =============  ===========  ===============  ========================================================
-``clk_core``   140 MHz      25 MHz           streams, processing pipeline, core half of the handshake
+``clk_core``   160 or 140   25 MHz           streams, processing pipeline, core half of the handshake
+               MHz
 ``pclk``       50 MHz       25 MHz           APB register file, APB half of the handshake
 =============  ===========  ===============  ========================================================
 
@@ -163,18 +168,18 @@ pin of the block. Where the SoC derives ``pclk`` by division, it must deliver th
 at the ``pclk`` pin, never the undivided clock with an enable. The budgets count from the clock's mean arrival at
 the block's registers, so the SoC balances its neighbours' clocks against that arrival.
 
-Insertion delay from the clock pin to the registers, run release-1.4:
+Insertion delay from the clock pin to the registers, run release-2.0 (one tree, so the same at both grades):
 
 ==========  ===========================  ===============  =========  =========  ===============
 clock       corner                       insertion (ns)   mean (ns)  skew (ns)  sign-off mean
                                                                                 (ns)
 ==========  ===========================  ===============  =========  =========  ===============
-clk_core    slow, 1.08 V, 125 C          1.430 to 1.568   1.483      0.138      1.506
-clk_core    typical, 1.20 V, 25 C                                               0.978
-clk_core    fast, 1.32 V, -40 C          0.622 to 0.691   0.657      0.069      0.673
-pclk        slow, 1.08 V, 125 C          0.772 to 0.902   0.810      0.130      0.795
-pclk        typical, 1.20 V, 25 C                                               0.510
-pclk        fast, 1.32 V, -40 C          0.337 to 0.396   0.353      0.058      0.348
+clk_core    slow, 1.08 V, 125 C          1.180 to 1.318   1.246      0.138      1.234
+clk_core    typical, 1.20 V, 25 C                                               0.812
+clk_core    fast, 1.32 V, -40 C          0.534 to 0.629   0.575      0.094      0.566
+pclk        slow, 1.08 V, 125 C          0.839 to 0.976   0.852      0.137      0.808
+pclk        typical, 1.20 V, 25 C                                               0.516
+pclk        fast, 1.32 V, -40 C          0.369 to 0.430   0.377      0.061      0.355
 ==========  ===========================  ===============  =========  =========  ===============
 
 The first three figures of each row are printed by ``make check-clock`` from the flow's final timing reports,
@@ -182,7 +187,7 @@ which cover the slow and fast corners only, over all 6,172 ``clk_core`` and 274 
 column is the mean clock arrival that the sign-off command reports for each corner, the typical one included.
 The two means are computed separately and differ by up to 23 ps. The Liberty views carry each tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, but not the mean arrival that the port budgets
-count from (Building the views). The committed views are built from the layout of release 1.4. The minimum is the earliest
+count from (Building the views). The committed views are built from the layout of release 2.0. The minimum is the earliest
 clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.74 to
 1.11 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
 tree on the maximum and on the register arrivals above.
@@ -471,6 +476,50 @@ cells by the unit of the registers or memory pins that they feed, the spare cell
 and wires left out. ``make doc-picture`` draws it. Release 1.3's picture, with the spares of its ECO ringed, is
 doc/images/routed_units_eco.png.
 
+Release 2.0: the 160 MHz grade
+------------------------------
+
+Release 2.0 is the design of release 1.4, laid out once more and signed off at two ``clk_core`` periods: 6.25 ns
+(160 MHz, 40 MSPS) and 7.1428 ns (140 MHz, 35 MSPS). The RTL, the register map, the port budgets in nanoseconds,
+the latency of 256 sample periods and ``pclk`` at 50 MHz are those of release 1.4. The outline, every pin (from
+release 1.0's LEF), the layers, the macros, the bit slices, the 420 spare cells in 14 clusters, the grid, the
+clock gating, the memory test and the eight chains are as before, and the LEF still equals release 1.0's
+(``make check-views``), so an instance of release 1.4 can be swapped for release 2.0 in place.
+
+Which views an SoC reads:
+
+=================  =============================================  ============================================
+``clk_core``       timing models and SDC                          sign-off configuration
+=================  =============================================  ============================================
+160 MHz            views/release-2.0/160/ (slow, typical, fast    signoff/sunbird_ric_160.toml
+                   Liberty; func and shift SDC)
+140 MHz            views/release-2.0/140/                         signoff/sunbird_ric.toml
+=================  =============================================  ============================================
+
+The LEF (views/release-2.0/sunbird_ric.lef), the GDS, the netlists and the parasitics are one set for both grades.
+Each grade's timing models and SDC are written at its own period. The models' tables span each grade's slew
+limit (0.625 and 0.7 ns), and the SDC differs in the ``clk_core`` period and the scan ports' budgets, a fifth of
+the period; the stream and APB budgets are the same nanoseconds at both grades. An SoC reads the folder of the
+grade it clocks the block at.
+
+The new layout moves the clock insertion and the register arrivals: the ``clk_core`` tree's mean arrival at the
+slow corner is 1.234 ns at sign-off, against 1.506 ns in release 1.4 (the insertion table above). So an SoC must
+retime the block with release 2.0's views at either grade, and not reuse release 1.4's.
+
+Release 2.0 at each grade (run release-2.0):
+
+========================  ==========================  ==========================
+figure                    160 MHz                     140 MHz
+========================  ==========================  ==========================
+setup, slow corner        +0.120 ns                   +1.013 ns
+hold, fast corner         +0.059 ns                   +0.059 ns
+workload power            65.69 mW (goal 68.5)        57.55 mW (goal 60.0)
+idle power                see the README              see the README
+========================  ==========================  ==========================
+
+The handshake bounds of both grades, and the slowest ``pclk`` at which each holds, are in the table of Clocks
+above; the memory test takes 22.4 us at 160 MHz and 25.6 us at 140 MHz.
+
 Release 1.4: the flag folded and laid out anew
 ----------------------------------------------
 
@@ -618,12 +667,17 @@ files, and the tables above describe the layout of run routed-06.
 Building the views
 ------------------
 
-``make views`` builds every view of the block into ``$(FLOW_DIR)/views/`` (``build/flow/views/`` by default)
-from the routed database and its DEF, netlist and GDS. Once the layout exists it takes about a minute, most of it
-in the extraction. Its stamp holds the content of the layout, the SDC files, the view script, the make recipe
+``make views`` builds every view of the block from the routed database and its DEF, netlist and GDS. From
+release 2.0 the layout views (abstract, netlists, parasitics, GDS and slot table) are one set, in
+``$(FLOW_DIR)/views/`` (``build/flow/views/`` by default), and each speed grade gets a folder of its own,
+``views_160/`` and ``views_140/``, with copies of the layout views beside its timing models and SDC, which are
+written at the grade's ``clk_core`` period (6.25 and 7.1428 ns). ``make check-views`` checks each grade's
+folder whole. Once the layout exists it takes about a minute, most of it in the extraction. Its stamp holds the content of the layout, the SDC files, the view script, the make recipe
 itself and the settings that they read, so the views are built again when one of these changes and at no other
-time. ``make views-commit`` copies the small views into ``views/``, and sign-off holds each committed copy equal
-to the one just built, so the copies must be made again after every change of the layout.
+time. ``make views-commit`` copies the small views into ``views/release-2.0/``: the LEF once, and each grade's
+Liberty and SDC into ``views/release-2.0/160/`` and ``views/release-2.0/140/``. Each grade's sign-off
+configuration holds its committed copies and the LEF equal to the ones just built, so the copies must be made
+again after every change of the layout.
 
 =============================  ==========================================================================  =========
 file                           content                                                                     committed

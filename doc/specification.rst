@@ -2,14 +2,15 @@ Sunbird-RIC specification
 =========================
 
 Sunbird-RIC removes interference from one receive channel of an automotive FMCW radar. It takes chirps of
-12-bit I/Q beat samples, one sample every four ``clk_core`` cycles (35 MSPS at 140 MHz), and cuts them into
+12-bit I/Q beat samples, one sample every four ``clk_core`` cycles (35 MSPS at 140 MHz, 40 MSPS at 160 MHz), and cuts them into
 overlapping frames. Each frame is transformed, the interference ridge is found in the spectrogram and fitted
 with a line, and the bins along that line are transformed back to time. The rebuilt interference is subtracted
 from the raw sample, which has waited 256 sample periods (1024 cycles). The output is 16-bit I and Q at the input
 rate, and the SoC carries four instances, one for each receive channel.
 
 The block is hardened flat in IHP SG13G2 at 140 MHz, with five SRAM macros and about 31,000 standard cells as
-planned (34,972 in the first synthesis, run synth-01). APB registers in the ``pclk`` domain set the threshold, the
+planned (34,972 in the first synthesis, run synth-01). From release 2.0 it comes in two speed grades on one
+layout: 160 MHz for an ADC at 40 MSPS, and 140 MHz for the SoCs of release 1.x (Speed grades, below). APB registers in the ``pclk`` domain set the threshold, the
 tracker gains, the gate and mask widths and a bypass, and report the fitted tracks of every chirp.
 
 Units
@@ -300,10 +301,34 @@ The transfer registers of the handshake are loaded only by the handshake and cle
 of one side during a capture can't mix old and new bits. The register note lists the outcome of each reset in
 each phase of a handshake (*Registers and configuration handshake*, Resets).
 
+Speed grades
+------------
+
+One layout is signed off at two ``clk_core`` periods. Everything else is the same at both grades: one sample
+every four cycles, the latency of 256 sample periods (1,024 cycles), the port budgets in nanoseconds (3.2 ns in,
+3.6 ns out, 8 ns APB), ``pclk`` at 50 MHz, scan shift at 25 MHz on both clocks, the 200 ps setup and 50 ps hold
+uncertainty and the 5% derates.
+
+=====================  ==============================  ==============================
+figure                 160 MHz grade (release 2.0)     140 MHz grade (release 1.x)
+=====================  ==============================  ==============================
+``clk_core`` period    6.25 ns                         7.1428 ns
+sample rate            40 MSPS                         35 MSPS
+slew limit             0.625 ns                        0.7 ns
+workload power         68.5 mW or less                 60.0 mW or less
+idle power             10 mW or less                   10 mW or less
+memory test            22.4 us                         25.6 us
+=====================  ==============================  ==============================
+
+The 160 MHz grade's workload power holds release 1.x's 60 mW at 35 MSPS as energy per sample (1.71 nJ). The
+handshake bounds of both grades are in the register note (*Registers and configuration handshake*, Handshake
+times).
+
 Clocking
 --------
 
-- ``clk_core`` runs at 140 MHz and ``pclk`` at 50 MHz, with no phase relation between them. The only paths
+- ``clk_core`` runs at 140 MHz or, in the 160 MHz grade, at 160 MHz, and ``pclk`` at 50 MHz, with no phase
+  relation between them. The only paths
   between the domains are the handshake of ``ric_config_sync`` and that of the memory test. Each request,
   acknowledge and done passes a two-flop ``ric_sync``, and the data beside them is held while it is read.
 - Clock gates are ``sg13g2_slgcp_1`` cells behind ``ric_clock_gate``, with ``scan_en`` on their scan-enable pin.

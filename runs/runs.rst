@@ -47,6 +47,9 @@ trial-160-01     236b172  global route       +0.117 (h)  0       +0.330  12 (d) 
 drc-extra-04     236b172  DRC, extra rules   n/a         n/a     n/a     n/a        0    786,711
 power-idle-04    259323a  power, idle        n/a         n/a     n/a     n/a        n/a  786,711
 release-1.4      ee5eafd  release (fails)    +0.570 (c)  0       +0.095  (f)        0    786,711
+closure-01a      (i)      timing, 160 MHz    +0.180 (c)  0       +0.037  (f)        0    n/a
+closure-01b      (j)      timing, power      +0.110 (c)  0       +0.092  (f)        0    n/a
+closure-02       597cf0c  timing, power      +0.120 (c)  0       +0.059  (f)        0    n/a
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -67,7 +70,9 @@ runs/release-1.3.rst. Run release-1.3
 rebuilt both layouts from a clean clone of its release commit (runs/release-1.3.rst). Run fold-01 compared the
 fold of release 1.3's patches with its patched copy and ran the benches on it; trial-160-01 took the release 1.4
 flow to global route at 6.25 ns; drc-extra-04 and power-idle-04 measured the release 1.4 layout in the working
-build, and release-1.4 rebuilt it from a clean clone (runs/release-1.4.rst).
+build, and release-1.4 rebuilt it from a clean clone (runs/release-1.4.rst). trial-160-01's layout read the 140 MHz
+netlist (its record's correction). Runs closure-01a to closure-02 are the closure of release 2.0 at 6.25 ns, timed
+with the 160 MHz configuration (runs/closure-01.rst, runs/closure-02.rst).
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.
@@ -78,3 +83,5 @@ build, and release-1.4 rebuilt it from a clean clone (runs/release-1.4.rst).
 (f) the router's violations were 0; the overflow of the global routes was not recorded for these runs.
 (g) 3eeb7b2 with the first patch table and configuration uncommitted; the diff was not recorded.
 (h) the flow's own timing at the slow corner with global-route parasitics, at a period of 6.25 ns.
+(i) 86e5e0e with the flow's period at 6.25 ns and the 160 MHz configuration, uncommitted (runs/closure-01.rst).
+(j) rebuilt at 597cf0c with ``SYNTH_CORE_PERIOD=6.25``.

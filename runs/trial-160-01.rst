@@ -69,3 +69,12 @@ trees. Setup at 140 MHz reads 0.135 ns worse at sign-off than in the flow's rout
 (+0.705 ns against +0.570 ns), so the 160 MHz grade can expect its multiplier paths at or just below zero at
 sign-off, and the first work of the next job is on those trees and their fan-out from the stage results. The
 trial did not run detailed route, extraction, sign-off, power or hold at 6.25 ns.
+
+Correction
+----------
+
+The layout flow of ``make trial-160`` read the netlist named by the parent make's exported ``NETLIST``, which was
+build/synth/, the 140 MHz synthesis, and not build/synth_160. So this layout is the 7.1428 ns netlist repaired at
+6.25 ns; the synthesized cells and the missed estimate in the table above are those of the 6.25 ns synthesis,
+which no layout of this run used. runs/closure-01.rst lays out the 6.25 ns synthesis, and release 2.0 removed the
+target.

@@ -9,6 +9,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
+source [file join [file dirname [info script]] spare_hold.tcl]
 # Estimates follow the extraction rules, since the platform's wire values gave some routed nets half the load
 # and slew that extraction finds.
 set_extraction_rules_file $::env(RCX_RULES)
@@ -190,7 +191,7 @@ foreach spec $::env(TEST_TREES) {
     incr index
   }
 }
-detailed_placement
+detailed_placement_spares_held
 
 # TIMING REPAIR
 # The SDC is read again with the tree in place, so that clocks are propagated and the port delays follow the
@@ -220,7 +221,7 @@ report_tns -min >> $reports/cts_slack_before_repair.rpt
 repair_design
 repair_timing -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_design
-detailed_placement
+detailed_placement_spares_held
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

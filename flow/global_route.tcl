@@ -10,6 +10,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
+source [file join [file dirname [info script]] spare_hold.tcl]
 set_extraction_rules_file $::env(RCX_RULES)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -56,7 +57,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
 repair_timing -skip_pin_swap -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
-detailed_placement
+detailed_placement_spares_held
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repaired.rpt
 
 # ANTENNAS

@@ -1,5 +1,5 @@
 # DESIGN
-read_db $::env(FLOW_DIR)/7_detail_route.odb
+read_db $::env(FLOW_DIR)/7_antenna.odb
 
 set reports $::env(FLOW_DIR)/reports
 

@@ -100,7 +100,7 @@ check-floorplan: $(FLOW_DIR)/4_place.def $(FLOW_DIR)/2_scan.def
 	  --def $(FLOW_DIR)/4_place.def --stage placed
 
 # CLOCK TREE
-$(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/4_place.odb $(SDC_INPUTS) flow/cts.tcl flow/buffer_tree.tcl FORCE
+$(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/4_place.odb $(SDC_INPUTS) flow/cts.tcl flow/buffer_tree.tcl flow/spare_hold.tcl FORCE
 	$(call stamp,$(call section_settings,COMMON) $(call section_settings,CTS) TEST_TREES TEST_TREE_BUFFERS \
 	  TEST_TREE_FANOUT TEST_TREE_REACH)
 
@@ -112,7 +112,7 @@ $(FLOW_DIR)/5_cts.def $(FLOW_DIR)/5_cts.v: $(FLOW_DIR)/5_cts.odb ;
 flow-cts: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/reports/5_cts_slow.rpt
 
 # GLOBAL ROUTE
-$(FLOW_DIR)/stamps/global_route: $(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/global_route.tcl FORCE
+$(FLOW_DIR)/stamps/global_route: $(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/global_route.tcl flow/spare_hold.tcl FORCE
 	$(call stamp,$(call section_settings,COMMON) FAST_LIB_FILES HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY RCX_RULES \
 	  $(call section_settings,ROUTE))
 
@@ -137,8 +137,29 @@ $(FLOW_DIR)/7_detail_route.def: $(FLOW_DIR)/7_detail_route.odb ;
 
 flow-detail-route: $(FLOW_DIR)/7_detail_route.odb
 
+# ANTENNAS AS SIGN-OFF CHECKS THEM
+# OpenROAD checks the detailed routes from the DEF, as sign-off does; each violated pin gets a diode beside it
+# and its net is routed again, and the check of the repaired DEF must find nothing.
+ANTENNA_CHECK = $(FLOW_DIR)/reports/antenna
+$(FLOW_DIR)/stamps/antenna: $(FLOW_DIR)/7_detail_route.odb flow/antenna_check.tcl flow/antenna_repair.tcl \
+                            flow/spare_hold.tcl FORCE
+	$(call stamp,$(call section_settings,COMMON) $(call section_settings,ROUTE))
+
+$(FLOW_DIR)/7_antenna.odb: private TOOL_THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/7_antenna.odb: $(FLOW_DIR)/stamps/antenna
+	$(call run_stage,7_antenna_check,ANTENNA_DEF=$(FLOW_DIR)/7_detail_route.def ANTENNA_REPORT=$(ANTENNA_CHECK)_routed.rpt \
+	  ANTENNA_PINS=$(ANTENNA_CHECK)_routed_pins.txt $(OPENROAD),flow/antenna_check.tcl)
+	$(call run_stage,7_antenna,ANTENNA_PINS=$(ANTENNA_CHECK)_routed_pins.txt $(PNR),flow/antenna_repair.tcl)
+	$(call run_stage,7_antenna_recheck,ANTENNA_DEF=$(FLOW_DIR)/7_antenna.def ANTENNA_REPORT=$(ANTENNA_CHECK)_repaired.rpt \
+	  ANTENNA_PINS=$(ANTENNA_CHECK)_repaired_pins.txt $(OPENROAD),flow/antenna_check.tcl)
+	@if [ -s $(ANTENNA_CHECK)_repaired_pins.txt ]; then \
+	  echo "antennas: pins still violated after repair:"; cat $(ANTENNA_CHECK)_repaired_pins.txt; exit 1; fi
+	@echo "antennas: $$(grep -c . $(ANTENNA_CHECK)_routed_pins.txt) pins repaired, none left"
+
+$(FLOW_DIR)/7_antenna.def: $(FLOW_DIR)/7_antenna.odb ;
+
 # FINISH
-$(FLOW_DIR)/stamps/finish: $(FLOW_DIR)/7_detail_route.odb flow/finish.tcl FORCE
+$(FLOW_DIR)/stamps/finish: $(FLOW_DIR)/7_antenna.odb flow/finish.tcl FORCE
 	$(call stamp,$(call section_settings,COMMON) $(call section_settings,FINISH))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/stamps/finish

@@ -69,7 +69,8 @@ $(foreach grade,$(GRADES),signoff-$(grade)): signoff-%:
 # MEASUREMENTS BESIDE SIGN-OFF
 # The same routed layout, under further configurations with the same locked limits: DRC with the kit's extra
 # rules, which the sign-off configurations leave out at this size, and each grade's power in an idle stretch of
-# its own bench run, held to its goal.
+# its own bench run, held to its goal. The goals check judges the locked limits' goals too, so the idle runs also
+# take the bench and placement groups, which measure their figures.
 EXTRA_CONFIG := signoff/$(TOP)_extra.toml
 IDLE_CONFIG_140 := $(EXTRA_CONFIG)
 IDLE_CONFIG_160 := signoff/$(TOP)_160_idle.toml
@@ -80,7 +81,7 @@ drc-extra: flow-finish
 power-idle: $(foreach grade,$(GRADES),power-idle-$(grade))
 
 $(foreach grade,$(GRADES),power-idle-$(grade)): power-idle-%: flow-finish
-	signoff run $(IDLE_CONFIG_$*) -j $(SIGNOFF_CORES) --only power,goals --out build/signoff/power_idle_$*
+	signoff run $(IDLE_CONFIG_$*) -j $(SIGNOFF_CORES) --only bench,placement,power,goals --out build/signoff/power_idle_$*
 
 # TIMING ON THE PLATFORM'S LIBERTY
 # The same layout is timed on the platform's copy of the standard cells' Liberty (revision 0.1.3), one revision

@@ -1589,6 +1589,32 @@ Not covered
 * At periods where the clocks meet, a read whose setup phase ends on the edge that loads a status or the
   flag returns the old value, and the bench's bounds count such a read as the bound itself.
 
+Release 2.0: two grades on one layout
+-------------------------------------
+
+Release 2.0 changes no RTL, bench or case: tb/ and tests/cases/ are release 1.4's, held by sign-off's lock. What
+changes is where the checks run, because each grade has its own sign-off configuration:
+
+- Sign-off's bench runs the twelve runs in Verilator at each grade's period, under its configuration: 7.1428 ns
+  in signoff/sunbird_ric.toml and 6.25 ns in signoff/sunbird_ric_160.toml. Both run in CI (``make
+  function-signoff``). The project's own Verilator build of the same bench at both periods (``make
+  bench_periods``) would run the same check on the same input again, so it runs in ``make signoff`` only; the
+  four-state simulator's runs at both periods (``make bench_sim_periods``) stay in CI.
+- Mutants and coverage run once in CI, under the 140 MHz configuration, since the RTL is one. Each grade's whole
+  sign-off run draws them again at its own period.
+- Gate-level simulation of the synthesized and the routed netlist runs in each grade's whole sign-off run, at its
+  period.
+
+Mutants at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+The draw is the same at both grades. Over all modules the same five mutants survive at both (25 of 30). Of the
+control draw, the 160 MHz run catches 14 of 20 and the 140 MHz run 15 of 20: mutant 105
+(``rtl/ric_config_sync.sv``, ``acknowledge`` taken as 0 in the capture term ``!acknowledge``) is caught at
+7.1428 ns by ``+test=chirps`` and survives the top bench at 6.25 ns. With that change made by hand, the control
+unit bench fails at both periods, in every one of its eleven runs at 6.25 ns (run mut-105). The top bench is
+locked in this release, so the miss at 6.25 ns is listed here and not mended there.
+
 Scan shift
 ----------
 

@@ -174,12 +174,12 @@ Insertion delay from the clock pin to the registers, run release-2.0 (one tree, 
 clock       corner                       insertion (ns)   mean (ns)  skew (ns)  sign-off mean
                                                                                 (ns)
 ==========  ===========================  ===============  =========  =========  ===============
-clk_core    slow, 1.08 V, 125 C          1.180 to 1.318   1.246      0.138      1.234
-clk_core    typical, 1.20 V, 25 C                                               0.812
-clk_core    fast, 1.32 V, -40 C          0.534 to 0.629   0.575      0.094      0.566
-pclk        slow, 1.08 V, 125 C          0.839 to 0.976   0.852      0.137      0.808
-pclk        typical, 1.20 V, 25 C                                               0.516
-pclk        fast, 1.32 V, -40 C          0.369 to 0.430   0.377      0.061      0.355
+clk_core    slow, 1.08 V, 125 C          1.178 to 1.324   1.248      0.146      1.246
+clk_core    typical, 1.20 V, 25 C                                               0.823
+clk_core    fast, 1.32 V, -40 C          0.536 to 0.632   0.577      0.096      0.576
+pclk        slow, 1.08 V, 125 C          0.843 to 0.978   0.854      0.135      0.810
+pclk        typical, 1.20 V, 25 C                                               0.518
+pclk        fast, 1.32 V, -40 C          0.370 to 0.431   0.378      0.061      0.356
 ==========  ===========================  ===============  =========  =========  ===============
 
 The first three figures of each row are printed by ``make check-clock`` from the flow's final timing reports,
@@ -188,8 +188,8 @@ column is the mean clock arrival that the sign-off command reports for each corn
 The two means are computed separately and differ by up to 23 ps. The Liberty views carry each tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, but not the mean arrival that the port budgets
 count from (Building the views). The committed views are built from the layout of release 2.0. The minimum is the earliest
-clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.74 to
-1.11 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
+clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.49 to
+0.87 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
 tree on the maximum and on the register arrivals above.
 
 ``pclk`` must not run below 50 MHz in the functional mode, at either grade. A configuration handshake crosses both
@@ -503,7 +503,7 @@ the period; the stream and APB budgets are the same nanoseconds at both grades. 
 grade it clocks the block at.
 
 The new layout moves the clock insertion and the register arrivals: the ``clk_core`` tree's mean arrival at the
-slow corner is 1.234 ns at sign-off, against 1.506 ns in release 1.4 (the insertion table above). So an SoC must
+slow corner is 1.246 ns at sign-off, against 1.506 ns in release 1.4 (the insertion table above). So an SoC must
 retime the block with release 2.0's views at either grade, and not reuse release 1.4's.
 
 Release 2.0 at each grade (run release-2.0):
@@ -511,10 +511,11 @@ Release 2.0 at each grade (run release-2.0):
 ========================  ==========================  ==========================
 figure                    160 MHz                     140 MHz
 ========================  ==========================  ==========================
-setup, slow corner        +0.120 ns                   +1.013 ns
-hold, fast corner         +0.059 ns                   +0.059 ns
-workload power            65.69 mW (goal 68.5)        57.55 mW (goal 60.0)
-idle power                see the README              see the README
+setup, slow corner        +0.102 ns                   +0.995 ns
+hold, fast corner         +0.070 ns                   +0.070 ns
+workload power            65.86 mW (goal 68.5)        57.70 mW (goal 60.0)
+idle power                5.59 mW (goal 10), run      4.90 mW (goal 10), run
+                          power-idle-05               power-idle-06
 ========================  ==========================  ==========================
 
 The handshake bounds of both grades, and the slowest ``pclk`` at which each holds, are in the table of Clocks

@@ -1611,7 +1611,7 @@ Mutants at 6.25 ns
 The draw is the same at both grades. Over all modules the same five mutants survive at both (25 of 30). Of the
 control draw, the 160 MHz run catches 14 of 20 and the 140 MHz run 15 of 20: mutant 105
 (``rtl/ric_config_sync.sv``, ``acknowledge`` taken as 0 in the capture term ``!acknowledge``) is caught at
-7.1428 ns by ``+test=chirps`` and survives the top bench at 6.25 ns. With that change made by hand, the control
+7.1428 ns by ``+test=chirps`` and survives the top bench at 6.25 ns. With that change planted in a copy of the RTL, the control
 unit bench fails at both periods, in every one of its eleven runs at 6.25 ns (run mut-105). The top bench is
 locked in this release, so the miss at 6.25 ns is listed here and not mended there.
 

@@ -50,6 +50,14 @@ release-1.4      ee5eafd  release (fails)    +0.570 (c)  0       +0.095  (f)    
 closure-01a      (i)      timing, 160 MHz    +0.180 (c)  0       +0.037  (f)        0    n/a
 closure-01b      (j)      timing, power      +0.110 (c)  0       +0.092  (f)        0    n/a
 closure-02       597cf0c  timing, power      +0.120 (c)  0       +0.059  (f)        0    n/a
+record-01        147cf3a  sign-off, both     +0.120 (c)  0       +0.059  (f)        0    797,002
+mut-105          0a29e85  unit bench         n/a         n/a     n/a     n/a        n/a  n/a
+record-02        4932f0f  sign-off, both     +0.102 (c)  0       +0.070  (f)        0    797,950
+                          (antenna fails)
+release-2.0      959b788  release (fails)    +0.102 (c)  0       +0.070  (f)        0    797,955
+power-idle-05    959b788  power, idle        n/a         n/a     n/a     n/a        n/a  797,955
+power-idle-06    959b788  power, idle        n/a         n/a     n/a     n/a        n/a  797,955
+drc-extra-05     959b788  DRC, extra rules   n/a         n/a     n/a     n/a        0    797,955
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -72,7 +80,12 @@ fold of release 1.3's patches with its patched copy and ran the benches on it; t
 flow to global route at 6.25 ns; drc-extra-04 and power-idle-04 measured the release 1.4 layout in the working
 build, and release-1.4 rebuilt it from a clean clone (runs/release-1.4.rst). trial-160-01's layout read the 140 MHz
 netlist (its record's correction). Runs closure-01a to closure-02 are the closure of release 2.0 at 6.25 ns, timed
-with the 160 MHz configuration (runs/closure-01.rst, runs/closure-02.rst).
+with the 160 MHz configuration (runs/closure-01.rst, runs/closure-02.rst). record-01 and record-02 are the
+record runs of both configurations, before and after the spares were held in place (record-02 before the
+antenna stage, whose layout differs by one diode); mut-105 planted control mutant 105 in a copy of the RTL for the control unit
+bench (runs/closure-03.rst). Setup of these rows is at 160 MHz. Run release-2.0 rebuilt the layout from a clean
+clone and signed it off under both configurations; power-idle-05, power-idle-06 and drc-extra-05
+measured it on the same build (runs/release-2.0.rst).
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.

@@ -4,20 +4,178 @@ Sunbird-RIC is a radar interference canceller for one receive channel of an auto
 stream of 12-bit I/Q beat samples into 64-sample frames at a hop of 32, transforms each frame with a pipelined
 64-point FFT, finds up to two interference ridges per chirp, tracks and fits them, transforms the bins along each
 fitted line back to time and subtracts that estimate from the raw sample. Each output sample leaves 256 sample
-periods after its input arrived. It is hardened as one flat IHP SG13G2 block at 140 MHz with five SRAM macros.
+periods after its input arrived. It is hardened as one flat IHP SG13G2 block with five SRAM macros, and from
+release 2.0 one layout is signed off at two speed grades: 160 MHz (40 MSPS) and 140 MHz (35 MSPS, the SoCs of
+release 1.x).
 
-![Routed layout of release 1.4, cells shaded by unit, spare cells in black](doc/images/routed_units.png)
+![Routed layout of release 2.0, cells shaded by unit, spare cells in black](doc/images/routed_units.png)
 
 The full routed picture is doc/images/routed.png and the global-route congestion map doc/images/congestion.png.
 
 The specification and the notes behind it are in doc/ (start at doc/index.rst), and the SoC team's notes are
-doc/integration.rst. Release 1.4 (below) folds release 1.3's saturation flag into the source and lays the design
-out anew in the same outline and pins, with the bench and every mixed-clock bound made to hold at both core
-clocks of the product line, 140 MHz and 160 MHz. Its sign-off gives SIGNOFF OPEN: every check passes but the
-mutant bar over all modules, which stays open on the same five survivors as releases 1.1 to 1.3 with its reason
-in signoff/pending, so release 1.4 is **not signed off** at the release bars. Release 1.0 was signed off.
+doc/integration.rst. Release 2.0 (below) lays release 1.4's design out once more at 6.25 ns, in the same outline
+and pins, and signs the one layout off at both grades, each under its own configuration
+(signoff/sunbird_ric_160.toml and signoff/sunbird_ric.toml). Both give SIGNOFF OPEN: every check passes but the mutant bar over
+all modules, which stays open on the same five survivors as releases 1.1 to 1.4 with its reason in
+signoff/pending, so release 2.0 is **not signed off** at the release bars. Release 1.0 was signed off.
 
-## Targets and results
+## Release 2.0
+
+Release 2.0 is commit 959b788. It is the design of release 1.4 (the RTL, bench and cases unchanged; sign-off's
+lock holds tb/ and tests/cases/), laid out once more with the flow at 6.25 ns in the same floorplan, outline and
+pins, and signed off at both grades on that one layout: signoff/sunbird_ric_160.toml at 160 MHz and
+signoff/sunbird_ric.toml at 140 MHz. From a clean clone of it beside the folder that holds the lock, `make signoff`
+built every stage, passed every project check and gave SIGNOFF OPEN under both configurations, 30 checks passed
+each and only the mutant bar open, with the top-level timing check of each grade passed (2,294 s); `signoff run
+--release` gave SIGNOFF FAIL on that one item under each configuration (runs/release-2.0.rst). The commits after
+it add records and documents only.
+
+Every figure in the tables is from run release-2.0 on a clean clone of 959b788 (DEF SHA-256 2d61ff2a), the whole
+sign-off run of that grade's configuration, unless the run column names another. runs/release-2.0.rst gives
+setup and hold at every corner of both modes at both grades against release 1.4.
+
+### Targets, 160 MHz grade (signoff/sunbird_ric_160.toml)
+
+| target | specification | result | run |
+|---|---|---|---|
+| clk_core, slow corner 1.08 V 125 C | 6.25 ns, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.102 ns, extracted, propagated clocks | release-2.0 |
+| hold, every mode and corner | met | +0.070 ns, fast corner | release-2.0 |
+| pclk | 50 MHz, asynchronous | met in both modes | release-2.0 |
+| scan shift mode | 25 MHz on both clocks | met, setup +3.222 ns; every register on a chain (6,446) | release-2.0, `make scan-check` |
+| throughput, latency | one sample every four cycles; 256 sample periods | 4.0 cycles a sample; 256 min, 256 max, at 6.25 ns | release-2.0, sign-off's bench |
+| slew | a tenth of the period, 0.625 ns | met at every corner | release-2.0 |
+| workload power | 68.5 mW or less | 65.86 mW | release-2.0 |
+| idle power | 10 mW or less, at 160 MHz | 5.59 mW | power-idle-05 |
+| static IR drop | 3% a rail | 0.26% (3.2 mV) | release-2.0 |
+| mixed-clock bounds | 160/50 MHz | pending set 47 cycles in silicon against 79; flag within 245 ns | `make -C tests/unit/control both` |
+| memory test | at speed over APB | 3,589 cycles, 22.4 us | `make -C tests/unit/control both` |
+
+### Targets, 140 MHz grade (signoff/sunbird_ric.toml)
+
+| target | specification | result | run |
+|---|---|---|---|
+| clk_core, slow corner 1.08 V 125 C | 7.1428 ns, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.995 ns (release 1.4: +0.570) | release-2.0 |
+| hold, every mode and corner | met | +0.070 ns, fast corner (release 1.4: +0.095) | release-2.0 |
+| throughput, latency | one sample every four cycles; 256 sample periods | 4.0 cycles a sample; 256 min, 256 max, at 7.1428 ns | release-2.0, sign-off's bench |
+| slew | a tenth of the period, 0.7 ns | met at every corner | release-2.0 |
+| workload power | 60.0 mW or less | 57.70 mW (release 1.4: 58.05) | release-2.0 |
+| idle power | 10 mW or less | 4.90 mW (release 1.4: 5.37) | power-idle-06 |
+| static IR drop | 3% a rail | 0.23% (2.8 mV) | release-2.0 |
+| mixed-clock bounds | 140/50 MHz | pending set 41 cycles in silicon against 79; flag within 245 ns | `make -C tests/unit/control both` |
+| memory test | at speed over APB | 3,589 cycles, 25.6 us | `make -C tests/unit/control both` |
+
+### Held at both grades
+
+| target | specification | result | run |
+|---|---|---|---|
+| outline | 2:1, 54% starting utilization, release 1.x's slot | 2010.96 x 1005.48 um, release 1.0's | release-2.0 |
+| pins, layers | every pin as release 1.0's LEF; signals on Metal1 to Metal5 | equal (`make check-views`, both grades' folders) | release-2.0 |
+| placement slots | every slotted register within 10 um | all at 0.0 um | `make slot-report` |
+| scan and clock gating | full scan; at least 90% of registers behind a gate | 6,446 scan flops in eight chains; 6,292 of 6,446 (97.6%) gated | `make scan-check`, `make check-clock` |
+| spare cells | 420 in 14 clusters | 420 in 14 clusters, each within 50 um of its centre | `make check-final` |
+| DRC, LVS, antennas | clean, main and extra rules | clean: DRC on the main rules, LVS and antennas in both release runs; the extra rules clean too | release-2.0, drc-extra-05 |
+| clocks | propagated, skew and port skew | clock skew 0.181 ns, port skew 0.107 ns, clock slew 68.8 ps | release-2.0 |
+| size | about 31,000 cells and five macros as placed (estimate) | 36,968 synthesized, 47,232 placed, 420 spares | release-2.0 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | **25 of 30** (open, the same draw as release 1.4); control 14 of 20 at 160 MHz, 15 of 20 at 140 MHz; 99.8% lines, 99.2% branches | release-2.0 |
+| hand-off views | LEF, Liberty at each corner and SDC of each grade | views/release-2.0/ (LEF), views/release-2.0/160/ and views/release-2.0/140/ | `make check-views`, `make check-top-timing` |
+
+### Closed
+- Two configurations on one layout: the 160 MHz grade's configuration includes the same locked limits, sets
+  `clk_core` to 6.25 ns in its own design file (design_160.json) and `CORE_PERIOD` 6.25 in both modes, and holds
+  the goals period 6.25 ns, 68.5 mW and, in its idle configuration, 10 mW. The 140 MHz configuration keeps 60.0 mW
+  and 10 mW. Each grade has its own timing views; the LEF, GDS and netlist are one set.
+- Closure at 160 MHz with no RTL change and no stage added: the flow's default period is 6.25 ns, synthesis maps
+  at 7.1428 ns, which met 6.25 ns at sign-off with slightly more setup than a synthesis at 6.25 ns and drew 2.6 mW
+  less at 160 MHz (runs closure-01 and closure-02). The worst paths are the engine's multiplier trees. The
+  memory test's address counter, release 1.4's worst path, is not among the five worst setup paths that sign-off reports at 6.25 ns.
+- Faults found and mended in the flow on the way: the inverted `scan_en` tree hung nine memory test loads up to
+  2 mm apart on one buffer (slew 1.36 ns against 0.625), a spare tie cell was pushed 51.4 um from its cluster,
+  and the router's own antenna check passed a net that sign-off read at 210 against 200; the flow now checks
+  antennas as sign-off does (runs closure-01 and closure-03).
+- Power at both grades, by class and unit against release 1.4 (runs/closure-02.rst).
+- CI with two grades: sign-off's lock, design and bench under both configurations, mutants and coverage once, the
+  early checks of both grades on the placed layout at 6.25 ns, the equivalence proof, and the four-state bench at
+  both periods; CI passed on a clean clone of 959b788 with an empty HOME in 696 s (release 1.4: 1,594 s).
+- Review rows R2, R5 and R-m3 to R-m5; records closure-01 to closure-03 and release-2.0, worst-path excerpts of
+  both release runs (runs/release-2.0-160-paths.txt, runs/release-2.0-140-paths.txt), views in
+  views/release-2.0/ and the unit picture above.
+
+### Open or limited
+- Mutants over all modules: 25 of 30 caught, the same five survivors as releases 1.1 to 1.4, on the 'tool:' row
+  of signoff/pending; so neither grade passes `signoff run --release`, and release 2.0 is not signed off at the
+  release bars.
+- Control mutant 105 survives sign-off's top bench at 6.25 ns (caught at 7.1428 ns); the control unit bench
+  catches it at both periods. The top bench is locked in this release.
+- Setup at 160 MHz keeps +0.102 ns, on the engine's multiplier trees; the review's RTL fixes (duplicated stage
+  results, work moved between register stages) were not needed and were not made.
+- Hold at the fast corner is +0.070 ns, on the APB write data into the register file, against 0.095 ns in
+  release 1.4.
+- The idle window's start rests on power-idle-02's 700-slot flush; the bench can't see it.
+- The antenna stage repairs what OpenROAD's check finds; it does not explain why the router's own check reads
+  the same wires otherwise.
+
+### Where each check runs
+
+| check | CI (`make ci`) | `make signoff` |
+|---|---|---|
+| unit benches, model check | yes | |
+| bench, twelve runs, four-state simulator, both periods (`bench_sim_periods`) | yes | |
+| bench, twelve runs, Verilator, both periods (`bench_periods`) | no: sign-off's bench runs the same | yes |
+| sign-off lock, design, bench, each grade | yes | yes (whole runs) |
+| sign-off mutants and coverage | once, 140 MHz configuration | yes, each grade |
+| synthesis, flow to placement, floorplan check, equivalence of the placed netlist | yes | flow to GDS |
+| sign-off `--early` on the placed layout, each grade | yes | |
+| layout checks, scan shift, four-state netlist check, views and view checks | | yes |
+| whole sign-off run and top-level timing check, each grade | | yes |
+| DRC with extra rules, idle power of each grade | | `make drc-extra`, `make power-idle` |
+
+## Release 1.4
+
+Release 1.4 is commit ee5eafd; the commits after it add records and documents, and d3de2ed builds the
+project's own bench without C++ optimization (compiler flags only; sign-off builds its own). It folds release 1.3's
+patches into the source and lays the design out anew with the whole flow in release 1.2's floorplan, in the same
+outline and pins. The sign-off run on a clean clone gave SIGNOFF OPEN with 29 checks passed and the mutant bar
+open, and `signoff run --release` gave SIGNOFF FAIL on that one item (runs/release-1.4.rst).
+
+Closed:
+- The fold: every file that release 1.3's patches name (RTL, constraints, model, model unit tests, bench) is in the
+  source, tests/cases/ is regenerated, and `make fold-check` finds the fold commit d66ef08 equal to release 1.3's
+  patched copy, 92 files; the folded design is proved equal to release 1.3's patched RTL (run fold-01). All
+  twelve bench runs in both simulators and every unit bench passed before anything else changed. eco/ and the ECO
+  configurations left the main line; release 1.3 builds from 86151bd.
+- The bench at both clock ratios: all twelve runs pass bit-exact at 7.1428 ns and 6.25 ns in both simulators
+  (`make bench_periods`, `make bench_sim_periods`, both in CI). The mid-stream memory test plans its write phase
+  from the two clocks' edges, every bound that mixes the clocks is computed from both periods, and the ratio
+  dependences found are tabled in doc/verification.rst (Release 1.4: both clock ratios). `idle_gap` prints its
+  idle window as figures, and the idle power run takes its window from them.
+- Mixed-clock bounds for both grades: every bound of the register note, the 79-cycle deadline, the flag's bound,
+  the memory test time and the reset guard are derived for 140/50 and 160/50 MHz with the least `pclk` for each
+  (register note, Handshake times; integration notes). The control unit bench runs at both ratios with the
+  derived bounds, reaches each at the worst phase and fails with one period taken off, and drives the saturation
+  request. No bound fails at 160/50 MHz: a set loaded behind a running handshake takes at most 47 cycles in
+  silicon against 79, and the flag is set within 245 ns.
+- The layout at 140 MHz (table below): the core period is `CORE_PERIOD`, set by the flow settings and each
+  sign-off mode, and the slew limit is a tenth of it in both modes; a buffer beside the `pclk` port drives its
+  tree, and the timing models' clock-port term is held within 5 ps (3.8 ps at most); hold repair at 0.13 ns
+  gives back the hold margin (+0.095 ns against +0.071); clock skew 0.149 ns (release 1.3: 0.328) and port skew
+  0.066 ns (0.159). The flag's three flops are scan flops on the chains, behind their clock gates, which closes
+  release 1.3's scan loss.
+- The 160 MHz trial to global route (runs/trial-160-01.rst), the review rows R1, R3, R4, R-m1 and R-m2, worst-path
+  excerpts of the release run (runs/release-1.4-paths.txt), views in views/release-1.4/ and the unit picture above.
+
+Open or limited:
+- Mutants over all modules: 25 of 30 caught, 26 asked (signoff/pending), the same five survivors as releases 1.1
+  to 1.3. So `signoff run --release` does not pass, and release 1.4 is not signed off at the release bars.
+- The fold missed one entry of release 1.3's ECO configuration at first (the saturation mark among the qualified
+  crossings); the first sign-off run failed on it and the configuration was mended before the record run.
+- Shift-mode setup fell from +3.64 to +2.84 ns on the memory test selection's 5 ns crossing bound (met).
+- The idle window starts 700 slots after the last input sample, a figure from power-idle-02; the bench can't see
+  the units' flush, so the idle power is its only check.
+- The 160 MHz grade is measured to global route only, with the flow's timing; its sign-off is release 2.0's.
+- CI takes 1,594 s (27 minutes) on a clean clone of d3de2ed with an empty HOME, over the aim of 20 minutes: the
+  twelve runs at both periods in both simulators add about 6 minutes.
+
+### Targets and results of release 1.4
 
 Every figure below is from the whole sign-off run of signoff/sunbird_ric.toml in run release-1.4, on a clean
 clone of commit ee5eafd, on the layout of release 1.4 (DEF SHA-256 14a2f91c), unless the run column names
@@ -50,52 +208,6 @@ kit's standard-cell Liberty, revision 0.1.4.
 | mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | **25 of 30** (open, the same draw as release 1.3) and 15 of 20; 99.8% lines, 99.2% branches | release-1.4 |
 | hand-off views | GDS, LEF, slow- and fast-corner Liberty, netlist, placement script, slot report | all built by `make views`, committed in views/release-1.4/ | `make check-views`, `make check-top-timing` |
 | 160 MHz trial | measured only, to global route | no failing endpoint at 6.25 ns in the flow's timing; worst +0.117 ns, on the engine's multiplier trees | trial-160-01 |
-
-## Release 1.4
-
-Release 1.4 is commit ee5eafd; the commits after it add records and documents, and d3de2ed builds the
-project's own bench without C++ optimization (compiler flags only; sign-off builds its own). It folds release 1.3's
-patches into the source and lays the design out anew with the whole flow in release 1.2's floorplan, in the same
-outline and pins. The sign-off run on a clean clone gave SIGNOFF OPEN with 29 checks passed and the mutant bar
-open, and `signoff run --release` gave SIGNOFF FAIL on that one item (runs/release-1.4.rst).
-
-Closed:
-- The fold: every file that release 1.3's patches name (RTL, constraints, model, model unit tests, bench) is in the
-  source, tests/cases/ is regenerated, and `make fold-check` finds the fold commit d66ef08 equal to release 1.3's
-  patched copy, 92 files; the folded design is proved equal to release 1.3's patched RTL (run fold-01). All
-  twelve bench runs in both simulators and every unit bench passed before anything else changed. eco/ and the ECO
-  configurations left the main line; release 1.3 builds from 86151bd.
-- The bench at both clock ratios: all twelve runs pass bit-exact at 7.1428 ns and 6.25 ns in both simulators
-  (`make bench_periods`, `make bench_sim_periods`, both in CI). The mid-stream memory test plans its write phase
-  from the two clocks' edges, every bound that mixes the clocks is computed from both periods, and the ratio
-  dependences found are tabled in doc/verification.rst (Release 1.4: both clock ratios). `idle_gap` prints its
-  idle window as figures, and the idle power run takes its window from them.
-- Mixed-clock bounds for both grades: every bound of the register note, the 79-cycle deadline, the flag's bound,
-  the memory test time and the reset guard are derived for 140/50 and 160/50 MHz with the least `pclk` for each
-  (register note, Handshake times; integration notes). The control unit bench runs at both ratios with the
-  derived bounds, reaches each at the worst phase and fails with one period taken off, and drives the saturation
-  request. No bound fails at 160/50 MHz: a set loaded behind a running handshake takes at most 47 cycles in
-  silicon against 79, and the flag is set within 245 ns.
-- The layout at 140 MHz (table above): the core period is `CORE_PERIOD`, set by the flow settings and each
-  sign-off mode, and the slew limit is a tenth of it in both modes; a buffer beside the `pclk` port drives its
-  tree, and the timing models' clock-port term is held within 5 ps (3.8 ps at most); hold repair at 0.13 ns
-  gives back the hold margin (+0.095 ns against +0.071); clock skew 0.149 ns (release 1.3: 0.328) and port skew
-  0.066 ns (0.159). The flag's three flops are scan flops on the chains, behind their clock gates, which closes
-  release 1.3's scan loss.
-- The 160 MHz trial to global route (runs/trial-160-01.rst), the review rows R1, R3, R4, R-m1 and R-m2, worst-path
-  excerpts of the release run (runs/release-1.4-paths.txt), views in views/release-1.4/ and the unit picture above.
-
-Open or limited:
-- Mutants over all modules: 25 of 30 caught, 26 asked (signoff/pending), the same five survivors as releases 1.1
-  to 1.3. So `signoff run --release` does not pass, and release 1.4 is not signed off at the release bars.
-- The fold missed one entry of release 1.3's ECO configuration at first (the saturation mark among the qualified
-  crossings); the first sign-off run failed on it and the configuration was mended before the record run.
-- Shift-mode setup fell from +3.64 to +2.84 ns on the memory test selection's 5 ns crossing bound (met).
-- The idle window starts 700 slots after the last input sample, a figure from power-idle-02; the bench can't see
-  the units' flush, so the idle power is its only check.
-- The 160 MHz grade is measured to global route only, with the flow's timing; its sign-off is release 2.0's.
-- CI takes 1,594 s (27 minutes) on a clean clone of d3de2ed with an empty HOME, over the aim of 20 minutes: the
-  twelve runs at both periods in both simulators add about 6 minutes.
 
 ## Release 1.3
 
@@ -274,22 +386,26 @@ The README's test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the unit benches (the control bench at both grades), the twelve bench runs at 7.1428 ns and 6.25 ns in
-both simulators, the sign-off groups lock, design, bench, mutants and coverage, synthesis, the layout flow
-through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early
-sign-off run on the placed layout. `make signoff` builds the rest: the layout from the clock trees to the GDS and
-the views, the project's own checks, the whole sign-off of signoff/sunbird_ric.toml and the check of the timing
-models against that run; it runs outside CI. `make drc-extra`, `make power-idle` and `make signoff-platform-lib`
-run the measurements beside sign-off, `make trial-160` the 160 MHz trial and `make fold-check` the comparison
-of the fold with release 1.3. build/ holds every result.
+the four-state simulator, sign-off's lock, design and bench under both grades' configurations with mutants and
+coverage under the 140 MHz one, synthesis, the layout flow through placement at 6.25 ns, the floorplan and scan
+check, equivalence of the placed netlist with the RTL, and the early sign-off run of each grade on the placed
+layout. `make signoff` builds the rest: the layout from the clock trees to the GDS and the views of both grades,
+the project's own checks, the Verilator bench at both periods, the whole sign-off of each grade's configuration
+and the check of that grade's timing models against its run; it runs outside CI. `make drc-extra`, `make
+power-idle` (both grades) and `make signoff-platform-lib` run the measurements beside sign-off, and `make
+fold-check` the comparison of release 1.4's fold with release 1.3. build/ holds every result. Release 2.0's
+section above tables where each check runs.
 
 Each release builds from its own commit with `make signoff`: release 1.4 from ee5eafd, release 1.3 from 86151bd
 (its ECO with `make signoff` there, which runs `make eco-signoff`), release 1.2 from c417fcc, release 1.1 from
-af2ce16 and release 1.0 from 06eb520. Their views are in views/release-1.x/.
+af2ce16 and release 1.0 from 06eb520. Their views are in views/release-1.x/, and release 2.0's in
+views/release-2.0/.
 
 Tools this project needs: the `signoff` command (the sign-off), the synthesis tool, the router, the simulator and
 the equivalence checker named in tools/README.rst, with Verilator, OpenROAD and OpenSTA, KLayout, Python 3 with
 NumPy and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's IHP platform in `$FLOW_HOME`. Only SIGNOFF
-PASS from `signoff run signoff/sunbird_ric.toml` is signed off.
+PASS from `signoff run signoff/sunbird_ric_160.toml` and `signoff run signoff/sunbird_ric.toml`, each for its
+grade, is signed off.
 
 ## Layout of the repository
 
@@ -300,9 +416,9 @@ PASS from `signoff run signoff/sunbird_ric.toml` is signed off.
 | model/ | the Python reference model and the vector generator |
 | tests/ | unit benches, the scan check and the generated bench cases |
 | flow/ | constraints by mode, the layout scripts and the views script |
-| views/ | the committed small hand-off views (LEF, Liberty, SDC) of each release in views/release-1.x/; release 1.4's are generated by `make views-commit` |
+| views/ | the committed small hand-off views (LEF, Liberty, SDC) of each release in views/release-1.x/ and views/release-2.0/ (LEF once, each grade's Liberty and SDC in 160/ and 140/), generated by `make views-commit` |
 | tools/ | everything specific to the tools |
 | scripts/ | the floorplan, slot, clock and view checks, and the worst-path excerpts |
-| signoff/ | the sign-off configuration, its locked limits, the configuration for the measurements beside it, and the pending rows |
+| signoff/ | the sign-off configurations of both grades, their locked limits, the configurations for the measurements beside them, and the pending rows |
 | doc/ | the specification, interface and integration notes, review table |
 | runs/ | the table of runs and the records of runs that decided something |

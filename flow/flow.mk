@@ -95,8 +95,8 @@ $(FLOW_DIR)/reports/placed_timing.rpt: $(FLOW_DIR)/stamps/report_placed
 flow-report: $(FLOW_DIR)/reports/placed_timing.rpt
 
 # CHECK
-check-floorplan: $(FLOW_DIR)/4_place.def $(FLOW_DIR)/2_scan.def
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --start-def $(FLOW_DIR)/2_scan.def \
+check-floorplan: $(FLOW_DIR)/4_place.def $(FLOW_DIR)/1_floorplan.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --start-def $(FLOW_DIR)/1_floorplan.def \
 	  --def $(FLOW_DIR)/4_place.def --stage placed
 
 # CLOCK TREE

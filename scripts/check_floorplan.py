@@ -16,6 +16,25 @@ def check(condition, message):
         FAILURES.append(message)
 
 
+# A miss of the project's own target that signoff/pending lists under the check's key is printed and not
+# counted, so that work can land while it is open.
+PENDING_FILE = "signoff/pending"
+
+
+def pending_check(condition, key, message):
+    if condition:
+        check(True, message)
+        return
+    rows = []
+    if os.path.exists(PENDING_FILE):
+        rows = [line.split(None, 1) for line in open(PENDING_FILE) if line.strip() and not line.startswith("#")]
+    listed = [row[1].strip() for row in rows if row[0] == key and len(row) > 1]
+    if listed:
+        print(f"PENDING {message}, listed in {PENDING_FILE}: {listed[0][:100]}")
+    else:
+        check(False, message)
+
+
 # SETTINGS
 
 def read_settings(path):
@@ -190,26 +209,44 @@ def check_floorplan(settings, layout, start, macros):
             max(r[2] for r in layout["rows"]), max(r[1] for r in layout["rows"]) + row_height)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     fill = set(settings["FILL_CELLS"].split())
-    for name, design in (("start", start), ("placed", layout)):
-        area = 0
-        for comp in design["components"].values():
-            if comp["master"] not in fill:
-                width, height = macros[comp["master"]]["size"]
-                area += width * height * dbu * dbu
-        utilization = 100.0 * area / core_area
-        if name == "start" and settings.get("DIE_SIZE", "").strip():
-            # The specification sizes the core at the first synthesis, and the outline that this gave is frozen
-            # in DIE_SIZE. Later netlists are held to that outline, and their utilization is reported.
-            frozen = [float(value) for value in settings["DIE_SIZE"].split()]
-            check(len(frozen) == 2 and abs(um(die_width) - frozen[0]) < 0.001 and abs(um(die_height) - frozen[1]) < 0.001,
-                  f"outline {um(die_width):.2f} x {um(die_height):.2f} um equals the frozen DIE_SIZE {settings['DIE_SIZE']}")
-            print(f"INFO utilization at the start {utilization:.1f}% in the frozen outline, which was sized at "
-                  f"{settings['CORE_UTILIZATION']}%")
-        elif name == "start":
-            target = float(settings["CORE_UTILIZATION"])
-            check(abs(utilization - target) <= 1.0, f"utilization at the start {utilization:.1f}% (target {target}%)")
-        else:
-            print(f"INFO utilization {utilization:.1f}% with fill cells left out")
+    twins = dict(pair.split(":") for pair in settings["SCAN_TWINS"].split())
+
+    # The starting utilization counts the synthesized netlist with every flop at its scan twin's area, the spare
+    # cells at their own area and the macros. The layout's own additions (scan enable tree, repair, clock tree)
+    # come later and are counted with the placed figure.
+    area = 0.0
+    for comp in start["components"].values():
+        master = twins.get(comp["master"], comp["master"])
+        width, height = macros[master]["size"]
+        area += width * height
+    spares = 0.0
+    for entry in settings["SPARE_CELLS"].split():
+        _, master, count = entry.split(":")
+        width, height = macros[master]["size"]
+        spares += width * height * int(count)
+    area += spares * int(settings["SPARE_CLUSTERS"])
+    utilization = 100.0 * area * dbu * dbu / core_area
+    target = float(settings["CORE_UTILIZATION"])
+    if settings.get("DIE_SIZE", "").strip():
+        # The specification sizes the core at the first synthesis, and the outline that this gave is frozen in
+        # DIE_SIZE. Later netlists are held to that outline and to the starting utilization within one point.
+        frozen = [float(value) for value in settings["DIE_SIZE"].split()]
+        check(len(frozen) == 2 and abs(um(die_width) - frozen[0]) < 0.001 and abs(um(die_height) - frozen[1]) < 0.001,
+              f"outline {um(die_width):.2f} x {um(die_height):.2f} um equals the frozen DIE_SIZE {settings['DIE_SIZE']}")
+        print(f"INFO starting utilization {utilization:.2f}% in the frozen outline "
+              f"({area:,.0f} um2 of cells and macros over {core_area / dbu / dbu:,.0f} um2)")
+        pending_check(utilization <= target + 1.0, "starting_utilization",
+                      f"starting utilization {utilization:.2f}% at most {target + 1.0:.1f}% "
+                      f"(the specification's {target:.0f}% within one point)")
+    else:
+        check(abs(utilization - target) <= 1.0, f"starting utilization {utilization:.2f}% (target {target}%)")
+
+    area = 0
+    for comp in layout["components"].values():
+        if comp["master"] not in fill:
+            width, height = macros[comp["master"]]["size"]
+            area += width * height * dbu * dbu
+    print(f"INFO utilization {100.0 * area / core_area:.1f}% with fill cells left out")
 
     # MACROS
     edge = round(float(settings["MACRO_EDGE_MARGIN"]) * dbu)

@@ -6,7 +6,7 @@ CLOCK_PORTS = clk_core pclk
 # Least share of registers behind a clock gate, in percent (Sunbird-RIC specification, Clock gating)
 GATED_SHARE_MIN = 90
 
-.PHONY: layout-checks slot-report check-final check-clock
+.PHONY: layout-checks slot-report check-final check-clock area-table
 
 layout-checks: slot-report check-final check-clock
 
@@ -15,8 +15,8 @@ slot-report: $(FLOW_DIR)/final.def
 	  --out $(FLOW_DIR)/reports/slot_report.txt --limit $(SLOT_DISTANCE_LIMIT) --units $(BITSLICE_UNITS) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIB_FILES)
 
-check-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/2_scan.def
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --start-def $(FLOW_DIR)/2_scan.def \
+check-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/1_floorplan.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --start-def $(FLOW_DIR)/1_floorplan.def \
 	  --def $(FLOW_DIR)/final.def --stage routed
 
 # One pattern rule writes both corners' reports, and naming both here would run it twice.
@@ -25,3 +25,12 @@ check-clock: $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/final_slow.rpt
 	  --clocks $(CLOCK_PORTS) --fanout $(CLOCK_FANOUT_LIMIT) \
 	  --slow $(FLOW_DIR)/reports/final_slow.rpt --fast $(FLOW_DIR)/reports/final_fast.rpt \
 	  --gated-share-min $(GATED_SHARE_MIN)
+
+# AREA TABLE
+# Area of every unit of the synthesized netlist, split into registers, clock gates and logic, beside the area of
+# the routed layout's cells, with the starting utilization that the floorplan check holds.
+AREA_LEFS = $(SC_LEF) $(MACRO_LEFS)
+
+area-table: $(NETLIST) $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/area_table.py --netlist $(NETLIST) --layout-netlist $(FLOW_DIR)/final.v --lef $(AREA_LEFS) \
+	  --settings flow/settings.mk --floorplan-def $(FLOW_DIR)/1_floorplan.def --out $(FLOW_DIR)/reports/area_table.txt

@@ -17,6 +17,7 @@ beat-signal spectrogram, one chirp at a time, and keeps the latency fixed at 256
    registers
    constraints
    floorplan
+   area
    model
    verification
    design_review

@@ -645,6 +645,16 @@ The outline was sized at the RTL freeze and is held since: the die is 2010.96 x 
 stand ``u_delay_ram`` in the band is not used. The derivation, the macro positions, the bands and the grid
 are in the floorplan note (*Floorplan*).
 
+Area
+----
+
+The outline was sized at 54% starting utilization, and later releases moved the figure to 57.43% (run area-01)
+in the same outline. Release 2.1 recovers the area by four changes that keep every port's cycle behaviour: the
+tracker's histories move into unused words of the frame buffer's macro, the synthesis window moves to the
+overlap buffer's read side with one multiplier, the five memory test engines share one sequence, and registers
+that hold no information of their own go. The measure, the area table, each change with its schedule, saving
+and risks, and the changes left out are in the area note (*Area recovery*).
+
 Verification
 ------------
 

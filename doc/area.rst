@@ -1,0 +1,719 @@
+Area recovery
+=============
+
+Release 2.1 brings the starting utilization back toward the specification's 54% in the outline that the SoC
+has integrated. The outline, the pins, the layers and the grid stay as in release 1.0's LEF, so the cells must
+shrink. Nothing seen at a port changes in any cycle: latency stays at 256 sample periods, the engine stays busy
+in every cycle, and the locked testbench runs unchanged.
+
+Measure
+-------
+
+The starting utilization counts the synthesized netlist with every flop at its scan twin's area
+(sg13g2_sdfrbpq_1, 63.504 um2), the 420 spare cells at their own area and the five macros (434,555 um2), over
+the frozen core of 2000.16 x 990.36 um (1,980,878 um2). The floorplan check prints it and holds it to 55.0%,
+the specification's 54% within one point. ``make area-table`` gives the area of every unit, split into
+registers, clock gates and logic. Logic carries no unit in the flat netlist, so each cell is counted with the
+unit whose registers, gates, macros or ports it feeds, the nearest first.
+
+Release 2.0's netlist (run area-01) starts at 57.43%:
+
+================================  ============
+figure                            um2
+================================  ============
+cells at the start                703,127
+cells allowed at 55.0%            654,928
+cells allowed at 54.0%            635,119
+to remove for 55.0%               48,199
+to remove for 54.0%               68,008
+================================  ============
+
+The registers take 409,441 um2, 58% of the cells. The kit has no flop without a reset, so every register costs
+63.5 um2 once it is a scan flop. The largest groups are these:
+
+==================  =========  =========  =======================================
+group               registers  um2 total  what holds it in place
+==================  =========  =========  =======================================
+engine delay lines  2,034      153,057    one read and one write in every cycle
+engine, other       899        172,021    four real products, critical at 6.25 ns
+tracker, other      932        112,732    its schedule windows of 18 to 34 cycles
+memory test         318        41,143     edges 3, 3,592 and 3,594
+synthesis window    220        38,511     one point a cycle, 64 cycles a hop
+window              242        34,737     one point a cycle, 64 cycles a hop
+tracker histories   384        25,091     read 32 times a hop, written once
+==================  =========  =========  =======================================
+
+Plan
+----
+
+Four changes are planned from the table. Each keeps every port's cycle behaviour. The estimates are synthesized
+area, registers at 63.504 um2 and logic measured by synthesizing the module alone at 6.25 ns, except where a
+line says otherwise.
+
+==============================================  =========  ==========  ===========================================
+change                                          registers  um2         main risk
+==============================================  =========  ==========  ===========================================
+tracker histories in the frame buffer's macro   -384       -27,450     history write phase at an engine latency
+                                                                       that is a multiple of 4
+synthesis window at the overlap buffer's read   -143       -19,900     the estimate is final only in the cycle
+side, one multiplier                                                   the subtractor takes it
+one memory test sequence for the five macros    -152       -15,500     a 2 mm broadcast to the BIST pins with no
+                                                                       register, at 6.25 ns
+registers that hold no information of their     -210       -13,300     a tree resolved to one carry on a slotted
+own (carry-save low bits, constant and                                 path; bits equal to a twin only from reset
+duplicate bits)
+total                                           -889       -76,150     
+==============================================  =========  ==========  ===========================================
+
+The total would start the block at about 53.6%, with about 8,000 um2 beyond the 68,008 um2 that 54% needs.
+The logic estimates are the least certain part, so the changes that remove registers in bulk come first: the
+histories, the synthesis window and the memory test. Each is judged by its area at synthesis and its timing
+at global route at 6.25 ns, and recorded as a run (area-02 onwards).
+
+Three changes were weighed and left out:
+
+- The engine keeps four real products a complex multiply. Three would need a carry-propagate pre-adder of 17
+  to 20 bits ahead of the Booth recoder on the worst path at 6.25 ns (about 1.3 ns) and twiddle sums of 17 bits
+  with wider 3X multiples, so they save nothing once timing is met.
+- The engine's delay lines stay in registers. Each line is read and written in every cycle, and no macro has a
+  port free in every cycle: the frame buffer writes a sample every slot through one port and reads 64 points
+  a hop through the other, and each spectrogram bank is written by the forward pass and read by the inverse
+  pass. The lines hold 2,034 of the 6,446 registers, so they bound what the other units can give.
+- Synthesis mapped with less setup margin (0.7 ns in place of 1.2 ns of extra uncertainty) came out 669 um2
+  larger, so the synthesis settings stay.
+
+If the changes still leave the block above 54% after three attempts, each a distinct change of structure taken
+to a placed layout at 6.25 ns, the best figure and what limits it stand in signoff/pending, and the release goes
+on from the best netlist.
+
+Tracker histories in the frame buffer
+-------------------------------------
+
+The two 16-entry position histories leave the tracker. That removes 384 flops, their two clock gates and the 16:1 read
+multiplexers. The entries go to words 128 to 143 of ``u_frame_ram``, one word for each update that adds a position, with
+track 0 in bits 11:0, track 1 in bits 23:12 and zero above them. To free those words, the frame ring drops from eight
+hop slots to four (words 0 to 127). Sample n goes to word n mod 128, the write address becomes {0, hop[1:0], slot}, the
+read address becomes {0, (h - 2 + j[5]) mod 4, j[4:0]}, and ``hop_nonzero_q`` keeps four flags in place of eight. In hop
+h the ring reads frame h - 2 (ring hops h - 2 and h - 1) and writes ring hop h, so one ring hop stays spare. Each read is
+still at least 15 slots behind the write. The rule for words written before the reset (frame h - 2 >= 0, hops since the
+reset >= 2) does not depend on the ring's size (*Hop schedule*, Words from before the reset).
+
+A common 4-bit pointer p (the next word) replaces both shifts. In every update, each track that is open after the state
+step adds one entry, so a write is made when \|track_open and p then advances. A track stays open over a run of
+consecutive updates, and each of those updates writes. Track t's n_t entries (``track_points``, unchanged) are therefore
+the words p - n_t to p - 1 mod 16, oldest first, and fit step s reads word 128 + (p - n_t + s) mod 16. The other
+track's half of a word holds a defined value that no fit reads, because that track's count starts again at 1. The count
+keeps its reset state. A core reset clears ``track_points``, ``track_open`` and p. A memory test holds the core pipeline
+in reset for its whole run, so it does the same. Reads are made only for an open track and s < n_t, so every word read
+was written after the reset and after its track opened.
+
+**Write.** The write goes in ``STEP_PREDICT`` (hop cycle 24, phase 0) and uses only registers. The entry is
+{``found_bin[i]``, 6'd0} when ``track_misses[i]`` = 0 and ``track_points[i]`` != 1, and ``track_position[i]``
+otherwise. This equals today's shift input: a hit has 0 misses and 2 or more points, a new track has 1 point and its
+``free_position`` already in ``track_position``, and a coasting track keeps its prediction until the end of this cycle.
+Port A writes samples only in phase 1, so cycle 24 is free. In front of port A, ``write_q`` (a local register) selects
+between the sample and the history address and data, and ``A_MEN`` = ``A_WEN`` = ``write_q`` | history write.
+``ric_sram_2p`` does not change.
+
+**Reads and the fit pass.** Port B is idle in hop cycles 57 to 120. The fit pass starts two cycles later than today:
+``fit_begin`` moves to hop cycle 59 (``MASK_LATCH_CYCLE`` + 3). Step s of track t is read from the macro at hop cycle
+57 + 32t + s. The request is decoded one cycle earlier from ``hop_cycle`` and from ``fit_request``, ``fit_running`` or
+``update_step`` = ``STEP_GATES``. The last term matters only at an engine latency of 106. The data is in the gather
+register at 60 + 32t + s, which is step s's cycle. At the end of that cycle, ``read_position``
+loads track t's half of the gather word, just as it loads ``read_candidate`` today. Nothing else in the fit datapath
+changes, and every step moves two cycles later. The fit can't start earlier, because frame point 63 is read at hop cycle
+56. The gather register is the transport stage. In release 2.0's layout the gather bits stand at x 57 to 463 um, y 253
+to 442 um, and ``read_position`` stands at x 166 to 263 um, y 597 to 624 um, so the path is at most 0.64 mm. The tracker
+(median 384, 737 um) lies at most 0.9 mm from the pin edge of ``u_frame_ram`` (y 155 um, x 15 to 718 um). If the
+placer puts the tracker above the engine's east end (x about 1,400 um), the paths grow to 2 mm at most. After repair a
+wire at the slow corner costs about 1 ns a millimetre (repeaters at 0.2 to 0.3 ns), so no pipeline register is needed.
+
+No other tracker logic uses the entries. The shift register feeds only ``read_candidate``. Unwrapping happens inside the
+fit datapath (``read_position``, ``previous_position``) at the same steps. Closing lines and status come from the fit
+registers, and held gates from ``track_position`` and ``track_velocity``.
+
+Schedule of hop h (engine latency 75)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============  ===========================  ==============================  ====================================
+hop cycle     port A                       port B                          tracker
+============  ===========================  ==============================  ====================================
+0 to 56       samples at 4k + 1, words     frame h - 2 points 7 to 63,     update at 15 to 25 (state 23)
+              32 (h mod 4) + k             words 0 to 127
+24            history word 128 + p         frame point 31                  ``STEP_PREDICT``, p advances
+56            none (phase 0)               frame point 63                  mask latch, track 0 step 0 requested
+57 to 72      samples at 57 to 69          history, track 0 steps 0 to 15  ``fit_begin`` at 59
+60 to 91      samples                      (73 to 88 idle)                 track 0 steps 0 to 31, fit at 90
+89 to 104     samples                      history, track 1 steps 0 to 15
+92 to 123     samples                      (105 to 120 idle)               track 1 steps 0 to 31, fit at 122
+121 to 127    samples at 121, 125          frame h - 1 points 0 to 6
+124 to 141    samples                      frame points 3 to 20            18 spare cycles, ``peak_done`` at 142
+============  ===========================  ==============================  ====================================
+
+The two ports never meet on one address in a cycle. Bit 7 separates ring words from history words. Within the ring the
+read stays at least 15 slots behind the write. Within the history the only write is at hop cycle 24, and the reads are
+at 57 to 104. Port A makes one access a cycle, because history writes fall in phase 0 and samples in phase 1. Port B
+also makes one access a cycle, because history reads use only cycles 57 to 104, which frame reads (121 to 56) never use.
+The gather shows history words at hop cycles 60 to 107, while ``point_strobe`` is low, so the window takes none of them.
+The tracker's checks still hold: no fit runs at the latch (the fit runs 60 to 123), the multiplier is not shared (the
+update ends at 25), and the next update finds the fit finished. The spare windows become 34 cycles after the update
+(26 to 59) and 18 after the fit (124 to 141), against 32 and 20 today. The fit is complete 113 cycles after the last
+bin, which leaves 61 cycles to the latch. The schedule holds for an engine latency of 57 to 106 cycles.
+
+Area
+~~~~
+
+=================================================================  =========  =============
+item                                                               registers  um2
+=================================================================  =========  =============
+history entries, 2 x 16 x 12                                       -384       -24,385.5
+history clock gates, 2 x ``sg13g2_slgcp_1``                                   -61.7
+history entry logic (area table, release 2.0)                                 -644
+read multiplexer and index (``read_position`` D cone, measured)               -3,811
+ring flags ``hop_nonzero_q[7:4]``                                  -4         -254.0
+history pointer p                                                  +4         +254.0
+port A select (24 data, 4 address bits, enables)                              about +430
+port B select (address, strobe, enable)                                       about +100
+tracker entry select, pointer, read address, compare, half select             about +920
+net                                                                -384       about -27,450
+=================================================================  =========  =============
+
+The measured cone is the logic that feeds only ``read_position`` in release 2.0's synthesized netlist.
+The cells drop from 703,127 to about 675,700 um2, and the starting utilization from 57.43% to about 56.05%. That is about
+half of the 53,500 um2 needed for 55%. At release 2.0's ratio of placed to synthesized area for the histories (1.078),
+the placed saving is about 29,600 um2. A pipeline register on the read data, if timing needs one, costs 12 flops
+(762 um2).
+
+Risks
+~~~~~
+
+- **Timing at 6.25 ns.** The longest new path is the history read request into the enable of ``u_read_gate``. It runs
+  from ``fit_request``, the sequencer's cycle and ``track_points`` through the s < n_t compare, across 0.6 to 1 mm, to
+  an OR3. We estimate an arrival of about 3.8 ns against 6.56 ns required. The existing path into that gate (ring
+  address, then flag select) has +0.96 ns on release 2.0's layout and gains one OR input, about -0.1 ns. The other new
+  paths are estimated at about +3.9 ns (tracker to ``A_DIN``), +3.0 ns (``A_MEN``/``A_WEN``) and +4.4 ns (gather to
+  ``read_position``). The last replaces the 16:1 multiplexer path, which has +0.62 ns today. If any new path places
+  under +0.5 ns, we add one register on the read data (12 flops) and move ``fit_begin`` to 60 (17 spare cycles). Caught
+  by: the placed timing report in CI and the sign-off setup check.
+- **Budgets.** The write must fall in a phase other than 1, so (L + 77) mod 4 != 1, which means L not a multiple of 4.
+  An engine stage added at L = 76 breaks this. A static check in the frame buffer stops elaboration in that case. The
+  fix is then to move the sample write to phase 2, since the sample register holds for the whole slot. A tracker change
+  that lengthens the fit pass now has 18 cycles, not 20. Caught by: the static check, ``read_write_conflict``, the new
+  port assertions and the four schedule assertions.
+- **Bit-slice slots.** No slotted register is added, moved or removed. The tracker and the frame buffer's control are
+  not slotted, and the capture and memory test registers keep their slots. Caught by: the slot report.
+- **Memory test.** The wrapper and test engine are unchanged, so the cycle count and the edges (3, 3,592, 3,594) stay
+  the same. History accesses use the wrapper's functional ports, so ``functional_idle_in_test`` covers them. The macro
+  now tests the history words at speed. Caught by: the memtest unit bench and the locked bench's memory test runs.
+- **Scan and clock gating.** The chains lose 384 flops and are stitched again by location. The shift simulation reads
+  their lengths from the stitch report. ``scan_en`` drives ``BIST_EN``, so the macro is idle in shift. The gated share
+  goes from about 97.6% to about 97.5% (384 gated flops out), and p sits behind the tracker's main gate. Caught by: the
+  scan shift simulation and the clock check.
+- **Core reset alone in mid-traffic, APB reset alone, leaving scan.** A core reset clears p, the counts, the request
+  decode and the read pipeline. A write cut short by the reset can damage only its own word, which no count covers. The
+  APB reset reaches none of this. Leaving scan is followed by a core reset. Caught by: the ``core_reset`` and
+  ``apb_reset`` cases and the four-state simulation.
+- **Chirp boundaries and the first access after a reset.** A new track writes its first entry in the same update in
+  which the closing tracks stop writing. The first write after a reset is at hop 3, cycle 24 (frame 0's update), and the
+  first read follows at hop cycle 57. Caught by: the ``chirps``, ``tracking`` and ``first_slot`` cases.
+
+Tests
+~~~~~
+
+- The tracker unit bench adds ``ric_frame_buffer`` and ``ric_sram_2p`` with the kit's macro model, samples in every
+  slot (so every phase-1 write is present) and its own hop counter. It stays bit-exact against ``model/tracker.py`` over
+  the generated run (302 frames, passing today). A shadow copy of today's shift registers in the bench is compared with
+  ``read_position`` at every step s < n_t. New frames cover:
+
+  - track 1 opening after track 0 has 16 entries (unequal counts across the wrap of p)
+  - a track closing on misses and reopening while the other track stays open
+  - a core reset at hop cycle 70, during the reads
+
+- New assertions in the frame buffer:
+
+  - no history write with ``write_q``
+  - no history read request with ``read_next``
+  - ring addresses below 128, history addresses 128 to 143
+  - the static phase check
+
+- New assertions in the tracker:
+
+  - history reads only for an open track with s < n_t
+  - one write for each update that adds a position
+
+- Each check is seen to fail once on a bad input. With ``fit_begin`` back at 57, reads fall at 55 and 56 and the read
+  assertion fires. With p off by one, the shadow compare and the model fail. With L = 76, the phase check fails.
+- The locked bench's twelve runs at both periods pass unchanged. So do the memtest, stream and control unit benches,
+  the scan shift simulation, the floorplan and clock checks, and equivalence on the new netlist.
+
+
+Synthesis window at the overlap read
+------------------------------------
+
+Today the inverse output is windowed on its way into the overlap buffer: ``u_synthesis`` holds two ROM
+multipliers (I and Q) that run 64 cycles a hop, and ``u_overlap_ram`` holds syn(f, k). We move the window to the
+read side. ``u_synthesis`` goes entirely. The overlap buffer keeps the saturated inverse output x(f, k) itself, in
+the same {Q, I} word, written one cycle after the engine output. At the read, one ``ric_rom_multiplier``
+(unchanged, two cycles) forms the four real products of a slot, round(x(g, m).I w[m]), then Q, then
+round(x(g-1, m+32).I w[m+32]), then Q, each rounded half up exactly as today. The 17-bit estimate registers
+of ``u_overlap_add`` become accumulators: the head product is loaded and the tail product added.
+
+The model needs no change. It forms syn as ``rom_multiply`` of each component and adds two of them
+(*Reference model*), and the products and sum are the same integers in the new order. No case changes.
+
+One ROM serves both words. The multiplier takes one ROM value a cycle, so ``ric_window_rom`` gets one address a
+cycle, {tail, m}, whose bit 5 selects w[m + 32]. The 3X multiple comes from the ROM beside the value as today.
+
+From read to estimate the path is now 5 cycles longer (operand, tree and product registers, and four
+products in series instead of two at once), so the overlap reads move 5 cycles earlier, from phases 1 and 2 of slot n + 253 to phases 0 and 2 of slot n + 252. A read can then no longer wait
+for the sample's valid bit from the raw delay, which shows from phase 0 of slot n + 253. Each read is
+enabled instead by a frame-live flag (4 flags, one per ring frame, each loaded with ``frame_active`` in the
+frame's write hop and cleared by the core reset), together with today's age test. A valid sample makes both of
+its frames live, so its estimate is unchanged. An invalid sample in a live frame now gets an estimate, which
+the subtractor already drops (``estimate_used``). The raw delay and ``u_subtract`` keep their schedule.
+
+We do not move the raw delay read instead. To have the valid bit by phase 3 of slot n + 251, the delay would
+have to read in phase 0 of slot n + 251. The raw sample would then be in the gather during slot n + 252 and
+has to be held until the difference load at the end of phase 2 of slot n + 254. That needs a second raw stage of
+29 registers in ``u_subtract`` (1,842 um2). The difference load cannot move later, because a beat of phase 0
+leaves at the start of slot n + 255.
+
+Schedule
+~~~~~~~~
+
+Sample n = 32g + m. S is slot n + 252, and the hop cycles are for n = 32g (S is slot 28 of hop g + 7). Each
+register entry loads at the end of its cycle. A read is "presented" in the cycle in which address and MEN stand
+at the pins.
+
+==========  =====  ========================  ===============  ==================================================
+cycle       hop    ``u_overlap_ram`` B       ``u_delay_ram``  read-side registers, loaded at the end of the cycle
+==========  =====  ========================  ===============  ==================================================
+S-1, ph 3   111    head decided              idle             read enable (live flag, age), address
+S, ph 0     112    reads {g, 0, m}           idle
+S, ph 1     113    idle                      reads n          head capture at the pins
+S, ph 2     114    reads {g-1, 1, m}         writes n + 252   gather <- head
+S, ph 3     115    idle                      idle             tail capture, data <- head.I, ROM <- w[m]
+S+1, ph 0   116    reads head of n + 1       idle             gather <- tail, data <- head.Q, ROM <- w[m],
+                                                              tree <- hI
+S+1, ph 1   117    idle                      reads n + 1      data <- tail.I, ROM <- w[m+32], tree <- hQ,
+                                                              product <- hI
+S+1, ph 2   118    reads tail of n + 1       writes n + 253   data <- tail.Q, ROM <- w[m+32], tree <- tI,
+                                                              product <- hQ, est_re <- hI, raw stage <- n
+S+1, ph 3   119    idle                      idle             data <- head.I of n + 1, tree <- tQ,
+                                                              product <- tI, est_im <- hQ
+S+2, ph 0   120                                               product <- tQ, est_re <- est_re + tI
+S+2, ph 1   121                                               est_im <- est_im + tQ
+S+2, ph 2   122                                               difference <- raw x 16 - est, est_re <- hI of n + 1
+S+2, ph 3   123+                                              output register in the cycle before the beat's
+to S+3, 2                                                     phase, beat in slot n + 255 (124 to 127)
+==========  =====  ========================  ===============  ==================================================
+
+``est_re`` is final in phases 1 and 2 of
+slot n + 254, and ``est_im`` in phases 2 and 3. The next sample's head load is at the same edge as the
+difference load, so the difference register takes every estimate once it is final, and never later than today.
+The raw, difference and output stages do not change, so every beat leaves in cycle c + 1024 for each of the
+four beat phases. The operand mux selects I for loads in phases 3 and 1 and Q in phases 0 and 2. The ROM index
+is {(hop_cycle + 1)[1], (hop_cycle + 1)[6:2] + 3}. Port B's two reads are two cycles apart, so the wrapper's
+gather holds each word for exactly the two cycles in which it is needed. No head hold register is needed.
+
+Port A writes frame f at {f[1:0], k} at hop cycles 12 + k (12 to 75) of hop f + 6. Port B reads frames f - 1 to
+f - 3 in that hop (hop cycle 0 reads frames f - 2 and f - 3, hop cycle 112 frames f - 1 and f - 2). Frame f - 4,
+whose ring frame is written, is last read at hop cycle 110 of hop f + 5. So the two ports never meet on one
+address. The live flag of a ring frame is loaded in hop f + 6, when that ring frame is not read. The first read
+of frame g is at hop cycle 112 of hop g + 7, 164 cycles after its last write (today 166, with the last write at
+hop cycle 78). The read side now takes 12 cycles up to the beat instead of 7, so the reconstruction slack
+becomes 164 cycles. The engine latency may still grow to 106 cycles. The raw delay keeps its read in phase 1
+and its write in phase 2.
+
+Registers, logic and saving
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================================  =====  ========
+change                                                         regs   um2
+=============================================================  =====  ========
+``u_synthesis``: inputs 32, ROM operand 34, two multipliers    -220   -13,971
+152, flush counter 2 (area table)
+``u_overlap_add``: write valid pipe 3, index pipe 18, head     -53    -3,366
+word 32
+``u_overlap_add``: data operand 16, ROM operand 34, one        +130   +8,256
+multiplier 76, frame-live flags 4
+registers, net                                                 -143   -9,081
+logic of ``u_synthesis`` and its clock gate (area table)              -24,540
+new read-side logic, synthesized as a scratch module at 6.25          +14,554
+ns: ROM 1,825, multiplier about 9,730, mux, zeroing, adders
+estimate adders and head enables that it replaces (estimate)          -800
+**net, synthesized**                                                  **-19,900**
+=============================================================  =====  ========
+
+We calibrated the scratch synthesis on ``ric_synthesis`` alone with the project's synthesis script, which gave
+24,378 um2 of logic against 24,509 in the area table. We plan on 17,000 to 20,000 um2 (2.4% to 2.8% of the
+cells), before repair at 6.25 ns.
+
+Power: today two multipliers work 64 cycles a hop each, and the new one works all 128 in a live hop. The number of
+products, and so the logic energy, stays the same. Clocked flops per hop go from about 14,700 (220 x 67) to about
+16,600 (130 x 128), and 53 write and head registers go. We estimate a change within +/-0.3 mW against 2.6 mW of
+margin at 160 MHz (65.86 of 68.5 mW). Idle power does not change, because the activity gate is closed.
+
+Risks
+~~~~~
+
+- Timing at 6.25 ns. The longest new path is product register to 17-bit adder to ``est_re``. In the scratch
+  synthesis (1.2 ns setup margin) it arrives at 5.18 ns, -0.34 ns there and about +0.66 ns at sign-off
+  uncertainty before wires. That is the same class as today's multiplier final adder (-0.30 in the same run).
+  The engine's tree (+0.102 ns signed off) stays the worst. The multiplier's paths are unchanged, and the
+  new mux (gather to data operand) is one cell. The phase selects come from registers, not decodes of
+  ``hop_cycle``.
+- Schedule budgets. The estimate is final only at the difference load, with no spare cycle. An assertion
+  (below) holds this. The slack drops from 166 to 164 cycles, and the tracker budget is untouched.
+- Bit-slice slots. ``u_synthesis`` leaves ``BITSLICE_UNITS``. ``overlap_estimate_re_q`` and ``_im_q`` keep I and
+  Q slices. The multiplier serves both components, so it is named without re or im (``u_window_multiply``) and
+  its registers take the "feeds" rule, one column west of the estimate, spread over the middle bands. The
+  bit-slice report after routing must show them within 10 um, and the wire from the gather bands to the data
+  operand is the case to watch.
+- Memory test. The wrapper, the BIST pins and the DOUT capture are unchanged, so the edges stay at 3, 3,592
+  and 3,594. After a test the live flags are cleared by the pipeline reset, so no test word is read.
+- Scan and leaving scan. Every new flop is a scan flop. After shift the core reset clears the flags, as the
+  age rule already requires.
+- Clock gating. The multiplier and operands sit behind the read-side activity gate. Its flush counter (4 bits,
+  free clock) loads 9 at every enabled read, which keeps the gate open up to the zero loads of the slot after
+  the last read. The ROM
+  operand loads zero unless the gather holds a read word (``gather_live_q``, brought out of ``ric_sram_2p``), so
+  a closed gate holds zeros. The live flags load once a hop on a load-enable gate. Free registers go from 154
+  to 152 of about 6,300, so 97.6% of registers are gated.
+- Core reset alone, in mid-traffic. All new registers and flags clear and the gates are open during reset. A
+  ring frame is read only after a live write since the reset, and the age test is kept. The first sample after
+  a reset (sample 0) reads frame 0 at hop cycle 112 of hop 7 and gets zero for frame -1, as the model does.
+- APB reset alone. Nothing here is in the ``pclk`` domain, and bypass is taken by ``u_subtract`` as today.
+- Chirp boundaries and bypass. An invalid sample between two chirps may now read live frames, and its estimate
+  is dropped because ``estimate_used`` needs valid and no bypass. Valid samples at a boundary read frames that
+  are live by construction.
+
+Tests
+~~~~~
+
+- A new unit bench of ``ric_overlap_add`` with ``ric_subtract``, replacing the synthesis part of the datapath
+  bench. It drives engine output frames and compares, cycle by cycle, the difference register and the output
+  beats with the model's ``synthesize``, ``overlap_add`` and ``subtract``, bit-exact. Cases: random frames;
+  -32768 and 32767 at every index, including w[32] = 32767; dead frames between live ones; a chirp starting
+  mid-frame; a core reset mid-run and the first frame after it. It must be seen to fail once on a bad input,
+  with the ROM tail bit inverted.
+- The locked top-level bench at both periods, unchanged. It checks each sample's latency (1,024 cycles) and
+  output, and catches any schedule slip. The unit top runs (bypass, quiet, reset, allpass) and the model check
+  also run.
+- Assertions: the wrapper's ``read_write_conflict``. ``overlap_read_was_written``, derived again for phases 0
+  and 2 of slot n + 252. ``write_current`` with a one-cycle delay. A new one that ties the accumulation to
+  the difference load (the tail add of ``est_im`` in the cycle before it). A new one that a closed read-side gate holds zero
+  in every multiplier register. A new one that each live flag equals ``write_live`` of its ring frame's last
+  write hop.
+- The flow's bit-slice report, the gated-register count, the scan shift and four-state simulations, the memory
+  test runs, and equivalence of the new netlist.
+
+
+Memory test: one sequence for the five macros
+---------------------------------------------
+
+Today each SRAM wrapper holds a whole March engine (``ric_memory_test``, 52 registers), and the five engines run
+the same sequence in lockstep from ``ric_memory_test_control``. We keep one copy of the sequence and send it to
+all five macros. A new ``ric_memory_test_sequencer`` beside the controller holds the state, element, address,
+write step, drain flag and the read pipeline (read, expected pattern and address, two stages each), exactly as
+the engine holds them today, with the same next-state logic. It drives a broadcast of the operation (select,
+write, read, capture, compare, start), the address, the write and mask pattern codes (2 bits each), the expected
+code of the read being compared, its address, and ``inject_now`` (INJECT set and the compared address equal to
+the inject address, formed once in the sequencer).
+
+Beside each macro a small ``ric_memory_test_slice`` (instance ``u_test``, so the wrapper's paths keep their
+names) keeps only what must be local. It gates select, write and read with the macro's bit of ``select_q`` and
+with ``scan_en``, maps them onto port A (write) and port B (read) of a two-port macro or onto the one port of
+``u_delay_ram`` as today, and decodes the pattern codes into the 32-bit ``BIST_DIN`` and ``BIST_BM``. It
+compares the DOUT capture register with the decoded expected word, with ``inject_bit`` inverted when
+``inject_now`` is set, and keeps the failure record (failed, fail address, fail bit) behind a load-enable gate.
+The controller is unchanged apart from its busy input, which becomes the sequencer's one busy bit.
+
+The broadcast reaches the BIST pins through buffers and two gates, with no register on the way, so every
+pin sees each operation at the edge that it sees it today. The sequencer starts from ``start_q`` at edge 4 as
+each engine does now. Nothing in the run time, the edges or the result format changes.
+
+Schedule
+~~~~~~~~
+
+Edges are counted as in the specification (*Memory test*, Run time). One sequence serves every selected macro,
+so these rows hold for all five together. The functional ports are idle in every row from edge 3 on, because the
+pipeline is in reset and ``functional_idle_in_test`` checks it.
+
+=============  ================================  ===============================================  ==================
+edges          sequencer                         pins of each selected macro                      failure record
+=============  ================================  ===============================================  ==================
+1, 2           idle                              functional                                       held
+3              idle (controller: run, hold,      functional, pipeline in reset                    held
+               ``select_q``, ``start_q``)
+4              takes start: SETTLE               ``BIST_EN`` rises (first seen at 5)              cleared by start
+5              MARCH, M0, address 0              no access                                        held
+6 to 261       M0 up, write only                 A write a at 6 + a (1P: its one port)            held
+262 to 1285    M1, M2 up, read then write        B read a at 262 (M2: 774) + 2a, A write next     compare at e + 2
+1286 to 2309   M3, M4 down, read then write      B read at 1286 (M4: 1798) + 2(255 - a), A next   compare at e + 2
+2310 to 2565   M5 up, read only                  B read a at 2310 + a                             compare at e + 2
+2566 to 2821   M6 up, masked write               A write 0xFFFFFFFF, mask 0x55555555              held
+2822 to 3333   M7 up, read then write            B read a at 2822 + 2a, A write one edge later    compare at e + 2
+3334 to 3589   M8 up, read only                  B read a at 3334 + a, last read at 3589          compare at e + 2
+3590, 3591     DRAIN, then IDLE after 3591       capture at 3590, ``BIST_EN`` seen low at 3592    last compare 3591
+3592           idle (controller: finish, hold    functional                                       read by controller
+               falls, result loads)
+3594           idle                              cycle 0 of the pipeline, first functional use    held
+=============  ================================  ===============================================  ==================
+
+A read taken at edge e is captured at e + 1 (capture gate opened by the broadcast capture bit) and compared
+into the record at e + 2, as today. In every edge exactly one of write and read is set, so no port of a macro
+reads and writes in one cycle. Port A of a two-port macro only writes and port B only reads, and the single port
+takes one access an edge. This gives 3,584 operations from edge 6 to 3589, the hold from edge 3 to 3592 and
+cycle 0 at 3594.
+
+Registers and area
+~~~~~~~~~~~~~~~~~~
+
+================================================  ========  ===================================================
+item                                              change    detail
+================================================  ========  ===================================================
+sequence registers of the five engines            -190      38 each: state 2, element 4, address 8, write step,
+                                                            drain, read 2, expected 4, address pipeline 16
+sequencer                                         +38       the same 38, once
+failure records, one a macro                      0         14 each, 70 in all, stay beside their macro
+controller                                        0         58, unchanged
+registers, net                                    -152      -9,653 um2 at 63.504 um2; the memory test goes
+                                                            from 318 to 166 registers
+clock gates                                       +1        sequencer, five record gates, result gate (7,
+                                                            today 6): +31 um2
+logic                                             -5,900    engine 3,777 to 4,271 um2 each; slice 2,220 to
+                                                            2,670; sequencer 1,511 to 2,114 (lower figure
+                                                            without the port buffers of a lone synthesis)
+broadcast repeaters (placed)                      +1,350    14 more die-wide nets at about 7 x sg13g2_buf_4,
+                                                            5 fewer result nets, 5 select nets
+================================================  ========  ===================================================
+
+The logic figures come from a synthesis of each module alone at 6.25 ns, slow corner, in a scratch folder. Net
+saving is about 15,500 um2 of synthesized cells (0.78 points of starting utilization, 57.43% to 56.65%), about
+14,200 um2 once the repeaters are placed. A central fail address (latched by the controller with one more
+address stage) would remove 24 more registers (about 2,200 um2 with its logic). We leave it out of this step,
+because it moves the failure record that the specification places at each macro.
+
+Risks
+~~~~~
+
+- Timing at 6.25 ns. The longest new path runs from ``write_step_q`` of the sequencer through the operation
+  decode, about 2.1 mm of broadcast tree and the local select, ``scan_en`` and MEN gates to
+  ``u_raw_delay.u_delay_ram.u_macro/A_BIST_MEN``. We timed a model in the static timer: a scan flop clocked at
+  the mean register arrival (1.25 ns, slow corner) and five sg13g2_buf_4 each driving 500 um of Metal3
+  (1.54 ohm/um, 0.183 fF/um, the kit's flow figures. Metal4 and Metal5 are lighter). It was followed by an AND and
+  350 um to the pin, with the macro clock 0.87 ns ahead, 200 ps uncertainty and 5% derate. Data arrives at
+  3.71 ns against 5.88 ns required, because the slow Liberty's setup of ``BIST_MEN`` is 0.55 ns. That gives
+  +2.17 ns, or +2.74 ns with three sg13g2_buf_8. The 0.4 ns decode and another 1 mm of branch leave about
+  +1.1 ns, or +0.85 ns at the 1.12 ns lead of release 1.2. ``BIST_ADDR``, ``BIST_DIN`` and ``BIST_BM``
+  have negative setup (-0.34 to -0.92 ns), so they keep more slack. The expected code and ``inject_now`` reach
+  the record at about 4.6 ns against about 7.2 ns. No pipeline register is needed. One would move every pin
+  event an edge later (first access at 7, last compare at 3592), so the hold would fall at 3593 and cycle 0 come
+  at 3595, which the locked bench fails. The sequencer would then have to start from ``begin_test`` at edge 3.
+- Hold at the BIST pins (up to 1.38 ns for the address at the worst slew, slow corner). The broadcast adds at
+  least 1.5 ns over today's launch beside the macro, so hold slack only grows.
+- Placement. Left free, the sequencer would follow its five loads into the middle of the band, as the
+  engines did in run routed-06. The bit-slice script's engine rule also stops with "reaches no pin of its
+  macro" once ``u_test`` holds only record registers. Both rules change: the sequencer's 38 registers get
+  slots beside the controller, and each record stands at the middle of its wrapper's DOUT capture registers.
+  Each rule is shown to fail once on a DEF with one register moved.
+- Schedule budgets and bit-slice slots: the test runs with the pipeline in reset, so no hop budget is touched.
+  No datapath register moves, so no bit-slice slot changes.
+- One sequence for the single-port and two-port macros. Only the local mapping differs, as today (1P: MEN = write
+  or read on port A; 2P: A writes, B reads, one address net to both ``BIST_ADDR`` buses). A wrong mapping puts
+  an operation on the wrong port or edge.
+- INJECT and the first failing macro. Every selected record sees ``inject_now`` in the same cycle, so all
+  selected macros fail at the first read of that address, and the controller's ``lowest`` gives the lowest
+  number, as today. The records are still loaded at the compare edge, so ``first_macro_q`` sees the same cycles.
+- Abort. A core reset clears the sequencer, records and controller through the test reset, so ``BIST_EN``
+  falls at once. An APB reset or ``test_mode`` reaches only the sequencer as abort. It enters DRAIN, clears the
+  read pipeline so that no later compare loads a record, and keeps ``BIST_EN`` one idle cycle. ``scan_en``
+  forces ``BIST_EN`` to 1 and MEN, WEN and REN to 0 in each slice, after the broadcast, as today.
+- Clock gating. Registers go from 6,443 to 6,291 and the 154 on free clocks stay, so 97.6% becomes 97.55%.
+  The sequencer's gate opens like the engine's (reset, start or not idle). A record's gate opens at reset, start
+  or a compare of its macro, its only load cycles, and its closed-gate assertion says the record holds.
+- Core reset alone in mid-traffic, APB reset alone, chirp boundaries: with no test running the sequencer is
+  idle, ``BIST_EN`` is low, and nothing changes. First access after each reset: ``BIST_EN`` is low from edge
+  3592, two edges before cycle 0, and low from the reset itself after a core reset.
+- Leaving scan: the sequencer and ``select_q`` are undefined after shift, as the engines are today, and the SoC
+  asserts both resets (*Memory test*, Mode changes).
+
+Tests
+~~~~~
+
+The memory test unit bench passes all 19 cases on today's RTL (run here, ``make -C tests/unit/memtest
+verilator``: hold 3 to 3592, reset to 3594, 3,584 operations from edge 6 to 3589, ``BIST_EN`` 5 to 3592). The
+new RTL must pass the same cases unchanged, at both periods, in leave-out mode and in the four-state simulator.
+
+====================================  ================================================================
+risk                                  caught by
+====================================  ================================================================
+an edge moves (a pipeline stage)      ``check_hold`` and ``check_operations`` (every operation's edge,
+                                      port, address, data and mask, each macro), locked bench hold plan
+                                      (3, 3594) and done edge 3592, control bench ``memory_hold`` 3589
+1P or 2P mapping, pattern decode      ``check_operations`` in ``pass``, the macro models' datasheet rules
+select gating                         ``single`` (unselected macros take no operation, ``BIST_EN`` never)
+compare, record, first macro          the 12 fault cases with reference prediction, ``two_faults``
+INJECT, tie to the lowest macro       ``inject`` (select 11010, 6B bit 21), locked ``first_slot`` (FF,
+                                      bit 31, all five)
+abort by either reset                 ``abort``, locked ``reset_core``
+``scan_en``, ``test_mode``            ``shift``, ``shift_start``, ``test_mode``, locked test pins run
+functional access in a test           ``functional_idle_in_test`` in each wrapper
+clock gating                          ``closed_gate_idle`` (sequencer), a new record gate assertion,
+                                      ``make check-clock``
+timing, placement                     the early sign-off on the netlist, slot report, slack run
+====================================  ================================================================
+
+New assertions: in each slice, write and read never in one cycle and a record loads only at a compare of a
+selected macro. In the sequencer, busy only while the controller runs (``engines_only_in_run`` on one bit).
+Each is seen to fail once on a mutated slice. Equivalence and scan need no new entries: no register is
+duplicated, and the 38 sequencer registers join the ``clk_core`` chains.
+
+
+Registers that hold no information of their own
+-----------------------------------------------
+
+This part of the plan adds to three other changes: the histories in the frame buffer, the synthesis window at
+the overlap buffer's read side, and the shared memory test sequence. The engine's complex multipliers and delay
+lines stay as they are. We looked for registers that carry no information of their own. These are a carry-save
+pair where one resolved word would do, a bit that is constant, a bit equal to another register, and a bit that
+nothing reads. Every change keeps each unit's latency and the cycle in which every port sees every value.
+
+We found them in two ways. First, we synthesized the two multipliers alone at 6.25 ns and at 5.0 ns (slow
+library, 0.2 ns uncertainty, 5% late derate, no wires). Second, we synthesized the whole design once with the
+project's synthesis script but without its register keep policy. The removed-register list of that run names
+every register that synthesis proves constant, equal to another register or unread. With the keep policy the same
+run gives release 2.0's netlist exactly (36,973 cells, 6,446 registers, met at 7.14 ns with 0.006 ns).
+
+The changes
+~~~~~~~~~~~
+
+*Window and synthesis ROM multipliers (candidate 1a).* Only ``total[30:15]`` leaves the final adder, and bits
+14:0 only carry into bit 15. So the first cycle adds ``tree_sum[14:0] + tree_carry[14:0]`` and registers only the
+carry out. The second cycle is a 16-bit prefix adder of ``tree_sum_q[30:15]``, ``tree_carry_q[30:15]`` and that
+carry. The registers go from 61 (31 sum and 30 carry) to 33, and ``out_product`` is exactly the same for every
+operand pair. *Candidate 1b* goes further and resolves the whole 16-bit word in the first cycle (16 registers, then
+``out_product`` as today), which removes 45 registers.
+
+*Tracker multiplier (candidate 2a, 2b).* ``stage1_addend`` only ever takes the values 0, 128, 2^16 and 2^17, so 29
+of its 32 bits are constant. A parameter at the instance keeps bits 7, 16 and 17, and the default keeps all 32.
+``stage1_multiplier[20]`` is a literal zero, and ``[18]`` is zero from any state. ``stage1_single[0]`` equals
+``stage1_triple[0]`` and ``stage1_single[23]`` equals ``stage1_triple[25]``. ``stage2_carry`` bits 0 to 3, 5 and
+6 are zero from any state. Together that is 39 registers (2a). In 2b the tree and the 32-bit adder both go into
+stage 2, which registers a 32-bit product, and ``product`` becomes the third-cycle copy. This removes another 26
+registers.
+
+*Other bits (candidate 2c).* These come from the removed-register list, outside the engine.
+
+============================  ====  =====================================================================
+unit                          regs  bits and why
+============================  ====  =====================================================================
+u_ridge_tracker (outside 2a)  13    ``fit_slope[i][15]`` = ``[14]``, ``fit_start_value[i][15:14]``, six
+                                    ``track_status`` sign copies (equal from reset), ``track_status[82]`` zero
+u_ridge_detect                9     ``a_abs_re/im[1:0]``, ``b_magnitude[0]``, ``c_key[6]``,
+                                    ``held_key[0..2][6]`` (constant from any state)
+u_spectrogram                 8     ``spectrum_write_q[17:16,1:0]`` zero (engine LSBs at width 14),
+                                    ``spectrum_mask_re/im_q[1:0]`` unread
+u_window (outside 1a)         11    ``window_rom_q[15]``, ``window_rom_triple_q[17]`` zero, ``[0]`` = ``rom_q[0]``,
+                                    ``window_re/im_q[1:0]`` and ``out_product[1:0]`` unread by the engine
+u_synthesis (outside 1a)      7     ``synthesis_input_re/im_q[1:0]``, ``rom_q[15]``, ``rom_triple_q[17]``,
+                                    ``rom_triple_q[0]``
+u_sequencer                   13    ``hop_q[15:3]`` unread (only ``hop_count[2:0]`` is used)
+held by the architecture      18    unread gather bits (frame buffer 5, raw delay 3, spectrogram 8), two
+                                    spectrum strobe copies. These are not counted
+============================  ====  =====================================================================
+
+The widths that depend on ``ENGINE_WIDTH`` (the spectrum and window LSBs) are derived from it. We found nothing
+removable in u_apb_regs, u_config_sync, u_overlap_add, u_subtract, u_stream_in, u_frame_buffer or u_raw_delay
+outside the gather registers. Their configuration copies serve the pending and per-unit switch rule, and the
+transfer registers are architectural.
+
+*Synthesis settings (candidate 3).* We mapped with 0.7 ns of extra uncertainty in place of 1.2 ns. The area went
+up by 669 um2 (1,040,662 against 1,039,993 in synthesis units), and the estimate slack moved from +0.006 to
++0.13 ns. This setting recovers nothing, so we drop it.
+
+Schedule
+~~~~~~~~
+
+No macro port, address or slot phase changes. Each multiplier keeps its cycles, as shown below, where n is the
+cycle in which the operands are in their registers.
+
+=========================  ==========================  ==========================  ============================
+multiplier, cycle          release 2.0 register        1a / 2b register            visible at the port
+=========================  ==========================  ==========================  ============================
+ROM, n+1                   tree sum 31, carry 30       sum 16, carry 16, carry 1   nothing
+ROM, n+2                   ``out_product`` 16          ``out_product`` 16          equal word, same cycle
+tracker, n+1               single, triple, mult, add   same, 39 constant bits out  nothing
+tracker, n+2               sum 32, carry 32            product 32 (2b)             nothing
+tracker, n+3               ``product`` 32              ``product`` 32              equal word, same cycle
+=========================  ==========================  ==========================  ============================
+
+The tracker's update and fit windows (about 30 and 20 spare cycles) are unchanged, because the multiplier stays at
+three cycles.
+
+Area
+~~~~
+
+================================  =========  ==========  ===================================================
+candidate                         registers  um2         logic (unit synthesis, no wires)
+================================  =========  ==========  ===================================================
+1a, four ROM multipliers          -112       -7,112      -890 each measured, counted as 0
+1b instead of 1a                  -180       -11,431     -700 each measured, counted as 0
+2a tracker multiplier bits        -39        -2,477      constant adder rows fold, counted as 0
+2b tracker stage 2 resolved       -26        -1,651      -1,646 at the unit measured with its registers
+2c other bits                     -61        -3,874      counted as 0
+3 synthesis uncertainty 0.7 ns    0          +669        dropped
+================================  =========  ==========  ===================================================
+
+The 46 window and synthesis tree bits that are in the removed-register list lie inside bits 14:0, so they are
+counted only in 1a. With 1a, 2a, 2b and 2c the net saving is 238 registers, about 15,100 um2. If the
+single-multiplier synthesis change lands, one ROM multiplier goes with it, so the figure is 210 registers and
+about 13,300 um2. With 1b in place of 1a it is about 17,600 um2. The whole-design run without the keep policy
+shows that logic drops as well: 183 fewer registers took 18,330 um2 out in synthesis units, about 9,400 um2 of it
+logic. So the logic saving is real, but we do not count it until a trial synthesis of the changed RTL measures
+it.
+
+Ranking by saving per risk: 2c and 2a first (6,351 um2, no new logic path, bits proved by synthesis), then 1a
+(7,112 um2, a path shorter than today's), then 1b (4,318 um2 more, one adder into a slotted cycle), and 2b last
+(1,651 um2 on a path that has not been shown to close).
+
+Risks
+~~~~~
+
+- Timing of 1a. The new path is Booth selection, a 7-row tree and a 15-bit carry. Its arrival in the unit
+  synthesis at a 5.0 ns target was 4.69 ns, and the base's first-cycle path was 4.89 ns at the same target, so it
+  is shorter than today's. The engine's paths (Booth selection and a 13-row tree) stay the worst. 1b (tree and a
+  31-bit adder) arrived at 4.86 ns, about 1 ns inside 6.25 ns before wires. That margin is thinner on a
+  slotted path, so 1b comes after 1a.
+- Timing of 2b. The tree and the 32-bit adder arrived at 4.93 ns at a 5.0 ns target. At a 6.25 ns target the
+  same run mapped for area and missed by 0.41 ns. The tracker is placed freely and has no slots. The run without
+  the keep policy put a tracker path (``sum_q`` to ``operand``) at -0.79 ns in its ideal-clock report, so 2b is
+  ranked last and must be checked with a trial layout.
+- Bit-slice slots. 1a and 1b change the slotted tree registers of the window and synthesis. Their slots are
+  regenerated, and the slot report must show every one within 10 um.
+- Scan and clock gating. The removed registers leave their chains, which are stitched again by location. The
+  tracker and multiplier registers are gated, so the gated share can fall by at most 238/6,446 (0.4 points), and
+  the gating check must show it at or above 90%. The 13 ``hop_q`` bits may be ungated, and removing them raises
+  the share.
+- Resets and leaving scan. Every removed bit is zero at reset, or equal to its twin at reset. Constant-from-any-
+  state bits do not depend on the state, and the others are loaded before use after a core reset. A copy that
+  was equal from reset only (``fit_slope``, ``fit_start_value``, ``track_status``) can differ from its twin after
+  scan shift until the next load, so the design now shows the sign extension there. This is safe only if a
+  core reset follows scan before functional use. The architecture's rule for the ring counts depends on the same
+  reset, but we have not checked it against the bench's scan case. The APB reset touches none of these bits, and a core
+  reset alone in mid-traffic clears all of them as it does today.
+- Chirp boundaries, the first access after each reset and the memory test are untouched, because no macro port
+  or handshake register changes.
+
+Tests
+~~~~~
+
+- The ROM multiplier unit bench (the engine's run_rom_multiplier) passes unchanged on both 1a and 1b in our
+  clone. With the low carry forced to zero it fails, so the bench sees this fault.
+- The engine, gating and tracker unit benches and the whole bench against the model, bit-exact at the engine
+  output, the fit and the stream. The tracker's ``multiplier_not_shared`` and ``fit_before_update`` assertions
+  hold the three-cycle latency, and the status tests hold ``track_status``.
+- Equivalence of the synthesized netlist to the changed RTL, a whole-design synthesis with the keep policy whose
+  removed-register list shrinks by exactly the removed bits, and the slot, gating and floorplan checks on a trial
+  layout at 6.25 ns.

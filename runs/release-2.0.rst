@@ -57,7 +57,8 @@ hold, fast                +0.0947 ns       +0.0701 ns       +0.0701 ns       APB
 shift setup, slow         +2.836 ns        +3.222 ns        +3.222 ns        the memory test selection's crossing
                                                                              bound on a shorter route
 workload power            58.054 mW        57.697 mW        65.860 mW        synthesis at 7.1428 ns; at 160 MHz
-                                                                             the same energy a sample, 4,479 nJ
+                                                                             about the same energy a sample,
+                                                                             1.65 nJ (see Correction)
 idle power                5.374 mW         4.904 mW         5.585 mW         power-idle-06 and -05   
 clock tree power          8.87 mW          8.49 mW          9.68 mW          a shallower tree (1.25 against
                                                                              1.51 ns at the slow corner)
@@ -143,3 +144,11 @@ its times)::
 
 Not run or not checked: density rules (no metal fill), DRC and LVS inside the kit's SRAM macros (black boxes),
 glitch power, and the duplicated-register and stage changes of the review, which closure did not need.
+
+Correction
+----------
+
+The power row first gave "the same energy a sample, 4,479 nJ". The figure 4,479 nJ is the workload run's
+energy, not a sample's. A sample takes 65.860 mW / 40 MSPS = 1.647 nJ at 160 MHz and 57.697 mW / 35 MSPS =
+1.648 nJ at 140 MHz, so the energy a sample is the same at both grades within 0.1%. The row now says so. The
+figures of the runs are unchanged.

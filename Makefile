@@ -32,7 +32,7 @@ unit-tests:
 	$(MAKE) -C tests/unit/tracker
 	$(MAKE) -C tests/unit/control both
 	$(MAKE) -C tests/unit/stream
-	$(MAKE) -C tests/unit/memtest
+	$(MAKE) -C tests/unit/memtest both
 	$(MAKE) model-check
 
 # SIGN-OFF GROUPS RUN AT EVERY LANDING

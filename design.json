@@ -14,8 +14,9 @@
     "rtl/ric_fft_stage.sv",
     "rtl/ric_frame_buffer.sv",
     "rtl/ric_frame_gate.sv",
-    "rtl/ric_memory_test.sv",
     "rtl/ric_memory_test_control.sv",
+    "rtl/ric_memory_test_sequencer.sv",
+    "rtl/ric_memory_test_slice.sv",
     "rtl/ric_overlap_add.sv",
     "rtl/ric_raw_delay.sv",
     "rtl/ric_reciprocal_rom.sv",

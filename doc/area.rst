@@ -412,26 +412,30 @@ Tests
 Memory test: one sequence for the five macros
 ---------------------------------------------
 
-Today each SRAM wrapper holds a whole March engine (``ric_memory_test``, 52 registers), and the five engines run
-the same sequence in lockstep from ``ric_memory_test_control``. We keep one copy of the sequence and send it to
-all five macros. A new ``ric_memory_test_sequencer`` beside the controller holds the state, element, address,
-write step, drain flag and the read pipeline (read, expected pattern and address, two stages each), exactly as
-the engine holds them today, with the same next-state logic. It drives a broadcast of the operation (select,
-write, read, capture, compare, start), the address, the write and mask pattern codes (2 bits each), the expected
-code of the read being compared, its address, and ``inject_now`` (INJECT set and the compared address equal to
-the inject address, formed once in the sequencer).
+Release 2.0 held a whole March engine in each SRAM wrapper (``ric_memory_test``, 52 registers), and the five
+engines ran the same sequence in lockstep from ``ric_memory_test_control``. We now keep one copy of the
+sequence and send it to all five macros. ``ric_memory_test_sequencer`` (instance ``u_memory_test_sequencer``)
+stands beside the controller. It holds the state, element, address, write step, drain flag and the read
+pipeline (read, expected pattern and address, two stages each) exactly as the engine held them, with the same
+next-state logic. It drives a broadcast of the operation (select, write, read, capture, compare, start), the
+address, the write and mask pattern codes (2 bits each), the expected code of the read being compared, its
+address, ``inject_now`` and the inject bit. ``inject_now`` is formed from ``address_q1`` and the inject address
+and registered beside ``address_q2``, so the slices see it from a register. That is one register more than the
+engine had, and it moves no edge.
 
-Beside each macro a small ``ric_memory_test_slice`` (instance ``u_test``, so the wrapper's paths keep their
-names) keeps only what must be local. It gates select, write and read with the macro's bit of ``select_q`` and
-with ``scan_en``, maps them onto port A (write) and port B (read) of a two-port macro or onto the one port of
-``u_delay_ram`` as today, and decodes the pattern codes into the 32-bit ``BIST_DIN`` and ``BIST_BM``. It
-compares the DOUT capture register with the decoded expected word, with ``inject_bit`` inverted when
-``inject_now`` is set, and keeps the failure record (failed, fail address, fail bit) behind a load-enable gate.
-The controller is unchanged apart from its busy input, which becomes the sequencer's one busy bit.
+Beside each macro a ``ric_memory_test_slice`` (instance ``u_test``, so the wrapper's paths keep their names)
+keeps only what must be local. It gates select, write, read and capture with the macro's bit of ``select_q``,
+and decodes the pattern codes into the 32-bit ``BIST_DIN``, ``BIST_BM`` and expected words. It compares the
+DOUT capture register with the expected word, with ``inject_bit`` inverted when ``inject_now`` is set, and keeps
+the failure record (failed, fail address, fail bit) behind a gate that opens only at a start or a compare of its
+macro. The wrapper maps the slice's write and read onto port A and port B of a two-port macro, or onto the one
+port of ``u_delay_ram``, and forces them idle under ``scan_en`` as before. The controller sends one command in
+place of five, passes ``select_q`` to the slices and takes the sequencer's one busy bit. Its start reaches the
+sequencer only when a macro is selected, so a test of no macro still ends in the cycle after its start.
 
-The broadcast reaches the BIST pins through buffers and two gates, with no register on the way, so every
-pin sees each operation at the edge that it sees it today. The sequencer starts from ``start_q`` at edge 4 as
-each engine does now. Nothing in the run time, the edges or the result format changes.
+The broadcast reaches the BIST pins through buffers and two gates, with no register on the way, so every pin
+sees each operation at the edge that it saw it in release 2.0. The sequencer starts from ``start_q`` at edge 4
+as each engine did. Nothing in the run time, the edges or the result format changes.
 
 Schedule
 ~~~~~~~~
@@ -462,89 +466,128 @@ edges          sequencer                         pins of each selected macro    
 =============  ================================  ===============================================  ==================
 
 A read taken at edge e is captured at e + 1 (capture gate opened by the broadcast capture bit) and compared
-into the record at e + 2, as today. In every edge exactly one of write and read is set, so no port of a macro
+into the record at e + 2, as before. In every edge exactly one of write and read is set, so no port of a macro
 reads and writes in one cycle. Port A of a two-port macro only writes and port B only reads, and the single port
 takes one access an edge. This gives 3,584 operations from edge 6 to 3589, the hold from edge 3 to 3592 and
-cycle 0 at 3594.
+cycle 0 at 3594. The unit bench and the locked bench measure exactly these edges on the new RTL (see Tests).
 
 Registers and area
 ~~~~~~~~~~~~~~~~~~
 
-================================================  ========  ===================================================
-item                                              change    detail
-================================================  ========  ===================================================
-sequence registers of the five engines            -190      38 each: state 2, element 4, address 8, write step,
-                                                            drain, read 2, expected 4, address pipeline 16
-sequencer                                         +38       the same 38, once
-failure records, one a macro                      0         14 each, 70 in all, stay beside their macro
-controller                                        0         58, unchanged
-registers, net                                    -152      -9,653 um2 at 63.504 um2; the memory test goes
-                                                            from 318 to 166 registers
-clock gates                                       +1        sequencer, five record gates, result gate (7,
-                                                            today 6): +31 um2
-logic                                             -5,900    engine 3,777 to 4,271 um2 each; slice 2,220 to
-                                                            2,670; sequencer 1,511 to 2,114 (lower figure
-                                                            without the port buffers of a lone synthesis)
-broadcast repeaters (placed)                      +1,350    14 more die-wide nets at about 7 x sg13g2_buf_4,
-                                                            5 fewer result nets, 5 select nets
-================================================  ========  ===================================================
+The figures are measured on the synthesized netlist (``make synth``, then ``scripts/area_table.py``), registers
+at 63.504 um2. The planned figure stands beside each.
 
-The logic figures come from a synthesis of each module alone at 6.25 ns, slow corner, in a scratch folder. Net
-saving is about 15,500 um2 of synthesized cells (0.78 points of starting utilization, 57.43% to 56.65%), about
-14,200 um2 once the repeaters are placed. A central fail address (latched by the controller with one more
-address stage) would remove 24 more registers (about 2,200 um2 with its logic). We leave it out of this step,
-because it moves the failure record that the specification places at each macro.
+================================================  ========  ========  =========================================
+item                                              planned   measured  detail
+================================================  ========  ========  =========================================
+sequence registers of the five engines            -190      -190      38 each: state 2, element 4, address 8,
+                                                                      write step, drain, read 2, expected 4,
+                                                                      address pipeline 16
+sequencer                                         +38       +39       the same 38, once, and ``inject_now``
+failure records, one a macro                      0         0         14 each, 70 in all, beside their macro
+controller                                        0         0         58
+registers, net                                    -152      -151      the memory test goes from 318 to 167
+clock gates                                       +1        +1        sequencer, five record gates, result
+                                                                      gate (7, release 2.0: 6)
+memory test row, synthesized um2                  --        -18,835   41,143 to 22,308
+all cells, synthesized um2                        -15,500   -18,975   703,127 to 684,152
+memory test row, placed um2                       --        -20,597   46,365 to 25,768
+all cells, placed um2                             -14,200   -17,058   774,116 to 757,058
+================================================  ========  ========  =========================================
+
+The placed figures compare the placed netlists (after placement repair, before the clock tree) of release 2.0
+and of this change, both at 6.25 ns. The whole block's placed saving is about 1,900 um2 smaller than its
+synthesized one. That holds the broadcast's repeaters (planned 1,350 um2) and the difference in placement repair
+between the two runs, which we did not separate. Logic that drives a macro pin is counted with the unit that holds the macro, so the pin gates stay in the rows of
+u_frame_buffer, u_spectrogram, u_overlap_add and u_raw_delay. The starting utilization goes from 57.43% to
+56.48% (0.95 points, planned 0.78). A central fail address (latched by the controller with one more address
+stage) would remove 24 more registers (about 2,200 um2 with its logic). We leave it out, because it moves the
+failure record that the specification places at each macro.
+
+Timing and placement
+~~~~~~~~~~~~~~~~~~~~
+
+We timed the new endpoints at 6.25 ns on the placed layout (``make flow-report``: slow corner, 5% derate, ideal
+clocks, 200 ps uncertainty, parasitics from placement) and again after the clock tree and global route
+(``make flow-global-route``: propagated clocks, parasitics from global routing). The gate enables at global
+route are the stage report's own lines. The placed figures leave out the macros' early clock, which is why
+they are larger.
+
+=========================================  ==========  ============  ==========  ===============================
+endpoint, worst of the five macros         placed      global route  planned     from
+=========================================  ==========  ============  ==========  ===============================
+``BIST_MEN``                               +2.430 ns   +1.278 ns     +1.1 ns     sequencer ``element_q[2]``
+``BIST_WEN``, ``BIST_REN``                 +2.654 ns   +1.397 ns     --          sequencer ``element_q[2]``
+``BIST_DIN``                               +3.235 ns   +1.213 ns     above MEN   sequencer ``element_q[2]``
+``BIST_BM``                                +3.848 ns   +1.582 ns     above MEN   sequencer ``element_q[2]``
+``BIST_ADDR``                              +4.760 ns   +3.489 ns     above MEN   sequencer ``address_q``
+capture gate enable                        +4.184 ns   +3.383 ns     not named   test reset or functional read
+capture gate enable, from the sequencer    +4.536 ns   +3.607 ns     not named   sequencer ``read_q1``
+record gate enable                         +3.333 ns   +2.721 ns     not named   controller ``select_q``
+record gate enable, from the sequencer     +4.709 ns   +3.625 ns     not named   sequencer ``read_q2``
+record ``fail_bit_q``                      +0.201 ns   +0.598 ns     +2.6 ns     controller ``inject_bit_q``
+record ``fail_bit_q``, from the sequencer  +0.251 ns   +0.611 ns     +2.6 ns     sequencer ``inject_q2``
+=========================================  ==========  ============  ==========  ===============================
+
+At global route the BIST pins keep at least 1.2 ns, as the plan's model gave. The record is the thin endpoint.
+Its cone is the expected-word decode, the mismatch and the 32-bit lowest-bit chain into ``fail_bit_q``, and the
+chain alone takes about 2.9 ns, so the plan's 4.6 ns arrival was about 0.8 ns short. The same cone in release
+2.0, from ``inject_address_q``, comes out at -0.172 ns placed and +0.463 ns at global route in release 2.0's own
+layout, so the registered ``inject_now`` gains about 0.1 to 0.4 ns. The inject bit still comes straight from the
+controller, as in release 2.0. If the record fails at sign-off, a lowest-bit tree in place of the chain is the
+fix, with no register and no edge moved. No memory test endpoint is among the 36 endpoints under 0.3 ns at
+global route. The one failing endpoint there is in the engine (``u_multiplier2.tree_sum_re_q[20]``, -0.061 ns),
+against +0.139 ns in release 2.0's run, so that margin moved with the new placement.
+
+Placement has two rules in the bit-slice script. The 39 sequencer registers take slots in a block of six a row
+beside the controller, where the first placement put the controller's registers. Each record stands at the
+middle of its wrapper's DOUT capture registers, in the rows beyond them. In this run the sequencer stands at
+(710, 595) um, in the band about 0.9 mm west and 0.4 mm north of ``u_delay_ram``, its farthest macro. The
+controller's registers end at (839, 642) um on average, about 170 um nearer the middle of the band than in
+release 2.0's placement (968, 756). The clock tree moves each capture and record gate to the middle of its
+registers, beside its macro, and the gate enables above are timed from there. The script stops if it finds no
+record, no sequencer register or no controller register, and it stopped once when the sequencer's name was set
+wrong. The slot report fails on a copy of the placed layout with one sequencer register (``address_q1[0]``)
+moved by 50 um, and on one with one record register (``u_delay_ram``, ``fail_bit_q[0]``) moved by 50 um. Each
+gives "registers over 10 um: 1", and the unchanged layout passes.
 
 Risks
 ~~~~~
 
-- Timing at 6.25 ns. The longest new path runs from ``write_step_q`` of the sequencer through the operation
-  decode, about 2.1 mm of broadcast tree and the local select, ``scan_en`` and MEN gates to
-  ``u_raw_delay.u_delay_ram.u_macro/A_BIST_MEN``. We timed a model in the static timer: a scan flop clocked at
-  the mean register arrival (1.25 ns, slow corner) and five sg13g2_buf_4 each driving 500 um of Metal3
-  (1.54 ohm/um, 0.183 fF/um, the kit's flow figures. Metal4 and Metal5 are lighter). It was followed by an AND and
-  350 um to the pin, with the macro clock 0.87 ns ahead, 200 ps uncertainty and 5% derate. Data arrives at
-  3.71 ns against 5.88 ns required, because the slow Liberty's setup of ``BIST_MEN`` is 0.55 ns. That gives
-  +2.17 ns, or +2.74 ns with three sg13g2_buf_8. The 0.4 ns decode and another 1 mm of branch leave about
-  +1.1 ns, or +0.85 ns at the 1.12 ns lead of release 1.2. ``BIST_ADDR``, ``BIST_DIN`` and ``BIST_BM``
-  have negative setup (-0.34 to -0.92 ns), so they keep more slack. The expected code and ``inject_now`` reach
-  the record at about 4.6 ns against about 7.2 ns. No pipeline register is needed. One would move every pin
-  event an edge later (first access at 7, last compare at 3592), so the hold would fall at 3593 and cycle 0 come
-  at 3595, which the locked bench fails. The sequencer would then have to start from ``begin_test`` at edge 3.
-- Hold at the BIST pins (up to 1.38 ns for the address at the worst slew, slow corner). The broadcast adds at
-  least 1.5 ns over today's launch beside the macro, so hold slack only grows.
-- Placement. Left free, the sequencer would follow its five loads into the middle of the band, as the
-  engines did in run routed-06. The bit-slice script's engine rule also stops with "reaches no pin of its
-  macro" once ``u_test`` holds only record registers. Both rules change: the sequencer's 38 registers get
-  slots beside the controller, and each record stands at the middle of its wrapper's DOUT capture registers.
-  Each rule is shown to fail once on a DEF with one register moved.
-- Schedule budgets and bit-slice slots: the test runs with the pipeline in reset, so no hop budget is touched.
-  No datapath register moves, so no bit-slice slot changes.
-- One sequence for the single-port and two-port macros. Only the local mapping differs, as today (1P: MEN = write
-  or read on port A; 2P: A writes, B reads, one address net to both ``BIST_ADDR`` buses). A wrong mapping puts
-  an operation on the wrong port or edge.
+- Hold at the BIST pins (up to 1.38 ns for the address at the worst slew, slow corner). The broadcast adds wire and
+  buffers to the launch beside the macro of release 2.0, so hold slack grows. At global route, fast corner, the
+  worst hold at a BIST pin is +0.396 ns (``BIST_DIN``), against +0.202 ns in release 2.0's run.
+- One sequence for the single-port and two-port macros. Only the local mapping differs, as before (1P: MEN =
+  write or read on port A, 2P: A writes, B reads, one address net to both ``BIST_ADDR`` buses). A wrong mapping
+  puts an operation on the wrong port or edge, which ``check_operations`` catches.
 - INJECT and the first failing macro. Every selected record sees ``inject_now`` in the same cycle, so all
   selected macros fail at the first read of that address, and the controller's ``lowest`` gives the lowest
-  number, as today. The records are still loaded at the compare edge, so ``first_macro_q`` sees the same cycles.
+  number, as before. The records are still loaded at the compare edge, so ``first_macro_q`` sees the same cycles.
 - Abort. A core reset clears the sequencer, records and controller through the test reset, so ``BIST_EN``
   falls at once. An APB reset or ``test_mode`` reaches only the sequencer as abort. It enters DRAIN, clears the
   read pipeline so that no later compare loads a record, and keeps ``BIST_EN`` one idle cycle. ``scan_en``
-  forces ``BIST_EN`` to 1 and MEN, WEN and REN to 0 in each slice, after the broadcast, as today.
-- Clock gating. Registers go from 6,443 to 6,291 and the 154 on free clocks stay, so 97.6% becomes 97.55%.
-  The sequencer's gate opens like the engine's (reset, start or not idle). A record's gate opens at reset, start
-  or a compare of its macro, its only load cycles, and its closed-gate assertion says the record holds.
+  forces ``BIST_EN`` to 1 and MEN, WEN and REN to 0 in each wrapper, after the broadcast, as before.
+- Clock gating. Registers go from 6,446 to 6,295 (6,294 before ``inject_now`` was added), and the 154 on free
+  clocks stay, so the gated share goes from 97.61% to 97.55%. The sequencer's gate opens as the engine's did
+  (reset, start or not idle). A record's gate opens at reset, start or a compare of its macro, its only load
+  cycles.
 - Core reset alone in mid-traffic, APB reset alone, chirp boundaries: with no test running the sequencer is
   idle, ``BIST_EN`` is low, and nothing changes. First access after each reset: ``BIST_EN`` is low from edge
   3592, two edges before cycle 0, and low from the reset itself after a core reset.
-- Leaving scan: the sequencer and ``select_q`` are undefined after shift, as the engines are today, and the SoC
+- Leaving scan: the sequencer and ``select_q`` are undefined after shift, as the engines were, and the SoC
   asserts both resets (*Memory test*, Mode changes).
 
 Tests
 ~~~~~
 
-The memory test unit bench passes all 19 cases on today's RTL (run here, ``make -C tests/unit/memtest
-verilator``: hold 3 to 3592, reset to 3594, 3,584 operations from edge 6 to 3589, ``BIST_EN`` 5 to 3592). The
-new RTL must pass the same cases unchanged, at both periods, in leave-out mode and in the four-state simulator.
+The memory test unit bench passes all 19 cases unchanged on the new RTL at 7.1428 ns and at 6.25 ns in
+Verilator (``make -C tests/unit/memtest both``: hold 3 to 3592, reset to 3594, 3,584 operations from edge 6 to
+3589, ``BIST_EN`` 5 to 3592), and in the four-state simulator at both periods (``four-state-both``). Its 13
+left-out runs end on TEST FAIL at both periods. The control unit bench (``both``, with one sequencer and one
+slice on its stand-in macro) passes at both grades, with the hold of 3,589 cycles. The locked bench passes all
+12 runs at both periods (``make bench_periods``), the four-state check of the outputs after reset passes
+(``make bench_xcheck``), the stream unit benches pass, and the synthesized netlist is equivalent to the RTL
+(``make equivalence``).
 
 ====================================  ================================================================
 risk                                  caught by
@@ -560,15 +603,26 @@ INJECT, tie to the lowest macro       ``inject`` (select 11010, 6B bit 21), lock
 abort by either reset                 ``abort``, locked ``reset_core``
 ``scan_en``, ``test_mode``            ``shift``, ``shift_start``, ``test_mode``, locked test pins run
 functional access in a test           ``functional_idle_in_test`` in each wrapper
-clock gating                          ``closed_gate_idle`` (sequencer), a new record gate assertion,
-                                      ``make check-clock``
-timing, placement                     the early sign-off on the netlist, slot report, slack run
+clock gating                          ``closed_gate_idle`` (sequencer), ``closed_gate_holds`` (record)
+timing, placement                     the placed timing above, slot report, later the slack run
 ====================================  ================================================================
 
-New assertions: in each slice, write and read never in one cycle and a record loads only at a compare of a
-selected macro. In the sequencer, busy only while the controller runs (``engines_only_in_run`` on one bit).
-Each is seen to fail once on a mutated slice. Equivalence and scan need no new entries: no register is
-duplicated, and the 38 sequencer registers join the ``clk_core`` chains.
+Each new assertion was seen to fail once on a mutated copy of the RTL in the unit bench:
+
+=======================================  =============================================  ================
+assertion                                mutation                                       case
+=======================================  =============================================  ================
+slice ``write_or_read``                  read also set in every write cycle             ``pass``
+slice ``record_at_compare``              compare not gated by the macro's selection     ``single``
+slice ``closed_gate_holds``              record gate opened only by a start             ``stuck_at_0``
+sequencer ``closed_gate_idle``           DRAIN left after one cycle                     ``pass``
+controller ``sequence_only_in_run``      abort leaves the sequence running              ``abort``
+=======================================  =============================================  ================
+
+``sequence_only_in_run`` is release 2.0's ``engines_only_in_run`` on the one busy bit. An ``inject_now``
+registered one edge late (from ``address_q2``) is caught by ``inject`` (MTEST_RESULT 80156c01 in place of
+80156b01). Equivalence and scan need no new entries: no register is duplicated, and the 39 sequencer
+registers join the ``clk_core`` chains.
 
 
 Registers that hold no information of their own

@@ -91,11 +91,12 @@ The engine's stage selects are copied for each group of eight bit slices, the fi
 the second for Q. Each copy stands in the column of the registers that it drives, in the middle band of the bits
 it serves.
 
-The registers of each memory test engine (``*.u_test.*``, 52 a macro) stand beside their own macro, whatever unit
-holds its wrapper, each at the middle of the BIST pins that it reaches through logic and the others at the middle
-of the engine's pins, in the rows beyond the capture registers. Left to the placer, the engines followed the
-controller's broadcast into the middle of the band, where they pushed the FFT engine's multiplier logic up to
-475 um east of its columns (runs/routed-06.rst).
+The failure record of each memory test slice (``*.u_test.*``, 14 registers a macro) stands beside its own macro,
+whatever unit holds its wrapper, at the middle of the wrapper's DOUT capture registers and in the rows beyond
+them. The 39 registers of the memory test sequencer stand in a block of six a row beside the controller, where
+the first placement put the controller's registers. Left to the placer, the test registers followed the
+broadcast into the middle of the band, where they pushed the FFT engine's multiplier logic up to 475 um east of
+its columns (runs/routed-06.rst).
 
 Every other register of the units takes its slot from the first of these rules that applies to its array. The
 rules are applied in passes against the slots given so far, so a chain of control registers follows the slot of

@@ -289,7 +289,7 @@ a whole number of ``pclk`` periods, because it starts and ends on ``pclk`` edges
 
 The busy figures come from the phase-stepping script (``make -C tests/unit/control bounds``) with the
 controller's edges 3 to 3592 (*Sunbird-RIC specification*, Memory test). The control unit bench runs the
-controller with one March engine on a stand-in macro at 24 phases and reaches the hold and both ends of the
+controller with the sequencer and one test slice on a stand-in macro at 24 phases and reaches the hold and both ends of the
 busy range exactly (``make -C tests/unit/control run-memtest CORE_PERIOD_NS=7.1428``, and ``6.25``). The memory
 test bench sees the same hold at both periods (``tests/unit/memtest/run.sh build``, then ``Vmemtest_tb
 +test=pass +period_ns=6.25``).

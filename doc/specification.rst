@@ -36,8 +36,9 @@ subtractor         ``ric_subtract``             raw minus estimate, saturation, 
 sequencer          ``ric_sequencer``            slot, hop and frame counters, engine slot select
 registers          ``ric_apb_regs``             APB3 register file
 crossing           ``ric_config_sync``          four-phase handshake for configuration and status
-memory test        ``ric_memory_test``,         March engine in each SRAM wrapper, and the controller that starts
-                   ``ric_memory_test_control``  them over APB and holds the pipeline during a test
+memory test        ``ric_memory_test_*``:       one March sequence for the five macros, a test slice in each SRAM
+                   control, sequencer and       wrapper, and the controller that starts the test over APB and
+                   slice                        holds the pipeline during it
 wrappers           ``ric_sram_2p``,             SRAM macros, clock gate cell, synchronizers
                    ``ric_sram_1p``,
                    ``ric_clock_gate``,
@@ -284,7 +285,7 @@ word older than the reset reads as zero with its flags cleared, and the first ch
 like any other. The same rule covers leaving scan shift, provided the core reset is asserted after it.
 
 A memory test resets the core pipeline in the same way, through the same synchronizer, from the cycle after it
-starts until it ends. The memory test's own controller and engines take a second synchronizer of
+starts until it ends. The memory test's own controller, sequencer and slices take a second synchronizer of
 ``rst_core_n``, which only the port resets.
 
 APB reset alone (``presetn``):
@@ -368,7 +369,7 @@ registers                                   count  reason
 ==========================================  =====  ===========================================================
 reset synchronizers                         6      release the resets, and must see every edge
 ``ric_sync`` stages of the two handshakes   8      synchronizer stages
-memory test controller state (run, done,    6      the enable state of the controller's and the engines' gates,
+memory test controller state (run, done,    6      the enable state of the controller's and the sequencer's gates,
 armed, start, two settling stages)                 and the pipeline hold, which must drive a reset
 sequencer counters                          14     the slot grid runs freely from the core reset
 engine frame control (position counter,     35     the engine output reports the mode, start mark and index of
@@ -476,7 +477,7 @@ with solid data.
 Hardware
 ~~~~~~~~
 
-Each wrapper (``ric_sram_2p``, ``ric_sram_1p``) holds one March engine (``ric_memory_test``) that drives the
+Each wrapper (``ric_sram_2p``, ``ric_sram_1p``) holds a test slice (``ric_memory_test_slice``) that drives the
 macro's ``A_BIST_*`` and ``B_BIST_*`` ports. ``A_BIST_CLK`` and ``B_BIST_CLK`` are joined to the macro's
 functional clock pins, on the early memory branch of the ``clk_core`` tree, so the test's address, data and
 enables are timed against that clock at 140 MHz and the functional pins see no extra load or logic. ``BIST_EN``
@@ -488,12 +489,38 @@ A mux in the wrapper in front of the functional pins was not chosen. The write a
 macros are among the block's tighter paths, and a mux would add a cell delay to every one of them, while the
 BIST pins cost nothing on those paths.
 
-The macros stand at both long edges of the core, about 2 mm apart. One engine for each macro, beside its
-macro, keeps the 80 or so BIST pins and the 32-bit read compare of each macro local. A shared engine would
-have to send the pattern across the die and the read data back, which at 140 MHz needs pipeline registers on
-every bus. The five engines run in lockstep from one small controller (``ric_memory_test_control``) in the
-``clk_core`` domain, which starts them, holds the pipeline, collects their results and talks to the APB side.
-Only a start, an abort and a few result bits cross the die, and they have many cycles.
+The macros stand at both long edges of the core, about 2 mm apart. One sequencer
+(``ric_memory_test_sequencer``) holds the March state, element, address and read pipeline and sends each
+operation to the slices of all five macros at once. It stands beside the controller
+(``ric_memory_test_control``), which starts it, holds the pipeline, collects the failure records and talks to
+the APB side. Nothing is registered between the sequencer and the BIST pins, so every pin sees an operation in
+the cycle in which the sequencer issues it, and the broadcast has most of a ``clk_core`` period to cross the
+die. The fields that need a decode at the macro are sent as short codes:
+
+====================  =====  ===================================================================================
+field                 bits   meaning
+====================  =====  ===================================================================================
+select                1      ``BIST_EN`` of a selected macro, from the start to one idle cycle after the last
+                             access
+write, read           2      the access of this cycle: port A writes and port B reads on a two-port macro, the
+                             one port does both on the single-port macro
+capture               1      the read of the last cycle is captured at the DOUT capture register
+compare               1      the capture register holds a read to compare
+start                 1      clears the failure records of the selected macros
+address               8      ``BIST_ADDR`` of both ports
+data, mask code       4      ``BIST_DIN`` and ``BIST_BM`` pattern: 0x00000000, 0xFFFFFFFF, 0x55555555 or
+                             0xAAAAAAAA
+expect code           2      pattern of the read being compared
+compare address       8      address of the read being compared
+inject now            1      INJECT is set and the compared read is at its address, from a register of the
+                             sequencer
+inject bit            5      bit that INJECT inverts, from the controller
+====================  =====  ===================================================================================
+
+Each slice keeps what must stay at its macro. It gates select, write, read and capture with the macro's bit of
+the selection, decodes the codes into 32-bit words, compares the capture register with the expected word and
+keeps the first failure in its record (failed, address and lowest bit). The 32-bit read data and the BIST pins
+stay local, and only the record of each macro and one busy bit go back to the controller.
 
 =====  ====================================  ========================================
 macro  instance                              content
@@ -508,10 +535,10 @@ macro  instance                              content
 Run time
 ~~~~~~~~
 
-The selected engines start in the same cycle and run in lockstep, so one macro and all five take the same time.
-An engine spends one cycle on ``BIST_EN`` alone, 3,584 cycles on the 14 operations of each of the 256 words, and
-two cycles until the last read is compared. The controller holds the pipeline in reset for 3,589 ``clk_core``
-cycles (25.6 us at 140 MHz, 22.4 us at 160 MHz) from the start of the engines to the end of the test. The
+One sequence serves every selected macro, so one macro and all five take the same time. The sequence spends
+one cycle on ``BIST_EN`` alone, 3,584 cycles on the 14 operations of each of the 256 words, and two cycles until
+the last read is compared. The controller holds the pipeline in reset for 3,589 ``clk_core`` cycles (25.6 us
+at 140 MHz, 22.4 us at 160 MHz) from the start of the sequence to the end of the test. The
 request and the result each cross a two-flop synchronizer, so BUSY reads 1 for about 25.8 us (22.6 us at
 160 MHz) after the write that starts the test.
 
@@ -522,9 +549,9 @@ phase of the starting write, at which the first stage of the request synchronize
 edge        event
 ==========  ========================================================================================
 3           the controller enters its run state and holds the pipeline, which is in reset from then on
-4           the selected engines take the start and set ``BIST_EN``
+4           the sequencer takes the start and sets ``BIST_EN`` of the selected macros
 6 to 3589   the macros take the 3,584 test operations, one at each edge
-3591        the last read is compared, and the engines end
+3591        the last read is compared, and the sequence ends
 3592        the controller ends the test and drops the hold
 3594        the pipeline leaves reset: this edge begins its cycle 0 in the sense of the interface
             specification (Stream protocol)
@@ -536,10 +563,10 @@ Registers
 Three APB registers start the test and return its result (*Registers and configuration handshake*, Register
 map). MTEST_CTRL selects the macros, one bit each, and its START bit starts a test. MTEST_STATUS gives BUSY,
 DONE and ABORTED and a PASS and a FAIL bit for each macro. MTEST_RESULT gives the first failing macro, address
-and bit. The first failing macro is the one whose failing read came first. Since the engines run in lockstep,
-macros that fail in the same cycle are reported by the lowest number.
+and bit. The first failing macro is the one whose failing read came first. Since every macro sees the same
+sequence, macros that fail in the same cycle are reported by the lowest number.
 
-MTEST_CTRL also has an INJECT bit with an address and a bit number. With INJECT set, each engine inverts that
+MTEST_CTRL also has an INJECT bit with an address and a bit number. With INJECT set, each slice inverts that
 bit of the expected word in every read of that address, so every selected macro fails there. Software can
 check the compare and result path with it, and the testbench uses it to reach the failure path.
 
@@ -561,8 +588,8 @@ Core pipeline during and after a test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While the controller runs a test it holds the first stage of the core reset synchronizer clear, so the core
-pipeline is reset exactly as by ``rst_core_n``. The controller, the engines and the DOUT capture registers are
-reset by a second synchronizer of ``rst_core_n`` that the test does not touch. During the test:
+pipeline is reset exactly as by ``rst_core_n``. The controller, the sequencer, the slices and the DOUT capture
+registers are reset by a second synchronizer of ``rst_core_n`` that the test does not touch. During the test:
 
 - input beats are ignored and ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` are 0,
 - samples and frames in flight are lost, and a chirp in progress is cut off,
@@ -585,14 +612,14 @@ Mode changes
 ======================================  ===========================================================================
 event                                   outcome
 ======================================  ===========================================================================
-start while the stream runs             accepted, with the pipeline reset as above from the start of the engines
+start while the stream runs             accepted, with the pipeline reset as above from the start of the sequence
 start while BUSY is 1                   the whole MTEST_CTRL write is ignored without an error, and the running
                                         test goes on with its own selection
 APB read during a test                  MTEST_STATUS reads BUSY = 1 and every other bit 0, MTEST_RESULT reads 0,
                                         and the other registers read as usual. Reads do not disturb the test
 APB write of another register during    takes effect as usual. A new set with COMMIT = 1 is loaded by the
 a test                                  handshake when the pipeline leaves reset
-core reset during a test                the engines stop and the macros return to their functional pins at
+core reset during a test                the sequence stops and the macros return to their functional pins at
                                         once. After the reset the core answers the request that is still high
                                         with DONE = 1, ABORTED = 1, no PASS and no FAIL bit
 APB reset during a test                 the APB registers take their reset values. The core sees the request
@@ -610,7 +637,7 @@ APB reset during a test                 the APB registers take their reset value
 start while ``test_mode`` is 1          answered at once with DONE = 1 and ABORTED = 1
 ======================================  ===========================================================================
 
-An aborted test has no PASS and no FAIL bit, and MTEST_RESULT reads 0. When a test ends early, each engine
+An aborted test has no PASS and no FAIL bit, and MTEST_RESULT reads 0. When a test ends early, the sequence
 keeps ``BIST_EN`` for one idle cycle after its last access. A core reset returns the macros to their functional
 pins at once, and ``test_mode`` releases the pipeline at once, so in these two cases a functional access can
 meet the change of ``BIST_EN``. The macros then hold a partial pattern, and the pipeline starts afresh as after a
@@ -619,8 +646,9 @@ complete test.
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each engine sits behind its own clock gate, which opens with the start and closes after the engine's last
-compare, so it holds its result while the block runs. The controller's selection and result registers sit
+The sequencer sits behind its own clock gate, which opens with the start and closes after the last compare.
+The failure record of each slice sits behind a gate that opens only at a start and at a compare of its macro,
+so it holds its result while the block runs. The controller's selection and result registers sit
 behind a gate that is open only while a test runs or a request is taken. The controller's state, its hold
 register and the two synchronizers stay on the free clock (see Clock gating). The DOUT capture gate of each
 wrapper also opens in the cycle after a test read.

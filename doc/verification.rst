@@ -1011,9 +1011,13 @@ Running
    * - target
      - does
    * - ``make -C tests/unit/memtest``
-     - builds the bench in Verilator, runs every case and then the runs with the fault left out
+     - builds the bench in Verilator, runs every case and then the runs with the fault left out, at
+       ``PERIOD_NS`` (7.1428 ns unless given)
+   * - ``make -C tests/unit/memtest both``
+     - the same at 7.1428 ns and at 6.25 ns, as ``make unit-tests`` runs it
    * - ``make -C tests/unit/memtest four-state SIM_RUN=...``
-     - runs every case in the simulator, with ``SIM_RUN`` from the tools make include
+     - runs every case in the simulator, with ``SIM_RUN`` from the tools make include (``four-state-both``
+       at both periods)
 
 The Verilator build takes about 75 s, because its C++ is compiled without optimization (nine minutes at the
 default level). The nineteen cases and the thirteen runs with the fault left out then take 14 s together, four
@@ -1583,7 +1587,8 @@ Not covered
   families, and only its ``bounds`` and ``memtest`` runs sweep the phase. Before a phase-targeted reset it moves
   ``pclk`` when an edge would fall within 0.3 ns of a core edge, so those near-coincident phases are left out of
   the reset cases. The flag's bound with no handshake running is reached within 2.5 ns at 160 MHz, the others
-  within 0.5 ns. Its memory test run uses one March engine on a stand-in memory for all five slots.
+  within 0.5 ns. Its memory test run uses the sequencer and one test slice on a stand-in memory for all five
+  slots.
 * The margins kept in core cycles are checked against sums of the register note's steps, not against the
   design's handshake as it runs.
 * At periods where the clocks meet, a read whose setup phase ends on the edge that loads a status or the

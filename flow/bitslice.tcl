@@ -161,55 +161,92 @@ foreach macro [$block getInsts] {
       }
       lassign [place_at_pin $flop $macro $rows $pin_x] x y
       dict set captured $flop 1
+      lappend capture_x([$macro getName]) $pin_x
       lappend slots [list [$flop getName] capture [$macro getName] - - $x $y]
     }
   }
 }
 
-# MEMORY TEST ENGINES
-# The March engine of each SRAM wrapper stands beside its macro, whatever unit holds the wrapper. A register of the
-# engine stands at the middle of the BIST pins that it reaches through logic, and one that reaches none, such as
-# a result register, at the middle of the engine's own. The engine's broadcast inputs would otherwise pull it
-# towards the controller and into the middle of the band.
-set engines [dict create]
-foreach inst [$block getInsts] {
-  if {[is_register $inst] && ![dict exists $captured $inst] && [regexp $::env(BITSLICE_TEST_PATTERN) [register_name $inst]]} {
-    regexp "^(.*)$::env(BITSLICE_TEST_PATTERN)" [register_name $inst] -> wrapper
-    dict lappend engines $wrapper $inst
+# MEMORY TEST
+# The test slice of each SRAM wrapper compares the macro's read data, so its failure record stands at the middle of
+# the wrapper's DOUT capture registers, whatever unit holds the wrapper. The sequence registers stand beside the
+# controller, where the first placement put the controller's registers. Left free, both would follow the
+# broadcast into the middle of the band.
+proc place_group {insts rows center_x per_row label} {
+  global slots captured
+  set index 0
+  foreach inst $insts {
+    set width [[$inst getMaster] getWidth]
+    set wanted [expr {round($center_x + (($index % $per_row) - $per_row / 2.0) * $width)}]
+    set x ""
+    foreach y $rows {
+      set x [free_x $y $wanted $width]
+      if {$x ne "" && abs($x - $wanted) <= 2 * $width} {
+        break
+      }
+      set x ""
+    }
+    if {$x eq ""} {
+      error "bitslice: no room for [register_name $inst] beside $label"
+    }
+    take_slot $inst $x $y
+    lappend slots [list [$inst getName] test $label - - $x $y]
+    dict set captured $inst 1
+    incr index
   }
 }
-dict for {wrapper insts} $engines {
+
+set records [dict create]
+set sequence {}
+set control_x {}
+set control_y {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || [dict exists $captured $inst]} {
+    continue
+  }
+  set name [register_name $inst]
+  if {[regexp "^(.*)$::env(BITSLICE_TEST_PATTERN)" $name -> wrapper]} {
+    dict lappend records $wrapper $inst
+  } elseif {[string first "$::env(BITSLICE_TEST_SEQUENCE)." $name] == 0} {
+    lappend sequence $inst
+  } elseif {[string first "$::env(BITSLICE_TEST_CONTROL)." $name] == 0} {
+    lassign [$inst getLocation] x y
+    lappend control_x [expr {$x + [[$inst getMaster] getWidth] / 2}]
+    lappend control_y $y
+  }
+}
+if {[dict size $records] == 0 || [llength $sequence] == 0 || [llength $control_x] == 0} {
+  error "bitslice: memory test registers found: [dict size $records] records, [llength $sequence] of the sequence,\
+    [llength $control_x] of the controller"
+}
+
+dict for {wrapper insts} $records {
   set macro [$block findInst "${wrapper}.u_macro"]
   if {$macro eq "NULL"} {
-    error "bitslice: no macro ${wrapper}.u_macro for its memory test engine"
+    error "bitslice: no macro ${wrapper}.u_macro for its failure record"
   }
-  set reached [dict create]
-  set all_x {}
-  foreach inst $insts {
-    set xs [lmap pin [lindex [reach_forward $inst] 1] {expr {[$pin getInst] eq $macro ? [[$pin getBBox] xCenter] : [continue]}}]
-    if {[llength $xs] > 0} {
-      dict set reached $inst [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-      lappend all_x {*}$xs
-    }
+  if {![info exists capture_x([$macro getName])]} {
+    error "bitslice: the failure record of $wrapper has no DOUT capture register to stand by"
   }
-  if {[llength $all_x] == 0} {
-    error "bitslice: the memory test engine of $wrapper reaches no pin of its macro"
-  }
-  set middle_x [expr {round([tcl::mathop::+ {*}$all_x] / double([llength $all_x]))}]
+  set xs $capture_x([$macro getName])
   set rows [pin_rows $macro [[lindex [$macro getITerms] 0] getBBox]]
   foreach iterm [$macro getITerms] {
     if {[string match "*BIST_CLK" [[$iterm getMTerm] getName]]} {
       set rows [pin_rows $macro [$iterm getBBox]]
     }
   }
-  foreach inst $insts {
-    set pin_x [expr {[dict exists $reached $inst] ? [dict get $reached $inst] : $middle_x}]
-    lassign [place_at_pin $inst $macro $rows $pin_x] x y
-    dict set captured $inst 1
-    lappend slots [list [$inst getName] test [$macro getName] - - $x $y]
-  }
-  puts "bitslice: memory test engine of $wrapper, [llength $insts] registers beside [$macro getName]"
+  place_group [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] $rows \
+    [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] 7 [$macro getName]
+  puts "bitslice: failure record of $wrapper, [llength $insts] registers at the middle of its capture registers"
 }
+
+set center_x [expr {[tcl::mathop::+ {*}$control_x] / double([llength $control_x])}]
+set center_y [expr {[tcl::mathop::+ {*}$control_y] / double([llength $control_y])}]
+set rows [lmap pair [lsort -real -index 1 [lmap y $row_ys {list $y [expr {abs($y - $center_y)}]}]] {lindex $pair 0}]
+place_group [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sequence] $rows $center_x 6 \
+  $::env(BITSLICE_TEST_CONTROL)
+puts [format "bitslice: memory test sequence, %d registers beside the controller at %.1f %.1f um" [llength $sequence] \
+  [expr {$center_x / $dbu}] [expr {$center_y / $dbu}]]
 
 # BIT-SLICE REGISTERS
 # A register belongs to the I or Q slice by its name, or by its bit where it holds a whole {Q, I} word. Registers

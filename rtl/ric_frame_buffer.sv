@@ -28,9 +28,10 @@ module ric_frame_buffer (
   output logic        forward_active,      // frame h - 2 has a valid point, held for hop h
 
   // MEMORY TEST
-  input  logic                       test_rst_n,
-  input  ric_pkg::ric_test_command_t test_command,
-  output ric_pkg::ric_test_result_t  test_result
+  input  logic                         test_rst_n,
+  input  logic                         test_selected,
+  input  ric_pkg::ric_test_operation_t test_operation,
+  output ric_pkg::ric_test_result_t    test_result
 );
 
   // Point j of frame h - 2 is read in hop cycle j - READ_LEAD of hop h, so that after the gather
@@ -221,8 +222,9 @@ module ric_frame_buffer (
     .read_enable   (read_enable_q),
     .read_address  (read_address_q),
     .read_data     (read_word),
-    .test_command  (test_command),
-    .test_result   (test_result)
+    .test_selected  (test_selected),
+    .test_operation (test_operation),
+    .test_result    (test_result)
   );
 
   // POINT OUT

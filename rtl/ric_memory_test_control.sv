@@ -1,4 +1,4 @@
-// Memory test controller: starts the March engines, holds the pipeline, and returns the result to the APB side.
+// Memory test controller: starts the March sequence, holds the pipeline, and returns the result to the APB side.
 module ric_memory_test_control (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -21,18 +21,20 @@ module ric_memory_test_control (
 
   // CORE SIDE
   output logic                            hold,                   // keeps the pipeline in reset
-  output ric_pkg::ric_test_command_t [4:0] command,
-  input  ric_pkg::ric_test_result_t  [4:0] engine
+  output ric_pkg::ric_test_command_t      command,
+  output logic [4:0]                      select,                 // macros of the running test
+  input  logic                            busy,                   // the sequence runs
+  input  ric_pkg::ric_test_result_t  [4:0] record
 );
 
-  function automatic ric_pkg::ric_test_result_t result_of(input ric_pkg::ric_test_result_t [4:0] engines,
+  function automatic ric_pkg::ric_test_result_t result_of(input ric_pkg::ric_test_result_t [4:0] records,
                                                            input logic [2:0] macro);
     case (macro)
-      3'd0:    result_of = engines[0];
-      3'd1:    result_of = engines[1];
-      3'd2:    result_of = engines[2];
-      3'd3:    result_of = engines[3];
-      default: result_of = engines[4];
+      3'd0:    result_of = records[0];
+      3'd1:    result_of = records[1];
+      3'd2:    result_of = records[2];
+      3'd3:    result_of = records[3];
+      default: result_of = records[4];
     endcase
   endfunction
 
@@ -75,13 +77,11 @@ module ric_memory_test_control (
   logic abort_test;
   logic finish;
   logic release_done;
-  logic [4:0] busy;
   logic [4:0] failed;
 
   always_comb begin
     for (int m = 0; m < 5; m++) begin
-      busy[m] = engine[m].busy;
-      failed[m] = engine[m].failed;
+      failed[m] = record[m].failed;
     end
   end
 
@@ -91,7 +91,7 @@ module ric_memory_test_control (
   assign refuse = settled && !run_q && !done_q && request_seen && (!armed_q || stop);
   assign cancel = run_q && !request_seen;
   assign abort_test = run_q && request_seen && stop;
-  assign finish = run_q && request_seen && !stop && !start_q && (busy == '0);
+  assign finish = run_q && request_seen && !stop && !start_q && !busy;
   assign release_done = done_q && !request_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,7 +147,7 @@ module ric_memory_test_control (
 
   assign selected_failed = failed & select_q;
   assign first_macro = first_valid_q ? first_macro_q : lowest(selected_failed);
-  assign first_result = result_of(engine, first_macro);
+  assign first_result = result_of(record, first_macro);
 
   always_ff @(posedge clk_result or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,26 +192,25 @@ module ric_memory_test_control (
     end
   end
 
-  // ENGINE COMMANDS
-  always_comb begin
-    for (int m = 0; m < 5; m++) begin
-      command[m] = '{
-        start:          start_q && select_q[m],
-        abort:          cancel || abort_test,
-        inject:         inject_q,
-        inject_address: inject_address_q,
-        inject_bit:     inject_bit_q
-      };
-    end
-  end
+  // SEQUENCE COMMAND
+  // The sequence starts only when a macro is selected, so a test of none ends in the cycle after its start.
+  assign command = '{
+    start:          start_q && (select_q != '0),
+    abort:          cancel || abort_test,
+    inject:         inject_q,
+    inject_address: inject_address_q,
+    inject_bit:     inject_bit_q
+  };
+
+  assign select = select_q;
 
   // CHECKS
-  // The pipeline is held while the engines use the macros, which an abort leaves one cycle later, and a result is
-  // never changed while the APB side may be loading it.
+  // The pipeline is held while the sequence uses the macros, which an abort leaves one cycle later, and a result
+  // is never changed while the APB side may be loading it.
   // verilator lint_off SYNCASYNCNET
-  engines_only_in_run : assert property (
+  sequence_only_in_run : assert property (
     @(posedge clk) disable iff (!rst_n)
-    (busy != '0) |-> run_q || $past(run_q)
+    busy |-> run_q || $past(run_q)
   );
 
   result_held_while_done : assert property (

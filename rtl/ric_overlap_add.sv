@@ -21,9 +21,10 @@ module ric_overlap_add (
   output logic [16:0] estimate_im,
 
   // MEMORY TEST
-  input  logic                       test_rst_n,
-  input  ric_pkg::ric_test_command_t test_command,
-  output ric_pkg::ric_test_result_t  test_result
+  input  logic                         test_rst_n,
+  input  logic                         test_selected,
+  input  ric_pkg::ric_test_operation_t test_operation,
+  output ric_pkg::ric_test_result_t    test_result
 );
 
   localparam int LATENCY = ric_pkg::ENGINE_LATENCY;
@@ -190,8 +191,9 @@ module ric_overlap_add (
     .read_enable   (read_enable_q),
     .read_address  (read_address_q),
     .read_data     (read_word),
-    .test_command  (test_command),
-    .test_result   (test_result)
+    .test_selected  (test_selected),
+    .test_operation (test_operation),
+    .test_result    (test_result)
   );
 
   // CLOCK GATE

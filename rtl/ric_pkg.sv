@@ -56,17 +56,49 @@ package ric_pkg;
 
   typedef struct packed {
     logic       start;           // one-cycle pulse
-    logic       abort;           // one-cycle pulse, stops the engine at once
+    logic       abort;           // one-cycle pulse, ends the sequence at once
     logic       inject;          // invert one expected bit at one address
     logic [7:0] inject_address;
     logic [4:0] inject_bit;
   } ric_test_command_t;
 
+  // One operation of the March sequence, sent to every macro's test slice
   typedef struct packed {
-    logic       busy;
+    logic       select;          // BIST_EN of a selected macro
+    logic       write;           // port A write, or the single port's
+    logic       read;            // port B read, or the single port's
+    logic       capture;         // DOUT is captured at the next edge
+    logic       compare;         // the capture register holds a read to compare
+    logic       start;           // one-cycle pulse, clears the failure records
+    logic [7:0] address;
+    logic [1:0] data_code;
+    logic [1:0] mask_code;
+    logic [1:0] expect_code;     // of the read being compared
+    logic [7:0] compare_address;
+    logic       inject_now;      // invert inject_bit in this compare
+    logic [4:0] inject_bit;
+  } ric_test_operation_t;
+
+  // Failure record of one macro
+  typedef struct packed {
     logic       failed;          // sticky since the start
     logic [7:0] fail_address;    // first failing read
     logic [4:0] fail_bit;        // lowest failing bit of that read
   } ric_test_result_t;
+
+  // Pattern codes
+  localparam logic [1:0] TEST_ZEROS = 2'd0;
+  localparam logic [1:0] TEST_ONES = 2'd1;
+  localparam logic [1:0] TEST_EVEN = 2'd2;
+  localparam logic [1:0] TEST_ODD = 2'd3;
+
+  function automatic logic [31:0] test_pattern(input logic [1:0] code);
+    case (code)
+      TEST_ZEROS: test_pattern = 32'h0000_0000;
+      TEST_ONES:  test_pattern = 32'hFFFF_FFFF;
+      TEST_EVEN:  test_pattern = 32'h5555_5555;
+      default:    test_pattern = 32'hAAAA_AAAA;
+    endcase
+  endfunction
 
 endpackage

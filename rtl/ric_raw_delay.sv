@@ -25,9 +25,10 @@ module ric_raw_delay (
   output logic [1:0]  delayed_phase,
 
   // MEMORY TEST
-  input  logic                       test_rst_n,
-  input  ric_pkg::ric_test_command_t test_command,
-  output ric_pkg::ric_test_result_t  test_result
+  input  logic                         test_rst_n,
+  input  logic                         test_selected,
+  input  ric_pkg::ric_test_operation_t test_operation,
+  output ric_pkg::ric_test_result_t    test_result
 );
 
   // Sample n is read in phase 1 of slot n + READ_AGE, shows at the gather from slot n + READ_AGE + 1,
@@ -161,8 +162,9 @@ module ric_raw_delay (
     .read_strobe  (read_strobe_q),
     .read_enable  (read_enable_q),
     .read_data    (read_word),
-    .test_command (test_command),
-    .test_result  (test_result)
+    .test_selected  (test_selected),
+    .test_operation (test_operation),
+    .test_result    (test_result)
   );
 
   // DELAYED SAMPLE

@@ -26,7 +26,8 @@ module ric_spectrogram (
 
   // MEMORY TEST
   input  logic                            test_rst_n,
-  input  ric_pkg::ric_test_command_t [1:0] test_command,   // bank 0, bank 1
+  input  logic                      [1:0] test_selected,    // bank 0, bank 1
+  input  ric_pkg::ric_test_operation_t    test_operation,
   output ric_pkg::ric_test_result_t  [1:0] test_result
 );
 
@@ -205,8 +206,9 @@ module ric_spectrogram (
     .read_enable   (read_bank0_q),
     .read_address  (read_address_q),
     .read_data     (read_word0),
-    .test_command  (test_command[0]),
-    .test_result   (test_result[0])
+    .test_selected  (test_selected[0]),
+    .test_operation (test_operation),
+    .test_result    (test_result[0])
   );
 
   ric_sram_2p u_spectrum_ram1 (
@@ -221,8 +223,9 @@ module ric_spectrogram (
     .read_enable   (read_bank1_q),
     .read_address  (read_address_q),
     .read_data     (read_word1),
-    .test_command  (test_command[1]),
-    .test_result   (test_result[1])
+    .test_selected  (test_selected[1]),
+    .test_operation (test_operation),
+    .test_result    (test_result[1])
   );
 
   assign bin_word = read_word0 | read_word1;

@@ -17,8 +17,9 @@ module ric_sram_2p (
   output logic [31:0] read_data,
 
   // MEMORY TEST
-  input  ric_pkg::ric_test_command_t test_command,
-  output ric_pkg::ric_test_result_t  test_result
+  input  logic                         test_selected,
+  input  ric_pkg::ric_test_operation_t test_operation,
+  output ric_pkg::ric_test_result_t    test_result
 );
 
   logic [31:0] dout_b;
@@ -43,11 +44,12 @@ module ric_sram_2p (
   logic        bist_read;
 
   // MEMORY TEST
-  ric_memory_test u_test (
+  ric_memory_test_slice u_test (
     .clk          (clk),
     .rst_n        (test_rst_n),
     .scan_en      (scan_en),
-    .command      (test_command),
+    .selected     (test_selected),
+    .operation    (test_operation),
     .result       (test_result),
     .test_select  (test_select),
     .test_write   (test_write),
@@ -178,7 +180,7 @@ module ric_sram_2p (
 
   // MEMORY TEST
   // A test runs only while the pipeline is held in reset, so no functional access meets a test access. With
-  // test_mode the pipeline leaves its reset at once, while an engine keeps BIST_EN for its idle cycle.
+  // test_mode the pipeline leaves its reset at once, while the sequence keeps BIST_EN for its idle cycle.
   // verilator lint_off SYNCASYNCNET
   functional_idle_in_test : assert property (
     @(posedge clk) disable iff (!test_rst_n)

@@ -73,7 +73,10 @@ module sunbird_ric #(
 
   // MEMORY TEST
   // Macros 0 to 4: frame buffer, spectrum banks 0 and 1, overlap buffer, raw delay.
-  ric_test_command_t [4:0] test_command;
+  ric_test_command_t       test_command;
+  ric_test_operation_t     test_operation;
+  logic [4:0]              test_selected;
+  logic                    test_busy;
   ric_test_result_t  [4:0] test_result;
   logic                    test_request;
   logic [4:0]              test_select;
@@ -107,7 +110,19 @@ module sunbird_ric #(
     .result_bit             (test_bit),
     .hold                   (test_hold),
     .command                (test_command),
-    .engine                 (test_result)
+    .select                 (test_selected),
+    .busy                   (test_busy),
+    .record                 (test_result)
+  );
+
+  // One sequence for the five macros. Its operation reaches every macro's test slice with no register on the way.
+  ric_memory_test_sequencer u_memory_test_sequencer (
+    .clk       (clk_core),
+    .rst_n     (test_rst_n),
+    .scan_en   (scan_en),
+    .command   (test_command),
+    .busy      (test_busy),
+    .operation (test_operation)
   );
 
   // TIME BASE
@@ -203,7 +218,8 @@ module sunbird_ric #(
     .point_first      (point_first),
     .forward_active   (forward_active),
     .test_rst_n       (test_rst_n),
-    .test_command     (test_command[0]),
+    .test_selected    (test_selected[0]),
+    .test_operation   (test_operation),
     .test_result      (test_result[0])
   );
 
@@ -430,7 +446,8 @@ module sunbird_ric #(
     .synthesis_active (synthesis_active),
     .inverse_live     (inverse_live),
     .test_rst_n       (test_rst_n),
-    .test_command     (test_command[2:1]),
+    .test_selected    (test_selected[2:1]),
+    .test_operation   (test_operation),
     .test_result      (test_result[2:1])
   );
 
@@ -476,7 +493,8 @@ module sunbird_ric #(
     .delayed_start    (delayed_start),
     .delayed_phase    (delayed_phase),
     .test_rst_n       (test_rst_n),
-    .test_command     (test_command[4]),
+    .test_selected    (test_selected[4]),
+    .test_operation   (test_operation),
     .test_result      (test_result[4])
   );
 
@@ -495,7 +513,8 @@ module sunbird_ric #(
     .estimate_re      (estimate_re),
     .estimate_im      (estimate_im),
     .test_rst_n       (test_rst_n),
-    .test_command     (test_command[3]),
+    .test_selected    (test_selected[3]),
+    .test_operation   (test_operation),
     .test_result      (test_result[3])
   );
 

@@ -134,7 +134,7 @@ def main():
     groups = [
         ("engine delay lines", r"^u_fft_engine\.u_stage\d\.delay_(re|im)_q"),
         ("tracker histories", r"^u_ridge_tracker\.history"),
-        ("memory test", r"^(u_memory_test_control\.|u_\w+\.u_\w+_ram\d?\.u_test\.)"),
+        ("memory test", r"^(u_memory_test_(control|sequencer)\.|u_\w+\.u_\w+_ram\d?\.u_test\.)"),
     ]
 
     def table(netlist_path, scan_area):

@@ -27,8 +27,8 @@ def classify(instance, cell):
     return "logic"
 
 
-# The memory test is a unit of its own, although its engines sit inside the SRAM wrappers of other units.
-MEMORY_TEST = re.compile(r"^u_memory_test_control\.|\.u_test\.")
+# The memory test is a unit of its own, although its slices sit inside the SRAM wrappers of other units.
+MEMORY_TEST = re.compile(r"^u_memory_test_(control|sequencer)\.|\.u_test\.")
 
 
 def unit_of(instance):

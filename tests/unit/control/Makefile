@@ -3,7 +3,7 @@ RTL_DIR ?= $(ROOT)/rtl
 OUT ?= $(ROOT)/build/control/unit
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RTL := $(addprefix $(RTL_DIR)/,ric_pkg.sv ric_sync.sv ric_reset_sync.sv ric_clock_gate.sv ric_apb_regs.sv ric_config_sync.sv \
-                         ric_memory_test_control.sv ric_memory_test.sv)
+                         ric_memory_test_control.sv ric_memory_test_sequencer.sv ric_memory_test_slice.sv)
 TESTS := registers resets clock_gate status commit core_reset apb_reset random saturation bounds memtest
 SEED ?= 1
 

@@ -137,9 +137,12 @@ module control_tb;
     .test_bit            (test_bit)
   );
 
-  // The five engines run in lockstep, so one engine on one stand-in macro answers for all five.
-  ric_test_command_t [4:0] test_command;
-  ric_test_result_t        engine_result;
+  // One sequence serves the five macros, so one slice on one stand-in macro answers for all five.
+  ric_test_command_t       test_command;
+  ric_test_operation_t     test_operation;
+  logic [4:0]              test_selected;
+  logic                    test_busy;
+  ric_test_result_t        slice_result;
   logic                    ram_select;        // BIST_EN, which the stand-in does not need
   logic                    ram_write;
   logic                    ram_read;
@@ -170,15 +173,27 @@ module control_tb;
     .result_bit             (test_bit),
     .hold                   (test_hold),
     .command                (test_command),
-    .engine                 ({5{engine_result}})
+    .select                 (test_selected),
+    .busy                   (test_busy),
+    .record                 ({5{slice_result}})
   );
 
-  ric_memory_test u_test_engine (
+  ric_memory_test_sequencer u_test_sequencer (
+    .clk       (clk_core),
+    .rst_n     (test_reset_n),
+    .scan_en   (scan_en),
+    .command   (test_command),
+    .busy      (test_busy),
+    .operation (test_operation)
+  );
+
+  ric_memory_test_slice u_test_slice (
     .clk          (clk_core),
     .rst_n        (test_reset_n),
     .scan_en      (scan_en),
-    .command      (test_command[0]),
-    .result       (engine_result),
+    .selected     (test_selected[0]),
+    .operation    (test_operation),
+    .result       (slice_result),
     .test_select  (ram_select),
     .test_write   (ram_write),
     .test_read    (ram_read),

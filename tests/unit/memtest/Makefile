@@ -9,8 +9,17 @@ CASES := pass single stuck_at_0 stuck_at_1 transition_up transition_down alias_w
 FAULT_CASES := stuck_at_0 stuck_at_1 transition_up transition_down alias_write alias_decode coupling_invert \
                coupling_force mask_dead mask_stuck two_faults inject shift
 
-.PHONY: all verilator leave-out four-state
+# 7.1428 ns is the 140 MHz grade and 6.25 ns the 160 MHz grade, both with pclk at 50 MHz.
+PERIOD_NS ?= 7.1428
+PERIODS := 7.1428 6.25
+export PERIOD_NS
+
+.PHONY: all both verilator leave-out four-state four-state-both
 all: verilator leave-out
+
+# Every case and every left-out run at both periods
+both:
+	$(foreach period,$(PERIODS),$(MAKE) all PERIOD_NS=$(period) &&) true
 
 $(BINARY): $(SOURCES) kit_cells.vlt run.sh
 	./run.sh build
@@ -26,3 +35,6 @@ leave-out: $(BINARY)
 # SIM_RUN is the four-state simulator's compile-and-run command, from the tools make include
 four-state:
 	SIM_RUN="$(SIM_RUN)" ./run.sh four-state $(CASES)
+
+four-state-both:
+	$(foreach period,$(PERIODS),$(MAKE) four-state PERIOD_NS=$(period) &&) true

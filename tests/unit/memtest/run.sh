@@ -6,6 +6,7 @@ shift
 build=build/memtest/unit
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 bench=tests/unit/memtest
+period=${PERIOD_NS:-7.1428}
 rtl="rtl/ric_pkg.sv $(ls rtl/*.sv | grep -v ric_pkg.sv)"
 sources="$rtl tb/ric_bench_pkg.sv tb/ric_apb_master.sv $bench/sram_fault_pkg.sv
   $bench/RM_IHPSG13_2P_256x32_c2_bm_bist.sv $bench/RM_IHPSG13_1P_256x32_c2_bm_bist.sv $bench/memtest_tb.sv"
@@ -39,27 +40,28 @@ esac
 # four at a time, and the simulator's runs one after the other with four threads.
 run_case() {
   local name=$1
-  local log=$build/$mode-$name.log
+  local log=$build/$mode-$period-$name.log
   local start
   local verdict
   local expected='^TEST PASS'
   start=$(date +%s%N)
   case $mode in
-    verilator)  "$build/verilator/Vmemtest_tb" +test=$name +verilator+seed+1 +verilator+rand+reset+2 > "$log" 2>&1 ;;
-    leave-out)  "$build/verilator/Vmemtest_tb" +test=$name +leave_out +verilator+seed+1 +verilator+rand+reset+2 \
-                  > "$log" 2>&1 ;;
+    verilator)  "$build/verilator/Vmemtest_tb" +test=$name +period_ns=$period +verilator+seed+1 \
+                  +verilator+rand+reset+2 > "$log" 2>&1 ;;
+    leave-out)  "$build/verilator/Vmemtest_tb" +test=$name +period_ns=$period +leave_out +verilator+seed+1 \
+                  +verilator+rand+reset+2 > "$log" 2>&1 ;;
     four-state) $SIM_RUN -Irtl --timescale 1ns/1ps --top memtest_tb $sources -v "$cells/sg13g2_stdcell.v" \
-                  -v "$cells/sg13g2_udp.v" +test=$name > "$log" 2>&1 ;;
+                  -v "$cells/sg13g2_udp.v" +test=$name +period_ns=$period > "$log" 2>&1 ;;
   esac
   verdict=$(grep '^TEST \(PASS\|FAIL\)' "$log" | tail -1)
   if [ "$mode" = leave-out ]; then
     expected='^TEST FAIL'
   fi
   if echo "$verdict" | grep -q "$expected"; then
-    echo "ok     $mode $name: $verdict ($(( ($(date +%s%N) - start) / 1000000 )) ms)" > "$log.verdict"
+    echo "ok     $mode $period $name: $verdict ($(( ($(date +%s%N) - start) / 1000000 )) ms)" > "$log.verdict"
   else
     { grep '^ERROR\|%Error' "$log" | head -5
-      echo "WRONG  $mode $name: ${verdict:-no verdict} ($(( ($(date +%s%N) - start) / 1000000 )) ms)"; } > "$log.verdict"
+      echo "WRONG  $mode $period $name: ${verdict:-no verdict} ($(( ($(date +%s%N) - start) / 1000000 )) ms)"; } > "$log.verdict"
   fi
 }
 
@@ -68,7 +70,7 @@ if [ "$mode" = four-state ]; then
   parallel=1
 fi
 for name in "$@"; do
-  rm -f "$build/$mode-$name.log.verdict"
+  rm -f "$build/$mode-$period-$name.log.verdict"
   run_case "$name" &
   while [ "$(jobs -r | wc -l)" -ge $parallel ]; do
     sleep 0.1
@@ -78,11 +80,11 @@ wait
 
 status=0
 for name in "$@"; do
-  if [ -f "$build/$mode-$name.log.verdict" ]; then
-    cat "$build/$mode-$name.log.verdict"
+  if [ -f "$build/$mode-$period-$name.log.verdict" ]; then
+    cat "$build/$mode-$period-$name.log.verdict"
   else
-    echo "WRONG  $mode $name: no verdict"
+    echo "WRONG  $mode $period $name: no verdict"
   fi
-  grep -q '^ok' "$build/$mode-$name.log.verdict" 2>/dev/null || status=1
+  grep -q '^ok' "$build/$mode-$period-$name.log.verdict" 2>/dev/null || status=1
 done
 exit $status

@@ -64,7 +64,8 @@ module spectrogram_tb;
     .mask_im          (mask_im),
     .synthesis_active (synthesis_active),
     .test_rst_n       (rst_n),
-    .test_command     ('0),
+    .test_selected    ('0),
+    .test_operation   ('0),
     // verilator lint_off PINCONNECTEMPTY
     .test_result      ()
     // verilator lint_on PINCONNECTEMPTY

@@ -32,7 +32,6 @@
     "rtl/ric_stream_in.sv",
     "rtl/ric_subtract.sv",
     "rtl/ric_sync.sv",
-    "rtl/ric_synthesis.sv",
     "rtl/ric_track_multiplier.sv",
     "rtl/ric_twiddle_rom.sv",
     "rtl/ric_window.sv",

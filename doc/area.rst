@@ -250,27 +250,34 @@ Tests
 Synthesis window at the overlap read
 ------------------------------------
 
-Today the inverse output is windowed on its way into the overlap buffer: ``u_synthesis`` holds two ROM
-multipliers (I and Q) that run 64 cycles a hop, and ``u_overlap_ram`` holds syn(f, k). We move the window to the
-read side. ``u_synthesis`` goes entirely. The overlap buffer keeps the saturated inverse output x(f, k) itself, in
-the same {Q, I} word, written one cycle after the engine output. At the read, one ``ric_rom_multiplier``
-(unchanged, two cycles) forms the four real products of a slot, round(x(g, m).I w[m]), then Q, then
-round(x(g-1, m+32).I w[m+32]), then Q, each rounded half up exactly as today. The 17-bit estimate registers
-of ``u_overlap_add`` become accumulators: the head product is loaded and the tail product added.
+Up to release 2.0 the inverse output was windowed on its way into the overlap buffer: ``u_synthesis`` held two
+ROM multipliers (I and Q) that ran 64 cycles a hop, and ``u_overlap_ram`` held syn(f, k). The window now stands
+at the read side, and ``u_synthesis`` is gone. The overlap buffer keeps the saturated inverse output x(f, k)
+itself, in the same {Q, I} word, written one cycle after the engine output. At the read, one
+``ric_rom_multiplier`` (``u_window_multiply``, unchanged, two cycles) forms the four real products of a slot,
+round(x(g, m).I w[m]), then Q, then round(x(g-1, m+32).I w[m+32]), then Q, each rounded half up as before. The
+17-bit estimate registers of ``u_overlap_add`` are accumulators: the head product is loaded and the tail product
+added.
 
 The model needs no change. It forms syn as ``rom_multiply`` of each component and adds two of them
-(*Reference model*), and the products and sum are the same integers in the new order. No case changes.
+(*Reference model*), and the products and sum are the same integers in the new order. The cases generated
+again are unchanged.
 
 One ROM serves both words. The multiplier takes one ROM value a cycle, so ``ric_window_rom`` gets one address a
-cycle, {tail, m}, whose bit 5 selects w[m + 32]. The 3X multiple comes from the ROM beside the value as today.
+cycle, {tail, m}, whose bit 5 selects w[m + 32]. The 3X multiple comes from the ROM beside the value as before.
+The ROM operand register keeps 31 of the ROM's 34 bits. Every entry is below 2^15, so bit 15 of the value and
+bit 17 of the triple are zero, and bit 0 of 3w equals bit 0 of w. An assertion in the unit and the ROM check of
+the unit bench's vector script hold this.
 
-From read to estimate the path is now 5 cycles longer (operand, tree and product registers, and four
-products in series instead of two at once), so the overlap reads move 5 cycles earlier, from phases 1 and 2 of slot n + 253 to phases 0 and 2 of slot n + 252. A read can then no longer wait
-for the sample's valid bit from the raw delay, which shows from phase 0 of slot n + 253. Each read is
-enabled instead by a frame-live flag (4 flags, one per ring frame, each loaded with ``frame_active`` in the
-frame's write hop and cleared by the core reset), together with today's age test. A valid sample makes both of
-its frames live, so its estimate is unchanged. An invalid sample in a live frame now gets an estimate, which
-the subtractor already drops (``estimate_used``). The raw delay and ``u_subtract`` keep their schedule.
+From read to estimate the path is 5 cycles longer (operand, tree and product registers, and four products in
+series instead of two at once), so the overlap reads move 5 cycles earlier, from phases 1 and 2 of slot n + 253
+to phases 0 and 2 of slot n + 252. A read can then no longer wait for the sample's valid bit from the raw delay,
+which shows from phase 0 of slot n + 253. Each read is enabled instead by a frame-live flag, together with the
+age test of release 2.0. There are 4 flags, one per ring frame. Each is loaded with ``frame_active`` at the end
+of its frame's write hop (hop cycle 127) behind a load-enable gate, and cleared by the core reset. A valid
+sample makes both of its frames live, so its estimate is unchanged. An invalid sample in a live frame now gets
+an estimate, which the subtractor already drops (``estimate_used``). The raw delay and ``u_subtract`` keep their
+schedule.
 
 We do not move the raw delay read instead. To have the valid bit by phase 3 of slot n + 251, the delay would
 have to read in phase 0 of slot n + 251. The raw sample would then be in the gather during slot n + 252 and
@@ -308,82 +315,126 @@ S+2, ph 3   123+                                              output register in
 to S+3, 2                                                     phase, beat in slot n + 255 (124 to 127)
 ==========  =====  ========================  ===============  ==================================================
 
-``est_re`` is final in phases 1 and 2 of
-slot n + 254, and ``est_im`` in phases 2 and 3. The next sample's head load is at the same edge as the
-difference load, so the difference register takes every estimate once it is final, and never later than today.
-The raw, difference and output stages do not change, so every beat leaves in cycle c + 1024 for each of the
-four beat phases. The operand mux selects I for loads in phases 3 and 1 and Q in phases 0 and 2. The ROM index
-is {(hop_cycle + 1)[1], (hop_cycle + 1)[6:2] + 3}. Port B's two reads are two cycles apart, so the wrapper's
-gather holds each word for exactly the two cycles in which it is needed. No head hold register is needed.
+``est_re`` is final in phases 1 and 2 of slot n + 254, and ``est_im`` in phases 2 and 3. The next sample's head
+load is at the same edge as the difference load, so the difference register takes every estimate once it is
+final, and never later than in release 2.0. The raw, difference and output stages do not change, so every beat
+leaves in cycle c + 1024 for each of the four beat phases. The operand mux selects I for loads in phases 3 and 1
+and Q in phases 0 and 2. The ROM index is {(hop_cycle + 1)[1], (hop_cycle + 1)[6:2] + 3}. The operand select,
+the estimate selects and the ROM index start at a 2-bit copy of the slot phase and a 5-bit copy of m, loaded a
+cycle ahead on the free clock beside the datapath (see Timing). Port B's two reads are two cycles apart, so the
+wrapper's gather holds each word for exactly the two cycles in which it is needed, and no head hold register is
+needed.
 
 Port A writes frame f at {f[1:0], k} at hop cycles 12 + k (12 to 75) of hop f + 6. Port B reads frames f - 1 to
 f - 3 in that hop (hop cycle 0 reads frames f - 2 and f - 3, hop cycle 112 frames f - 1 and f - 2). Frame f - 4,
 whose ring frame is written, is last read at hop cycle 110 of hop f + 5. So the two ports never meet on one
-address. The live flag of a ring frame is loaded in hop f + 6, when that ring frame is not read. The first read
-of frame g is at hop cycle 112 of hop g + 7, 164 cycles after its last write (today 166, with the last write at
-hop cycle 78). The read side now takes 12 cycles up to the beat instead of 7, so the reconstruction slack
-becomes 164 cycles. The engine latency may still grow to 106 cycles. The raw delay keeps its read in phase 1
-and its write in phase 2.
+address. The live flag of a ring frame is loaded at the end of hop f + 6, when that ring frame is not read. The
+first read of frame g is at hop cycle 112 of hop g + 7, 165 cycles after its last write (167 in release 2.0,
+from the last write at hop cycle 78 to the first read at 117). The read side takes 12 cycles up to the beat
+instead of 7, so the reconstruction slack becomes 165 cycles, against 167 in release 2.0. The engine latency may
+still grow to 106 cycles. The raw delay keeps its read in phase 1 and its write in phase 2.
 
 Registers, logic and saving
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============================================================  =====  ========
-change                                                         regs   um2
-=============================================================  =====  ========
-``u_synthesis``: inputs 32, ROM operand 34, two multipliers    -220   -13,971
-152, flush counter 2 (area table)
-``u_overlap_add``: write valid pipe 3, index pipe 18, head     -53    -3,366
+The measured figures come from ``make synth`` and ``scripts/area_table.py`` on the changed RTL, against the
+same table on release 2.0's netlist (run area-01). The plan's estimates stand beside them.
+
+=============================================================  =======  ========  ===========  ===========
+change                                                         regs,    regs,     um2,         um2,
+                                                               plan     built     plan         measured
+=============================================================  =======  ========  ===========  ===========
+``u_synthesis``: inputs 32, ROM operand 34, two multipliers    -220     -220      -13,971      -13,971
+152, flush counter 2
+``u_overlap_add``: write valid pipe 3, index pipe 18, head     -53      -53       -3,366       -3,366
 word 32
-``u_overlap_add``: data operand 16, ROM operand 34, one        +130   +8,256
-multiplier 76, frame-live flags 4
-registers, net                                                 -143   -9,081
-logic of ``u_synthesis`` and its clock gate (area table)              -24,540
-new read-side logic, synthesized as a scratch module at 6.25          +14,554
-ns: ROM 1,825, multiplier about 9,730, mux, zeroing, adders
-estimate adders and head enables that it replaces (estimate)          -800
-**net, synthesized**                                                  **-19,900**
-=============================================================  =====  ========
+``u_overlap_add``: data operand 16, ROM operand 34 (built      +130     +127      +8,256       +8,065
+31), one multiplier 76, frame-live flags 4
+``u_overlap_add``: copies of the slot phase (2) and of m (5)   0        +7        0            +445
+registers, net                                                 -143     -139      -9,081       -8,827
+logic and gates of ``u_synthesis`` (area table)                                   -24,540      -24,540
+logic and gates of ``u_overlap_add``: new read side, less                         +13,754      +12,407
+the estimate adders and head enables it replaces
+**net, the two units**                                                            **-19,900**  **-20,959**
+**net, whole netlist**                                                                         **-20,499**
+=============================================================  =======  ========  ===========  ===========
 
-We calibrated the scratch synthesis on ``ric_synthesis`` alone with the project's synthesis script, which gave
-24,378 um2 of logic against 24,509 in the area table. We plan on 17,000 to 20,000 um2 (2.4% to 2.8% of the
-cells), before repair at 6.25 ns.
+``u_synthesis`` and ``u_overlap_add`` together go from 55,848 to 34,889 um2, and the whole netlist from 703,127
+to 682,628 um2, since the other units move by a few hundred um2 as synthesis maps them again. ``u_overlap_add``
+now holds 292 registers (18,545 um2), 6 gates (185 um2) and 16,159 um2 of logic. The registers go from 6,446 to
+6,307, and the starting utilization from 57.43% to 56.40%. At placement at
+6.25 ns the cells take 752,602 um2, against 774,116 um2 in the same stage for release 2.0's netlist, and
+``u_overlap_add`` takes 38,864 um2 there, against 61,234 um2 for ``u_synthesis`` and ``u_overlap_add``.
 
-Power: today two multipliers work 64 cycles a hop each, and the new one works all 128 in a live hop. The number of
-products, and so the logic energy, stays the same. Clocked flops per hop go from about 14,700 (220 x 67) to about
-16,600 (130 x 128), and 53 write and head registers go. We estimate a change within +/-0.3 mW against 2.6 mW of
-margin at 160 MHz (65.86 of 68.5 mW). Idle power does not change, because the activity gate is closed.
+Power: release 2.0's two multipliers worked 64 cycles a hop each, and the new one works all 128 in a live hop. The
+number of products, and so the logic energy, stays the same. Clocked flops per hop go from about 14,700
+(220 x 67) to about 16,600 (130 x 128), and 53 write and head registers go. The 7 copies run on the free clock,
+about 900 clocked flops a hop. We estimate a change within +/-0.3 mW against 2.6 mW of margin at 160 MHz (65.86 of
+68.5 mW). In idle the activity gate is closed, but the 7 copies still run, a small addition to idle power. No
+power run has been made on the new netlist.
+
+Timing
+~~~~~~
+
+We ran the flow to placement at 6.25 ns (``make flow-report``: synthesis, floorplan, scan, grid and placement;
+slow corner, 5% derate, ideal clocks, parasitics estimated from placement, before the clock tree and its repair)
+and timed the paths into the new registers. Release 2.0's netlist in the same stage is given beside them.
+
+=========================================  ==========  ===============  ==========================================
+endpoints                                  slack, ns   release 2.0, ns  worst start
+=========================================  ==========  ===============  ==========================================
+multiplier tree (60)                       -0.201      -0.042 (synth.)  ``window_data_q[11]``
+estimates (34)                             +0.093      +0.544           ``phase_q[0]``, through the 17-bit adder
+multiplier product (16)                    +0.134      +0.250 (synth.)  ``tree_carry_q[2]``
+difference register in ``u_subtract``      +0.149      +0.407           ``subtract_raw_bypass_q``
+read enable, address                       +1.255      +1.939           the sequencer's ``cycle_q[0]``
+``u_read_gate`` enable                     +1.701      +4.306           the sequencer's ``cycle_q[0]``
+ROM operand (31)                           +1.833      +0.475 (synth.)  ``phase_q[0]``, through the ROM
+write registers and ``write_q``            +2.281      +3.776           the sequencer's ``cycle_q[6]``
+data operand (16)                          +2.981                       ``phase_q[0]``
+live flags, flush counter                  +2.970      +3.054           the sequencer's ``hop_q[1]``
+=========================================  ==========  ===============  ==========================================
+
+The whole design's worst setup path at this stage is -0.305 ns in the engine (stage 6), against -0.352 ns for
+release 2.0's netlist, and no pin is over its slew, capacitance or fanout limit. The first placement of the
+changed RTL took the operand selects and the ROM index straight from the sequencer's counter, as the plan's
+formula reads. The ROM operand then ended at -0.166 ns, through the increment, the +3 and the ROM from
+``cycle_q[0]``, and the estimates at +0.031 ns. The 7 copies took those paths to +1.833 and +0.093 ns, for
+445 um2. The multiplier tree path is the same Booth selection and tree as the window's (+0.621 and +0.755 ns in
+this placement) and as release 2.0's synthesis multipliers (-0.042 and +0.215 ns in theirs, the window's -0.051),
+so it depends on the placement more than on the change. Synthesis shares one 17-bit ripple adder between the two
+estimates, which sets the +0.093 ns. Neither has been through the clock tree, repair or routing yet.
 
 Risks
 ~~~~~
 
-- Timing at 6.25 ns. The longest new path is product register to 17-bit adder to ``est_re``. In the scratch
-  synthesis (1.2 ns setup margin) it arrives at 5.18 ns, -0.34 ns there and about +0.66 ns at sign-off
-  uncertainty before wires. That is the same class as today's multiplier final adder (-0.30 in the same run).
-  The engine's tree (+0.102 ns signed off) stays the worst. The multiplier's paths are unchanged, and the
-  new mux (gather to data operand) is one cell. The phase selects come from registers, not decodes of
-  ``hop_cycle``.
+- Timing at 6.25 ns. The thinnest new paths at placement are the multiplier tree (-0.201 ns) and the shared
+  estimate adder (+0.093 ns), above. The engine's paths stay the worst of the design. Both must be read again
+  after repair at global route and at sign-off.
 - Schedule budgets. The estimate is final only at the difference load, with no spare cycle. An assertion
-  (below) holds this. The slack drops from 166 to 164 cycles, and the tracker budget is untouched.
-- Bit-slice slots. ``u_synthesis`` leaves ``BITSLICE_UNITS``. ``overlap_estimate_re_q`` and ``_im_q`` keep I and
-  Q slices. The multiplier serves both components, so it is named without re or im (``u_window_multiply``) and
-  its registers take the "feeds" rule, one column west of the estimate, spread over the middle bands. The
-  bit-slice report after routing must show them within 10 um, and the wire from the gather bands to the data
-  operand is the case to watch.
+  (below) holds this. The slack drops from 167 to 165 cycles, and the tracker budget is untouched.
+- Bit-slice slots. ``u_synthesis`` has left ``BITSLICE_UNITS``, and the slot script needed no change.
+  ``overlap_estimate_re_q`` and ``_im_q`` keep I and Q slices. The multiplier serves both components, so it is
+  named without re or im (``u_window_multiply``), and its registers, the operands and the 7 copies take the
+  "feeds" rule. The placement gave 3,959 registers slots in 27 columns (release 2.0: 4,098 in 31), by rule memory
+  22, feeds 343, output 13 and unit 47, each at 0.00 um from its slot at placement. The slot report after routing
+  has not been run, and the wire from the gather bands to the data operand is the case to watch there.
 - Memory test. The wrapper, the BIST pins and the DOUT capture are unchanged, so the edges stay at 3, 3,592
   and 3,594. After a test the live flags are cleared by the pipeline reset, so no test word is read.
 - Scan and leaving scan. Every new flop is a scan flop. After shift the core reset clears the flags, as the
-  age rule already requires.
-- Clock gating. The multiplier and operands sit behind the read-side activity gate. Its flush counter (4 bits,
-  free clock) loads 9 at every enabled read, which keeps the gate open up to the zero loads of the slot after
-  the last read. The ROM
-  operand loads zero unless the gather holds a read word (``gather_live_q``, brought out of ``ric_sram_2p``), so
-  a closed gate holds zeros. The live flags load once a hop on a load-enable gate. Free registers go from 154
-  to 152 of about 6,300, so 97.6% of registers are gated.
+  age rule already requires. With ``scan_en`` set, the live flag of the ring frame being written reloads in
+  every cycle of its write hop, which no read uses, so the flag assertion leaves that ring frame out.
+- Clock gating. The multiplier, operands and estimates sit behind the read-side activity gate. Its flush counter
+  (4 bits, free clock) loads 9 at every enabled read, which keeps the gate open up to the zero loads of the slot
+  after the last read. The last read before the gate closes is always a tail read, because a head read of frame
+  g is followed in the next slot by a head or tail read of the same frame. The ROM operand loads zero unless the
+  gather holds a read word (``gather_live_q``, brought out of ``ric_sram_2p`` as ``read_live``), so a closed gate
+  holds zeros. The live flags load once a hop on a load-enable gate. Free registers go from 154 to 156 of 6,307
+  (5 fewer strobes and flush bits, 7 copies), so about 97.5% of registers are gated.
 - Core reset alone, in mid-traffic. All new registers and flags clear and the gates are open during reset. A
   ring frame is read only after a live write since the reset, and the age test is kept. The first sample after
   a reset (sample 0) reads frame 0 at hop cycle 112 of hop 7 and gets zero for frame -1, as the model does.
-- APB reset alone. Nothing here is in the ``pclk`` domain, and bypass is taken by ``u_subtract`` as today.
+- APB reset alone. Nothing here is in the ``pclk`` domain, and bypass is taken by ``u_subtract`` as before.
 - Chirp boundaries and bypass. An invalid sample between two chirps may now read live frames, and its estimate
   is dropped because ``estimate_used`` needs valid and no bypass. Valid samples at a boundary read frames that
   are live by construction.
@@ -391,22 +442,34 @@ Risks
 Tests
 ~~~~~
 
-- A new unit bench of ``ric_overlap_add`` with ``ric_subtract``, replacing the synthesis part of the datapath
-  bench. It drives engine output frames and compares, cycle by cycle, the difference register and the output
-  beats with the model's ``synthesize``, ``overlap_add`` and ``subtract``, bit-exact. Cases: random frames;
-  -32768 and 32767 at every index, including w[32] = 32767; dead frames between live ones; a chirp starting
-  mid-frame; a core reset mid-run and the first frame after it. It must be seen to fail once on a bad input,
-  with the ROM tail bit inverted.
+- A unit bench of ``ric_overlap_add`` with ``ric_subtract`` and the sequencer (``tests/unit/stream``, target
+  ``overlap``) replaces the synthesis part of the datapath bench. It drives engine output frames in bit-reversed
+  order, with noise in every other cycle and in the inverse slots of dead frames, and the delayed samples, and
+  compares the difference register in every cycle and the output beats with the model's ``synthesize``,
+  ``overlap_add`` and ``subtract``, bit-exact. Cases: random frames; -32768 and 32767 at every index, I and Q
+  (frames 4 to 7, and frames 2 and 3 after the reset), which includes w[32] = 32767; frames 10 to 12 dead between
+  live frames 9 and 13; a chirp starting mid-frame at sample 32 x 14 + 13, random gaps inside chirps and a chirp
+  in bypass; a core reset at hop 33, cycle 70, with reads and products in flight; and the run after it, whose
+  sample 0 is valid, so frame 0 is read with frame -1 as zero. It compares 1,144 beats and 4,582 nonzero
+  differences and passes. With the ROM tail bit inverted it fails with 5,148 errors.
 - The locked top-level bench at both periods, unchanged. It checks each sample's latency (1,024 cycles) and
   output, and catches any schedule slip. The unit top runs (bypass, quiet, reset, allpass) and the model check
-  also run.
+  also run, and the top run compares the design with a copy whose activity gates are held open.
 - Assertions: the wrapper's ``read_write_conflict``. ``overlap_read_was_written``, derived again for phases 0
-  and 2 of slot n + 252. ``write_current`` with a one-cycle delay. A new one that ties the accumulation to
-  the difference load (the tail add of ``est_im`` in the cycle before it). A new one that a closed read-side gate holds zero
-  in every multiplier register. A new one that each live flag equals ``write_live`` of its ring frame's last
-  write hop.
-- The flow's bit-slice report, the gated-register count, the scan shift and four-state simulations, the memory
-  test runs, and equivalence of the new netlist.
+  and 2 of slot n + 252. ``write_current`` with a one-cycle delay. ``estimate_final_at_difference``, which ties
+  the accumulation to the difference load (the head products four and three cycles before it, the tail products
+  two and one). ``closed_holds_zero``: a closed read-side gate holds zero operands, product and estimates, with
+  the operands zero at the last open edge. ``frame_live_current``: each live flag that a read may use equals
+  ``write_live`` of its ring frame's last write hop. ``time_base_copy`` for the copies and ``rom_spare_bits``
+  for the dropped ROM bits. Each was seen to fail once in the unit bench on a changed copy of the RTL: the
+  accumulation moved a phase, the flush count at 8, the flags reset to one or loaded into the next ring frame,
+  a read without its live flag, the write address off by one, the ROM tail bit inverted and one ROM triple made
+  odd.
+- Equivalence of the synthesized netlist passes, and so do the four-state runs of the locked bench at both
+  periods and of the memory test bench. In the synthesized netlist 156 of the 6,307 registers are on free
+  clocks (97.53% gated). Still to run on the new netlist: the flow past placement with the bit-slice report after
+  routing and ``make check-clock``, the scan shift simulation, the memory test runs on the layout, equivalence of
+  the layout netlist, and power.
 
 
 Memory test: one sequence for the five macros

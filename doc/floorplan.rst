@@ -77,8 +77,8 @@ two rows next to each row of memories are kept for the capture registers, which 
 48 row bands, one for each bit of I and of Q up to 24 bits. That gives 3.58 rows a band (28 bands of four rows
 and 20 of three), about 13.5 um. The bands alternate I and Q from the south, bit 0 of I lowest.
 
-The bit-slice script gives a slot to every register of ``u_window``, ``u_fft_engine``, ``u_synthesis``,
-``u_overlap_add`` and ``u_subtract``. A datapath register belongs to I or Q by the word ``re`` or ``im`` in its
+The bit-slice script gives a slot to every register of ``u_window``, ``u_fft_engine``, ``u_overlap_add`` and
+``u_subtract``. A datapath register belongs to I or Q by the word ``re`` or ``im`` in its
 name, or by its bit where it holds a whole 32-bit {Q, I} word, and its last index is its bit. Registers wider than
 24 bits, such as the multipliers' tree registers, spread their bits over all bands, since the partial products of
 every operand bit meet in them. Registers of one array (a delay line, say) stand in one column. An array's column
@@ -117,7 +117,8 @@ stays narrow.
 By the second rule the twiddle registers (``twiddle1_*_q``, ``twiddle2_*_q``) stand at the west edge of their
 multiplier, in the column of the stage result that it multiplies, and each bit in the middle band of the tree
 registers that it reaches. The RTL has one copy of each twiddle register, so each has one slot. The ROM operands of
-the window and synthesis multipliers and the engine's position counter are placed by the same rule.
+the window multipliers and of the overlap-add's synthesis window multiplier, with that multiplier's own
+registers, and the engine's position counter are placed by the same rule.
 
 In each band a column's registers take the band's rows in turn, select copies first. A delay line is folded, its
 entries taken alternately from its two ends, so that the entry that the butterfly writes and the one that it reads

@@ -64,11 +64,11 @@ capture register                            62 + k
 gather register                             63 + k
 mask decision and mask register             64 + k, the engine input
 engine output, point p                      11 + p of hop f + 6 (L)
-synthesis input and ROM registers           12 + p (L)
-multiplier carry-save register              13 + p (L)
-multiplier product register                 14 + p (L)
-overlap write register, macro write         15 + p (L), that is 15 to 78 of hop f + 6
+overlap write register, macro write         12 + p (L), that is 12 to 75 of hop f + 6
 ==========================================  =========================================
+
+The overlap buffer keeps the saturated inverse output x(f, p) as it leaves the engine, and the synthesis
+window is applied when it is read (Reconstruction, below).
 
 The mask decision uses the tracker's line registers directly in cycles 63 to 126. Bin k passes line i
 when ``(k − centre + width) mod 64 <= 2 width``, which equals the folded distance rule for every width
@@ -77,30 +77,53 @@ up to 31.
 Reconstruction
 --------------
 
-Sample n = 32g + m (m = 0 to 31) is rebuilt from syn(g, m) and syn(g − 1, m + 32). Its cycles, counted in
-slots of the grid and phases within them:
+Sample n = 32g + m (m = 0 to 31) is rebuilt from syn(g, m) = round(x(g, m) w[m]) and
+syn(g − 1, m + 32) = round(x(g − 1, m + 32) w[m + 32]), each component rounded half up. One ROM
+multiplier forms the four real products of a sample in consecutive cycles. Its cycles, counted in slots
+of the grid and phases within them:
 
-==========================================  =========================================
+==========================================  ===================================================
 stage                                       slot, phase
-==========================================  =========================================
+==========================================  ===================================================
 raw delay write                             n, phase 2
+overlap read of x(g, m), the head           n + 252, phase 0
 raw delay read                              n + 252, phase 1
-macro read data, capture                    n + 252, phases 2 and 3
-gather, held for the slot                   n + 253, phases 0 to 3
-overlap read of syn(g, m)                   n + 253, phase 1
-overlap read of syn(g − 1, m + 32)          n + 253, phase 2
+overlap read of x(g − 1, m + 32), the tail  n + 252, phase 2
+macro read data, capture of the raw sample  n + 252, phases 2 and 3
+overlap gather of the head word             n + 252, phase 3, to n + 253, phase 0
+overlap gather of the tail word             n + 253, phases 1 and 2
+raw gather, held for the slot               n + 253, phases 0 to 3
+data and ROM operand registers              head I, head Q, tail I, tail Q, loaded at the ends of
+                                            n + 252, phase 3, to n + 253, phase 2
+multiplier tree register                    one cycle after its operands
+multiplier product register                 head I in n + 253, phase 2, head Q in phase 3, tail I
+                                            in n + 254, phase 0, tail Q in phase 1
 subtractor raw register                     loaded at the end of n + 253, phase 2
-overlap head register                       n + 254, phase 1
-estimate register                           n + 254, phases 2 to 1 of the next slot
+I estimate register                         head loaded at the end of n + 253, phase 2, tail
+                                            added at the end of n + 254, phase 0
+Q estimate register                         head loaded at the end of n + 253, phase 3, tail
+                                            added at the end of n + 254, phase 1
 difference register                         loaded at the end of n + 254, phase 2
 output register, with saturation            loaded in the cycle before phase p
 output beat                                 n + 255, phase p
-==========================================  =========================================
+==========================================  ===================================================
 
 A beat in cycle c = 4(n − 1) + p thus leaves in cycle 4(n + 255) + p = c + 1024, in the same phase. The
 subtractor takes the pending bypass bit when a start sample loads its raw register, at the end of
-phase 2 of slot n + 253. The overlap reads of an invalid sample are not made, so its estimate and
-difference are zero.
+phase 2 of slot n + 253. The I estimate is final in phases 1 and 2 of slot n + 254 and the Q estimate in
+phases 2 and 3, so the difference register takes both in the only cycle in which both are final. The
+next sample's head product is loaded into the I estimate at the same edge.
+
+The overlap reads are decided in the cycle before them, in phase 3 of slot n + 251 and phase 1 of slot
+n + 252, before the raw sample's valid bit has left the delay. Each ring frame of the overlap buffer
+therefore has a live flag, loaded at the end of the frame's write hop with whether the frame had a valid
+sample. A read is made when its frame is live and not older than the reset. A valid sample makes both of
+its frames live, so every read that its estimate needs is made. An invalid sample in a live frame is read
+too, and the subtractor drops its estimate, so its difference is zero.
+
+The operand registers take the gather's I half in phases 3 and 1 and its Q half in phases 0 and 2, with
+the ROM index ``{(hop_cycle + 1)[1], (hop_cycle + 1)[6:2] + 3}`` (w[m] for the head, w[m + 32] for the
+tail). The gather is zero unless it holds a read word, and the ROM operand is cleared with it.
 
 Cycle budgets
 -------------
@@ -112,10 +135,10 @@ Frame f + 1 leaves the engine by hop cycle 10 of hop f + 4, and the lines are la
 hop cycle 56 of hop f + 5, 174 cycles later. The spectrogram first uses the lines in hop cycle 63, so
 ``MASK_LATCH_CYCLE`` could move as late as 62.
 
-Reconstruction chain (L). The last overlap write of frame g is in hop cycle 78 of hop g + 6. The first
-read of frame g, the head of sample 32g, is in hop cycle 117 of hop g + 7, and that sample leaves in
-hop cycle 124 to 127 of hop g + 7. From the last write to the first output beat are 174 cycles, of which
-the read side uses 7, so 166 cycles of slack remain.
+Reconstruction chain (L). The last overlap write of frame g is in hop cycle 75 of hop g + 6. The first
+read of frame g, the head of sample 32g, is in hop cycle 112 of hop g + 7, and that sample leaves in
+hop cycle 124 to 127 of hop g + 7. From the last write to the first output beat are 177 cycles, of which
+the read side uses 12, so 165 cycles of slack remain.
 
 Every stage added to the engine moves both budgets by one cycle. A stage added after the engine output
 comes out of the reconstruction slack, and a stage in the engine, detector, tracker or spectrogram read
@@ -155,7 +178,7 @@ ring              read only when
 ================  ============================================================
 frame buffer      frame f = h − 2 ≥ 0 at the engine slot's hop h
 spectrogram       frame f = h − 5 ≥ 0, and frame f had a valid sample
-overlap buffer    frame g ≥ 0 for the head, g − 1 ≥ 0 for the tail, and the sample is valid
+overlap buffer    frame g ≥ 0 for the head, g − 1 ≥ 0 for the tail, and the frame is live
 raw delay         slot t ≥ 252 since the reset (sample t − 252 ≥ 0)
 ================  ============================================================
 
@@ -168,7 +191,7 @@ Every access has a fixed place in the schedule, but an access whose result is kn
   full. A frame buffer word holds the inside flag, so an empty slot inside a chirp is not a zero word.
 - The spectrogram does not write the forward output of a frame without a valid sample, which no inverse pass
   reads, and the overlap-add does not write the inverse output of a frame that was not active, which no read
-  of a valid sample uses.
+  uses, since that frame's live flag is clear.
 
 Assertions in every simulation check that each skipped word is one that no later read takes. An idle block
 thus makes no memory access at all, once each ring has been written for one lap after the reset.
@@ -188,8 +211,7 @@ unit          open while                                   after the last live i
 ============  ===========================================  ============================
 window        a valid point is at the gather               4 cycles
 spectrogram   an active frame's bin is at the gather       1 cycle (mask register)
-synthesis     an active frame's inverse output leaves      3 cycles
-overlap-add   a valid sample's head read is made           8 cycles
+overlap-add   an overlap read is made                      9 cycles after a tail read
 subtractor    a valid sample is at the delay output or     up to 8 cycles
               in any of its stages
 engine        an active frame passes a segment (nine       D + 2 cycles a stage, 3 a

@@ -29,8 +29,8 @@ ridge detection    ``ric_ridge_detect``         magnitude, threshold, compare-an
 ridge tracker      ``ric_ridge_tracker``        two alpha-beta tracks, least-squares line fit, mask lines,
                                                 chirp status
 spectrogram        ``ric_spectrogram``          eight frames in two banks, bin mask for the inverse pass
-synthesis          ``ric_synthesis``            sqrt-Hann synthesis window on the inverse output
-overlap-add        ``ric_overlap_add``          four synthesized frames, sum of two frames a sample
+overlap-add        ``ric_overlap_add``          four inverse frames, sqrt-Hann synthesis window at the read,
+                                                sum of two frames a sample
 raw delay          ``ric_raw_delay``            256-slot delay of the raw sample with its flags and phase
 subtractor         ``ric_subtract``             raw minus estimate, saturation, bypass, output register
 sequencer          ``ric_sequencer``            slot, hop and frame counters, engine slot select
@@ -124,8 +124,9 @@ f+2, f+3       spectrum written to the spectrogram, peaks searched as the bins s
 f+3            Kalman update, gates for frame f+1, fit pass through frame f
 f+4            fit through frame f+1
 f+5            frame f read back, masked with the fit through frame f+1, inverse pass
-f+6            synthesis window, overlap buffer write
-f+7 to f+9     overlap-add, subtraction from the delayed raw sample, output (first beat in hop f+7)
+f+6            inverse output written to the overlap buffer
+f+7 to f+9     synthesis window and overlap-add at the read, subtraction from the delayed raw sample, output
+               (first beat in hop f+7)
 =============  ===========================================================================
 
 Two cycle budgets follow from this table. A stage added in the engine, detector, tracker or spectrogram read comes
@@ -177,18 +178,21 @@ spectrogram read, macro data, capture,      hop cycles 60 + k to 63 + k
 gather
 mask register, engine input                 hop cycle 64 + k
 engine output of point k                    hop cycle 11 + k of hop f + 6
-synthesis input and ROM, two multiplier     hop cycles 12 + k to 15 + k, the last write at
-stages, overlap write                       hop cycle 78
+overlap write register, macro write         hop cycle 12 + k, the last write at hop cycle 75
 raw delay read, capture, gather             slot n + 252, phase 1, to slot n + 253
-overlap reads of syn(g, m), syn(g-1, m+32)  slot n + 253, phases 1 and 2
-head register, estimate register            slot n + 254
+overlap reads of x(g, m), x(g-1, m+32)      slot n + 252, phases 0 and 2
+window operands, tree and product of the    slot n + 252, phase 3, to slot n + 254, phase 1
+four real products
+estimate registers, head loaded and tail    slot n + 253, phase 2, to slot n + 254, phase 1
+added
 difference register                         end of phase 2 of slot n + 254
 output register, output beat                slot n + 255, in the phase of the input beat
 ==========================================  ===============================================
 
-The last overlap write of frame g is at hop cycle 78 of hop g + 6, and the first read of it (the head of sample
-32g) is at hop cycle 117 of hop g + 7. That sample leaves at hop cycles 124 to 127 of hop g + 7, 174 cycles after
-the last write, of which the read side uses 7. The reconstruction slack is therefore 166 cycles.
+The last overlap write of frame g is at hop cycle 75 of hop g + 6, and the first read of it (the head of sample
+32g) is at hop cycle 112 of hop g + 7. That sample leaves at hop cycles 124 to 127 of hop g + 7, 177 cycles after
+the last write, of which the read side uses 12. The reconstruction slack is therefore 165 cycles (167 while the
+window stood before the overlap write, up to release 2.0).
 
 Every stage added inside the engine moves both budgets by one cycle.
 
@@ -351,18 +355,18 @@ kinds:
 
 - A load-enable gate clocks its registers only in the cycles in which they load: the register file, the pending
   set, the status and transfer registers, the tracker's histories, the stream input at each slot end or beat,
-  the ring addresses and write data at their access, each SRAM wrapper's DOUT capture in the cycle after a
-  read and its gather when it takes or clears a word.
+  the ring addresses and write data at their access, the overlap buffer's live flags at each hop end, each SRAM
+  wrapper's DOUT capture in the cycle after a read and its gather when it takes or clears a word.
 - An activity gate is open while a nonzero value can pass its registers, and long enough afterwards that every
   register has loaded the zero that follows, so that a closed unit holds what a free clock would load. Invalid
   samples carry zero data and frames without a valid sample have all-zero spectra. The window, detector, tracker,
-  spectrogram mask, synthesis, overlap-add and subtractor each have one. The engine has nine, one for each of
+  spectrogram mask, overlap-add and subtractor each have one. The engine has nine, one for each of
   its six stages, its two multipliers and its output register (*FFT engine*, Clock gates).
 
 Every gate is also open during the core reset, and ``scan_en`` opens every gate. Assertions in the RTL check, in
 every simulation, that a closed activity gate holds only zeros or the value it would load.
 
-These registers stay on the free clocks, 154 of the 6,443 in synthesis:
+These registers stay on the free clocks, 156 of the 6,307 in synthesis:
 
 ==========================================  =====  ===========================================================
 registers                                   count  reason
@@ -371,15 +375,16 @@ reset synchronizers                         6      release the resets, and must 
 ``ric_sync`` stages of the two handshakes   8      synchronizer stages
 memory test controller state (run, done,    6      the enable state of the controller's and the sequencer's gates,
 armed, start, two settling stages)                 and the pipeline hold, which must drive a reset
-sequencer counters                          14     the slot grid runs freely from the core reset
+sequencer counters, and the overlap-add's   21     the slot grid runs freely from the core reset
+copies of the slot phase and window
+position
 engine frame control (position counter,     35     the engine output reports the mode, start mark and index of
 frame modes and start marks, output                every frame, idle frames included, and the detector, tracker
 mode, start and index)                             and spectrogram follow them in every hop
 engine segment marks and flush counters     38     the enable state of the engine's gates
-flush counters of window, synthesis and     9      the enable state of those gates
-overlap-add
+flush counters of window and overlap-add    7      the enable state of those gates
 SRAM wrapper strobe pipelines               20     the enable state of the capture and gather gates
-memory access strobes                       17     the macros' own enables (MEN, WEN, REN), one-cycle pulses
+memory access strobes                       14     the macros' own enables (MEN, WEN, REN), one-cycle pulses
 APB select register                         1      the enable state of the APB response gate
 ==========================================  =====  ===========================================================
 
@@ -400,14 +405,14 @@ instance                macro                                content            
 ``u_spectrum_ram0``     ``RM_IHPSG13_2P_256x32_c2_bm_bist``  spectrogram frames with even index             A writes the forward output, B reads the
                                                                                                             inverse input
 ``u_spectrum_ram1``     ``RM_IHPSG13_2P_256x32_c2_bm_bist``  spectrogram frames with odd index              as bank 0
-``u_overlap_ram``       ``RM_IHPSG13_2P_256x32_c2_bm_bist``  four synthesized frames in natural order       A writes 64 a hop, B reads two words a
+``u_overlap_ram``       ``RM_IHPSG13_2P_256x32_c2_bm_bist``  four inverse frames in natural order           A writes 64 a hop, B reads two words a
                                                                                                             slot
 ``u_delay_ram``         ``RM_IHPSG13_1P_256x32_c2_bm_bist``  256 raw samples with valid, last, start and    one write and one read a slot
                                                              phase
 ======================  ===================================  =============================================  =========================================
 
-- Frame f's spectrum goes to bank f mod 2 at address {f[2:1], bin}. The overlap buffer keeps synthesized frame f
-  at {f[1:0], n}.
+- Frame f's spectrum goes to bank f mod 2 at address {f[2:1], bin}. The overlap buffer keeps the saturated
+  inverse output x(f, n) of frame f at {f[1:0], n}, and the synthesis window is applied as it is read.
 - No port reads an address that is written in the same cycle, because the macros have no conflict handling. The
   schedule keeps them apart (*Hop schedule*, Memories), and an assertion in each wrapper checks it in every
   simulation.
@@ -689,5 +694,5 @@ Verification
 The reference model (*Reference model*) is bit-exact with the RTL at the engine output, the line fit, the mask
 lines, the status and the output stream, and writes the test cases. The self-checking testbench runs those cases
 and two directed runs that need no model (``stream`` and ``apb``). The engine, the detector and tracker, the
-register file and handshake, and the input, window, spectrogram, synthesis and subtractor also have unit benches.
+register file and handshake, and the input, window, spectrogram, overlap-add and subtractor also have unit benches.
 The design review table (*Design review*) lists each hazard found in the plan with the run that covers it.

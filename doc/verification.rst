@@ -806,8 +806,8 @@ second beat in a slot was not aligned to the slot grid, so many of these full-sc
 ordinary beats in ``quiet``.
 
 We fixed both. The reference now has ``scan_en`` = 0 and only its activity gates forced open, while its
-load-enable gates work as in the design. These are the gates of seven units (window, detector, tracker,
-spectrogram, synthesis, overlap-add, subtractor) and of the engine's nine segments (stages 1 to 6, both
+load-enable gates work as in the design. These are the gates of six units (window, detector, tracker,
+spectrogram, overlap-add, subtractor) and of the engine's nine segments (stages 1 to 6, both
 multipliers and the output register). The traffic loop is aligned to the slot grid, so every second beat falls
 in a slot that already has a beat and is dropped. The test also counts, for each activity gate of the design,
 the cycles in which it is closed and how often it reopens, and fails if one never closes and reopens.
@@ -815,7 +815,7 @@ the cycles in which it is closed and how often it reopens, and fails if one neve
 The test now shows that the activity gating is invisible at the output in every cycle (tvalid, tlast and
 tdata), for full-scale and small traffic with gaps in which the gates close, for a core reset in traffic,
 and with every bin passing the mask. ``quiet`` also shows that small input leaves exactly as the input times
-16. The subtractor gate shows in every test, but the window, spectrogram, synthesis and overlap-add gates
+16. The subtractor gate shows in every test, but the window, spectrogram and overlap-add gates
 only in ``allpass``, the one test whose output depends on the spectrum: closing the window gate for 3 cycles
 in every 1000 fails ``allpass`` and passes the others, and closing the subtractor gate for 6 cycles fails
 ``bypass`` and ``quiet``. The detector and tracker gates reach the output only through the mask lines, which

@@ -75,7 +75,7 @@ export PDN_TOP_STRAP_PITCH = 75.6
 # placer then spread the engine's multiplier logic up to 475 um east of its register columns, which cost 0.3 ns
 # of setup and 1.9 mW in repair buffers. At 0.66 that logic stays beside its columns again.
 export PLACE_DENSITY = 0.66
-export BITSLICE_UNITS = u_window u_fft_engine u_synthesis u_overlap_add u_subtract
+export BITSLICE_UNITS = u_window u_fft_engine u_overlap_add u_subtract
 export BITSLICE_RE_PATTERN = (^|[_./])(re|real)([_./\[]|$$)
 export BITSLICE_IM_PATTERN = (^|[_./])(im|imag)([_./\[]|$$)
 export BITSLICE_WORD_WIDTH = 32

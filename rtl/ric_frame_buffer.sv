@@ -222,6 +222,7 @@ module ric_frame_buffer (
     .read_enable   (read_enable_q),
     .read_address  (read_address_q),
     .read_data     (read_word),
+    .read_live      (),
     .test_selected  (test_selected),
     .test_operation (test_operation),
     .test_result    (test_result)

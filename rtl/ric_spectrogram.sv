@@ -206,6 +206,7 @@ module ric_spectrogram (
     .read_enable   (read_bank0_q),
     .read_address  (read_address_q),
     .read_data     (read_word0),
+    .read_live      (),
     .test_selected  (test_selected[0]),
     .test_operation (test_operation),
     .test_result    (test_result[0])
@@ -223,6 +224,7 @@ module ric_spectrogram (
     .read_enable   (read_bank1_q),
     .read_address  (read_address_q),
     .read_data     (read_word1),
+    .read_live      (),
     .test_selected  (test_selected[1]),
     .test_operation (test_operation),
     .test_result    (test_result[1])

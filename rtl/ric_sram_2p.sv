@@ -15,6 +15,7 @@ module ric_sram_2p (
   input  logic        read_enable,     // with read_strobe: access the macro, else read_data becomes zero
   input  logic [7:0]  read_address,
   output logic [31:0] read_data,
+  output logic        read_live,       // read_data holds a word read from the macro
 
   // MEMORY TEST
   input  logic                         test_selected,
@@ -167,6 +168,7 @@ module ric_sram_2p (
   end
 
   assign read_data = gather_q;
+  assign read_live = gather_live_q;
 
   // PORT CONFLICT
   // The macro has no conflict handling, so a read of the word being written is a design error. The

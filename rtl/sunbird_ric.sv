@@ -422,8 +422,6 @@ module sunbird_ric #(
 
   // SPECTROGRAM AND RECONSTRUCTION
   logic        synthesis_active;
-  logic [15:0] synthesis_re;
-  logic [15:0] synthesis_im;
   logic [16:0] estimate_re;
   logic [16:0] estimate_im;
 
@@ -449,19 +447,6 @@ module sunbird_ric #(
     .test_selected    (test_selected[2:1]),
     .test_operation   (test_operation),
     .test_result      (test_result[2:1])
-  );
-
-  ric_synthesis u_synthesis (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .hop_cycle    (hop_cycle),
-    .frame_active (synthesis_active),
-    .out_index    (out_index),
-    .out_re       (out_re),
-    .out_im       (out_im),
-    .synthesis_re (synthesis_re),
-    .synthesis_im (synthesis_im)
   );
 
   // RAW DELAY, OVERLAP-ADD AND SUBTRACTION
@@ -507,9 +492,8 @@ module sunbird_ric #(
     .hops_since_reset (hops_since_reset),
     .frame_active     (synthesis_active),
     .out_index        (out_index),
-    .synthesis_re     (synthesis_re),
-    .synthesis_im     (synthesis_im),
-    .delayed_valid    (delayed_valid),
+    .out_re           (out_re),
+    .out_im           (out_im),
     .estimate_re      (estimate_re),
     .estimate_im      (estimate_im),
     .test_rst_n       (test_rst_n),

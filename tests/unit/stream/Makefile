@@ -1,7 +1,7 @@
 VECTORS := ../../../build/stream/unit/vectors
 
-.PHONY: all lint model stream_in datapath spectrogram top
-all: model stream_in datapath spectrogram top
+.PHONY: all lint model stream_in datapath overlap spectrogram top
+all: model stream_in datapath overlap spectrogram top
 
 lint:
 	./lint.sh sunbird_ric
@@ -14,6 +14,9 @@ stream_in:
 
 datapath: model
 	./run.sh datapath_tb "+verilator+seed+1 +vectors=build/stream/unit/vectors"
+
+overlap: model
+	./run.sh overlap_tb "+verilator+seed+1 +vectors=build/stream/unit/vectors"
 
 spectrogram:
 	./run.sh spectrogram_tb +verilator+seed+1 +verilator+seed+2

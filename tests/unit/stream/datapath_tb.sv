@@ -1,4 +1,4 @@
-// Window, synthesis and subtractor against the datapath model, cycle by cycle.
+// Window and subtractor against the datapath model, cycle by cycle.
 `timescale 1ns/1ps
 
 module datapath_tb;
@@ -12,20 +12,16 @@ module datapath_tb;
 
   logic [63:0] window_in [CYCLES];
   logic [63:0] window_out [CYCLES];
-  logic [63:0] synthesis_in [CYCLES];
-  logic [63:0] synthesis_out [CYCLES];
   logic [63:0] subtract_in [CYCLES / 4];
   logic [63:0] subtract_out [CYCLES];
 
   // STIMULUS
   int cycle = -1;
   logic [63:0] window_word;
-  logic [63:0] synthesis_word;
   logic [63:0] sample_word;
   logic [63:0] estimate_word;
 
   assign window_word = (cycle >= 0) ? window_in[cycle] : '0;
-  assign synthesis_word = (cycle >= 0) ? synthesis_in[cycle] : '0;
   assign sample_word = (cycle >= 0) ? subtract_in[cycle / 4] : '0;
   assign estimate_word = (cycle >= 2) ? subtract_in[(cycle - 2) / 4] : '0;
 
@@ -52,23 +48,6 @@ module datapath_tb;
     .any_valid    (any_valid),
     .new_chirp    (new_chirp),
     .inside_end   (inside_end)
-  );
-
-  // SYNTHESIS
-  logic [15:0] synthesis_re;
-  logic [15:0] synthesis_im;
-
-  ric_synthesis u_synthesis (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (1'b0),
-    .hop_cycle    (7'(cycle)),
-    .frame_active (synthesis_word[38]),
-    .out_index    (synthesis_word[37:32]),
-    .out_re       (synthesis_word[31:16]),
-    .out_im       (synthesis_word[15:0]),
-    .synthesis_re (synthesis_re),
-    .synthesis_im (synthesis_im)
   );
 
   // SUBTRACTOR
@@ -105,11 +84,6 @@ module datapath_tb;
         errors++;
         if (errors < 10) $display("cycle %0d: window %08x, model %08x", cycle, {window_re, window_im}, window_out[cycle][31:0]);
       end
-      if ({synthesis_re, synthesis_im} != synthesis_out[cycle][31:0]) begin
-        errors++;
-        if (errors < 10) $display("cycle %0d: synthesis %08x, model %08x", cycle, {synthesis_re, synthesis_im},
-                                  synthesis_out[cycle][31:0]);
-      end
       if (m_axis_tvalid != subtract_out[cycle][33]) begin
         errors++;
         if (errors < 10) $display("cycle %0d: tvalid %0d, model %0d", cycle, m_axis_tvalid, subtract_out[cycle][33]);
@@ -133,8 +107,6 @@ module datapath_tb;
     end
     $readmemh({vectors, "/window_in.hex"}, window_in);
     $readmemh({vectors, "/window_out.hex"}, window_out);
-    $readmemh({vectors, "/synthesis_in.hex"}, synthesis_in);
-    $readmemh({vectors, "/synthesis_out.hex"}, synthesis_out);
     $readmemh({vectors, "/subtract_in.hex"}, subtract_in);
     $readmemh({vectors, "/subtract_out.hex"}, subtract_out);
     repeat (3) @(posedge clk);

@@ -100,7 +100,6 @@ module top_latency_tb;
     force dut_open.u_ridge_detect.u_clock_gate.enable = 1'b1;
     force dut_open.u_ridge_tracker.u_clock_gate.enable = 1'b1;
     force dut_open.u_spectrogram.u_clock_gate.enable = 1'b1;
-    force dut_open.u_synthesis.u_clock_gate.enable = 1'b1;
     force dut_open.u_overlap_add.u_clock_gate.enable = 1'b1;
     force dut_open.u_subtract.u_clock_gate.enable = 1'b1;
     force dut_open.u_fft_engine.u_gate_stage1.u_clock_gate.enable = 1'b1;
@@ -116,9 +115,9 @@ module top_latency_tb;
 
   // ACTIVITY GATES OF THE DESIGN
   // Each must close and open again during the run, or the comparison says nothing about it.
-  localparam int GATES = 16;
-  localparam string GATE_NAME [GATES] = '{"window", "detector", "tracker", "spectrogram", "synthesis",
-                                          "overlap-add", "subtractor", "engine stage 1", "engine stage 2",
+  localparam int GATES = 15;
+  localparam string GATE_NAME [GATES] = '{"window", "detector", "tracker", "spectrogram", "overlap-add",
+                                          "subtractor", "engine stage 1", "engine stage 2",
                                           "engine multiplier 1", "engine stage 3", "engine stage 4",
                                           "engine multiplier 2", "engine stage 5", "engine stage 6",
                                           "engine result"};
@@ -137,7 +136,7 @@ module top_latency_tb;
                       dut.u_fft_engine.u_gate_stage2.u_clock_gate.enable,
                       dut.u_fft_engine.u_gate_stage1.u_clock_gate.enable,
                       dut.u_subtract.u_clock_gate.enable, dut.u_overlap_add.u_clock_gate.enable,
-                      dut.u_synthesis.u_clock_gate.enable, dut.u_spectrogram.u_clock_gate.enable,
+                      dut.u_spectrogram.u_clock_gate.enable,
                       dut.u_ridge_tracker.u_clock_gate.enable, dut.u_ridge_detect.u_clock_gate.enable,
                       dut.u_window.u_clock_gate.enable};
 

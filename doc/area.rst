@@ -96,7 +96,8 @@ hop slots to four (words 0 to 127). Sample n goes to word n mod 128, the write a
 read address becomes {0, (h - 2 + j[5]) mod 4, j[4:0]}, and ``hop_nonzero_q`` keeps four flags in place of eight. In hop
 h the ring reads frame h - 2 (ring hops h - 2 and h - 1) and writes ring hop h, so one ring hop stays spare. Each read is
 still at least 15 slots behind the write. The rule for words written before the reset (frame h - 2 >= 0, hops since the
-reset >= 2) does not depend on the ring's size (*Hop schedule*, Words from before the reset).
+reset >= 2) does not depend on the ring's size (*Hop schedule*, Words from before the reset). ``write_address_q[7]``,
+always 0 in the smaller ring, goes too.
 
 A common 4-bit pointer p (the next word) replaces both shifts. In every update, each track that is open after the state
 step adds one entry, so a write is made when \|track_open and p then advances. A track stays open over a run of
@@ -107,11 +108,27 @@ keeps its reset state. A core reset clears ``track_points``, ``track_open`` and 
 in reset for its whole run, so it does the same. Reads are made only for an open track and s < n_t, so every word read
 was written after the reset and after its track opened.
 
-**Write.** The write goes in ``STEP_PREDICT`` (hop cycle 24, phase 0) and uses only registers. The entry is
-{``found_bin[i]``, 6'd0} when ``track_misses[i]`` = 0 and ``track_points[i]`` != 1, and ``track_position[i]``
-otherwise. This equals today's shift input: a hit has 0 misses and 2 or more points, a new track has 1 point and its
-``free_position`` already in ``track_position``, and a coasting track keeps its prediction until the end of this cycle.
-Port A writes samples only in phase 1, so cycle 24 is free. In front of port A, ``write_q`` (a local register) selects
+**Write.** Port A writes samples only in slot phase 1 (``write_q`` is decided in phase 0). The state step falls at hop
+cycle (L + 76) mod 128 and the prediction step a cycle later, for an engine latency L, and two consecutive cycles
+can't both be in phase 1. The tracker's parameter ``ENGINE_LATENCY_CYCLES`` (the package's value by default) therefore
+chooses the write step at elaboration:
+
+===============================  ==============================================  ===============================
+engine latency L                 write                                           hop cycle
+===============================  ==============================================  ===============================
+L mod 4 = 1 (57, 61, ... 105)    ``STEP_PREDICT``, register form                 (L + 77) mod 128, phase 2
+any other L from 58 to 106       ``STEP_STATE``, today's shift input             (L + 76) mod 128, phase 0, 2, 3
+75 (the package's value)         ``STEP_STATE``                                  23, phase 3
+===============================  ==============================================  ===============================
+
+In ``STEP_STATE`` the entry is today's expression (``track_start`` ? ``free_position`` : ``track_hit`` ? measured :
+``track_position``) and the enable is \|(``track_start`` \| ``open_kept``). In ``STEP_PREDICT`` the entry uses only
+registers: {``found_bin[i]``, 6'd0} when ``track_misses[i]`` = 0 and ``track_points[i]`` != 1, and ``track_position[i]``
+otherwise, with the enable \|``track_open``. This equals today's shift input: a hit has 0 misses and 2 or more points, a
+new track has 1 point and its ``free_position`` already in ``track_position``, and a coasting track keeps its prediction
+until the end of this cycle. An assertion compares the two forms for every open track in that step. An elaboration
+check stops a build whose chosen cycle is in phase 1, or whose L lies outside 57 to 106, and an assertion holds the
+search strobe to the hop cycle that the choice assumed. In front of port A, ``write_q`` (a local register) selects
 between the sample and the history address and data, and ``A_MEN`` = ``A_WEN`` = ``write_q`` | history write.
 ``ric_sram_2p`` does not change.
 
@@ -132,15 +149,22 @@ No other tracker logic uses the entries. The shift register feeds only ``read_ca
 fit datapath (``read_position``, ``previous_position``) at the same steps. Closing lines and status come from the fit
 registers, and held gates from ``track_position`` and ``track_velocity``.
 
+The same change removes the tracker's 12 registers of candidate 2c (*Registers that hold no information of their own*),
+because they sit in the fit and status registers that this change rewrites. ``fit_slope[i]`` keeps 15 bits and
+``fit_start_value[i]`` 14, since bit 15 and bits 15:14 are loaded with the sign in every load and cleared by the reset.
+The status keeps 15 and 14 bits for each slope and start, loaded only from those registers, and ``track_status``
+shows the six sign copies as wires.
+
 Schedule of hop h (engine latency 75)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ============  ===========================  ==============================  ====================================
 hop cycle     port A                       port B                          tracker
 ============  ===========================  ==============================  ====================================
-0 to 56       samples at 4k + 1, words     frame h - 2 points 7 to 63,     update at 15 to 25 (state 23)
+0 to 56       samples at 4k + 1, words     frame h - 2 points 7 to 63,     update at 15 to 25
               32 (h mod 4) + k             words 0 to 127
-24            history word 128 + p         frame point 31                  ``STEP_PREDICT``, p advances
+23            history word 128 + p         frame point 30                  ``STEP_STATE``, p advances
+              (phase 3)
 56            none (phase 0)               frame point 63                  mask latch, track 0 step 0 requested
 57 to 72      samples at 57 to 69          history, track 0 steps 0 to 15  ``fit_begin`` at 59
 60 to 91      samples                      (73 to 88 idle)                 track 0 steps 0 to 31, fit at 90
@@ -151,17 +175,21 @@ hop cycle     port A                       port B                          track
 ============  ===========================  ==============================  ====================================
 
 The two ports never meet on one address in a cycle. Bit 7 separates ring words from history words. Within the ring the
-read stays at least 15 slots behind the write. Within the history the only write is at hop cycle 24, and the reads are
-at 57 to 104. Port A makes one access a cycle, because history writes fall in phase 0 and samples in phase 1. Port B
-also makes one access a cycle, because history reads use only cycles 57 to 104, which frame reads (121 to 56) never use.
-The gather shows history words at hop cycles 60 to 107, while ``point_strobe`` is low, so the window takes none of them.
-The tracker's checks still hold: no fit runs at the latch (the fit runs 60 to 123), the multiplier is not shared (the
-update ends at 25), and the next update finds the fit finished. The spare windows become 34 cycles after the update
-(26 to 59) and 18 after the fit (124 to 141), against 32 and 20 today. The fit is complete 113 cycles after the last
-bin, which leaves 61 cycles to the latch. The schedule holds for an engine latency of 57 to 106 cycles.
+read stays at least 15 slots behind the write. Within the history the only write is in the update (hop cycle 23 at
+L = 75, between 6 and 54 for any L from 57 to 106), and the reads are at 57 to 104. Port A makes one access a cycle,
+because history writes never fall in phase 1 and samples only there. Port B also makes one access a cycle, because
+history reads use only cycles 57 to 104, which frame reads (121 to 56) never use. The gather shows history words at hop
+cycles 60 to 107, while ``point_strobe`` is low, so the window takes none of them. The tracker's checks still hold: no
+fit runs at the latch (the fit runs 60 to 123), the multiplier is not shared (the update ends at 25), and the next
+update finds the fit finished. The spare windows become 34 cycles after the update (26 to 59) and 18 after the fit (124
+to 141), against 32 and 20 today. The fit is complete 113 cycles after the last bin, which leaves 61 cycles to the
+latch. The schedule holds for every engine latency from 57 to 106 cycles, with no gap. At 56 the search strobe meets
+the last fit step (hop cycle 123), and at 107 the gate step falls after the first history request.
 
 Area
 ~~~~
+
+The estimate, item by item:
 
 =================================================================  =========  =============
 item                                                               registers  um2
@@ -179,72 +207,105 @@ net                                                                -384       ab
 =================================================================  =========  =============
 
 The measured cone is the logic that feeds only ``read_position`` in release 2.0's synthesized netlist.
-The cells drop from 703,127 to about 675,700 um2, and the starting utilization from 57.43% to about 56.05%. That is about
-half of the 53,500 um2 needed for 55%. At release 2.0's ratio of placed to synthesized area for the histories (1.078),
-the placed saving is about 29,600 um2. A pipeline register on the read data, if timing needs one, costs 12 flops
-(762 um2).
+
+Measured by ``make synth`` and the area table (``scripts/area_table.py`` without a layout) on the whole design with this
+change, against run area-01 (release 2.0):
+
+============================  ===================  ============  ==================================================
+area table row                registers            um2           what moved
+============================  ===================  ============  ==================================================
+tracker histories             384 to 4             -24,757       the entries and their gates, leaving the pointer p
+``u_ridge_tracker``           932 to 920           -4,483        12 sign copies (-768), read multiplexer out and the
+                                                                 entry, pointer and request logic in (-3,716 logic)
+``u_frame_buffer``            95 to 90             -160          four ring flags and ``write_address_q[7]`` out,
+                                                                 the port B select in
+not reaching a register       0                    +795          the port A select in front of the macro pins
+other units                   unchanged            about -180    synthesis noise (u_fft_engine -1,192, others +1,013)
+cells                         6,446 to 6,049       -28,783       703,127 to 674,344 um2
+============================  ===================  ============  ==================================================
+
+Without the 12 sign copies the history change saves about 28,000 um2, against the estimate of 27,450. The cells drop
+from 703,127 to 674,344 um2 and the starting utilization from 57.43% to 55.98% (estimate: about 675,700 um2 and
+56.05%). That is 28,783 of the 48,199 um2 needed for 55%. No layout was run, so the placed saving stands at the
+estimate: at release 2.0's ratio of placed to synthesized area for the histories (1.078), about 29,600 um2. A pipeline
+register on the read data, if timing needs one, costs 12 flops (762 um2).
 
 Risks
 ~~~~~
 
-- **Timing at 6.25 ns.** The longest new path is the history read request into the enable of ``u_read_gate``. It runs
-  from ``fit_request``, the sequencer's cycle and ``track_points`` through the s < n_t compare, across 0.6 to 1 mm, to
-  an OR3. We estimate an arrival of about 3.8 ns against 6.56 ns required. The existing path into that gate (ring
-  address, then flag select) has +0.96 ns on release 2.0's layout and gains one OR input, about -0.1 ns. The other new
-  paths are estimated at about +3.9 ns (tracker to ``A_DIN``), +3.0 ns (``A_MEN``/``A_WEN``) and +4.4 ns (gather to
-  ``read_position``). The last replaces the 16:1 multiplexer path, which has +0.62 ns today. If any new path places
-  under +0.5 ns, we add one register on the read data (12 flops) and move ``fit_begin`` to 60 (17 spare cycles). Caught
-  by: the placed timing report in CI and the sign-off setup check.
-- **Budgets.** The write must fall in a phase other than 1, so (L + 77) mod 4 != 1, which means L not a multiple of 4.
-  An engine stage added at L = 76 breaks this. A static check in the frame buffer stops elaboration in that case. The
-  fix is then to move the sample write to phase 2, since the sample register holds for the whole slot. A tracker change
-  that lengthens the fit pass now has 18 cycles, not 20. Caught by: the static check, ``read_write_conflict``, the new
-  port assertions and the four schedule assertions.
+- **Timing at 6.25 ns.** The paths that end at port A now start in the tracker. In ``STEP_STATE`` (the write step at
+  L = 75) the entry and enable pass the state step's logic (miss count against the limit, chirp close, free slot),
+  which is deeper than the register form that the plan had assumed. The history read request runs from
+  ``fit_request``, the sequencer's cycle and ``track_points`` through the s < n_t compare into the enable of
+  ``u_read_gate``, and the history read address (p - n_t + s, through the port B select) into ``read_address_q``.
+  Timed on the synthesized netlist at 6.25 ns with ideal clocks and no wires (release 2.0's netlist in parentheses):
+  ``A_MEN``/``A_WEN`` +3.38 ns (+5.28), ``A_DIN`` +4.24 ns (+6.48), ``u_read_gate`` enable +3.16 ns (+2.88),
+  ``read_address_q`` +3.19 ns (+3.68), ``read_position`` +4.39 ns (+2.47), p +3.00 ns. The read gate's path has +0.96 ns
+  on release 2.0's layout, about 1.9 ns less than its ideal figure, and the tracker to port A paths cross 0.6 to 2 mm.
+  If any new path places under +0.5 ns, we add one register on the read data (12 flops) and move ``fit_begin`` to 60
+  (17 spare cycles), or move the write to ``STEP_PREDICT`` where L allows. Caught by: the placed timing report in CI and
+  the sign-off setup check. Not yet run on a layout.
+- **Budgets.** The write step is chosen at elaboration for the engine latency, so no latency from 57 to 106 meets a
+  sample write. A change of the search strobe's cycle without a matching parameter is caught by the strobe assertion.
+  A tracker change that lengthens the fit pass now has 18 cycles, not 20. Caught by: the elaboration check,
+  ``search_at_design_cycle``, ``read_write_conflict``, the new port assertions and the four schedule assertions.
 - **Bit-slice slots.** No slotted register is added, moved or removed. The tracker and the frame buffer's control are
   not slotted, and the capture and memory test registers keep their slots. Caught by: the slot report.
 - **Memory test.** The wrapper and test engine are unchanged, so the cycle count and the edges (3, 3,592, 3,594) stay
   the same. History accesses use the wrapper's functional ports, so ``functional_idle_in_test`` covers them. The macro
   now tests the history words at speed. Caught by: the memtest unit bench and the locked bench's memory test runs.
-- **Scan and clock gating.** The chains lose 384 flops and are stitched again by location. The shift simulation reads
+- **Scan and clock gating.** The chains lose 397 flops and are stitched again by location. The shift simulation reads
   their lengths from the stitch report. ``scan_en`` drives ``BIST_EN``, so the macro is idle in shift. The gated share
-  goes from about 97.6% to about 97.5% (384 gated flops out), and p sits behind the tracker's main gate. Caught by: the
-  scan shift simulation and the clock check.
+  goes from 97.6% to 97.5% in synthesis (397 gated flops out, net), and p sits behind the tracker's main gate. Caught
+  by: the scan shift simulation and the clock check.
 - **Core reset alone in mid-traffic, APB reset alone, leaving scan.** A core reset clears p, the counts, the request
   decode and the read pipeline. A write cut short by the reset can damage only its own word, which no count covers. The
-  APB reset reaches none of this. Leaving scan is followed by a core reset. Caught by: the ``core_reset`` and
-  ``apb_reset`` cases and the four-state simulation.
+  APB reset reaches none of this. Leaving scan is followed by a core reset. The sign copies are now wires, so they can't
+  differ from their twins after scan. Caught by: the ``core_reset`` and ``apb_reset`` cases, the tracker bench's resets
+  during the reads and the four-state simulation.
 - **Chirp boundaries and the first access after a reset.** A new track writes its first entry in the same update in
-  which the closing tracks stop writing. The first write after a reset is at hop 3, cycle 24 (frame 0's update), and the
+  which the closing tracks stop writing. The first write after a reset is at hop 3, cycle 23 (frame 0's update), and the
   first read follows at hop cycle 57. Caught by: the ``chirps``, ``tracking`` and ``first_slot`` cases.
 
 Tests
 ~~~~~
 
-- The tracker unit bench adds ``ric_frame_buffer`` and ``ric_sram_2p`` with the kit's macro model, samples in every
-  slot (so every phase-1 write is present) and its own hop counter. It stays bit-exact against ``model/tracker.py`` over
-  the generated run (302 frames, passing today). A shadow copy of today's shift registers in the bench is compared with
-  ``read_position`` at every step s < n_t. New frames cover:
+- The tracker unit bench has ``ric_frame_buffer`` and ``ric_sram_2p`` with the kit's functional macro model, a random
+  nonzero sample in every slot (so every phase-1 write is present) and its own hop counter. It compares every frame
+  point that the frame buffer gathers with the sample written, and a shadow copy of today's shift registers, built from
+  the state step, with the history word at every fit step s < n_t. It stays bit-exact against ``model/tracker.py`` in
+  three runs between core resets (428 frames): the generated run of 302 frames, new frames for the history cases below,
+  and two runs of two tracks. It is built at engine latencies 75, 76 (a multiple of 4), 77 and 57 (the write in
+  ``STEP_PREDICT``) and 106. All five pass, each with 401 search strobes, 28 statuses, 438 mask latches, 5,093 history
+  words (1,501 of full tracks) and 28,149 frame points compared. The new frames cover:
 
   - track 1 opening after track 0 has 16 entries (unequal counts across the wrap of p)
-  - a track closing on misses and reopening while the other track stays open
-  - a core reset at hop cycle 70, during the reads
+  - each track closing on misses and reopening while the other track stays open, and a track closed by misses and
+    opened again in the same update
+  - core resets at hop cycle 70 (track 0's reads) and 95 (track 1's reads) of full histories
 
-- New assertions in the frame buffer:
+  The generator stops if the runs miss one of these.
 
-  - no history write with ``write_q``
-  - no history read request with ``read_next``
-  - ring addresses below 128, history addresses 128 to 143
-  - the static phase check
-
-- New assertions in the tracker:
-
-  - history reads only for an open track with s < n_t
-  - one write for each update that adds a position
-
-- Each check is seen to fail once on a bad input. With ``fit_begin`` back at 57, reads fall at 55 and 56 and the read
-  assertion fires. With p off by one, the shadow compare and the model fail. With L = 76, the phase check fails.
-- The locked bench's twelve runs at both periods pass unchanged. So do the memtest, stream and control unit benches,
-  the scan shift simulation, the floorplan and clock checks, and equivalence on the new netlist.
+- New assertions in the frame buffer: no history write with ``write_q``, no history read request with ``read_next``,
+  ring addresses below 128 and history addresses 128 to 143 on both ports, and no history read in a history write cycle.
+  ``read_address_current`` now compares with the selected address (history or ring), and ``read_outside_write_pass``
+  compares the two ring hop bits.
+- New assertions in the tracker: the search strobe at the assumed hop cycle, writes only in the chosen step, p advanced
+  once for each update that adds a position, a history read four cycles before each fit step s < n_t of an open track
+  and at no other time, and the register form equal to the shift input. Every earlier tracker assertion stays.
+- Each check was seen to fail once on a bad input: ``fit_begin`` back at 57 (``history_read_for_step`` and the shadow
+  compare), reads two cycles early (``history_read_apart``), p advancing by 2 (``history_write_each_update``), the read
+  address off by one and a wrong ``STEP_STATE`` entry (shadow compare and model), a write also in ``STEP_GATES``
+  (``history_write_step``), reads at steps 16 to 31 (``history_read_in_fit``), the register form without the
+  point-count term at L = 77 (``entry_is_shift_input``), the tracker built for L + 1 (``search_at_design_cycle``), the
+  write forced into ``STEP_STATE`` at L = 77 (the elaboration check, and without it ``history_write_apart``), L = 56
+  and 107 (the elaboration check, and at run time ``fit_before_update`` and ``history_read_for_step``), history words at
+  base 0 (``ring_and_history_words``, ``history_read_words``), the read gate without the history term
+  (``read_address_current``), an extra read in the write cycle (``history_read_not_written``), a flipped sample bit (the
+  frame point compare), and missing cases (the generator).
+- The locked bench's twelve runs pass at both periods in Verilator and in the four-state simulator, which evaluates the
+  new assertions (seen firing there on a bad input). So do the unit benches (``make unit-tests``) and equivalence of the
+  synthesized netlist. The scan shift simulation, the floorplan, clock and slot checks need a layout and were not run.
 
 
 Synthesis window at the overlap read

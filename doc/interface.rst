@@ -236,9 +236,10 @@ The SRAM schedule keeps reads and writes apart as follows. Hop h is the hop in w
      - written in hop h
      - read in hop h
    * - ``u_frame_ram``
-     - samples of hop h (address {h mod 8, slot})
+     - samples of hop h (address {h mod 4, slot}), and one tracker history word (addresses 128 to 143) in the
+       update, outside slot phase 1
      - frame h - 2, which lies in the regions of hops h - 2 and h - 1 (the first points from the last cycles of
-       hop h - 1)
+       hop h - 1), and the history words at hop cycles 57 to 72 and 89 to 104, after the update's write
    * - ``u_spectrum_ram0``, ``u_spectrum_ram1``
      - frame h - 2 (bank (h - 2) mod 2), and until hop cycle 11 the end of frame h - 3
      - frame h - 5 at hop cycles 60 to 123, in the other bank from frame h - 2 and at another address from frame

@@ -151,7 +151,9 @@ Memories
 ===================  ========================================  ==========================================
 instance             port A                                    port B
 ===================  ========================================  ==========================================
-``u_frame_ram``      sample n at n mod 256, phase 1 of slot n  64 points a hop, frame h − 2 in hop h
+``u_frame_ram``      sample n at n mod 128, phase 1 of slot n  64 points a hop, frame h − 2 in hop h,
+                     history word 128 + p at hop cycle 23 (L)  history words at cycles 57 to 72 and 89
+                                                               to 104
 ``u_spectrum_ram0``  forward output of even frames             inverse read of even frames
 ``u_spectrum_ram1``  forward output of odd frames              inverse read of odd frames
 ``u_overlap_ram``    64 words a hop, frame h − 6 in hop h      two words a slot, frames h − 9 to h − 7
@@ -160,7 +162,8 @@ instance             port A                                    port B
 
 No port reads a word that the other port writes in the same cycle:
 
-* the frame buffer reads samples at least 15 slots older than the one being written;
+* the frame buffer reads samples at least 15 slots older than the one being written, and its history
+  words (128 to 143) lie above the ring, with reads only after the update's write;
 * the spectrogram reads bank (h − 5) mod 2 while the forward output of hop h goes to the other bank, and
   the tail of the previous forward output (hop cycles 0 to 11) ends before the reads start;
 * the overlap buffer writes frame h − 6, whose quarter {f[1:0]} no read of hop h touches.

@@ -20,7 +20,8 @@ Units
 unit               module                       function
 =================  ===========================  ==============================================================
 input              ``ric_stream_in``            beat capture onto the slot grid, chirp flags, overflow status
-frame buffer       ``ric_frame_buffer``         ring of the last 256 samples, 64 points a hop to the window
+frame buffer       ``ric_frame_buffer``         ring of the last 128 samples, 64 points a hop to the window,
+                                                and the tracker's position histories
 window             ``ric_window``               periodic sqrt-Hann analysis window, frame summary
 FFT engine         ``ric_fft_engine``           64-point radix-2\ :sup:`2` delay-feedback pipeline, forward
                                                 and inverse frames back to back
@@ -118,10 +119,11 @@ with ``out_index`` giving the natural index of each point.
 =============  ===========================================================================
 hop            work on frame f
 =============  ===========================================================================
-f, f+1         samples written into the frame buffer
+f, f+1         samples written into the frame buffer (ring hops f and f+1, modulo 4)
 f+2            window and forward pass (hop cycles 0 to 63)
 f+2, f+3       spectrum written to the spectrogram, peaks searched as the bins stream out
-f+3            Kalman update, gates for frame f+1, fit pass through frame f
+f+3            Kalman update, history write, gates for frame f+1, fit pass through frame f with
+               its history reads
 f+4            fit through frame f+1
 f+5            frame f read back, masked with the fit through frame f+1, inverse pass
 f+6            inverse output written to the overlap buffer
@@ -144,20 +146,25 @@ step                                            cycles after last bin  hop cycle
 magnitude, candidates, compare-and-hold         1 to 3                 11 to 13
 search strobe ``peak_done``                     4                      14
 residuals and four Kalman products              5 to 12                15 to 22
-state update, chirp close                       13                     23
+state update, chirp close, history write        13                     23
 ``status_request``, prediction                  14                     24
 gates for frame f+1 valid                       16                     26
-fit pass starts                                 47                     57
-fit of track 0 written                          78                     88
-fit of track 1 written, pass complete           110 to 111             120 to 121
+history reads of track 0, steps 0 to 15         47 to 62               57 to 72
+fit pass starts                                 49                     59
+fit of track 0 written                          80                     90
+history reads of track 1, steps 0 to 15         79 to 94               89 to 104
+fit of track 1 written, pass complete           112 to 113             122 to 123
 mask latch that uses the fit (hop f+4)          174                    56
 ==============================================  =====================  ===============
 
 The gates are ready 16 cycles after the last bin against a budget of 50, and the next forward frame starts
-65 cycles after the last bin. The fit is complete 111 cycles after the last bin and is needed at the latch,
-174 cycles after it, so 63 cycles remain. The update must end before hop cycle 57 and start after the previous
-fit pass, which holds for an engine latency of 55 to 106 cycles. The spectrogram's assertion allows 64 to 124
-cycles, so the engine latency may grow from 75 to 106 cycles before the schedule has to change.
+65 cycles after the last bin. The fit is complete 113 cycles after the last bin and is needed at the latch,
+174 cycles after it, so 61 cycles remain. The update must end before hop cycle 57 and start after the previous
+fit pass, which holds for an engine latency of 57 to 106 cycles with no gap. The history write falls in the
+state step, or in the prediction step where the state step would meet a sample write in slot phase 1 (engine
+latencies of 4k + 1), as the tracker note gives (*Ridge detector and tracker*, Histories). The spectrogram's
+assertion allows 64 to 124 cycles, so the engine latency may grow from 75 to 106 cycles before the schedule has
+to change.
 
 The fit registers are double-buffered. The mask lines are latched at hop cycle ``MASK_LATCH_CYCLE`` (56) and
 hold from hop cycle 57 of hop h to hop cycle 56 of hop h + 1, so the inverse pass of frame h - 5 never sees two
@@ -354,7 +361,7 @@ At least 90% of the block's registers must sit behind a clock gate, counted on t
 kinds:
 
 - A load-enable gate clocks its registers only in the cycles in which they load: the register file, the pending
-  set, the status and transfer registers, the tracker's histories, the stream input at each slot end or beat,
+  set, the status and transfer registers, the stream input at each slot end or beat,
   the ring addresses and write data at their access, the overlap buffer's live flags at each hop end, each SRAM
   wrapper's DOUT capture in the cycle after a read and its gather when it takes or clears a word.
 - An activity gate is open while a nonzero value can pass its registers, and long enough afterwards that every
@@ -401,7 +408,9 @@ inputs belong to the memory test (see Memory test).
 ======================  ===================================  =============================================  =========================================
 instance                macro                                content                                        access
 ======================  ===================================  =============================================  =========================================
-``u_frame_ram``         ``RM_IHPSG13_2P_256x32_c2_bm_bist``  256 input samples with valid, start, inside    A writes one a slot, B reads 64 a hop
+``u_frame_ram``         ``RM_IHPSG13_2P_256x32_c2_bm_bist``  128 input samples with valid, start, inside,   A writes one sample a slot and one history
+                                                             16 words of tracker histories                  word an update, B reads 64 points and up
+                                                                                                            to 32 history words a hop
 ``u_spectrum_ram0``     ``RM_IHPSG13_2P_256x32_c2_bm_bist``  spectrogram frames with even index             A writes the forward output, B reads the
                                                                                                             inverse input
 ``u_spectrum_ram1``     ``RM_IHPSG13_2P_256x32_c2_bm_bist``  spectrogram frames with odd index              as bank 0
@@ -411,6 +420,11 @@ instance                macro                                content            
                                                              phase
 ======================  ===================================  =============================================  =========================================
 
+- Sample n goes to frame buffer word n mod 128, so the ring holds four hops: hop h writes one, frame h - 2 is
+  read from the next two older ones, and the oldest is spare. Words 128 to 143 hold the tracker's histories
+  (*Ridge detector and tracker*, Histories), and words 144 to 255 are unused. Port A writes samples only in
+  slot phase 1 and history words in another phase, and port B reads history words only in hop cycles 57 to
+  104, which frame reads never use. Assertions in the frame buffer check both.
 - Frame f's spectrum goes to bank f mod 2 at address {f[2:1], bin}. The overlap buffer keeps the saturated
   inverse output x(f, n) of frame f at {f[1:0], n}, and the synthesis window is applied as it is read.
 - No port reads an address that is written in the same cycle, because the macros have no conflict handling. The

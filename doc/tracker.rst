@@ -10,7 +10,8 @@ lines become the mask lines of the inverse pass. Two modules do this work:
   compare-and-hold a bin.
 - ``ric_ridge_tracker`` updates the tracks, opens new ones from the free search, makes the gates of the
   next frame, fits the lines, latches the mask lines and reports each closed chirp. It contains the
-  multiplier ``ric_track_multiplier`` and the reciprocal table ``ric_reciprocal_rom``.
+  multiplier ``ric_track_multiplier`` and the reciprocal table ``ric_reciprocal_rom``. The position
+  histories that the fits read are kept in 16 words of the frame buffer's macro (see Histories).
 
 All bins are signed (-32 to 31) and all distances between bins are taken modulo 64, so a ridge crosses DC
 and the band edge without a break.
@@ -122,6 +123,54 @@ rounding constant as one of its rows, and a Sklansky final adder. The Kalman upd
 products (alpha r and beta r of each track), and the fit pass for four products a track (M, b, a, L).
 The two do not overlap, which an assertion checks.
 
+Histories
+---------
+
+The two histories stand in words 128 to 143 of the frame buffer's macro (``u_frame_buffer.u_frame_ram``),
+below which the frame ring keeps its 128 samples. Each update after which a track is open writes one word,
+with track 0's entry in bits 11:0, track 1's in bits 23:12 and zeros above. A 4-bit pointer p in the tracker
+names the next word and advances with each write. A track stays open over consecutive updates and each of
+them writes, so the n entries of a track are the words p - n to p - 1 (modulo 16), oldest first. The other
+track's half of those words holds a value that no fit reads, because a track's count starts again at 1 when
+it opens. The core reset clears p, the counts and the open flags, so every word that a fit reads was written
+after the reset and after its track opened.
+
+The entry is the measured peak on a hit, the free-search position of a new track and the prediction on a
+miss. Port A of the macro writes samples in slot phase 1, so the history write must fall in another phase.
+The tracker's parameter ``ENGINE_LATENCY_CYCLES`` (the package's ``ENGINE_LATENCY`` by default) places it
+at elaboration:
+
+=================================  =================  =========================  ================
+engine latency L                   write step         hop cycle                  at L = 75
+=================================  =================  =========================  ================
+L mod 4 = 1 (57, 61, ... 105)      prediction         (L + 77) mod 128, phase 2
+any other L from 58 to 106         state update       (L + 76) mod 128           23, phase 3
+=================================  =================  =========================  ================
+
+In the state step the entry is formed as the shift input of the former register histories. In the
+prediction step it comes from registers alone: the peak when the track has no misses and more than one
+point, else its position, which the prediction replaces only at the end of that step. Both give the same
+entry for every open track.
+
+Step s of track t reads the macro at hop cycle 57 + 32t + s, for an open track and s < n_t only, at word
+128 + (p - n_t + s) mod 16. The read is decoded a cycle earlier from the hop cycle and from the fit request,
+the running fit or the update's gate step (which falls at hop cycle 56 at L = 106). The word is in the gather
+register at hop cycle 60 + 32t + s, the cycle of fit step s, and ``read_position`` takes track t's half at
+its end. Port B reads frame points only in hop cycles 121 to 56, so the history reads (57 to 72 and 89 to
+104) never meet them, and the window ignores the gather at those cycles because ``point_strobe`` is low.
+
+Assertions in the tracker check the histories in every simulation:
+
+- the search strobe comes at the hop cycle for which the write step was chosen
+- a history write comes only in the chosen step, and every update advances p by 1 exactly when a track is
+  open after it
+- each fit step below 16 had a read four cycles earlier exactly when its track is open and the step is below
+  its count, and every read is followed four cycles later by such a step
+- in the prediction step, each open track's entry equals the shift input of its state step
+
+An elaboration check stops a build whose write step falls in phase 1, or whose engine latency lies outside
+57 to 106 cycles. The frame buffer checks the ports (*Sunbird-RIC specification*, Memories).
+
 Schedule
 --------
 
@@ -135,7 +184,8 @@ step                                       cycle       after last  hop cycle
 magnitude, candidates, compare-and-hold    64 to 66    1 to 3      11 to 13
 search strobe ``peak_done``                67          4           14
 residuals, shared peak, Kalman products    68 to 75    5 to 12     15 to 22
-state update, chirp close, held gates      76          13          23
+state update, chirp close, held gates,     76          13          23
+history write
 ``status_request``, prediction             77          14          24
 gates for frame f+1 valid                  79          16          26
 =========================================  ==========  ==========  ==========
@@ -148,26 +198,29 @@ The fit pass and the mask latch run at fixed hop cycles in hop f+3 and hop f+4:
 =========================================  ===========================
 step                                       hop cycle
 =========================================  ===========================
-fit pass starts (after the update)         57 of hop f+3
-track 0 (32 steps), fit written            58 to 89, written at 88
-track 1 (32 steps), fit written            90 to 121, written at 120
+fit pass starts (after the update)         59 of hop f+3
+track 0 (32 steps), fit written            60 to 91, written at 90
+track 1 (32 steps), fit written            92 to 123, written at 122
 mask latch for frame f-1                   56 of hop f+4
 =========================================  ===========================
 
-The fit through frame f is complete at hop cycle 121 of hop f+3, 111 cycles after the last bin. It is
+The fit through frame f is complete at hop cycle 123 of hop f+3, 113 cycles after the last bin. It is
 needed at the latch of hop f+4, 174 cycles after the last bin. Both margins are taken by stages that
 closure may add in the engine, detector or tracker. The update must end before hop cycle 57 and start
-after the previous fit pass, which holds for an engine latency of 55 to 106 cycles.
+after the previous fit pass, which ends at hop cycle 123, so the tracker holds for an engine latency of 57
+to 106 cycles with no gap. At the present latency the update ends at hop cycle 25 and leaves 34 cycles
+(26 to 59) before the fit pass runs, and the fit pass leaves 18 (124 to 141) before the next search strobe.
+An engine latency increase takes its cycles from the 18.
 
 A fit pass has 32 steps a track. Steps 0 to 15 read the history oldest first, the sums follow with a
 skew of three steps, M is issued at step 19, the three numerators are formed at steps 23 to 25 and
 issued at steps 24 to 26, and the fit registers of the track are written at step 30.
 
-The fit pass starts at hop cycle MASK_LATCH_CYCLE + 1, right after the latch. The fit registers therefore
-change only between latches, and the latch always takes a complete pair of fits, made through the frame
-after the one it masks. The mask outputs are registers that change only at the edge that ends hop cycle
-MASK_LATCH_CYCLE, and they hold the lines for the inverse pass of frame h-5 from hop cycle 57 of hop h to
-hop cycle 56 of hop h+1. Assertions in the tracker check the schedule:
+The fit pass starts at hop cycle MASK_LATCH_CYCLE + 3, when the first history word reaches the gather. The
+fit registers therefore change only between latches, and the latch always takes a complete pair of fits,
+made through the frame after the one it masks. The mask outputs are registers that change only at the edge
+that ends hop cycle MASK_LATCH_CYCLE, and they hold the lines for the inverse pass of frame h-5 from hop
+cycle 57 of hop h to hop cycle 56 of hop h+1. Assertions in the tracker check the schedule:
 
 - the mask outputs are stable in every cycle that does not follow the latch cycle
 - no fit pass runs at the latch cycle
@@ -222,23 +275,28 @@ the gated units hold what ungated ones would.
   processed frame's start until its search strobe.
 - The tracker's main gate opens at every forward start, at the search strobe, during the update, during
   the fit pass, at the mask latch cycle and for the status pulse. The multiplier flushes to zero operands
-  before each of these windows ends.
-- Each track history, a shift register of 16 entries, has a separate gate that opens only at the
-  update that adds a position, so its 192 bits need no hold multiplexers.
+  before each of these windows ends. The history pointer sits behind this gate and loads only at a
+  history write, which falls in the update.
 
 Verification
 ------------
 
 The frame-level model is ``model/tracker.py`` (class ``RidgeTracker``), bit-exact with the RTL in the
 search results, gates, mask lines and status. The unit test in ``tests/unit/tracker`` generates spectra,
-runs the model, and simulates both modules with the track multiplier in Verilator, with engine output in
-bit-reversed order, interleaved inverse frames and random values on the summary outside ``out_start``.
-It compares every search strobe, the open and held gates at every forward start, the mask lines after
-every latch and every status request. A second bench checks the multiplier against exact products on
-20,000 random and extreme operands. ``make -C tests/unit/tracker`` runs both benches and directed checks
-of the model, and writes its vectors and binaries under ``build/tracker/unit``.
+runs the model, and simulates both modules with the track multiplier and the frame buffer that holds the
+histories in Verilator, the frame buffer's macro by the kit's functional model. The engine output comes in
+bit-reversed order, with interleaved inverse frames and random values on the summary outside
+``out_start``, and the frame buffer takes a random nonzero sample in every slot, so port A writes in every
+slot phase 1. The bench compares every search strobe, the open and held gates at every forward start, the
+mask lines after every latch, every status request and every frame point that the frame buffer gathers.
+It also keeps a copy of the former shift registers, built from the tracker's state step, and compares it
+with the history word at every fit step that reads one. A second bench checks the multiplier against exact
+products on 20,000 random and extreme operands. ``make -C tests/unit/tracker`` runs both benches and
+directed checks of the model, and writes its vectors and binaries under ``build/tracker/unit``. The tracker
+bench is built for engine latencies of 75, 76 (a multiple of 4), 77 and 57 (the write in the prediction
+step) and 106.
 
-The generated run has 286 frames:
+The generated run has 428 frames in three runs between core resets. The first run has 388 frames:
 
 - a ridge rising 4 bins a frame across the band edge with two missed frames and an equal neighbour, a
   ridge crossing DC beside a second rising ridge, a chirp ending inside a frame, chirps of two and one
@@ -251,8 +309,17 @@ The generated run has 286 frames:
   ended inside a frame, with the new ridge inside the old gates, and with a frame outside the chirps
   that drops the held gates
 
-The generator stops with an error if the run has no shared peak, no new chirp fenced by open gates or
-no search fenced by held gates.
+- track 1 opening when track 0 already holds 16 entries and growing beside it for ten frames, so p wraps
+  under unequal counts
+- each track closing on misses and opening again while the other stays open, and a track that loses its
+  ridge to a jump outside its gate and is opened on it again in the update that closes it
+
+Each of the first two runs ends with both tracks open on 16 entries, and the next run's core reset comes
+while the fit pass reads them: at hop cycle 70 (track 0's reads) and at hop cycle 95 (track 1's). The third
+run is a chirp of two tracks that ends normally.
+
+The generator stops with an error if the runs have no shared peak, no new chirp fenced by open gates, no
+search fenced by held gates, or miss one of the history cases above.
 
 The directed checks cover a ridge detected at 20, 24, 28, -32, -28 (slope +4.0, frame 3 masked at -32),
 the closing lines at a chirp boundary whose new ridge lies inside the old gates (the new chirp's first
@@ -280,5 +347,7 @@ module                 cells   registers  area (um2)   worst slack, layout estim
 Synthesis trades spare time for area, so both slacks are small. The same modules met a 5.5 ns clock with
 under 1% more area, and a build for speed left 2.4 to 2.7 ns spare, so neither is limited by logic depth.
 Timed on the netlist before buffering, without the estimate's repair, the worst paths (the tracker's fit
-numerators and the detector's magnitude) miss by 0.75 and 0.71 ns. Of the tracker's registers, 384 hold the two
-histories and about 200 the multiplier's pipeline.
+numerators and the detector's magnitude) miss by 0.75 and 0.71 ns. Of the tracker's registers, 384 held the two
+histories and about 200 the multiplier's pipeline. With the histories in the frame buffer (release 2.1) the
+whole block's synthesis gives the tracker 924 registers, the history pointer included (*Area recovery*,
+Tracker histories in the frame buffer).

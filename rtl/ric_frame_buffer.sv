@@ -1,10 +1,10 @@
-// Ring of the last 256 input samples, written once a slot and read 64 points a hop for the window.
+// Ring of the last 128 input samples for the window, with the tracker's position histories above it.
 module ric_frame_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [6:0]  hop_cycle,
-  input  logic [2:0]  hop_low,            // hop_count[2:0]
+  input  logic [1:0]  hop_low,            // hop_count[1:0]
   input  logic [3:0]  hops_since_reset,
 
   // SAMPLE OF THE CURRENT SLOT
@@ -27,6 +27,14 @@ module ric_frame_buffer (
   // FRAME ACTIVITY FOR THE ENGINE
   output logic        forward_active,      // frame h - 2 has a valid point, held for hop h
 
+  // TRACKER HISTORIES
+  input  logic        history_write,       // outside sample writes
+  input  logic [3:0]  history_address,
+  input  logic [23:0] history_entry,
+  input  logic        history_read,        // macro read in the next cycle, outside frame reads
+  input  logic [3:0]  history_read_address,
+  output logic [23:0] history_word,        // gathered three cycles after the macro read
+
   // MEMORY TEST
   input  logic                         test_rst_n,
   input  logic                         test_selected,
@@ -38,21 +46,25 @@ module ric_frame_buffer (
   // (3 cycles) and the window (4 cycles) it reaches the engine in hop cycle j.
   localparam int READ_LEAD = 7;
   localparam int GATHER_DELAY = 3;
+  localparam logic [3:0] HISTORY_BASE = 4'b1000;   // words 128 to 143
 
-  logic [7:0]  slot_index;
+  logic [6:0]  slot_index;
   logic        slot_decide;
   logic        pass_end;
   logic        word_nonzero;
   logic        write_next;
-  logic [7:0]  write_address_q;
+  logic [6:0]  write_address_q;
   logic        write_q;
   logic        clk_write;
+  logic        ram_write;
+  logic [7:0]  ram_write_address;
+  logic [31:0] ram_write_data;
 
-  logic [7:0]  hop_nonzero_q;             // ring hop may hold a nonzero word
+  logic [3:0]  hop_nonzero_q;             // ring hop may hold a nonzero word
   logic        pass_nonzero_q;            // a nonzero word was written in this pass
   logic        hop_valid_q;               // a valid sample was written in this hop
   logic [1:0]  valid_history_q;           // hops h - 1 and h - 2 had a valid sample
-  logic [7:0]  hop_nonzero_next;
+  logic [3:0]  hop_nonzero_next;
   logic        pass_nonzero_next;
   logic        hop_valid_next;
   logic [1:0]  valid_history_next;
@@ -62,10 +74,11 @@ module ric_frame_buffer (
 
   logic [7:0]  read_cycle;
   logic        read_next;
-  logic [2:0]  read_hop_low;
+  logic [1:0]  read_hop_low;
   logic [4:0]  read_hop_age;
-  logic [7:0]  read_address_next;
+  logic [6:0]  read_address_next;
   logic        read_access_next;
+  logic [7:0]  read_select_next;
   logic [7:0]  read_address_q;
   logic        clk_read;
   logic        read_strobe_q;
@@ -117,6 +130,13 @@ module ric_frame_buffer (
       write_address_q <= slot_index;
     end
   end
+
+  // PORT A
+  // Samples are written in phase 1 and the tracker's history entries in another phase, so the
+  // sample write selects.
+  assign ram_write = write_q || history_write;
+  assign ram_write_address = write_q ? {1'b0, write_address_q} : {HISTORY_BASE, history_address};
+  assign ram_write_data = write_q ? write_word : {8'd0, history_entry};
 
   // RING HOP FLAGS
   // A hop's flag is replaced at the end of each write pass over it by whether the pass wrote a
@@ -175,27 +195,32 @@ module ric_frame_buffer (
   // The read of the next cycle is set up one cycle ahead. Frames before frame 0 hold samples from
   // before the reset and are not read, which turns their points into zeros with cleared flags. A
   // ring hop that holds only zeros is not read either, and its points gather as the same zeros.
+  // The ring keeps four hops: hop h writes one, frame h - 2 is read from the next two older ones
+  // and the oldest is spare.
   assign read_cycle = {1'b0, hop_cycle} + 8'(READ_LEAD + 1);
   assign read_next = (read_cycle[6] == 1'b0);
-  assign read_hop_low = hop_low + {2'd0, read_cycle[7]} - 3'd2;
+  assign read_hop_low = hop_low + {1'b0, read_cycle[7]} - 2'd2;
   assign read_hop_age = {1'b0, hops_since_reset} + {4'd0, read_cycle[7]};
-  assign read_address_next = {read_hop_low, 5'd0} + {2'd0, read_cycle[5:0]};
-  assign read_access_next = read_next && (read_hop_age >= 5'd2) && hop_nonzero_q[read_address_next[7:5]];
+  assign read_address_next = {read_hop_low, 5'd0} + {1'b0, read_cycle[5:0]};
+  assign read_access_next = read_next && (read_hop_age >= 5'd2) && hop_nonzero_q[read_address_next[6:5]];
+
+  // History reads fall in the half hop without frame reads.
+  assign read_select_next = history_read ? {HISTORY_BASE, history_read_address} : {1'b0, read_address_next};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_strobe_q <= 1'b0;
       read_enable_q <= 1'b0;
     end else begin
-      read_strobe_q <= read_next;
-      read_enable_q <= read_access_next;
+      read_strobe_q <= read_next || history_read;
+      read_enable_q <= read_access_next || history_read;
     end
   end
 
   // verilator lint_off SYNCASYNCNET
   ric_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (read_access_next || !rst_n),
+    .enable    (read_access_next || history_read || !rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_read)
   );
@@ -205,7 +230,7 @@ module ric_frame_buffer (
     if (!rst_n) begin
       read_address_q <= '0;
     end else begin
-      read_address_q <= read_address_next;
+      read_address_q <= read_select_next;
     end
   end
 
@@ -215,9 +240,9 @@ module ric_frame_buffer (
     .rst_n         (rst_n),
     .test_rst_n    (test_rst_n),
     .scan_en       (scan_en),
-    .write_enable  (write_q),
-    .write_address (write_address_q),
-    .write_data    (write_word),
+    .write_enable  (ram_write),
+    .write_address (ram_write_address),
+    .write_data    (ram_write_data),
     .read_strobe   (read_strobe_q),
     .read_enable   (read_enable_q),
     .read_address  (read_address_q),
@@ -229,6 +254,7 @@ module ric_frame_buffer (
   );
 
   // POINT OUT
+  // History words pass the gather while point_strobe is low, so the window takes none of them.
   assign gather_cycle = gather_wide[6:0];
   assign gather_wide = {1'b0, hop_cycle} + 8'(READ_LEAD - GATHER_DELAY);
   assign point_strobe = (gather_cycle[6] == 1'b0);
@@ -238,6 +264,7 @@ module ric_frame_buffer (
   assign point_valid = read_word[24];
   assign point_start = read_word[25];
   assign point_inside = read_word[26];
+  assign history_word = read_word[23:0];
 
   // Frame 0 is gathered in hop 2, the first points of it late in hop 1.
   assign point_first = (({1'b0, hops_since_reset} + {4'd0, gather_wide[7]}) == 5'd2);
@@ -254,7 +281,7 @@ module ric_frame_buffer (
 
   read_address_current : assert property (
     @(posedge clk) disable iff (!rst_n)
-    read_enable_q |-> read_address_q == $past(read_address_next)
+    read_enable_q |-> read_address_q == $past(read_select_next)
   );
 
   flags_closed_hold : assert property (
@@ -265,7 +292,34 @@ module ric_frame_buffer (
 
   read_outside_write_pass : assert property (
     @(posedge clk) disable iff (!rst_n)
-    read_next |-> read_address_next[7:5] != hop_low
+    read_next |-> read_address_next[6:5] != hop_low
+  );
+
+  // Each port makes one access a cycle. Samples stay below word 128 and history entries in words
+  // 128 to 143, and no history word is read in the cycle that writes one.
+  history_write_apart : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(write_q && history_write)
+  );
+
+  history_read_apart : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(read_next && history_read)
+  );
+
+  ring_and_history_words : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ram_write |-> (ram_write_address < 8'd128) == write_q && ram_write_address < 8'd144
+  );
+
+  history_read_words : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    read_enable_q |-> (read_address_q >= 8'd128) == $past(history_read) && read_address_q < 8'd144
+  );
+
+  history_read_not_written : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(history_read) |-> !history_write
   );
   // verilator lint_on SYNCASYNCNET
 

@@ -1,7 +1,9 @@
 // Alpha-beta ridge tracker with least-squares line fits, mask lines and chirp status.
 module ric_ridge_tracker
   import ric_pkg::*;
-(
+#(
+  parameter int ENGINE_LATENCY_CYCLES = ENGINE_LATENCY   // sets the history write step
+) (
   input  logic        clk,
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,          // also disables the schedule checks
@@ -28,13 +30,21 @@ module ric_ridge_tracker
   output logic [23:0] mask_centre,
   output logic [19:0] mask_width,
   output ric_status_t track_status,
-  output logic        status_request
+  output logic        status_request,
+
+  // HISTORIES IN THE FRAME BUFFER
+  output logic        history_write,
+  output logic [3:0]  history_address,
+  output logic [23:0] history_entry,      // track 1 above track 0
+  output logic        history_read,       // the macro reads in the next cycle
+  output logic [3:0]  history_read_address,
+  input  logic [23:0] history_word        // gathered word, in the step that uses it
 );
 
   localparam int TRACKS = 2;
   localparam int DEPTH = 16;
   localparam logic [6:0] LATCH_CYCLE = 7'(MASK_LATCH_CYCLE);
-  localparam logic [6:0] FIT_START_CYCLE = 7'(MASK_LATCH_CYCLE + 1);
+  localparam logic [6:0] FIT_START_CYCLE = 7'(MASK_LATCH_CYCLE + 3);
 
   // UPDATE STEPS
   localparam logic [3:0] STEP_RESIDUAL0 = 4'd1;
@@ -202,7 +212,10 @@ module ric_ridge_tracker
     end
   end
 
-  ric_track_multiplier u_multiplier (
+  // The addend is only ever 0, 128, 2^16 or 2^17.
+  ric_track_multiplier #(
+    .ADDEND_MASK (32'h0003_0080)
+  ) u_multiplier (
     .clk          (clk_gated),
     .rst_n        (rst_n),
     .multiplicand (operand),
@@ -394,11 +407,10 @@ module ric_ridge_tracker
   end
 
   // FIT PASS
-  // It starts right after the mask latch, so the latch always takes a complete set of fits, and it
-  // ends well before the next update needs the multiplier.
+  // It starts after the mask latch, so the latch always takes a complete set of fits, and it ends
+  // before the next update needs the multiplier. The three cycles after the latch let the first
+  // history word reach the gather for step 0.
   logic        chirp_closed;
-  logic [3:0]  read_index;
-  logic [11:0] read_candidate [TRACKS];
   logic        read_valid;
   logic        read_first;
   logic [11:0] read_position;
@@ -422,7 +434,6 @@ module ric_ridge_tracker
   logic [13:0] fit_offset;
 
   assign fit_points = track_points[fit_track];
-  assign read_index = 4'(fit_points - 5'd1) - fit_step[3:0];
 
   assign step_difference = read_position - previous_position;
   assign sum_q_extended = {{2{sum_q[21]}}, sum_q};
@@ -474,7 +485,7 @@ module ric_ridge_tracker
     end else if (fit_running) begin
       read_valid <= ~fit_step[4] & ({1'b0, fit_step[3:0]} < fit_points);
       read_first <= fit_step == 5'd0;
-      read_position <= read_candidate[fit_track];
+      read_position <= fit_track ? history_word[23:12] : history_word[11:0];
 
       if (read_valid) begin
         previous_position <= read_position;
@@ -516,33 +527,73 @@ module ric_ridge_tracker
     end
   end
 
-  // HISTORY
-  // Each track history is a shift register behind a separate clock gate, opened only for the update
-  // that adds a position. Its 192 bits therefore need no hold multiplexers.
-  for (genvar i = 0; i < TRACKS; i++) begin : history
-    logic                clk_history;
-    logic [11:0]         entry;
-    logic [DEPTH*12-1:0] positions;   // newest in the low bits
+  // HISTORIES
+  // Both tracks share one word for each update after which a track is open. A track stays open over
+  // consecutive updates, so its n entries are the n words below the pointer, oldest first.
+  localparam int SEARCH_DELAY = 67;   // forward start to the detector's search strobe
+  localparam int DONE_CYCLE = (ENGINE_LATENCY_CYCLES + SEARCH_DELAY) % HOP_CYCLES;
+  localparam int STATE_CYCLE = (DONE_CYCLE + int'(STEP_STATE)) % HOP_CYCLES;
+  localparam bit WRITE_IN_STATE = (STATE_CYCLE % 4) != 1;
+  localparam int WRITE_CYCLE = (STATE_CYCLE + (WRITE_IN_STATE ? 0 : 1)) % HOP_CYCLES;
 
-    assign entry = track_start[i] ? free_position : track_hit[i] ? measured[i] : track_position[i];
+  logic [3:0]  history_pointer;
+  logic [11:0] shift_input [TRACKS];
+  logic [11:0] entry [TRACKS];
+  logic [6:0]  history_cycle;
+  logic        history_track;
+  logic [3:0]  history_step;
+  logic [4:0]  history_points;
+  logic        history_window;
 
-    ric_clock_gate u_clock_gate (
-      .clk       (clk),
-      .enable    (((update_step == STEP_STATE) & (track_start[i] | open_kept[i])) | ~rst_n),
-      .scan_en   (scan_en),
-      .clk_gated (clk_history)
-    );
-
-    always_ff @(posedge clk_history or negedge rst_n) begin
-      if (!rst_n) begin
-        positions <= '0;
-      end else begin
-        positions <= {positions[(DEPTH-1)*12-1:0], entry};
-      end
-    end
-
-    assign read_candidate[i] = positions[12*read_index +: 12];
+  for (genvar i = 0; i < TRACKS; i++) begin : history_input
+    assign shift_input[i] = track_start[i] ? free_position : track_hit[i] ? measured[i] : track_position[i];
   end
+
+  // The frame buffer writes samples in slot phase 1, so a state step in that phase writes one cycle
+  // later from registers that give the same entry: a hit has no misses and two or more points, a new
+  // track one point, and a coasting track keeps its position until the end of that step.
+  if (WRITE_IN_STATE) begin : write_in_state
+    assign history_write = (update_step == STEP_STATE) & (|(track_start | open_kept));
+    for (genvar i = 0; i < TRACKS; i++) begin : track_entry
+      assign entry[i] = shift_input[i];
+    end
+  end else begin : write_in_predict
+    assign history_write = (update_step == STEP_PREDICT) & (|track_open);
+    for (genvar i = 0; i < TRACKS; i++) begin : track_entry
+      assign entry[i] = ((track_misses[i] == 3'd0) && (track_points[i] != 5'd1)) ? measured[i] : track_position[i];
+
+      entry_is_shift_input: assert property (@(posedge clk) disable iff (!rst_n)
+        history_write && track_open[i] |-> entry[i] == $past(shift_input[i]));
+    end
+  end
+
+  if ((WRITE_CYCLE % 4) == 1) begin : history_write_phase
+    $fatal(1, "ric_ridge_tracker: the history write falls in slot phase 1 at hop cycle %0d", WRITE_CYCLE);
+  end
+  if ((ENGINE_LATENCY_CYCLES < 57) || (ENGINE_LATENCY_CYCLES > 106)) begin : latency_range
+    $fatal(1, "ric_ridge_tracker: engine latency %0d is outside 57 to 106 cycles", ENGINE_LATENCY_CYCLES);
+  end
+
+  assign history_entry = {entry[1], entry[0]};
+  assign history_address = history_pointer;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      history_pointer <= '0;
+    end else if (history_write) begin
+      history_pointer <= history_pointer + 4'd1;
+    end
+  end
+
+  // Step s of track t reads the macro at hop cycle LATCH_CYCLE + 1 + 32 t + s, when frame reads
+  // leave port B free. At an engine latency of 106 the gate step comes before the fit request.
+  assign history_cycle = hop_cycle - LATCH_CYCLE;
+  assign history_track = history_cycle[5];
+  assign history_step = history_cycle[3:0];
+  assign history_points = track_points[history_track];
+  assign history_window = ~history_cycle[6] & ~history_cycle[4] & (fit_request | fit_running | (update_step == STEP_GATES));
+  assign history_read = history_window & track_open[history_track] & ({1'b0, history_step} < history_points);
+  assign history_read_address = history_pointer - history_points[3:0] + history_step;
 
   // MULTIPLIER OPERAND
   always_ff @(posedge clk_gated or negedge rst_n) begin
@@ -581,8 +632,8 @@ module ric_ridge_tracker
   logic [5:0]        fit_centre_previous [TRACKS];
   logic [5:0]        fit_centre_last [TRACKS];
   logic [5:0]        fit_centre_next [TRACKS];
-  logic [15:0]       fit_slope [TRACKS];
-  logic [15:0]       fit_start_value [TRACKS];
+  logic [14:0]       fit_slope [TRACKS];         // Q7.8, sign-extended at the status
+  logic [13:0]       fit_start_value [TRACKS];   // Q6.8, sign-extended at the status
   logic [5:0]        centre_previous;
   logic [5:0]        centre_last;
   logic [5:0]        centre_next;
@@ -618,8 +669,8 @@ module ric_ridge_tracker
           fit_centre_previous[i] <= track_open[i] ? centre_previous : 6'd0;
           fit_centre_last[i] <= track_open[i] ? centre_last : 6'd0;
           fit_centre_next[i] <= track_open[i] ? centre_next : 6'd0;
-          fit_slope[i] <= track_open[i] ? {result_slope[14], result_slope} : 16'd0;
-          fit_start_value[i] <= track_open[i] ? {{2{result_start[13]}}, result_start} : 16'd0;
+          fit_slope[i] <= track_open[i] ? result_slope : 15'd0;
+          fit_start_value[i] <= track_open[i] ? result_start : 14'd0;
         end
       end
     end
@@ -692,26 +743,44 @@ module ric_ridge_tracker
   end
 
   // STATUS
+  // Slope and start are kept without their sign copies.
   logic [15:0] chirp_count;
+  logic [15:0] status_count;
+  logic [1:0]  status_valid;
+  logic [14:0] status_slope [TRACKS];
+  logic [13:0] status_start [TRACKS];
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       chirp_count <= '0;
-      track_status <= '0;
+      status_count <= '0;
+      status_valid <= '0;
       status_request <= 1'b0;
+      for (int i = 0; i < TRACKS; i++) begin
+        status_slope[i] <= '0;
+        status_start[i] <= '0;
+      end
     end else begin
       status_request <= (update_step == STEP_STATE) & chirp_close;
       if ((update_step == STEP_STATE) && chirp_close) begin
         chirp_count <= chirp_count + 16'd1;
-        track_status.chirp_count <= chirp_count + 16'd1;
-        track_status.track_valid <= fit_enable;
-        track_status.slope0 <= fit_slope[0];
-        track_status.start0 <= fit_start_value[0];
-        track_status.slope1 <= fit_slope[1];
-        track_status.start1 <= fit_start_value[1];
+        status_count <= chirp_count + 16'd1;
+        status_valid <= fit_enable;
+        for (int i = 0; i < TRACKS; i++) begin
+          status_slope[i] <= fit_slope[i];
+          status_start[i] <= fit_start_value[i];
+        end
       end
     end
   end
+
+  assign track_status.beat_overflow = 1'b0;
+  assign track_status.chirp_count = status_count;
+  assign track_status.track_valid = status_valid;
+  assign track_status.slope0 = {status_slope[0][14], status_slope[0]};
+  assign track_status.start0 = {{2{status_start[0][13]}}, status_start[0]};
+  assign track_status.slope1 = {status_slope[1][14], status_slope[1]};
+  assign track_status.start1 = {{2{status_start[1][13]}}, status_start[1]};
 
   // SCHEDULE CHECKS
   // The mask lines hold from one latch to the next, so an inverse slot never sees two lines.
@@ -727,6 +796,22 @@ module ric_ridge_tracker
     !(fit_running && (update_step != 4'd0)));
   fit_before_update: assert property (@(posedge clk) disable iff (!rst_n)
     peak_done |-> !fit_request && !fit_running);
+
+  // The history write is placed for the search strobe's hop cycle at this engine latency.
+  search_at_design_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+    peak_done |-> hop_cycle == 7'(DONE_CYCLE));
+
+  // HISTORY CHECKS
+  // Each update after which a track is open writes one entry, in the chosen step. A fit step reads
+  // the macro four cycles before it exactly when the track is open and the step is below its count.
+  history_write_step: assert property (@(posedge clk) disable iff (!rst_n)
+    history_write |-> update_step == (WRITE_IN_STATE ? STEP_STATE : STEP_PREDICT));
+  history_write_each_update: assert property (@(posedge clk) disable iff (!rst_n)
+    update_step == STEP_GATES |-> history_pointer == $past(history_pointer, 3) + 4'(|track_open));
+  history_read_for_step: assert property (@(posedge clk) disable iff (!rst_n)
+    fit_running && !fit_step[4] |-> $past(history_read, 4) == (track_open[fit_track] && ({1'b0, fit_step[3:0]} < fit_points)));
+  history_read_in_fit: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(history_read, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1) |-> fit_running && !fit_step[4]);
 
   // TRACKING CHECKS
   // No ridge feeds two tracks, and a frame without an update leaves no held gate behind.

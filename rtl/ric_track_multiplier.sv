@@ -1,5 +1,7 @@
 // Three-stage radix-8 Booth multiplier for the update and fit pass of the ridge tracker.
-module ric_track_multiplier (
+module ric_track_multiplier #(
+  parameter logic [31:0] ADDEND_MASK = '1   // addend register bits that are kept
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [23:0] multiplicand,   // signed

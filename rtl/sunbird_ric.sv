@@ -195,32 +195,44 @@ module sunbird_ric #(
   logic        frame_any_valid;
   logic        frame_new_chirp;
   logic        frame_inside_end;
+  logic        history_write;
+  logic [3:0]  history_address;
+  logic [23:0] history_entry;
+  logic        history_read;
+  logic [3:0]  history_read_address;
+  logic [23:0] history_word;
 
   ric_frame_buffer u_frame_buffer (
-    .clk              (clk_core),
-    .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
-    .hop_cycle        (hop_cycle),
-    .hop_low          (hop_count[2:0]),
-    .hops_since_reset (hops_since_reset),
-    .sample_valid     (sample_valid),
-    .sample_re        (sample_re),
-    .sample_im        (sample_im),
-    .sample_start     (sample_start),
-    .sample_inside    (sample_inside),
-    .point_strobe     (point_strobe),
-    .point_index      (point_index),
-    .point_valid      (point_valid),
-    .point_re         (point_re),
-    .point_im         (point_im),
-    .point_start      (point_start),
-    .point_inside     (point_inside),
-    .point_first      (point_first),
-    .forward_active   (forward_active),
-    .test_rst_n       (test_rst_n),
-    .test_selected    (test_selected[0]),
-    .test_operation   (test_operation),
-    .test_result      (test_result[0])
+    .clk                  (clk_core),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .hop_cycle            (hop_cycle),
+    .hop_low              (hop_count[1:0]),
+    .hops_since_reset     (hops_since_reset),
+    .sample_valid         (sample_valid),
+    .sample_re            (sample_re),
+    .sample_im            (sample_im),
+    .sample_start         (sample_start),
+    .sample_inside        (sample_inside),
+    .point_strobe         (point_strobe),
+    .point_index          (point_index),
+    .point_valid          (point_valid),
+    .point_re             (point_re),
+    .point_im             (point_im),
+    .point_start          (point_start),
+    .point_inside         (point_inside),
+    .point_first          (point_first),
+    .forward_active       (forward_active),
+    .history_write        (history_write),
+    .history_address      (history_address),
+    .history_entry        (history_entry),
+    .history_read         (history_read),
+    .history_read_address (history_read_address),
+    .history_word         (history_word),
+    .test_rst_n           (test_rst_n),
+    .test_selected        (test_selected[0]),
+    .test_operation       (test_operation),
+    .test_result          (test_result[0])
   );
 
   ric_window u_window (
@@ -395,29 +407,35 @@ module sunbird_ric #(
   );
 
   ric_ridge_tracker u_ridge_tracker (
-    .clk              (clk_core),
-    .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
-    .hop_cycle        (hop_cycle),
-    .out_start        (out_start),
-    .out_inverse      (out_inverse),
-    .new_chirp        (frame_new_chirp),
-    .inside_end       (frame_inside_end),
-    .pending_config   (pending_config),
-    .peak_done        (peak_done),
-    .peak_found       (peak_found),
-    .peak_bin         (peak_bin),
-    .gate_open        (gate_open),
-    .gate_centre      (gate_centre),
-    .gate_width       (gate_width),
-    .held_gate_open   (held_gate_open),
-    .held_gate_centre (held_gate_centre),
-    .held_gate_width  (held_gate_width),
-    .mask_enable      (mask_enable),
-    .mask_centre      (mask_centre),
-    .mask_width       (mask_width),
-    .track_status     (track_status),
-    .status_request   (status_request)
+    .clk                  (clk_core),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .hop_cycle            (hop_cycle),
+    .out_start            (out_start),
+    .out_inverse          (out_inverse),
+    .new_chirp            (frame_new_chirp),
+    .inside_end           (frame_inside_end),
+    .pending_config       (pending_config),
+    .peak_done            (peak_done),
+    .peak_found           (peak_found),
+    .peak_bin             (peak_bin),
+    .gate_open            (gate_open),
+    .gate_centre          (gate_centre),
+    .gate_width           (gate_width),
+    .held_gate_open       (held_gate_open),
+    .held_gate_centre     (held_gate_centre),
+    .held_gate_width      (held_gate_width),
+    .mask_enable          (mask_enable),
+    .mask_centre          (mask_centre),
+    .mask_width           (mask_width),
+    .track_status         (track_status),
+    .status_request       (status_request),
+    .history_write        (history_write),
+    .history_address      (history_address),
+    .history_entry        (history_entry),
+    .history_read         (history_read),
+    .history_read_address (history_read_address),
+    .history_word         (history_word)
   );
 
   // SPECTROGRAM AND RECONSTRUCTION

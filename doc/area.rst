@@ -764,52 +764,66 @@ project's synthesis script but without its register keep policy. The removed-reg
 every register that synthesis proves constant, equal to another register or unread. With the keep policy the same
 run gives release 2.0's netlist exactly (36,973 cells, 6,446 registers, met at 7.14 ns with 0.006 ns).
 
+Every bit is counted against the register record of release 2.0's own synthesis, which keeps 6,446 registers
+and already removes 50 unread ones. A bit on that list saves nothing, so these are not claimed:
+``u_sequencer.hop_q[15:3]`` (13), ``u_window.window_re_q`` and ``window_im_q`` bits 1:0 (4), the window
+multipliers' ``out_product[1:0]`` (4), ``u_spectrogram.spectrum_mask_re_q`` and ``spectrum_mask_im_q`` bits 1:0
+(4), ``u_ridge_tracker.track_status[82]`` (1), and bit 0 of every ROM multiplier's tree sum.
+
 The changes
 ~~~~~~~~~~~
 
-*Window and synthesis ROM multipliers (candidate 1a).* Only ``total[30:15]`` leaves the final adder, and bits
-14:0 only carry into bit 15. So the first cycle adds ``tree_sum[14:0] + tree_carry[14:0]`` and registers only the
-carry out. The second cycle is a 16-bit prefix adder of ``tree_sum_q[30:15]``, ``tree_carry_q[30:15]`` and that
-carry. The registers go from 61 (31 sum and 30 carry) to 33, and ``out_product`` is exactly the same for every
-operand pair. *Candidate 1b* goes further and resolves the whole 16-bit word in the first cycle (16 registers, then
-``out_product`` as today), which removes 45 registers.
+*ROM multipliers (candidate 1a, built).* Only ``total[30:15]`` leaves the final adder, and bits 14:0 only carry
+into bit 15. The first cycle adds bits 14:0 of the tree's sum and carry words with a Sklansky carry tree and
+registers the carry out beside bits 30:15 of both words. The second cycle is a 16-bit Sklansky adder with that
+carry as its carry in. Each multiplier keeps 33 registers after the tree in place of 60, and ``out_product`` is
+the same word in the same cycle for every operand pair.
 
-*Tracker multiplier (candidate 2a, 2b).* ``stage1_addend`` only ever takes the values 0, 128, 2^16 and 2^17, so 29
-of its 32 bits are constant. A parameter at the instance keeps bits 7, 16 and 17, and the default keeps all 32.
-``stage1_multiplier[20]`` is a literal zero, and ``[18]`` is zero from any state. ``stage1_single[0]`` equals
-``stage1_triple[0]`` and ``stage1_single[23]`` equals ``stage1_triple[25]``. ``stage2_carry`` bits 0 to 3, 5 and
-6 are zero from any state. Together that is 39 registers (2a). In 2b the tree and the 32-bit adder both go into
-stage 2, which registers a 32-bit product, and ``product`` becomes the third-cycle copy. This removes another 26
-registers.
+*Candidate 1b (tried, dropped).* It resolves the whole product in the first cycle and registers 16 bits, so the
+first cycle holds the tree and a 31-bit adder. In the placed design at 6.25 ns the window missed by 1.87 ns on
+that path (table below), so 1a is built and 1b is not.
 
-*Other bits (candidate 2c).* These come from the removed-register list, outside the engine.
+*Tracker multiplier (candidate 2a, built).* The parameter ``ADDEND_MASK`` (32 bits, all ones by default) names
+the addend bits that can be set, and only those are registered. The others are constant zero in the tree, not
+registers. The tracker's addends are 0, 128, 2^16 and 2^17, so its instance takes 32'h0003_0080 and keeps bits 7,
+16 and 17. That setting belongs to the tracker's own change. The carry bits of stage 2 that can be one follow
+from the bits that each tree row can hold, reduced in the tree's groups of three, and only those are registered.
+That is all but bits 0 and 1 by default and all but bits 0 to 3, 5 and 6 with the tracker's mask.
+``stage1_multiplier[20]`` was a literal zero and goes. ``stage1_single[0]`` and ``[23]`` are loaded with
+``stage1_triple[0]`` and ``[25]`` from the same operand at every edge, so the copy of X keeps bits 22:1.
+``stage1_multiplier[18]`` stays. It is zero only because the reciprocal table never sets bit 18, which is a
+property of the tracker and not of the multiplier, and one register does not justify a second mask at the
+tracker. Candidate 2b is not built.
+
+*Other bits (candidate 2c, built where release 2.0 still keeps them).*
 
 ============================  ====  =====================================================================
 unit                          regs  bits and why
 ============================  ====  =====================================================================
-u_ridge_tracker (outside 2a)  13    ``fit_slope[i][15]`` = ``[14]``, ``fit_start_value[i][15:14]``, six
-                                    ``track_status`` sign copies (equal from reset), ``track_status[82]`` zero
-u_ridge_detect                9     ``a_abs_re/im[1:0]``, ``b_magnitude[0]``, ``c_key[6]``,
-                                    ``held_key[0..2][6]`` (constant from any state)
-u_spectrogram                 8     ``spectrum_write_q[17:16,1:0]`` zero (engine LSBs at width 14),
-                                    ``spectrum_mask_re/im_q[1:0]`` unread
-u_window (outside 1a)         11    ``window_rom_q[15]``, ``window_rom_triple_q[17]`` zero, ``[0]`` = ``rom_q[0]``,
-                                    ``window_re/im_q[1:0]`` and ``out_product[1:0]`` unread by the engine
-u_synthesis (outside 1a)      7     ``synthesis_input_re/im_q[1:0]``, ``rom_q[15]``, ``rom_triple_q[17]``,
-                                    ``rom_triple_q[0]``
-u_sequencer                   13    ``hop_q[15:3]`` unread (only ``hop_count[2:0]`` is used)
-held by the architecture      18    unread gather bits (frame buffer 5, raw delay 3, spectrogram 8), two
-                                    spectrum strobe copies. These are not counted
+u_ridge_detect                9     ``a_abs_re`` and ``a_abs_im`` bits 1:0, ``b_magnitude[0]``, the same
+                                    magnitude bit in ``c_key`` and the three ``held_key`` (zero, because the
+                                    engine's low bits are zero at width 14)
+u_spectrogram                 4     write word bits 1:0 and 17:16 (the engine's low bits)
+u_window                      3     ``window_rom_q[15]`` and ``window_rom_triple_q[17]`` (the window stays
+                                    below 1.0), ``window_rom_triple_q[0]`` (equal to ``window_rom_q[0]``)
 ============================  ====  =====================================================================
 
-The widths that depend on ``ENGINE_WIDTH`` (the spectrum and window LSBs) are derived from it. We found nothing
-removable in u_apb_regs, u_config_sync, u_overlap_add, u_subtract, u_stream_in, u_frame_buffer or u_raw_delay
-outside the gather registers. Their configuration copies serve the pending and per-unit switch rule, and the
-transfer registers are architectural.
+The detector and the spectrogram take ``ENGINE_WIDTH`` from the top, as the engine does. Below 16 the engine's
+output has 16 - ``ENGINE_WIDTH`` zero low bits, and the magnitude one fewer, because its minor half is shifted
+down. At 16 and 18 no bit is dropped. The detector's key is the magnitude without its zero bits above the bin,
+so one unsigned compare still orders it. An assertion in each unit checks that the dropped bits of the engine
+output are zero. The window's three bits come from its ROM, and an assertion checks them in every cycle.
 
-*Synthesis settings (candidate 3).* We mapped with 0.7 ns of extra uncertainty in place of 1.2 ns. The area went
-up by 669 um2 (1,040,662 against 1,039,993 in synthesis units), and the estimate slack moved from +0.006 to
-+0.13 ns. This setting recovers nothing, so we drop it.
+The run without the keep policy also removes 16 gather bits (frame buffer 5, raw delay 3, spectrogram 8), which
+release 2.0 already drops as unread, and two spectrum strobe copies, which the architecture keeps. We found
+nothing removable in u_apb_regs, u_config_sync, u_overlap_add, u_subtract, u_stream_in, u_frame_buffer or
+u_raw_delay outside the gather registers. Their configuration copies serve the pending and per-unit switch rule,
+and the transfer registers are architectural.
+
+The tracker's 12 other bits (``fit_slope``, ``fit_start_value`` and the ``track_status`` sign copies), the 7 bits
+of u_synthesis, which leaves with the synthesis window change, and the sequencer are not part of this change.
+Neither are the engine's ``out_re`` and ``out_im`` bits 1:0, which load zero at width 14 and are 4 more constant
+registers that release 2.0 keeps.
 
 Schedule
 ~~~~~~~~
@@ -818,80 +832,138 @@ No macro port, address or slot phase changes. Each multiplier keeps its cycles, 
 cycle in which the operands are in their registers.
 
 =========================  ==========================  ==========================  ============================
-multiplier, cycle          release 2.0 register        1a / 2b register            visible at the port
+multiplier, cycle          release 2.0 register        release 2.1 register        visible at the port
 =========================  ==========================  ==========================  ============================
 ROM, n+1                   tree sum 31, carry 30       sum 16, carry 16, carry 1   nothing
 ROM, n+2                   ``out_product`` 16          ``out_product`` 16          equal word, same cycle
-tracker, n+1               single, triple, mult, add   same, 39 constant bits out  nothing
-tracker, n+2               sum 32, carry 32            product 32 (2b)             nothing
+tracker, n+1               single, triple, mult, add   29 constant bits out (a)    nothing
+tracker, n+2               sum 32, carry 32            6 zero carry bits out (a)   nothing
 tracker, n+3               ``product`` 32              ``product`` 32              equal word, same cycle
 =========================  ==========================  ==========================  ============================
 
-The tracker's update and fit windows (about 30 and 20 spare cycles) are unchanged, because the multiplier stays at
-three cycles.
+(a) with the tracker's mask. The tracker's update and fit windows (about 30 and 20 spare cycles) are unchanged.
+
+Registers
+~~~~~~~~~
+
+Counted against release 2.0's register record. The built column is the record of this change's synthesis.
+
+=====================================  ==============  ======  ===========================================
+candidate                              plan, reviewed  built   note
+=====================================  ==============  ======  ===========================================
+1a, window (two multipliers)           -54             -54     74 to 47 each, ``out_product[1:0]`` unread
+1a, overlap-add (one multiplier)       -27             -27     the same module once the synthesis window
+                                                               change uses it, not measured here
+1a, u_synthesis (two multipliers)      not claimed     -54     leaves with u_synthesis
+2a, tracker multiplier                 -39             -38     199 to 161, ``stage1_multiplier[18]`` stays
+2b                                     -26             0       not built
+2c, tracker                            -12             0       not part of this change
+2c, detector, spectrogram, window      -16             -16
+total claimed                          -174            -135    -8,573 um2 at 63.504 um2 a register
+=====================================  ==============  ======  ===========================================
+
+Until the tracker's instance sets its mask, 2a removes 5 registers (``stage1_multiplier[20]``, the two copies
+of X and carry bits 0 and 1). The whole design then has 6,317 registers, against 6,446.
 
 Area
 ~~~~
 
-================================  =========  ==========  ===================================================
-candidate                         registers  um2         logic (unit synthesis, no wires)
-================================  =========  ==========  ===================================================
-1a, four ROM multipliers          -112       -7,112      -890 each measured, counted as 0
-1b instead of 1a                  -180       -11,431     -700 each measured, counted as 0
-2a tracker multiplier bits        -39        -2,477      constant adder rows fold, counted as 0
-2b tracker stage 2 resolved       -26        -1,651      -1,646 at the unit measured with its registers
-2c other bits                     -61        -3,874      counted as 0
-3 synthesis uncertainty 0.7 ns    0          +669        dropped
-================================  =========  ==========  ===================================================
+Measured with the area table on this change's synthesized netlist (registers at the scan flop's area, logic
+by the unit that it feeds). The tracker with its mask was synthesized once as a trial, with only its instance
+changed.
 
-The 46 window and synthesis tree bits that are in the removed-register list lie inside bits 14:0, so they are
-counted only in 1a. With 1a, 2a, 2b and 2c the net saving is 238 registers, about 15,100 um2. If the
-single-multiplier synthesis change lands, one ROM multiplier goes with it, so the figure is 210 registers and
-about 13,300 um2. With 1b in place of 1a it is about 17,600 um2. The whole-design run without the keep policy
-shows that logic drops as well: 183 fewer registers took 18,330 um2 out in synthesis units, about 9,400 um2 of it
-logic. So the logic saving is real, but we do not count it until a trial synthesis of the changed RTL measures
-it.
+=====================================  ===========  ===========  ==========
+unit                                   release 2.0  release 2.1  um2
+=====================================  ===========  ===========  ==========
+u_window                               34,737       29,811       -4,926
+u_ridge_detect                         22,439       21,279       -1,160
+u_spectrogram                          17,912       17,770       -142
+u_ridge_tracker, with its mask         112,732      108,234      -4,498
+u_synthesis (not claimed)              38,511       34,073       -4,438
+cells, as built (default mask)         703,127      692,126      -11,001
+cells, with the tracker's mask         703,127      687,795      -15,332
+=====================================  ===========  ===========  ==========
 
-Ranking by saving per risk: 2c and 2a first (6,351 um2, no new logic path, bits proved by synthesis), then 1a
-(7,112 um2, a path shorter than today's), then 1b (4,318 um2 more, one adder into a slotted cycle), and 2b last
-(1,651 um2 on a path that has not been shown to close).
+As built the starting utilization is 56.88%, and 56.66% with the tracker's mask. Other units move by up to
+about 400 um2 between the two syntheses, which is synthesis noise, not this change. After placement at
+6.25 ns the cells take 760,858 um2 against 774,116 um2 for release 2.0 (placement stage, before the clock
+tree). The claim for release 2.1 is the window, detector, spectrogram and tracker rows (-10,726 um2 measured,
+of which -6,858 um2 are registers) and the overlap-add multiplier, about -2,200 um2 by half of u_synthesis's
+measured saving, about -12,900 um2 in all. The reviewed plan counted -174 registers, about -11,050 um2
+of registers alone. Keeping the lower carry as a plain sum, which synthesis may build as it likes, measured
+about 500 um2 smaller over the four multipliers, but we keep the Sklansky adder that the engine note names
+for the final adder.
+
+Timing
+~~~~~~
+
+Synthesis at the project's settings (mapped at 7.14 ns with 1.2 ns setup uncertainty, so 5.71 ns is
+required) gives these arrivals into the first-cycle registers, with ideal clocks, wires by fan-out and no
+repair. The placed figures are slacks at
+6.25 ns after placement (slow corner, 5% derate, ideal clocks, 0.2 ns uncertainty).
+
+==========================================  ===========  ===========  ===========
+path                                        release 2.0  1a (built)   1b (tried)
+==========================================  ===========  ===========  ===========
+window first cycle, synthesis arrival       5.99 ns      6.25 ns      6.32 ns
+u_synthesis first cycle, synthesis arrival  6.73 ns      6.25 ns      6.51 ns
+window first cycle I, placed slack          -0.051 ns    -0.012 ns    -1.873 ns
+window first cycle Q, placed slack          +0.236 ns    +0.105 ns    -0.223 ns
+window second cycle, placed slack           +0.236 ns    +0.986 ns    +4.972 ns
+u_synthesis first cycle, placed slack       -0.042 ns    +0.122 ns    -0.576 ns
+design WNS, placed                          -0.352 ns    -0.331 ns    -1.873 ns
+design TNS, placed                          -7.56 ns     -10.90 ns    -31.37 ns
+==========================================  ===========  ===========  ===========
+
+The 1a window path (Booth selection, the tree and the 15-bit carry) arrives 0.26 ns later than release 2.0's tree
+path in synthesis, but after placement its worst slack is within 0.13 ns of release 2.0's on each component, and
+the engine's multipliers stay the worst paths. The TNS of the 1a layout grew on engine, spectrogram mask and
+memory test paths that this change does not touch, from a different placement. It must be read again after the
+clock tree and repair.
 
 Risks
 ~~~~~
 
-- Timing of 1a. The new path is Booth selection, a 7-row tree and a 15-bit carry. Its arrival in the unit
-  synthesis at a 5.0 ns target was 4.69 ns, and the base's first-cycle path was 4.89 ns at the same target, so it
-  is shorter than today's. The engine's paths (Booth selection and a 13-row tree) stay the worst. 1b (tree and a
-  31-bit adder) arrived at 4.86 ns, about 1 ns inside 6.25 ns before wires. That margin is thinner on a
-  slotted path, so 1b comes after 1a.
-- Timing of 2b. The tree and the 32-bit adder arrived at 4.93 ns at a 5.0 ns target. At a 6.25 ns target the
-  same run mapped for area and missed by 0.41 ns. The tracker is placed freely and has no slots. The run without
-  the keep policy put a tracker path (``sum_q`` to ``operand``) at -0.79 ns in its ideal-clock report, so 2b is
-  ranked last and must be checked with a trial layout.
-- Bit-slice slots. 1a and 1b change the slotted tree registers of the window and synthesis. Their slots are
-  regenerated, and the slot report must show every one within 10 um.
+- Bit-slice slots. The new ROM multiplier registers take slots by the existing rules. ``upper_sum_q`` and
+  ``upper_carry_q`` have 16 bits and carry the weight of product bit k in bit k, so their bit k stands in band 2k
+  (I) or 2k + 1 (Q), beside ``out_product[k]``. ``lower_carry_q`` takes a slot by the feeds rule. The placement
+  gave 3,987 registers in slots (release 2.0 4,098, that is -108 tree registers and -3 ROM bits), 31 columns, 459
+  at memory pins, by rule memory 39, feeds 247, output 13 and unit 50. The columns are 1,176 um wide packed
+  (1,229 um before). The slot report after routing is still to be run.
 - Scan and clock gating. The removed registers leave their chains, which are stitched again by location. The
-  tracker and multiplier registers are gated, so the gated share can fall by at most 238/6,446 (0.4 points), and
-  the gating check must show it at or above 90%. The 13 ``hop_q`` bits may be ungated, and removing them raises
-  the share.
-- Resets and leaving scan. Every removed bit is zero at reset, or equal to its twin at reset. Constant-from-any-
-  state bits do not depend on the state, and the others are loaded before use after a core reset. A copy that
-  was equal from reset only (``fit_slope``, ``fit_start_value``, ``track_status``) can differ from its twin after
-  scan shift until the next load, so the design now shows the sign extension there. This is safe only if a
-  core reset follows scan before functional use. The architecture's rule for the ring counts depends on the same
-  reset, but we have not checked it against the bench's scan case. The APB reset touches none of these bits, and a core
-  reset alone in mid-traffic clears all of them as it does today.
-- Chirp boundaries, the first access after each reset and the memory test are untouched, because no macro port
-  or handshake register changes.
+  gated share goes from 97.61% to 97.56% as built (97.55% with the tracker's mask), with the same 154 registers
+  on free clocks.
+- Resets and leaving scan. Every removed bit is zero at reset, or equal to its twin at reset. The constant bits
+  do not depend on the state. The copies of X in the tracker multiplier and the window's ROM bit 0 load from the
+  same word at the same edge as their twins, so they are equal at reset and after the first edge. The detector's
+  and spectrogram's bits rest on the engine's output register, whose low bits clear at reset and load zero at
+  every edge. The APB reset touches none of them, and a core reset alone in mid-traffic clears all of them as it
+  does today.
+- Engine width. The detector and spectrogram must get ``ENGINE_WIDTH`` from the top, or they drop bits that the
+  engine sets. Their assertions fail in simulation if they do not.
+- Chirp boundaries, the first access after each reset and the memory test are untouched, because no macro port or
+  handshake register changes.
 
 Tests
 ~~~~~
 
-- The ROM multiplier unit bench (the engine's run_rom_multiplier) passes unchanged on both 1a and 1b in our
-  clone. With the low carry forced to zero it fails, so the bench sees this fault.
-- The engine, gating and tracker unit benches and the whole bench against the model, bit-exact at the engine
-  output, the fit and the stream. The tracker's ``multiplier_not_shared`` and ``fit_before_update`` assertions
-  hold the three-cycle latency, and the status tests hold ``track_status``.
-- Equivalence of the synthesized netlist to the changed RTL, a whole-design synthesis with the keep policy whose
-  removed-register list shrinks by exactly the removed bits, and the slot, gating and floorplan checks on a trial
-  layout at 6.25 ns.
+- The ROM multiplier bench checks 4,394,787 products: 483 corner pairs, 200,000 random pairs, and every window
+  value with its stored 3X against all 65,536 data words, which is every operand pair that the window, the
+  synthesis unit and the overlap-add present. With the lower carry tied to zero 525,394 products fail, and
+  with a wrong 3X 146,757 fail.
+- The tracker's multiplier bench runs a second multiplier with the tracker's mask on its four addends and on
+  random addends inside the mask. With an addend bit outside the mask, ``addend_inside_mask`` fires and
+  2,858 products fail. With one carry bit too few in ``CARRY_MASK``, ``carry_inside_mask`` fires and 5,645
+  products fail.
+- The spectrogram bench runs at widths 14 and 18 with the engine's low bits at zero. With the low bits set
+  at width 14, ``engine_low_bits_zero`` fires. The tracker bench drives every bit of a 16-bit spectrum, so it
+  builds the detector at width 16. At width 14 the detector's ``engine_low_bits_zero`` fires on it. With a
+  window ROM entry whose 3X has the wrong bit 0, ``rom_bits_implied`` fires in the datapath bench.
+- Equivalence with the project's flow, each unit in a wrapper that renames its clock, synthesized and proved
+  against release 2.0's unit and against its own RTL: the tracker multiplier at its default mask, the tracker
+  with the mask and the new multiplier, the window with release 2.0's ROM multiplier, and the detector and the
+  spectrogram with the engine's two low bits tied to zero. All pass. Without that tie the detector is found
+  not equivalent. The ROM multiplier's split registers have no one-to-one partner, and the checker finds no
+  relation for them, so its bench is its proof.
+- The unit benches, the locked bench at 7.1428 ns and 6.25 ns (24 runs), and the equivalence of the
+  synthesized netlist to the RTL pass.

@@ -220,7 +220,7 @@ multiplier         data      rows    tree levels   final adder
 =================  ========  ======  ============  ===============
 multiplier 1       W+2       13      5             W+18 bits
 multiplier 2       W+5       15      6             W+20 bits
-ROM multiplier     16        7       4             31 bits
+ROM multiplier     16        7       4             15 + 16 bits
 =================  ========  ======  ============  ===============
 
 Rows and adder widths are given at W = 16. The tree and the adder work modulo
@@ -237,6 +237,21 @@ two cycles after its inputs, with ``in_data`` Booth recoded and
 pair of 16-bit operands except ``in_data = in_rom = -32768``, which wraps to
 -32768. With ``|in_rom| <= 32767`` every input is exact. The model function is
 ``rom_multiply(data, rom)`` in ``model/fft.py``, beside ``window_value(n)``.
+
+Only bits 30:15 of the 31-bit sum leave the multiplier, and bits 14:0 only
+carry into bit 15. The first cycle therefore adds the low 15 bits of the sum
+and carry words with a Sklansky carry tree and registers the carry out
+(``lower_carry_q``) beside bits 30:15 of both words (``upper_sum_q``,
+``upper_carry_q``, bit ``k`` at the weight of product bit ``k``). The second
+cycle is a 16-bit Sklansky adder with that carry as its carry in. The unit has
+33 tree registers in place of 61, and ``out_product`` is the same word in the
+same cycle for every operand pair.
+
+Resolving the whole product in the first cycle (16 registers) was tried and
+dropped. In the placed design at 6.25 ns (slow corner, 5% derate, ideal
+clocks) the window's worst first-cycle path, the tree and a 31-bit adder, had
+-1.87 ns of slack, against -0.01 ns with the split above and -0.05 ns for the
+tree alone in release 2.0.
 
 Registers for placement
 -----------------------
@@ -284,8 +299,12 @@ Verification
 ------------
 
 * ``tests/unit/engine/run_rom_multiplier.sh`` checks the ROM multiplier against
-  the rounded exact product for every pair of 22 corner values and 200,000
-  random pairs. With ``-GTRIPLE_OFFSET=1`` it feeds a wrong 3X and fails.
+  the rounded exact product for every pair of 22 corner values, 200,000
+  random pairs, and every one of the 64 window values with its stored 3X
+  against all 65,536 data words, which covers every operand pair that the
+  window and synthesis units present. With ``-GTRIPLE_OFFSET=1`` it feeds a
+  wrong 3X and fails, and so does a multiplier whose lower carry is tied to
+  zero (525,394 of 4,394,787 products wrong).
 * ``tests/unit/engine/run_engine.sh`` writes the vectors of
   ``tests/cases/engine/`` from the model and runs the engine at widths 14, 16
   and 18. Each run has 18 frames (forward and inverse back to back, random,

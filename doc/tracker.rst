@@ -123,6 +123,15 @@ rounding constant as one of its rows, and a Sklansky final adder. The Kalman upd
 products (alpha r and beta r of each track), and the fit pass for four products a track (M, b, a, L).
 The two do not overlap, which an assertion checks.
 
+The tracker's addends are only 0, 128, 2^16 and 2^17, so the parameter ``ADDEND_MASK`` names the addend bits
+that can be set (32'h0003_0080 at the tracker, all ones by default), and only those bits are registered.
+The others are constant zero in the tree. The bits of the tree's carry word that can be one follow from the
+bits that each row can hold (``CARRY_MASK``), and only those are registered: all but bits 0 and 1 by default,
+all but bits 0 to 3, 5 and 6 with the tracker's mask. Bit 0 and the sign of X are taken from 3X, which has
+the same ones, so the stage-1 copy of X keeps bits 22:1. Assertions check that the addend stays inside the
+mask and the tree's carry inside ``CARRY_MASK``. The multiplier has 161 registers with the tracker's mask,
+against 199 in release 2.0.
+
 Histories
 ---------
 

@@ -1,7 +1,9 @@
 // Ridge peak search on the forward spectrum as it leaves the engine.
 module ric_ridge_detect
   import ric_pkg::*;
-(
+#(
+  parameter int ENGINE_WIDTH = ric_pkg::ENGINE_WIDTH_DEFAULT
+) (
   input  logic        clk,
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,          // also disables the search checks
@@ -29,6 +31,12 @@ module ric_ridge_detect
 );
 
   localparam int SEARCHES = 3;
+
+  // An engine narrower than 16 bits leaves its output's low bits at zero. The magnitude then has one
+  // zero bit fewer, because the minor half is shifted down, and those bits are not registered.
+  localparam int ZERO_BITS = (ENGINE_WIDTH < 16) ? 16 - ENGINE_WIDTH : 0;
+  localparam int MAGNITUDE_ZERO_BITS = (ZERO_BITS > 1) ? ZERO_BITS - 1 : 0;
+  localparam int KEY_WIDTH = 22 - MAGNITUDE_ZERO_BITS;
 
   // FRAME CONTROL
   // A frame is searched when it lies inside a chirp, and walked through without candidates when it
@@ -96,8 +104,10 @@ module ric_ridge_detect
   // STAGE A: ABSOLUTE VALUES AND GATES
   // In a frame with a new chirp the open gates keep no peak, because their tracks close there, but they
   // still fence the free search, as the held gates do.
-  logic [15:0] abs_re;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [15:0] abs_re;            // the ZERO_BITS low bits are zero
   logic [15:0] abs_im;
+  // verilator lint_on UNUSEDSIGNAL
   logic [3:0]  fence_open;        // open gates 0 and 1, held gates 0 and 1
   logic [23:0] fence_centre;
   logic [19:0] fence_width;
@@ -125,8 +135,8 @@ module ric_ridge_detect
   logic        a_first;
   logic        a_last;
   logic [5:0]  a_bin;
-  logic [15:0] a_abs_re;
-  logic [15:0] a_abs_im;
+  logic [15:ZERO_BITS] a_abs_re;
+  logic [15:ZERO_BITS] a_abs_im;
   logic [1:0]  a_gate;
   logic        a_fenced;
 
@@ -147,8 +157,8 @@ module ric_ridge_detect
       a_first <= forward_start;
       a_last <= point_last;
       a_bin <= out_index;
-      a_abs_re <= abs_re;
-      a_abs_im <= abs_im;
+      a_abs_re <= abs_re[15:ZERO_BITS];
+      a_abs_im <= abs_im[15:ZERO_BITS];
       a_gate <= gate_hit;
       a_fenced <= |fence_hit;
     end
@@ -156,17 +166,25 @@ module ric_ridge_detect
 
   // STAGE B: MAGNITUDE
   // Both sums are formed beside the comparison, so the select is the last step.
+  logic [15:0] a_word_re;
+  logic [15:0] a_word_im;
   logic [15:0] sum_re_major;
   logic [15:0] sum_im_major;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [15:0] magnitude;         // the MAGNITUDE_ZERO_BITS low bits are zero
+  // verilator lint_on UNUSEDSIGNAL
 
-  assign sum_re_major = a_abs_re + {1'b0, a_abs_im[15:1]};
-  assign sum_im_major = a_abs_im + {1'b0, a_abs_re[15:1]};
+  assign a_word_re = 16'(a_abs_re) << ZERO_BITS;
+  assign a_word_im = 16'(a_abs_im) << ZERO_BITS;
+  assign sum_re_major = a_word_re + {1'b0, a_word_im[15:1]};
+  assign sum_im_major = a_word_im + {1'b0, a_word_re[15:1]};
+  assign magnitude = (a_word_re >= a_word_im) ? sum_re_major : sum_im_major;
 
   logic        b_search;
   logic        b_first;
   logic        b_last;
   logic [5:0]  b_bin;
-  logic [15:0] b_magnitude;
+  logic [15:MAGNITUDE_ZERO_BITS] b_magnitude;
   logic [1:0]  b_gate;
   logic        b_fenced;
 
@@ -186,7 +204,7 @@ module ric_ridge_detect
       b_first <= a_first;
       b_last <= a_last;
       b_bin <= a_bin;
-      b_magnitude <= (a_abs_re >= a_abs_im) ? sum_re_major : sum_im_major;
+      b_magnitude <= magnitude[15:MAGNITUDE_ZERO_BITS];
       b_gate <= a_gate;
       b_fenced <= a_fenced;
     end
@@ -194,14 +212,14 @@ module ric_ridge_detect
 
   // STAGE C: CANDIDATES
   // The search key puts the magnitude above the inverted offset bin, so one unsigned compare picks
-  // the larger magnitude and, on a tie, the lower signed bin.
+  // the larger magnitude and, on a tie, the lower signed bin. The magnitude's zero bits are left out.
   logic                candidate;
   logic [SEARCHES-1:0] c_candidate;
   logic                c_first;
   logic                c_last;
-  logic [21:0]         c_key;
+  logic [KEY_WIDTH-1:0] c_key;
 
-  assign candidate = b_search & (b_magnitude >= threshold);
+  assign candidate = b_search & ((16'(b_magnitude) << MAGNITUDE_ZERO_BITS) >= threshold);
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,7 +239,7 @@ module ric_ridge_detect
 
   // STAGE D: COMPARE AND HOLD
   logic [SEARCHES-1:0] held_found;
-  logic [21:0]         held_key [SEARCHES];
+  logic [KEY_WIDTH-1:0] held_key [SEARCHES];
 
   for (genvar s = 0; s < SEARCHES; s++) begin : search
     logic take;
@@ -263,6 +281,10 @@ module ric_ridge_detect
     distance = bin - centre;
     return open && ((distance[5] ? 6'd0 - distance : distance) <= {1'b0, width});
   endfunction
+
+  // The low bits that are not registered must be zero in every point searched.
+  engine_low_bits_zero: assert property (@(posedge clk) disable iff (!rst_n)
+    point_valid |-> ((out_re | out_im) & 16'((1 << ZERO_BITS) - 1)) == '0);
 
   free_and_gate_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
     c_candidate[2] |-> !c_candidate[1] && !c_candidate[0]);

@@ -31,14 +31,14 @@ module ric_rom_multiplier (
   logic top_negative;
   logic [ROWS:0][SUM_WIDTH-1:0] tree_rows;
   logic [SUM_WIDTH-1:0] tree_sum;
+  logic [SUM_WIDTH-1:0] tree_carry;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [SUM_WIDTH-1:0] tree_carry;     // bit 0 of a carry row is always zero
+  logic [15:0] lower_total;             // only bit 15, the carry out, is used
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [SUM_WIDTH-1:0] tree_sum_q;
-  logic [SUM_WIDTH-1:1] tree_carry_q;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SUM_WIDTH-1:0] total;          // bits 14:0 only carry into bit 15
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] upper_sum_q;             // bit k carries the weight of product bit k
+  logic [15:0] upper_carry_q;
+  logic lower_carry_q;
+  logic [15:0] product;
 
   // PARTIAL PRODUCTS
   ric_booth_partial_products #(
@@ -65,31 +65,45 @@ module ric_rom_multiplier (
     .out_carry(tree_carry)
   );
 
+  // LOWER CARRY
+  // Bits 14:0 of the sum only carry into bit 15, so the first cycle resolves that carry and registers it
+  // beside the upper halves of the sum and carry words.
+  ric_sklansky_adder #(
+    .WIDTH(16)
+  ) u_lower_adder (
+    .in_a({1'b0, tree_sum[14:0]}),
+    .in_b({1'b0, tree_carry[14:0]}),
+    .in_carry(1'b0),
+    .out_sum(lower_total)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tree_sum_q <= '0;
-      tree_carry_q <= '0;
+      upper_sum_q <= '0;
+      upper_carry_q <= '0;
+      lower_carry_q <= 1'b0;
     end else begin
-      tree_sum_q <= tree_sum;
-      tree_carry_q <= tree_carry[SUM_WIDTH-1:1];
+      upper_sum_q <= tree_sum[30:15];
+      upper_carry_q <= tree_carry[30:15];
+      lower_carry_q <= lower_total[15];
     end
   end
 
   // FINAL ADDER
   ric_sklansky_adder #(
-    .WIDTH(SUM_WIDTH)
+    .WIDTH(16)
   ) u_adder (
-    .in_a(tree_sum_q),
-    .in_b({tree_carry_q, 1'b0}),
-    .in_carry(1'b0),
-    .out_sum(total)
+    .in_a(upper_sum_q),
+    .in_b(upper_carry_q),
+    .in_carry(lower_carry_q),
+    .out_sum(product)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_product <= '0;
     end else begin
-      out_product <= total[30:15];
+      out_product <= product;
     end
   end
 

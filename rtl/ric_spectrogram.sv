@@ -1,5 +1,7 @@
 // Eight spectrogram frames in two banks, read back through the bin mask for the inverse pass.
-module ric_spectrogram (
+module ric_spectrogram #(
+  parameter int ENGINE_WIDTH = ric_pkg::ENGINE_WIDTH_DEFAULT
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -37,6 +39,10 @@ module ric_spectrogram (
   localparam int GATHER_FIRST = READ_FIRST + 3;
   localparam int LATENCY = ric_pkg::ENGINE_LATENCY;
 
+  // An engine narrower than 16 bits leaves its output's low bits at zero, and those are not registered.
+  localparam int ZERO_BITS = (ENGINE_WIDTH < 16) ? 16 - ENGINE_WIDTH : 0;
+  localparam logic [15:0] ZERO_MASK = 16'((1 << ZERO_BITS) - 1);
+
   // Cycles from the first write of a frame's spectrum to the read of its bin 0, three hops later.
   localparam int WRITE_TO_READ = 3 * 128 + READ_FIRST - LATENCY - 1;
 
@@ -54,7 +60,9 @@ module ric_spectrogram (
   logic        write_bank0_q;
   logic        write_bank1_q;
   logic [7:0]  write_address_q;
-  logic [31:0] spectrum_write_q;
+  logic [15:ZERO_BITS] spectrum_write_re_q;
+  logic [15:ZERO_BITS] spectrum_write_im_q;
+  logic [31:0] spectrum_write_word;
   logic [7:0]  write_address_next;
   logic        write_next;
 
@@ -124,12 +132,16 @@ module ric_spectrogram (
   always_ff @(posedge clk_write or negedge rst_n) begin
     if (!rst_n) begin
       write_address_q <= '0;
-      spectrum_write_q <= '0;
+      spectrum_write_re_q <= '0;
+      spectrum_write_im_q <= '0;
     end else begin
       write_address_q <= write_address_next;
-      spectrum_write_q <= {out_im, out_re};
+      spectrum_write_re_q <= out_re[15:ZERO_BITS];
+      spectrum_write_im_q <= out_im[15:ZERO_BITS];
     end
   end
+
+  assign spectrum_write_word = {16'(spectrum_write_im_q) << ZERO_BITS, 16'(spectrum_write_re_q) << ZERO_BITS};
 
   // FRAME ACTIVITY
   // A frame without a valid sample has an all-zero spectrum, so its inverse pass reads nothing.
@@ -201,7 +213,7 @@ module ric_spectrogram (
     .scan_en       (scan_en),
     .write_enable  (write_bank0_q),
     .write_address (write_address_q),
-    .write_data    (spectrum_write_q),
+    .write_data    (spectrum_write_word),
     .read_strobe   (read_strobe_q),
     .read_enable   (read_bank0_q),
     .read_address  (read_address_q),
@@ -219,7 +231,7 @@ module ric_spectrogram (
     .scan_en       (scan_en),
     .write_enable  (write_bank1_q),
     .write_address (write_address_q),
-    .write_data    (spectrum_write_q),
+    .write_data    (spectrum_write_word),
     .read_strobe   (read_strobe_q),
     .read_enable   (read_bank1_q),
     .read_address  (read_address_q),
@@ -293,7 +305,13 @@ module ric_spectrogram (
   write_current : assert property (
     @(posedge clk) disable iff (!rst_n)
     write_bank0_q || write_bank1_q |->
-      {write_address_q, spectrum_write_q} == $past({write_address_next, out_im, out_re})
+      {write_address_q, spectrum_write_word} == $past({write_address_next, out_im, out_re})
+  );
+
+  // The dropped bits must be zero in every word written.
+  engine_low_bits_zero : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    write_next |-> ((out_re | out_im) & ZERO_MASK) == '0
   );
 
   read_address_current : assert property (

@@ -39,8 +39,8 @@ module ric_window (
 
   logic [11:0] window_sample_re_q;
   logic [11:0] window_sample_im_q;
-  logic [15:0] window_rom_q;
-  logic [17:0] window_rom_triple_q;
+  logic [14:0] window_rom_q;
+  logic [16:1] window_rom_triple_q;
   logic [15:0] product_re;
   logic [15:0] product_im;
   logic [15:0] window_re_q;
@@ -102,18 +102,24 @@ module ric_window (
     end else begin
       window_sample_re_q <= point_live ? point_re : '0;
       window_sample_im_q <= point_live ? point_im : '0;
-      window_rom_q <= point_live ? rom_value : '0;
-      window_rom_triple_q <= point_live ? rom_triple : '0;
+      window_rom_q <= point_live ? rom_value[14:0] : '0;
+      window_rom_triple_q <= point_live ? rom_triple[16:1] : '0;
     end
   end
+
+  // The window stays below 1.0 and 3X has the bit 0 of X, so only these bits are registered.
+  // verilator lint_off SYNCASYNCNET
+  rom_bits_implied : assert property (@(posedge clk) disable iff (!rst_n)
+    !rom_value[15] && !rom_triple[17] && (rom_triple[0] == rom_value[0]));
+  // verilator lint_on SYNCASYNCNET
 
   // MULTIPLY
   ric_rom_multiplier u_multiply_re (
     .clk           (clk_gated),
     .rst_n         (rst_n),
     .in_data       ({window_sample_re_q, 4'd0}),
-    .in_rom        (window_rom_q),
-    .in_rom_triple (window_rom_triple_q),
+    .in_rom        ({1'b0, window_rom_q}),
+    .in_rom_triple ({1'b0, window_rom_triple_q, window_rom_q[0]}),
     .out_product   (product_re)
   );
 
@@ -121,8 +127,8 @@ module ric_window (
     .clk           (clk_gated),
     .rst_n         (rst_n),
     .in_data       ({window_sample_im_q, 4'd0}),
-    .in_rom        (window_rom_q),
-    .in_rom_triple (window_rom_triple_q),
+    .in_rom        ({1'b0, window_rom_q}),
+    .in_rom_triple ({1'b0, window_rom_triple_q, window_rom_q[0]}),
     .out_product   (product_im)
   );
 

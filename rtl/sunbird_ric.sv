@@ -383,7 +383,9 @@ module sunbird_ric #(
   logic [23:0] mask_centre;
   logic [19:0] mask_width;
 
-  ric_ridge_detect u_ridge_detect (
+  ric_ridge_detect #(
+    .ENGINE_WIDTH (ENGINE_WIDTH)
+  ) u_ridge_detect (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -443,7 +445,9 @@ module sunbird_ric #(
   logic [16:0] estimate_re;
   logic [16:0] estimate_im;
 
-  ric_spectrogram u_spectrogram (
+  ric_spectrogram #(
+    .ENGINE_WIDTH (ENGINE_WIDTH)
+  ) u_spectrogram (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),

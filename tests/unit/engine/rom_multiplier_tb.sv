@@ -4,6 +4,7 @@ module rom_multiplier_tb #(
 );
 
   localparam int RANDOM_COUNT = 200000;
+  localparam int WINDOW_COUNT = 64 * 65536;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -16,6 +17,17 @@ module rom_multiplier_tb #(
   logic        expected_valid [3];
   int          errors = 0;
   int          checked = 0;
+
+  // Every window value with its stored 3X, against every data word.
+  logic [5:0]  window_index;
+  logic [15:0] window_value;
+  logic [17:0] window_triple;
+
+  ric_window_rom u_window_rom (
+    .index        (window_index),
+    .value        (window_value),
+    .value_triple (window_triple)
+  );
 
   ric_rom_multiplier u_dut (
     .clk(clk),
@@ -87,11 +99,18 @@ module rom_multiplier_tb #(
     for (int i = 0; i < RANDOM_COUNT; i++) begin
       apply(16'($urandom), 16'($urandom), 1'b1);
     end
+    for (int i = 0; i < 64; i++) begin
+      window_index = 6'(i);
+      for (int j = 0; j < 65536; j++) begin
+        apply(16'(j), window_value, 1'b1);
+        rom_triple = window_triple + 18'(TRIPLE_OFFSET);
+      end
+    end
     apply(16'h0000, 16'h0000, 1'b0);
     repeat (4) @(posedge clk);
 
     $display("checked %0d products, %0d errors", checked, errors);
-    if (errors == 0 && checked == CORNER_COUNT * CORNER_COUNT - 1 + RANDOM_COUNT) begin
+    if (errors == 0 && checked == CORNER_COUNT * CORNER_COUNT - 1 + RANDOM_COUNT + WINDOW_COUNT) begin
       $display("TEST PASS");
     end else begin
       $display("TEST FAIL");

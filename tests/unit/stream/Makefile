@@ -20,6 +20,7 @@ overlap: model
 
 spectrogram:
 	./run.sh spectrogram_tb +verilator+seed+1 +verilator+seed+2
+	BUILD_TAG=width18_ VERILATOR_OPTIONS=-GENGINE_WIDTH=18 ./run.sh spectrogram_tb +verilator+seed+1
 
 top:
 	./run.sh top_latency_tb "+test=bypass +verilator+seed+1" "+test=quiet +verilator+seed+2" \

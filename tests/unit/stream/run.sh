@@ -8,7 +8,7 @@ build=build/stream/unit/${BUILD_TAG:-}$bench
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN ${VERILATOR_OPTIONS:-} \
   --timescale 1ns/1ps +define+FUNCTIONAL --x-initial unique -I"$rtl" --Mdir "$build" --top-module "$bench" \
   tests/unit/stream/kit_models.vlt "$rtl/ric_pkg.sv" $(ls "$rtl"/*.sv | grep -v ric_pkg.sv) \
   "tests/unit/stream/$bench.sv" \

@@ -1,12 +1,17 @@
 // Spectrogram write and masked read-back against the folded-distance rule of the mask.
 `timescale 1ns/1ps
 
-module spectrogram_tb;
+module spectrogram_tb #(
+  parameter int ENGINE_WIDTH = ric_pkg::ENGINE_WIDTH_DEFAULT
+);
 
   localparam realtime CORE_HALF = 3.57ns;
   localparam int LATENCY = ric_pkg::ENGINE_LATENCY;
   localparam int LATCH = ric_pkg::MASK_LATCH_CYCLE;
   localparam int HOPS = 120;
+
+  // An engine narrower than 16 bits sends its words with the low bits at zero.
+  localparam logic [15:0] ENGINE_MASK = 16'hFFFF << ((ENGINE_WIDTH < 16) ? 16 - ENGINE_WIDTH : 0);
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -46,7 +51,9 @@ module spectrogram_tb;
   logic [15:0] mask_im;
   logic        synthesis_active;
 
-  ric_spectrogram dut (
+  ric_spectrogram #(
+    .ENGINE_WIDTH (ENGINE_WIDTH)
+  ) dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
@@ -72,7 +79,7 @@ module spectrogram_tb;
   );
 
   function automatic logic [31:0] bin_word(int frame, int k);
-    return {16'(frame * 977 + k * 31 + 5), 16'(frame * 13 - k * 1021)};
+    return {16'(frame * 977 + k * 31 + 5) & ENGINE_MASK, 16'(frame * 13 - k * 1021) & ENGINE_MASK};
   endfunction
 
   function automatic logic [5:0] bit_reverse(logic [5:0] value);
@@ -135,8 +142,8 @@ module spectrogram_tb;
       point = (cycle - LATENCY) % 128;
       frame = (cycle - LATENCY) / 128 - 2;
       out_index = 6'($urandom);
-      out_re = 16'($urandom);
-      out_im = 16'($urandom);
+      out_re = 16'($urandom) & ENGINE_MASK;
+      out_im = 16'($urandom) & ENGINE_MASK;
       if ((cycle >= LATENCY) && (point < 64)) begin
         out_index = bit_reverse(6'(point));
         {out_im, out_re} = bin_word(frame, int'(out_index));

@@ -85,7 +85,10 @@ module tracker_tb;
 
   always #5 clk = ~clk;
 
-  ric_ridge_detect u_ridge_detect (
+  // The spectra use every bit of the 16-bit engine output, so the detector keeps all of them.
+  ric_ridge_detect #(
+    .ENGINE_WIDTH (16)
+  ) u_ridge_detect (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),

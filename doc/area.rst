@@ -86,6 +86,27 @@ If the changes still leave the block above 54% after three attempts, each a dist
 to a placed layout at 6.25 ns, the best figure and what limits it stand in signoff/pending, and the release goes
 on from the best netlist.
 
+Result
+------
+
+The four changes were built one at a time and then together (run area-02). Together they start the block at
+53.33% (621,880 um2 of cells), inside the specification's 54% with 13,239 um2 to spare, so one attempt was
+enough. The routed layout at 6.25 ns holds 712,698 um2 of cells against release 2.0's 797,955.
+
+==============================================  ==============  ==============  ===========
+change                                          estimate, um2   measured, um2   start alone
+==============================================  ==============  ==============  ===========
+tracker histories in the frame buffer's macro   -27,450         -28,783         55.98%
+synthesis window at the overlap read side       -19,900         -20,499         56.40%
+one memory test sequence                        -15,500         -18,975         56.48%
+registers without information of their own      -13,300         -11,001         56.88%
+the four together                               -76,150         -81,247         53.33%
+==============================================  ==============  ==============  ===========
+
+Each change alone was synthesized on release 2.0, so the four savings do not add up exactly to the joint one.
+The sections below give each change as planned, with the review's fixes and the measured figures beside the
+estimates.
+
 Tracker histories in the frame buffer
 -------------------------------------
 

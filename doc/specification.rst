@@ -373,7 +373,7 @@ kinds:
 Every gate is also open during the core reset, and ``scan_en`` opens every gate. Assertions in the RTL check, in
 every simulation, that a closed activity gate holds only zeros or the value it would load.
 
-These registers stay on the free clocks, 156 of the 6,307 in synthesis:
+These registers stay on the free clocks, 156 of the 5,624 in synthesis:
 
 ==========================================  =====  ===========================================================
 registers                                   count  reason

@@ -159,13 +159,13 @@ max = 60.0
 # HAND-OFF VIEWS
 # make views-commit copies these from the views that make views builds.
 [[rebuilt]]
-committed = "views/release-2.0/sunbird_ric.lef"
+committed = "views/release-2.1/sunbird_ric.lef"
 built = "build/flow/views_140/sunbird_ric.lef"
 
 [[rebuilt]]
-committed = "views/release-2.0/140/*.lib"
+committed = "views/release-2.1/140/*.lib"
 built = "build/flow/views_140/*.lib"
 
 [[rebuilt]]
-committed = "views/release-2.0/140/*.sdc"
+committed = "views/release-2.1/140/*.sdc"
 built = "build/flow/views_140/*.sdc"

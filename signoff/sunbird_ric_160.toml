@@ -167,13 +167,13 @@ max = 68.5
 # HAND-OFF VIEWS
 # make views-commit copies these from the views that make views builds.
 [[rebuilt]]
-committed = "views/release-2.0/sunbird_ric.lef"
+committed = "views/release-2.1/sunbird_ric.lef"
 built = "build/flow/views_160/sunbird_ric.lef"
 
 [[rebuilt]]
-committed = "views/release-2.0/160/*.lib"
+committed = "views/release-2.1/160/*.lib"
 built = "build/flow/views_160/*.lib"
 
 [[rebuilt]]
-committed = "views/release-2.0/160/*.sdc"
+committed = "views/release-2.1/160/*.sdc"
 built = "build/flow/views_160/*.sdc"

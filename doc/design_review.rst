@@ -10,7 +10,10 @@ no separate review of the memory test plan was held. Rows E1 to E7 come from the
 of the saturation flag that release 1.3 adds as a metal-only ECO; its plan had no separate review either. Rows
 R1 to R5 and R-m1 to R-m5 come from the review of the release 2.0 plan: R1, R3, R4, R-m1 and R-m2 for the
 findings that release 1.4 covers, and R2, R5 and R-m3 to R-m5 for those of release 2.0, the second configuration,
-the stage budget, the closure gap, the power margin and the equivalence entries. Rows C1 and C2 come from a review of the frozen design, which worked cases
+the stage budget, the closure gap, the power margin and the equivalence entries. Rows A1 to A3 and A-m1 to A-m5
+come from the review of the release 2.1 plan for area recovery, and rows F1 to F3 and F-m from a second review
+of the same plan, held on the plan as written in the area note (*Area recovery*) before its RTL, by a reader with
+no part in it. Rows C1 and C2 come from a review of the frozen design, which worked cases
 through the tracker rules, and they are the reason for the tracker's change after the RTL freeze.
 Every fix is in the specification, and each row names the check that covers it: a testbench run by its ``+test``
 name, a unit test by its make target, or the model check (``make model-check``).
@@ -350,6 +353,85 @@ name, a unit test by its make target, or the model check (``make model-check``).
      - release 1.4 ships its own views (views/release-1.4/), and the integration notes ask the SoC to retime
        the block with them; release 2.0 ships both grades' views (views/release-2.0/) and asks the same
      - ``make check-views``, ``make check-top-timing``, sign-off ``rebuilt``
+     - pass
+   * - A1. The candidates first named for release 2.1 give only about 28,000 to 32,000 um2 against the 48,199
+       um2 that 55% needs and the 68,008 um2 that 54% needs, since none touches bulk register storage
+     - high
+     - the area table by unit comes first (run area-01), and the plan moves the tracker's 384 history registers
+       into unused words of the frame buffer's macro and removes registers in bulk elsewhere
+     - ``make area-table`` and the floorplan check's starting figure (runs area-01 and area-02)
+     - pass, 53.33% at the start (81,247 um2 recovered)
+   * - A2. Three real products a complex multiply would need a carry-propagate pre-adder ahead of the Booth
+       recoder on the worst path at 6.25 ns and wider twiddle multiples, so they save nothing
+     - medium
+     - dropped: the engine keeps four real products
+     - no run; the engine's RTL is unchanged, and its multiplier tree still ends the worst path (run area-02)
+     - not built
+   * - A3. The tracker has about 20 spare cycles after the fit pass and about 30 after the update, not a hop
+     - medium
+     - the plan states both windows; the history reads move the fit pass two cycles later, leaving 34 cycles
+       after the update and 18 after the fit
+     - the tracker's schedule assertions in every simulation; ``make -C tests/unit/tracker`` at engine latencies
+       75, 76, 77, 57 and 106
+     - pass
+   * - A-m1. With one synthesis multiplier the overlap and raw delay reads must move earlier
+     - low
+     - the overlap reads move five cycles earlier inside the reconstruction slack (167 to 165 cycles); the raw
+       delay keeps its slot, and each overlap read is enabled by a frame-live flag instead of the sample's valid
+       bit
+     - the overlap-add unit bench against the model, bit-exact; the locked bench's latency of 256 sample periods
+       at both periods
+     - pass
+   * - A-m2. The locked bench fixes the memory test's edges 3, 3,592 and 3,594
+     - low
+     - the shared sequence drives the BIST pins with no register on the way, so no edge moves
+     - ``make -C tests/unit/memtest both``; the locked bench's memory test runs at both periods
+     - pass
+   * - A-m3. A floorplan check that holds 55% would fail every landing until the area has landed
+     - low
+     - the miss stood in signoff/pending under ``starting_utilization`` while the changes landed, and the row
+       went when the figure was met
+     - the floorplan check, seen to fail on release 2.0's netlist without the row (run area-01)
+     - pass
+   * - A-m4. Repair at 6.25 ns added about 11,000 um2 of placed area at release 2.0
+     - low
+     - the area table gives the routed layout's area beside each unit's starting area
+     - ``make area-table`` (runs area-01 and area-02)
+     - pass, 712,698 um2 placed against 797,955
+   * - A-m5. The spare flops are sg13g2_dfrbp_1, not scan twins
+     - low
+     - the starting figure counts the spare cells at their own area, from the flow's settings
+     - the floorplan check and ``make area-table``
+     - pass
+   * - F1. The history write lands at hop cycle (L + 77) mod 128, which is a sample write (slot phase 1) for
+       every engine latency L that is a multiple of 4 (76, 80, ... 104), and the later fit pass fails the
+       update check at L = 56
+     - medium
+     - the write step is chosen at elaboration between the state step and the prediction step, whichever is
+       not in phase 1, and the tracker's range is 57 to 106 with no gaps; an elaboration check stops any other
+       build
+     - ``make -C tests/unit/tracker`` at engine latencies 75, 76, 77, 57 and 106, and the elaboration check
+       seen to fail at 56 and 107 and with the write forced into phase 1
+     - pass
+   * - F2. 36 of the 210 registers counted for the fourth change were already removed in release 2.0's
+       netlist or counted twice
+     - medium
+     - every candidate is counted against release 2.0's register record; the change claims 135 registers
+     - synthesis of the change alone (run area-02, 11,001 um2)
+     - pass
+   * - F3. The memory test broadcast adds endpoints that the plan did not time: the inject match into the
+       failure records, and the capture and record gate enables
+     - low
+     - the inject match is registered beside the compared address in the sequencer (one register, no edge
+       moves), and those endpoints are read at global route
+     - the memory test bench at both periods; setup at 160 MHz in run release-2.1
+     - pass
+   * - F-m. Minor points: figures of the plan (48,199 um2 for 55%, the register totals, the overlap gap of 167
+       and 165 cycles), the new ROM operand's constant bits, the frame buffer's read assertions for history
+       reads, and the history read address among the timing paths
+     - low
+     - each taken in the area note and the RTL
+     - the area note; the frame buffer's restated assertions in every simulation
      - pass
 
 The stream unit bench of S5 first compared the design with an instance whose ``scan_en`` was 1, which also

@@ -1620,6 +1620,67 @@ control draw, the 160 MHz run catches 14 of 20 and the 140 MHz run 15 of 20: mut
 unit bench fails at both periods, in every one of its eleven runs at 6.25 ns (run mut-105). The top bench is
 locked in this release, so the miss at 6.25 ns is listed here and not mended there.
 
+Release 2.1: area recovery
+--------------------------
+
+Release 2.1 changes four parts of the RTL to recover area (*Area recovery*), and the locked bench and its cases
+are unchanged. Every port keeps its cycle behaviour, so the twelve runs of the locked bench pass at both periods
+in Verilator (``make bench_periods``) and in the four-state simulator (``make bench_sim_periods``) on the joint
+RTL. The unit benches of the changed units were extended with each change, and every new assertion or check was
+seen to fail once on a changed copy of the RTL or a bad input:
+
+=====================================  ==========================================  ==================================
+change                                 unit bench and proof                        seen to fail on
+=====================================  ==========================================  ==================================
+tracker histories in the frame         ``make -C tests/unit/tracker``: the         the fit started at hop cycle 57,
+buffer's macro                         tracker and detector with the frame         reads two cycles early, the pointer
+                                       buffer and the kit's macro model, 428       advancing by 2, a read address off
+                                       frames in three parts split by core         by one, writes in the gate step,
+                                       resets at hop cycles 70 and 95 (during      reads at steps 16 to 31, a tracker
+                                       the history reads), bit-exact with the      built for another latency, a write
+                                       model at engine latencies 75, 76, 77, 57    forced into slot phase 1, latencies
+                                       and 106; a copy of the former shift         56 and 107, history words at base
+                                       registers is compared with every history    0, an extra read in the write cycle
+                                       word read
+synthesis window at the overlap        ``make -C tests/unit/stream overlap``:      the ROM's tail bit inverted (5,148
+buffer's read side                     the overlap-add and subtractor against      errors); each new assertion on a
+                                       the model, every cycle of the difference    changed copy
+                                       register and 1,144 output beats, with
+                                       full-scale inputs at every index, dead
+                                       frames, a chirp starting mid-frame,
+                                       bypass and a core reset mid-run
+one memory test sequence               ``make -C tests/unit/memtest both``: the    each new assertion on a mutated
+                                       19 cases at both periods, in leave-out      slice or sequencer; ``inject_now``
+                                       mode and in the four-state simulator        registered one edge late
+registers without information of       the ROM multiplier bench over every         the low carry forced to zero, a
+their own                              window value with every data word; the      wrong 3X, a one-cycle mutant; an
+                                       track multiplier bench with the tracker's   addend outside the mask
+                                       mask; equivalence of each changed unit
+                                       with its other registers against release
+                                       2.0's unit
+=====================================  ==========================================  ==================================
+
+The synthesized netlist of the joint RTL is proved equal to the RTL (``make equivalence``), and the placed
+netlist in CI.
+
+Weaknesses of this release's checks:
+
+- The unit bench changes were written with the RTL they test, by the same hands. The locked top bench is the
+  independent check.
+- The ROM multiplier's split registers have no counterpart in release 2.0's, so the equivalence proof finds no
+  relation for them. Its proof is the exhaustive bench over every operand pair that the design presents, and
+  random pairs beyond them.
+- A proof of the whole joint design against release 2.0 ended undecided (exit 2, once after its 8-minute
+  budget). The per-unit proofs and the benches stand in for it.
+- The tracker bench builds the detector at width 16, because its spectra use all 16 bits, so the width-14
+  detector's dropped low bits are covered by the locked bench and the detector's equivalence proof only.
+- The locked Verilator bench is built without assertions, so the new assertions at the top level run in the
+  four-state simulator only.
+- The overlap-add's ``estimate_final_at_difference`` assertion is skipped in slot 0 of hop 0 after a reset, and
+  its gate's flush of 9 cycles rests on the argument that a head read is always followed by a read of the same
+  frame in the next slot, which ``closed_holds_zero`` guards.
+
+
 Scan shift
 ----------
 

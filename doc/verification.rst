@@ -1680,6 +1680,32 @@ Weaknesses of this release's checks:
   its gate's flush of 9 cycles rests on the argument that a head read is always followed by a read of the same
   frame in the next slot, which ``closed_holds_zero`` guards.
 
+Mutants of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL changed, so the draw moved. The 160 MHz configuration's whole run on the joint layout caught 25 of 30
+over all modules and 16 of 20 in control logic. The five survivors over all modules are the same five mutations
+as before, numbered anew because their lines moved: 3 (the tracker's fit request never cleared), 4 (the
+spectrogram's frame history without its reset), 5 (the overlap-add's flush count stuck, now in the read side's
+gate, so the gate only stays open and its registers load what a free clock would), 9 (the detector's point
+valid held high under its stage enable, so it loads zero-valid points) and 15 (an engine segment gate's reset
+term). The arguments of the release 1.1 table above hold for each.
+
+The four control survivors:
+
+- 102, the raw delay's pass flag without its reset, is argued in the release 1.2 table above.
+- 103, the detector loading ``threshold`` from the pending set at ``!forward_start & new_chirp``. The tracker unit
+  bench held the pending set still between forward starts, so the mutant was never seen. The bench now drives a
+  random pending set in every cycle but a forward start, which the specification allows, and the mutant
+  planted in a copy of the RTL fails it (``search`` and ``gates`` mismatches from frame 3 on), while the design
+  passes.
+- 105, the detector taking its frame flags in every cycle, fails the tracker unit bench, which drives random
+  ``new_chirp`` and ``inside_end`` outside ``out_start`` (``search`` and ``gates`` mismatches from frame 1 on).
+- 108, ``acknowledge`` taken as 0 in the configuration handshake's capture term, is release 2.0's mutant 105,
+  which the control unit bench catches at both periods (run mut-105).
+
+The top bench is locked, so these misses stand as listed and the bar stays open in signoff/pending.
+
 
 Scan shift
 ----------

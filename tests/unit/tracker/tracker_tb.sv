@@ -354,6 +354,8 @@ module tracker_tb;
         out_im = 16'($urandom);
         new_chirp = 1'($urandom);
         inside_end = 1'($urandom);
+        // The pending set may change in any cycle, and the units take it only at a forward start with new_chirp
+        pending_config = ric_config_t'({$urandom, $urandom});
         forward = 1'b0;
         frame = 0;
         point = 0;

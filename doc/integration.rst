@@ -8,10 +8,15 @@ filter of its channel, which abuts its west edge, and a range-FFT accelerator ea
 
 The pins follow the data flow, with input on the west edge and output on the east edge, and the instances are
 placed without rotation. The die is 2010.96 x 1005.48 um, fixed at the RTL freeze. Figures in these notes come
-from run release-2.0 unless another run is named. Release 2.0 is one new layout of release 1.4's design, in the
-same outline and pins, signed off at two speed grades: 160 MHz and 140 MHz (Release 2.0 below). Release 1.4 was
+from run release-2.1 unless another run is named. Release 2.1 is one new layout of a smaller design with the same
+behaviour at every port, in the same outline and pins, signed off at both speed grades (Release 2.1 below).
+Release 2.0 was one new layout of release 1.4's design, signed off at two speed grades: 160 MHz and 140 MHz
+(Release 2.0 below). Release 1.4 was
 a new layout, from the source, of release 1.3's design (Release 1.4 below). Release 1.3 was a metal-only ECO of
 release 1.2's layout, which added one status bit.
+
+Release 2.1 replaces release 2.0 in place at either grade. The SoC retimes it with release 2.1's views of its
+grade (Release 2.1 below).
 
 Release 2.0 replaces release 1.4 in place at 140 MHz, and serves SoCs whose ADC delivers 40 MSPS at 160 MHz. The
 SoC times it with the views of its grade (Release 2.0 below).
@@ -168,28 +173,28 @@ pin of the block. Where the SoC derives ``pclk`` by division, it must deliver th
 at the ``pclk`` pin, never the undivided clock with an enable. The budgets count from the clock's mean arrival at
 the block's registers, so the SoC balances its neighbours' clocks against that arrival.
 
-Insertion delay from the clock pin to the registers, run release-2.0 (one tree, so the same at both grades):
+Insertion delay from the clock pin to the registers, run release-2.1 (one tree, so the same at both grades):
 
 ==========  ===========================  ===============  =========  =========  ===============
 clock       corner                       insertion (ns)   mean (ns)  skew (ns)  sign-off mean
                                                                                 (ns)
 ==========  ===========================  ===============  =========  =========  ===============
-clk_core    slow, 1.08 V, 125 C          1.178 to 1.324   1.248      0.146      1.246
-clk_core    typical, 1.20 V, 25 C                                               0.823
-clk_core    fast, 1.32 V, -40 C          0.536 to 0.632   0.577      0.096      0.576
-pclk        slow, 1.08 V, 125 C          0.843 to 0.978   0.854      0.135      0.810
-pclk        typical, 1.20 V, 25 C                                               0.518
-pclk        fast, 1.32 V, -40 C          0.370 to 0.431   0.378      0.061      0.356
+clk_core    slow, 1.08 V, 125 C          1.508 to 1.609   1.557      0.101      1.564
+clk_core    typical, 1.20 V, 25 C                                               1.008
+clk_core    fast, 1.32 V, -40 C          0.662 to 0.724   0.694      0.062      0.689
+pclk        slow, 1.08 V, 125 C          0.766 to 0.920   0.793      0.154      0.763
+pclk        typical, 1.20 V, 25 C                                               0.483
+pclk        fast, 1.32 V, -40 C          0.331 to 0.397   0.342      0.066      0.326
 ==========  ===========================  ===============  =========  =========  ===============
 
 The first three figures of each row are printed by ``make check-clock`` from the flow's final timing reports,
-which cover the slow and fast corners only, over all 6,172 ``clk_core`` and 274 ``pclk`` registers. The last
+which cover the slow and fast corners only, over all 5,350 ``clk_core`` and 274 ``pclk`` registers. The last
 column is the mean clock arrival that the sign-off command reports for each corner, the typical one included.
 The two means are computed separately and differ by up to 23 ps. The Liberty views carry each tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, but not the mean arrival that the port budgets
-count from (Building the views). The committed views are built from the layout of release 2.0. The minimum is the earliest
-clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.49 to
-0.87 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
+count from (Building the views). The committed views are built from the layout of release 2.1. The minimum is the earliest
+clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.81 to
+1.18 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
 tree on the maximum and on the register arrivals above.
 
 ``pclk`` must not run below 50 MHz in the functional mode, at either grade. A configuration handshake crosses both
@@ -475,6 +480,51 @@ The picture shows the routed layout of release 1.4 with its registers shaded by 
 cells by the unit of the registers or memory pins that they feed, the spare cells in black, and the power grid
 and wires left out. ``make doc-picture`` draws it. Release 1.3's picture, with the spares of its ECO ringed, is
 doc/images/routed_units_eco.png.
+
+Release 2.1: area recovery
+--------------------------
+
+Release 2.1 recovers cell area in release 2.0's outline, pins, layers and grid, and is signed off at both grades
+on one new layout. Nothing changes at the ports: the register map, the port budgets in nanoseconds, the latency
+of 256 sample periods, the stream and APB protocols, the reset rules and the memory test's cycles (3,589 at
+both grades, 22.4 us at 160 MHz and 25.6 us at 140 MHz) are those of release 2.0, and the LEF's pins still equal
+release 1.0's (``make check-views``), so an instance of release 2.0 can be swapped for release 2.1 in place.
+
+Inside, the tracker's position histories now live in unused words of the frame buffer's macro, the synthesis
+window is applied where the overlap buffer is read, the five memory test engines share one sequence, and
+registers that held no information of their own are gone (*Area recovery*). The block starts at 53.33% of its
+core (release 2.0: 57.43%) and places 712,698 um2 of cells (797,955).
+
+Which views an SoC reads:
+
+=================  =============================================  ============================================
+``clk_core``       timing models and SDC                          sign-off configuration
+=================  =============================================  ============================================
+160 MHz            views/release-2.1/160/ (slow, typical, fast    signoff/sunbird_ric_160.toml
+                   Liberty; func and shift SDC)
+140 MHz            views/release-2.1/140/                         signoff/sunbird_ric.toml
+=================  =============================================  ============================================
+
+The new layout moves the clock insertion and the register arrivals: the ``clk_core`` tree's mean arrival at the
+slow corner is 1.564 ns at sign-off, against 1.246 ns in release 2.0 (the insertion table above), and the
+memories' clocks lead the mean register by 0.81 to 1.18 ns. So an SoC must retime the block with release 2.1's
+views at either grade, and not reuse release 2.0's.
+
+Release 2.1 at each grade (run release-2.1):
+
+========================  ==========================  ==========================
+figure                    160 MHz                     140 MHz
+========================  ==========================  ==========================
+setup, slow corner        +0.264 ns (2.0: +0.102)     +1.157 ns (2.0: +0.995)
+hold, fast corner         +0.104 ns (2.0: +0.070)     +0.104 ns (2.0: +0.070)
+workload power            66.73 mW (goal 68.5;        58.46 mW (goal 60.0;
+                          2.0: 65.86)                 2.0: 57.70)
+idle power                see runs/release-2.1.rst    see runs/release-2.1.rst
+========================  ==========================  ==========================
+
+The configuration handshake and its crossing are unchanged, so the handshake bounds of both grades, and the
+slowest ``pclk`` at which each holds, are those of the table in Clocks above; the control unit bench ran again at
+both ratios with the release 2.1 RTL and passed.
 
 Release 2.0: the 160 MHz grade
 ------------------------------

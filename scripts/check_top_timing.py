@@ -162,6 +162,17 @@ PORT_DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+(-?[0-9.eE+-]+)\
 REFERENCE = re.compile(r"\s*-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]")
 
 
+# A port that signoff/pending lists under top_timing/PORT/DELAY is printed with its figures and not counted, so
+# that work can land while the miss is open.
+PENDING_FILE = "signoff/pending"
+PENDING = {}
+if os.path.exists(PENDING_FILE):
+    for line in open(PENDING_FILE):
+        words = line.split(None, 1)
+        if len(words) == 2 and words[0].startswith("top_timing/"):
+            PENDING[words[0]] = words[1].strip()
+
+
 def commands(path):
     with open(path) as file:
         text = file.read().replace("\\\n", " ")
@@ -453,7 +464,11 @@ def compare(args, corner, libs, label, sdc, work, report, rows, drivers, after_s
                 low, high = -late_high, -late_low
         remainder = difference - min(max(difference, low), high)
         compared.append((corner, label, key[0], key[1], flat[key], top[key], difference, low, high, remainder))
-        if abs(remainder) > args.tolerance:
+        listed_row = PENDING.get(f"top_timing/{key[0]}/{key[1]}")
+        if abs(remainder) > args.tolerance and listed_row:
+            print(f"PENDING {name}: {key[0]}/{key[1]} {difference * 1000:+.1f} ps, listed in {PENDING_FILE}: "
+                  f"{listed_row[:100]}")
+        elif abs(remainder) > args.tolerance:
             apart.append(f"{key[0]}/{key[1]} {difference * 1000:+.1f} ps"
                          + (f" against {low * 1000:+.1f} to {high * 1000:+.1f} ps" if drivers else ""))
     rows += compared

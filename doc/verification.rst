@@ -1683,15 +1683,15 @@ Weaknesses of this release's checks:
 Mutants of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL changed, so the draw moved. The 160 MHz configuration's whole run on the joint layout caught 25 of 30
-over all modules and 16 of 20 in control logic. The five survivors over all modules are the same five mutations
+The RTL changed, so the draw moved. The whole runs of both configurations on the joint layout caught 25 of 30
+over all modules, and 16 of 20 in control logic at 160 MHz and 17 of 20 at 140 MHz (run record-03). The five survivors over all modules are the same five mutations
 as before, numbered anew because their lines moved: 3 (the tracker's fit request never cleared), 4 (the
 spectrogram's frame history without its reset), 5 (the overlap-add's flush count stuck, now in the read side's
 gate, so the gate only stays open and its registers load what a free clock would), 9 (the detector's point
 valid held high under its stage enable, so it loads zero-valid points) and 15 (an engine segment gate's reset
 term). The arguments of the release 1.1 table above hold for each.
 
-The four control survivors:
+The control survivors (108 at 160 MHz only):
 
 - 102, the raw delay's pass flag without its reset, is argued in the release 1.2 table above.
 - 103, the detector loading ``threshold`` from the pending set at ``!forward_start & new_chirp``. The tracker unit

@@ -58,6 +58,14 @@ release-2.0      959b788  release (fails)    +0.102 (c)  0       +0.070  (f)    
 power-idle-05    959b788  power, idle        n/a         n/a     n/a     n/a        n/a  797,955
 power-idle-06    959b788  power, idle        n/a         n/a     n/a     n/a        n/a  797,955
 drc-extra-05     959b788  DRC, extra rules   n/a         n/a     n/a     n/a        0    797,955
+area-01          bdc2612  synthesis, area    n/a         n/a     n/a     n/a        n/a  703,127 (k)
+area-02          c6b403e  routed, area       +0.330 (l)  0       +0.114  28 (d)     0    712,698
+record-03        fbe9444  sign-off, both     +0.264 (c)  0       +0.104  (f)        0    712,698
+mut-103          fbe9444  unit bench         n/a         n/a     n/a     n/a        n/a  n/a
+release-2.1      6ca3f6a  release (fails)    +0.264 (c)  0       +0.104  (f)        0    712,698
+power-idle-07    6ca3f6a  power, idle        n/a         n/a     n/a     n/a        n/a  712,698
+power-idle-08    6ca3f6a  power, idle        n/a         n/a     n/a     n/a        n/a  712,698
+drc-extra-06     fbe9444  DRC, extra rules   n/a         n/a     n/a     n/a        0    712,698
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -85,7 +93,12 @@ record runs of both configurations, before and after the spares were held in pla
 antenna stage, whose layout differs by one diode); mut-105 planted control mutant 105 in a copy of the RTL for the control unit
 bench (runs/closure-03.rst). Setup of these rows is at 160 MHz. Run release-2.0 rebuilt the layout from a clean
 clone and signed it off under both configurations; power-idle-05, power-idle-06 and drc-extra-05
-measured it on the same build (runs/release-2.0.rst).
+measured it on the same build (runs/release-2.0.rst). Runs area-01 and area-02 measured the area of release 2.0's
+netlist and of release 2.1's four changes, one at a time and together, the latter taken to a routed layout
+(runs/area-01.rst, runs/area-02.rst); record-03 is the record runs of both configurations on that layout, and
+mut-103 planted the detector's control mutant 103 in a copy of the RTL for the tracker unit bench (*Verification*,
+Mutants of release 2.1). Run release-2.1 rebuilt the layout from a clean clone and signed it off under both
+configurations; power-idle-07, power-idle-08 and drc-extra-06 measured the same layout (runs/release-2.1.rst).
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.
@@ -98,3 +111,5 @@ measured it on the same build (runs/release-2.0.rst).
 (h) the flow's own timing at the slow corner with global-route parasitics, at a period of 6.25 ns.
 (i) 86e5e0e with the flow's period at 6.25 ns and the 160 MHz configuration, uncommitted (runs/closure-01.rst).
 (j) rebuilt at 597cf0c with ``SYNTH_CORE_PERIOD=6.25``.
+(k) cells at the start (flops at their scan twins' area, and the spare cells), not placed area; 797,955 um2 placed.
+(l) the flow's own timing at the slow corner with extracted parasitics, at a period of 6.25 ns.

@@ -8,16 +8,144 @@ periods after its input arrived. It is hardened as one flat IHP SG13G2 block wit
 release 2.0 one layout is signed off at two speed grades: 160 MHz (40 MSPS) and 140 MHz (35 MSPS, the SoCs of
 release 1.x).
 
-![Routed layout of release 2.0, cells shaded by unit, spare cells in black](doc/images/routed_units.png)
+![Routed layout of release 2.1, cells shaded by unit, spare cells in black](doc/images/routed_units.png)
 
 The full routed picture is doc/images/routed.png and the global-route congestion map doc/images/congestion.png.
 
 The specification and the notes behind it are in doc/ (start at doc/index.rst), and the SoC team's notes are
-doc/integration.rst. Release 2.0 (below) lays release 1.4's design out once more at 6.25 ns, in the same outline
-and pins, and signs the one layout off at both grades, each under its own configuration
-(signoff/sunbird_ric_160.toml and signoff/sunbird_ric.toml). Both give SIGNOFF OPEN: every check passes but the mutant bar over
-all modules, which stays open on the same five survivors as releases 1.1 to 1.4 with its reason in
-signoff/pending, so release 2.0 is **not signed off** at the release bars. Release 1.0 was signed off.
+doc/integration.rst. Release 2.1 (below) recovers cell area in the same outline and pins, bringing the starting
+utilization from 57.43% back to 53.33% against the specification's 54%, and signs the new layout off at both
+grades, each under its own configuration (signoff/sunbird_ric_160.toml and signoff/sunbird_ric.toml). Both give
+SIGNOFF OPEN: every check passes but the mutant bar over all modules, which stays open on the same five surviving
+mutations as releases 1.1 to 2.0 with its reason in signoff/pending, so release 2.1 is **not signed off** at the
+release bars. Release 1.0 was signed off.
+
+Besides the installed open tools (OpenROAD, KLayout, Verilator, Python 3) the build needs the machine's
+synthesis, place-and-route, simulation and equivalence tools, which tools/README.rst names with their versions
+and steps, and the `signoff` command, which is the project's sign-off. Each earlier release builds from its own
+commit with `git checkout COMMIT` and `make signoff`: release 1.0 is 06eb520, 1.1 af2ce16, 1.2 c417fcc, 1.3
+86151bd, 1.4 ee5eafd and 2.0 959b788.
+
+## Release 2.1
+
+Release 2.1 is commit 6ca3f6a. It changes four parts of the RTL and keeps every port's cycle behaviour: the
+locked bench and its cases are release 2.0's, and sign-off's lock holds them. The plan, each change's schedule and
+risks, and its two reviews are in doc/area.rst and doc/design_review.rst (rows A1 to F-m).
+
+- The tracker's two 16-entry position histories moved into unused words of the frame buffer's macro, read
+  through its idle port cycles (384 registers).
+- The synthesis window is applied where the overlap buffer is read, with one multiplier in place of two.
+- The five memory test engines share one sequence; each macro keeps its own compare and failure record.
+- Registers that held no information of their own went: the ROM multipliers' low product bits kept as one carry,
+  the tracker multiplier's constant addend and carry bits, and constant or duplicate bits elsewhere.
+
+From a clean clone of 6ca3f6a beside the folder that holds the lock, `make signoff` built every stage, passed
+every project check and gave SIGNOFF OPEN under both configurations, 30 checks passed each with the record 21 of
+21 and only the mutant bar open, with the top-level timing check of each grade passed (1,885 s); `signoff run
+--release` gave SIGNOFF FAIL on that one item under each configuration, goals 7 of 7 and 6 of 6
+(runs/release-2.1.rst). A first clean clone, of fbe9444, had stopped in the top-level timing check on one
+port's hold in the timing models, which 6ca3f6a lists as open. The commits after 6ca3f6a add records and
+documents only.
+
+Every figure in the tables is from run release-2.1 on a clean clone (DEF SHA-256 34bf4fe5), the whole sign-off
+run of that grade's configuration, unless the run column names another. runs/release-2.1.rst gives setup and
+hold at every corner of both modes at both grades against release 2.0.
+
+### Area
+
+| figure | specification | release 2.1 | release 2.0 | run |
+|---|---|---|---|---|
+| starting utilization | 54% (the floorplan check holds 55.0% at most) | **53.33%** | 57.43% | area-02, `make check-floorplan` |
+| cells at the start (flops at scan twin area, spares) | 635,119 um2 at 54% | 621,880 um2 | 703,127 um2 | area-02 |
+| registers | | 5,624 | 6,446 | area-02 |
+| placed cells after repair at 6.25 ns | | 712,698 um2 | 797,955 um2 | release-2.1 |
+
+| unit (area at the start, um2) | 2.1 | 2.0 |
+|---|---|---|
+| engine with its delay lines | 325,052 | 325,078 |
+| tracker with its histories | 104,547 | 137,823 |
+| synthesis window and overlap-add | 32,690 | 55,848 |
+| window | 30,028 | 34,737 |
+| memory test | 22,025 | 41,143 |
+| detector | 21,470 | 22,439 |
+| spectrogram | 17,620 | 17,912 |
+| register file, handshake, stream units, frame buffer, raw delay, subtractor, sequencer, spares | 68,448 | 68,147 |
+
+The tables by unit are runs/area-02-table.txt and runs/area-01-table.txt (generated by `make area-table`).
+
+### Targets, 160 MHz grade (signoff/sunbird_ric_160.toml)
+
+| target | specification | result | run |
+|---|---|---|---|
+| clk_core, slow corner 1.08 V 125 C | 6.25 ns, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +0.264 ns (2.0: +0.102), extracted, propagated clocks | release-2.1 |
+| hold, every mode and corner | met | +0.104 ns, fast corner (2.0: +0.070) | release-2.1 |
+| pclk | 50 MHz, asynchronous | met in both modes | release-2.1 |
+| scan shift mode | 25 MHz on both clocks | met, setup +3.742 ns; every register on a chain (5,624) | release-2.1, `make scan-check` |
+| throughput, latency | one sample every four cycles; 256 sample periods | 4.0 cycles a sample; 256 min, 256 max, at 6.25 ns | release-2.1, sign-off's bench |
+| slew | a tenth of the period, 0.625 ns | met at every corner | release-2.1 |
+| workload power | 68.5 mW or less | 66.73 mW (2.0: 65.86) | release-2.1 |
+| idle power | 10 mW or less, at 160 MHz | 6.34 mW (2.0: 5.59) | power-idle-07 |
+| static IR drop | 3% a rail | 0.22% (2.6 mV) | release-2.1 |
+| memory test | at speed over APB | 3,589 cycles, 22.4 us | `make -C tests/unit/control both`, `make -C tests/unit/memtest both` |
+
+### Targets, 140 MHz grade (signoff/sunbird_ric.toml)
+
+| target | specification | result | run |
+|---|---|---|---|
+| clk_core, slow corner 1.08 V 125 C | 7.1428 ns, 200 ps setup and 50 ps hold uncertainty, 5% derate | setup +1.157 ns (2.0: +0.995) | release-2.1 |
+| hold, every mode and corner | met | +0.104 ns, fast corner (2.0: +0.070) | release-2.1 |
+| throughput, latency | one sample every four cycles; 256 sample periods | 4.0 cycles a sample; 256 min, 256 max, at 7.1428 ns | release-2.1, sign-off's bench |
+| slew | a tenth of the period, 0.7 ns | met at every corner | release-2.1 |
+| workload power | 60.0 mW or less | 58.46 mW (2.0: 57.70) | release-2.1 |
+| idle power | 10 mW or less | 5.56 mW (2.0: 4.90) | power-idle-08 |
+| static IR drop | 3% a rail | 0.19% (2.3 mV) | release-2.1 |
+| memory test | at speed over APB | 3,589 cycles, 25.6 us | `make -C tests/unit/control both` |
+
+### Held at both grades
+
+| target | specification | result | run |
+|---|---|---|---|
+| outline | 2:1, 54% starting utilization, release 1.x's slot | 2010.96 x 1005.48 um, release 1.0's; 53.33% at the start | release-2.1, area-02 |
+| pins, layers | every pin as release 1.0's LEF; signals on Metal1 to Metal5 | equal (`make check-views`, both grades' folders) | release-2.1 |
+| placement slots | every slotted register within 10 um | all at 0.0 um | `make slot-report` |
+| scan and clock gating | full scan; at least 90% of registers behind a gate | 5,624 scan flops in eight chains; 5,468 of 5,624 (97.2%) gated | `make scan-check`, `make check-clock` |
+| spare cells | 420 in 14 clusters | 420 in 14 clusters, each within 50 um of its centre | `make check-final` |
+| DRC, LVS, antennas | clean, main and extra rules | clean: DRC on the main rules, LVS and antennas in both release runs; the extra rules clean too | release-2.1, drc-extra-06 |
+| clocks | propagated, skew and port skew | clock skew 0.144 ns, port skew 0.126 ns, clock slew 70.1 ps | release-2.1 |
+| size | about 31,000 cells and five macros as placed (estimate) | 33,053 synthesized, 41,984 placed, 420 spares | release-2.1 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | **25 of 30** (open, the same five mutations as release 2.0); control 16 of 20 at 160 MHz, 17 of 20 at 140 MHz; 99.8% lines, 99.2% branches | release-2.1 |
+| hand-off views | LEF, Liberty at each corner and SDC of each grade | views/release-2.1/ (LEF), views/release-2.1/160/ and views/release-2.1/140/ | `make check-views`, `make check-top-timing` |
+
+### Closed
+- Area: the table by unit on release 2.0's netlist (run area-01), a plan reviewed before its RTL with the
+  review's findings fixed, and four changes that together take 81,247 um2 out of the cells at the start (run
+  area-02), in one attempt. The floorplan check counts the starting utilization as the specification does and
+  holds it to 55.0%; it failed on release 2.0's netlist without its pending row, which went once the figure was met.
+- Both grades signed off again on one new layout, every goal met, with power by unit and class against release
+  2.0 (runs/release-2.1.rst). Timing improved at both grades; power rose by 0.87 mW at 160 MHz and 0.76 mW at
+  140 MHz, mostly in the clock tree, whose insertion grew from 1.25 to 1.56 ns at the slow corner.
+- `--record` runs of both configurations on the released layout itself; runs/signoff.csv holds their figures.
+- The worst path at 160 MHz is still the engine's second multiplier tree, now with +0.264 ns; registering the Booth
+  recoding with the stage result was not needed and was not made.
+- runs/release-2.0.rst's energy-a-sample figure is corrected (1.65 nJ; 4,479 nJ was the workload run's energy).
+- A control mutant that survived the top bench (the detector loading its threshold outside a forward start) now
+  fails the tracker unit bench, which drives a random pending set between forward starts.
+
+### Open or limited
+- Mutants over all modules: 25 of 30 caught, the same five mutations as releases 1.1 to 2.0 under new numbers, on
+  the 'tool:' row of signoff/pending; so neither grade passes `signoff run --release`, and release 2.1 is not
+  signed off at the release bars.
+- The top-level timing check finds release 2.1's timing models 60.1 ps pessimistic on `apb_paddr[4]`'s hold at the
+  slow corner (10 ps allowed); it is listed in signoff/pending under its own key and its cause in the models is
+  not found. Every other port agrees within 10 ps.
+- The clock tree's deeper insertion (1.56 against 1.25 ns: the tree builder used buffers alone, where release
+  2.0's tree was mostly inverters) was measured and not investigated; it costs about 1 mW of clock power at
+  160 MHz, inside the goal, and idle power rose by 0.75 mW at 160 MHz and 0.66 mW at 140 MHz.
+- The unit bench changes of this release were written with the RTL they test; the locked top bench is the
+  independent check. The ROM multiplier's split registers are proved by an exhaustive bench, not by equivalence,
+  and a whole-design equivalence proof against release 2.0 ended undecided.
+- As before: the control bench's silicon figures are derived, density is unchecked, the cell count is an
+  estimate, and the idle window's start rests on power-idle-02's flush.
 
 ## Release 2.0
 

@@ -66,6 +66,7 @@ release-2.1      6ca3f6a  release (fails)    +0.264 (c)  0       +0.104  (f)    
 power-idle-07    6ca3f6a  power, idle        n/a         n/a     n/a     n/a        n/a  712,698
 power-idle-08    6ca3f6a  power, idle        n/a         n/a     n/a     n/a        n/a  712,698
 drc-extra-06     fbe9444  DRC, extra rules   n/a         n/a     n/a     n/a        0    712,698
+cts-01           6d303a9  clock tree, power  n/a         n/a     n/a     n/a        n/a  712,698
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -99,6 +100,8 @@ netlist and of release 2.1's four changes, one at a time and together, the latte
 mut-103 planted the detector's control mutant 103 in a copy of the RTL for the tracker unit bench (*Verification*,
 Mutants of release 2.1). Run release-2.1 rebuilt the layout from a clean clone and signed it off under both
 configurations; power-idle-07, power-idle-08 and drc-extra-06 measured the same layout (runs/release-2.1.rst).
+Run cts-01 measured the clock trees of the release 2.1 and 2.0 layouts by level and found why the tree builder
+left out inverters at release 2.1 (runs/cts-01.rst).
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.

@@ -6,7 +6,7 @@ CLOCK_PORTS = clk_core pclk
 # Least share of registers behind a clock gate, in percent (Sunbird-RIC specification, Clock gating)
 GATED_SHARE_MIN = 90
 
-.PHONY: layout-checks slot-report check-final check-clock area-table
+.PHONY: layout-checks slot-report check-final check-clock area-table clock-tree-table
 
 layout-checks: slot-report check-final check-clock
 
@@ -34,3 +34,16 @@ AREA_LEFS = $(SC_LEF) $(MACRO_LEFS)
 area-table: $(NETLIST) $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/area_table.py --netlist $(NETLIST) --layout-netlist $(FLOW_DIR)/final.v --lef $(AREA_LEFS) \
 	  --settings flow/settings.mk --floorplan-def $(FLOW_DIR)/1_floorplan.def --out $(FLOW_DIR)/reports/area_table.txt
+
+# CLOCK TREE TABLE
+# The clock trees of a routed layout by level from the port, with the power of each level in a workload and an
+# idle sign-off run of that layout. The trees' power must sum to the workload run's clock_power_mw within 1%.
+CLOCK_TREE_GRADE ?= 160
+CLOCK_TREE_DEF ?= $(FLOW_DIR)/final.def
+CLOCK_TREE_RUN ?= build/signoff/$(SIGNOFF_NAME_$(CLOCK_TREE_GRADE))
+CLOCK_TREE_IDLE_RUN ?= build/signoff/power_idle_$(CLOCK_TREE_GRADE)
+CLOCK_TREE_SPEF ?= $(CLOCK_TREE_RUN)/parasitics/typ_1p20V_25C.spef
+
+clock-tree-table: $(CLOCK_TREE_DEF)
+	$(PYTHON) scripts/clock_tree_table.py --settings flow/settings.mk --def $(CLOCK_TREE_DEF) --run $(CLOCK_TREE_RUN) \
+	  $(if $(CLOCK_TREE_IDLE_RUN),--idle-run $(CLOCK_TREE_IDLE_RUN)) $(if $(CLOCK_TREE_SPEF),--spef $(CLOCK_TREE_SPEF))

@@ -794,6 +794,11 @@ Timing models:
 - The SDC behind the models is a copy of the committed one without the ``set_driving_cell`` lines
   (``$(FLOW_DIR)/timing_model_sdc/``). With the driver left in, the driver of the clock port would be counted
   into every arc.
+- The router times each input of a gate alone in these sessions, as sign-off does. By default it takes two
+  inputs that carry one signal, such as a bit and its inverse, as switching together, and shortens the early
+  edge. Release 2.1's models were written that way and gave ``apb_paddr[4]`` 52.5 ps less hold slack than flat
+  timing at the slow corner, through one ``sg13g2_a221oi_1`` that takes the bit and its inverse (run
+  top-timing-01).
 - The models are of the functional mode. Ports that no path of that mode reaches have no arc: ``scan_en`` and
   ``test_mode``, which are held at 0, and the unread inputs ``s_axis_tdata[15:12]``, ``s_axis_tdata[31:28]``
   and ``apb_pwdata[31:19]``. Each arc keeps its early values in a second group with an ``sdf_cond``, and each

@@ -239,6 +239,7 @@ $(FLOW_DIR)/reports/routed_units.png: $(FLOW_DIR)/stamps/picture_units
 # folder of the grade's own that also holds copies of the layout views, so that each folder is whole. Each timing
 # model is written in a session of its own, with only its corner's libraries loaded, from copies of the SDC
 # without set_driving_cell, because the model would otherwise count the driver of the clock port into every arc.
+# The router times each input of a gate alone in these sessions, as sign-off does (PNR_MODEL_SETTINGS).
 VIEWS_LAYOUT_DIR = $(FLOW_DIR)/views
 MODEL_SDC_DIR = $(FLOW_DIR)/timing_model_sdc
 # Speed grades and their functional clk_core periods. The layout is closed at the first.
@@ -275,11 +276,14 @@ define views_grade
 	mkdir -p $(FLOW_DIR)/views_$(1)
 	cd $(VIEWS_LAYOUT_DIR) && cp $$(ls | grep -v '^manifest\.') $(FLOW_ROOT)/$(FLOW_DIR)/views_$(1)/
 	$(call run_stage,views_$(1)_slow,VIEW=timing VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" \
-	  VIEW_SDC=$(MODEL_SDC_DIR)/$(notdir $(SDC_FILE)) $(call view_env,$(1)) $(PNR),flow/views.tcl)
+	  VIEW_SDC=$(MODEL_SDC_DIR)/$(notdir $(SDC_FILE)) MODEL_SETTINGS=$(PNR_MODEL_SETTINGS) $(call view_env,$(1)) \
+	  $(PNR),flow/views.tcl)
 	$(call run_stage,views_$(1)_typical,VIEW=timing VIEW_CORNER=typical VIEW_LIBS="$(VIEW_LIBS_typical)" \
-	  VIEW_SDC=$(MODEL_SDC_DIR)/$(notdir $(SDC_FILE)) $(call view_env,$(1)) $(PNR),flow/views.tcl)
+	  VIEW_SDC=$(MODEL_SDC_DIR)/$(notdir $(SDC_FILE)) MODEL_SETTINGS=$(PNR_MODEL_SETTINGS) $(call view_env,$(1)) \
+	  $(PNR),flow/views.tcl)
 	$(call run_stage,views_$(1)_fast,VIEW=timing VIEW_CORNER=fast VIEW_LIBS="$(VIEW_LIBS_fast)" \
-	  VIEW_SDC=$(MODEL_SDC_DIR)/$(notdir $(SDC_FILE)) $(call view_env,$(1)) $(PNR),flow/views.tcl)
+	  VIEW_SDC=$(MODEL_SDC_DIR)/$(notdir $(SDC_FILE)) MODEL_SETTINGS=$(PNR_MODEL_SETTINGS) $(call view_env,$(1)) \
+	  $(PNR),flow/views.tcl)
 	$(call run_stage,views_$(1)_sdc_func,VIEW=sdc VIEW_MODE=func VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" \
 	  VIEW_SDC=flow/sunbird_ric_func.sdc $(call view_env,$(1)) $(PNR),flow/views.tcl)
 	$(call run_stage,views_$(1)_sdc_shift,VIEW=sdc VIEW_MODE=shift VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" \
@@ -331,7 +335,7 @@ $(FLOW_DIR)/reports/slot_report.txt: $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/b
 
 $(FLOW_DIR)/stamps/views: $(FLOW_DIR)/stamps/views_recipe $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v \
                           $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/slot_report.txt \
-                          $(SDC_INPUTS) flow/views.tcl flow/bitslice.tcl FORCE
+                          $(SDC_INPUTS) flow/views.tcl $(PNR_MODEL_SETTINGS) flow/bitslice.tcl FORCE
 	$(call stamp,$(call section_settings,COMMON) VIEW_LIBS_slow VIEW_LIBS_typical VIEW_LIBS_fast RCX_RULES FILL_CELLS \
 	  SPEF_CAPACITANCE_slow SPEF_CAPACITANCE_fast VIEW_GRADES $(foreach grade,$(VIEW_GRADES),VIEW_PERIOD_$(grade)) \
 	  RELEASE_VIEWS)
@@ -364,8 +368,8 @@ check-views-grade: $(VIEWS_MANIFEST)
 # The top-level check times the block's model in a one-instance top against flat timing at each corner, with
 # the committed SDC and with the copy behind the models. With SIGNOFF_RUN naming a sign-off run of the same
 # layout, the flat port slacks are held to its figures too.
-# A model is held to flat timing within 10 ps at every port: its tables are interpolated, and at the slow corner
-# it reads the input stream's hold up to 8 ps pessimistic. Flat timing is held to sign-off within 5 ps.
+# A model is held to flat timing within 10 ps at every port, since its tables are interpolated. Flat timing is
+# held to sign-off within 5 ps.
 TOP_TIMING_TOLERANCE = 0.010
 # Each clock port meets a buffer beside its pin, so the clock-port term of the committed SDC stays small.
 CLOCK_PORT_TERM_LIMIT = 0.005

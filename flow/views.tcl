@@ -115,6 +115,8 @@ if {$view eq "sdc"} {
 
 # TIMING MODEL
 # VIEW_SDC holds no set_driving_cell here, or the driver of the clock port would be counted into every arc.
+# MODEL_SETTINGS holds the router's own settings, so that the model times every path as sign-off does.
+source $::env(MODEL_SETTINGS)
 set lib $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib
 replace_header $lib "/*" " */"

@@ -67,6 +67,7 @@ power-idle-07    6ca3f6a  power, idle        n/a         n/a     n/a     n/a    
 power-idle-08    6ca3f6a  power, idle        n/a         n/a     n/a     n/a        n/a  712,698
 drc-extra-06     fbe9444  DRC, extra rules   n/a         n/a     n/a     n/a        0    712,698
 cts-01           6d303a9  clock tree, power  n/a         n/a     n/a     n/a        n/a  712,698
+top-timing-01    (m)      views, top timing  n/a         n/a     n/a     n/a        n/a  712,698
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -102,6 +103,8 @@ Mutants of release 2.1). Run release-2.1 rebuilt the layout from a clean clone a
 configurations; power-idle-07, power-idle-08 and drc-extra-06 measured the same layout (runs/release-2.1.rst).
 Run cts-01 measured the clock trees of the release 2.1 and 2.0 layouts by level and found why the tree builder
 left out inverters at release 2.1 (runs/cts-01.rst).
+Run top-timing-01 found why the models gave ``apb_paddr[4]`` less hold slack than flat timing, and rebuilt the
+views of the release layout with the fix (runs/top-timing-01.rst).
 
 (a) ideal clocks and wires by fanout, before any repair.
 (b) global-route estimate made by the placed report; no detailed routing yet.
@@ -116,3 +119,4 @@ left out inverters at release 2.1 (runs/cts-01.rst).
 (j) rebuilt at 597cf0c with ``SYNTH_CORE_PERIOD=6.25``.
 (k) cells at the start (flops at their scan twins' area, and the spare cells), not placed area; 797,955 um2 placed.
 (l) the flow's own timing at the slow corner with extracted parasitics, at a period of 6.25 ns.
+(m) 6d303a9 with the timing models' settings of the next commit (runs/top-timing-01.rst).

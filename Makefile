@@ -99,14 +99,16 @@ clean:
 
 # PICTURES FOR THE README
 # doc/images/ holds generated pictures: the placed and the routed layout of the report stages, at a small size,
-# the congestion map of the global routes, and the routed layout with its cells shaded by unit.
+# the congestion map of the global routes, the routed layout with its cells shaded by unit, and the clk_core tree
+# over the floorplan.
 doc-picture: $(FLOW_DIR)/reports/placed_timing.rpt $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/global_route.png \
-             $(FLOW_DIR)/reports/routed_units.png
+             $(FLOW_DIR)/reports/routed_units.png $(FLOW_DIR)/reports/clock_tree.png
 	mkdir -p doc/images
 	cp $(FLOW_DIR)/reports/placed_small.png doc/images/placed.png
 	cp $(FLOW_DIR)/reports/final_small.png doc/images/routed.png
 	cp $(FLOW_DIR)/reports/global_route_congestion_small.png doc/images/congestion.png
 	cp $(FLOW_DIR)/reports/routed_units.png doc/images/routed_units.png
+	cp $(FLOW_DIR)/reports/clock_tree.png doc/images/clock_tree.png
 
 # FOLD OF RELEASE 1.3
 # Release 1.3 held its changes as patches to a copy. The commit that folded them into the source is compared file

@@ -231,6 +231,15 @@ $(FLOW_DIR)/reports/routed_units.png: $(FLOW_DIR)/stamps/picture_units
 	$(call run_stage,picture_units,$(KLAYOUT_PYTHON),scripts/unit_picture.py --settings flow/settings.mk \
 	  --def $(FLOW_DIR)/final.def --out $@ --width $(UNIT_IMAGE_WIDTH) --pins $(UNIT_PICTURE_PINS))
 
+# The memory clock's tree, drawn over the floorplan the same way
+$(FLOW_DIR)/stamps/picture_clock: $(FLOW_DIR)/final.def scripts/clock_picture.py scripts/check_clock.py \
+                                  scripts/check_floorplan.py FORCE
+	$(call stamp,$(call section_settings,COMMON) $(call section_settings,REPORT) MEMORY_CLOCK)
+
+$(FLOW_DIR)/reports/clock_tree.png: $(FLOW_DIR)/stamps/picture_clock
+	$(call run_stage,picture_clock,$(KLAYOUT_PYTHON),scripts/clock_picture.py --settings flow/settings.mk \
+	  --def $(FLOW_DIR)/final.def --clock $(MEMORY_CLOCK) --out $@ --width $(IMAGE_WIDTH))
+
 .PHONY: flow-cts flow-global-route flow-detail-route flow-finish flow-paths
 
 # VIEWS

@@ -122,12 +122,33 @@ export UNIT_IMAGE_WIDTH = 1200
 export FAST_LIB_FILES = $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(IHP_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
                         $(IHP_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+# Register tree, derived in the floorplan note (Clock tree): an H of inverters on the upper layers to a tap at the
+# centre of each column group and one at the control area, the tree builder's inverters below each tap, leaves of
+# eight at 0.15 ns of slow-corner slew and 150 um, and delay where the builder leaves a branch early
+export CTS_COLUMN_GROUPS = 4
+export CTS_TOP_CELL = sg13g2_inv_16
+export CTS_TOP_LAYERS = Metal4-Metal5
+export CTS_TAP_INPUT_CELLS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+export CTS_CELLS = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_1 sg13g2_buf_2
 export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 150
+export CTS_MAX_SLEW = 0.15
 export CTS_CLOCK_GATE = sg13g2_slgcp_1
 export CTS_SMALL_CLOCK_BUFFER = sg13g2_buf_4
+export CTS_UNGATED_LEAF_CELL = sg13g2_buf_4
+export CTS_DISTRIBUTION_CELLS = sg13g2_buf_4 sg13g2_buf_8
+# Cells of delay with their slow-corner delay in ns, longest first
+export CTS_PAD_CELLS_BEHIND = sg13g2_dlygate4sd3_1:0.60 sg13g2_dlygate4sd1_1:0.20 sg13g2_buf_2:0.09
+export CTS_PAD_CELLS_FRONT = sg13g2_dlygate4sd3_1:0.60 sg13g2_dlygate4sd1_1:0.20 sg13g2_buf_2:0.09
+export CTS_TAP_PAD_CELLS = sg13g2_buf_4:0.11 sg13g2_buf_16:0.06
+export CTS_PAD_OVERSHOOT = 0.03
+export CTS_PAD_ROUNDS = 12
+export CTS_TAP_TOLERANCE = 0.02
+export CTS_GATE_SLACK_MARGIN = 0.3
+# Memory branches
 export MEMORY_CLOCK = clk_core
-export MEMORY_CLOCK_BUFFER = sg13g2_buf_16
-export MEMORY_CLOCK_REACH = 550
+export MEMORY_CLOCK_BUFFER = sg13g2_buf_8
+export MEMORY_CLOCK_REACH = 900
 export APB_CLOCK = pclk
 export APB_CLOCK_BUFFER = sg13g2_buf_16
 export SETUP_SLACK_MARGIN = 0.2
@@ -155,3 +176,14 @@ export GDS_FILES = $(IHP_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                    $(IHP_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
                    $(IHP_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 export GDS_ALLOW_EMPTY = RM_IHPSG13_[12]P_BITKIT_.*
+
+# CLOCK CHECK
+# Loads and slow-corner slew of every clk_core tree net, and the lead of each memory's clock over its own
+# registers as a window at each corner (instance:corner:low:high, ns), derived in the floorplan note (Clock tree)
+export CTS_NET_LOADS_MAX = 8
+export CTS_NET_SLEW_MAX = 0.40
+export MEMORY_LEAD_WINDOWS = *u_frame_ram*:slow:0.61:2.20 *u_frame_ram*:fast:0.41:1.75 \
+                             *u_overlap_ram*:slow:0.74:2.20 *u_overlap_ram*:fast:0.43:1.75 \
+                             *u_delay_ram*:slow:0.34:2.20 *u_delay_ram*:fast:0.25:1.75 \
+                             *u_spectrum_ram0*:slow:0.63:2.20 *u_spectrum_ram0*:fast:0.36:1.75 \
+                             *u_spectrum_ram1*:slow:0.78:2.20 *u_spectrum_ram1*:fast:0.43:1.75

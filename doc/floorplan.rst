@@ -357,10 +357,18 @@ measure. ``make layout-checks`` runs all three, and each has a target of its own
   by a tie cell of their cluster. They are counted on a line of their own and left out of the gated share. The
   check fails on a routed DEF with the clock of ``spare_0_flop_0`` moved onto ``clk_core`` (one spare on a tree,
   and the reports then time one register fewer than the layout has) and on one with the clock of an APB
-  register left open (one register off every tree). Every net of the ``clk_core`` tree may drive at most eight
-  loads. Every memory clock pin must hang on a branch that leaves
-  the register tree at the clock port and passes fewer stages than any register path, and the final reports
-  must show it ahead of the mean register arrival at both corners. The ``pclk`` tree must share no cell with
+  register left open (one register off every tree). Every net of the ``clk_core`` tree may drive at most
+  ``CTS_NET_LOADS_MAX`` loads, counted in the DEF, and the final slow report gives each of those nets with the
+  worst slew at its loads, which may not exceed ``CTS_NET_SLEW_MAX``. A tree net without a line, or a line for a
+  net outside the tree, fails the check. Every memory clock pin must hang on the ``clk_core`` tree. For each
+  memory port the final reports give, at both corners, the arrival of its clock pin and of its own registers:
+  those that launch into its driven inputs and those that capture its read data, found through the timer's
+  fan-in and fan-out with ``scan_en`` held at 0. The BIST clock pin shares its port's line. The least launch
+  and capture lead must reach the low end of the macro's window in ``MEMORY_LEAD_WINDOWS`` and the greatest
+  launch lead must stay under its high end, and a port without a window fails. The lead over the mean register
+  arrival is still printed, for the records. ``make check-clock-fails`` shows the check failing on a copy of
+  the DEF with one leaf net a load past its limit, on a slow report with one net's slew 1 ps past its limit
+  and on one with a port's lead 1 ps under its window. The ``pclk`` tree must share no cell with
   the ``clk_core`` tree and stay, with its registers, in the north-west quarter of the die. A missing report, a
   report of another stage or corner, a missing clock or memory line, or a register count that differs from
   the DEF fails the check. Insertion delay and skew are reported, not judged, because sign-off holds the skew

@@ -1,12 +1,13 @@
 # LAYOUT CHECKS
 # Targets that sign-off does not measure, held on the routed layout and its stage reports.
 SLOT_DISTANCE_LIMIT = 10
-CLOCK_FANOUT_LIMIT = 8
 CLOCK_PORTS = clk_core pclk
+# The clock check takes its tree limits and lead windows from the flow settings.
+CLOCK_SETTINGS ?= flow/settings.mk
 # Least share of registers behind a clock gate, in percent (Sunbird-RIC specification, Clock gating)
 GATED_SHARE_MIN = 90
 
-.PHONY: layout-checks slot-report check-final check-clock area-table clock-tree-table
+.PHONY: layout-checks slot-report check-final check-clock check-clock-fails area-table clock-tree-table
 
 layout-checks: slot-report check-final check-clock
 
@@ -20,11 +21,45 @@ check-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/1_floorplan.def
 	  --def $(FLOW_DIR)/final.def --stage routed
 
 # One pattern rule writes both corners' reports, and naming both here would run it twice.
+CLOCK_CHECK = $(PYTHON) scripts/check_clock.py --settings $(CLOCK_SETTINGS) --clocks $(CLOCK_PORTS) \
+              --gated-share-min $(GATED_SHARE_MIN)
+
 check-clock: $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/final_slow.rpt
-	$(PYTHON) scripts/check_clock.py --settings flow/settings.mk --def $(FLOW_DIR)/final.def \
-	  --clocks $(CLOCK_PORTS) --fanout $(CLOCK_FANOUT_LIMIT) \
-	  --slow $(FLOW_DIR)/reports/final_slow.rpt --fast $(FLOW_DIR)/reports/final_fast.rpt \
-	  --gated-share-min $(GATED_SHARE_MIN)
+	$(CLOCK_CHECK) --def $(FLOW_DIR)/final.def --slow $(FLOW_DIR)/reports/final_slow.rpt \
+	  --fast $(FLOW_DIR)/reports/final_fast.rpt
+
+# CLOCK CHECK ON DOCTORED INPUTS
+# The check must fail on a copy of the layout with one tree net a load past its limit, on a slow report with one
+# tree net's slew 1 ps past its limit, and on one with a memory port's launch lead 1 ps under its window. Each run
+# must exit 1 and print the failure that the doctored input asks for.
+CLOCK_FAILS_DIR = $(FLOW_DIR)/clock_check_fails
+CLOCK_DOCTOR = $(PYTHON) scripts/clock_check_doctor.py --settings $(CLOCK_SETTINGS)
+
+define clock_check_fails
+	$(CLOCK_CHECK) $(2) > $(CLOCK_FAILS_DIR)/$(1).log; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -Eq -f $(CLOCK_FAILS_DIR)/$(1).expect $(CLOCK_FAILS_DIR)/$(1).log; then \
+	  echo "check-clock-fails: $(1) gave exit $$status without a line matching $$(cat $(CLOCK_FAILS_DIR)/$(1).expect)"; \
+	  exit 1; \
+	fi; \
+	echo "check-clock-fails: $(1) failed as expected"; \
+	grep -E -f $(CLOCK_FAILS_DIR)/$(1).expect $(CLOCK_FAILS_DIR)/$(1).log
+endef
+
+check-clock-fails: $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/final_slow.rpt
+	rm -rf $(CLOCK_FAILS_DIR)
+	mkdir -p $(CLOCK_FAILS_DIR)
+	$(CLOCK_DOCTOR) loads --in $(FLOW_DIR)/final.def --out $(CLOCK_FAILS_DIR)/loads.def \
+	  --expect $(CLOCK_FAILS_DIR)/loads.expect
+	$(CLOCK_DOCTOR) slew --in $(FLOW_DIR)/reports/final_slow.rpt --out $(CLOCK_FAILS_DIR)/slew_slow.rpt \
+	  --expect $(CLOCK_FAILS_DIR)/slew.expect
+	$(CLOCK_DOCTOR) lead --in $(FLOW_DIR)/reports/final_slow.rpt --out $(CLOCK_FAILS_DIR)/lead_slow.rpt \
+	  --expect $(CLOCK_FAILS_DIR)/lead.expect
+	$(call clock_check_fails,loads,--def $(CLOCK_FAILS_DIR)/loads.def --slow $(FLOW_DIR)/reports/final_slow.rpt \
+	  --fast $(FLOW_DIR)/reports/final_fast.rpt)
+	$(call clock_check_fails,slew,--def $(FLOW_DIR)/final.def --slow $(CLOCK_FAILS_DIR)/slew_slow.rpt \
+	  --fast $(FLOW_DIR)/reports/final_fast.rpt)
+	$(call clock_check_fails,lead,--def $(FLOW_DIR)/final.def --slow $(CLOCK_FAILS_DIR)/lead_slow.rpt \
+	  --fast $(FLOW_DIR)/reports/final_fast.rpt)
 
 # AREA TABLE
 # Area of every unit of the synthesized netlist, split into registers, clock gates and logic, beside the area of

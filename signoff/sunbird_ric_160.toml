@@ -161,19 +161,31 @@ figure = "period_ns"                # the 160 MHz grade's clk_core period
 max = 6.25
 
 [[goal]]
-figure = "power_mw"                 # workload power at 160 MHz: 60 mW at 35 MSPS held as 1.71 nJ a sample
-max = 68.5
+figure = "power_mw"                 # workload power at 160 MHz, release 2.2's target (release 2.1: 66.73)
+max = 65.0
+
+[[goal]]
+figure = "clock_power_mw"           # clock trees in the workload at 160 MHz, 1.50 uW a register (release 2.1: 10.73)
+max = 8.5
+
+[[goal]]
+figure = "clock_skew_ns"            # no worse than release 2.1
+max = 0.144
+
+[[goal]]
+figure = "clock_latency_ns"         # mean clk_core insertion at the slow corner, no more than release 2.1's
+max = 1.564
 
 # HAND-OFF VIEWS
 # make views-commit copies these from the views that make views builds.
 [[rebuilt]]
-committed = "views/release-2.1/sunbird_ric.lef"
+committed = "views/release-2.2/sunbird_ric.lef"
 built = "build/flow/views_160/sunbird_ric.lef"
 
 [[rebuilt]]
-committed = "views/release-2.1/160/*.lib"
+committed = "views/release-2.2/160/*.lib"
 built = "build/flow/views_160/*.lib"
 
 [[rebuilt]]
-committed = "views/release-2.1/160/*.sdc"
+committed = "views/release-2.2/160/*.sdc"
 built = "build/flow/views_160/*.sdc"

@@ -57,5 +57,5 @@ to_ns = "idle_end_ns"
 
 # GOALS
 [[goal]]
-figure = "power_mw"                 # idle power at 160 MHz, in the idle run of make power-idle-160
-max = 10.0
+figure = "power_mw"                 # idle power at 160 MHz, in the idle run of make power-idle-160 (release 2.1: 6.34)
+max = 5.6

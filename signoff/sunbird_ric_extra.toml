@@ -58,5 +58,5 @@ extra_rules = true
 
 # GOALS
 [[goal]]
-figure = "power_mw"                 # idle power at 140 MHz, in the idle run of make power-idle-140
-max = 10.0
+figure = "power_mw"                 # idle power at 140 MHz, in the idle run of make power-idle-140 (release 2.1: 5.56)
+max = 4.95

@@ -182,8 +182,8 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_[12]P_BITKIT_.*
 # registers as a window at each corner (instance:corner:low:high, ns), derived in the floorplan note (Clock tree)
 export CTS_NET_LOADS_MAX = 8
 export CTS_NET_SLEW_MAX = 0.40
-export MEMORY_LEAD_WINDOWS = *u_frame_ram*:slow:0.61:2.20 *u_frame_ram*:fast:0.41:1.75 \
-                             *u_overlap_ram*:slow:0.74:2.20 *u_overlap_ram*:fast:0.43:1.75 \
-                             *u_delay_ram*:slow:0.34:2.20 *u_delay_ram*:fast:0.25:1.75 \
-                             *u_spectrum_ram0*:slow:0.63:2.20 *u_spectrum_ram0*:fast:0.36:1.75 \
-                             *u_spectrum_ram1*:slow:0.78:2.20 *u_spectrum_ram1*:fast:0.43:1.75
+export MEMORY_LEAD_WINDOWS = *u_frame_ram*:slow:0.70:2.20 *u_frame_ram*:fast:0.43:1.70 \
+                             *u_overlap_ram*:slow:0.82:2.20 *u_overlap_ram*:fast:0.47:1.70 \
+                             *u_delay_ram*:slow:0.43:2.20 *u_delay_ram*:fast:0.30:1.70 \
+                             *u_spectrum_ram0*:slow:0.77:2.20 *u_spectrum_ram0*:fast:0.43:1.70 \
+                             *u_spectrum_ram1*:slow:0.89:2.20 *u_spectrum_ram1*:fast:0.47:1.70

@@ -153,7 +153,8 @@ sg13g2_antennanp
 sg13g2_lgcp_1                          a clock gate without a test enable. Every gate must take scan_en on SCE,
                                        so gates are sg13g2_slgcp_1 behind ``ric_clock_gate`` only.
 sg13g2_sdf*                            scan flops, which the layout flow puts in place of the plain flops
-sg13g2_dlygate4sd*                     delay cells, left for hold repair after the clock tree
+sg13g2_dlygate4sd*                     delay cells, left for hold repair and for the clock tree's delay
+                                       behind and in front of early gates (*Floorplan*, Clock tree)
 sg13g2_dlh*, sg13g2_dll*               latches, which the design has none of. The layout flow may still place
                                        lockup latches between chains.
 sg13g2_ebufn_*, sg13g2_einvn_*         three-state drivers, which the design has none of

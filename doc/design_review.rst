@@ -13,7 +13,8 @@ findings that release 1.4 covers, and R2, R5 and R-m3 to R-m5 for those of relea
 the stage budget, the closure gap, the power margin and the equivalence entries. Rows A1 to A3 and A-m1 to A-m5
 come from the review of the release 2.1 plan for area recovery, and rows F1 to F3 and F-m from a second review
 of the same plan, held on the plan as written in the area note (*Area recovery*) before its RTL, by a reader with
-no part in it. Rows C1 and C2 come from a review of the frozen design, which worked cases
+no part in it. Rows K1 to K4 and K-m come from the review of the release 2.2 plan for the register clock tree.
+Rows C1 and C2 come from a review of the frozen design, which worked cases
 through the tracker rules, and they are the reason for the tracker's change after the RTL freeze.
 Every fix is in the specification, and each row names the check that covers it: a testbench run by its ``+test``
 name, a unit test by its make target, or the model check (``make model-check``).
@@ -433,6 +434,48 @@ name, a unit test by its make target, or the model check (``make model-check``).
      - each taken in the area note and the RTL
      - the area note; the frame buffer's restated assertions in every simulation
      - pass
+   * - K1. The memory lead window had the wrong upper end: a larger lead helps the memories' input hold as
+       much as the read capture, and A_ADDR hold of 0.85 to 0.94 ns at the slow corner against a clock-to-Q of
+       0.30 ns needs about 0.7 ns of lead, so a register mean of 1.25 ns leaves ``u_delay_ram`` short on every
+       driven input
+     - high
+     - both low ends come from input hold (with the flow's 0.15 ns memory margin) and read capture at both
+       corners, measured against each port's own launch and capture registers; the high end from input setup
+       and the capture's hold; the fixed insertion target is dropped and the insertion derived from the window
+       (*Floorplan*, Clock tree)
+     - ``make check-clock`` at both corners; run cts-06 and the release runs
+     - pass for the windows; the insertion, 1.807 ns against the derived 1.60, is open
+   * - K2. The workload target restated the tree target, and the tree target was looser than release 2.0's:
+       66.732 − (10.73 − 9.0) = 65.002 mW misses 65.0, and 9.0 mW is 1.60 uW a register
+     - medium
+     - tree power at most 8.5 mW (1.50 uW a register at 5,624 registers), and the 65.0 mW workload target
+       written as a budget with lines for the tree, the hold delay cells and repair
+     - sign-off's goals ``clock_power_mw`` and ``power_mw``; the budget in *Floorplan*, Clock tree
+     - workload pass (64.70 mW); tree open at 8.90 mW
+   * - K3. A trunk south and then east skews its taps by 0.37 to 0.55 ns, while paths join both ends, and
+       padding the west taps adds 0.2 to 0.4 ns above the gates
+     - medium
+     - a trunk to the band's centre and an H of equal arms and stages to taps at the four column groups and the
+       control area; the skew between taps and the delay in front of them budgeted in the floorplan note
+     - the clock tree stage's tap figures; sign-off's clock skew
+     - taps within 0.04 ns at the tree stage; sign-off skew 0.215 ns against 0.144 is open
+   * - K4. The clock check's stage rule fails the planned tree: a tap beside the root puts a gated register at
+       stage 4 and an ungated one at stage 3, while ``u_delay_ram``'s branch has 4
+     - medium
+     - the stage and eight-load rules replaced by derived limits (eight loads and 0.40 ns of slow-corner slew a
+       net) and each memory port's timed lead inside its window at both corners
+     - ``make check-clock``, and ``make check-clock-fails`` on a DEF and reports doctored past each limit
+     - pass
+   * - K-m. Minor points: the 140 MHz idle target (4.95 mW, not 4.9); skew and insertion as sign-off's figures;
+       the gates' enable paths with a gate at its tap; the read capture's low end at today's leaf slew; the
+       lead printed for ``clk_core`` alone
+     - low
+     - each taken: the goals of both idle configurations; the goals read sign-off's figures; delay behind a gate
+       only where its enable keeps 0.3 ns, and the enable slacks in the clock check's gate table; the leaf slew
+       aim of 0.15 ns, with the capture setup slack of 0.91 ns or more at the slow corner; ``pclk`` clocks no
+       memory
+     - ``make power-idle``; ``make check-clock``; the release runs
+     - idle power open at both grades; the rest pass
 
 The stream unit bench of S5 first compared the design with an instance whose ``scan_en`` was 1, which also
 opened the gates that serve as load enables, so it failed at some seeds for a reason in the test. Its

@@ -201,6 +201,168 @@ Metal5 band straps lie midway between two rails, because a strap over a rail of 
 rail off from its via stacks along the whole row. Both VDD! and VDDARRAY! of the memories join VDD. The grid is
 checked for open shapes after it is built and again once the cells are legal.
 
+Clock tree
+----------
+
+``clk_core`` clocks 5,350 registers behind 49 clock gates (``sg13g2_slgcp_1``) and 149 ungated registers, and the
+clock pins of the five memories. The memories hang on branches of their own from a buffer beside the port. The
+registers hang on a tree in three parts: a top level that the clock tree script places and connects, the tree
+builder's trees below five taps, and the script's own clusters for the ungated registers. ``pclk`` keeps its
+own small tree in the north-west, built by the tree builder from its port with a buffer beside the pin.
+
+Top level
+~~~~~~~~~
+
+The port is on the north edge at x 578 um, and the band between the memory rows runs from y 154.5 to 851.0 um,
+so its centre is at (1005.4, 502.7) um. A trunk straight south and then east would reach an east tap about
+0.4 ns after the tap at the turn, while paths join both ends. The top level is therefore balanced:
+
+================  ===========================  ==============================================
+stage             place (um)                   drives
+================  ===========================  ==============================================
+root              beside the port              trunk of 902 um to the band centre
+centre            1005.4, 502.7                two arms of 500 um, east and west
+arm               505.4 and 1505.4, 502.7      branches of 250 um east and west, and north
+tap input         at each tap                  the tap inverter, through any delay in front
+tap               255, 755, 1255, 1755 at      the tree builder's tree of the column group,
+                  y 502.7, and 505.4, 752.7    or of the tracker and control area
+================  ===========================  ==============================================
+
+The four column groups are the four quarters of the core width, so the arms are a quarter of the core and the
+branches an eighth. The control tap stands one branch north of the west arm, over the tracker, the crossing
+registers and the memory test control. Every path from the port to a tap passes three ``sg13g2_inv_16``, a
+``sg13g2_buf_4`` at the tap's input and the tap's own ``sg13g2_inv_16``, and 1,652 um of wire. These nets are
+routed on Metal4 and Metal5 (``CTS_TOP_LAYERS``), at 0.63 and 0.68 ohm a micron against 1.5 to 2.5 on the lower
+layers. In the release layout the taps' inputs arrive at 0.57 to 0.63 ns at the slow corner, and the taps'
+outputs at 0.68 to 1.34 ns with the delay put in front of them.
+
+Gates and taps
+~~~~~~~~~~~~~~
+
+Each gate hangs on the tap nearest the centre of its registers, and each ungated register on its own nearest
+tap (run cts-06):
+
+=====================  =====  =====================  ==================  ====================================
+tap                    gates  registers behind them  ungated registers   largest gates
+=====================  =====  =====================  ==================  ====================================
+west column group      9      2,225                  42                  FFT stage 1 (1,026), tracker (886)
+second column group    15     1,504                  43                  FFT stage 2 (556), multiplier 1 (226)
+third column group     5      528                    15                  multiplier 2 (238), FFT stage 4 (208)
+east column group      14     711                    40                  FFT stage 5 (132), overlap-add (130)
+control area           6      233                    9                   status transfer (85)
+=====================  =====  =====================  ==================  ====================================
+
+Three gates span two column groups: the ridge detector's (x 565 to 1,232 um), the spectrogram's write gate
+(834 to 1,322 um) and the capture gates, each of which runs along its memory's pin edge for about 700 um. Each
+hangs on one tap, and the builder's tree below it crosses into the next group once. None was split, since no
+report of this release calls for it: the split would save wire below one gate and change the RTL.
+
+Below the taps
+~~~~~~~~~~~~~~
+
+The tree builder builds each tap's tree as a clock of its own, so that it balances through the gates
+(``CTS_CELLS``): inverters ``sg13g2_inv_2``, ``inv_4`` and ``inv_8``, and ``sg13g2_buf_1`` and ``buf_2`` where a
+branch needs a stage of the other polarity. An inverter stage costs less than a buffer's two (6 fJ against 19 fJ
+a transition for the size 4 cells in the typical library), though its input is three times larger. The
+library's fanout limit of 8, which sign-off holds on clocks too, sets the leaf cluster at 8 registers, 23.5 fF of
+clock pins. At the slow corner an ``inv_2`` reaches a 0.157 ns transition at 45 fF and an ``inv_4`` 0.115 ns at
+60 fF, so a slew aim of 0.15 ns at the registers (``CTS_MAX_SLEW``, about 0.1 ns at the typical corner, under
+sign-off's 150 ps) lets an ``inv_2`` drive a full leaf and some 20 fF of wire, about 140 um. The cluster diameter
+is 150 um.
+
+The builder balances a small gate against the large ones by a chain of buffers in front of the gate, which
+switches while the gate is closed too. The script takes each such chain out and puts its delay back behind the
+gate, as delay cells (``CTS_PAD_CELLS_BEHIND``), where the gate's enable keeps 0.3 ns of setup slack beyond the
+delay; otherwise the delay goes back in front of the gate. Each gate keeps the mean register arrival that the
+builder gave it. In the release layout 33 gates lost 42 buffers, and 41 of the 42 delay cells stand behind
+their gate.
+
+The 149 ungated registers stand in 21 clusters of up to eight behind an ``sg13g2_buf_4``, and a buffer on each
+tap drives its clusters. Delay cells in front of each cluster bring it to the gated registers' mean.
+
+Skew between taps
+~~~~~~~~~~~~~~~~~
+
+The taps' own trees end at different latencies, because each is set by its slowest gate. The taps are brought to
+the latest one by buffers in front of the tap
+inverter, each chosen as the longest that keeps the tap within 0.03 ns of the latest (``CTS_TAP_PAD_CELLS``), and
+then by a slower cell at the tap's input (``CTS_TAP_INPUT_CELLS``). The budget at the slow corner is 0.03 ns
+between taps and the builder's own 0.1 ns within a tap. At the clock tree stage the taps' mean arrivals lie
+between 1.842 and 1.882 ns. The 13 delay buffers in front of the taps stand above the gates and switch in idle,
+at 0.18 mW in the idle run. The routed layout moves the groups apart by up to
+0.1 ns more than the estimates of the clock tree stage, which no step corrects yet, so sign-off's skew is
+0.215 ns (run cts-06) against the 0.144 ns target.
+
+Memory lead window
+~~~~~~~~~~~~~~~~~~
+
+A memory's clock leads the registers that launch into its inputs and that capture its read data. A larger lead
+helps the read capture and the memory's input hold alike, so both give lower ends, and input setup and the read
+capture's hold give upper ends. The window of each port is measured against its own launch and capture
+registers, at the slow and fast corners. Each low end is the lead at which the port's worst driven input just
+meets hold (its launch lead less its hold slack) plus the flow's 0.15 ns memory hold margin. The read capture
+needs much less, 0.04 to 0.17 ns at the slow corner. The high end is the least of the launch lead plus the input
+setup slack at the slow corner (2.27 ns and more) and the capture lead plus its hold slack at the fast corner
+(1.74 ns and more). Figures from the release layout's final reports, in ns:
+
+===================  =======  ===========  ==============  ===========  ==============  ===========
+memory               corner   clock pin    launch lead     hold slack   window          read capture
+===================  =======  ===========  ==============  ===========  ==============  ===========
+``u_frame_ram``      slow     0.705        1.111 to 1.176  0.568        0.70 to 2.20    0.148
+``u_overlap_ram``    slow     0.679        1.168 to 1.239  0.500        0.82 to 2.20    0.171
+``u_delay_ram``      slow     0.922        0.894 to 0.976  0.619        0.43 to 2.20    0.044
+``u_spectrum_ram0``  slow     0.709        1.138 to 1.283  0.516        0.77 to 2.20    0.164
+``u_spectrum_ram1``  slow     0.661        1.186 to 1.331  0.449        0.89 to 2.20    0.153
+``u_frame_ram``      fast     0.328        0.495 to 0.540  0.228        0.43 to 1.70
+``u_overlap_ram``    fast     0.302        0.548 to 0.565  0.228        0.47 to 1.70
+``u_delay_ram``      fast     0.429        0.395 to 0.434  0.247        0.30 to 1.70
+``u_spectrum_ram0``  fast     0.333        0.511 to 0.562  0.229        0.43 to 1.70
+``u_spectrum_ram1``  fast     0.283        0.551 to 0.611  0.227        0.47 to 1.70
+===================  =======  ===========  ==============  ===========  ==============  ===========
+
+The hold figure of a port is set by the logic in front of its inputs as much as by the memory, so the low ends
+run from 0.43 ns (``u_delay_ram``, whose inputs pass the memory test's selection) to 0.89 ns (``u_spectrum_ram1``).
+The windows stand in ``MEMORY_LEAD_WINDOWS`` and the clock check holds every port to its window at both corners.
+
+Insertion
+~~~~~~~~~
+
+The register insertion follows from the windows: the earliest launch register of each memory must arrive by
+the memory's clock pin plus its low end. At the slow corner that is 1.55 ns for ``u_spectrum_ram1``, 1.50 ns for
+``u_overlap_ram`` and less for the others, so with the launch registers about 0.05 ns before the mean the derived
+mean insertion is 1.60 ns, with no hold delay cell on a memory input. A shorter tree needs delay cells on the
+inputs of ``u_spectrum_ram1`` first, about one cell for each 0.1 ns on each of its 112 driven inputs. The
+memory branches are derived again for the new tree: a root and six ``sg13g2_buf_8`` on Metal4 and Metal5 every
+900 um, in place of nine ``buf_16`` every 550 um, which saves 0.15 mW and leaves each lead inside its window.
+
+The release layout's mean insertion is 1.807 ns at the slow corner (sign-off, run cts-06), 0.2 ns above the
+derived value and 0.24 ns above the 1.564 ns target. The H reaches the taps' inputs at 0.57 to 0.63 ns, and the
+slowest tap's tree adds about 1.2 ns more; every other tap and group is delayed to match it. The repair put 28 hold buffers on memory inputs, as release 2.1 had 25.
+
+Power budget
+~~~~~~~~~~~~
+
+At 160 MHz in the workload, against release 2.1 (runs cts-01 and cts-06; typical corner, mW):
+
+==============================  ===========  ===========  =========
+part                            target       cts-06       2.1
+==============================  ===========  ===========  =========
+memory branches                 0.25         0.214        0.359
+register tree above the gates   1.20         1.538        1.836
+clock gates                     0.25         0.232        0.234
+below the gates                 6.75         6.806        8.225
+pclk tree                       0.05         0.050        0.075
+clock trees, sum                8.50         8.895        10.729
+hold delay cells (repair)       0.06         0.057        0.023
+other repair buffers            7.26         7.262        7.222
+rest of the block               49.18        48.49        48.76
+workload power                  65.00        64.70        66.73
+==============================  ===========  ===========  =========
+
+The workload target is met. The clock trees miss theirs by 0.40 mW: the part above the gates, which also sets
+the idle power, is 0.34 mW over its line, and the trees below the gates 0.06 mW. The idle power is 5.85 mW at
+160 MHz against 5.6 (run cts-06).
+
 Scan
 ----
 

@@ -8,15 +8,19 @@ filter of its channel, which abuts its west edge, and a range-FFT accelerator ea
 
 The pins follow the data flow, with input on the west edge and output on the east edge, and the instances are
 placed without rotation. The die is 2010.96 x 1005.48 um, fixed at the RTL freeze. Figures in these notes come
-from run release-2.1 unless another run is named. Release 2.1 is one new layout of a smaller design with the same
-behaviour at every port, in the same outline and pins, signed off at both speed grades (Release 2.1 below).
+from run release-2.2 unless another run is named. Release 2.2 is release 2.1's design with a new register clock
+tree, in the same outline and pins, signed off at both speed grades (Release 2.2 below). Release 2.1 was one new
+layout of a smaller design with the same behaviour at every port (Release 2.1 below).
 Release 2.0 was one new layout of release 1.4's design, signed off at two speed grades: 160 MHz and 140 MHz
 (Release 2.0 below). Release 1.4 was
 a new layout, from the source, of release 1.3's design (Release 1.4 below). Release 1.3 was a metal-only ECO of
 release 1.2's layout, which added one status bit.
 
-Release 2.1 replaces release 2.0 in place at either grade. The SoC retimes it with release 2.1's views of its
-grade (Release 2.1 below).
+Release 2.2 replaces release 2.1 in place at either grade. The SoC retimes it with release 2.2's views of its
+grade, since its clock insertion moved by 0.24 ns (Release 2.2 below).
+
+Release 2.1 replaced release 2.0 in place at either grade, retimed with release 2.1's views of its grade
+(Release 2.1 below).
 
 Release 2.0 replaces release 1.4 in place at 140 MHz, and serves SoCs whose ADC delivers 40 MSPS at 160 MHz. The
 SoC times it with the views of its grade (Release 2.0 below).
@@ -173,29 +177,29 @@ pin of the block. Where the SoC derives ``pclk`` by division, it must deliver th
 at the ``pclk`` pin, never the undivided clock with an enable. The budgets count from the clock's mean arrival at
 the block's registers, so the SoC balances its neighbours' clocks against that arrival.
 
-Insertion delay from the clock pin to the registers, run release-2.1 (one tree, so the same at both grades):
+Insertion delay from the clock pin to the registers, run release-2.2 (one tree, so the same at both grades):
 
 ==========  ===========================  ===============  =========  =========  ===============
 clock       corner                       insertion (ns)   mean (ns)  skew (ns)  sign-off mean
                                                                                 (ns)
 ==========  ===========================  ===============  =========  =========  ===============
-clk_core    slow, 1.08 V, 125 C          1.508 to 1.609   1.557      0.101      1.564
-clk_core    typical, 1.20 V, 25 C                                               1.008
-clk_core    fast, 1.32 V, -40 C          0.662 to 0.724   0.694      0.062      0.689
-pclk        slow, 1.08 V, 125 C          0.766 to 0.920   0.793      0.154      0.763
-pclk        typical, 1.20 V, 25 C                                               0.483
-pclk        fast, 1.32 V, -40 C          0.331 to 0.397   0.342      0.066      0.326
+clk_core    slow, 1.08 V, 125 C          1.764 to 1.992   1.870      0.228      1.807
+clk_core    typical, 1.20 V, 25 C                                               1.176
+clk_core    fast, 1.32 V, -40 C          0.804 to 0.894   0.861      0.090      0.809
+pclk        slow, 1.08 V, 125 C          0.773 to 0.881   0.808      0.108      0.763
+pclk        typical, 1.20 V, 25 C                                               0.485
+pclk        fast, 1.32 V, -40 C          0.331 to 0.386   0.352      0.055      0.326
 ==========  ===========================  ===============  =========  =========  ===============
 
 The first three figures of each row are printed by ``make check-clock`` from the flow's final timing reports,
 which cover the slow and fast corners only, over all 5,350 ``clk_core`` and 274 ``pclk`` registers. The last
 column is the mean clock arrival that the sign-off command reports for each corner, the typical one included.
-The two means are computed separately and differ by up to 23 ps. The Liberty views carry each tree's insertion
+The two means are computed separately and differ by up to 63 ps. The Liberty views carry each tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, but not the mean arrival that the port budgets
-count from (Building the views). The committed views are built from the layout of release 2.1. The minimum is the earliest
-clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design 0.81 to
-1.18 ns ahead of the mean register (*Floorplan*, Checks on the routed layout). The SoC therefore balances its
-tree on the maximum and on the register arrivals above.
+count from (Building the views). The committed views are built from the layout of release 2.2. The minimum is
+the earliest clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design
+0.95 to 1.21 ns ahead of the mean register at the slow corner (*Floorplan*, Clock tree). The SoC therefore
+balances its tree on the maximum and on the register arrivals above.
 
 ``pclk`` must not run below 50 MHz in the functional mode, at either grade. A configuration handshake crosses both
 domains, and the pending set must be loaded within 79 core cycles of a chirp start (*Sunbird-RIC specification*,
@@ -480,6 +484,49 @@ The picture shows the routed layout of release 1.4 with its registers shaded by 
 cells by the unit of the registers or memory pins that they feed, the spare cells in black, and the power grid
 and wires left out. ``make doc-picture`` draws it. Release 1.3's picture, with the spares of its ECO ringed, is
 doc/images/routed_units_eco.png.
+
+Release 2.2: the register clock tree
+------------------------------------
+
+Release 2.2 keeps release 2.1's RTL, outline, pins, layers, grid and slots, and gives ``clk_core`` a register
+tree planned from the floorplan (*Floorplan*, Clock tree): an inverter beside the port, a trunk to the centre of
+the band, an H of equal arms to taps at the four column groups and the control area, and inverter trees below the
+taps. Nothing changes at the ports, and the LEF's pins still equal release 1.0's (``make check-views``), so an
+instance of release 2.1 can be swapped for release 2.2 in place.
+
+Which views an SoC reads:
+
+=================  =============================================  ============================================
+``clk_core``       timing models and SDC                          sign-off configuration
+=================  =============================================  ============================================
+160 MHz            views/release-2.2/160/ (slow, typical, fast    signoff/sunbird_ric_160.toml
+                   Liberty; func and shift SDC)
+140 MHz            views/release-2.2/140/                         signoff/sunbird_ric.toml
+=================  =============================================  ============================================
+
+The new tree moves the clock insertion and the register arrivals: the ``clk_core`` tree's mean arrival at the
+slow corner is 1.807 ns at sign-off, against 1.564 ns in release 2.1 (the insertion table above), and 0.809 ns
+at the fast corner (0.689). The memories' clocks lead the mean register by 0.95 to 1.21 ns at the slow corner.
+An SoC must therefore retime the block with release 2.2's views at either grade. The timing models are now
+written with each input of a gate timed alone, as sign-off times it, and agree with flat timing within 10 ps at
+every port, ``apb_paddr[4]`` included (Building the views).
+
+Release 2.2 at each grade (runs release-2.2 and power-idle of the same layout):
+
+========================  ==========================  ==========================
+figure                    160 MHz                     140 MHz
+========================  ==========================  ==========================
+setup, slow corner        +0.299 ns (2.1: +0.264)     +1.192 ns (2.1: +1.157)
+hold, fast corner         +0.039 ns (2.1: +0.104)     +0.039 ns (2.1: +0.104)
+workload power            64.70 mW (target 65.0;      56.68 mW (target 57.0;
+                          2.1: 66.73)                 2.1: 58.46)
+clock trees               8.90 mW (target 8.5;        7.80 mW (2.1: 9.40)
+                          2.1: 10.73)
+idle power                5.85 mW (target 5.6;        5.12 mW (target 4.95;
+                          2.1: 6.34)                  2.1: 5.56)
+========================  ==========================  ==========================
+
+The handshake bounds are unchanged, since the RTL and the ``pclk`` tree are release 2.1's.
 
 Release 2.1: area recovery
 --------------------------

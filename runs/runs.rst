@@ -68,6 +68,11 @@ power-idle-08    6ca3f6a  power, idle        n/a         n/a     n/a     n/a    
 drc-extra-06     fbe9444  DRC, extra rules   n/a         n/a     n/a     n/a        0    712,698
 cts-01           6d303a9  clock tree, power  n/a         n/a     n/a     n/a        n/a  712,698
 top-timing-01    (m)      views, top timing  n/a         n/a     n/a     n/a        n/a  712,698
+cts-02           (n)      routed, sign-off   +0.179 (o)  0       -0.002  (f)        n/a  n/a
+cts-03           (n)      routed, sign-off   +0.252 (o)  0       +0.002  (f)        n/a  n/a
+cts-04           (n)      routed, sign-off   -0.023 (o)  n/a     +0.002  (f)        n/a  n/a
+cts-05           (n)      routed, sign-off   +0.045 (o)  0       +0.036  (f)        n/a  n/a
+cts-06           dc046cc  routed, sign-off   +0.299 (o)  0       +0.039  (f)        n/a  n/a
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -103,6 +108,8 @@ Mutants of release 2.1). Run release-2.1 rebuilt the layout from a clean clone a
 configurations; power-idle-07, power-idle-08 and drc-extra-06 measured the same layout (runs/release-2.1.rst).
 Run cts-01 measured the clock trees of the release 2.1 and 2.0 layouts by level and found why the tree builder
 left out inverters at release 2.1 (runs/cts-01.rst).
+Runs cts-02 to cts-06 took three register clock trees of release 2.2 to routed layouts and judged each by
+sign-off's power, slack and clock checks at 160 MHz and by its idle power (runs/cts-02.rst).
 Run top-timing-01 found why the models gave ``apb_paddr[4]`` less hold slack than flat timing, and rebuilt the
 views of the release layout with the fix (runs/top-timing-01.rst).
 
@@ -120,3 +127,5 @@ views of the release layout with the fix (runs/top-timing-01.rst).
 (k) cells at the start (flops at their scan twins' area, and the spare cells), not placed area; 797,955 um2 placed.
 (l) the flow's own timing at the slow corner with extracted parasitics, at a period of 6.25 ns.
 (m) 6d303a9 with the timing models' settings of the next commit (runs/top-timing-01.rst).
+(n) the commits from 6d303a9 to 6515250, with that run's clock tree script and settings uncommitted (runs/cts-02.rst).
+(o) sign-off's checks power, slack and clocks alone, at 160 MHz.

@@ -8,23 +8,107 @@ periods after its input arrived. It is hardened as one flat IHP SG13G2 block wit
 release 2.0 one layout is signed off at two speed grades: 160 MHz (40 MSPS) and 140 MHz (35 MSPS, the SoCs of
 release 1.x).
 
-![Routed layout of release 2.1, cells shaded by unit, spare cells in black](doc/images/routed_units.png)
+![Routed layout of release 2.2, cells shaded by unit, spare cells in black](doc/images/routed_units.png)
 
-The full routed picture is doc/images/routed.png and the global-route congestion map doc/images/congestion.png.
+The full routed picture is doc/images/routed.png, the global-route congestion map doc/images/congestion.png, and
+the ``clk_core`` tree over the floorplan doc/images/clock_tree.png.
 
 The specification and the notes behind it are in doc/ (start at doc/index.rst), and the SoC team's notes are
-doc/integration.rst. Release 2.1 (below) recovers cell area in the same outline and pins, bringing the starting
-utilization from 57.43% back to 53.33% against the specification's 54%, and signs the new layout off at both
-grades, each under its own configuration (signoff/sunbird_ric_160.toml and signoff/sunbird_ric.toml). Both give
-SIGNOFF OPEN: every check passes but the mutant bar over all modules, which stays open on the same five surviving
-mutations as releases 1.1 to 2.0 with its reason in signoff/pending, so release 2.1 is **not signed off** at the
-release bars. Release 1.0 was signed off.
+doc/integration.rst. Release 2.2 (below) keeps release 2.1's design and gives ``clk_core`` a register clock tree
+planned from the floorplan, which takes 1.83 mW out of the clock trees and 2.03 mW out of the workload power at
+160 MHz. It meets the workload power targets of both grades, but not the targets for the trees' power, the idle
+power, the skew and the insertion, which stand in signoff/pending with their best figures and causes after three
+tree structures. Both configurations give SIGNOFF OPEN, and release 2.2 is **not signed off** at the release
+bars. Release 1.0 was signed off.
 
 Besides the installed open tools (OpenROAD, KLayout, Verilator, Python 3) the build needs the machine's
 synthesis, place-and-route, simulation and equivalence tools, which tools/README.rst names with their versions
 and steps, and the `signoff` command, which is the project's sign-off. Each earlier release builds from its own
 commit with `git checkout COMMIT` and `make signoff`: release 1.0 is 06eb520, 1.1 af2ce16, 1.2 c417fcc, 1.3
-86151bd, 1.4 ee5eafd and 2.0 959b788.
+86151bd, 1.4 ee5eafd, 2.0 959b788 and 2.1 6ca3f6a.
+
+## Release 2.2
+
+Release 2.2 is commit f5db1c7. The RTL, outline, pins, layers, grid, slots and locked bench are release 2.1's;
+only the ``clk_core`` register tree is new, built by flow/cts.tcl to the plan in doc/floorplan.rst (Clock tree).
+An inverter beside the port drives a trunk to the centre of the band, an H of equal arms on Metal4 and Metal5
+reaches taps at the four column groups and the control area, the tree builder builds inverter trees below each
+tap, the delay that it put in front of small gates moves behind them, the ungated registers get clusters of
+their own, and taps and clusters are brought to one mean arrival. The plan's review is rows K1 to K-m of
+doc/design_review.rst, the present tree by level is run cts-01, and the three structures tried are runs cts-02 to
+cts-06 (runs/cts-02.rst).
+
+![clk_core tree of release 2.2 over the floorplan, by level from the port, memory branches in red](doc/images/clock_tree.png)
+
+Every figure below is from the sign-off runs of the release layout (DEF SHA-256 785cf6f3): the `--record` runs
+of both configurations and run release-2.2 on a clean clone, which rebuilt the same DEF, and the idle runs of
+the same layout; runs/release-2.2.rst has every corner of both modes at both grades.
+
+### Targets, 160 MHz
+
+| figure | target | release 2.2 | release 2.1 | run |
+|---|---|---|---|---|
+| clock tree power in the workload | 8.5 mW | **8.90 mW** (open) | 10.73 mW | release-2.2 |
+| workload power | 65.0 mW | 64.70 mW | 66.73 mW | release-2.2 |
+| idle power | 5.6 mW | **5.85 mW** (open) | 6.34 mW | power-idle-09 |
+| sign-off's clock skew | 0.144 ns | **0.215 ns** (open) | 0.144 ns | release-2.2 |
+| mean clk_core insertion, slow corner | 1.564 ns, at its derived value (1.60 ns) | **1.807 ns** (open) | 1.564 ns | release-2.2 |
+| setup, slow corner | met | +0.299 ns | +0.264 ns | release-2.2 |
+| hold, fast corner | met | +0.039 ns | +0.104 ns | release-2.2 |
+
+### Targets, 140 MHz, same layout
+
+| figure | target | release 2.2 | release 2.1 | run |
+|---|---|---|---|---|
+| workload power | 57.0 mW | 56.68 mW | 58.46 mW | release-2.2 |
+| idle power | 4.95 mW | **5.12 mW** (open) | 5.56 mW | power-idle-10 |
+| setup, slow corner | met | +1.192 ns | +1.157 ns | release-2.2 |
+| hold, fast corner | met | +0.039 ns | +0.104 ns | release-2.2 |
+
+### The tree against release 2.1 (160 MHz workload, mW)
+
+| part | release 2.2 | release 2.1 |
+|---|---|---|
+| memory branches | 0.214 (7 buf_8) | 0.359 (9 buf_16) |
+| register tree above the gates | 1.538 | 1.836 |
+| clock gates | 0.232 | 0.234 |
+| below the gates | 6.806 (987 cells, mostly inverters) | 8.225 (881 buffers) |
+| pclk tree | 0.050 | 0.075 |
+| sum, sign-off's clock power | 8.895 | 10.729 |
+
+Everything else release 2.1 held is held: full scan on eight chains and 97.2% of registers gated, the memory
+test, 420 spare cells in 14 clusters, every slot within 10 um, 53.33% at the start, IR drop 0.18% at 160 MHz,
+DRC on the main and extra rules, LVS and antennas clean, and the pins equal to release 1.0's LEF.
+
+### Closed
+- The register tree built by the flow's own script to the plan in the floorplan note, with the memory windows,
+  the insertion they imply, the cell list, cluster and diameter, the skew budget and the power budget derived
+  there. The review's four findings and its minor points are rows K1 to K-m.
+- The clock check holds derived rules: eight loads and 0.40 ns of slow-corner slew on every tree net, and each
+  memory port's lead over its own registers inside its window at both corners. `make check-clock-fails` sees it
+  fail on a DEF and two reports doctored past each limit.
+- Workload power at both grades, by 2.03 and 1.78 mW, with setup and hold met at every corner of both modes.
+- The timing models' hold arc of `apb_paddr[4]`: the router took a bit and its inverse on one gate as switching
+  together; the models are now written with each input timed alone, and every port agrees with flat timing
+  within 10 ps, so its pending row went (run top-timing-01).
+- Why release 2.1's tree held no inverters: the builder's own choice on that placed database, which it states in
+  its log, with the same tool and scripts as release 2.0 (run cts-01).
+
+### Open or limited
+- Clock tree power 8.90 mW against 8.5, idle power 5.85 and 5.12 mW against 5.6 and 4.95, skew 0.215 ns against
+  0.144 and insertion 1.807 ns against 1.564: each in signoff/pending with its figure and cause after three tree
+  structures taken to routed layouts (runs/cts-02.rst). The part above the gates (1.54 mW) switches in idle; the
+  routed layout moves the groups apart by up to 0.1 ns more than the clock tree stage's estimates; and the H
+  with the slowest tap's tree sets the insertion, 0.2 ns above the 1.60 ns that the memory windows derive.
+- Mutants over all modules: 25 of 30, the same five mutations as releases 1.1 to 2.1, on the 'tool:' row of
+  signoff/pending; neither grade passes `signoff run --release`.
+- Hold at the fast corner fell from +0.104 to +0.039 ns, and the repair put 367 hold buffers in (166 in release
+  2.1), 28 of them on memory inputs.
+- Three gates span two column groups (the detector's, the spectrogram's write gate and the capture gates); none
+  was split.
+- Not done: a balancing step on the routed layout, a second level of taps, a smaller H cell.
+- As before: the control bench's silicon figures are derived; density is unchecked; the cell count is an
+  estimate; noticed and left: the 16 duplicate chirp-count registers and the 4 constant engine output bits.
 
 ## Release 2.1
 

@@ -1706,6 +1706,17 @@ The control survivors (108 at 160 MHz only):
 
 The top bench is locked, so these misses stand as listed and the bar stays open in signoff/pending.
 
+Release 2.2: the register clock tree
+------------------------------------
+
+Release 2.2 changes no RTL, bench or case: tb/ and tests/cases/ are release 2.1's, held by sign-off's lock, and
+the mutant draw is release 2.1's. Only the layout changes, so the checks that see it are those on the netlist and
+the layout: gate-level simulation of the routed netlist and the equivalence of the routed netlist with the
+synthesized one and with the RTL in each grade's whole sign-off run, the scan shift simulation through every chain
+and the four-state reset check on the routed netlist (``make signoff``), and the clock check with its new rules
+(``make check-clock``). The clock check's own rules were seen to fail on doctored inputs (``make
+check-clock-fails``, *Floorplan*, Checks on the routed layout).
+
 
 Scan shift
 ----------

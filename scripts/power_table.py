@@ -6,9 +6,9 @@ import sys
 from collections import defaultdict
 
 # CLASSES
-# Clock tree cells are named by the tree builder and the memory branch script, or are clock gates. Registers are
+# Clock tree cells are named by the tree builder and the clock tree script, or are clock gates. Registers are
 # the scan flops. Fill, tap and antenna cells draw nothing and are left out.
-CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|memory_clock_|.*_clkbuf$)")
+CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|memory_clock_|clock_top_|clock_delay_|clock_trim_|clock_ungated_|.*_clkbuf$)")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp_")
 REGISTER = re.compile(r"^sg13g2_s?dfr")
 MACRO = re.compile(r"^RM_IHPSG13_")

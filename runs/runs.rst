@@ -73,6 +73,11 @@ cts-03           (n)      routed, sign-off   +0.252 (o)  0       +0.002  (f)    
 cts-04           (n)      routed, sign-off   -0.023 (o)  n/a     +0.002  (f)        n/a  n/a
 cts-05           (n)      routed, sign-off   +0.045 (o)  0       +0.036  (f)        n/a  n/a
 cts-06           dc046cc  routed, sign-off   +0.299 (o)  0       +0.039  (f)        n/a  n/a
+record-04        9785483  sign-off, both     +0.299 (c)  0       +0.039  (f)        0    711,880
+release-2.2      f5db1c7  release (fails)    +0.299 (c)  0       +0.039  (f)        0    711,880
+power-idle-09    f5db1c7  power, idle        n/a         n/a     n/a     n/a        n/a  711,880
+power-idle-10    f5db1c7  power, idle        n/a         n/a     n/a     n/a        n/a  711,880
+drc-extra-07     f5db1c7  DRC, extra rules   n/a         n/a     n/a     n/a        0    711,880
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
@@ -109,7 +114,9 @@ configurations; power-idle-07, power-idle-08 and drc-extra-06 measured the same 
 Run cts-01 measured the clock trees of the release 2.1 and 2.0 layouts by level and found why the tree builder
 left out inverters at release 2.1 (runs/cts-01.rst).
 Runs cts-02 to cts-06 took three register clock trees of release 2.2 to routed layouts and judged each by
-sign-off's power, slack and clock checks at 160 MHz and by its idle power (runs/cts-02.rst).
+sign-off's power, slack and clock checks at 160 MHz and by its idle power (runs/cts-02.rst). Run record-04
+wrote both configurations' figures on cts-06's layout; release-2.2 rebuilt it from a clean clone and signed it
+off, and power-idle-09, power-idle-10 and drc-extra-07 measured the same layout (runs/release-2.2.rst).
 Run top-timing-01 found why the models gave ``apb_paddr[4]`` less hold slack than flat timing, and rebuilt the
 views of the release layout with the fix (runs/top-timing-01.rst).
 

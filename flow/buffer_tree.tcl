@@ -165,3 +165,38 @@ proc inverted_copies {net} {
   }
   return $copies
 }
+
+# Two inverters in a row behind a test port are a buffer, which synthesis may map so, but the trees stop at the
+# first of them. The second inverter's loads move to the port's net and the pair is removed, so that one tree
+# drives them. Returns the number of pairs removed.
+proc fold_double_inversions {net} {
+  set folded 0
+  foreach copy [inverted_copies $net] {
+    set first [lindex [lmap iterm [$copy getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    set seconds {}
+    foreach iterm [$copy getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match "sg13g2_inv_*" [[$inst getMaster] getName]]
+          && [[$inst findITerm Y] getNet] ne "NULL" && [llength [[[$inst findITerm Y] getNet] getBTerms]] == 0} {
+        lappend seconds $inst
+      }
+    }
+    foreach inst $seconds {
+      set out [[$inst findITerm Y] getNet]
+      set loads [lmap iterm [$out getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr folded
+    }
+    set others [lmap iterm [$copy getITerms] {expr {[$iterm getInst] eq $first ? [continue] : $iterm}}]
+    if {$first ne "" && [llength $others] == 0 && [llength [$copy getBTerms]] == 0} {
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $copy
+    }
+  }
+  return $folded
+}

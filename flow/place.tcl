@@ -66,6 +66,7 @@ set test_buffers [lmap name $::env(TEST_TREE_BUFFERS) {$db findMaster $name}]
 foreach spec $::env(TEST_TREES) {
   lassign [split $spec :] port pin
   set net [[$block findBTerm $port] getNet]
+  puts "place: $port, [fold_double_inversions $net] inverter pairs removed"
   set copies [inverted_copies $net]
   lassign [buffer_tree $net $pin $test_buffers $::env(TEST_TREE_FANOUT) "${port}_tree" $::env(TEST_TREE_REACH)] \
     sinks buffers levels

@@ -3,7 +3,8 @@ Constraints
 
 Sunbird-RIC has two clocks, ``clk_core`` (160 MHz or 140 MHz, by speed grade) for the whole processing pipeline and ``pclk`` (50 MHz) for
 the APB register file, with no phase relation between them. Signals cross only through the configuration
-handshake of ``ric_config_sync``. We time two modes, functional and scan shift, each with a separate SDC file
+handshake of ``ric_config_sync`` and the memory test handshake between ``ric_apb_regs`` and
+``ric_memory_test_control``. We time two modes, functional and scan shift, each with a separate SDC file
 (``flow/sunbird_ric_func.sdc`` and ``flow/sunbird_ric_shift.sdc``). Both set the periods and the test pins of
 their mode and then read ``flow/sunbird_ric_common.sdc``, which holds everything else by clock and interface.
 Synthesis, the router and sign-off read the same files.
@@ -106,8 +107,8 @@ Resets
 
 ``rst_core_n`` and ``presetn`` are asserted asynchronously and released through ``ric_reset_sync``. They have
 an input delay of 0 on their clock, so that no input is left without a delay, but a
-``set_max_delay -ignore_clock_latency`` of half the clk_core period bounds them instead (3.57 ns in functional
-mode, 20 ns in shift), and hold from them is not checked:
+``set_max_delay -ignore_clock_latency`` of half the clk_core period bounds them instead (3.57 ns at 140 MHz and
+3.125 ns at 160 MHz in functional mode, 20 ns in shift), and hold from them is not checked:
 
 - In functional mode the raw reset reaches only the two flops of each reset synchronizer, which are placed near the
   north pins. The bound is therefore loose. The synchronized release is an ordinary recovery path on its clock.
@@ -121,22 +122,27 @@ Paths between clk_core and pclk are never cut as a whole. Each crossing path is 
 ``set_max_delay -ignore_clock_latency`` with hold cut, and any other path between the clocks stays timed as if
 the clocks were related, where it fails at once. The bound is 5 ns for every crossing:
 
-==============================  ==================================  ===============  ==================
-from                            to                                  bound            scheme
-==============================  ==================================  ===============  ==================
-clk_core (request)              ``*.first_stage*/D`` on pclk        5 ns, no hold    synchronizer
-pclk (acknowledge)              ``*.first_stage*/D`` on clk_core    5 ns, no hold    synchronizer
-``*.config_transfer*`` (pclk)   clk_core registers and clock gates  5 ns, no hold    qualified
-``*.status_transfer*``          pclk registers and clock gates      5 ns, no hold    qualified
+=======================================  ==================================  ===============  ==================
+from                                     to                                  bound            scheme
+=======================================  ==================================  ===============  ==================
+clk_core (request, done)                 ``*.first_stage*/D`` on pclk        5 ns, no hold    synchronizer
+pclk (acknowledge, test request)         ``*.first_stage*/D`` on clk_core    5 ns, no hold    synchronizer
+``*.config_transfer*`` (pclk)            clk_core registers and clock gates  5 ns, no hold    qualified
+``*.status_transfer*`` and               pclk registers and clock gates      5 ns, no hold    qualified
+``*.saturation_transfer*`` (clk_core)
+``u_apb_regs.test_select*`` and          clk_core registers and clock gates  5 ns, no hold    qualified
+``u_apb_regs.test_inject*`` (pclk)
+``u_memory_test_control.result_*``       pclk registers and clock gates      5 ns, no hold    qualified
 (clk_core)
-==============================  ==================================  ===============  ==================
+=======================================  ==================================  ===============  ==================
 
 The transfer registers are loaded only by the handshake, and the receiving side reads them only after the
 request or acknowledge has passed its two-flop ``ric_sync``. A transfer register is loaded one sender clock
 before its request or acknowledge rises, which is 7.14 ns on clk_core and 20 ns on pclk. Its data reaches the
 other side within 5 ns, so it is settled before the request or acknowledge even arrives at the first stage. The
 same bound keeps the wire into each first stage short, so that most of the receiving period is left for the
-first stage to resolve.
+first stage to resolve. The memory test's selection is written only while busy is 0, and the controller's result
+only while done is low, so each is read only after the request or done has passed its ``ric_sync``.
 
 There is no multicycle path, and no false path inside one clock. The only hold checks that are cut are those
 of the reset ports and of the crossings above.

@@ -158,9 +158,11 @@ Arithmetic
   rounds once, ``(p1 + p2 + 2^14) >> 15``. The I product takes ``-x_im * s``
   by negating the Booth digits of ``x_im``, so the ROM holds ``s`` only.
 * For ``ENGINE_WIDTH`` above 16 the input gains zero fraction bits and the
-  output is rounded half up to 16 bits. Below 16 the input is truncated
-  (arithmetic shift) and the output is shifted back up. The output then
-  saturates to [-32768, 32767].
+  output is rounded half up to 16 bits. It then saturates to
+  [-32768, 32767], as at 16. Below 16 the input is truncated (arithmetic
+  shift), and the output saturates to the engine word and is then shifted
+  up, so it lies in [-32768, 32768 - 2^(16 - ENGINE_WIDTH)]
+  ([-32768, 32764] at 14).
 
 Word widths
 -----------

@@ -201,8 +201,8 @@ the earliest clock pin of the block, near the root of the tree, where the memori
 0.95 to 1.21 ns ahead of the mean register at the slow corner (*Floorplan*, Clock tree). The SoC therefore
 balances its tree on the maximum and on the register arrivals above.
 
-``pclk`` must not run below 50 MHz in the functional mode, at either grade. A configuration handshake crosses both
-domains, and the pending set must be loaded within 79 core cycles of a chirp start (*Sunbird-RIC specification*,
+``pclk`` runs at 50 MHz in the functional mode, no slower and no faster, at either grade. A configuration
+handshake crosses both domains, and the pending set must be loaded within 79 core cycles of a chirp start (*Sunbird-RIC specification*,
 Chirps, tracks and configuration). The register note derives every mixed-clock bound for both grades, in
 simulation and in silicon (*Registers and configuration handshake*, Handshake times). The silicon figures, and the
 slowest ``pclk`` at which each still holds, are:
@@ -388,7 +388,7 @@ Procedure for each instance:
    count starts again at 0.
 3. Write MTEST_CTRL = 0x00001F01 (all five macros, start). Other select values test fewer macros in the same time.
 4. Poll MTEST_STATUS until busy (bit 0) is 0. The test takes 3,589 ``clk_core`` cycles, 25.6 us at 140 MHz and
-   22.4 us at 160 MHz, whatever the selection, and busy falls a few ``pclk`` cycles later.
+   22.4 us at 160 MHz, for any nonzero selection, and busy falls a few ``pclk`` cycles later.
 5. Read MTEST_STATUS: done (bit 1) must be 1 and aborted (bit 2) 0. Bits 12:8 give a pass and bits 20:16 a fail
    for each selected macro. If a fail is set, MTEST_RESULT gives the first failing macro (bits 2:0), address
    (bits 15:8) and lowest failing bit (bits 20:16), with bit 31 set.
@@ -696,7 +696,8 @@ item                                            figure                          
 memory test                                     March C- with mask elements on all five macros over      closed
                                                 APB; intra-word coupling not claimed, no retention test
 scan fault coverage                             no patterns generated, capture not simulated             open
-all-pass round trip at ``ENGINE_WIDTH`` 14      up to 52 units of the 16-bit output against the model    width-01
+all-pass round trip at ``ENGINE_WIDTH`` 14      up to 77 units of the 16-bit output over the stated      round-trip-01
+                                                full-scale set (22 at 16, 16 at 18) against the model
                                                 check's bound of 16, an expected failure of that check
 tracker                                         crossing ridges masked again from the frame after each   tracker-01
                                                 crossing (4 of 4), no line on the old ridge at a chirp
@@ -711,8 +712,9 @@ starting utilization                            57.7% in the outline frozen at 5
 ==============================================  =======================================================  ============
 
 - At ``ENGINE_WIDTH`` 14 the window, transform, inverse, synthesis and overlap-add chain restores full-scale input
-  within 52 units of the 16-bit output (3.3 input steps), against 15 at width 16. The model check keeps the test
-  with its bound of 16 and runs it as an expected failure. Every bench run is bit-exact with the model, so the
+  within 77 units of the 16-bit output (4.8 input steps), against 22 at width 16 and 16 at 18. These are the worst
+  over a stated set of inputs with steady tones (run round-trip-01), not a bound for every input. The model check
+  keeps the test with its bound of 16 and runs it as an expected failure. Every bench run is bit-exact with the model, so the
   figure is a property of the arithmetic, not a fault of the RTL.
 - The tracker follows at most two ridges in a chirp. A track that loses a peak shared with a stronger ridge gets no
   second choice, so a weak ridge that crosses a strong one slowly can close its track, and the free search opens

@@ -83,7 +83,7 @@ Status
 A status record is made at the update of the forward frame ``f`` that closes a chirp's tracks. It holds the
 chirp count, the valid bit of each track and the TRACK0 and TRACK1 register values (start in bits 31 to 16,
 slope in bits 15 to 0, both signed Q7.8). A chirp that has no open track when it ends makes no record and
-does not advance the count. The tracker raises its status request at about cycle ``128(f + 3) + 32``. A
+does not advance the count. The tracker raises its status request at cycle ``128(f + 3) + 24``. A
 dropped beat is counted into the record when it occurs before cycle ``128(f + 3)``.
 
 Saturation flag
@@ -280,7 +280,8 @@ Checks
      - ``6.1e-5`` (the symmetric window is rejected at 2.5%)
    * - all-pass round trip
      - window, forward, inverse, synthesis and overlap-add restore full-scale random input within 16 LSB
-     - 52 LSB at ``ENGINE_WIDTH`` 14, a listed miss run as an expected failure (15 LSB at 16)
+     - 52 LSB on the check's random input at ``ENGINE_WIDTH`` 14, a listed miss run as an expected failure;
+       over the full-scale set of run round-trip-01, 77 LSB at 14, 22 at 16 and 16 at 18
    * - engine width
      - no stage of any frame of any case differs from a 48-bit engine
      - no wrap

@@ -240,6 +240,7 @@ APB access
 - Every transfer has one setup and one access cycle, with no wait states once the APB side is out of reset.
 - ``apb_prdata`` and ``apb_pslverr`` are registered at the edge that ends the setup phase. A read therefore
   returns the register as it was at that edge. Both outputs return to 0 at the first edge without ``apb_psel``.
+  A read that waits for ``apb_pready`` returns the register as it is at the edge at which ``apb_pready`` rises.
 - A write takes effect at the edge that ends the access phase.
 - An unmapped address, an address with ``apb_paddr[1:0]`` not 0, and a write to ID, TRACK0, TRACK1, TRACKS,
   MTEST_STATUS or MTEST_RESULT complete with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect.
@@ -406,7 +407,8 @@ registers. At the block's clock ports the two trees' insertion delays shift a ti
      - 48.3 / 47.9 MHz
 
 The last column gives the slowest ``pclk`` at which the silicon figure of that row still holds. Each cycle
-figure is exact at 50 MHz, so it holds only a little below it, and ``pclk`` must not run below 50 MHz. The
+figure is exact at 50 MHz, so it holds only a little below it, and ``pclk`` runs at 50 MHz, no slower and no
+faster. The
 simulation figures are the bounds of the control unit bench. At each grade its ``bounds`` run reaches every one
 of them exactly, and the earliest and the latest capture within 0.6 ns (``make -C tests/unit/control
 run-bounds CORE_PERIOD_NS=7.1428``, and ``6.25``). Its ``shorter`` run takes one cycle or one core period off

@@ -80,7 +80,9 @@ Rounding and saturation:
 - Each complex product sums its two real products in one carry-save tree and rounds once,
   (p1 + p2 + 2\ :sup:`14`) >> 15. The -j rotations are exact.
 - The inverse is computed as swap(FFT(swap(x))), with I and Q exchanged at the engine's input and output.
-- The engine output saturates to [-32768, 32767].
+- The engine output saturates to [-32768, 32767] at ``ENGINE_WIDTH`` 16 and above. Below 16 it saturates to the
+  engine word and is then shifted up, so it lies in [-32768, 32768 - 2\ :sup:`16 - ENGINE_WIDTH`]
+  ([-32768, 32764] at 14).
 - Synthesis: round half up of e16 win[n] / 2\ :sup:`15`, with e16 the saturated inverse output.
 - Estimate of sample 32g + m (m = 0 to 31): syn(g, m) + syn(g - 1, m + 32), 17 bits, no rounding.
 - Output: sat16(raw x 16 - estimate). With bypass the output is raw x 16.
@@ -91,8 +93,10 @@ Rounding and saturation:
 
 Inside the engine the base word is ``ENGINE_WIDTH`` (legal 14 to 18). We set it to 14, the width whose placed
 cell count comes nearest the planned 31,000 (39,623 placed cells at 14, 41,649 at 16 and 43,993 at 18, run
-width-01). The price is precision: the window, transform, inverse and overlap-add chain restores full-scale
-input within 52 units of the 16-bit output (3.3 input steps) at 14 bits, against 15 at 16 bits. Each of the six
+width-01). The price is precision. Over a stated set of full-scale inputs that includes steady tones (run
+round-trip-01), the window, transform, inverse and overlap-add chain restores the input within 77 units of the
+16-bit output (4.8 input steps) at 14 bits, against 22 at 16 bits and 16 at 18. These are the worst over
+that set, not a bound for every input. Each of the six
 butterfly stages adds one bit and the first twiddle multiplier adds one more, so the words run from
 ``ENGINE_WIDTH`` at the input to ``ENGINE_WIDTH + 7`` after the last stage. The second multiplier adds none,
 because a written bound shows that the stage 4 word already holds its product. No input can make any stage wrap
@@ -232,7 +236,8 @@ Detection and tracking:
 - Each track keeps its last 16 positions at most. They are unwrapped by consecutive modulo-64 steps and fitted
   by least squares with a reciprocal table, and the line is reduced modulo 64 only for the mask. A ridge that
   wraps from bin 31 to -32 therefore keeps its slope.
-- Frame f is masked with the fits through frame f + 1 of the current chirp and with the closing lines. Bin k
+- Frame f is masked with the fits through frame f + 1 of the tracks still open after that frame's update and
+  with the closing lines. Bin k
   passes if its folded distance from any enabled line's centre is at most that line's width.
 
 Chirp boundaries:
@@ -641,6 +646,9 @@ a test                                  handshake when the pipeline leaves reset
 core reset during a test                the sequence stops and the macros return to their functional pins at
                                         once. After the reset the core answers the request that is still high
                                         with DONE = 1, ABORTED = 1, no PASS and no FAIL bit
+start with select = 0                   the test ends at edge 5 with DONE = 1 and no PASS, FAIL or ABORTED bit.
+                                        The pipeline is held from edge 3 and begins its cycle 0 at edge 7, as
+                                        after a core reset
 APB reset during a test                 the APB registers take their reset values. The core sees the request
                                         fall and stops the test and the hold within four ``clk_core`` cycles of
                                         the fall reaching it. No result is kept

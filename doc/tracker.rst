@@ -263,7 +263,8 @@ narrower or wider. A held gate keeps no peak, opens no track and makes no mask l
 free search of frame f+1, as an open gate does. The held gates are cleared at the update of frame f+1, or
 at its forward start if frame f+1 gets no update (no ``inside_end`` and no open gate), so they act on
 frame f+1 alone. A close at frame f+1 replaces them with its own. After a close both held gates carry the
-closing width, and at any other time width 0. A held gate that is not open has centre 0.
+closing width, and at any other time width 0. A held gate that is not open has centre 0. A slot that was not
+open at the close leaves no held gate and fences nothing.
 
 Frames f and f+1 are the two that can hold samples of both chirps, and the old chirp's tracks fence the
 new chirp's free search in both. This has a cost. A ridge of the new chirp that lies inside the old

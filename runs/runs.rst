@@ -78,7 +78,11 @@ release-2.2      f5db1c7  release (fails)    +0.299 (c)  0       +0.039  (f)    
 power-idle-09    f5db1c7  power, idle        n/a         n/a     n/a     n/a        n/a  711,880
 power-idle-10    f5db1c7  power, idle        n/a         n/a     n/a     n/a        n/a  711,880
 drc-extra-07     f5db1c7  DRC, extra rules   n/a         n/a     n/a     n/a        0    711,880
+round-trip-01    70e877c  model              n/a         n/a     n/a     n/a        n/a  n/a
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
+
+Run round-trip-01 measured the model's all-pass round trip over full-scale inputs with steady tones at three
+engine widths (runs/round-trip-01.rst).
 
 The two DRC runs with the kit's extra rules (``make drc-extra``) checked the layouts of routed-01 and routed-02.
 Run tracker-01 judged the tracker's bench cases before and after its change; power-idle-01 measured the routed-02

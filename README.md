@@ -575,8 +575,9 @@ Closed:
   one-instance top within 8 ps of flat timing, and flat timing within 2 ps of sign-off at every corner.
 
 Open or limited:
-- A listed miss: at `ENGINE_WIDTH` 14 the window, transform, inverse and overlap-add round trip errs by up to 52
-  units of the 16-bit output against the model check's bound of 16, which width 16 meets (runs/width-01.rst).
+- A listed miss: at `ENGINE_WIDTH` 14 the window, transform, inverse and overlap-add round trip errs by up to 77
+  units of the 16-bit output over a stated set of full-scale inputs with steady tones (22 at 16, 16 at 18), against
+  the model check's bound of 16 (runs/width-01.rst, runs/round-trip-01.rst).
 - No width reaches the planned 31,000 cells; the count is an estimate, and the design was neither shrunk nor
   padded to meet it.
 - Tracker limits: a weak ridge crossing a strong one slowly can lose its track for a few frames, and a new

@@ -142,7 +142,8 @@ before its request or acknowledge rises, which is 7.14 ns on clk_core and 20 ns 
 other side within 5 ns, so it is settled before the request or acknowledge even arrives at the first stage. The
 same bound keeps the wire into each first stage short, so that most of the receiving period is left for the
 first stage to resolve. The memory test's selection is written only while busy is 0, and the controller's result
-only while done is low, so each is read only after the request or done has passed its ``ric_sync``.
+only while done is low and never in the guard after a core reset (*Registers and configuration
+handshake*, Memory test handshake), so each is read only after the request or done has passed its ``ric_sync``.
 
 There is no multicycle path, and no false path inside one clock. The only hold checks that are cut are those
 of the reset ports and of the crossings above.

@@ -238,6 +238,14 @@ slowest ``pclk`` at which each still holds, are:
      - 245.0 ns
      - 245.0 ns
      - 50 MHz (grows with the ``pclk`` period)
+   * - STATUS.beat_overflow after a dropped beat, no handshake running
+     - 79.3 ns
+     - 77.5 ns
+     - 50 MHz (2 ``clk_core`` plus 3 ``pclk`` periods and 5 ns)
+   * - STATUS.beat_overflow after a dropped beat, behind a running handshake
+     - 245.0 ns
+     - 245.0 ns
+     - 50 MHz (grows with the ``pclk`` period)
    * - memory test, pipeline held
      - 25.64 us
      - 22.43 us
@@ -322,6 +330,8 @@ software sees them:
   with ``pclk`` at 50 MHz, also for the last beats before the stream stops, so software that needs it for a
   burst reads it that long after the burst's last beat. A bypassed chirp never sets it. The rules are in the
   register note (*Registers and configuration handshake*, Saturation flag).
+- STATUS bit 0 (``beat_overflow``) is set within the same 245 ns of a dropped beat, also after the last
+  handshake of a burst (*Registers and configuration handshake*, Overflow flag).
 
 Test mode and scan
 ------------------
@@ -353,8 +363,11 @@ chains   clock       flops each
 - ``scan_en`` and ``test_mode`` are static within a mode and must be held at 0 in the functional mode.
 - After scan the rings and registers hold shifted data, and the memories may have been written. The SoC must
   assert both resets before functional use, and after that no word written before the reset is ever used.
+  Both resets are asserted no later than the edge at which ``test_mode`` falls, so that no functional cycle
+  runs on the shifted data.
 - An RTL simulation of the SoC shows no chains, because ``scan_out`` is tied low in the RTL and ``scan_in`` is
-  unread.
+  unread. The RTL's assertions rest while ``scan_en`` or ``test_mode`` is 1 and while their own reset is
+  asserted, so a simulation of shift and capture, left in the order above, is not stopped by them.
 
 Scan does not reach these parts:
 

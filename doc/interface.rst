@@ -59,7 +59,9 @@ Input rules:
 - A beat is presented in cycle c when ``s_axis_tvalid`` is high during that period (sampled at its closing edge).
   It lies in slot floor(c / 4) with phase c mod 4 and becomes sample floor(c / 4) + 1.
 - One beat a slot is accepted, on any phase. A second or later beat in the same slot is dropped. It sets the
-  sticky ``beat_overflow`` status, changes no chirp flag even if it carries tlast, and gives no output.
+  sticky ``beat_overflow`` status, changes no chirp flag even if it carries tlast, and gives no output. A dropped
+  beat sends its own handshake, so STATUS.beat_overflow is set within the bound of out_saturated below, whatever
+  follows the beat.
 - Slots without a beat are allowed anywhere, within a chirp and between chirps.
 - ``s_axis_tlast`` marks the last beat of a chirp. The first accepted beat after the core reset or after an
   accepted beat with tlast starts the next chirp.
@@ -126,7 +128,8 @@ status sent by a configuration handshake alone is marked not new and changes onl
 STATUS.out_saturated (bit 2, added by the release 1.3 ECO) is set when the subtractor clips either component of
 an output beat, and is cleared by writing 1 to it. A clipped beat sends its own handshake, so the bit is set at
 most 245 ns after the beat leaves the output register at either grade with ``pclk`` at 50 MHz, also for the last
-beats before the stream stops. A bypassed chirp never sets it. The register note gives the rules (*Registers and configuration handshake*, Saturation flag).
+beats before the stream stops. A bypassed chirp never sets it. STATUS.beat_overflow is set within the same
+245 ns of the edge that samples a dropped beat. The register note gives the rules (*Registers and configuration handshake*, Saturation flag).
 
 To test the memories, software stops the input stream, writes MTEST_CTRL with select and start = 1, polls
 MTEST_STATUS until busy is 0, and reads done, aborted, pass and fail there and the first failure in
@@ -180,7 +183,9 @@ outcome of each reset at each phase of a handshake (*Registers and configuration
    * - a beat before cycle 0, or while ``rst_core_n`` is asserted
      - ignored, with no output and no status
    * - ``beat_overflow`` set in the core in the cycle the core samples the status for a handshake
-     - the new overflow is kept and sent with the next handshake
+     - the new overflow is kept, and the next handshake, which it requests, sends it
+   * - beat dropped while a handshake runs
+     - the next handshake carries it, so the bit is set within the latency bound
    * - APB access during a handshake
      - completes with no wait state. A write that completes before the capture edge is in the set taken, and one
        at or after it is taken by the next handshake

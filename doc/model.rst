@@ -83,8 +83,12 @@ Status
 A status record is made at the update of the forward frame ``f`` that closes a chirp's tracks. It holds the
 chirp count, the valid bit of each track and the TRACK0 and TRACK1 register values (start in bits 31 to 16,
 slope in bits 15 to 0, both signed Q7.8). A chirp that has no open track when it ends makes no record and
-does not advance the count. The tracker raises its status request at cycle ``128(f + 3) + 24``. A
-dropped beat is counted into the record when it occurs before cycle ``128(f + 3)``.
+does not advance the count. The tracker raises its status request at cycle ``128(f + 3) + 24``. A dropped
+beat is counted into the record when it occurs in that cycle or earlier: with no other handshake running, the
+status handshake starts in the next cycle and carries every beat dropped before its start. A beat dropped
+later reaches STATUS through its own overflow request within the bound of the register note (*Registers and
+configuration handshake*, Overflow flag), and the cases drop no beat within 128 cycles after a status request,
+where another handshake could delay the status and let it carry that beat.
 
 Saturation flag
 ---------------

@@ -264,8 +264,11 @@ The memory test has a four-phase handshake of its own between ``ric_apb_regs`` a
 (*Sunbird-RIC specification*, Memory test). The APB side's request and the core's done each pass a two-flop
 ``ric_sync``. MTEST_CTRL's fields are written only while busy is 0, so they are stable whenever the request is
 high and the core takes them. The controller's result registers change only while done is low, so they are
-stable whenever the APB side loads them. A core reset alone returns done to low, and the core then answers a
-request that is still high with an aborted result. An APB reset alone returns the request to low, and the core
+stable whenever the APB side loads them. They have no reset. A core reset alone returns done to low, but a done
+that had passed the APB side's synchronizer before the reset can still load the result up to three ``pclk``
+periods later. The core therefore answers a request that is still high after the reset with an aborted result
+only once the reset guard has passed (Resets below, 31 cycles after the release), and the APB side loads either
+the test's result or that answer. An APB reset alone returns the request to low, and the core
 stops a running test when it sees that.
 
 The test holds the pipeline for 3,589 core cycles whatever the clocks, and busy reads 1 from the ``pclk`` edge
@@ -432,6 +435,9 @@ The core side keeps one waiting flag for each kind of request:
 - A saturation request is waiting after the subtractor clips an output beat (from release 1.3). It asks for
   neither a configuration nor a new status. The handshake that serves it marks its status not new and carries
   a saturation mark.
+- An overflow request is waiting while the input unit's sticky beat_overflow bit is set, from the edge after a
+  dropped beat until a handshake starts and samples it. Like a saturation request it asks for neither a
+  configuration nor a new status, and the handshake carries the bit in its status.
 
 A handshake serves every request that is waiting in its start cycle, including one that arrives in that cycle.
 When both kinds wait, one handshake loads the pending set and carries the status as new. A request that arrives
@@ -448,7 +454,9 @@ it belongs to a newly closed chirp:
 - A status that is not new (from a configuration handshake alone) changes none of these, so the last closed
   chirp stays readable until the next one closes.
 - Either kind sets beat_overflow if its beat_overflow bit is 1. The core clears its sticky bit with
-  ``status_taken`` in the cycle in which it is sampled, so each overflow reaches STATUS once.
+  ``status_taken`` in the cycle in which it is sampled, so each overflow reaches STATUS once. A handshake
+  carries every beat dropped before its start cycle. A chirp status that starts in the cycle after its request
+  therefore carries the beats dropped up to the request's cycle, 128(f + 3) + 24 for a chirp closed at frame f.
 - Any handshake sets out_saturated if its saturation mark is 1 (from release 1.3).
 - All status registers load at one ``pclk`` edge.
 
@@ -478,6 +486,10 @@ Where requests meet
      - that handshake carries the saturation mark
    * - clipped beat while a handshake runs
      - the saturation request waits, and the next handshake carries the mark
+   * - dropped beat in the core cycle in which a handshake starts
+     - the sticky bit stays set, and the next handshake carries it
+   * - dropped beat while a handshake runs
+     - the overflow request waits, and the next handshake carries the bit
    * - configuration and status request in one cycle
      - one handshake serves both
    * - APB access while the core is in reset
@@ -655,6 +667,20 @@ Resets and test modes:
 - ``test_mode`` = 1 changes nothing for the flag itself. It makes the reset ports act directly and ends a running
   memory test, with the outcomes above.
 
+Overflow flag
+-------------
+
+A dropped beat (a second beat in one slot) sets the input unit's sticky beat_overflow bit at the ``clk_core``
+edge that samples it, and the bit is itself an overflow request (see Requests). The path from there to STATUS is
+the saturation request's, so STATUS.beat_overflow is set within the times of the Saturation flag table,
+counted from that edge, whatever follows the dropped beat. A drop after the last handshake of a burst therefore reaches STATUS
+while the stream is stopped. The control unit bench reaches the same simulation figures for a dropped beat, and
+fails on each with one core period taken off.
+
+A core reset or a memory test clears the sticky bit in the core. A drop whose handshake has not yet sampled it is
+then lost, as the specification's Resets section states for every sample in flight, and ``presetn`` clears
+STATUS.beat_overflow as it clears out_saturated.
+
 Unit tests
 ----------
 
@@ -679,9 +705,13 @@ them fails.
      - the saturation request: set, sticky, write one to clear, a clear at and before the capture, a clipped
        beat in and after the start cycle, requests that wait together, and both resets
    * - bounds
-     - every time of the handshake table and the saturation flag at 400 phases, each reached and none exceeded
+     - every time of the handshake table and of the saturation and overflow flags at 400 phases, each reached
+       and none exceeded
    * - memtest
      - the memory test hold and busy time at 24 phases
+   * - memtest_reset
+     - a core reset of 2 ns, 8 or 16 cycles at 97 times from 4 cycles before the memory test's done to 8 after,
+       each giving the whole result or the aborted answer, the same at a second read
    * - guard (by ``guard-limit``)
      - the reset guard at the slowest ``pclk`` it covers and just beyond
 

@@ -351,7 +351,9 @@ Clocking
 - Clock gates are ``sg13g2_slgcp_1`` cells behind ``ric_clock_gate``, with ``scan_en`` on their scan-enable pin.
   Clock gating covers the whole block (see Clock gating below).
 - Two modes are timed. In the functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both clocks run
-  at 25 MHz with ``scan_en`` = 1, which opens every clock gate, and ``test_mode`` = 1.
+  at 25 MHz with ``scan_en`` = 1, which opens every clock gate, and ``test_mode`` = 1. Every register is undefined
+  in shift and capture and until both resets follow, which are asserted no later than ``test_mode`` falls. The
+  RTL's assertions therefore rest while ``scan_en`` or ``test_mode`` is 1.
 - Every flip-flop of the RTL is a scan flop, the transfer registers included. Eight chains are stitched in layout,
   seven on ``clk_core`` and one on ``pclk``, and none ends on a synchronizer's first stage. In the RTL ``scan_out``
   is tied low and ``scan_in`` is unread.
@@ -645,7 +647,10 @@ APB write of another register during    takes effect as usual. A new set with CO
 a test                                  handshake when the pipeline leaves reset
 core reset during a test                the sequence stops and the macros return to their functional pins at
                                         once. After the reset the core answers the request that is still high
-                                        with DONE = 1, ABORTED = 1, no PASS and no FAIL bit
+                                        with DONE = 1, ABORTED = 1, no PASS and no FAIL bit, 32 cycles after
+                                        the release
+core reset after the test has ended     MTEST_STATUS and MTEST_RESULT give the test's result, or the aborted
+                                        answer above if the APB side had not yet loaded it
 start with select = 0                   the test ends at edge 5 with DONE = 1 and no PASS, FAIL or ABORTED bit.
                                         The pipeline is held from edge 3 and begins its cycle 0 at edge 7, as
                                         after a core reset

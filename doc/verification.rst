@@ -19,7 +19,8 @@ The bench top ``sunbird_ric_tb`` instantiates the design as ``dut`` with two age
 
 ``clk_core`` runs at the period given by ``+period_ns`` (7.1428 ns by default) and ``pclk`` at 20 ns,
 starting 3.3 ns late so that no rising edge of ``clk_core`` meets a ``pclk`` edge at 7.1428 ns or 6.25 ns. ``scan_in`` is held at 0, and so are
-``scan_en`` and ``test_mode`` except in the memory tests of ``bypass``. Both resets are asserted 1 ns after
+``scan_en`` and ``test_mode`` except in the test pin part of ``bypass``, where both clocks also run at the
+shift rate of 25 MHz for a while. Both resets are asserted 1 ns after
 the start and released in the middle of a cycle of their own clock, ``presetn`` after three ``pclk`` edges
 and ``rst_core_n`` after twelve ``clk_core`` edges.
 
@@ -77,7 +78,7 @@ planned reset that misses its cycle.
 When ``chirp_count`` moves, the bench reads ``TRACK0``, ``TRACK1`` and ``TRACKS`` and then ``STATUS`` again,
 and takes the status only if the count has not moved meanwhile. Closings are at least a hop apart, so no
 status can be missed this way. The status is compared with the line of ``status.hex`` and ``status1.hex``
-that holds the same count, including the ``beat_overflow`` bit that the model gives for it. A count above
+that holds the same count. A model bit of 1 for ``beat_overflow`` must read 1. A count above
 every count read since the last core reset is a new chirp status and must come with ``status_new`` set. A
 lower count is a status sent again by a configuration handshake after an APB reset. Every status of the case
 must have been read by the end of the run.
@@ -88,6 +89,12 @@ writes 1 to ``status_new`` in the very next transfer, and then reads the track r
 again. The status registers load once, at one ``pclk`` edge, so ``status_new`` must then read 0 and
 ``beat_overflow`` must be unchanged. A second load of the same status a few ``pclk`` cycles later would set
 ``status_new`` again without a new chirp status, against the register map.
+
+Every read of ``STATUS`` in every run is also held to the dropped beats, whose times the stream agent records.
+A dropped beat requests a handshake of its own, so ``beat_overflow`` must read 1 once the saturation flag's
+bound of the bench has passed after a drop since the last clear, and may read 1 only if a beat was dropped since
+then. A drop within the bound before the read may read either way, and a drop that a core reset may have lost is
+left out.
 
 At the end of a run the bench reads ``STATUS`` once more. ``status_new`` must be set if a status has arrived
 since the last clear and ``beat_overflow`` if the case has a dropped beat. Writing 0 must change neither bit,
@@ -131,7 +138,10 @@ compile included, the least of four or five runs).
      - ``bypass``
      - a bypassed chirp, bit-exact, each beat also held to the input times 16, its status still reported;
        then memory tests stopped by ``test_mode`` and started while it is 1, one interrupted by ``scan_en``
-       and both resets, and a test of three macros after them
+       and both resets, and a test of three macros after them; then twice in mid-traffic 1,500 cycles of scan
+       shift and four of capture, with the clocks at their own rates and then at 25 MHz, both resets asserted
+       as ``test_mode`` falls, and the register defaults and a short stream after them, with no assertion of
+       the RTL firing
      - 0.16
      - 1.47
    * - ``stream``
@@ -145,7 +155,10 @@ compile included, the least of four or five runs).
    * - ``reset_core``
      - ``workload``, ``core_reset``
      - ``rst_core_n`` alone at seven offsets after a handshake request and in mid-traffic, beats driven in
-       every cycle of each reset, the restarted stream bit-exact; then ``rst_core_n`` during a memory test
+       every cycle of each reset, the restarted stream bit-exact; then ``rst_core_n`` during a memory test,
+       at 0.9, 3.4 and 5.9 cycles after the edge that raises done (the whole result or the aborted answer,
+       read twice), and two tests with an injected failure and different selections, each reporting its
+       lowest selected macro
      - 0.43
      - 2.57
    * - ``reset_apb``
@@ -157,7 +170,8 @@ compile included, the least of four or five runs).
    * - ``apb``
      - own
      - reset values, every RW bit, read-only, unmapped and misaligned addresses, the W1C bit
-       ``beat_overflow``; then memory tests of all five macros with register accesses during it, of two
+       ``beat_overflow``, and a chirp with threshold 0xFFFF whose five dropped beats reach STATUS with no
+       later handshake, each within the bound; then memory tests of all five macros with register accesses during it, of two
        macros with an injected failure and a start while busy, and one stopped by ``presetn``
      - 0.27
      - 1.88
@@ -933,6 +947,10 @@ Cases
    * - ``inject``
      - INJECT at 0x6B bit 21 on macros 1, 3 and 4, reported on macro 1
      - M1, 0x6B, 21 on each
+   * - ``inject_repeat``
+     - INJECT at 0x2F bit 16 on macros 1 and 3, then with no reset on macros 0, 2 and 3, each test reported on
+       its lowest selected macro
+     - M1, 0x2F, 16 on each
    * - ``run_time``
      - a bypassed stream before and during the test, a second MTEST_CTRL write while busy, then beats in cycles
        -2, -1, 0, 6 and 13: no output beat after edge 3 and exactly the beats of cycles 0, 6 and 13, 1024
@@ -997,9 +1015,9 @@ now states (Registers).
 Seen to fail
 ~~~~~~~~~~~~
 
-``make -C tests/unit/memtest leave-out`` runs each fault case and ``inject`` with nothing planted and INJECT
-clear, against the same prediction, and ``shift`` with the bench's scan window opened one edge before
-``scan_en`` rises. Each of these thirteen runs must end on TEST FAIL, and each does: the fault cases on
+``make -C tests/unit/memtest leave-out`` runs each fault case, ``inject`` and ``inject_repeat`` with nothing
+planted and INJECT clear, against the same prediction, and ``shift`` with the bench's scan window opened one edge before
+``scan_en`` rises. Each of these fourteen runs must end on TEST FAIL, and each does: the fault cases on
 MTEST_STATUS and MTEST_RESULT, ``shift`` on the models' pin rule at the early edge.
 
 Running
@@ -1020,8 +1038,8 @@ Running
        at both periods)
 
 The Verilator build takes about 75 s, because its C++ is compiled without optimization (nine minutes at the
-default level). The nineteen cases and the thirteen runs with the fault left out then take 14 s together, four
-at a time. The simulator takes about 30 s for the nineteen cases, compile included. Logs go to
+default level). The twenty cases and the fourteen runs with the fault left out then take about 15 s together,
+four at a time. The simulator takes about 30 s for the cases, compile included. Logs go to
 ``build/memtest/unit/``.
 
 Not covered:

@@ -103,7 +103,8 @@ set_false_path -hold -from $status_transfer -to [get_clocks pclk]
 
 # Memory test handshake: the selection is written at the edge that raises the request, and the result at the
 # edge that raises done. The other side reads them two synchronizer stages and one more edge later, so the bound
-# keeps the data well ahead of its qualifier.
+# keeps the data well ahead of its qualifier. The result registers have no reset, and after a core reset they
+# change only once the APB side can no longer load them, so every change is launched by clk_core.
 set test_request_data [get_cells {u_apb_regs.test_select* u_apb_regs.test_inject*}]
 set_max_delay 5.0 -ignore_clock_latency -from $test_request_data -to [get_clocks clk_core]
 set_false_path -hold -from $test_request_data -to [get_clocks clk_core]

@@ -289,15 +289,16 @@ def status_record(frame, status, dropped):
         start = status.start0 if index == 0 else status.start1
         return ((start & 0xFFFF) << 16) | (slope & 0xFFFF)
 
-    # a dropped beat reaches STATUS with this status at the latest
-    overflow = int(any(cycle < (frame + 3) * HOP_CYCLES for cycle in dropped))
+    # the status handshake starts in the cycle after the request when none runs, and carries every beat
+    # dropped before that cycle
+    overflow = int(any(cycle <= status_request_cycle(frame) for cycle in dropped))
     valid = sum(int(bool(bit)) << index for index, bit in enumerate(status.track_valid))
     return StatusRecord(frame, status.chirp_count, valid, track(0), track(1), overflow)
 
 
 def status_request_cycle(frame):
-    """About when the tracker raises the status request of a chirp closed at frame f."""
-    return (frame + 3) * HOP_CYCLES + 32
+    """Cycle in which the tracker raises the status request of a chirp closed at frame f."""
+    return (frame + 3) * HOP_CYCLES + 24
 
 
 # HANDSHAKE REQUESTS
@@ -305,19 +306,20 @@ def status_request_cycle(frame):
 @dataclass
 class Request:
     cycle: int
-    kind: str               # "configuration", "status" or "saturation"
+    kind: str               # "configuration", "status", "saturation" or "overflow"
 
 
 def handshake_requests(result):
     """Every request of the handshake in cycle order, before requests that meet are served together.
 
-    A clipped output beat raises a saturation request in the cycle in which the output register loads it.
-    That request loads no set and carries no new status, only the saturation mark. Status request cycles
-    are estimates, and a configuration request is taken at the cycle of its handshake.
+    A clipped output beat raises a saturation request in the cycle in which the output register loads it,
+    and a dropped beat an overflow request in the cycle in which it arrives. Neither loads a set or carries a
+    new status, only its flag. A configuration request is taken at the cycle of its handshake.
     """
     requests = [Request(handshake.cycle, "configuration") for handshake in result.handshakes]
     requests += [Request(status_request_cycle(record.frame), "status") for record in result.status]
     requests += [Request(cycle, "saturation") for cycle in result.saturated]
+    requests += [Request(cycle, "overflow") for cycle in result.stream.dropped]
     return sorted(requests, key=lambda request: request.cycle)
 
 

@@ -284,13 +284,13 @@ def apb_reset():
     return case
 
 
-# Saturation requests keep the clearances of status requests. A saturation handshake carries the status as a
-# status handshake does, so a reset near it may deliver or lose the mark, and one that runs at a chirp start
+# Saturation and overflow requests keep the clearances of status requests. Their handshakes carry the status as
+# a status handshake does, so a reset near one may deliver or lose the mark, and one that runs at a chirp start
 # moves the phase of the configuration handshake at which the testbench places its resets.
 def check_apb_reset_timing(case, result):
     requests = [handshake.cycle for handshake in result.handshakes if handshake.reason == "chirp"]
     statuses = [request.cycle for request in model.handshake_requests(result)
-                if request.kind in ("status", "saturation")]
+                if request.kind in ("status", "saturation", "overflow")]
     for request in requests:
         for status in statuses:
             if abs(status - request) < STATUS_CLEARANCE:
@@ -728,6 +728,20 @@ def run(case):
     return model.simulate(case.beats, case.writes, case.apb_resets, registers)
 
 
+# A beat dropped after a status request and before that status has reached STATUS would be carried by the
+# status if another handshake delayed it, so no case drops one in that window.
+DROP_CLEARANCE = 128        # cycles after a status request
+
+
+def check_drop_clearance(case, result):
+    for record in result.status:
+        request = model.status_request_cycle(record.frame)
+        for cycle in result.stream.dropped:
+            if request < cycle <= request + DROP_CLEARANCE:
+                raise ValueError(f"{case.name}: beat dropped at cycle {cycle}, just after the status request "
+                                 f"at {request}")
+
+
 def check_write_margins(case, result):
     before, after = WRITE_MARGIN
     for handshake in result.handshakes:
@@ -785,6 +799,7 @@ def write_cases(target):
         case = make_case()
         result = run(case)
         check_write_margins(case, result)
+        check_drop_clearance(case, result)
         if case.apb_resets:
             check_apb_reset_timing(case, result)
         if make_case in CASE_CHECKS:

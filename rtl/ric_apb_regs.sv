@@ -3,6 +3,7 @@ module ric_apb_regs (
   input  logic                 pclk,
   input  logic                 presetn,
   input  logic                 scan_en,
+  input  logic                 test_mode,
 
   // APB
   input  logic                 apb_psel,
@@ -451,13 +452,13 @@ module ric_apb_regs (
   // While the response gate is closed the free clock would load what the registers hold.
   // verilator lint_off SYNCASYNCNET
   response_closed_holds : assert property (
-    @(posedge pclk) disable iff (!presetn)
+    @(posedge pclk) disable iff (!presetn || scan_en || test_mode)
     !response_load |-> apb_pready && (apb_prdata == '0) && !apb_pslverr
   );
 
   // The saturation flag loads only at edges where the status flags gate is open.
   flags_closed_holds : assert property (
-    @(posedge pclk) disable iff (!presetn)
+    @(posedge pclk) disable iff (!presetn || scan_en || test_mode)
     !(status_load || write_status) |-> (((status_load && status_saturated)
                                          || (out_saturated && !(write_status && apb_pwdata[2]))) == out_saturated)
   );

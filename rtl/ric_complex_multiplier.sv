@@ -7,6 +7,8 @@ module ric_complex_multiplier #(
   input  logic                  clk_gated,       // clock of every register
   input  logic                  gate_open,
   input  logic                  rst_n,
+  input  logic                  scan_en,         // for the checks
+  input  logic                  test_mode,       // for the checks
   input  logic [DATA_WIDTH-1:0] in_re,
   input  logic [DATA_WIDTH-1:0] in_im,
   input  logic [15:0]           in_cos,
@@ -198,7 +200,8 @@ module ric_complex_multiplier #(
                     && (total_re[SUM_WIDTH-1:15] == '0) && (total_im[SUM_WIDTH-1:15] == '0);
 
   // verilator lint_off SYNCASYNCNET
-  closed_holds_value: assert property (@(posedge clk) disable iff (!rst_n) !gate_open |-> holds_value);
+  closed_holds_value: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
+    !gate_open |-> holds_value);
   // verilator lint_on SYNCASYNCNET
 
   // NO WRAP
@@ -214,7 +217,9 @@ module ric_complex_multiplier #(
     return exact >= -(64'sd1 <<< (OUT_WIDTH - 1)) && exact < (64'sd1 <<< (OUT_WIDTH - 1));
   endfunction
 
-  no_wrap_re: assert property (@(posedge clk) fits(in_re, in_cos, in_im, in_sin, 1'b1));
-  no_wrap_im: assert property (@(posedge clk) fits(in_re, in_sin, in_im, in_cos, 1'b0));
+  no_wrap_re: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
+    fits(in_re, in_cos, in_im, in_sin, 1'b1));
+  no_wrap_im: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
+    fits(in_re, in_sin, in_im, in_cos, 1'b0));
 
 endmodule

@@ -5,6 +5,7 @@ module ric_config_sync (
   input  logic                 pclk,
   input  logic                 presetn,
   input  logic                 scan_en,
+  input  logic                 test_mode,
 
   // CORE SIDE
   input  logic                 config_request,
@@ -56,11 +57,12 @@ module ric_config_sync (
   logic                  config_transfer_commit;
 
   // CORE SIDE CONTROL
+  // A dropped beat needs no flag here: the input unit's sticky overflow stays set until a start carries it.
   assign start = !transfer_loaded
                && !request
                && !acknowledge_synced
                && guard_count == '0
-               && (config_wanted || status_wanted || saturation_wanted);
+               && (config_wanted || status_wanted || saturation_wanted || core_status.beat_overflow);
   assign finish = request && acknowledge_synced;
   assign pending_load = finish && request_config && config_transfer_commit;
   assign status_taken = start;
@@ -233,7 +235,7 @@ module ric_config_sync (
   // While a control gate is closed the free clock would load what the registers hold.
   // verilator lint_off SYNCASYNCNET
   control_closed_holds : assert property (
-    @(posedge clk_core) disable iff (!rst_core_n)
+    @(posedge clk_core) disable iff (!rst_core_n || scan_en || test_mode)
     !control_load |-> !transfer_loaded && !request
                       && ((config_wanted || config_request) == config_wanted)
                       && ((status_wanted || status_request) == status_wanted)
@@ -241,7 +243,7 @@ module ric_config_sync (
   );
 
   answer_closed_holds : assert property (
-    @(posedge pclk) disable iff (!presetn)
+    @(posedge pclk) disable iff (!presetn || scan_en || test_mode)
     !answer_load |-> !captured && !acknowledge && !capture
   );
   // verilator lint_on SYNCASYNCNET

@@ -5,6 +5,7 @@ module ric_fft_engine #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        in_start,
   input  logic        in_inverse,
   input  logic        in_active,          // with in_start: the frame can hold a nonzero point
@@ -315,7 +316,7 @@ module ric_fft_engine #(
 
   // The input register belongs to stage 1, and its closed gate must see zero at the input too.
   // verilator lint_off SYNCASYNCNET
-  input_closed_holds_zero: assert property (@(posedge clk) disable iff (!rst_n)
+  input_closed_holds_zero: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !open_stage1 |-> (input_re == '0) && (input_im == '0) && (input_re_q == '0) && (input_im_q == '0));
   // verilator lint_on SYNCASYNCNET
 
@@ -333,6 +334,8 @@ module ric_fft_engine #(
     .clk_gated(clk_stage1),
     .gate_open(open_stage1),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .in_frame_start(stage_frame_start[1]),
     .in_inverse(swap),
     .in_butterfly(position_stage1[5]),
@@ -357,6 +360,8 @@ module ric_fft_engine #(
     .clk_gated(clk_stage2),
     .gate_open(open_stage2),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .in_frame_start(stage_frame_start[2]),
     .in_inverse(stage_inverse_q[1]),
     .in_butterfly(position_stage2[4]),
@@ -411,6 +416,8 @@ module ric_fft_engine #(
     .clk_gated(clk_multiplier1),
     .gate_open(open_multiplier1),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .in_re(stage2_re),
     .in_im(stage2_im),
     .in_cos(twiddle1_cos_q),
@@ -435,6 +442,8 @@ module ric_fft_engine #(
     .clk_gated(clk_stage3),
     .gate_open(open_stage3),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .in_frame_start(stage_frame_start[3]),
     .in_inverse(stage_inverse_q[2]),
     .in_butterfly(position_stage3[3]),
@@ -459,6 +468,8 @@ module ric_fft_engine #(
     .clk_gated(clk_stage4),
     .gate_open(open_stage4),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .in_frame_start(stage_frame_start[4]),
     .in_inverse(stage_inverse_q[3]),
     .in_butterfly(position_stage4[2]),
@@ -513,6 +524,8 @@ module ric_fft_engine #(
     .clk_gated(clk_multiplier2),
     .gate_open(open_multiplier2),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .in_re(stage4_re),
     .in_im(stage4_im),
     .in_cos(twiddle2_cos_q),
@@ -537,6 +550,8 @@ module ric_fft_engine #(
     .clk_gated(clk_stage5),
     .gate_open(open_stage5),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .in_frame_start(stage_frame_start[5]),
     .in_inverse(stage_inverse_q[4]),
     .in_butterfly(position_stage5[1]),
@@ -561,6 +576,8 @@ module ric_fft_engine #(
     .clk_gated(clk_stage6),
     .gate_open(open_stage6),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .in_frame_start(stage_frame_start[6]),
     .in_inverse(stage_inverse_q[5]),
     .in_butterfly(position_stage6[0]),
@@ -658,7 +675,7 @@ module ric_fft_engine #(
   end
 
   // verilator lint_off SYNCASYNCNET
-  result_closed_holds_value: assert property (@(posedge clk) disable iff (!rst_n)
+  result_closed_holds_value: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !open_result |-> (saturated_re == out_re) && (saturated_im == out_im));
   // verilator lint_on SYNCASYNCNET
 

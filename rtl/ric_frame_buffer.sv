@@ -3,6 +3,7 @@ module ric_frame_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [6:0]  hop_cycle,
   input  logic [1:0]  hop_low,            // hop_count[1:0]
   input  logic [3:0]  hops_since_reset,
@@ -240,6 +241,7 @@ module ric_frame_buffer (
     .rst_n         (rst_n),
     .test_rst_n    (test_rst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .write_enable  (ram_write),
     .write_address (ram_write_address),
     .write_data    (ram_write_data),
@@ -275,50 +277,50 @@ module ric_frame_buffer (
   // that writes it, so a read always sees a finished pass.
   // verilator lint_off SYNCASYNCNET
   write_address_current : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     write_q |-> write_address_q == slot_index
   );
 
   read_address_current : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     read_enable_q |-> read_address_q == $past(read_select_next)
   );
 
   flags_closed_hold : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !flags_load |-> {hop_nonzero_next, pass_nonzero_next, hop_valid_next, valid_history_next}
                     == {hop_nonzero_q, pass_nonzero_q, hop_valid_q, valid_history_q}
   );
 
   read_outside_write_pass : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     read_next |-> read_address_next[6:5] != hop_low
   );
 
   // Each port makes one access a cycle. Samples stay below word 128 and history entries in words
   // 128 to 143, and no history word is read in the cycle that writes one.
   history_write_apart : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !(write_q && history_write)
   );
 
   history_read_apart : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !(read_next && history_read)
   );
 
   ring_and_history_words : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     ram_write |-> (ram_write_address < 8'd128) == write_q && ram_write_address < 8'd144
   );
 
   history_read_words : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     read_enable_q |-> (read_address_q >= 8'd128) == $past(history_read) && read_address_q < 8'd144
   );
 
   history_read_not_written : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     $past(history_read) |-> !history_write
   );
   // verilator lint_on SYNCASYNCNET

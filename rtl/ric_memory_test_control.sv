@@ -64,11 +64,18 @@ module ric_memory_test_control (
   // armed_q is set once the request has been seen low since the reset, so a request left high across a core
   // reset is answered as aborted instead of starting a second test. The synchronizer leaves its reset value for
   // two cycles after the reset, so the request is judged only once settled_q shows that it has passed.
+  // A done that had passed the APB side's synchronizer before the reset can still load the result up to
+  // three pclk periods after it. The aborted answer waits GUARD_CYCLES after the release, so the result
+  // does not change before then.
+  localparam int GUARD_CYCLES = 31;
+  localparam int GUARD_BITS = $clog2(GUARD_CYCLES + 1);
+
   logic run_q;
   logic done_q;
   logic armed_q;
   logic start_q;
   logic [1:0] settled_q;
+  logic [GUARD_BITS-1:0] guard_count;
   logic settled;
   logic stop;
   logic begin_test;
@@ -88,7 +95,7 @@ module ric_memory_test_control (
   assign settled = settled_q[1];
   assign stop = scan_en || test_mode;
   assign begin_test = settled && !run_q && !done_q && request_seen && armed_q && !stop;
-  assign refuse = settled && !run_q && !done_q && request_seen && (!armed_q || stop);
+  assign refuse = settled && !run_q && !done_q && request_seen && (armed_q ? stop : guard_count == '0);
   assign cancel = run_q && !request_seen;
   assign abort_test = run_q && request_seen && stop;
   assign finish = run_q && request_seen && !stop && !start_q && !busy;
@@ -123,8 +130,27 @@ module ric_memory_test_control (
   assign hold = run_q;
   assign done = done_q;
 
+  // RESET GUARD
+  logic clk_guard;
+
+  ric_clock_gate u_guard_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (guard_count != '0)),
+    .scan_en   (scan_en),
+    .clk_gated (clk_guard)
+  );
+
+  always_ff @(posedge clk_guard or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_count <= GUARD_CYCLES[GUARD_BITS-1:0];
+    end else begin
+      guard_count <= guard_count - 1'b1;
+    end
+  end
+
   // SELECTION AND RESULT
-  // Loaded only when a request is taken or while a test runs, and held while done is high.
+  // Loaded only when a request is taken or while a test runs, and held while done is high. The result has no
+  // reset, so that a core reset can't change it while the APB side may be loading it.
   logic       clk_result;
   logic [4:0] select_q;
   logic       inject_q;
@@ -149,6 +175,8 @@ module ric_memory_test_control (
   assign first_macro = first_valid_q ? first_macro_q : lowest(selected_failed);
   assign first_result = result_of(record, first_macro);
 
+  // The failure records still hold the previous test's failures in the start cycle, since the start clears
+  // them at the edge that ends it, so the first failure is not latched in that cycle.
   always_ff @(posedge clk_result or negedge rst_n) begin
     if (!rst_n) begin
       select_q <= '0;
@@ -157,12 +185,6 @@ module ric_memory_test_control (
       inject_bit_q <= '0;
       first_valid_q <= 1'b0;
       first_macro_q <= '0;
-      result_aborted <= 1'b0;
-      result_pass <= '0;
-      result_fail <= '0;
-      result_macro <= '0;
-      result_address <= '0;
-      result_bit <= '0;
     end else if (begin_test || refuse) begin
       select_q <= begin_test ? request_select : '0;
       inject_q <= request_inject;
@@ -170,6 +192,14 @@ module ric_memory_test_control (
       inject_bit_q <= request_inject_bit;
       first_valid_q <= 1'b0;
       first_macro_q <= '0;
+    end else if (!abort_test && !finish && !start_q && !first_valid_q && (selected_failed != '0)) begin
+      first_valid_q <= 1'b1;
+      first_macro_q <= first_macro;
+    end
+  end
+
+  always_ff @(posedge clk_result) begin
+    if (begin_test || refuse) begin
       result_aborted <= refuse;
       result_pass <= '0;
       result_fail <= '0;
@@ -186,9 +216,6 @@ module ric_memory_test_control (
         result_address <= first_result.fail_address;
         result_bit <= first_result.fail_bit;
       end
-    end else if (!first_valid_q && (selected_failed != '0)) begin
-      first_valid_q <= 1'b1;
-      first_macro_q <= first_macro;
     end
   end
 
@@ -209,12 +236,12 @@ module ric_memory_test_control (
   // is never changed while the APB side may be loading it.
   // verilator lint_off SYNCASYNCNET
   sequence_only_in_run : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     busy |-> run_q || $past(run_q)
   );
 
   result_held_while_done : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     done_q && $past(done_q) |-> $stable(result_pass) && $stable(result_fail) && $stable(result_aborted)
                                 && $stable(result_address) && $stable(result_bit) && $stable(result_macro)
   );

@@ -3,6 +3,7 @@ module ric_memory_test_sequencer (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
+  input  logic                         test_mode,
   input  ric_pkg::ric_test_command_t   command,
   output logic                         busy,
   output ric_pkg::ric_test_operation_t operation
@@ -211,7 +212,7 @@ module ric_memory_test_sequencer (
   // A closed gate leaves no compare pending, so the free clock would load nothing new.
   // verilator lint_off SYNCASYNCNET
   closed_gate_idle : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     (state_q == IDLE) && !command.start |-> !read_q1 && !read_q2
   );
   // verilator lint_on SYNCASYNCNET

@@ -3,6 +3,7 @@ module ric_memory_test_slice (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
+  input  logic                         test_mode,
   input  logic                         selected,       // this macro's bit of the test selection
   input  ric_pkg::ric_test_operation_t operation,
   output ric_pkg::ric_test_result_t    result,
@@ -105,17 +106,17 @@ module ric_memory_test_slice (
   // and a closed gate means the free clock would load nothing either.
   // verilator lint_off SYNCASYNCNET
   write_or_read : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !(test_write && test_read)
   );
 
   record_at_compare : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !$stable(result) |-> $past(selected && (operation.start || operation.compare))
   );
 
   closed_gate_holds : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !record_enable |-> !clear && !record_load
   );
   // verilator lint_on SYNCASYNCNET

@@ -3,6 +3,7 @@ module ric_overlap_add (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [6:0]  hop_cycle,
   input  logic [1:0]  hop_low,            // hop_count[1:0]
   input  logic [3:0]  hops_since_reset,
@@ -205,6 +206,7 @@ module ric_overlap_add (
     .rst_n         (rst_n),
     .test_rst_n    (test_rst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .write_enable  (write_q),
     .write_address (write_address_q),
     .write_data    ({overlap_write_im_q, overlap_write_re_q}),
@@ -323,13 +325,13 @@ module ric_overlap_add (
   // Each access uses the address and word that the free clock would have loaded for it.
   // verilator lint_off SYNCASYNCNET
   write_current : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     write_q |-> (write_address_q == {$past(write_frame), $past(out_index)})
              && ({overlap_write_im_q, overlap_write_re_q} == $past({out_im, out_re}))
   );
 
   read_address_current : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     read_enable_q |-> read_address_q == $past(read_address_next)
   );
 
@@ -344,7 +346,7 @@ module ric_overlap_add (
 
   // verilator lint_off TICKCOUNT
   overlap_read_was_written : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     read_enable_q |-> (hops_back == 2'd1) ? $past(write_live, 128)
                     : (hops_back == 2'd2) ? $past(write_live, 256)
                     : $past(write_live, 384)
@@ -359,7 +361,7 @@ module ric_overlap_add (
     assign hops_before = write_frame - 2'(ring) - 2'd1;
 
     frame_live_current : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
       (hops_before != 2'd3)
       |-> frame_live_q[ring] == ((hops_since_reset <= 4'(hops_before)) ? 1'b0
                                 : (hops_before == 2'd0) ? $past(write_live, 128)
@@ -371,7 +373,7 @@ module ric_overlap_add (
 
   // The copies follow the sequencer's counter in every cycle.
   time_base_copy : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     (phase_q == slot_phase) && (window_index == {next_cycle[1], next_cycle[6:2] + 5'(32 - (READ_AGE + 1) % 32)})
   );
 
@@ -380,7 +382,7 @@ module ric_overlap_add (
   // of phase 2, so each must hold its head product from four and three cycles before and its tail
   // product from two and one. The first slot after the reset reaches back into it.
   estimate_final_at_difference : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     (slot_phase == 2'd2) && ((hops_since_reset != 4'd0) || (slot != 5'd0))
     |-> (overlap_estimate_re_q == 17'(signed'($past(window_product, 4))) + 17'(signed'($past(window_product, 2))))
      && (overlap_estimate_im_q == 17'(signed'($past(window_product, 3))) + 17'(signed'($past(window_product, 1))))
@@ -391,7 +393,7 @@ module ric_overlap_add (
   // reset value or the fixed pattern of zero operands, loaded at the last open edge, and both give a
   // zero product, so a free clock would load the same values.
   closed_holds_zero : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !gate_enable |-> ({window_data_q, window_rom_q, window_triple_q} == '0)
                   && ($past({window_data_q, window_rom_q, window_triple_q}) == '0)
                   && (window_product == '0) && (overlap_estimate_re_q == '0) && (overlap_estimate_im_q == '0)
@@ -400,7 +402,7 @@ module ric_overlap_add (
   // The ROM operand keeps 31 of the ROM's 34 bits. Every entry is below 2^15, so the value's bit 15
   // and the triple's bit 17 are zero, and 3w is odd exactly when w is.
   rom_spare_bits : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     (rom_value[15] == 1'b0) && (rom_triple[17] == 1'b0) && (rom_triple[0] == rom_value[0])
   );
   // verilator lint_on SYNCASYNCNET

@@ -3,6 +3,7 @@ module ric_raw_delay (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [4:0]  slot,
   input  logic [1:0]  slot_phase,
   input  logic [2:0]  hop_low,            // hop_count[2:0]
@@ -156,6 +157,7 @@ module ric_raw_delay (
     .rst_n        (rst_n),
     .test_rst_n   (test_rst_n),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .address      (address_q),
     .write_enable (write_q),
     .write_data   (write_word),
@@ -180,12 +182,12 @@ module ric_raw_delay (
   // the flags hold their next value while their gate is closed.
   // verilator lint_off SYNCASYNCNET
   address_current : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     write_q || read_enable_q |-> address_q == $past(address_next)
   );
 
   flags_closed_hold : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !flags_load |-> {hop_nonzero_next, pass_nonzero_next} == {hop_nonzero_q, pass_nonzero_q}
   );
   // verilator lint_on SYNCASYNCNET

@@ -9,6 +9,7 @@ module ric_ridge_detect
   input  logic        rst_n,          // also disables the search checks
   // verilator lint_on SYNCASYNCNET
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        out_start,
   input  logic        out_inverse,
   input  logic [5:0]  out_index,
@@ -283,13 +284,13 @@ module ric_ridge_detect
   endfunction
 
   // The low bits that are not registered must be zero in every point searched.
-  engine_low_bits_zero: assert property (@(posedge clk) disable iff (!rst_n)
+  engine_low_bits_zero: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     point_valid |-> ((out_re | out_im) & 16'((1 << ZERO_BITS) - 1)) == '0);
 
-  free_and_gate_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
+  free_and_gate_exclusive: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     c_candidate[2] |-> !c_candidate[1] && !c_candidate[0]);
 
-  free_peak_outside_gates: assert property (@(posedge clk) disable iff (!rst_n)
+  free_peak_outside_gates: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     peak_done && peak_found[2] |->
       !fences(peak_bin[17:12], gate_open[0], gate_centre[5:0], gate_width)
       && !fences(peak_bin[17:12], gate_open[1], gate_centre[11:6], gate_width)

@@ -9,6 +9,7 @@ module ric_ridge_tracker
   input  logic        rst_n,          // also disables the schedule checks
   // verilator lint_on SYNCASYNCNET
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [6:0]  hop_cycle,
   input  logic        out_start,
   input  logic        out_inverse,
@@ -218,6 +219,8 @@ module ric_ridge_tracker
   ) u_multiplier (
     .clk          (clk_gated),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .multiplicand (operand),
     .multiplier   (multiplier_operand),
     .addend       (multiplier_addend),
@@ -562,7 +565,7 @@ module ric_ridge_tracker
     for (genvar i = 0; i < TRACKS; i++) begin : track_entry
       assign entry[i] = ((track_misses[i] == 3'd0) && (track_points[i] != 5'd1)) ? measured[i] : track_position[i];
 
-      entry_is_shift_input: assert property (@(posedge clk) disable iff (!rst_n)
+      entry_is_shift_input: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
         history_write && track_open[i] |-> entry[i] == $past(shift_input[i]));
     end
   end
@@ -784,41 +787,41 @@ module ric_ridge_tracker
 
   // SCHEDULE CHECKS
   // The mask lines hold from one latch to the next, so an inverse slot never sees two lines.
-  mask_lines_held: assert property (@(posedge clk) disable iff (!rst_n)
+  mask_lines_held: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     hop_cycle != LATCH_CYCLE |=> $stable({mask_enable, mask_centre, mask_width}));
 
   // The latch never meets a fit pass that is writing the fit registers.
-  fits_still_at_latch: assert property (@(posedge clk) disable iff (!rst_n)
+  fits_still_at_latch: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     hop_cycle == LATCH_CYCLE |-> !fit_running);
 
   // The update and the fit pass share the multiplier, and each update's fits are made before the next.
-  multiplier_not_shared: assert property (@(posedge clk) disable iff (!rst_n)
+  multiplier_not_shared: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !(fit_running && (update_step != 4'd0)));
-  fit_before_update: assert property (@(posedge clk) disable iff (!rst_n)
+  fit_before_update: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     peak_done |-> !fit_request && !fit_running);
 
   // The history write is placed for the search strobe's hop cycle at this engine latency.
-  search_at_design_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  search_at_design_cycle: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     peak_done |-> hop_cycle == 7'(DONE_CYCLE));
 
   // HISTORY CHECKS
   // Each update after which a track is open writes one entry, in the chosen step. A fit step reads
   // the macro four cycles before it exactly when the track is open and the step is below its count.
-  history_write_step: assert property (@(posedge clk) disable iff (!rst_n)
+  history_write_step: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     history_write |-> update_step == (WRITE_IN_STATE ? STEP_STATE : STEP_PREDICT));
-  history_write_each_update: assert property (@(posedge clk) disable iff (!rst_n)
+  history_write_each_update: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     update_step == STEP_GATES |-> history_pointer == $past(history_pointer, 3) + 4'(|track_open));
-  history_read_for_step: assert property (@(posedge clk) disable iff (!rst_n)
+  history_read_for_step: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     fit_running && !fit_step[4] |-> $past(history_read, 4) == (track_open[fit_track] && ({1'b0, fit_step[3:0]} < fit_points)));
-  history_read_in_fit: assert property (@(posedge clk) disable iff (!rst_n)
+  history_read_in_fit: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     $past(history_read, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1) |-> fit_running && !fit_step[4]);
 
   // TRACKING CHECKS
   // No ridge feeds two tracks, and a frame without an update leaves no held gate behind.
-  one_track_a_peak: assert property (@(posedge clk) disable iff (!rst_n)
+  one_track_a_peak: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     (update_step == STEP_STATE) && (&track_open) && !chirp_close |->
       !((&track_hit) && ((peak_distance == 6'd0) || (peak_distance == 6'd1) || (peak_distance == 6'd63))));
-  held_gates_dropped: assert property (@(posedge clk) disable iff (!rst_n)
+  held_gates_dropped: assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     skipped_frame |=> held_gate_open == 2'b00);
 
 endmodule

@@ -5,6 +5,7 @@ module ric_spectrogram #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [6:0]  hop_cycle,
   input  logic [2:0]  hop_low,            // hop_count[2:0]
   input  logic [3:0]  hops_since_reset,
@@ -211,6 +212,7 @@ module ric_spectrogram #(
     .rst_n         (rst_n),
     .test_rst_n    (test_rst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .write_enable  (write_bank0_q),
     .write_address (write_address_q),
     .write_data    (spectrum_write_word),
@@ -229,6 +231,7 @@ module ric_spectrogram #(
     .rst_n         (rst_n),
     .test_rst_n    (test_rst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .write_enable  (write_bank1_q),
     .write_address (write_address_q),
     .write_data    (spectrum_write_word),
@@ -303,19 +306,19 @@ module ric_spectrogram #(
   // Each access uses the address and word that the free clock would have loaded in the cycle before it.
   // verilator lint_off SYNCASYNCNET
   write_current : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     write_bank0_q || write_bank1_q |->
       {write_address_q, spectrum_write_word} == $past({write_address_next, out_im, out_re})
   );
 
   // The dropped bits must be zero in every word written.
   engine_low_bits_zero : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     write_next |-> ((out_re | out_im) & ZERO_MASK) == '0
   );
 
   read_address_current : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     read_bank0_q || read_bank1_q |-> read_address_q == $past(read_address_next)
   );
 
@@ -323,7 +326,7 @@ module ric_spectrogram #(
   // A frame that is read back had its first and last forward outputs written.
   // verilator lint_off TICKCOUNT
   spectrum_written_before_read : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     (hop_cycle == 7'(READ_FIRST)) && (read_bank0_q || read_bank1_q) |->
       ($past({write_bank1_q, write_bank0_q}, WRITE_TO_READ) == {read_bank1_q, read_bank0_q})
       && ($past({write_bank1_q, write_bank0_q}, WRITE_TO_READ - 63) == {read_bank1_q, read_bank0_q})
@@ -331,7 +334,7 @@ module ric_spectrogram #(
   // verilator lint_on TICKCOUNT
 
   mask_idle_zero : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     hop_cycle[6] && !inverse_live |-> (mask_re == '0) && (mask_im == '0)
   );
   // verilator lint_on SYNCASYNCNET

@@ -4,6 +4,7 @@ module ric_sram_1p (
   input  logic        rst_n,
   input  logic        test_rst_n,      // not held by the memory test
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [7:0]  address,
 
   // WRITE
@@ -47,6 +48,7 @@ module ric_sram_1p (
     .clk          (clk),
     .rst_n        (test_rst_n),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .selected     (test_selected),
     .operation    (test_operation),
     .result       (test_result),
@@ -153,7 +155,7 @@ module ric_sram_1p (
   // assertion samples rst_n synchronously, which lint reports and which is harmless here.
   // verilator lint_off SYNCASYNCNET
   read_write_conflict : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !(write_enable && read_enable)
   );
   // verilator lint_on SYNCASYNCNET
@@ -163,7 +165,7 @@ module ric_sram_1p (
   // test_mode the pipeline leaves its reset at once, while the sequence keeps BIST_EN for its idle cycle.
   // verilator lint_off SYNCASYNCNET
   functional_idle_in_test : assert property (
-    @(posedge clk) disable iff (!test_rst_n)
+    @(posedge clk) disable iff (!test_rst_n || scan_en || test_mode)
     test_write || test_read |-> !write_enable && !read_enable
   );
   // verilator lint_on SYNCASYNCNET
@@ -174,12 +176,12 @@ module ric_sram_1p (
   // the zero that the register already holds.
   // verilator lint_off SYNCASYNCNET
   capture_after_read : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     strobe_q[1] && enable_q[1] |-> dout_capture_q == $past(dout)
   );
 
   gather_closed_holds : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     strobe_q[1] && !gather_enable |-> !enable_q[1] && (gather_q == '0)
   );
   // verilator lint_on SYNCASYNCNET

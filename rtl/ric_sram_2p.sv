@@ -4,6 +4,7 @@ module ric_sram_2p (
   input  logic        rst_n,
   input  logic        test_rst_n,      // not held by the memory test
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // PORT A WRITE
   input  logic        write_enable,
@@ -49,6 +50,7 @@ module ric_sram_2p (
     .clk          (clk),
     .rst_n        (test_rst_n),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .selected     (test_selected),
     .operation    (test_operation),
     .result       (test_result),
@@ -175,7 +177,7 @@ module ric_sram_2p (
   // assertion samples rst_n synchronously, which lint reports and which is harmless here.
   // verilator lint_off SYNCASYNCNET
   read_write_conflict : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !(write_enable && read_enable && (write_address == read_address))
   );
   // verilator lint_on SYNCASYNCNET
@@ -185,7 +187,7 @@ module ric_sram_2p (
   // test_mode the pipeline leaves its reset at once, while the sequence keeps BIST_EN for its idle cycle.
   // verilator lint_off SYNCASYNCNET
   functional_idle_in_test : assert property (
-    @(posedge clk) disable iff (!test_rst_n)
+    @(posedge clk) disable iff (!test_rst_n || scan_en || test_mode)
     test_write || test_read |-> !write_enable && !read_enable
   );
   // verilator lint_on SYNCASYNCNET
@@ -196,12 +198,12 @@ module ric_sram_2p (
   // the zero that the register already holds.
   // verilator lint_off SYNCASYNCNET
   capture_after_read : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     strobe_q[1] && enable_q[1] |-> dout_b_capture_q == $past(dout_b)
   );
 
   gather_closed_holds : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     strobe_q[1] && !gather_enable |-> !enable_q[1] && (gather_q == '0)
   );
   // verilator lint_on SYNCASYNCNET

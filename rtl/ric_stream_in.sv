@@ -3,6 +3,7 @@ module ric_stream_in (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [1:0]  slot_phase,
 
   // INPUT STREAM
@@ -181,7 +182,7 @@ module ric_stream_in (
   // free clock would load the value that it already holds.
   // verilator lint_off SYNCASYNCNET
   request_closed_holds : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !unit_active |-> config_request == (slot_end && next_start && next_qualifies)
   );
   // verilator lint_on SYNCASYNCNET

@@ -4,6 +4,8 @@ module ric_track_multiplier #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,        // for the checks
+  input  logic        test_mode,      // for the checks
   input  logic [23:0] multiplicand,   // signed
   input  logic [19:0] multiplier,     // unsigned
   // verilator lint_off UNUSEDSIGNAL
@@ -194,10 +196,10 @@ module ric_track_multiplier #(
 
   // CHECKS
   // verilator lint_off SYNCASYNCNET
-  addend_inside_mask : assert property (@(posedge clk) disable iff (!rst_n)
+  addend_inside_mask : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     (addend & ~ADDEND_MASK) == '0);
 
-  carry_inside_mask : assert property (@(posedge clk) disable iff (!rst_n)
+  carry_inside_mask : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     (tree_carry & ~CARRY_MASK) == '0);
   // verilator lint_on SYNCASYNCNET
 

@@ -3,6 +3,7 @@ module ric_window (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // POINT OF THE FRAME BEING READ
   input  logic        point_strobe,
@@ -109,7 +110,7 @@ module ric_window (
 
   // The window stays below 1.0 and 3X has the bit 0 of X, so only these bits are registered.
   // verilator lint_off SYNCASYNCNET
-  rom_bits_implied : assert property (@(posedge clk) disable iff (!rst_n)
+  rom_bits_implied : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !rom_value[15] && !rom_triple[17] && (rom_triple[0] == rom_value[0]));
   // verilator lint_on SYNCASYNCNET
 

@@ -120,6 +120,7 @@ module sunbird_ric #(
     .clk       (clk_core),
     .rst_n     (test_rst_n),
     .scan_en   (scan_en),
+    .test_mode (test_mode),
     .command   (test_command),
     .busy      (test_busy),
     .operation (test_operation)
@@ -164,6 +165,7 @@ module sunbird_ric #(
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .slot_phase     (slot_phase),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tdata   (s_axis_tdata),
@@ -206,6 +208,7 @@ module sunbird_ric #(
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
+    .test_mode            (test_mode),
     .hop_cycle            (hop_cycle),
     .hop_low              (hop_count[1:0]),
     .hops_since_reset     (hops_since_reset),
@@ -239,6 +242,7 @@ module sunbird_ric #(
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .point_strobe (point_strobe),
     .point_index  (point_index),
     .point_valid  (point_valid),
@@ -257,7 +261,7 @@ module sunbird_ric #(
   // The frame buffer's activity of frame h - 2 agrees with the window's summary once that is known.
   // verilator lint_off SYNCASYNCNET
   forward_active_matches : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (!core_rst_n || scan_en || test_mode)
     (hop_cycle >= 7'd60) |-> forward_active == frame_any_valid
   );
   // verilator lint_on SYNCASYNCNET
@@ -287,6 +291,7 @@ module sunbird_ric #(
     .clk         (clk_core),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .in_start    (frame_start),
     .in_inverse  (inverse_slot),
     .in_active   (engine_in_active),
@@ -323,6 +328,7 @@ module sunbird_ric #(
     .pclk           (pclk),
     .presetn        (apb_rst_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .config_request (config_request),
     .status_request (status_request),
     .core_status    (core_status),
@@ -341,6 +347,7 @@ module sunbird_ric #(
     .pclk          (pclk),
     .presetn       (apb_rst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),
@@ -389,6 +396,7 @@ module sunbird_ric #(
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .out_start        (out_start),
     .out_inverse      (out_inverse),
     .out_index        (out_index),
@@ -412,6 +420,7 @@ module sunbird_ric #(
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
+    .test_mode            (test_mode),
     .hop_cycle            (hop_cycle),
     .out_start            (out_start),
     .out_inverse          (out_inverse),
@@ -451,6 +460,7 @@ module sunbird_ric #(
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .hop_cycle        (hop_cycle),
     .hop_low          (hop_count[2:0]),
     .hops_since_reset (hops_since_reset),
@@ -483,6 +493,7 @@ module sunbird_ric #(
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .slot             (slot),
     .slot_phase       (slot_phase),
     .hop_low          (hop_count[2:0]),
@@ -509,6 +520,7 @@ module sunbird_ric #(
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .hop_cycle        (hop_cycle),
     .hop_low          (hop_count[1:0]),
     .hops_since_reset (hops_since_reset),

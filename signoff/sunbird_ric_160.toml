@@ -125,7 +125,7 @@ reason = "four-phase handshake of the memory test between pclk and clk_core; req
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.test_select*", "u_apb_regs.test_inject*", "u_memory_test_control.result_*"]
-reason = "memory test selection and result, written only while the handshake is idle on their side and read only after the request or done has passed its ric_sync"
+reason = "memory test selection and result, written by their own clock only while the handshake is idle on their side and read only after the request or done has passed its ric_sync; the result registers have no reset, and after a core reset they change only once the reset guard has passed, when the APB side can no longer load them"
 
 # SCAN
 [[inserted]]

@@ -4,7 +4,7 @@ OUT ?= $(ROOT)/build/control/unit
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RTL := $(addprefix $(RTL_DIR)/,ric_pkg.sv ric_sync.sv ric_reset_sync.sv ric_clock_gate.sv ric_apb_regs.sv ric_config_sync.sv \
                          ric_memory_test_control.sv ric_memory_test_sequencer.sv ric_memory_test_slice.sv)
-TESTS := registers resets clock_gate status commit core_reset apb_reset random saturation bounds memtest
+TESTS := registers resets clock_gate status commit core_reset apb_reset random saturation bounds memtest memtest_reset
 SEED ?= 1
 
 # CLOCKS
@@ -47,7 +47,7 @@ shorter: $(OUT)/Vcontrol_tb
 	mkdir -p $(RUNS)
 	$(OUT)/Vcontrol_tb +test=worst +shorter +verilator+seed+$(SEED) $(PLUSARGS) > $(RUNS)/shorter.log
 	grep -q "^TEST FAIL" $(RUNS)/shorter.log
-	test $$(grep -c "exceeds the bound\|exceed the bound" $(RUNS)/shorter.log) -eq 9
+	test $$(grep -c "exceeds the bound\|exceed the bound" $(RUNS)/shorter.log) -eq 11
 	grep "exceed" $(RUNS)/shorter.log
 
 # The guard covers the cut-off handshake up to a pclk period that the script derives. Just below it every

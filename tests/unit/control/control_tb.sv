@@ -109,6 +109,7 @@ module control_tb;
     .pclk          (pclk),
     .presetn       (apb_reset_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),
@@ -182,6 +183,7 @@ module control_tb;
     .clk       (clk_core),
     .rst_n     (test_reset_n),
     .scan_en   (scan_en),
+    .test_mode (test_mode),
     .command   (test_command),
     .busy      (test_busy),
     .operation (test_operation)
@@ -191,6 +193,7 @@ module control_tb;
     .clk          (clk_core),
     .rst_n        (test_reset_n),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .selected     (test_selected[0]),
     .operation    (test_operation),
     .result       (slice_result),
@@ -223,6 +226,7 @@ module control_tb;
     .pclk           (pclk),
     .presetn        (apb_reset_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .config_request (config_request),
     .status_request (status_request),
     .core_status    (core_status),
@@ -300,6 +304,8 @@ module control_tb;
   int  bound_reset_load = 0;
   real bound_saturation_idle_ns = 0.0;
   real bound_saturation_behind_ns = 0.0;
+  real bound_overflow_idle_ns = 0.0;
+  real bound_overflow_behind_ns = 0.0;
   int  bound_memory_hold = 0;
   real bound_memory_busy_min_ns = 0.0;
   real bound_memory_busy_max_ns = 0.0;
@@ -314,6 +320,8 @@ module control_tb;
                  & $value$plusargs("bound_reset_load=%d", bound_reset_load)
                  & $value$plusargs("bound_saturation_idle_ns=%f", bound_saturation_idle_ns)
                  & $value$plusargs("bound_saturation_behind_ns=%f", bound_saturation_behind_ns)
+                 & $value$plusargs("bound_overflow_idle_ns=%f", bound_overflow_idle_ns)
+                 & $value$plusargs("bound_overflow_behind_ns=%f", bound_overflow_behind_ns)
                  & $value$plusargs("bound_memory_hold=%d", bound_memory_hold)
                  & $value$plusargs("bound_memory_busy_min_ns=%f", bound_memory_busy_min_ns)
                  & $value$plusargs("bound_memory_busy_max_ns=%f", bound_memory_busy_max_ns);
@@ -325,6 +333,8 @@ module control_tb;
       bound_reset_load -= 1;
       bound_saturation_idle_ns -= core_period_ns;
       bound_saturation_behind_ns -= core_period_ns;
+      bound_overflow_idle_ns -= core_period_ns;
+      bound_overflow_behind_ns -= core_period_ns;
       bound_memory_hold -= 1;
       bound_memory_busy_max_ns -= core_period_ns;
     end
@@ -337,6 +347,7 @@ module control_tb;
   realtime load_time = 0;
   realtime idle_time = 0;
   realtime saturation_time = 0;
+  realtime overflow_time = 0;
   realtime release_time = 0;
   realtime apb_busy_time = 0;
   int      starts = 0;
@@ -360,6 +371,9 @@ module control_tb;
       if (status_saturated) begin
         saturation_time = $realtime;
       end
+      if (status_value.beat_overflow) begin
+        overflow_time = $realtime;
+      end
     end
   end
 
@@ -378,9 +392,12 @@ module control_tb;
     end
   end
 
+  realtime done_rise_time = 0;
+
   always @(negedge u_regs.test_busy) memory_idle_time = $realtime;
   always @(posedge test_hold) hold_rise_time = $realtime;
   always @(negedge test_hold) hold_fall_time = $realtime;
+  always @(posedge test_done) done_rise_time = $realtime;
 
   // The APB side must be idle whenever the core starts a handshake, also after a core reset cut one off:
   // that is what the guard time after the reset is for.
@@ -572,8 +589,9 @@ module control_tb;
     overflow_event = 1'b0;
   endtask
 
+  // The stand-in's sticky overflow is a request of its own until a start takes it
   function automatic bit handshake_idle();
-    return !u_sync.config_wanted && !u_sync.status_wanted && !u_sync.saturation_wanted
+    return !u_sync.config_wanted && !u_sync.status_wanted && !u_sync.saturation_wanted && !beat_overflow
         && !u_sync.transfer_loaded && !u_sync.request
         && !u_sync.acknowledge_synced && !u_sync.acknowledge && !u_sync.request_synced && !u_sync.captured
         && u_sync.guard_count == 0;
@@ -801,6 +819,7 @@ module control_tb;
     logic [31:0] data;
     logic error;
     ric_config_t value;
+    int loads_before;
     $display("test status");
     wait_idle();
 
@@ -813,16 +832,24 @@ module control_tb;
     apb_write(12'h020, 32'h0000_0002);
     expect_status(16'd1, 1'b0, 1'b0, "status_new cleared");
 
-    // Overflow travels with a configuration handshake, which leaves the chirp registers alone
+    // A dropped beat runs a handshake of its own, which leaves the chirp registers alone
+    loads_before = loads;
     raise_overflow();
-    @(posedge clk_core);
-    #0.5ns;
     check(beat_overflow, "stand-in overflow not set");
-    request_and_wait();
-    expect_status(16'd1, 1'b0, 1'b1, "overflow by configuration handshake");
+    wait_idle();
+    check(loads == loads_before + 1, $sformatf("dropped beat alone: %0d handshakes", loads - loads_before));
+    expect_status(16'd1, 1'b0, 1'b1, "overflow by its own handshake");
     check(!beat_overflow, "status_taken did not clear the sticky overflow");
     apb_write(12'h020, 32'h0000_0001);
     expect_status(16'd1, 1'b0, 1'b0, "beat_overflow cleared");
+
+    // Sticky through a configuration handshake without an overflow
+    raise_overflow();
+    wait_idle();
+    request_and_wait();
+    expect_status(16'd1, 1'b0, 1'b1, "overflow kept through a configuration handshake");
+    apb_write(12'h020, 32'h0000_0001);
+    expect_status(16'd1, 1'b0, 1'b0, "beat_overflow cleared again");
 
     // Both requests in one cycle are served by one handshake
     value = random_set();
@@ -1422,6 +1449,8 @@ module control_tb;
     real capture_max;
     real saturation_idle;
     real saturation_behind;
+    real overflow_idle;
+    real overflow_behind;
     int load_idle;
     int whole;
     int load_behind;
@@ -1431,6 +1460,8 @@ module control_tb;
     capture_max = 0.0;
     saturation_idle = 0.0;
     saturation_behind = 0.0;
+    overflow_idle = 0.0;
+    overflow_behind = 0.0;
     load_idle = 0;
     whole = 0;
     load_behind = 0;
@@ -1497,6 +1528,45 @@ module control_tb;
       check(saturated_flag(), "clipped beat alone did not set the flag");
       apb_write(12'h020, 32'h0000_0004);
 
+      // Dropped beat with the handshake idle, timed from the edge that sets the core's sticky bit
+      idle_and_wait((trial / 5) % 4);
+      @(posedge clk_core);
+      #0.5ns;
+      overflow_event = 1'b1;
+      @(posedge clk_core);
+      origin = $realtime;
+      #0.5ns;
+      overflow_event = 1'b0;
+      wait_idle();
+      overflow_idle = (overflow_time - origin > overflow_idle) ? overflow_time - origin : overflow_idle;
+      check(u_regs.beat_overflow && overflow_time > origin, "dropped beat alone did not set the flag");
+      apb_write(12'h020, 32'h0000_0001);
+
+      // Dropped beat in the cycle after a status handshake starts
+      idle_and_wait((trial / 6) % 4);
+      close_chirp();
+      begin
+        int starts_before;
+        starts_before = starts;
+        while (starts == starts_before) begin
+          @(posedge clk_core);
+          #0.1ns;
+        end
+      end
+      origin = start_time;
+      #0.4ns;
+      overflow_event = 1'b1;
+      @(posedge clk_core);
+      #0.5ns;
+      overflow_event = 1'b0;
+      wait_idle();
+      if (overflow_time - origin - core_period_ns > overflow_behind) begin
+        overflow_behind = overflow_time - origin - core_period_ns;
+      end
+      check(u_regs.beat_overflow && overflow_time > origin + core_period_ns,
+            "dropped beat behind a running handshake did not set the flag");
+      apb_write(12'h020, 32'h0000_0003);
+
       // Reset exit
       idle_and_wait((trial / 3) % 4);
       core_reset(30ns);
@@ -1516,6 +1586,8 @@ module control_tb;
     report_cycles("pending set loaded at reset exit", reset_load, bound_reset_load);
     report_time("saturation flag, handshake idle", saturation_idle, bound_saturation_idle_ns, 1'b1);
     report_time("saturation flag, behind a running handshake", saturation_behind, bound_saturation_behind_ns, 1'b1);
+    report_time("overflow flag, handshake idle", overflow_idle, bound_overflow_idle_ns, 1'b1);
+    report_time("overflow flag, behind a running handshake", overflow_behind, bound_overflow_behind_ns, 1'b1);
   endtask
 
   // MEMORY TEST TIME
@@ -1555,6 +1627,82 @@ module control_tb;
     check(busy_min > bound_memory_busy_min_ns - 0.005 && busy_min < bound_memory_busy_min_ns + core_period_ns,
           $sformatf("earliest memory test busy %.2f ns, expected within one core period from %.2f ns", busy_min,
                     bound_memory_busy_min_ns));
+  endtask
+
+  // CORE RESET AROUND DONE
+  // The result registers of the controller are stable whenever the APB side may load them, and a core reset
+  // returns done to low. So whenever a core reset falls near the edge at which the controller raises done,
+  // the APB side holds either the whole result or the aborted answer once busy reads 0. The reset is swept
+  // from four core cycles before that edge to eight after, in steps of an eighth of a core period, at each of
+  // three widths, and both registers are read twice.
+  task automatic test_memtest_reset();
+    localparam int STEPS_BEFORE = 32;
+    localparam int STEPS_AFTER = 64;
+    localparam int BUSY_LIMIT_CYCLES = 3000;
+    logic [31:0] whole_status;
+    logic [31:0] aborted_status;
+    realtime widths [3];
+    int wholes;
+    int aborts;
+    $display("test memtest_reset");
+    whole_status = 32'h0000_1E02;
+    aborted_status = 32'h0000_0006;
+    widths = '{2.0, 8 * core_period_ns, 16 * core_period_ns};
+    wholes = 0;
+    aborts = 0;
+    foreach (widths[w]) begin
+      shift_pclk(0.618034 * core_period_ns);
+      for (int step = -STEPS_BEFORE; step <= STEPS_AFTER; step++) begin
+        realtime hold_edge;
+        realtime period;
+        realtime done_time;
+        realtime reset_time;
+        logic [31:0] status;
+        logic [31:0] result;
+        logic [31:0] status_again;
+        logic [31:0] result_again;
+        int cycles;
+        string what;
+
+        // Edge times fall on whole picoseconds, so the period is taken from the clock itself
+        apb_write(12'h030, 32'h0000_1E01);
+        @(posedge test_hold);
+        hold_edge = $realtime;
+        @(posedge clk_core);
+        period = $realtime - hold_edge;
+        done_time = hold_edge + bound_memory_hold * period;
+        reset_time = done_time + step * period / 8.0;
+        #(reset_time - $realtime);
+        what = $sformatf("core reset of %.2f ns, %.3f core cycles after done rises", widths[w], step / 8.0);
+        core_reset(widths[w]);
+        if (step > 0) begin
+          check(done_rise_time > done_time - 0.01 && done_rise_time < done_time + 0.01,
+                $sformatf("%s: done rose at %.3f ns, expected at %.3f ns", what, done_rise_time, done_time));
+        end
+
+        cycles = 0;
+        while (u_regs.test_busy && cycles < BUSY_LIMIT_CYCLES) begin
+          @(posedge clk_core);
+          cycles++;
+        end
+        check(!u_regs.test_busy, $sformatf("%s: busy still 1 after %0d core cycles", what, cycles));
+        apb_read(12'h034, status);
+        apb_read(12'h038, result);
+        apb_read(12'h034, status_again);
+        apb_read(12'h038, result_again);
+        check((status == whole_status || status == aborted_status) && result == 32'h0,
+              $sformatf("%s: MTEST_STATUS 0x%08h MTEST_RESULT 0x%08h, expected 0x%08h or 0x%08h with MTEST_RESULT 0",
+                        what, status, result, whole_status, aborted_status));
+        check(status_again == status && result_again == result,
+              $sformatf("%s: MTEST_STATUS 0x%08h MTEST_RESULT 0x%08h read again as 0x%08h 0x%08h", what, status,
+                        result, status_again, result_again));
+        wholes += status == whole_status;
+        aborts += status == aborted_status;
+        wait_idle();
+      end
+    end
+    $display("memtest_reset: %0d whole results and %0d aborted answers in %0d resets", wholes, aborts,
+             3 * (STEPS_BEFORE + STEPS_AFTER + 1));
   endtask
 
   // RESET GUARD
@@ -1614,6 +1762,7 @@ module control_tb;
     if (test == "all" || test == "saturation") test_saturation();
     if (test == "all" || test == "bounds" || test == "worst") test_bounds();
     if (test == "all" || test == "memtest" || test == "worst") test_memtest();
+    if (test == "memtest_reset") test_memtest_reset();
     if (test == "guard") test_guard();
     check(bounds_given, "the bounds of the run were not given (+bound_* from handshake_bounds.py)");
     $display("handshake latency: pending set at most %0d core cycles after config_request", latency_max);

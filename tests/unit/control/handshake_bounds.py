@@ -40,7 +40,8 @@ def memory_busy(core, pclk, phase, crossing):
 
 
 def times(core, pclk, phase, crossing):
-    # Requests in the cycle that starts at the origin, and a clipped beat loaded at it
+    # Requests in the cycle that starts at the origin, and a clipped beat loaded at it. A dropped beat's sticky
+    # bit, set at the origin, requests its handshake in the same way, so the overflow flag has the same times.
     origin = 100 * core
     first = handshake(origin + 2 * core, core, pclk, phase, crossing)
     behind = handshake(first["idle"] + core, core, pclk, phase, crossing)
@@ -54,6 +55,8 @@ def times(core, pclk, phase, crossing):
         "reset_load": round((reset_exit["load"] - origin) / core),
         "saturation_idle_ns": saturation["capture"] - origin,
         "saturation_behind_ns": behind["capture"] - origin - 3 * core,
+        "overflow_idle_ns": saturation["capture"] - origin,
+        "overflow_behind_ns": behind["capture"] - origin - 3 * core,
         "memory_busy_ns": memory_busy(core, pclk, phase, crossing),
     }
 
@@ -119,6 +122,8 @@ def main():
             f"+bound_reset_load={logic_high['reset_load']}",
             f"+bound_saturation_idle_ns={up(logic_high['saturation_idle_ns']):.2f}",
             f"+bound_saturation_behind_ns={up(logic_high['saturation_behind_ns']):.2f}",
+            f"+bound_overflow_idle_ns={up(logic_high['overflow_idle_ns']):.2f}",
+            f"+bound_overflow_behind_ns={up(logic_high['overflow_behind_ns']):.2f}",
             f"+bound_memory_hold={MEMORY_HOLD_CYCLES}",
             f"+bound_memory_busy_min_ns={down(logic_low['memory_busy_ns']):.2f}",
             f"+bound_memory_busy_max_ns={up(logic_high['memory_busy_ns']):.2f}",

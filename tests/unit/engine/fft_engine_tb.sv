@@ -36,6 +36,7 @@ module fft_engine_tb #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .test_mode(1'b0),
     .in_start(in_start),
     .in_inverse(in_inverse),
     .in_active(1'b1),

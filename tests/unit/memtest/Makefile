@@ -4,10 +4,10 @@ SOURCES := $(wildcard $(ROOT)/rtl/*.sv) $(ROOT)/tb/ric_bench_pkg.sv $(ROOT)/tb/r
            sram_fault_pkg.sv RM_IHPSG13_2P_256x32_c2_bm_bist.sv RM_IHPSG13_1P_256x32_c2_bm_bist.sv memtest_tb.sv
 
 CASES := pass single stuck_at_0 stuck_at_1 transition_up transition_down alias_write alias_decode \
-         coupling_invert coupling_force mask_dead mask_stuck two_faults inject run_time shift shift_start \
-         test_mode abort
+         coupling_invert coupling_force mask_dead mask_stuck two_faults inject inject_repeat run_time shift \
+         shift_start test_mode abort
 FAULT_CASES := stuck_at_0 stuck_at_1 transition_up transition_down alias_write alias_decode coupling_invert \
-               coupling_force mask_dead mask_stuck two_faults inject shift
+               coupling_force mask_dead mask_stuck two_faults inject inject_repeat shift
 
 # 7.1428 ns is the 140 MHz grade and 6.25 ns the 160 MHz grade, both with pclk at 50 MHz.
 PERIOD_NS ?= 7.1428

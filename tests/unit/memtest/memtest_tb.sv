@@ -947,6 +947,10 @@ module memtest_tb;
           memory_test(ALL_MACROS, 5'b01010);
         end
         "inject":          memory_test(5'b11010, 5'b11010, 1'b1, 8'h6B, 21);
+        "inject_repeat": begin
+          memory_test(5'b01010, 5'b01010, 1'b1, 8'h2F, 16);
+          memory_test(5'b01101, 5'b01101, 1'b1, 8'h2F, 16);
+        end
         "run_time":        run_time_case();
         "shift":           shift_case();
         "shift_start":     shift_start_case();

@@ -129,8 +129,9 @@ class CaseContent(unittest.TestCase):
         _, result = Results.of(vectors.saturation)
         requests = model.handshake_requests(result)
         kinds = {kind: [request.cycle for request in requests if request.kind == kind]
-                 for kind in ("configuration", "status", "saturation")}
+                 for kind in ("configuration", "status", "saturation", "overflow")}
         self.assertEqual(kinds["saturation"], result.saturated)
+        self.assertEqual(kinds["overflow"], sorted(result.stream.dropped))
         self.assertEqual(len(kinds["configuration"]), len(result.handshakes))
         self.assertEqual(len(kinds["status"]), len(result.status))
         self.assertEqual([request.cycle for request in requests], sorted(request.cycle for request in requests))

@@ -36,6 +36,7 @@ module datapath_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
+    .test_mode    (1'b0),
     .point_strobe (window_word[32]),
     .point_index  (window_word[31:26]),
     .point_valid  (window_word[25]),

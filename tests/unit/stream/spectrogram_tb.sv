@@ -57,6 +57,7 @@ module spectrogram_tb #(
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
+    .test_mode        (1'b0),
     .hop_cycle        (hop_cycle),
     .hop_low          (hop_count[2:0]),
     .hops_since_reset (hops_since_reset),

@@ -48,6 +48,7 @@ module stream_in_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
+    .test_mode      (1'b0),
     .slot_phase     (slot_phase),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tdata   (s_axis_tdata),

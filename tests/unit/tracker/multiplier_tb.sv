@@ -23,6 +23,8 @@ module multiplier_tb #(
   ric_track_multiplier u_multiplier (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
     .multiplicand (multiplicand),
     .multiplier   (multiplier),
     .addend       (addend),
@@ -34,6 +36,8 @@ module multiplier_tb #(
   ) u_masked_multiplier (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
     .multiplicand (multiplicand),
     .multiplier   (multiplier),
     .addend       (masked_addend),

@@ -521,7 +521,7 @@ proc memory_branch {root_net pins master reach taps} {
 }
 
 set memory_master [$db findMaster $::env(MEMORY_CLOCK_BUFFER)]
-set memory_root [odb::dbInst_create $block $memory_master memory_clock_root_buffer]
+set memory_root [odb::dbInst_create $block [$db findMaster $::env(MEMORY_CLOCK_ROOT_BUFFER)] memory_clock_root_buffer]
 set memory_root_net [odb::dbNet_create $block memory_clock_trunk]
 $memory_root_net setSigType CLOCK
 [$memory_root findITerm A] connect $memory_clock_net

@@ -145,9 +145,11 @@ export CTS_PAD_OVERSHOOT = 0.03
 export CTS_PAD_ROUNDS = 12
 export CTS_TAP_TOLERANCE = 0.02
 export CTS_GATE_SLACK_MARGIN = 0.3
-# Memory branches
+# Memory branches. The root buffer drives the trunk to every branch, and its size sets how far the memories'
+# clocks lead the register tree at the fast corner, where the lead windows are narrowest.
 export MEMORY_CLOCK = clk_core
 export MEMORY_CLOCK_BUFFER = sg13g2_buf_8
+export MEMORY_CLOCK_ROOT_BUFFER = sg13g2_buf_16
 export MEMORY_CLOCK_REACH = 900
 export APB_CLOCK = pclk
 export APB_CLOCK_BUFFER = sg13g2_buf_16

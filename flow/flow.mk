@@ -273,7 +273,7 @@ SPEF_CAPACITANCE_fast = 0.88
 
 # Small views that are committed in a folder of the release, each with a header that names make views: the
 # abstract once, and the timing models and SDC of each grade in a subfolder named by its clock in MHz.
-RELEASE_VIEWS = views/release-2.2
+RELEASE_VIEWS = views/release-2.3
 COMMITTED_LAYOUT_VIEWS = $(DESIGN_NAME).lef
 COMMITTED_GRADE_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
                         $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc

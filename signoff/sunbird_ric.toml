@@ -159,13 +159,13 @@ max = 57.0
 # HAND-OFF VIEWS
 # make views-commit copies these from the views that make views builds.
 [[rebuilt]]
-committed = "views/release-2.2/sunbird_ric.lef"
+committed = "views/release-2.3/sunbird_ric.lef"
 built = "build/flow/views_140/sunbird_ric.lef"
 
 [[rebuilt]]
-committed = "views/release-2.2/140/*.lib"
+committed = "views/release-2.3/140/*.lib"
 built = "build/flow/views_140/*.lib"
 
 [[rebuilt]]
-committed = "views/release-2.2/140/*.sdc"
+committed = "views/release-2.3/140/*.sdc"
 built = "build/flow/views_140/*.sdc"

@@ -179,13 +179,13 @@ max = 1.564
 # HAND-OFF VIEWS
 # make views-commit copies these from the views that make views builds.
 [[rebuilt]]
-committed = "views/release-2.2/sunbird_ric.lef"
+committed = "views/release-2.3/sunbird_ric.lef"
 built = "build/flow/views_160/sunbird_ric.lef"
 
 [[rebuilt]]
-committed = "views/release-2.2/160/*.lib"
+committed = "views/release-2.3/160/*.lib"
 built = "build/flow/views_160/*.lib"
 
 [[rebuilt]]
-committed = "views/release-2.2/160/*.sdc"
+committed = "views/release-2.3/160/*.sdc"
 built = "build/flow/views_160/*.sdc"

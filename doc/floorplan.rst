@@ -334,10 +334,15 @@ mean insertion is 1.60 ns, with no hold delay cell on a memory input. A shorter 
 inputs of ``u_spectrum_ram1`` first, about one cell for each 0.1 ns on each of its 112 driven inputs. The
 memory branches are derived again for the new tree: a root and six ``sg13g2_buf_8`` on Metal4 and Metal5 every
 900 um, in place of nine ``buf_16`` every 550 um, which saves 0.15 mW and leaves each lead inside its window.
+The root is a ``sg13g2_buf_16``. It drives the trunk to every branch, and on release 2.3's layout, whose register
+tree came out 50 ps shorter at the fast corner, a ``buf_8`` there left ``u_spectrum_ram0``'s read port 7 ps
+below the low end of its fast window. The larger root brings every memory clock 25 to 30 ps earlier at the
+fast corner, and every lead is now at least 20 ps inside its window.
 
-The release layout's mean insertion is 1.807 ns at the slow corner (sign-off, run cts-06), 0.2 ns above the
-derived value and 0.24 ns above the 1.564 ns target. The H reaches the taps' inputs at 0.57 to 0.63 ns, and the
-slowest tap's tree adds about 1.2 ns more; every other tap and group is delayed to match it. The repair put 28 hold buffers on memory inputs, as release 2.1 had 25.
+The mean insertion at the slow corner is 1.704 ns in release 2.3 (sign-off, run release-2.3) and was 1.807 ns
+in release 2.2 (run cts-06): 0.10 and 0.21 ns above the derived value, and 0.14 and 0.24 ns above the 1.564 ns
+target. In release 2.2 the H reached the taps' inputs at 0.57 to 0.63 ns, and the slowest tap's tree added about
+1.2 ns more; every other tap and group is delayed to match it. The repair put 28 hold buffers on memory inputs, as release 2.1 had 25.
 
 Power budget
 ~~~~~~~~~~~~

@@ -8,15 +8,19 @@ filter of its channel, which abuts its west edge, and a range-FFT accelerator ea
 
 The pins follow the data flow, with input on the west edge and output on the east edge, and the instances are
 placed without rotation. The die is 2010.96 x 1005.48 um, fixed at the RTL freeze. Figures in these notes come
-from run release-2.2 unless another run is named. Release 2.2 is release 2.1's design with a new register clock
-tree, in the same outline and pins, signed off at both speed grades (Release 2.2 below). Release 2.1 was one new
+from run release-2.3 unless another run is named. Release 2.3 is release 2.2's design with four repairs of the
+RTL, laid out anew in the same outline and pins and signed off at both speed grades (Release 2.3 below). Release
+2.2 was release 2.1's design with a new register clock tree (Release 2.2 below). Release 2.1 was one new
 layout of a smaller design with the same behaviour at every port (Release 2.1 below).
 Release 2.0 was one new layout of release 1.4's design, signed off at two speed grades: 160 MHz and 140 MHz
 (Release 2.0 below). Release 1.4 was
 a new layout, from the source, of release 1.3's design (Release 1.4 below). Release 1.3 was a metal-only ECO of
 release 1.2's layout, which added one status bit.
 
-Release 2.2 replaces release 2.1 in place at either grade. The SoC retimes it with release 2.2's views of its
+Release 2.3 replaces release 2.2 in place at either grade. The SoC retimes it with release 2.3's views of its
+grade, since a new layout moves the clock insertion and the register arrivals (Release 2.3 below).
+
+Release 2.2 replaced release 2.1 in place at either grade. The SoC retimes it with release 2.2's views of its
 grade, since its clock insertion moved by 0.24 ns (Release 2.2 below).
 
 Release 2.1 replaced release 2.0 in place at either grade, retimed with release 2.1's views of its grade
@@ -177,28 +181,28 @@ pin of the block. Where the SoC derives ``pclk`` by division, it must deliver th
 at the ``pclk`` pin, never the undivided clock with an enable. The budgets count from the clock's mean arrival at
 the block's registers, so the SoC balances its neighbours' clocks against that arrival.
 
-Insertion delay from the clock pin to the registers, run release-2.2 (one tree, so the same at both grades):
+Insertion delay from the clock pin to the registers, run release-2.3 (one tree, so the same at both grades):
 
 ==========  ===========================  ===============  =========  =========  ===============
 clock       corner                       insertion (ns)   mean (ns)  skew (ns)  sign-off mean
                                                                                 (ns)
 ==========  ===========================  ===============  =========  =========  ===============
-clk_core    slow, 1.08 V, 125 C          1.764 to 1.992   1.870      0.228      1.807
-clk_core    typical, 1.20 V, 25 C                                               1.176
-clk_core    fast, 1.32 V, -40 C          0.804 to 0.894   0.861      0.090      0.809
-pclk        slow, 1.08 V, 125 C          0.773 to 0.881   0.808      0.108      0.763
-pclk        typical, 1.20 V, 25 C                                               0.485
-pclk        fast, 1.32 V, -40 C          0.331 to 0.386   0.352      0.055      0.326
+clk_core    slow, 1.08 V, 125 C          1.664 to 1.872   1.772      0.208      1.704
+clk_core    typical, 1.20 V, 25 C                                               1.113
+clk_core    fast, 1.32 V, -40 C          0.761 to 0.853   0.817      0.092      0.768
+pclk        slow, 1.08 V, 125 C          0.722 to 0.865   0.796      0.143      0.756
+pclk        typical, 1.20 V, 25 C                                               0.482
+pclk        fast, 1.32 V, -40 C          0.313 to 0.381   0.348      0.068      0.327
 ==========  ===========================  ===============  =========  =========  ===============
 
 The first three figures of each row are printed by ``make check-clock`` from the flow's final timing reports,
-which cover the slow and fast corners only, over all 5,350 ``clk_core`` and 274 ``pclk`` registers. The last
+which cover the slow and fast corners only, over all 5,355 ``clk_core`` and 274 ``pclk`` registers. The last
 column is the mean clock arrival that the sign-off command reports for each corner, the typical one included.
-The two means are computed separately and differ by up to 63 ps. The Liberty views carry each tree's insertion
+The two means are computed separately and differ by up to 68 ps. The Liberty views carry each tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, but not the mean arrival that the port budgets
-count from (Building the views). The committed views are built from the layout of release 2.2. The minimum is
+count from (Building the views). The committed views are built from the layout of release 2.3. The minimum is
 the earliest clock pin of the block, near the root of the tree, where the memories' clocks are tapped by design
-0.95 to 1.21 ns ahead of the mean register at the slow corner (*Floorplan*, Clock tree). The SoC therefore
+0.94 to 1.22 ns ahead of the mean register at the slow corner (*Floorplan*, Clock tree). The SoC therefore
 balances its tree on the maximum and on the register arrivals above.
 
 ``pclk`` runs at 50 MHz in the functional mode, no slower and no faster, at either grade. A configuration
@@ -497,6 +501,54 @@ The picture shows the routed layout of release 1.4 with its registers shaded by 
 cells by the unit of the registers or memory pins that they feed, the spare cells in black, and the power grid
 and wires left out. ``make doc-picture`` draws it. Release 1.3's picture, with the spares of its ECO ringed, is
 doc/images/routed_units_eco.png.
+
+Release 2.3: four repairs of the RTL
+------------------------------------
+
+Release 2.3 keeps release 2.2's outline, pins, layers, grid, slots, flow and clock tree structure, and repairs
+four rules that the RTL broke. Each changes what software or an SoC simulation sees, and nothing else at the
+ports:
+
+- MTEST_RESULT now names the lowest failing selected macro after any earlier test, whatever its selection.
+- A core reset near the end of a memory test leaves MTEST_STATUS and MTEST_RESULT with either the test's result
+  or the aborted answer. The aborted answer comes 32 cycles after the release of the core reset.
+- STATUS.beat_overflow is set within 245 ns of a dropped beat, also after the last handshake of a burst
+  (Clocks above, and *Registers and configuration handshake*, Overflow flag).
+- The RTL's assertions rest in scan shift and capture. The SoC asserts both resets no later than ``test_mode``
+  falls (Test mode and scan).
+
+The LEF's pins still equal release 1.0's (``make check-views``), so an instance of release 2.2 can be swapped
+for release 2.3 in place. The new layout moves the clock insertion and the register arrivals: the ``clk_core``
+tree's mean arrival at the slow corner is 1.704 ns at sign-off (release 2.2: 1.807 ns) and 0.768 ns at the fast
+corner (0.809). An SoC must therefore retime the block with release 2.3's views at either grade.
+
+Which views an SoC reads:
+
+=================  =============================================  ============================================
+``clk_core``       timing models and SDC                          sign-off configuration
+=================  =============================================  ============================================
+160 MHz            views/release-2.3/160/ (slow, typical, fast    signoff/sunbird_ric_160.toml
+                   Liberty; func and shift SDC)
+140 MHz            views/release-2.3/140/                         signoff/sunbird_ric.toml
+=================  =============================================  ============================================
+
+Release 2.3 at each grade (runs release-2.3 and power-idle of the same layout):
+
+========================  ==========================  ==========================
+figure                    160 MHz                     140 MHz
+========================  ==========================  ==========================
+setup, slow corner        +0.181 ns (2.2: +0.299)     +1.073 ns (2.2: +1.192)
+hold, fast corner         +0.007 ns (2.2: +0.039)     +0.007 ns (2.2: +0.039)
+workload power            64.64 mW (target 65.0;      56.62 mW (target 57.0;
+                          2.2: 64.70)                 2.2: 56.68)
+clock trees               9.02 mW (target 8.5;        7.91 mW (2.2: 7.80)
+                          2.2: 8.90)
+idle power                5.85 mW (target 5.6;        5.13 mW (target 4.95;
+                          2.2: 5.85)                  2.2: 5.12)
+========================  ==========================  ==========================
+
+The other handshake bounds are unchanged, since the ``pclk`` tree's structure and the handshake are release
+2.2's.
 
 Release 2.2: the register clock tree
 ------------------------------------

@@ -8,24 +8,107 @@ periods after its input arrived. It is hardened as one flat IHP SG13G2 block wit
 release 2.0 one layout is signed off at two speed grades: 160 MHz (40 MSPS) and 140 MHz (35 MSPS, the SoCs of
 release 1.x).
 
-![Routed layout of release 2.2, cells shaded by unit, spare cells in black](doc/images/routed_units.png)
+![Routed layout of release 2.3, cells shaded by unit, spare cells in black](doc/images/routed_units.png)
 
 The full routed picture is doc/images/routed.png, the global-route congestion map doc/images/congestion.png, and
 the ``clk_core`` tree over the floorplan doc/images/clock_tree.png.
 
 The specification and the notes behind it are in doc/ (start at doc/index.rst), and the SoC team's notes are
-doc/integration.rst. Release 2.2 (below) keeps release 2.1's design and gives ``clk_core`` a register clock tree
-planned from the floorplan, which takes 1.83 mW out of the clock trees and 2.03 mW out of the workload power at
-160 MHz. It meets the workload power targets of both grades, but not the targets for the trees' power, the idle
-power, the skew and the insertion, which stand in signoff/pending with their best figures and causes after three
-tree structures. Both configurations give SIGNOFF OPEN, and release 2.2 is **not signed off** at the release
-bars. Release 1.0 was signed off.
+doc/integration.rst. Release 2.3 (below) repairs four faults of the RTL that gave software or an SoC simulation a
+wrong answer, with a test for each, and lays the block out anew with release 2.2's flow. Both configurations give
+SIGNOFF OPEN on the items that release 2.2 listed, so release 2.3 is **not signed off** at the release bars:
+the mutant bar at both grades, and the trees' power, the idle power, the skew and the insertion, each in
+signoff/pending with its figure. Release 1.0 was signed off.
 
 Besides the installed open tools (OpenROAD, KLayout, Verilator, Python 3) the build needs the machine's
 synthesis, place-and-route, simulation and equivalence tools, which tools/README.rst names with their versions
 and steps, and the `signoff` command, which is the project's sign-off. Each earlier release builds from its own
 commit with `git checkout COMMIT` and `make signoff`: release 1.0 is 06eb520, 1.1 af2ce16, 1.2 c417fcc, 1.3
-86151bd, 1.4 ee5eafd, 2.0 959b788 and 2.1 6ca3f6a.
+86151bd, 1.4 ee5eafd, 2.0 959b788, 2.1 6ca3f6a and 2.2 f5db1c7.
+
+## Release 2.3
+
+Release 2.3 is commit 1e14b31. It repairs four faults of release 2.1's RTL, which release 2.2 kept, and gives each
+a test in the project's own benches that failed before the repair (runs/faults-01.rst):
+
+- MTEST_RESULT named a stale macro after a test with another selection: the first failure is no longer latched
+  in the start cycle, while the slices still hold the previous test's records.
+- A core reset just after a memory test ended could leave DONE with no result and no ABORTED: the result
+  registers have no reset now, and the aborted answer waits for the 31-cycle reset guard, so the APB side loads
+  either the whole result or the aborted answer.
+- A beat dropped after the last handshake of a burst never reached STATUS: the input unit's sticky bit now
+  requests a handshake of its own, so STATUS.beat_overflow is set within the saturation flag's bound (245 ns
+  with ``pclk`` at 50 MHz).
+- The RTL's assertions stopped an SoC simulation of scan shift and capture: each now rests while ``scan_en`` or
+  ``test_mode`` is 1, and the integration notes ask for both resets no later than ``test_mode`` falls.
+
+The documents say what each repair does, and the register note, interface and model note give the new bound
+and which dropped beats a chirp status carries. The constraints note, the specification and the integration
+notes also answer nine questions that a reader had to guess, among them the engine's output range below width
+16 and the round trip over full-scale inputs with steady tones (77 units at width 14, run round-trip-01).
+
+The outline, pins, layers, grid, slots and flow are release 2.2's. The new netlist is laid out by the whole flow
+with two changes found on the way: the flow folds an inverter pair that synthesis put between ``scan_en`` and
+the 57 clock gates into the scan enable's tree (sign-off read 1.82 ns of slew on their SCE pins before), and
+the memory clock's root buffer is a buf_16, which brings every memory's lead back inside its window at the fast
+corner. No ECO script or patch of an earlier release is in the tree; release 1.3's ECO builds from 86151bd.
+
+Every figure below is from the sign-off runs of the release layout (DEF SHA-256 5a4936ee): the `--record` runs
+of both configurations (record-05), run release-2.3 on a clean clone of 1e14b31, which rebuilt the same DEF, and
+the idle runs of the same layout; runs/release-2.3.rst has every corner of both modes at both grades.
+
+### Targets, 160 MHz
+
+| figure | target | release 2.3 | release 2.2 | run |
+|---|---|---|---|---|
+| clock tree power in the workload | 8.5 mW | **9.02 mW** (open) | 8.90 mW | release-2.3 |
+| workload power | 65.0 mW | 64.64 mW | 64.70 mW | release-2.3 |
+| idle power | 5.6 mW | **5.85 mW** (open) | 5.85 mW | power-idle-11 |
+| sign-off's clock skew | 0.144 ns | **0.189 ns** (open) | 0.215 ns | release-2.3 |
+| mean clk_core insertion, slow corner | 1.564 ns, at its derived value (1.60 ns) | **1.704 ns** (open) | 1.807 ns | release-2.3 |
+| setup, slow corner | met | +0.181 ns | +0.299 ns | release-2.3 |
+| hold, fast corner | met | +0.007 ns | +0.039 ns | release-2.3 |
+
+### Targets, 140 MHz, same layout
+
+| figure | target | release 2.3 | release 2.2 | run |
+|---|---|---|---|---|
+| workload power | 57.0 mW | 56.62 mW | 56.68 mW | release-2.3 |
+| idle power | 4.95 mW | **5.13 mW** (open) | 5.12 mW | power-idle-12 |
+| setup, slow corner | met | +1.073 ns | +1.192 ns | release-2.3 |
+| hold, fast corner | met | +0.007 ns | +0.039 ns | release-2.3 |
+
+Everything else release 2.2 held is held: full scan on eight chains and 97.2% of registers gated (5,473 of
+5,629), the memory test, 420 spare cells in 14 clusters, every slot within 10 um, IR drop 0.23% at 160 MHz, DRC on
+the main and extra rules, LVS and antennas clean, every memory lead inside its window, the clock check's rules,
+and the pins equal to release 1.0's LEF. The register count grew by five, the reset guard of the memory test.
+
+### Closed
+- The four faults, each repaired where it arose and tested in the top bench or the unit bench that drives the
+  logic: every new check failed on release 2.2's RTL and passes now, in all twelve bench runs at both periods
+  in both simulators, and in the control and memory test benches at both grades.
+- The crossing entries, the constraint comment on the memory test's result, the register note, interface and
+  model note are true of the repaired design; the vector cases were regenerated and did not change.
+- The documents' nine corrections and additions (commit 84410a4), with the round-trip figures of run
+  round-trip-01 at widths 14, 16 and 18.
+- Mutants: the draw moved but its survivors did not, 25 of 30 over all modules as before, and in control logic
+  17 of 20 at 140 MHz and 16 of 20 at 160 MHz, as in release 2.1.
+
+### Open or limited
+- As in release 2.2, with the new figures: clock tree power 9.02 mW against 8.5, idle power 5.85 and
+  5.13 mW against 5.6 and 4.95, skew 0.189 ns against 0.144 and insertion 1.704 ns against 1.564, each in
+  signoff/pending; and the mutant bar on its 'tool:' row, so neither grade passes `signoff run --release`.
+- Setup at 160 MHz fell from +0.299 to +0.181 ns, on the engine's first multiplier tree, and hold at the fast
+  corner from +0.039 to +0.007 ns, on the stream input's capture registers, whose clock the new layout's tree
+  delivers later than the mean arrival that the input budget counts from. Both are met; no repair was tried
+  for the margins.
+- An SoC that lowers ``test_mode`` before it asserts both resets runs functional cycles on shifted data, where
+  an assertion may fire; no state was added to cover that order.
+- Noticed and left: an APB reset that meets the core's start of a memory test can change the selection while the
+  core loads it; the core then stops that test within four cycles, as for any APB reset during a test, and keeps
+  no result.
+- As before: a balancing step on the routed layout, a second level of taps and a smaller H cell were not tried;
+  the control bench's silicon figures are derived; density is unchecked; the cell count is an estimate.
 
 ## Release 2.2
 
@@ -629,7 +712,7 @@ grade, is signed off.
 | model/ | the Python reference model and the vector generator |
 | tests/ | unit benches, the scan check and the generated bench cases |
 | flow/ | constraints by mode, the layout scripts and the views script |
-| views/ | the committed small hand-off views (LEF, Liberty, SDC) of each release in views/release-1.x/ and views/release-2.0/ (LEF once, each grade's Liberty and SDC in 160/ and 140/), generated by `make views-commit` |
+| views/ | the committed small hand-off views (LEF, Liberty, SDC) of each release in views/release-1.x/ and views/release-2.x/ (from 2.0 the LEF once, each grade's Liberty and SDC in 160/ and 140/), generated by `make views-commit` |
 | tools/ | everything specific to the tools |
 | scripts/ | the floorplan, slot, clock and view checks, and the worst-path excerpts |
 | signoff/ | the sign-off configurations of both grades, their locked limits, the configurations for the measurements beside them, and the pending rows |

@@ -79,8 +79,17 @@ power-idle-09    f5db1c7  power, idle        n/a         n/a     n/a     n/a    
 power-idle-10    f5db1c7  power, idle        n/a         n/a     n/a     n/a        n/a  711,880
 drc-extra-07     f5db1c7  DRC, extra rules   n/a         n/a     n/a     n/a        0    711,880
 round-trip-01    70e877c  model              n/a         n/a     n/a     n/a        n/a  n/a
+faults-01        73c2f0c  benches            n/a         n/a     n/a     n/a        n/a  n/a
+record-05        997101f  sign-off, both     +0.181 (c)  0       +0.007  (f)        0    708,373
+release-2.3      1e14b31  release (fails)    +0.181 (c)  0       +0.007  (f)        0    708,373
+power-idle-11    1e14b31  power, idle        n/a         n/a     n/a     n/a        n/a  708,373
+power-idle-12    1e14b31  power, idle        n/a         n/a     n/a     n/a        n/a  708,373
+drc-extra-08     1e14b31  DRC, extra rules   n/a         n/a     n/a     n/a        0    708,373
 ===============  =======  =================  ==========  ======  ======  =========  ===  =============
 
+Run faults-01 ran the new tests of four RTL repairs before and after them (runs/faults-01.rst). Record-05 wrote
+both configurations' figures on release 2.3's layout, and release-2.3 rebuilt it from a clean clone of its
+release commit (runs/release-2.3.rst), with power-idle-11, power-idle-12 and drc-extra-08 on the same layout.
 Run round-trip-01 measured the model's all-pass round trip over full-scale inputs with steady tones at three
 engine widths (runs/round-trip-01.rst).
 

@@ -28,7 +28,7 @@ commit with `git checkout COMMIT` and `make signoff`: release 1.0 is 06eb520, 1.
 
 ## Release 2.3
 
-Release 2.3 is commit 1e14b31. It repairs four faults of release 2.1's RTL, which release 2.2 kept, and gives each
+Release 2.3 is commit 1e14b31; the commits after it add records and documents only. It repairs four faults of release 2.1's RTL, which release 2.2 kept, and gives each
 a test in the project's own benches that failed before the repair (runs/faults-01.rst):
 
 - MTEST_RESULT named a stale macro after a test with another selection: the first failure is no longer latched

@@ -43,9 +43,10 @@ a test in the project's own benches that failed before the repair (runs/faults-0
   ``test_mode`` is 1, and the integration notes ask for both resets no later than ``test_mode`` falls.
 
 The documents say what each repair does, and the register note, interface and model note give the new bound
-and which dropped beats a chirp status carries. The constraints note, the specification and the integration
-notes also answer nine questions that a reader had to guess, among them the engine's output range below width
-16 and the round trip over full-scale inputs with steady tones (77 units at width 14, run round-trip-01).
+and which dropped beats a chirp status carries. The documents also correct three false statements and answer
+six questions that a reader had to guess, among them the engine's output range below width 16, the constraints
+note's crossings, and the round trip over full-scale inputs with steady tones (77 units at width 14, run
+round-trip-01).
 
 The outline, pins, layers, grid, slots and flow are release 2.2's. The new netlist is laid out by the whole flow
 with two changes found on the way: the flow folds an inverter pair that synthesis put between ``scan_en`` and
@@ -89,7 +90,7 @@ and the pins equal to release 1.0's LEF. The register count grew by five, the re
   in both simulators, and in the control and memory test benches at both grades.
 - The crossing entries, the constraint comment on the memory test's result, the register note, interface and
   model note are true of the repaired design; the vector cases were regenerated and did not change.
-- The documents' nine corrections and additions (commit 84410a4), with the round-trip figures of run
+- The documents' three corrections and six additions (commit 84410a4), with the round-trip figures of run
   round-trip-01 at widths 14, 16 and 18.
 - Mutants: the draw moved but its survivors did not, 25 of 30 over all modules as before, and in control logic
   17 of 20 at 140 MHz and 16 of 20 at 160 MHz, as in release 2.1.

@@ -242,13 +242,18 @@ slowest ``pclk`` at which each still holds, are:
      - 245.0 ns
      - 245.0 ns
      - 50 MHz (grows with the ``pclk`` period)
-   * - STATUS.beat_overflow after a dropped beat, no handshake running
+   * - STATUS.beat_overflow after a dropped beat, no handshake running (from edge 32 after the release for a
+       beat dropped after a core reset or a memory test before the reset-exit handshake starts)
      - 79.3 ns
      - 77.5 ns
      - 50 MHz (2 ``clk_core`` plus 3 ``pclk`` periods and 5 ns)
    * - STATUS.beat_overflow after a dropped beat, behind a running handshake
      - 245.0 ns
      - 245.0 ns
+     - 50 MHz (grows with the ``pclk`` period)
+   * - STATUS.beat_overflow after a beat dropped in the cycle in which a handshake starts
+     - 252.1 ns
+     - 251.3 ns
      - 50 MHz (grows with the ``pclk`` period)
    * - memory test, pipeline held
      - 25.64 us
@@ -335,7 +340,9 @@ software sees them:
   burst reads it that long after the burst's last beat. A bypassed chirp never sets it. The rules are in the
   register note (*Registers and configuration handshake*, Saturation flag).
 - STATUS bit 0 (``beat_overflow``) is set within the same 245 ns of a dropped beat, also after the last
-  handshake of a burst (*Registers and configuration handshake*, Overflow flag).
+  handshake of a burst. A beat dropped in the cycle in which a handshake starts takes up to 252.1 ns (251.3 ns at
+  160 MHz), and one dropped after a core reset or a memory test before the reset-exit handshake starts counts
+  from edge 32 after the release (*Registers and configuration handshake*, Overflow flag).
 
 Test mode and scan
 ------------------
@@ -512,8 +519,10 @@ ports:
 - MTEST_RESULT now names the lowest failing selected macro after any earlier test, whatever its selection.
 - A core reset near the end of a memory test leaves MTEST_STATUS and MTEST_RESULT with either the test's result
   or the aborted answer. The aborted answer comes 32 cycles after the release of the core reset.
-- STATUS.beat_overflow is set within 245 ns of a dropped beat, also after the last handshake of a burst
-  (Clocks above, and *Registers and configuration handshake*, Overflow flag).
+- STATUS.beat_overflow is set within 245 ns of a dropped beat, also after the last handshake of a burst, and
+  within 252.1 ns (251.3 ns at 160 MHz) of one dropped in the cycle in which a handshake starts. A beat dropped
+  before the reset-exit handshake starts counts from that start (Clocks above, and *Registers and configuration
+  handshake*, Overflow flag).
 - The RTL's assertions rest in scan shift and capture. The SoC asserts both resets no later than ``test_mode``
   falls (Test mode and scan).
 

@@ -61,7 +61,8 @@ Input rules:
 - One beat a slot is accepted, on any phase. A second or later beat in the same slot is dropped. It sets the
   sticky ``beat_overflow`` status, changes no chirp flag even if it carries tlast, and gives no output. A dropped
   beat sends its own handshake, so STATUS.beat_overflow is set within the bound of out_saturated below, whatever
-  follows the beat.
+  follows the beat. A beat dropped in the cycle in which a handshake starts takes one core period more, and one
+  dropped before the reset-exit handshake starts counts from that start.
 - Slots without a beat are allowed anywhere, within a chirp and between chirps.
 - ``s_axis_tlast`` marks the last beat of a chirp. The first accepted beat after the core reset or after an
   accepted beat with tlast starts the next chirp.
@@ -129,7 +130,10 @@ STATUS.out_saturated (bit 2, added by the release 1.3 ECO) is set when the subtr
 an output beat, and is cleared by writing 1 to it. A clipped beat sends its own handshake, so the bit is set at
 most 245 ns after the beat leaves the output register at either grade with ``pclk`` at 50 MHz, also for the last
 beats before the stream stops. A bypassed chirp never sets it. STATUS.beat_overflow is set within the same
-245 ns of the edge that samples a dropped beat. The register note gives the rules (*Registers and configuration handshake*, Saturation flag).
+245 ns of the edge that samples a dropped beat. A beat dropped in the cycle in which a handshake starts takes up
+to 252.1 ns at 140 MHz and 251.3 ns at 160 MHz, and one dropped before the reset-exit handshake starts counts
+from that start, the edge that begins cycle 32 after a core reset or a memory test. The register note gives
+the rules (*Registers and configuration handshake*, Saturation flag and Overflow flag).
 
 To test the memories, software stops the input stream, writes MTEST_CTRL with select and start = 1, polls
 MTEST_STATUS until busy is 0, and reads done, aborted, pass and fail there and the first failure in

@@ -673,9 +673,32 @@ Overflow flag
 A dropped beat (a second beat in one slot) sets the input unit's sticky beat_overflow bit at the ``clk_core``
 edge that samples it, and the bit is itself an overflow request (see Requests). The path from there to STATUS is
 the saturation request's, so STATUS.beat_overflow is set within the times of the Saturation flag table,
-counted from that edge, whatever follows the dropped beat. A drop after the last handshake of a burst therefore reaches STATUS
-while the stream is stopped. The control unit bench reaches the same simulation figures for a dropped beat, and
-fails on each with one core period taken off.
+counted from that edge, whatever follows the dropped beat. A drop after the last handshake of a burst therefore
+reaches STATUS while the stream is stopped. There are two exceptions:
+
+- A beat dropped before the reset-exit handshake starts, after a core reset or a memory test (whose end releases
+  the pipeline as a core reset does), is carried by that handshake, so its time with no handshake running counts
+  from edge 32 after the release (Resets).
+- A beat dropped in the cycle in which a handshake starts waits for the next handshake (Where requests meet), so
+  its figure is the saturation flag's behind a running handshake plus one core period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - 140/50 MHz, simulation
+     - 140/50 MHz, silicon
+     - 160/50 MHz, simulation
+     - 160/50 MHz, silicon
+   * - dropped beat in the cycle in which a handshake starts
+     - 247.1 ns
+     - 252.1 ns
+     - 226.3 ns
+     - 251.3 ns
+
+The control unit bench reaches the Saturation flag table's simulation figures within 0.8 ns for a beat dropped
+with no handshake running and for one dropped in the cycle after a start (``make -C tests/unit/control run-bounds
+CORE_PERIOD_NS=7.1428``, and ``6.25``), and its ``shorter`` run fails on both. It runs neither exception.
 
 A core reset or a memory test clears the sticky bit in the core. A drop whose handshake has not yet sampled it is
 then lost, as the specification's Resets section states for every sample in flight, and ``presetn`` clears

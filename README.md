@@ -38,7 +38,9 @@ a test in the project's own benches that failed before the repair (runs/faults-0
   either the whole result or the aborted answer.
 - A beat dropped after the last handshake of a burst never reached STATUS: the input unit's sticky bit now
   requests a handshake of its own, so STATUS.beat_overflow is set within the saturation flag's bound (245 ns
-  with ``pclk`` at 50 MHz).
+  with ``pclk`` at 50 MHz), one core period later for a beat dropped in the cycle in which a handshake starts
+  (252.1 ns at 140 MHz, 251.3 ns at 160 MHz), and counted from the reset-exit handshake's start, edge 32 after
+  the release, for one dropped before it after a core reset or a memory test.
 - The RTL's assertions stopped an SoC simulation of scan shift and capture: each now rests while ``scan_en`` or
   ``test_mode`` is 1, and the integration notes ask for both resets no later than ``test_mode`` falls.
 
